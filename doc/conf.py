@@ -1,0 +1,3 @@
+project = "headland-idetx"
+master_doc = "index"
+exclude_patterns = ["_build"]

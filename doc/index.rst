@@ -1,0 +1,10 @@
+headland-idetx
+==============
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   integration
+   design_review
