@@ -1,0 +1,476 @@
+module ghash_core (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         win_load,
+  input  logic [127:0] win_h,
+  input  logic [127:0] win_ekj0,
+  input  logic         in_valid,
+  input  logic [63:0]  in_data,
+  input  logic [1:0]   in_dw_en,
+  input  logic [1:0]   in_ciph,
+  input  logic         in_tlp_end,
+  input  logic         in_win_end,
+  output logic         in_afull,
+  output logic         tag_valid,
+  output logic [95:0]  tag,
+  output logic         idle
+);
+
+  // window queue
+  logic [127:0] queue_h [2];
+  logic [95:0]  queue_ekj0 [2];
+  logic         queue_write;
+  logic         queue_read;
+  logic [1:0]   queue_count;
+  logic         queue_pop;
+  logic         queue_valid;
+  logic [127:0] head_h;
+  logic [95:0]  head_ekj0;
+
+  assign queue_valid = (queue_count != 2'd0);
+  assign head_h      = queue_h[queue_read];
+  assign head_ekj0   = queue_ekj0[queue_read];
+
+  // a third window is not queued, since the engine loads at most one ahead
+  always_ff @(posedge clk) begin
+    if (win_load && queue_count != 2'd2) begin
+      queue_h[queue_write]    <= win_h;
+      queue_ekj0[queue_write] <= win_ekj0[127:32];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_write <= 1'b0;
+      queue_read  <= 1'b0;
+      queue_count <= 2'd0;
+    end else begin
+      if (win_load && queue_count != 2'd2) begin
+        queue_write <= !queue_write;
+      end
+      if (queue_pop) begin
+        queue_read <= !queue_read;
+      end
+      queue_count <= queue_count + {1'b0, win_load && queue_count != 2'd2} - {1'b0, queue_pop};
+    end
+  end
+
+  // input queue, a lone lane 1 DW is moved to lane 0
+  logic        push;
+  logic [68:0] push_entry;
+  logic        head_valid;
+  logic [68:0] head_entry;
+  logic        pop;
+
+  assign push       = in_valid && (in_dw_en != 2'b00);
+  assign push_entry = {in_win_end,
+                       in_tlp_end || in_win_end,
+                       in_dw_en == 2'b11,
+                       in_ciph[1],
+                       in_dw_en[0] ? in_ciph[0] : in_ciph[1],
+                       in_data[63:32],
+                       in_dw_en[0] ? in_data[31:0] : in_data[63:32]};
+
+  ghash_fifo #(.WIDTH(69), .DEPTH(16), .AFULL_FREE(8)) u_fifo (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       (push),
+    .push_data  (push_entry),
+    .pop        (pop),
+    .head_valid (head_valid),
+    .head_data  (head_entry),
+    .afull      (in_afull)
+  );
+
+  // DWs left in the head beat
+  logic        lane_skip;
+  logic [1:0]  left;
+  logic [31:0] dw0;
+  logic [31:0] dw1;
+  logic        ciph0;
+  logic        ciph1;
+  logic        tlp_end0;
+  logic        tlp_end1;
+  logic        window_end0;
+  logic        window_end1;
+
+  logic        head_window_end;
+  logic        head_tlp_end;
+  logic        head_pair;
+  logic        head_ciph_high;
+  logic        head_ciph_low;
+  logic [31:0] head_dw_high;
+  logic [31:0] head_dw_low;
+
+  assign {head_window_end, head_tlp_end, head_pair, head_ciph_high, head_ciph_low,
+          head_dw_high, head_dw_low} = head_entry;
+
+  assign left        = !head_valid ? 2'd0 : (head_pair && !lane_skip) ? 2'd2 : 2'd1;
+  assign dw0         = lane_skip ? head_dw_high : head_dw_low;
+  assign dw1         = head_dw_high;
+  assign ciph0       = lane_skip ? head_ciph_high : head_ciph_low;
+  assign ciph1       = head_ciph_high;
+  assign tlp_end0    = head_tlp_end && (left == 2'd1);
+  assign tlp_end1    = head_tlp_end;
+  assign window_end0 = head_window_end && (left == 2'd1);
+  assign window_end1 = head_window_end;
+
+  // block assembly
+  logic [127:0] block_data;
+  logic [2:0]   block_count;
+  logic         block_tlp_end;
+  logic         block_window_end;
+  logic         segment_open;
+  logic         segment_ciph;
+  logic         window_fresh;
+  logic         second_due;
+  logic [18:0]  a_count;
+  logic [18:0]  c_count;
+  logic [18:0]  a_length;
+  logic [18:0]  c_length;
+
+  logic         new0;
+  logic         new1;
+  logic         join0;
+  logic         join1;
+  logic [127:0] merged_data;
+  logic [2:0]   merged_count;
+  logic         merged_tlp_end;
+  logic         merged_window_end;
+  logic         look_valid;
+  logic         look_new;
+  logic         look_window_end;
+  logic         closed;
+  logic         take_block;
+  logic         leave;
+  logic         fill0;
+  logic         fill1;
+  logic [31:0]  fill_dw;
+  logic         fill_tlp_end;
+  logic         fill_window_end;
+  logic [1:0]   consumed;
+  logic         last_ciph;
+  logic         last_tlp_end;
+  logic [18:0]  a_added;
+  logic [18:0]  c_added;
+  logic         two_blocks;
+
+  assign new0 = !segment_open || (ciph0 != segment_ciph);
+  assign new1 = (ciph1 != ciph0);
+
+  assign join0 = (left != 2'd0) && !block_tlp_end && (block_count != 3'd4) &&
+                 ((block_count == 3'd0) || !new0);
+  assign join1 = join0 && (left == 2'd2) && !new1 && (block_count != 3'd3);
+
+  always_comb begin
+    merged_data = block_data;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (join0 && block_count == 3'(slot)) begin
+        merged_data[127-32*slot -: 32] = dw0;
+      end
+      if (join1 && block_count == 3'(slot - 1)) begin
+        merged_data[127-32*slot -: 32] = dw1;
+      end
+    end
+  end
+
+  assign merged_count = block_count + {2'b00, join0} + {2'b00, join1};
+  assign merged_tlp_end   = block_tlp_end || (join1 ? tlp_end1 : (join0 && tlp_end0));
+  assign merged_window_end   = block_window_end || (join1 ? window_end1 : (join0 && window_end0));
+
+  // the DW after the merged block decides a full or cut block
+  assign look_valid = join0 ? ((left == 2'd2) && !join1) : (left != 2'd0);
+  assign look_new   = join0 ? new1 : new0;
+  assign look_window_end   = join0 ? window_end1 : window_end0;
+
+  assign closed = (merged_count != 3'd0) &&
+                  (merged_tlp_end || (look_valid && ((merged_count == 3'd4) || look_new)));
+  assign leave  = closed && take_block;
+
+  // DWs that start the next block in the same cycle
+  assign fill0    = leave && look_valid;
+  assign fill1    = fill0 && !join0 && (left == 2'd2) && !new1;
+  assign fill_dw  = join0 ? dw1 : dw0;
+  assign fill_tlp_end = fill1 ? tlp_end1 : (join0 ? tlp_end1 : tlp_end0);
+  assign fill_window_end = fill1 ? window_end1 : (join0 ? window_end1 : window_end0);
+
+  assign consumed = {1'b0, join0} + {1'b0, join1} + {1'b0, fill0} + {1'b0, fill1};
+  assign pop      = head_valid && (consumed == left);
+
+  assign last_ciph = (consumed == 2'd2) ? ciph1 : ciph0;
+  assign last_tlp_end  = (consumed == 2'd2) ? tlp_end1 : tlp_end0;
+  assign a_added   = a_count + {18'd0, (consumed != 2'd0) && !ciph0} +
+                     {18'd0, (consumed == 2'd2) && !ciph1};
+  assign c_added   = c_count + {18'd0, (consumed != 2'd0) && ciph0} +
+                     {18'd0, (consumed == 2'd2) && ciph1};
+
+  // a first block of four A DWs that its segment continues is taken with
+  // H squared, and the next one with H; a second block that would also close
+  // the window is not allowed for, since every window ends in ciphertext
+  assign two_blocks = window_fresh && (merged_count == 3'd4) && !merged_tlp_end &&
+                      look_valid && !look_new && !look_window_end;
+
+  always_ff @(posedge clk) begin
+    if (leave) begin
+      block_data <= {fill0 ? fill_dw : 32'h0, fill1 ? dw1 : 32'h0, 64'h0};
+    end else begin
+      block_data <= merged_data;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_count  <= 3'd0;
+      block_tlp_end    <= 1'b0;
+      block_window_end    <= 1'b0;
+      lane_skip    <= 1'b0;
+      segment_open <= 1'b0;
+      segment_ciph <= 1'b0;
+      window_fresh <= 1'b1;
+      second_due   <= 1'b0;
+      a_count      <= '0;
+      c_count      <= '0;
+      a_length     <= '0;
+      c_length     <= '0;
+    end else begin
+      if (leave) begin
+        block_count  <= {1'b0, fill1, fill0 && !fill1};
+        block_tlp_end    <= fill0 && fill_tlp_end;
+        block_window_end    <= fill0 && fill_window_end;
+        window_fresh <= merged_window_end;
+        second_due   <= two_blocks;
+      end else begin
+        block_count <= merged_count;
+        block_tlp_end   <= merged_tlp_end;
+        block_window_end   <= merged_window_end;
+      end
+
+      if (pop) begin
+        lane_skip <= 1'b0;
+      end else if (consumed != 2'd0) begin
+        lane_skip <= 1'b1;
+      end
+
+      if (consumed != 2'd0) begin
+        segment_ciph <= last_ciph;
+        segment_open <= !last_tlp_end;
+      end
+
+      // a window's last DW is the last DW of its beat
+      if (pop && head_window_end) begin
+        a_length <= a_added;
+        c_length <= c_added;
+        a_count  <= '0;
+        c_count  <= '0;
+      end else begin
+        a_count <= a_added;
+        c_count <= c_added;
+      end
+    end
+  end
+
+  // blocks wait in the ready register while the issue stage is busy
+  logic         leaving_short;
+  logic [18:0]  leaving_a_length;
+  logic [18:0]  leaving_c_length;
+  logic         ready_valid;
+  logic [127:0] ready_data;
+  logic         ready_first;
+  logic         ready_two;
+  logic         ready_second;
+  logic         ready_last;
+  logic         ready_short;
+  logic [18:0]  ready_a_length;
+  logic [18:0]  ready_c_length;
+  logic         issue_take;
+  logic         issue_load;
+
+  assign leaving_short    = (merged_count <= 3'd2);
+  assign leaving_a_length = (pop && head_window_end) ? a_added : a_length;
+  assign leaving_c_length = (pop && head_window_end) ? c_added : c_length;
+
+  assign take_block = !ready_valid || issue_take;
+  assign issue_load = issue_take && (ready_valid || leave);
+
+  always_ff @(posedge clk) begin
+    if (leave && (ready_valid || !issue_take)) begin
+      ready_data     <= merged_data;
+      ready_first    <= window_fresh;
+      ready_two      <= two_blocks;
+      ready_second   <= second_due;
+      ready_last     <= merged_window_end;
+      ready_short    <= leaving_short;
+      ready_a_length <= leaving_a_length;
+      ready_c_length <= leaving_c_length;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_valid <= 1'b0;
+    end else if (ready_valid) begin
+      ready_valid <= !issue_take || leave;
+    end else begin
+      ready_valid <= leave && !issue_take;
+    end
+  end
+
+  // digit issue, one digit a cycle
+  logic [127:0] issue_data;
+  logic         issue_valid;
+  logic         issue_low;
+  logic         issue_first;
+  logic         issue_two;
+  logic         issue_second;
+  logic         issue_last;
+  logic         issue_short;
+  logic [18:0]  issue_a_length;
+  logic [18:0]  issue_c_length;
+  logic         step;
+  logic         skip;
+  logic         block_done;
+  logic [127:0] h_squared;
+  logic [127:0] base;
+  logic [127:0] base_shifted;
+
+  assign step       = issue_valid && queue_valid;
+  assign skip       = issue_second && issue_short;
+  assign block_done = step && (issue_low || skip);
+  assign issue_take = !issue_valid || block_done;
+  assign queue_pop  = block_done && issue_last;
+
+  ghash_square u_square (
+    .value  (head_h),
+    .result (h_squared)
+  );
+
+  assign base = (issue_two || issue_last) ? h_squared : head_h;
+
+  ghash_times_power #(.POWER(64)) u_beta (
+    .value  (base),
+    .result (base_shifted)
+  );
+
+  always_ff @(posedge clk) begin
+    if (issue_load) begin
+      issue_data     <= ready_valid ? ready_data : merged_data;
+      issue_a_length <= ready_valid ? ready_a_length : leaving_a_length;
+      issue_c_length <= ready_valid ? ready_c_length : leaving_c_length;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_valid  <= 1'b0;
+      issue_low    <= 1'b0;
+      issue_first  <= 1'b0;
+      issue_two    <= 1'b0;
+      issue_second <= 1'b0;
+      issue_last   <= 1'b0;
+      issue_short  <= 1'b0;
+    end else if (issue_load) begin
+      issue_valid  <= 1'b1;
+      issue_low    <= 1'b0;
+      issue_first  <= ready_valid ? ready_first : window_fresh;
+      issue_two    <= ready_valid ? ready_two : two_blocks;
+      issue_second <= ready_valid ? ready_second : second_due;
+      issue_last   <= ready_valid ? ready_last : merged_window_end;
+      issue_short  <= ready_valid ? ready_short : leaving_short;
+    end else if (block_done) begin
+      issue_valid <= 1'b0;
+    end else if (step) begin
+      issue_low <= 1'b1;
+    end
+  end
+
+  // lengths block product, during the issue of the window's last block
+  logic [95:0] mask;
+
+  ghash_len_mul u_lengths (
+    .clk        (clk),
+    .a_step     (step && issue_last && !issue_low),
+    .c_step     (step && issue_last && issue_low),
+    .a_dw_count (issue_a_length),
+    .c_dw_count (issue_c_length),
+    .hash_key   (head_h),
+    .ekj0_top   (head_ekj0),
+    .mask       (mask)
+  );
+
+  // multiply, reduce and accumulate
+  logic [63:0]  multiply_digit;
+  logic [127:0] multiply_operand;
+  logic         multiply_valid;
+  logic         multiply_use_y;
+  logic         multiply_high;
+  logic         multiply_use_partial;
+  logic         multiply_write_y;
+  logic         multiply_last;
+  logic [127:0] y_value;
+  logic [127:0] partial;
+  logic [63:0]  y_half;
+  logic [63:0]  digit;
+  logic [127:0] product;
+
+  always_ff @(posedge clk) begin
+    if (step) begin
+      multiply_digit   <= issue_low ? issue_data[63:0] : issue_data[127:64];
+      multiply_operand <= issue_low ? base_shifted : base;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      multiply_valid       <= 1'b0;
+      multiply_use_y       <= 1'b0;
+      multiply_high        <= 1'b0;
+      multiply_use_partial <= 1'b0;
+      multiply_write_y     <= 1'b0;
+      multiply_last        <= 1'b0;
+    end else begin
+      multiply_valid       <= step;
+      multiply_use_y       <= !(issue_first || issue_second);
+      multiply_high        <= !issue_low;
+      multiply_use_partial <= issue_low || issue_second;
+      multiply_write_y     <= issue_low ? !issue_two : skip;
+      multiply_last        <= step && issue_low && issue_last;
+    end
+  end
+
+  assign y_half = multiply_high ? y_value[127:64] : y_value[63:0];
+  assign digit  = multiply_digit ^ (y_half & {64{multiply_use_y}});
+
+  ghash_mul_digit #(.WIDTH(64)) u_multiply (
+    .digit      (digit),
+    .operand    (multiply_operand),
+    .accumulate (partial & {128{multiply_use_partial}}),
+    .result     (product)
+  );
+
+  always_ff @(posedge clk) begin
+    if (multiply_valid && multiply_write_y) begin
+      y_value <= product;
+    end
+    if (multiply_valid && !multiply_write_y) begin
+      partial <= product;
+    end
+  end
+
+  // tag, registered at the engine's port
+  logic tag_due;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_due <= 1'b0;
+    end else begin
+      tag_due <= multiply_last;
+    end
+  end
+
+  assign tag_valid = tag_due;
+  assign tag       = y_value[127:32] ^ mask;
+
+  assign idle = !head_valid && (block_count == 3'd0) && !ready_valid && !issue_valid &&
+                !multiply_valid && !tag_due && (queue_count == 2'd0);
+
+endmodule

@@ -1,0 +1,260 @@
+`timescale 1ns/1ps
+
+module ghash_core_tb;
+
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         win_load = 1'b0;
+  logic [127:0] win_h = '0;
+  logic [127:0] win_ekj0 = '0;
+  logic         in_valid = 1'b0;
+  logic [63:0]  in_data = '0;
+  logic [1:0]   in_dw_en = '0;
+  logic [1:0]   in_ciph = '0;
+  logic         in_tlp_end = 1'b0;
+  logic         in_win_end = 1'b0;
+  logic         in_afull;
+  logic         tag_valid;
+  logic [95:0]  tag;
+  logic         idle;
+
+  ghash_core dut (.*);
+
+  always #4 clk = !clk;
+
+  // case file
+  logic [31:0] words [0:4095];
+  int          window_count;
+  int          case_start [0:63];
+  int          case_steps [0:63];
+  logic [95:0] case_mac [0:63];
+
+  // checks and figures
+  int          errors = 0;
+  longint      cycle = 0;
+  int          sent = 0;
+  int          received = 0;
+  int          expected_case [0:255];
+  int          expected_steps [0:255];
+  int          steps_now = 0;
+  int          popped = 0;
+  int          step_count [0:255];
+  longint      last_step_cycle [0:255];
+  longint      last_in_cycle [0:255];
+  longint      tag_cycle [0:255];
+  int          last_in_seen = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && dut.step) begin
+      if (dut.queue_pop) begin
+        step_count[popped] = steps_now + 1;
+        last_step_cycle[popped] = cycle + 1;
+        popped = popped + 1;
+        steps_now = 0;
+      end else begin
+        steps_now = steps_now + 1;
+      end
+    end
+    if (rst_n && in_valid && in_win_end) begin
+      last_in_cycle[last_in_seen] = cycle;
+      last_in_seen = last_in_seen + 1;
+    end
+    if (rst_n && tag_valid) begin
+      tag_cycle[received] = cycle;
+      if (tag !== case_mac[expected_case[received]]) begin
+        $display("BENCH FAIL window %0d (case %0d): tag %h, expected %h",
+                 received, expected_case[received], tag, case_mac[expected_case[received]]);
+        errors = errors + 1;
+      end
+      if (step_count[received] != expected_steps[received]) begin
+        $display("BENCH FAIL window %0d (case %0d): %0d digit steps, expected %0d",
+                 received, expected_case[received], step_count[received], expected_steps[received]);
+        errors = errors + 1;
+      end
+      if (cycle - last_step_cycle[received] > 4) begin
+        $display("BENCH FAIL window %0d: tag %0d cycles after its last digit step",
+                 received, cycle - last_step_cycle[received]);
+        errors = errors + 1;
+      end
+      received = received + 1;
+    end
+  end
+
+  function automatic int parse_window(input int at, input int index);
+    int tlps;
+    int a_dws;
+    int c_dws;
+    case_start[index] = at;
+    tlps = words[at];
+    case_steps[index] = words[at+1];
+    case_mac[index] = {words[at+10], words[at+11], words[at+12]};
+    at = at + 13;
+    for (int t = 0; t < tlps; t++) begin
+      a_dws = words[at];
+      c_dws = words[at+1];
+      at = at + 2 + a_dws + c_dws;
+    end
+    return at;
+  endfunction
+
+  // one window, packed as on egress; split_beats sends some beats one DW at a time
+  task automatic send_window(input int index, input int gaps, input int split_beats);
+    int at;
+    int tlps;
+    int a_dws;
+    int c_dws;
+    int total;
+    logic [31:0] dws [0:2047];
+    logic        ciph [0:2047];
+    logic        lane_one_alone;
+    at = case_start[index];
+    tlps = words[at];
+    while (sent - received > 1) begin
+      @(negedge clk);
+    end
+    win_load <= 1'b1;
+    win_h    <= {words[at+2], words[at+3], words[at+4], words[at+5]};
+    win_ekj0 <= {words[at+6], words[at+7], words[at+8], words[at+9]};
+    @(negedge clk);
+    win_load <= 1'b0;
+    expected_case[sent] = index;
+    expected_steps[sent] = case_steps[index];
+    sent = sent + 1;
+    at = at + 13;
+    for (int t = 0; t < tlps; t++) begin
+      a_dws = words[at];
+      c_dws = words[at+1];
+      total = a_dws + c_dws;
+      for (int d = 0; d < total; d++) begin
+        dws[d] = words[at+2+d];
+        ciph[d] = (d >= a_dws);
+      end
+      at = at + 2 + total;
+      for (int d = 0; d < total; d = d + 2) begin
+        lane_one_alone = 1'b0;
+        while (in_afull || (gaps != 0 && $urandom_range(99) < gaps)) begin
+          in_valid <= 1'b0;
+          @(negedge clk);
+        end
+        in_valid   <= 1'b1;
+        in_data    <= {d + 1 < total ? dws[d+1] : 32'h0, dws[d]};
+        in_ciph    <= {d + 1 < total ? ciph[d+1] : 1'b0, ciph[d]};
+        in_dw_en   <= (d + 1 < total) ? 2'b11 : 2'b01;
+        in_tlp_end <= (d + 2 >= total);
+        in_win_end <= (d + 2 >= total) && (t == tlps - 1);
+        if (split_beats != 0 && d + 1 < total && $urandom_range(99) < split_beats) begin
+          in_dw_en   <= 2'b01;
+          in_tlp_end <= 1'b0;
+          in_win_end <= 1'b0;
+          lane_one_alone = 1'b1;
+        end
+        @(negedge clk);
+        if (lane_one_alone) begin
+          while (in_afull) begin
+            in_valid <= 1'b0;
+            @(negedge clk);
+          end
+          in_valid   <= 1'b1;
+          in_dw_en   <= 2'b10;
+          in_tlp_end <= (d + 2 >= total);
+          in_win_end <= (d + 2 >= total) && (t == tlps - 1);
+          @(negedge clk);
+        end
+        in_valid   <= 1'b0;
+        in_tlp_end <= 1'b0;
+        in_win_end <= 1'b0;
+      end
+    end
+  endtask
+
+  task automatic wait_tags;
+    int timeout;
+    timeout = 0;
+    while (received < sent && timeout < 2000) begin
+      @(negedge clk);
+      timeout = timeout + 1;
+    end
+    if (received < sent) begin
+      $display("BENCH FAIL %0d tags missing", sent - received);
+      errors = errors + 1;
+    end
+  endtask
+
+  int at;
+  int full_window;
+  int short_window;
+  longint first_tag;
+
+  initial begin
+    $readmemh("tests/cases/ghash_cases.hex", words);
+    window_count = words[0];
+    at = 1;
+    for (int w = 0; w < window_count; w++) begin
+      at = parse_window(at, w);
+    end
+    full_window = 7;
+    short_window = 3;
+
+    repeat (3) @(negedge clk);
+    rst_n <= 1'b1;
+    repeat (2) @(negedge clk);
+
+    // every window at full rate
+    for (int w = 0; w < window_count; w++) begin
+      send_window(w, 0, 0);
+    end
+    wait_tags();
+    $display("FIGURE ghash_steps_256B_hdr4 %0d (budget 37)", step_count[full_window]);
+    $display("FIGURE ghash_steps_256B_hdr3 %0d (budget 36)", step_count[short_window]);
+    if (step_count[full_window] > 37 || step_count[short_window] > 36) begin
+      $display("BENCH FAIL digit steps over budget");
+      errors = errors + 1;
+    end
+    $display("FIGURE ghash_last_in_to_tag %0d cycles, last step to tag %0d cycles",
+             tag_cycle[full_window] - last_in_cycle[full_window],
+             tag_cycle[full_window] - last_step_cycle[full_window]);
+
+    // 256-byte windows back to back
+    first_tag = 0;
+    for (int n = 0; n < 6; n++) begin
+      send_window(full_window, 0, 0);
+      if (n == 0) begin
+        first_tag = received;
+      end
+    end
+    wait_tags();
+    $display("FIGURE ghash_cycles_per_256B_window %0d",
+             (tag_cycle[received-1] - tag_cycle[received-5]) / 4);
+
+    // gaps and beats cut into single DWs
+    for (int round = 0; round < 3; round++) begin
+      for (int w = 0; w < window_count; w++) begin
+        send_window(w, 30, 40);
+      end
+    end
+    wait_tags();
+    repeat (4) @(negedge clk);
+    if (!idle) begin
+      $display("BENCH FAIL not idle after the last tag");
+      errors = errors + 1;
+    end
+
+    $display("windows %0d, tags %0d, errors %0d", sent, received, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $fatal(1, "BENCH FAIL");
+    end
+    $finish;
+  end
+
+  initial begin
+    #2000000;
+    $fatal(1, "BENCH FAIL watchdog");
+  end
+
+endmodule
