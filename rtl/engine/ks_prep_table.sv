@@ -1,0 +1,240 @@
+module ks_prep_table (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         prep,
+  input  logic [3:0]   prep_sub,
+  input  logic [4:0]   prep_slot,
+  input  logic [95:0]  prep_iv,
+
+  input  logic         invalidate,
+  input  logic [4:0]   invalidate_slot,
+
+  input  logic [3:0]   start_sub,
+  input  logic [4:0]   start_slot,
+  input  logic [95:0]  start_iv,
+  input  logic         start_takeover,
+  output logic         start_match,
+  output logic [3:0]   start_injected,
+  output logic [3:0]   start_written,
+  output logic [3:0]   start_generation,
+  output logic [127:0] start_head,
+
+  output logic         candidate_valid,
+  output logic [2:0]   candidate_kind,
+  output logic [3:0]   candidate_sub,
+  output logic [3:0]   candidate_generation,
+  output logic [9:0]   candidate_index,
+  output logic [4:0]   candidate_slot,
+  output logic [95:0]  candidate_iv,
+  input  logic         candidate_grant,
+
+  input  logic         exit_valid,
+  input  logic [20:0]  exit_meta,
+  input  logic [127:0] exit_block,
+  output logic         store_push,
+  output logic [3:0]   store_bank,
+  output logic [4:0]   store_pair,
+
+  output logic [11:0]  open_ready,
+  output logic         busy
+);
+
+  localparam logic [2:0] KIND_PREP_H    = 3'd4;
+  localparam logic [2:0] KIND_PREP_EKJ0 = 3'd5;
+  localparam logic [2:0] KIND_PREP_OPEN = 3'd6;
+
+  logic         tag_valid   [12];
+  logic [4:0]   tag_slot    [12];
+  logic [95:0]  tag_iv      [12];
+  logic [3:0]   generation  [12];
+  logic         h_due       [12];
+  logic         ekj0_due    [12];
+  logic [3:0]   injected    [12];
+  logic [3:0]   written     [12];
+  logic         ready       [12];
+  logic         h_valid     [12];
+  logic [4:0]   h_slot      [12];
+  logic         queued      [12];
+  logic [127:0] head_block  [12];
+
+  // arrival order
+  logic [3:0]   order [12];
+  logic [3:0]   order_count;
+
+  logic [3:0]   head;
+  logic         head_active;
+  logic         pop;
+  logic         push;
+
+  assign head        = order[0];
+  assign head_active = tag_valid[head] && (h_due[head] || ekj0_due[head] || injected[head] != 4'd8);
+  assign pop         = order_count != 4'd0 && !head_active;
+  assign push        = prep && (!queued[prep_sub] || (pop && head == prep_sub));
+
+  assign candidate_valid      = order_count != 4'd0 && head_active;
+  assign candidate_sub        = head;
+  assign candidate_generation = generation[head];
+  assign candidate_slot       = tag_slot[head];
+  assign candidate_iv         = tag_iv[head];
+  assign candidate_index      = {6'd0, injected[head]};
+
+  always_comb begin
+    if (h_due[head]) begin
+      candidate_kind = KIND_PREP_H;
+    end else if (ekj0_due[head]) begin
+      candidate_kind = KIND_PREP_EKJ0;
+    end else begin
+      candidate_kind = KIND_PREP_OPEN;
+    end
+  end
+
+  // ring exits of preps still current
+  logic [2:0] exit_kind;
+  logic [3:0] exit_sub;
+  logic [3:0] exit_generation;
+  logic [3:0] exit_index;
+  logic       exit_current;
+
+  assign exit_kind       = exit_meta[2:0];
+  assign exit_sub        = exit_meta[6:3];
+  assign exit_generation = exit_meta[10:7];
+  assign exit_index      = exit_meta[14:11];
+  assign exit_current    = exit_valid && exit_kind[2] && exit_kind != 3'd7 && exit_generation == generation[exit_sub];
+
+  assign store_push = exit_current;
+
+  // H and E_K(J0) of sub-stream s lie in bank 12 + s/4, rows 48 + 4(s%4) to 51 + 4(s%4)
+  always_comb begin
+    store_bank = 4'd12 + 4'(exit_sub[3:2]);
+    store_pair = 5'd24 + 5'({exit_sub[1:0], 1'b0});
+    if (exit_kind == KIND_PREP_EKJ0) begin
+      store_pair = 5'd25 + 5'({exit_sub[1:0], 1'b0});
+    end else if (exit_kind == KIND_PREP_OPEN) begin
+      store_bank = exit_sub;
+      store_pair = 5'd24 + 5'(exit_index);
+    end
+  end
+
+  // window start
+  assign start_match      = tag_valid[start_sub] && ready[start_sub] && tag_slot[start_sub] == start_slot && tag_iv[start_sub] == start_iv;
+  assign start_injected   = injected[start_sub];
+  assign start_written    = written[start_sub] + 4'(exit_current && exit_kind == KIND_PREP_OPEN && exit_sub == start_sub);
+  assign start_generation = generation[start_sub];
+
+  // block 0 of each opening is also kept in a register, so that a window can begin while its first reads are in flight
+  logic head_exit;
+
+  assign head_exit  = exit_current && exit_kind == KIND_PREP_OPEN && exit_index == 4'd0;
+  assign start_head = (head_exit && exit_sub == start_sub) ? exit_block : head_block[start_sub];
+
+  always_ff @(posedge clk) begin
+    if (head_exit) begin
+      head_block[exit_sub] <= exit_block;
+    end
+  end
+
+  for (genvar s = 0; s < 12; s++) begin : g_sub
+    logic new_prep;
+    logic dropped;
+    logic granted;
+    logic exited;
+
+    assign new_prep = prep && prep_sub == 4'(s);
+    assign dropped  = invalidate && tag_valid[s] && tag_slot[s] == invalidate_slot;
+    assign granted  = candidate_grant && head == 4'(s);
+    assign exited   = exit_current && exit_sub == 4'(s);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tag_valid[s]  <= 1'b0;
+        tag_slot[s]   <= '0;
+        tag_iv[s]     <= '0;
+        generation[s] <= '0;
+        h_due[s]      <= 1'b0;
+        ekj0_due[s]   <= 1'b0;
+        injected[s]   <= 4'd8;
+        written[s]    <= '0;
+        ready[s]      <= 1'b0;
+        h_valid[s]    <= 1'b0;
+        h_slot[s]     <= '0;
+      end else begin
+        if (new_prep) begin
+          tag_valid[s]  <= 1'b1;
+          tag_slot[s]   <= prep_slot;
+          tag_iv[s]     <= prep_iv;
+          generation[s] <= generation[s] + 4'd1;
+          h_due[s]      <= !(h_valid[s] && h_slot[s] == prep_slot && !(invalidate && h_slot[s] == invalidate_slot));
+          ekj0_due[s]   <= 1'b1;
+          injected[s]   <= '0;
+          written[s]    <= '0;
+          ready[s]      <= 1'b0;
+        end else if (dropped) begin
+          tag_valid[s]  <= 1'b0;
+          generation[s] <= generation[s] + 4'd1;
+          h_due[s]      <= 1'b0;
+          ekj0_due[s]   <= 1'b0;
+          injected[s]   <= 4'd8;
+          written[s]    <= '0;
+          ready[s]      <= 1'b0;
+        end else begin
+          if (granted) begin
+            if (h_due[s]) begin
+              h_due[s] <= 1'b0;
+            end else if (ekj0_due[s]) begin
+              ekj0_due[s] <= 1'b0;
+            end else begin
+              injected[s] <= injected[s] + 4'd1;
+            end
+          end
+          if (start_takeover && start_sub == 4'(s)) begin
+            injected[s] <= 4'd8;
+          end
+          if (exited && exit_kind == KIND_PREP_OPEN) begin
+            written[s] <= written[s] + 4'd1;
+          end
+          // ready waits for the opening's first block as well, which a window may take from before ks_avail shows it
+          if (exited && exit_kind == KIND_PREP_OPEN && exit_index == 4'd0) begin
+            ready[s] <= 1'b1;
+          end
+        end
+
+        // stored H follows its own slot
+        if (invalidate && h_slot[s] == invalidate_slot) begin
+          h_valid[s] <= 1'b0;
+        end else if (exited && exit_kind == KIND_PREP_H) begin
+          h_valid[s] <= 1'b1;
+          h_slot[s]  <= tag_slot[s];
+        end
+      end
+    end
+
+    assign open_ready[s] = ready[s];
+  end
+
+  // order of arrival, one entry per sub-stream
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      order_count <= '0;
+      for (int i = 0; i < 12; i++) begin
+        order[i]  <= '0;
+        queued[i] <= 1'b0;
+      end
+    end else begin
+      if (pop) begin
+        for (int i = 0; i < 11; i++) begin
+          order[i] <= order[i+1];
+        end
+        queued[head] <= 1'b0;
+      end
+      if (push) begin
+        order[pop ? order_count - 4'd1 : order_count] <= prep_sub;
+        queued[prep_sub] <= 1'b1;
+      end
+      order_count <= order_count + 4'(push) - 4'(pop);
+    end
+  end
+
+  assign busy = order_count != 4'd0;
+
+endmodule
