@@ -10,7 +10,10 @@ module ghash_core (
   input  logic [1:0]   in_ciph,
   input  logic         in_tlp_end,
   input  logic         in_win_end,
+  input  logic         in_spec,
   output logic         in_afull,
+  input  logic         resolve_valid,
+  input  logic         resolve_close,
   output logic         tag_valid,
   output logic [95:0]  tag,
   output logic         idle
@@ -57,13 +60,14 @@ module ghash_core (
 
   // input queue, a lone lane 1 DW is moved to lane 0
   logic        push;
-  logic [68:0] push_entry;
+  logic [69:0] push_entry;
   logic        head_valid;
-  logic [68:0] head_entry;
+  logic [69:0] head_entry;
   logic        pop;
 
   assign push       = in_valid && (in_dw_en != 2'b00);
-  assign push_entry = {in_win_end,
+  assign push_entry = {in_spec,
+                       in_win_end,
                        in_tlp_end || in_win_end,
                        in_dw_en == 2'b11,
                        in_ciph[1],
@@ -71,7 +75,7 @@ module ghash_core (
                        in_data[63:32],
                        in_dw_en[0] ? in_data[31:0] : in_data[63:32]};
 
-  ghash_fifo #(.WIDTH(69), .DEPTH(16), .AFULL_FREE(8)) u_fifo (
+  ghash_fifo #(.WIDTH(70), .DEPTH(16), .AFULL_FREE(8)) u_fifo (
     .clk        (clk),
     .rst_n      (rst_n),
     .push       (push),
@@ -94,6 +98,7 @@ module ghash_core (
   logic        window_end0;
   logic        window_end1;
 
+  logic        head_spec;
   logic        head_window_end;
   logic        head_tlp_end;
   logic        head_pair;
@@ -102,7 +107,7 @@ module ghash_core (
   logic [31:0] head_dw_high;
   logic [31:0] head_dw_low;
 
-  assign {head_window_end, head_tlp_end, head_pair, head_ciph_high, head_ciph_low,
+  assign {head_spec, head_window_end, head_tlp_end, head_pair, head_ciph_high, head_ciph_low,
           head_dw_high, head_dw_low} = head_entry;
 
   assign left        = !head_valid ? 2'd0 : (head_pair && !lane_skip) ? 2'd2 : 2'd1;
@@ -120,6 +125,8 @@ module ghash_core (
   logic [2:0]   block_count;
   logic         block_tlp_end;
   logic         block_window_end;
+  logic         block_start;
+  logic         block_spec;
   logic         segment_open;
   logic         segment_ciph;
   logic         window_fresh;
@@ -137,6 +144,8 @@ module ghash_core (
   logic [2:0]   merged_count;
   logic         merged_tlp_end;
   logic         merged_window_end;
+  logic         merged_start;
+  logic         merged_spec;
   logic         look_valid;
   logic         look_new;
   logic         look_window_end;
@@ -148,6 +157,7 @@ module ghash_core (
   logic [31:0]  fill_dw;
   logic         fill_tlp_end;
   logic         fill_window_end;
+  logic         fill_start;
   logic [1:0]   consumed;
   logic         last_ciph;
   logic         last_tlp_end;
@@ -178,6 +188,10 @@ module ghash_core (
   assign merged_tlp_end   = block_tlp_end || (join1 ? tlp_end1 : (join0 && tlp_end0));
   assign merged_window_end   = block_window_end || (join1 ? window_end1 : (join0 && window_end0));
 
+  // a TLP opens a block with its first DW, whose beat carries the spec flag
+  assign merged_start = block_start || (join0 && !segment_open);
+  assign merged_spec  = block_spec || (join0 && !segment_open && head_spec);
+
   // the DW after the merged block decides a full or cut block
   assign look_valid = join0 ? ((left == 2'd2) && !join1) : (left != 2'd0);
   assign look_new   = join0 ? new1 : new0;
@@ -193,6 +207,7 @@ module ghash_core (
   assign fill_dw  = join0 ? dw1 : dw0;
   assign fill_tlp_end = fill1 ? tlp_end1 : (join0 ? tlp_end1 : tlp_end0);
   assign fill_window_end = fill1 ? window_end1 : (join0 ? window_end1 : window_end0);
+  assign fill_start = fill0 && !join0 && !segment_open;
 
   assign consumed = {1'b0, join0} + {1'b0, join1} + {1'b0, fill0} + {1'b0, fill1};
   assign pop      = head_valid && (consumed == left);
@@ -223,6 +238,8 @@ module ghash_core (
       block_count  <= 3'd0;
       block_tlp_end    <= 1'b0;
       block_window_end    <= 1'b0;
+      block_start  <= 1'b0;
+      block_spec   <= 1'b0;
       lane_skip    <= 1'b0;
       segment_open <= 1'b0;
       segment_ciph <= 1'b0;
@@ -237,12 +254,16 @@ module ghash_core (
         block_count  <= {1'b0, fill1, fill0 && !fill1};
         block_tlp_end    <= fill0 && fill_tlp_end;
         block_window_end    <= fill0 && fill_window_end;
+        block_start  <= fill_start;
+        block_spec   <= fill_start && head_spec;
         window_fresh <= merged_window_end;
         second_due   <= two_blocks;
       end else begin
         block_count <= merged_count;
         block_tlp_end   <= merged_tlp_end;
         block_window_end   <= merged_window_end;
+        block_start <= merged_start;
+        block_spec  <= merged_spec;
       end
 
       if (pop) begin
@@ -280,6 +301,9 @@ module ghash_core (
   logic         ready_second;
   logic         ready_last;
   logic         ready_short;
+  logic         ready_start;
+  logic         ready_spec;
+  logic         ready_tlp_end;
   logic [18:0]  ready_a_length;
   logic [18:0]  ready_c_length;
   logic         issue_take;
@@ -300,6 +324,9 @@ module ghash_core (
       ready_second   <= second_due;
       ready_last     <= merged_window_end;
       ready_short    <= leaving_short;
+      ready_start    <= merged_start;
+      ready_spec     <= merged_spec;
+      ready_tlp_end  <= merged_tlp_end;
       ready_a_length <= leaving_a_length;
       ready_c_length <= leaving_c_length;
     end
@@ -324,6 +351,9 @@ module ghash_core (
   logic         issue_second;
   logic         issue_last;
   logic         issue_short;
+  logic         issue_start;
+  logic         issue_spec;
+  logic         issue_tlp_end;
   logic [18:0]  issue_a_length;
   logic [18:0]  issue_c_length;
   logic         step;
@@ -332,8 +362,9 @@ module ghash_core (
   logic [127:0] h_squared;
   logic [127:0] base;
   logic [127:0] base_shifted;
+  logic         spec_hold;
 
-  assign step       = issue_valid && queue_valid;
+  assign step       = issue_valid && queue_valid && !spec_hold;
   assign skip       = issue_second && issue_short;
   assign block_done = step && (issue_low || skip);
   assign issue_take = !issue_valid || block_done;
@@ -350,6 +381,136 @@ module ghash_core (
     .value  (base),
     .result (base_shifted)
   );
+
+  // resolutions of speculative TLPs, in order
+  logic [3:0] resolve_bits;
+  logic [1:0] resolve_write;
+  logic [1:0] resolve_read;
+  logic [2:0] resolve_count;
+  logic       resolve_push;
+  logic       resolve_take;
+  logic       resolve_ready;
+  logic       resolve_head;
+
+  // a pulse into a full queue is lost, so the framer must never owe more than four
+  assign resolve_push  = resolve_valid && (resolve_count != 3'd4);
+  assign resolve_ready = (resolve_count != 3'd0);
+  assign resolve_head  = resolve_bits[resolve_read];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resolve_bits  <= '0;
+      resolve_write <= '0;
+      resolve_read  <= '0;
+      resolve_count <= '0;
+    end else begin
+      if (resolve_push) begin
+        resolve_bits[resolve_write] <= resolve_close;
+        resolve_write <= resolve_write + 2'd1;
+      end
+      if (resolve_take) begin
+        resolve_read <= resolve_read + 2'd1;
+      end
+      resolve_count <= resolve_count + {2'b00, resolve_push} - {2'b00, resolve_take};
+    end
+  end
+
+  // speculative TLP at issue
+  logic       spec_open;
+  logic [1:0] spec_index;
+  logic       spec_ended;
+  logic       spec_waiting;
+  logic       spec_own;
+  logic [1:0] spec_power;
+  logic       spec_settle;
+  logic       first_step;
+  logic       fold_high;
+  logic       issue_fold;
+  logic [1:0] issue_fold_power;
+
+  // a close decision is folded into the input of the TLP's next block as
+  // D*H^power, power being the blocks of the TLP already stepped. only powers
+  // up to 2 are built, so a third block and a window's last block wait for the
+  // decision. the short block after the H-squared block skips its low digit,
+  // so it never takes the fold and the block after it takes D*H^2 instead.
+  assign spec_waiting = spec_open && spec_ended;
+  assign spec_own     = issue_start ? issue_spec : spec_open;
+  assign spec_power   = issue_start ? 2'd0 : spec_index;
+  assign spec_settle  = spec_own && !spec_waiting && !skip && resolve_ready;
+  assign spec_hold    = issue_valid && !issue_low &&
+                        (spec_waiting ||
+                         (spec_own && !resolve_ready && (spec_power == 2'd2 || issue_last)));
+  assign first_step   = step && !issue_low;
+  assign fold_high    = spec_settle && resolve_head;
+  assign resolve_take = (first_step && spec_settle) || (spec_waiting && resolve_ready);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spec_open        <= 1'b0;
+      spec_index       <= '0;
+      spec_ended       <= 1'b0;
+      issue_fold       <= 1'b0;
+      issue_fold_power <= '0;
+    end else begin
+      if (spec_waiting && resolve_ready) begin
+        spec_open  <= 1'b0;
+        spec_ended <= 1'b0;
+      end else if (first_step && spec_own) begin
+        spec_open  <= !spec_settle;
+        spec_index <= spec_power + 2'd1;
+        spec_ended <= !spec_settle && issue_tlp_end;
+      end
+      if (first_step) begin
+        issue_fold       <= fold_high;
+        issue_fold_power <= spec_power;
+      end
+    end
+  end
+
+  // prefix change D (bits M and P) times H^power
+  localparam logic [127:0] PREFIX_FLIP = {32'h0090_0000, 96'h0};
+
+  logic [127:0] h_times_8;
+  logic [127:0] h_times_11;
+  logic [127:0] h_squared_times_8;
+  logic [127:0] h_squared_times_11;
+  logic [1:0]   fold_power;
+  logic         fold_enable;
+  logic [127:0] fold_value;
+  logic [63:0]  fold_digit;
+
+  ghash_times_power #(.POWER(8)) u_fold_h8 (
+    .value  (head_h),
+    .result (h_times_8)
+  );
+
+  ghash_times_power #(.POWER(11)) u_fold_h11 (
+    .value  (head_h),
+    .result (h_times_11)
+  );
+
+  ghash_times_power #(.POWER(8)) u_fold_hh8 (
+    .value  (h_squared),
+    .result (h_squared_times_8)
+  );
+
+  ghash_times_power #(.POWER(11)) u_fold_hh11 (
+    .value  (h_squared),
+    .result (h_squared_times_11)
+  );
+
+  assign fold_power  = issue_low ? issue_fold_power : spec_power;
+  assign fold_enable = issue_low ? issue_fold : fold_high;
+
+  always_comb begin
+    case (fold_power)
+      2'd0:    fold_value = PREFIX_FLIP;
+      2'd1:    fold_value = h_times_8 ^ h_times_11;
+      default: fold_value = h_squared_times_8 ^ h_squared_times_11;
+    endcase
+  end
+
+  assign fold_digit = !fold_enable ? 64'h0 : issue_low ? fold_value[63:0] : fold_value[127:64];
 
   always_ff @(posedge clk) begin
     if (issue_load) begin
@@ -368,6 +529,9 @@ module ghash_core (
       issue_second <= 1'b0;
       issue_last   <= 1'b0;
       issue_short  <= 1'b0;
+      issue_start  <= 1'b0;
+      issue_spec   <= 1'b0;
+      issue_tlp_end <= 1'b0;
     end else if (issue_load) begin
       issue_valid  <= 1'b1;
       issue_low    <= 1'b0;
@@ -376,6 +540,9 @@ module ghash_core (
       issue_second <= ready_valid ? ready_second : second_due;
       issue_last   <= ready_valid ? ready_last : merged_window_end;
       issue_short  <= ready_valid ? ready_short : leaving_short;
+      issue_start  <= ready_valid ? ready_start : merged_start;
+      issue_spec   <= ready_valid ? ready_spec : merged_spec;
+      issue_tlp_end <= ready_valid ? ready_tlp_end : merged_tlp_end;
     end else if (block_done) begin
       issue_valid <= 1'b0;
     end else if (step) begin
@@ -386,10 +553,12 @@ module ghash_core (
   // lengths block product, during the issue of the window's last block
   logic [95:0] mask;
 
+  // the low step never waits for a resolution, so c_step, which steers the
+  // narrow multiplier, is kept off the hold logic
   ghash_len_mul u_lengths (
     .clk        (clk),
     .a_step     (step && issue_last && !issue_low),
-    .c_step     (step && issue_last && issue_low),
+    .c_step     (issue_valid && queue_valid && issue_last && issue_low),
     .a_dw_count (issue_a_length),
     .c_dw_count (issue_c_length),
     .hash_key   (head_h),
@@ -414,7 +583,7 @@ module ghash_core (
 
   always_ff @(posedge clk) begin
     if (step) begin
-      multiply_digit   <= issue_low ? issue_data[63:0] : issue_data[127:64];
+      multiply_digit   <= (issue_low ? issue_data[63:0] : issue_data[127:64]) ^ fold_digit;
       multiply_operand <= issue_low ? base_shifted : base;
     end
   end
@@ -471,6 +640,7 @@ module ghash_core (
   assign tag       = y_value[127:32] ^ mask;
 
   assign idle = !head_valid && (block_count == 3'd0) && !ready_valid && !issue_valid &&
-                !multiply_valid && !tag_due && (queue_count == 2'd0);
+                !multiply_valid && !tag_due && (queue_count == 2'd0) &&
+                !resolve_ready && !spec_open;
 
 endmodule
