@@ -452,7 +452,11 @@ module egress_queue #(
       ll_abort <= 1'b0;
     end else if (out_load) begin
       ll_valid <= slot_pop || in_to_out;
-      {ll_data, ll_sop, ll_eop, ll_dw_en, ll_ide, ll_abort} <= out_next;
+      if (slot_pop || in_to_out) begin
+        {ll_data, ll_sop, ll_eop, ll_dw_en, ll_ide, ll_abort} <= out_next;
+      end else begin
+        {ll_sop, ll_eop, ll_dw_en, ll_ide, ll_abort} <= '0;
+      end
     end
   end
 
