@@ -1,0 +1,125 @@
+# own checks of what sign-off does not measure
+# They read sign-off's final netlists, parasitics and current files, so each
+# fails until `signoff run` has written them for both levels.
+CHECK_RUNS ?= build/signoff
+CHECK_OUT := build/checks
+CHECK_CASES := $(CHECK_OUT)/cases
+CHECK_TIMEOUT := timeout 1200
+CHECK_OPENROAD := openroad -no_init -exit
+CHECK_THREADS := 2
+CHECK_MODES := func_on func_off scan_shift
+TECH_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+
+.PHONY: own-checks check-flat check-insertion check-current check-topmetal check-scan check-reset-x check-domain-off check-cases
+
+own-checks: check-flat check-insertion check-current check-topmetal check-scan check-reset-x check-domain-off
+
+# flat timing of both levels, every mode, setup at slow and hold at both corners
+check-flat:
+	@mkdir -p $(CHECK_OUT)/flat_timing
+	@status=0; \
+	for mode in $(CHECK_MODES); do \
+	  for corner in slow fast; do \
+	    log=$(CHECK_OUT)/flat_timing/$${mode}_$${corner}.log; \
+	    MODE=$$mode CORNER=$$corner SIGNOFF_RUNS=$(CHECK_RUNS) REPORTS=$(CHECK_OUT)/flat_timing THREADS=$(CHECK_THREADS) \
+	      $(CHECK_TIMEOUT) $(LAYOUT) flow/check/flat_timing.tcl > $$log 2>&1 || status=1; \
+	    grep "^flat \|^FLAT" $$log || echo "FLAT FAIL: $$mode $$corner stopped, see $$log"; \
+	  done; \
+	done; \
+	exit $$status
+
+# tx_clk insertion delay in both domains at the slow corner, and clock-path
+# slew in every mode and corner once the SDC limits it
+check-insertion:
+	@mkdir -p $(CHECK_OUT)/insertion
+	@status=0; \
+	sessions="func_on:slow"; \
+	if grep -q "^ *set_max_transition.*-clock_path" flow/ide_tx/constraints/*.sdc flow/ide_engine/constraints/*.sdc; then \
+	  sessions="func_on:slow func_on:fast func_off:slow func_off:fast scan_shift:slow scan_shift:fast"; \
+	fi; \
+	for session in $$sessions; do \
+	  mode=$${session%:*}; corner=$${session#*:}; \
+	  log=$(CHECK_OUT)/insertion/$${mode}_$${corner}.log; \
+	  MODE=$$mode CORNER=$$corner SIGNOFF_RUNS=$(CHECK_RUNS) THREADS=$(CHECK_THREADS) \
+	    $(CHECK_TIMEOUT) $(LAYOUT) flow/check/insertion_delay.tcl > $$log 2>&1 || status=1; \
+	  grep "^insertion\|^clock slew\|^INSERTION" $$log || echo "INSERTION FAIL: $$mode $$corner stopped, see $$log"; \
+	done; \
+	exit $$status
+
+# supply current density at every segment and via of both levels
+check-current:
+	@mkdir -p $(CHECK_OUT)/current
+	@status=0; \
+	for level in ide_engine ide_tx; do \
+	  nets="VDD_SW VSS"; \
+	  if [ $$level = ide_tx ]; then nets="VDD VDD_SW VSS"; fi; \
+	  database=$(CHECK_RUNS)/$$level/layout/final.odb; \
+	  if [ ! -r $$database ]; then echo "CURRENT FAIL: missing $$database"; status=1; continue; fi; \
+	  LAYOUT_DB=$$database SHAPES=$(CHECK_OUT)/current/$$level.tsv \
+	    $(CHECK_TIMEOUT) $(CHECK_OPENROAD) flow/check/supply_shapes.tcl > $(CHECK_OUT)/current/$$level.shapes.log 2>&1 || \
+	    { echo "CURRENT FAIL: no supply shapes of $$level, see $(CHECK_OUT)/current/$$level.shapes.log"; status=1; continue; }; \
+	  pairs=""; \
+	  for net in $$nets; do pairs="$$pairs $$net $(CHECK_RUNS)/$$level/ir/$$net.current.csv"; done; \
+	  echo "$$level:"; \
+	  $(CHECK_TIMEOUT) python3 flow/check/current_density.py $(TECH_LEF) $(CHECK_OUT)/current/$$level.tsv $$pairs || status=1; \
+	done; \
+	exit $$status
+
+# no TopMetal2, and wide TopMetal1 lines kept apart
+check-topmetal:
+	$(CHECK_TIMEOUT) python3 flow/check/topmetal.py build/layout/ide_tx/5_final.gds
+
+# scan shift through every chain of the final netlists
+check-scan:
+	sh tools/scan_shift_check.sh $(CHECK_OUT)/scan $(CHECK_RUNS)
+
+# four-state reset check on the RTL and on the synthesized netlists
+check-reset-x: build/synth/ide_tx/synth.v build/synth/ide_engine/synth.v
+	@status=0; \
+	sh tools/reset_x_check.sh rtl $(CHECK_OUT)/reset_x || status=1; \
+	sh tools/reset_x_check.sh netlist $(CHECK_OUT)/reset_x || status=1; \
+	exit $$status
+
+# the engine's supply off, then power-good and a key reload, on the final netlists
+check-domain-off:
+	sh tools/domain_off_check.sh final $(CHECK_OUT)/domain_off $(CHECK_RUNS)
+
+# Each check runs once on its bad input from tests/cases and must fail there
+# with the symptom named in the grep, so that a check that cannot run is not
+# taken for one that caught the fault.
+check-cases:
+	@rm -rf $(CHECK_CASES)
+	@mkdir -p $(CHECK_CASES)
+	@status=0; \
+	expect() { \
+	  if [ $$1 -ne 0 ] && grep -q "$$2" $$3; then echo "case $$4: failed as it must"; \
+	  else echo "case $$4: the check did not fail on its bad input, see $$3"; status=1; fi; \
+	}; \
+	MODE=func_on CORNER=slow SIGNOFF_RUNS=$(CHECK_RUNS) REPORTS=$(CHECK_CASES)/flat EXTRA_SDC=tests/cases/flat_timing_uncertain.sdc \
+	  $(CHECK_TIMEOUT) $(LAYOUT) flow/check/flat_timing.tcl > $(CHECK_CASES)/flat.log 2>&1; \
+	expect $$? "worst setup slack -" $(CHECK_CASES)/flat.log flat_timing_uncertain; \
+	MODE=func_on CORNER=slow SIGNOFF_RUNS=$(CHECK_RUNS) EXTRA_TCL=tests/cases/insertion_heavy_clock.tcl \
+	  $(CHECK_TIMEOUT) $(LAYOUT) flow/check/insertion_delay.tcl > $(CHECK_CASES)/insertion.log 2>&1; \
+	expect $$? "^INSERTION FAIL" $(CHECK_CASES)/insertion.log insertion_heavy_clock; \
+	python3 flow/check/current_density.py $(TECH_LEF) tests/cases/current_hot_strap.tsv VDD tests/cases/current_hot_strap.csv \
+	  > $(CHECK_CASES)/current.log 2>&1; \
+	expect $$? "1 over the limit" $(CHECK_CASES)/current.log current_hot_strap; \
+	python3 tests/cases/topmetal_crowded.py $(CHECK_CASES)/crowded.gds && \
+	  python3 flow/check/topmetal.py $(CHECK_CASES)/crowded.gds > $(CHECK_CASES)/topmetal.log 2>&1; \
+	expect $$? "over 50 um 1" $(CHECK_CASES)/topmetal.log topmetal_crowded; \
+	for level in ide_tx ide_engine; do \
+	  mkdir -p $(CHECK_CASES)/scan/$$level/layout $(CHECK_CASES)/domain_off/$$level/layout; \
+	  cp $(CHECK_RUNS)/$$level/layout/final.v $(CHECK_CASES)/scan/$$level/layout/ 2>/dev/null; \
+	  cp $(CHECK_RUNS)/$$level/layout/final.v $(CHECK_CASES)/domain_off/$$level/layout/ 2>/dev/null; \
+	done; \
+	sed -i -f tests/cases/scan_enable_cut.sed $(CHECK_CASES)/scan/ide_tx/layout/final.v 2>/dev/null; \
+	sh tools/scan_shift_check.sh $(CHECK_CASES)/scan/out $(CHECK_CASES)/scan > $(CHECK_CASES)/scan.log 2>&1; \
+	expect $$? "bits wrong" $(CHECK_CASES)/scan.log scan_enable_cut; \
+	sed -i -f tests/cases/domain_off_open_clamps.sed $(CHECK_CASES)/domain_off/ide_tx/layout/final.v 2>/dev/null; \
+	sh tools/domain_off_check.sh final $(CHECK_CASES)/domain_off/out $(CHECK_CASES)/domain_off > $(CHECK_CASES)/domain_off.log 2>&1; \
+	expect $$? "unknown samples" $(CHECK_CASES)/domain_off.log domain_off_open_clamps; \
+	mkdir -p $(CHECK_CASES)/reset_x && cp -r rtl $(CHECK_CASES)/reset_x/ && \
+	  sed -i -f tests/cases/reset_x_valid_unreset.sed $(CHECK_CASES)/reset_x/rtl/top/egress_queue.sv; \
+	sh tools/reset_x_check.sh rtl $(CHECK_CASES)/reset_x/out $(CHECK_CASES)/reset_x > $(CHECK_CASES)/reset_x.log 2>&1; \
+	expect $$? "ll_valid unknown" $(CHECK_CASES)/reset_x/out/rtl.log reset_x_valid_unreset; \
+	exit $$status
