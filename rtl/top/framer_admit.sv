@@ -1,0 +1,309 @@
+module framer_admit #(
+  parameter int BACKLOG_BAND = 6,
+  parameter int START_LEAD = 1,
+  parameter int BUFFER_DEPTH = 8
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        tl_valid,
+  output logic        tl_ready,
+  input  logic [63:0] tl_data,
+  input  logic        tl_sop,
+  input  logic        tl_eop,
+  input  logic [1:0]  tl_dw_en,
+  input  logic [1:0]  tl_stream,
+  input  logic [1:0]  tl_substream,
+  input  logic        tl_ide,
+  input  logic [3:0]  cfg_stream_en,
+  input  logic [11:0] cfg_window_n,
+  input  logic [11:0] cfg_active_set,
+  input  logic [23:0] key_valid,
+  input  logic [23:0] count_valid,
+  input  logic [23:0] exhausted,
+  input  logic        eng_on,
+  input  logic        iso_req,
+  input  logic [11:0] open_ready,
+  input  logic        command_pending,
+  input  logic [4:0]  command_target,
+  input  logic        window_open,
+  input  logic [3:0]  buffer_count,
+  input  logic [4:0]  backlog,
+  input  logic [9:0]  eg_backlog,
+  input  logic        decide_valid,
+  input  logic        decide_m,
+  output logic        buffer_push,
+  output logic [76:0] buffer_entry,
+  output logic        start_request,
+  output logic [3:0]  start_sub,
+  output logic [4:0]  start_slot,
+  output logic [13:0] start_need,
+  output logic        start_close,
+  output logic        add_valid,
+  output logic [13:0] add_need,
+  output logic        add_close,
+  output logic        abandon,
+  output logic        successor_ok,
+  output logic        successor_current,
+  output logic        drop_tag,
+  output logic        drop_state,
+  output logic        drop_power,
+  output logic        cut_valid,
+  output logic [4:0]  window_slot
+);
+
+  typedef enum logic [2:0] {
+    KIND_BYPASS,
+    KIND_OPEN,
+    KIND_CONT,
+    KIND_DROP_TAG,
+    KIND_DROP_POWER,
+    KIND_DROP_STATE
+  } kind_t;
+
+  kind_t       kind;
+  kind_t       accept_kind;
+  logic        accept_set;
+  logic        accept_long;
+  logic        in_packet;
+  logic        dropping;
+  logic        started;
+  logic [1:0]  started_age;
+  logic        cont_pending;
+  logic        pending_decision;
+  logic [1:0]  window_stream;
+  logic [1:0]  window_substream;
+  logic        window_set;
+  logic [2:0]  window_limit;
+  logic [3:0]  window_count;
+
+  logic        accepted;
+  logic        presented;
+  logic [3:0]  sub;
+  logic        substream_ok;
+  logic        set_now;
+  logic [4:0]  slot_now;
+  logic        hdr4;
+  logic [10:0] payload;
+  logic        long_tlp;
+  logic        power_off;
+  logic        state_bad;
+  logic        match;
+  logic        cut_now;
+  logic        throttle_ok;
+  logic        buffer_room;
+  logic        admit;
+  logic        accepting_drop;
+  logic        next_in_packet;
+  logic        next_dropping;
+  logic [11:0] backlog_total;
+
+  assign accepted = tl_valid && tl_ready;
+  assign power_off = iso_req || !eng_on;
+
+  // first-beat decode, registered while the beat is held at the port
+  logic        view_valid;
+  logic        view_current;
+  logic        view_ide;
+  logic [1:0]  view_stream;
+  logic [1:0]  view_substream;
+  logic        view_hdr4;
+  logic [10:0] view_payload;
+  logic [3:0]  view_sub;
+  logic        view_set;
+  logic [10:0] port_payload;
+  logic [3:0]  port_sub;
+
+  assign port_payload = !tl_data[30] ? 11'd0 : (tl_data[9:0] == 10'd0 ? 11'd1024 : {1'b0, tl_data[9:0]});
+  assign port_sub = {1'b0, tl_stream, 1'b0} + {2'b0, tl_stream} + {2'b0, tl_substream};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      view_valid <= 1'b0;
+      view_current <= 1'b0;
+      view_ide <= 1'b0;
+      view_stream <= '0;
+      view_substream <= '0;
+      view_hdr4 <= 1'b0;
+      view_payload <= '0;
+      view_sub <= '0;
+      view_set <= 1'b0;
+    end else begin
+      view_valid <= tl_valid && !in_packet && !accepted;
+      view_current <= !in_packet && !accepted;
+      view_ide <= tl_ide;
+      view_stream <= tl_stream;
+      view_substream <= tl_substream;
+      view_hdr4 <= tl_data[29];
+      view_payload <= port_payload;
+      view_sub <= port_sub;
+      view_set <= tl_substream != 2'd3 && cfg_active_set[port_sub];
+    end
+  end
+
+  // a beat that is presented stays on the port until it is accepted
+  assign presented = view_valid && !tl_ready;
+  assign substream_ok = view_substream != 2'd3;
+  assign sub = view_sub;
+  assign set_now = view_set;
+  assign slot_now = {sub, set_now};
+  assign hdr4 = view_hdr4;
+  assign payload = view_payload;
+  assign long_tlp = payload > (hdr4 ? 11'd4 : 11'd5);
+  assign state_bad = !substream_ok || !cfg_stream_en[view_stream] || !key_valid[slot_now]
+                  || !count_valid[slot_now] || exhausted[slot_now];
+  assign match = view_ide && view_stream == window_stream && view_substream == window_substream;
+
+  always_comb begin
+    if (!view_ide) begin
+      kind = KIND_BYPASS;
+    end else if (!substream_ok) begin
+      kind = KIND_DROP_TAG;
+    end else if (power_off) begin
+      kind = KIND_DROP_POWER;
+    end else if (cont_pending && match) begin
+      kind = KIND_CONT;
+    end else if (state_bad) begin
+      kind = KIND_DROP_STATE;
+    end else begin
+      kind = KIND_OPEN;
+    end
+  end
+
+  // a window that isolation finds open, or whose successor vanished, is cut
+  assign cut_now = ((cont_pending || started) && power_off)
+                || (cont_pending && presented && !match);
+  assign cut_valid = cut_now;
+  assign abandon = cut_now;
+
+  assign backlog_total = {8'b0, buffer_count} + {7'b0, backlog} + {2'b0, eg_backlog};
+  assign throttle_ok = backlog_total <= 12'(BACKLOG_BAND);
+  // counted as if a beat arrived this cycle, to keep the port off this path
+  assign buffer_room = buffer_count <= 4'(BUFFER_DEPTH - 2);
+
+  // window start for an opening first beat, ahead of its admission
+  assign start_request = presented && !pending_decision && !cut_now && kind == KIND_OPEN
+                      && !started && open_ready[sub] && !window_open
+                      && !(command_pending && command_target == slot_now);
+  assign start_sub = sub;
+  assign start_slot = slot_now;
+  assign start_need = 14'(payload) + 14'd1;
+  assign start_close = long_tlp;
+
+  always_comb begin
+    admit = 1'b0;
+    if (presented && !pending_decision && !cut_now) begin
+      case (kind)
+        KIND_BYPASS: admit = throttle_ok && buffer_room;
+        KIND_CONT: admit = throttle_ok && buffer_room;
+        KIND_OPEN: admit = started && started_age >= 2'(START_LEAD) && throttle_ok && buffer_room;
+        default: admit = 1'b1;
+      endcase
+    end
+  end
+
+  assign add_valid = admit && kind == KIND_CONT;
+  assign add_need = 14'(payload);
+  assign add_close = long_tlp;
+
+  // the successor test of a short window member, valid once the view shows
+  // the beat after its end beat
+  assign successor_current = view_current;
+  assign successor_ok = presented && view_ide && substream_ok
+                     && view_stream == window_stream && view_substream == window_substream
+                     && cfg_active_set[sub] == window_set && cfg_stream_en[view_stream]
+                     && !power_off && window_count <= {1'b0, window_limit};
+
+  // ingress framing
+  assign accepting_drop = tl_sop ? accept_kind >= KIND_DROP_TAG : dropping;
+  assign next_in_packet = accepted ? !tl_eop : in_packet;
+  assign next_dropping = accepted ? accepting_drop : dropping;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tl_ready <= 1'b0;
+      in_packet <= 1'b0;
+      dropping <= 1'b0;
+      accept_kind <= KIND_BYPASS;
+      accept_set <= 1'b0;
+      accept_long <= 1'b0;
+    end else begin
+      in_packet <= next_in_packet;
+      dropping <= next_dropping;
+      if (next_in_packet) begin
+        tl_ready <= next_dropping || buffer_room;
+      end else begin
+        tl_ready <= admit;
+      end
+      if (admit) begin
+        accept_kind <= kind;
+        accept_set <= kind == KIND_CONT ? window_set : set_now;
+        accept_long <= long_tlp;
+      end
+    end
+  end
+
+  assign buffer_push = accepted && !accepting_drop;
+  assign buffer_entry = {accept_set,
+                         tl_substream,
+                         tl_stream,
+                         tl_data[29],
+                         accept_kind == KIND_CONT,
+                         accept_long,
+                         accept_kind == KIND_OPEN || accept_kind == KIND_CONT,
+                         tl_dw_en,
+                         tl_eop,
+                         tl_sop,
+                         tl_data};
+
+  assign drop_tag = accepted && tl_sop && accept_kind == KIND_DROP_TAG;
+  assign drop_power = accepted && tl_sop && accept_kind == KIND_DROP_POWER;
+  assign drop_state = accepted && tl_sop && accept_kind == KIND_DROP_STATE;
+
+  // window state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      started <= 1'b0;
+      started_age <= '0;
+      cont_pending <= 1'b0;
+      pending_decision <= 1'b0;
+      window_stream <= '0;
+      window_substream <= '0;
+      window_set <= 1'b0;
+      window_slot <= '0;
+      window_limit <= '0;
+      window_count <= '0;
+    end else begin
+      if (started_age != 2'd3) begin
+        started_age <= started_age + 2'd1;
+      end
+      if (start_request) begin
+        started <= 1'b1;
+        started_age <= 2'd1;
+        window_stream <= view_stream;
+        window_substream <= view_substream;
+        window_set <= set_now;
+        window_slot <= slot_now;
+        window_limit <= cfg_window_n[3*view_stream +: 3];
+        window_count <= 4'd1;
+      end
+      if (cut_now) begin
+        started <= 1'b0;
+        cont_pending <= 1'b0;
+      end else if (admit && kind == KIND_OPEN) begin
+        started <= 1'b0;
+      end else if (admit && kind == KIND_CONT) begin
+        cont_pending <= 1'b0;
+        window_count <= window_count + 4'd1;
+      end
+      if (admit && (kind == KIND_OPEN || kind == KIND_CONT) && !long_tlp) begin
+        pending_decision <= 1'b1;
+      end else if (decide_valid) begin
+        pending_decision <= 1'b0;
+        if (!decide_m && !power_off) begin
+          cont_pending <= 1'b1;
+        end
+      end
+    end
+  end
+
+endmodule

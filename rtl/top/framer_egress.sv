@@ -1,0 +1,256 @@
+module framer_egress #(
+  parameter int DEPTH = 8
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        iso_req,
+  input  logic        eng_on,
+  input  logic        queue_push,
+  input  logic [63:0] queue_data,
+  input  logic [1:0]  queue_dw_en,
+  input  logic        queue_sop,
+  input  logic        queue_eop,
+  input  logic        queue_ide,
+  input  logic        queue_hdr,
+  input  logic [1:0]  queue_mac,
+  input  logic        queue_abort,
+  input  logic        queue_tag,
+  input  logic [4:0]  queue_slot,
+  output logic        queue_ready,
+  output logic        tag_room,
+  output logic [4:0]  backlog,
+  input  logic        gh_tag_valid,
+  input  logic [95:0] gh_tag,
+  output logic        fo_valid,
+  input  logic        fo_ready,
+  output logic [63:0] fo_data,
+  output logic        fo_sop,
+  output logic        fo_eop,
+  output logic [1:0]  fo_dw_en,
+  output logic        fo_ide,
+  output logic        fo_abort,
+  output logic        fo_hdr,
+  output logic        cut_valid,
+  output logic [4:0]  cut_slot
+);
+
+  localparam int PW = $clog2(DEPTH);
+  localparam int EW = 64 + 2 + 1 + 1 + 1 + 1 + 2 + 1 + 1 + 5;
+
+  // beats after the hash port, waiting for the link
+  logic [EW-1:0] store [DEPTH];
+  logic [PW-1:0] read_pointer;
+  logic [PW-1:0] write_pointer;
+  logic [PW:0]   count;
+  logic [EW-1:0] head;
+  logic          pop;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+      write_pointer <= '0;
+      count <= '0;
+    end else begin
+      if (queue_push) begin
+        write_pointer <= write_pointer + 1'b1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 1'b1;
+      end
+      count <= count + (PW+1)'(queue_push) - (PW+1)'(pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      store[write_pointer] <= {queue_slot, queue_tag, queue_abort, queue_mac, queue_hdr, queue_ide,
+                               queue_eop, queue_sop, queue_dw_en, queue_data};
+    end
+  end
+
+  assign queue_ready = count < (PW+1)'(DEPTH);
+  assign head = store[read_pointer];
+
+  logic [63:0] head_data;
+  logic [1:0]  head_dw_en;
+  logic        head_sop;
+  logic        head_eop;
+  logic        head_ide;
+  logic        head_hdr;
+  logic [1:0]  head_mac;
+  logic        head_abort;
+  logic        head_tag;
+  logic [4:0]  head_slot;
+
+  assign head_data = head[63:0];
+  assign head_dw_en = head[65:64];
+  assign head_sop = head[66];
+  assign head_eop = head[67];
+  assign head_ide = head[68];
+  assign head_hdr = head[69];
+  assign head_mac = head[71:70];
+  assign head_abort = head[72];
+  assign head_tag = head[73];
+  assign head_slot = head[78:74];
+
+  // tags in window order; none is taken once isolation is requested
+  logic [95:0] tag_store [2];
+  logic [1:0]  tag_count;
+  logic        tag_push;
+  logic        tag_pop;
+  logic [1:0]  owed;
+  logic        owed_done;
+
+  assign tag_push = gh_tag_valid && !iso_req && eng_on;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_count <= '0;
+      tag_store[0] <= '0;
+      tag_store[1] <= '0;
+    end else if (!eng_on) begin
+      tag_count <= '0;
+    end else begin
+      if (tag_pop) begin
+        tag_store[0] <= tag_store[1];
+      end
+      if (tag_push) begin
+        if (tag_pop) begin
+          tag_store[tag_count == 2'd2 ? 1 : 0] <= gh_tag;
+        end else begin
+          tag_store[tag_count[0] ? 1 : 0] <= gh_tag;
+        end
+      end
+      tag_count <= tag_count + 2'(tag_push) - 2'(tag_pop);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      owed <= '0;
+    end else begin
+      owed <= owed + 2'(queue_push && queue_tag) - 2'(owed_done);
+    end
+  end
+
+  assign tag_room = owed != 2'd2;
+
+  // mac beats follow the beat that carries the pcrc
+  logic [1:0]  mac_left;
+  logic        mac_expected;
+  logic        mac_high;
+  logic        mac_abort;
+  logic        mac_tag;
+  logic [4:0]  mac_slot;
+  logic        load;
+  logic        tag_ready;
+  logic        need_tag;
+  logic        entry_abort;
+  logic        abort_choice;
+  logic        blocked;
+  logic [95:0] tag;
+
+  assign load = !fo_valid || fo_ready;
+  // a tag is used in the cycle it arrives, to save a cycle of mac latency
+  assign tag_ready = tag_count != 2'd0 || tag_push;
+  assign tag = tag_count != 2'd0 ? tag_store[0] : gh_tag;
+
+  // the first beat that carries a mac word picks the tag or the abort
+  always_comb begin
+    need_tag = 1'b0;
+    entry_abort = 1'b0;
+    if (mac_left == 2'd2) begin
+      need_tag = 1'b1;
+      entry_abort = mac_abort;
+    end else if (mac_left == 2'd0 && count != '0 && head_mac == 2'd1) begin
+      need_tag = 1'b1;
+      entry_abort = head_abort;
+    end
+  end
+
+  assign abort_choice = entry_abort || (iso_req && !tag_ready);
+  assign blocked = need_tag && !abort_choice && !tag_ready;
+  assign pop = load && mac_left == 2'd0 && count != '0 && !blocked;
+
+  logic        final_mac;
+  logic        mac_tag_now;
+  logic        mac_abort_now;
+
+  assign mac_tag_now = need_tag ? !abort_choice : mac_tag;
+  assign mac_abort_now = need_tag ? abort_choice : mac_abort;
+  assign final_mac = load && !blocked && (mac_left == 2'd1);
+  assign tag_pop = final_mac && mac_tag_now;
+  assign owed_done = final_mac && mac_expected;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fo_valid <= 1'b0;
+      fo_data <= '0;
+      fo_sop <= 1'b0;
+      fo_eop <= 1'b0;
+      fo_dw_en <= '0;
+      fo_ide <= 1'b0;
+      fo_abort <= 1'b0;
+      fo_hdr <= 1'b0;
+      mac_left <= '0;
+      mac_high <= 1'b0;
+      mac_abort <= 1'b0;
+      mac_tag <= 1'b0;
+      mac_slot <= '0;
+      mac_expected <= 1'b0;
+    end else if (load) begin
+      if (mac_left != 2'd0 && !blocked) begin
+        fo_valid <= 1'b1;
+        fo_sop <= 1'b0;
+        fo_ide <= 1'b0;
+        fo_hdr <= 1'b1;
+        mac_left <= mac_left - 2'd1;
+        mac_tag <= mac_tag_now;
+        mac_abort <= mac_abort_now;
+        if (mac_left == 2'd2) begin
+          fo_data <= mac_tag_now ? {tag[63:32], tag[95:64]} : 64'd0;
+          fo_dw_en <= 2'b11;
+          fo_eop <= 1'b0;
+          fo_abort <= 1'b0;
+        end else begin
+          if (mac_high) begin
+            fo_data <= mac_tag_now ? {32'd0, tag[31:0]} : 64'd0;
+            fo_dw_en <= 2'b01;
+          end else begin
+            fo_data <= mac_tag_now ? {tag[31:0], tag[63:32]} : 64'd0;
+            fo_dw_en <= 2'b11;
+          end
+          fo_eop <= 1'b1;
+          fo_abort <= mac_abort_now;
+        end
+      end else if (pop) begin
+        fo_valid <= 1'b1;
+        fo_sop <= head_sop;
+        fo_eop <= head_eop;
+        fo_dw_en <= head_dw_en;
+        fo_ide <= head_ide && head_sop;
+        fo_hdr <= head_hdr;
+        fo_abort <= head_eop && head_abort;
+        fo_data <= head_data;
+        if (head_mac == 2'd1) begin
+          fo_data <= {mac_tag_now ? tag[95:64] : 32'd0, head_data[31:0]};
+        end
+        mac_left <= head_mac;
+        mac_high <= head_mac == 2'd2;
+        mac_abort <= head_mac == 2'd1 ? abort_choice : head_abort;
+        mac_tag <= head_mac == 2'd1 ? !abort_choice : 1'b0;
+        mac_slot <= head_slot;
+        mac_expected <= head_tag;
+      end else begin
+        fo_valid <= 1'b0;
+      end
+    end
+  end
+
+  // an aborted ide packet cuts its window
+  assign cut_valid = (pop && head_ide && head_eop && head_abort) || (final_mac && mac_abort_now);
+  assign cut_slot = pop ? head_slot : mac_slot;
+
+  assign backlog = 5'(count) + 5'(fo_valid) + 5'(mac_left);
+
+endmodule

@@ -1,0 +1,188 @@
+module framer_keystream #(
+  parameter int DEPTH = 16,
+  parameter int TAKE_DELAY = 4
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        iso_req,
+  input  logic        eng_on,
+  input  logic        start_request,
+  input  logic [13:0] start_need,
+  input  logic        start_close,
+  input  logic        add_valid,
+  input  logic [13:0] add_need,
+  input  logic        add_close,
+  input  logic        close,
+  input  logic        abandon,
+  output logic        window_open,
+  output logic [1:0]  ks_take,
+  output logic        ks_end,
+  input  logic [63:0] ks_data,
+  input  logic [3:0]  ks_avail,
+  output logic [1:0]  available,
+  output logic [31:0] stream_first,
+  output logic [31:0] stream_second,
+  input  logic [1:0]  consume,
+  output logic        starved,
+  output logic        idle
+);
+
+  localparam int PW = $clog2(DEPTH);
+
+  logic [31:0]   store [DEPTH];
+  logic [PW-1:0] read_pointer;
+  logic [PW-1:0] write_pointer;
+  logic [PW:0]   stored;
+  logic [1:0]    taken_now;
+  logic [1:0]    taken_1;
+  logic [1:0]    taken_2;
+  logic [1:0]    start_age;
+  logic [13:0]   owed;
+  logic          closing;
+  logic          flush;
+  logic [5:0]    space;
+  logic [1:0]    take_count;
+  logic          take_allowed;
+  logic [31:0]   arriving [2];
+
+  assign flush = iso_req || !eng_on;
+
+  // takes of this cycle and the last are not yet in ks_avail; ks_avail shows
+  // a new window only three cycles after ks_start, and an earlier first take
+  // relies on the opening's first block being there by then
+  logic [2:0]  in_flight;
+  logic        credit_one;
+  logic        credit_two;
+  logic [13:0] remaining;
+
+  assign taken_now = {1'b0, ks_take[0]} + {1'b0, ks_take[1]};
+  assign in_flight = {1'b0, taken_now} + {1'b0, taken_1};
+  assign credit_one = start_age == 2'd3 ? {1'b0, ks_avail} > {2'b0, in_flight} : in_flight < 3'd2;
+  assign credit_two = start_age == 2'd3 ? {1'b0, ks_avail} > {2'b0, in_flight} + 5'd1 : in_flight == 3'd0;
+  assign space = 6'(DEPTH) - {{(5-PW){1'b0}}, stored} - {4'b0, taken_2} - {4'b0, taken_1} - {4'b0, taken_now};
+
+  // owed counts words not yet in a take register, so ks_avail stays off its update
+  assign remaining = owed - 14'(taken_now);
+
+  assign take_allowed = window_open && start_age >= 2'(TAKE_DELAY - 1) && !flush && !abandon;
+
+  always_comb begin
+    take_count = 2'd0;
+    if (take_allowed && remaining != 14'd0 && credit_one && space != 6'd0) begin
+      take_count = 2'd1;
+      if (remaining != 14'd1 && credit_two && space != 6'd1) begin
+        take_count = 2'd2;
+      end
+    end
+  end
+
+  logic [13:0] owed_next;
+
+  assign owed_next = owed + (add_valid ? add_need : 14'd0) - 14'(taken_now);
+
+  // window bookkeeping and takes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_open <= 1'b0;
+      start_age <= '0;
+      owed <= '0;
+      closing <= 1'b0;
+      ks_take <= '0;
+      ks_end <= 1'b0;
+      taken_1 <= '0;
+      taken_2 <= '0;
+    end else begin
+      taken_1 <= taken_now;
+      taken_2 <= taken_1;
+      ks_take <= take_count == 2'd2 ? 2'b11 : (take_count == 2'd1 ? 2'b01 : 2'b00);
+      ks_end <= 1'b0;
+      if (start_age != 2'd3) begin
+        start_age <= start_age + 2'd1;
+      end
+      if (start_request) begin
+        window_open <= 1'b1;
+        start_age <= '0;
+        owed <= start_need;
+        closing <= start_close;
+      end else if (window_open) begin
+        if (abandon || flush) begin
+          owed <= '0;
+          closing <= 1'b1;
+        end else begin
+          owed <= owed_next;
+          if (add_valid && add_close) begin
+            closing <= 1'b1;
+          end
+          if (close) begin
+            closing <= 1'b1;
+          end
+        end
+        if ((closing && remaining == 14'd0 && !add_valid) || abandon || flush) begin
+          window_open <= 1'b0;
+          ks_end <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // buffer with the arriving words forwarded
+  assign arriving[0] = ks_data[31:0];
+  assign arriving[1] = ks_data[63:32];
+  always_comb begin
+    if (flush) begin
+      available = 2'd0;
+    end else if (stored >= (PW+1)'(2)) begin
+      available = 2'd2;
+    end else if (stored == (PW+1)'(1)) begin
+      available = taken_2 != 2'd0 ? 2'd2 : 2'd1;
+    end else begin
+      available = taken_2;
+    end
+  end
+
+  always_comb begin
+    if (stored >= (PW+1)'(1)) begin
+      stream_first = store[read_pointer];
+    end else begin
+      stream_first = arriving[0];
+    end
+    if (stored >= (PW+1)'(2)) begin
+      stream_second = store[read_pointer + PW'(1)];
+    end else if (stored == (PW+1)'(1)) begin
+      stream_second = arriving[0];
+    end else begin
+      stream_second = arriving[1];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+      write_pointer <= '0;
+      stored <= '0;
+    end else if (flush) begin
+      read_pointer <= '0;
+      write_pointer <= '0;
+      stored <= '0;
+    end else begin
+      write_pointer <= write_pointer + PW'(taken_2);
+      read_pointer <= read_pointer + PW'(consume);
+      stored <= stored + (PW+1)'(taken_2) - (PW+1)'(consume);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!flush && taken_2 != 2'd0) begin
+      store[write_pointer] <= arriving[0];
+    end
+    if (!flush && taken_2 == 2'd2) begin
+      store[write_pointer + PW'(1)] <= arriving[1];
+    end
+  end
+
+  // nothing more can come for a word that is still wanted
+  assign starved = !window_open && taken_1 == 2'd0 && taken_2 == 2'd0 && ks_take == 2'b00;
+
+  assign idle = !window_open && !ks_end && ks_take == 2'b00 && taken_1 == 2'd0;
+
+endmodule

@@ -1,0 +1,443 @@
+module ide_framer #(
+  parameter int BACKLOG_BAND = 11,
+  parameter int START_LEAD = 1,
+  parameter int TAKE_DELAY = 4
+) (
+  input  logic         tx_clk,
+  input  logic         rst_n,
+
+  input  logic         tl_valid,
+  output logic         tl_ready,
+  input  logic [63:0]  tl_data,
+  input  logic         tl_sop,
+  input  logic         tl_eop,
+  input  logic [1:0]   tl_dw_en,
+  input  logic [1:0]   tl_stream,
+  input  logic [1:0]   tl_substream,
+  input  logic         tl_ide,
+
+  output logic         key_load,
+  output logic [4:0]   key_slot,
+  input  logic         key_busy,
+  output logic         ks_prep,
+  output logic         ks_start,
+  output logic [3:0]   ks_sub,
+  output logic [4:0]   ks_slot,
+  output logic [95:0]  ks_iv,
+  output logic [1:0]   ks_take,
+  output logic         ks_end,
+  input  logic [63:0]  ks_data,
+  input  logic [3:0]   ks_avail,
+  input  logic [11:0]  ks_open_ready,
+  output logic         gh_valid,
+  output logic [63:0]  gh_data,
+  output logic [1:0]   gh_dw_en,
+  output logic [1:0]   gh_ciph,
+  output logic         gh_tlp_end,
+  output logic         gh_win_end,
+  input  logic         gh_afull,
+  input  logic         gh_tag_valid,
+  input  logic [95:0]  gh_tag,
+  input  logic         eng_idle,
+
+  input  logic [3:0]   cfg_stream_en,
+  input  logic [11:0]  cfg_window_n,
+  input  logic [31:0]  cfg_stream_id,
+  input  logic [11:0]  cfg_active_set,
+  input  logic [127:0] cfg_fixed,
+  input  logic         kc_valid,
+  input  logic [4:0]   kc_slot,
+  input  logic         kc_continue,
+  output logic         kc_done,
+  output logic         kc_refused,
+  output logic [3:0]   kc_cause,
+  output logic [23:0]  st_key_valid,
+  output logic [23:0]  st_count_valid,
+  output logic         st_key_busy,
+  output logic [15:0]  st_drop_tag,
+  output logic [15:0]  st_drop_state,
+  output logic [15:0]  st_drop_power,
+  output logic         st_cut_event,
+  input  logic [4:0]   cnt_sel,
+  output logic [63:0]  cnt_value,
+
+  input  logic         iso_req,
+  input  logic         eng_on,
+  output logic         iso_ack,
+
+  output logic         fo_valid,
+  input  logic         fo_ready,
+  output logic [63:0]  fo_data,
+  output logic         fo_sop,
+  output logic         fo_eop,
+  output logic [1:0]   fo_dw_en,
+  output logic         fo_ide,
+  output logic         fo_abort,
+  output logic         fo_hdr,
+  input  logic [9:0]   eg_backlog
+);
+
+  localparam int BUFFER_DEPTH = 8;
+
+  // slot table and key command
+  logic [23:0] key_valid;
+  logic [23:0] count_valid;
+  logic [23:0] exhausted;
+  logic        load_done;
+  logic        window_open;
+  logic [4:0]  window_slot;
+  logic        start_request;
+  logic [3:0]  start_sub;
+  logic [4:0]  start_slot;
+  logic [13:0] start_need;
+  logic        start_close;
+  logic [23:0] cut_mask;
+  logic [4:0]  prep_slot;
+  logic        prep_candidate;
+  logic [95:0] start_iv;
+  logic [95:0] prep_iv;
+  logic        count_busy;
+  logic        command_pending;
+  logic [4:0]  command_target;
+
+  framer_slots u_slots (
+    .clk(tx_clk),
+    .rst_n(rst_n),
+    .cfg_fixed(cfg_fixed),
+    .kc_valid(kc_valid),
+    .kc_slot(kc_slot),
+    .kc_continue(kc_continue),
+    .kc_done(kc_done),
+    .kc_refused(kc_refused),
+    .kc_cause(kc_cause),
+    .key_load(key_load),
+    .key_slot(key_slot),
+    .key_busy(key_busy),
+    .eng_on(eng_on),
+    .iso_req(iso_req),
+    .window_open(window_open),
+    .window_slot(window_slot),
+    .start_valid(start_request),
+    .start_slot(start_slot),
+    .cut_mask(cut_mask),
+    .prep_slot(prep_slot),
+    .prep_valid(prep_candidate),
+    .start_iv(start_iv),
+    .prep_iv(prep_iv),
+    .key_valid(key_valid),
+    .count_valid(count_valid),
+    .exhausted(exhausted),
+    .load_active(st_key_busy),
+    .count_busy(count_busy),
+    .command_pending(command_pending),
+    .command_target(command_target),
+    .load_done(load_done),
+    .cnt_sel(cnt_sel),
+    .cnt_value(cnt_value)
+  );
+
+  assign st_key_valid = key_valid;
+  assign st_count_valid = count_valid;
+
+  // openings and window starts
+  logic [11:0] open_ready;
+
+  framer_prep u_prep (
+    .clk(tx_clk),
+    .rst_n(rst_n),
+    .cfg_active_set(cfg_active_set),
+    .key_valid(key_valid),
+    .count_valid(count_valid),
+    .exhausted(exhausted),
+    .eng_on(eng_on),
+    .iso_req(iso_req),
+    .load_done(load_done),
+    .load_slot(key_slot),
+    .start_request(start_request),
+    .start_sub(start_sub),
+    .start_slot(start_slot),
+    .count_busy(count_busy),
+    .prep_slot(prep_slot),
+    .prep_candidate(prep_candidate),
+    .start_iv(start_iv),
+    .prep_iv(prep_iv),
+    .ks_open_ready(ks_open_ready),
+    .open_ready(open_ready),
+    .ks_prep(ks_prep),
+    .ks_start(ks_start),
+    .ks_sub(ks_sub),
+    .ks_slot(ks_slot),
+    .ks_iv(ks_iv)
+  );
+
+  // ingress admission and window control
+  logic [3:0]   buffer_count;
+  logic [3:0]   buffer_present;
+  logic [76:0]  buffer_head;
+  logic [3:0]   buffer_ends;
+  logic         buffer_push;
+  logic [76:0]  buffer_entry;
+  logic         buffer_pop;
+  logic [4:0]   backlog;
+  logic         decide_valid;
+  logic         decide_m;
+  logic         add_valid;
+  logic [13:0]  add_need;
+  logic         add_close;
+  logic         abandon;
+  logic         successor_ok;
+  logic         successor_current;
+  logic         drop_tag;
+  logic         drop_state;
+  logic         drop_power;
+  logic         admit_cut;
+
+  framer_admit #(
+    .BACKLOG_BAND(BACKLOG_BAND),
+    .START_LEAD(START_LEAD),
+    .BUFFER_DEPTH(BUFFER_DEPTH)
+  ) u_admit (
+    .clk(tx_clk),
+    .rst_n(rst_n),
+    .tl_valid(tl_valid),
+    .tl_ready(tl_ready),
+    .tl_data(tl_data),
+    .tl_sop(tl_sop),
+    .tl_eop(tl_eop),
+    .tl_dw_en(tl_dw_en),
+    .tl_stream(tl_stream),
+    .tl_substream(tl_substream),
+    .tl_ide(tl_ide),
+    .cfg_stream_en(cfg_stream_en),
+    .cfg_window_n(cfg_window_n),
+    .cfg_active_set(cfg_active_set),
+    .key_valid(key_valid),
+    .count_valid(count_valid),
+    .exhausted(exhausted),
+    .eng_on(eng_on),
+    .iso_req(iso_req),
+    .open_ready(open_ready),
+    .command_pending(command_pending),
+    .command_target(command_target),
+    .window_open(window_open),
+    .buffer_count(buffer_count),
+    .backlog(backlog),
+    .eg_backlog(eg_backlog),
+    .decide_valid(decide_valid),
+    .decide_m(decide_m),
+    .buffer_push(buffer_push),
+    .buffer_entry(buffer_entry),
+    .start_request(start_request),
+    .start_sub(start_sub),
+    .start_slot(start_slot),
+    .start_need(start_need),
+    .start_close(start_close),
+    .add_valid(add_valid),
+    .add_need(add_need),
+    .add_close(add_close),
+    .abandon(abandon),
+    .successor_ok(successor_ok),
+    .successor_current(successor_current),
+    .drop_tag(drop_tag),
+    .drop_state(drop_state),
+    .drop_power(drop_power),
+    .cut_valid(admit_cut),
+    .window_slot(window_slot)
+  );
+
+  framer_drop_counter u_drop_tag (
+    .clk(tx_clk),
+    .rst_n(rst_n),
+    .increment(drop_tag),
+    .count(st_drop_tag)
+  );
+
+  framer_drop_counter u_drop_state (
+    .clk(tx_clk),
+    .rst_n(rst_n),
+    .increment(drop_state),
+    .count(st_drop_state)
+  );
+
+  framer_drop_counter u_drop_power (
+    .clk(tx_clk),
+    .rst_n(rst_n),
+    .increment(drop_power),
+    .count(st_drop_power)
+  );
+
+  framer_ingress #(
+    .DEPTH(BUFFER_DEPTH),
+    .WIDTH(77)
+  ) u_ingress (
+    .clk(tx_clk),
+    .rst_n(rst_n),
+    .push(buffer_push),
+    .push_entry(buffer_entry),
+    .pop(buffer_pop),
+    .count(buffer_count),
+    .present(buffer_present),
+    .head(buffer_head),
+    .end_flags(buffer_ends)
+  );
+
+  // keystream takes and buffer
+  logic [1:0]  available;
+  logic [31:0] stream_first;
+  logic [31:0] stream_second;
+  logic [1:0]  consume;
+  logic        starved;
+  logic        keystream_idle;
+
+  framer_keystream #(
+    .DEPTH(8),
+    .TAKE_DELAY(TAKE_DELAY)
+  ) u_keystream (
+    .clk(tx_clk),
+    .rst_n(rst_n),
+    .iso_req(iso_req),
+    .eng_on(eng_on),
+    .start_request(start_request),
+    .start_need(start_need),
+    .start_close(start_close),
+    .add_valid(add_valid),
+    .add_need(add_need),
+    .add_close(add_close),
+    .close(decide_valid && decide_m),
+    .abandon(abandon),
+    .window_open(window_open),
+    .ks_take(ks_take),
+    .ks_end(ks_end),
+    .ks_data(ks_data),
+    .ks_avail(ks_avail),
+    .available(available),
+    .stream_first(stream_first),
+    .stream_second(stream_second),
+    .consume(consume),
+    .starved(starved),
+    .idle(keystream_idle)
+  );
+
+  // prefix, lane shift, encryption and hash feed
+  logic        queue_ready;
+  logic        tag_room;
+  logic        queue_push;
+  logic [63:0] queue_data;
+  logic [1:0]  queue_dw_en;
+  logic        queue_sop;
+  logic        queue_eop;
+  logic        queue_ide;
+  logic        queue_hdr;
+  logic [1:0]  queue_mac;
+  logic        queue_abort;
+  logic        queue_tag;
+  logic [4:0]  queue_slot;
+
+  framer_format u_format (
+    .clk(tx_clk),
+    .rst_n(rst_n),
+    .head(buffer_head),
+    .present(buffer_present),
+    .end_flags(buffer_ends),
+    .buffer_pop(buffer_pop),
+    .iso_req(iso_req),
+    .successor_ok(successor_ok),
+    .successor_current(successor_current),
+    .decide_valid(decide_valid),
+    .decide_m(decide_m),
+    .cfg_stream_id(cfg_stream_id),
+    .available(available),
+    .stream_first(stream_first),
+    .stream_second(stream_second),
+    .starved(starved),
+    .consume(consume),
+    .gh_afull(gh_afull),
+    .gh_valid(gh_valid),
+    .gh_data(gh_data),
+    .gh_dw_en(gh_dw_en),
+    .gh_ciph(gh_ciph),
+    .gh_tlp_end(gh_tlp_end),
+    .gh_win_end(gh_win_end),
+    .queue_ready(queue_ready),
+    .tag_room(tag_room),
+    .queue_push(queue_push),
+    .queue_data(queue_data),
+    .queue_dw_en(queue_dw_en),
+    .queue_sop(queue_sop),
+    .queue_eop(queue_eop),
+    .queue_ide(queue_ide),
+    .queue_hdr(queue_hdr),
+    .queue_mac(queue_mac),
+    .queue_abort(queue_abort),
+    .queue_tag(queue_tag),
+    .queue_slot(queue_slot)
+  );
+
+  // backlog queue, mac insertion and egress stream
+  logic       egress_cut;
+  logic [4:0] egress_cut_slot;
+
+  framer_egress u_egress (
+    .clk(tx_clk),
+    .rst_n(rst_n),
+    .iso_req(iso_req),
+    .eng_on(eng_on),
+    .queue_push(queue_push),
+    .queue_data(queue_data),
+    .queue_dw_en(queue_dw_en),
+    .queue_sop(queue_sop),
+    .queue_eop(queue_eop),
+    .queue_ide(queue_ide),
+    .queue_hdr(queue_hdr),
+    .queue_mac(queue_mac),
+    .queue_abort(queue_abort),
+    .queue_tag(queue_tag),
+    .queue_slot(queue_slot),
+    .queue_ready(queue_ready),
+    .tag_room(tag_room),
+    .backlog(backlog),
+    .gh_tag_valid(gh_tag_valid),
+    .gh_tag(gh_tag),
+    .fo_valid(fo_valid),
+    .fo_ready(fo_ready),
+    .fo_data(fo_data),
+    .fo_sop(fo_sop),
+    .fo_eop(fo_eop),
+    .fo_dw_en(fo_dw_en),
+    .fo_ide(fo_ide),
+    .fo_abort(fo_abort),
+    .fo_hdr(fo_hdr),
+    .cut_valid(egress_cut),
+    .cut_slot(egress_cut_slot)
+  );
+
+  // windows cut by isolation, registered before they reach the slot table
+  always_ff @(posedge tx_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cut_mask <= '0;
+      st_cut_event <= 1'b0;
+    end else begin
+      cut_mask <= '0;
+      if (admit_cut) begin
+        cut_mask[window_slot] <= 1'b1;
+      end
+      if (egress_cut) begin
+        cut_mask[egress_cut_slot] <= 1'b1;
+      end
+      st_cut_event <= admit_cut || egress_cut;
+    end
+  end
+
+  framer_isolation u_isolation (
+    .clk(tx_clk),
+    .rst_n(rst_n),
+    .iso_req(iso_req),
+    .keystream_idle(keystream_idle),
+    .ks_prep(ks_prep),
+    .ks_start(ks_start),
+    .key_load(key_load),
+    .gh_valid(gh_valid),
+    .iso_ack(iso_ack)
+  );
+
+endmodule
