@@ -3,59 +3,72 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the requirements and the
 plan, each working concrete cases through it. R1 to R16 are the findings of that review, and C1
-to C6 are the cases of a second reading of the plan. Each fix is part of the specification, and
-each row names the run or check that covers it.
+to C6 are the cases of a second reading of the plan. Each fix is part of the specification, the
+outcome gives the state of the design as built, and each row names the run or check that covers
+it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 8 35 22
+   :widths: 5 27 8 32 10 18
 
    * - id
      - failing case
      - severity
      - fix or reason for none
+     - outcome
      - covered by
    * - R1
-     - One-TLP window of a 256-byte write needed 38 GHASH steps against 37 egress beats, 97% busy.
+     - One-TLP window of a 256-byte write needed 38 GHASH steps against 37 egress beats, 97%
+       busy.
      - serious
      - Last data block multiplied by H squared, lengths block times H from a narrow multiplier
        beside the digit multiplier. With GCM's padding (C1) the counts are 37 steps for a 4-DW
        header and 36 for a 3-DW header, equal to the egress beats.
-     - ``workload``, ``headers3``, model self-test against AES-GCM
+     - fixed
+     - ``workload``, ``headers3``, GHASH unit bench, model self-test against AES-GCM
    * - R2
      - One stream, N = 2, back-to-back 256-byte writes: the continuation block issued after the
        continue decision stalled ingress about 11 cycles per window.
      - serious
      - Superseded by R9. Long TLPs close their window, and the blocks of a window of short TLPs
        beyond its opening come from the ring in time.
+     - fixed
      - ``one_stream``
    * - R3
      - Back-to-back windows with egress ready: a throttle holding about ten beats put the last
        MAC beat 14 cycles after the last payload beat.
      - serious
-     - Backlog band derived from the latency chain as 8 beats. Only a TLP's first beat is held.
+     - Backlog band derived from the tag delay T as T + 4 beats, and only a TLP's first beat is
+       held. The latency is then 8 + T, so the target needs T of at most 4 and a band of 8. The
+       engine as first built has T above 4, and the band is 11.
+     - still open
      - ``latency`` (``mac_latency_max``), ``workload``
    * - R4
      - One-TLP window with one payload DW after idle: E_K(J0) made live put the MAC about 19
        cycles after the header.
      - serious
-     - E_K(J0) of each sub-stream's next window made ahead with its opening. The first beat of a
-       window is held until E_K(J0) is made and its keystream is at hand. A short last TLP still
-       takes 8 + s cycles (s its own digit steps), so one with s above 4 misses 12 cycles. Open.
+     - E_K(J0) of each sub-stream's next window made ahead with its opening, and a window's
+       first beat held until it is made. A short last TLP is hashed before its close decision
+       (speculative prefix), so its chain is that of a long TLP.
+     - fixed, latency open with R3
      - ``latency`` after idle, short and payload-free windows
    * - R5
-     - One stream, N = 1, back-to-back 256-byte writes: the next opening is written into the bank
-       that the current window reads, 32 accesses in about 21 cycles on one port.
+     - One stream, N = 1, back-to-back 256-byte writes: the next opening is written into the
+       bank that the current window reads, 32 accesses in about 21 cycles on one port.
      - serious
-     - Opening words not yet written are forwarded from the ring to the rotator.
+     - Opening words not yet written are forwarded from the ring to the rotator. One stream
+       with N = 1 then runs at about 91%, limited by the next E_K(J0), which is made after the
+       current window's live blocks. The target traffic alternates streams.
+     - fixed, limit listed
      - ``one_stream`` with N = 1, busy measured
    * - R6
      - ``pwr_iso_en`` rising at beat 12 of an IDE write: the clamps zeroed the keystream before
        the framer knew, so plaintext left on ``ll_data``.
      - serious
-     - ``pwr_iso_en`` synchronized. The framer stops taking keystream, sends the rest of the TLP
-       as zeros with ``ll_abort``, and only after ``iso_ack`` does the sequencer clamp, stop the
-       clock and reset the engine.
+     - ``pwr_iso_en`` synchronized. The framer stops taking keystream, sends the rest of the
+       TLP as zeros with ``ll_abort``, and only after ``iso_ack`` does the sequencer clamp,
+       stop the clock and reset the engine.
+     - fixed
      - ``isolation``, domain-off netlist simulation
    * - R7
      - ``tx_rst_n`` alone at count 5000, then a reload of the same key restarted the count and
@@ -63,108 +76,127 @@ each row names the run or check that covers it.
      - serious
      - count-valid, cleared by ``tx_rst_n``. A continuing load is refused while it is clear,
        and a new-key load sets the count to 1. Kept per slot (C2).
-     - ``resets``, ``keys``
+     - fixed
+     - ``resets``, ``keys``, protocol models
    * - R8
      - A new key loaded into the slot that carried the old key's last traffic: round-key
        registers saw no slot change and kept the old round keys.
      - serious
      - A key load clears every round-key register's slot tag and holds the slot's blocks until
        its expansion ends. A load into the slot of an open window is refused.
+     - fixed
      - ``keys`` (reload on the same slot, checked against the reference)
    * - R9
      - N = 4, a long TLP whose window closes at its end: its prefix had left without the M bit.
      - serious
      - The prefix carries M, decided before the prefix leaves. Long TLPs close their window,
        short TLPs are decided one cycle after their end beat.
-     - ``latency`` (receiver checks M and MAC position), ``vectors``
+     - fixed
+     - ``latency`` (receiver checks M and MAC position), ``vectors``, protocol models
    * - R10
-     - Scan shift with ``test_mode`` high: sequencer flops on a chain pulsed the engine reset and
-       the clamps, clearing the engine chains.
+     - Scan shift with ``test_mode`` high: sequencer flops on a chain pulsed the engine reset
+       and the clamps, clearing the engine chains.
      - serious
-     - In test mode the engine reset follows ``tx_rst_n`` through the synchronizer's test bypass
-       and the clamp enable is ``pwr_iso_en`` alone.
+     - In test mode the engine reset follows ``tx_rst_n`` through the synchronizer's test
+       bypass and the clamp enable is ``pwr_iso_en`` alone.
+     - fixed
      - scan shift simulation, every chain, ``pwr_good`` low
    * - R11
      - Payload queue drain at the slow corner left about 0.5 ns for any mux or wire after the
        SRAM, and the opening read needed about 2.7 ns after 5.5 ns.
      - serious
-     - Every SRAM output registered beside its macro, reads issued two cycles early, SRAM inputs
-       repaired for hold.
+     - Every SRAM output registered beside its macro, reads issued two cycles early, SRAM
+       inputs repaired for hold.
+     - fixed
      - placed timing at the slow corner, then sign-off timing
    * - R12
-     - The queue SRAMs side by side need about 1.60 mm, and east of a central register port only
-       1.40 mm remained.
+     - The queue SRAMs side by side need about 1.60 mm, and east of a central register port
+       only 1.40 mm remained.
      - serious
-     - Register port, sequencer and scan pins in the west half, queues from about x = 1.18 mm to
-       the east edge.
+     - Register port, sequencer and scan pins in the west half, queues in the east half.
+     - fixed
      - floorplan check script, layout picture
    * - R13
      - 7 round units of 11,000 cells and GHASH of 15,000 left nothing for the rest: about
        112,000 cells at R = 7.
      - serious
      - Budget per unit, S-box and multiplier structure chosen on timing, R set by the first
-       synthesis count. Below R = 7 the throughput target is restated for that R.
+       synthesis count. Both levels came out over the plan (specification, Cells). R stays 7
+       for the throughput target. The top exceeds its plan and its size check.
+     - still open
      - first synthesis count per unit, recorded with the runs
    * - R14
      - ``tx_rst_n`` cut a bypass TLP at beat 10 on egress, and the link layer joined the two
        pieces.
      - minor
      - ``tx_rst_n`` must also reset the link layer's transmit side (integration rule).
+     - integration rule
      - ``resets`` (egress after reset starts with a whole TLP)
    * - R15
      - IDE TLP with sub-stream code 3 on stream 3 indexed bank 12 and overwrote H.
      - minor
      - Dropped at ingress and counted in DROP_TAG.
+     - fixed
      - ``illegal``
    * - R16
      - Scan pins on the south edge would run 1.4 mm over the engine on TopMetal1.
      - minor
      - Scan pins on the north edge.
+     - fixed
      - floorplan check script (pin sides)
    * - C1
-     - A 256-byte write with a 4-DW header: the plan packed ciphertext straight behind the
-       5-DW header, so the MAC was not AES-GCM and a standard receiver rejects it. Later headers
-       in a window also followed ciphertext. The model shared the packing and was compared only
+     - A 256-byte write with a 4-DW header: the plan packed ciphertext straight behind the 5-DW
+       header, so the MAC was not AES-GCM and a standard receiver rejects it. Later headers in
+       a window also followed ciphertext. The model shared the packing and was compared only
        where both parts were multiples of 128 bits.
      - serious
      - A and C segments of each TLP zero-padded separately, lengths of the unpadded parts. The
        first block of a 5-DW A segment is multiplied by H squared so its zero digit is skipped,
        37 steps. The model is compared with AES-GCM for every length.
-     - model self-test, ``vectors``, ``workload``
+     - fixed
+     - model self-test, GHASH unit bench, ``vectors``, ``workload``, ``headers3``
    * - C2
      - One counter per sub-stream for both key sets: a new key loaded into the idle set reset
        the count under the live key, repeating IVs.
      - serious
      - Counter and count-valid per slot (24 of each). A load changes only its own slot.
-     - ``keys`` (load into the idle set under traffic), ``vectors``
+     - fixed
+     - ``keys`` (load into the idle set under traffic), ``vectors``, protocol models (idle-set
+       load)
    * - C3
      - An IDE TLP for a slot without a valid key entered the framer and either left under a
        meaningless key or blocked the pipeline.
      - serious
-     - Every key-valid flag clears at isolation and on ``tx_rst_n``. An IDE TLP whose active
-       slot has no valid key is dropped at its start and counted in DROP_STATE.
+     - Every key-valid flag clears when isolation is requested and on ``tx_rst_n``. An IDE TLP
+       that opens a window on a slot without a valid key is dropped at its start and counted in
+       DROP_STATE.
+     - fixed
      - ``illegal``, ``power_cycle``
    * - C4
      - Isolation cut window 40 and the counter advanced. The receiver, which discarded the
        nullified TLP, still expected 40, and a continuing load went on from 41.
      - serious
-     - A window cut or left open by isolation clears its slot's count-valid and sets POWER bit 2.
-       The continuing load is refused and a new key is needed at both ends.
-     - ``isolation``, ``power_cycle``
+     - A window cut or left open by isolation clears its slot's count-valid and sets POWER bit
+       2. The continuing load is refused and a new key is needed at both ends. The protocol
+       model also showed that the receiver still holds the cut window open, so every slot of
+       the stream whose count-valid is clear gets a new key before the stream sends again.
+     - fixed
+     - ``isolation``, ``power_cycle``, protocol models (cut window and the other key set)
    * - C5
      - FIXED written after the key load: the opening and E_K(J0) used the old field and later
        blocks the new one.
      - serious
      - FIXED latched per slot when its load is accepted. A later write takes effect at the next
        load.
-     - ``keys``, ``vectors``
+     - fixed
+     - ``keys`` (FIXED written after a load), ``vectors``
    * - C6
-     - N = 1, back-to-back one-DW writes on one sub-stream: each window needs a new prep of
-       9 blocks (18 cycles), and a throttle counting only backlog beats admitted a window whose
+     - N = 1, back-to-back one-DW writes on one sub-stream: each window needs a new prep of 9
+       blocks (18 cycles), and a throttle counting only backlog beats admitted a window whose
        E_K(J0) came too late for the 12-cycle MAC.
      - serious
-     - E_K(J0) made before the opening. A window's first beat is held until
-       ``ks_open_ready`` and until its keystream is at hand, and IDE first beats are also held
-       while GHASH owes more than 8 digit steps. Windows on one sub-stream then start about
-       every 20 cycles. The short last TLP limit of R4 applies.
+     - E_K(J0) made before the opening. A window's first beat is held until ``ks_open_ready``
+       (E_K(J0) and opening block 0 made) and until its ``ks_start`` is issued. The tag then
+       waits only for GHASH, whose delay is the open item of R3.
+     - fixed, latency open with R3
      - ``latency``, ``one_stream``

@@ -20,13 +20,15 @@ skew.
 Resets
 ------
 
-``tx_rst_n`` and ``reg_rst_n`` are active low and may be asserted asynchronously. Each must be
-held low for at least 80 ns (8 tx_clk and 4 reg_clk cycles). ``tx_rst_n`` must also reset the
-link layer's transmit side, because a tx_clk reset cuts any TLP on egress with no end beat and
-the link layer would otherwise join its pieces to the next TLP. After ``tx_rst_n`` the registers
-hold their reset values, every stream is disabled, and every key-valid and count-valid flag is
-clear, so firmware configures the streams again and loads new keys. ``reg_rst_n`` alone only
-abandons the register access in flight.
+``tx_rst_n`` and ``reg_rst_n`` are active low and may be asserted asynchronously. Each must be held
+low for at least 80 ns (8 tx_clk and 4 reg_clk cycles), with both clocks running. This is more than
+either domain needs alone, because it also covers the other domain's side of the register
+handshake. ``tx_rst_n`` must also reset the link layer's transmit side, because a tx_clk reset cuts
+any TLP on egress with no end beat and the link layer would otherwise join its pieces to the next
+TLP. After ``tx_rst_n`` the registers hold their reset values, every stream is disabled, and every
+key-valid and count-valid flag is clear, so firmware configures the streams again and loads new
+keys. ``reg_rst_n`` alone only abandons the register access in flight. An abandoned write may have
+been executed once or not at all, so firmware repeats it, or reads the register back where it can.
 
 
 Power sequencing
@@ -43,7 +45,8 @@ and ``pwr_good`` is high. An IDE TLP that is in flight when isolation is request
 
 To power up, the switch closes and ``pwr_good`` rises with ``pwr_iso_en`` low. The sequencer
 starts the engine clock, releases the engine reset, releases the clamps and raises ``eng_on``,
-within about 12 tx_clk cycles. Firmware waits for POWER bit 0 to read 1, then reloads keys.
+about 10 tx_clk cycles after ``pwr_good``. Firmware waits for POWER bit 0 to read 1, then
+reloads keys. POWER bit 0 clears at power-down as soon as the clamps are set.
 
 Key rules for firmware
 ----------------------
@@ -59,9 +62,13 @@ count-valid flags are on VDD and survive a power cycle.
   ``tx_rst_n`` and after isolation cut a window of that slot or found one open. POWER bit 2 shows
   that a window was cut. The slot then needs a new key at both ends, because the receiver
   discarded the cut TLP and its count is out of step with the transmitter's.
-* A load into the slot of an open window is refused (cause 1). Keys are changed by loading the
-  idle key set of a sub-stream and switching STREAM_CTRL's active set, which takes effect at the
-  sub-stream's next window.
+* The receiver also still holds the cut window open, and only a new key closes it there. Before
+  a stream sends again after ``tx_rst_n`` or a cut, on either key set, firmware gives a new key
+  to every slot of the stream whose COUNT_VALID bit is clear. A stream that is still enabled is
+  disabled first, so that no TLP leaves on the other key set in between.
+* A load into the slot of an open window is refused (cause 1), until the window's last TLP has
+  been handed to egress. Keys are changed by loading the idle key set of a sub-stream and
+  switching STREAM_CTRL's active set, which takes effect at the sub-stream's next window.
 * FIXED must be written before the key load of the slots that use it. A later write takes effect
   at the next load.
 * Each KEY_CMD write starts a load. Firmware waits for KEY_STATUS busy to clear before the next

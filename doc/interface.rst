@@ -173,10 +173,14 @@ Ingress and egress
 
 Both streams use valid and ready. A beat is taken in a cycle where both are high, and the
 sender holds data and flags stable while valid is high and ready low. A TLP starts in lane 0 of
-its ``sop`` beat. ``tl_ready`` is low for a TLP's first beat while the throttle holds it, and for
-a later beat only while keystream or GHASH space is missing, which does not happen in the
-targeted traffic. The beats of a dropped TLP are taken at full rate. ``tl_ready`` is low while
-``tx_rst_n`` is asserted and in the two cycles of its synchronized release.
+its ``sop`` beat. A TLP's first beat, bypass or IDE, is taken no earlier than the second cycle
+after it is first presented, because its decode is registered while it waits. ``tl_ready`` is
+low for a first beat while the throttle holds it, and for a later beat only while keystream or
+GHASH space is missing or the egress queues are full, which does not happen in the targeted
+traffic with egress ready. The egress queues are full when their SRAMs are, or when they hold 32
+runs (beats of one queue within one TLP), which many short TLPs reach first. The beats of a
+dropped TLP are taken at full rate. ``tl_ready`` is low while ``tx_rst_n`` is asserted and in
+the two cycles of its synchronized release.
 
 On egress, ``ll_valid`` is low while ``tx_rst_n`` is asserted. Within a TLP ``ll_valid`` may be
 low while a MAC, keystream or GHASH space is awaited, so the link layer must accept gaps inside a
@@ -191,9 +195,10 @@ The master raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``
 them until ``cfg_ack``. ``cfg_ack`` is high for exactly one reg_clk cycle, with ``cfg_rdata``
 valid in that cycle. The master drops ``cfg_req`` in the cycle after ``cfg_ack`` and keeps it low
 for at least one cycle. Each access is carried to tx_clk by a four-phase request and acknowledge
-handshake with two-flop synchronizers and executed on the tx_clk register file, so ``cfg_ack``
-comes at most 10 reg_clk cycles after ``cfg_req`` rises, unless ``tx_rst_n`` holds it. Accesses are executed one at a time in the
-order issued. A write has taken effect in the tx_clk domain when ``cfg_ack`` is seen, and a read
+handshake with two-flop synchronizers and executed on the tx_clk register file. ``cfg_ack``
+comes about 6 reg_clk cycles after ``cfg_req`` rises and at most 10, unless ``tx_rst_n`` holds
+it. Accesses are executed one at a time in the order issued. A write has taken effect in the
+tx_clk domain when ``cfg_ack`` is seen, and a read
 returns the value of the register at one tx_clk edge between ``cfg_req`` and ``cfg_ack``.
 
 Register map
@@ -295,12 +300,15 @@ after ``tx_rst_n``.
      - 0
      - counter bits [63:32] of the selected slot
 
-A KEY_CMD write sets KEY_STATUS to exactly one of: busy (accepted, expansion running), refused
-with its cause, or, once the expansion ends, done. Busy clears and done sets in the cycle in which
-the slot's key-valid sets. A load abandoned by isolation clears busy and leaves done and refused
-clear. The drop checks, the refusal order and the counter rules are given in the specification.
-After ``tx_rst_n`` the POWER register reads 1 in bit 0 once the sequencer has powered the
-engine up again.
+A KEY_CMD write clears refused, done and the cause, and busy reads 1 until the command is answered.
+For an accepted command busy stays set until the slot's key-valid sets, and done sets in that
+cycle. A refused command sets refused and its cause. Busy then stays set only while an earlier load
+is still expanding, so a command refused with cause 4 shows refused and busy together, and done
+sets when that earlier load ends. A load abandoned by isolation clears busy and leaves done clear.
+The drop checks, the refusal order and the counter rules are given in the specification. POWER bit
+0 clears with the first power-down step, when the clamps are set, and sets after the clamps are
+released at power-up. After ``tx_rst_n`` it reads 1 once the sequencer has powered the engine up
+again.
 
 
 Ports of ide_engine
@@ -392,12 +400,13 @@ AND clamp. "In cycle t" means that the register driving the port holds the value
      - out
      - 4
      - DWs of the open window that may be taken, saturating at 15. In cycle t it accounts for
-       every ``ks_take`` up to t - 2 and for ``ks_start`` up to t - 3.
+       every ``ks_take`` up to t - 2 and for ``ks_start`` up to t - 3. When the window's opening
+       was prepared, it shows at least 4 two cycles after ``ks_start`` reaches the port.
    * - ``ks_open_ready``
      - out
      - 12
-     - per sub-stream: E_K(J0) of the latest prep is made. Reflects every ``ks_prep`` up to
-       t - 3.
+     - per sub-stream: E_K(J0) and opening block 0 of the latest prep are made. Reflects every
+       ``ks_prep`` up to t - 3.
    * - ``gh_valid``
      - in
      - 1
@@ -422,15 +431,29 @@ AND clamp. "In cycle t" means that the register driving the port holds the value
      - in
      - 1
      - the beat holds the window's last DW (its encrypted PCRC). Implies ``gh_tlp_end``.
+   * - ``gh_spec``
+     - in
+     - 1
+     - with ``gh_valid`` on a TLP's first GHASH beat: the prefix DW was sent with M and P clear
+       because the TLP's close decision is pending
+   * - ``gh_resolve``
+     - in
+     - 1
+     - one-cycle pulse, outside the FIFO: the decision of the oldest unresolved speculative TLP
+   * - ``gh_close``
+     - in
+     - 1
+     - with ``gh_resolve``: 1 if that TLP closes its window
    * - ``gh_afull``
      - out
      - 1
-     - the top must not raise ``gh_valid`` in a cycle in which it sees ``gh_afull``
+     - set while fewer than 8 of the 16 FIFO entries are free. The top must not raise
+       ``gh_valid`` in a cycle in which it sees ``gh_afull``.
    * - ``gh_tag_valid``
      - out
      - 1
-     - one-cycle pulse per window, in window order, at most 2 cycles after the digit step that
-       consumes the window's last DW
+     - one-cycle pulse per window, in window order, one cycle after the window's last digit
+       step
    * - ``gh_tag``
      - out
      - 96
@@ -440,12 +463,23 @@ AND clamp. "In cycle t" means that the register driving the port holds the value
      - 1
      - no key load, prep, window or tag in progress
 
-The top must keep these rules. A ``ks_start`` follows the ``ks_prep`` of the same slot and IV and
-waits until ``ks_open_ready[sub]`` is seen set. The first ``ks_take`` of a window comes 3 or more
-cycles after its ``ks_start``. Only one window is open at a time, so ``ks_end`` comes before the
-next ``ks_start``. Takes never exceed what ``ks_avail`` allows. A ``ks_prep`` for a sub-stream
-replaces any earlier one for it. After ``key_load`` the top issues the preps of the affected
-sub-streams again once the key is valid.
+The top must keep these rules:
+
+* A ``ks_start`` follows the ``ks_prep`` of the same slot and IV and waits until
+  ``ks_open_ready[sub]`` is seen set. A ``ks_start`` without a matching prep is served, but
+  every block of its window is made live.
+* The first ``ks_take`` and the first GHASH beat of a window come 3 or more cycles after its
+  ``ks_start``. Takes never exceed what ``ks_avail`` allows.
+* Only one window is open at a time, so ``ks_end`` comes before the next ``ks_start``.
+* A TLP's prefix and header DW0 reach ``gh_`` before the top needs keystream beyond the window's
+  opening and one further block, since the engine reads M and Length there to bound the
+  keystream that it makes.
+* A GHASH beat holds DWs of one TLP only.
+* ``gh_resolve`` for a speculative TLP comes before any GHASH beat of the next TLP, and at most
+  4 resolutions wait for their TLPs in the engine.
+* A ``ks_prep`` for a sub-stream replaces any earlier one for it. After ``key_load`` the top
+  issues the preps of the affected sub-streams again once the key is valid. A key load waits for
+  the prep blocks in flight to finish, and preps are held until its round keys are written.
 
 
 Requests that meet
@@ -460,28 +494,36 @@ Requests that meet
    * - key load and traffic on the same slot
      - A load into the slot of the open window is refused with cause 1, and the window goes on.
        With no window open on the slot, the load is accepted and the slot's key-valid clears.
-       IDE TLPs of that slot accepted before the load use the old key. Those whose first beat
-       is examined while the load runs are dropped and counted in DROP_STATE. Later ones use the
-       new key. When a KEY_CMD and the first beat of a TLP that would open a window on that slot
-       arrive in the same cycle, the order is free: either the window opens and the load is
-       refused with cause 1, or the load is accepted and the TLP is dropped.
+       A window is open from the cycle in which it opens until its last TLP is handed to
+       egress. IDE TLPs of that slot accepted before the load use the old key. Those whose first
+       beat is examined while the load runs are dropped and counted in DROP_STATE. Later ones
+       use the new key. A KEY_CMD is refused with cause 1 if a window on its slot has opened by
+       the cycle of its check, that cycle included. A window start on the slot waits while the
+       command is checked, and if the load is accepted that TLP is dropped (DROP_STATE).
    * - key load into the idle set while the other set is in use
      - Accepted. Only the idle slot's key, counter, count-valid and latched fixed field change.
        Windows on the active set go on with their own counter, and their egress is unchanged.
    * - key-set switch during a window
      - The open window keeps its key set to its end. The first TLP examined after the change
        opens a new window on the new set, so the TLP being decided closes the open one. When
-       the write and the decision fall in the same cycle, the order is free. A new set without
-       a valid key drops the sub-stream's IDE TLPs (DROP_STATE).
+       the write and the decision fall in the same cycle, the order is free. A TLP already
+       joined to the window is sent in it with the old set. A new set without a valid key drops
+       the sub-stream's IDE TLPs (DROP_STATE) from the next window on.
+   * - stream disabled during a window
+     - A TLP already joined to the window is sent in it. No further TLP joins, so the window
+       closes with the last TLP joined, and later IDE TLPs of the stream are dropped
+       (DROP_STATE).
    * - register access during a reset
      - During ``tx_rst_n`` an access is not acknowledged and waits. It is executed after the
        release on the reset register values, unless it had already completed before the reset,
        in which case its write is cleared by the reset. During ``reg_rst_n`` requests are
-       ignored and the access in flight is abandoned with no ``cfg_ack``. An access in the
-       first cycle after either reset is executed normally.
+       ignored and the access in flight is abandoned with no ``cfg_ack``. An abandoned write
+       has been executed on the tx_clk side once or not at all, and firmware must read back or
+       repeat it. The port returns to idle by itself. An access in the first cycle after either
+       reset is executed normally.
    * - KEY_CMD while a load is busy
-     - Refused with cause 4. The running load goes on and its slot's key-valid sets when it
-       ends.
+     - Refused with cause 4, and KEY_STATUS shows refused and busy together. The running load
+       goes on and its slot's key-valid sets when it ends.
    * - write to FIXED after a key load
      - The register changes at once, but slots already loaded keep their latched field. The
        new value takes effect at the next load, new or continuing, of a slot of that stream.
@@ -493,7 +535,7 @@ Requests that meet
    * - isolation with a window open and no TLP in flight
      - The window is left open. Count-valid of its slot clears and POWER bit 2 sets.
    * - isolation during a key load
-     - The load is abandoned, and every key-valid flag clears with the power-down.
+     - The load is abandoned, and every key-valid flag clears once ``iso_req`` is seen.
    * - KEY_CMD and isolation
      - A load whose KEY_CMD is executed after ``iso_req`` is seen is refused with cause 3.
        Earlier loads are abandoned as above.

@@ -181,6 +181,9 @@ lengths block costs no digit step. A window's first A segment of 5 DW takes its 
 times H squared, so its zero digit is skipped. A 256-byte write in a one-TLP window therefore
 takes 3 + 34 = 37 digit steps with a 4-DW header and 2 + 34 = 36 with a 3-DW header.
 
+GHASH reads its input from a FIFO of 16 beats, and a beat never holds DWs of two TLPs. The tag
+is registered one cycle after the window's last digit step.
+
 
 Windows
 -------
@@ -198,9 +201,13 @@ is set per stream. Only one window is open at a time in the block. A TLP closes 
   decided, as the first beat of an IDE TLP that would join the window.
 
 A TLP joins an open window when it has the window's stream and sub-stream, the sub-stream's
-active set equals the window's key set, and it passes the ingress drop checks other than the
-counter checks. A long TLP may join an open window as its last TLP. Window state is never left
-open with no TLP coming, because a TLP that cannot see its successor closes.
+active set equals the window's key set, its stream is enabled, and the engine is on with no
+isolation requested. A long TLP may join an open window as its last TLP. Window state is never
+left open with no TLP coming, because a TLP that cannot see its successor closes.
+
+A window stays open for new TLPs until its last TLP is handed to egress, which is when the
+framer issues ``ks_end``. Only then may the next window open, and key loads into the window's
+slot are refused until then.
 
 Look-ahead and the prefix decision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -216,7 +223,26 @@ taken.
 The key set of a window is the active set sampled when its first TLP is accepted. A change of
 STREAM_CTRL's active set while a window is open takes effect at the sub-stream's next window.
 The first TLP examined after the change no longer joins, so the open window closes with the TLP
-being decided.
+being decided. A TLP that was already joined keeps the window's key set.
+
+Speculative prefix
+~~~~~~~~~~~~~~~~~~
+
+A short TLP's close decision comes one cycle after its end beat, but GHASH does not wait for it. The
+framer sends the TLP to ``gh_`` as it arrives, with M and P clear in GHASH's copy of the prefix
+and ``gh_spec`` set on its first GHASH beat, and holds only the TLP's egress beats until the
+decision. It then pulses ``gh_resolve``, with ``gh_close`` set if the TLP closes its window,
+before any GHASH beat of the next TLP. The prefix on egress always carries the true M.
+
+When a speculative TLP turns out to close, its prefix block differs from the one hashed by the
+correction block D, which has only bits 23 (M) and 20 (P) of the block's first DW set (the
+coefficients of x^8 and x^11 in GCM's bit order). In Horner form the hash after c completed
+blocks of the TLP, counted from the prefix's block, changes by D times H^c. GHASH applies it as
+Y = Y XOR D*H^c for c = 0, 1 or 2 (D XORed into the block's input, D times H, or D times H
+squared, each a linear network of H or H squared), and does not complete a third block of a
+speculative TLP before its resolution has arrived. When a window's first A segment of 5 DW
+takes the H squared form, that segment counts as c = 2 once its steps are done. Resolutions
+wait in a queue of 4 in the engine and are matched to speculative TLPs in order.
 
 Ingress drops
 ~~~~~~~~~~~~~
@@ -248,7 +274,10 @@ below, and the first that applies counts it. Counters saturate at 16'hFFFF.
      - opening a window: slot count-valid clear, or slot counter all ones
      - DROP_STATE
 
-A TLP that joins an open window is not subject to check 5. Bypass TLPs are never dropped.
+Checks 2, 4 and 5 apply only to a TLP that opens a window. A TLP that the look-ahead has joined
+to an open window is sent in it, with the window's key set and count, even if firmware
+disables the stream or switches the key set before its first beat is taken. It is dropped only
+under check 3, which cuts the window. Bypass TLPs are never dropped.
 
 
 Keystream
@@ -259,30 +288,58 @@ u + 8, one round per unit per cycle, so one block leaves every two cycles after 
 rounds. For R from 4 to 7 a block passes ceil(14/R) times and the ring accepts one block every
 ceil(14/R) cycles. Round key 0 is added at the ring entry.
 
-Bank r (r = 0 to 14) holds round key r of slot s at rows 2s (bits [127:64]) and 2s + 1 (bits
-[63:0]). Each round has a 128-bit key register with a slot tag. It is loaded from its bank only
-when the slot of the block arriving at that round differs from the tag, and the read is issued
-early enough that a slot change costs no ring cycle. Rows 48 to 63 of banks 0 to 11 are the
-opening store of sub-stream ``sub`` = bank number (8 blocks, two rows each). Rows 48 to 63 of
-banks 12 to 14 hold, for each sub-stream, H of its latest prepared slot and E_K(J0) of its
-latest prepared window.
+Each bank is 64 rows of 64 bits, and a 128-bit value takes two rows, the high half first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - rows
+     - bank
+     - contents
+   * - 2s, 2s + 1
+     - r (0 to 14)
+     - round key r of slot s (0 to 23)
+   * - 48 + 2j, 49 + 2j
+     - s (0 to 11)
+     - opening block j (0 to 7) of sub-stream s
+   * - 48 + 4(s mod 4) to 51 + 4(s mod 4)
+     - 12 + floor(s / 4)
+     - H, then E_K(J0), of sub-stream s
+
+Each round has a 128-bit key register with a slot tag. It is loaded from its bank only when the
+slot of the block arriving at that round differs from the tag, and the read is issued early
+enough that a slot change costs no ring cycle. H is that of the sub-stream's latest prepared
+slot, and E_K(J0) and the opening are those of its latest prepared window.
 
 A prep (``ks_prep``) for a sub-stream makes, in this order, H of the slot if the stored H is not
-that slot's, then E_K(J0) of the IV, then the opening blocks 0 to 7. ``ks_open_ready[sub]`` sets
-when E_K(J0) is written. The scheduler serves, in priority order, blocks 8 and onward of the open
-window while its keystream buffer has room, then preps in arrival order. A newer prep for a
-sub-stream replaces an older one. The framer issues the prep for a sub-stream's next window as
-soon as that window's IV is known, which is when the current window on that sub-stream starts,
-or after a key load or a change of active set.
+that slot's, then E_K(J0) of the IV, then the opening blocks 0 to 7. Block 0 of every opening is
+also kept in registers. ``ks_open_ready[sub]`` sets when E_K(J0) and opening block 0 are made.
+The scheduler serves, in priority order, blocks 8 and onward of the open window while its
+keystream buffer has room, then preps in arrival order. A newer prep for a sub-stream replaces
+an older one. The framer issues the prep for a sub-stream's next window as soon as that window's
+IV is known, which is when the current window on that sub-stream starts, or after a key load or
+a change of active set.
 
-At ``ks_start`` the engine reads the opening of ``ks_sub`` if it was made for the same slot and
-IV, and otherwise makes every block live. Opening words not yet written when the window starts
-are forwarded from the ring. The engine loads H and E_K(J0) of the window into GHASH at
-``ks_start``. ``ks_end`` drops what is left of the window's keystream and the ring's blocks in
-flight for it.
+At ``ks_start`` the engine uses the opening of ``ks_sub`` if it was made for the same slot and
+IV. ``ks_avail`` then shows at least 4 DWs two cycles after ``ks_start`` reaches the port, from
+the registered block 0, so the first take may come 3 cycles after ``ks_start``. Opening words
+not yet written when the window starts are forwarded from the ring. A ``ks_start`` that matches
+no prep makes H, E_K(J0) and every block of the window live. The engine loads H and E_K(J0) of
+the window into GHASH at ``ks_start``. ``ks_end`` drops what is left of the window's keystream
+and the ring's blocks in flight for it.
 
-A key load clears every round-key register's slot tag and holds blocks of that slot until its
-expansion ends. It invalidates the stored H, E_K(J0) and openings made with that slot, whose
+The engine makes only the keystream that the window needs. It reads each TLP's prefix M bit and
+header Length as they pass its ``gh_`` input, and until these are known it makes the opening and
+one speculative block past it. The framer therefore sends a TLP's prefix and header DW0 to
+``gh_`` before it needs keystream beyond that. For a speculative prefix, ``gh_resolve`` and
+``gh_close`` give the engine the true M.
+
+A key load waits until the prep blocks in flight and the bank write queue have drained, then
+expands the key. Round key 14 is written about 53 cycles after the expansion starts. Preps are
+held until all 30 key words are written, while blocks of the open window keep running. The load
+clears every round-key register's slot tag and holds blocks of its slot until the expansion
+ends. It invalidates the stored H, E_K(J0) and openings made with that slot, whose
 ``ks_open_ready`` bits clear, and the framer prepares again once the key is valid.
 
 
@@ -293,100 +350,81 @@ The header queue (256x64) and the payload queue (512x64) are single-port SRAMs b
 While ``ll_ready`` holds, beats pass through two registers (the pass register and the ``ll_``
 output register) and the SRAMs are idle. When the link stalls, beats spill into the SRAMs.
 Prefix, header, PCRC and MAC beats (``fo_hdr`` set) go to the header queue, and ciphertext and
-bypass payload to the payload queue, with their order kept. Draining reads one beat per cycle from one SRAM, and
-while a queue drains its writer waits, so egress stays at full rate and ingress sees the stall.
+bypass payload to the payload queue, with their order kept. The queues keep a list of up to 32
+runs (a run is the beats of one queue within one TLP) to restore the order and flags on drain,
+so ``fo_ready`` also drops when 32 runs are stored, even with SRAM space left. Draining reads
+one beat per cycle from one SRAM, and while a queue drains its writer waits, so egress stays at
+full rate and ingress sees the stall.
 
-The framer throttles ingress by holding a TLP's first beat, never a later beat. The backlog B
-is the number of egress beats owed for TLPs whose first beat has been accepted and that have not
-yet left on ``ll_``. It counts every prefix, header, payload, PCRC and MAC beat that those TLPs
-will produce (a short TLP counts as closing until it is decided) and includes ``eg_backlog``.
-The framer holds a TLP's first beat in any of these cases:
+The framer decodes a TLP's first beat into a register while the beat waits on ``tl_``, so every
+first beat is held at least 2 cycles. Bypass-only traffic therefore loses 2 cycles per TLP. The
+framer throttles ingress by holding a TLP's first beat, never a later beat. The backlog B counts
+the beats in the framer's ingress buffer and in its queue behind the ``gh_`` port, the ``fo_``
+register, the MAC beats owed for windows in flight, and ``eg_backlog``. The framer holds a TLP's
+first beat in any of these cases:
 
-* B is above 8 beats, the band derived below,
-* the TLP is an IDE TLP and the GHASH digit steps owed for accepted TLPs, retired at one per
-  cycle, exceed 8,
+* B is above the backlog band of 11 beats derived below,
 * the TLP opens a window and ``ks_open_ready[sub]`` is clear,
-* the TLP opens a window and its keystream is not yet at hand. The framer issues ``ks_start``
-  while the first beat is held and takes it only when keystream for its first payload beat
-  will be at hand when that beat leaves the ingress register. With the engine's port latencies
-  this is 2 cycles after ``ks_start`` for a 4-DW header and 3 cycles for a 3-DW header.
+* the TLP opens a window and its ``ks_start`` has not yet been issued. The framer issues
+  ``ks_start`` while the first beat is held and accepts the beat one cycle later at the
+  earliest, so that the window's first take and its first GHASH beat come at least 3 cycles
+  after ``ks_start``.
 
-Later beats may wait only for keystream or GHASH space, which must not happen in the targeted
-traffic. The framer takes a window's last keystream DW (for the PCRC) no later than the cycle of
-the end beat, so that ``ks_end`` follows in the next cycle and the next window's ``ks_start`` can
-be issued as soon as its first beat is seen.
+Later beats may wait only for keystream or GHASH space (``gh_afull``), which must not happen in
+the targeted traffic. The framer takes a window's last keystream DW (for the PCRC) no later than
+the cycle of the end beat, so that ``ks_end`` follows in the next cycle and the next window's
+``ks_start`` can be issued as soon as its first beat is seen.
 
-The band is derived from the latency chain below. A TLP whose first beat is accepted in cycle a
-with backlog B has its egress beats on ``ll_`` from cycle a + B + 1 onward, one per cycle, as
-long as B is at least 3 (the pipeline's own depth to ``ll_``). Its last MAC beat then leaves at
-L = B + 1 + (E - I) cycles after its end beat, where E and I are its egress and ingress beats.
-A closing TLP grows by E - I = 3 beats when header and payload hold an even number of DWs and by
-2 when odd. The MAC's first beat must not reach the head of egress before the tag, so that
-egress never waits for it, and that needs B of at least 8 for growth 3 and at least 8 for growth
-2 (the tag comes one cycle earlier there). L of at most 12 needs B of at most 8 for growth 3 and
-at most 9 for growth 2. The band is therefore 8 beats. In the workload (back-to-back 256-byte
-writes, 4-DW headers) each TLP is accepted exactly when B falls to 8, 37 cycles apart, and
-egress is busy in every cycle.
+The backlog band must cover the tag delay T, the number of cycles from the beat with a window's
+last DW in the framer's ``gh_`` register to ``gh_tag_valid`` at the framer. Egress stays busy
+through a window's end only if about T + 4 beats are owed ahead of its MAC when that beat reaches
+the ``gh_`` register, so the band is T + 4. It is 11 beats for T = 7. A sweep of the band on the
+framer's bench at T = 7 showed 9 beats too small, with egress waiting for the MAC. The MAC waits
+behind the backlog, so the band also sets the latency of back-to-back windows, given below.
 
 
 MAC latency
 -----------
 
-Latency is counted from the cycle in which the window's last payload beat (the end beat of its
+Latency L is counted from the cycle in which the window's last payload beat (the end beat of its
 last TLP) is first presented on ``tl_`` to the cycle of the last MAC beat on ``ll_``, with egress
-always ready. The target is 12 cycles. The chain below counts every register for a window
-ending in a long TLP, here a 256-byte write with a 4-DW header, with nothing ahead beyond the
-band. These figures are to be confirmed by the testbench's ``latency`` run.
+always ready. The target is 12 cycles. The chain below is for a window that ends in a long TLP,
+here a 256-byte write with a 4-DW header, with B at the band. Its figures are to be confirmed
+by the testbench's ``latency`` run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 90
+   :widths: 62 38
 
-   * - cycle
-     - register holding the data
-   * - 0
-     - end beat on ``tl_``, accepted (later beats are never held)
-   * - 1
-     - framer ingress register (plaintext), with the beat's keystream at hand
-   * - 2
-     - framer output and GHASH feed registers (``fo_``, ``gh_``): egress beat with payload DWs
-       61 and 62, keystream XORed and lanes shifted on the way. CRC register holds the final CRC.
-   * - 3
-     - ``fo_`` and ``gh_``: egress beat with payload DW 63 and the encrypted PCRC
-       (``gh_win_end``)
-   * - 4
-     - engine ``gh_`` input register
-   * - 5
-     - GHASH FIFO head, digit step of payload DWs 62 and 63
-   * - 6
-     - digit step of the encrypted PCRC
-   * - 7
-     - digit step of the last block's zero digit (last block times H squared)
-   * - 8
-     - GHASH tag register, driving ``gh_tag`` and ``gh_tag_valid``
-   * - 9
-     - ``fo_``: beat with MAC DW0 and DW1
-   * - 10
-     - egress pass register
-   * - 11
-     - ``ll_``: MAC DW0 and DW1
-   * - 12
-     - ``ll_``: MAC DW2, the last MAC beat
+   * - step
+     - cycles after the end beat
+   * - end beat on ``tl_``, accepted (later beats are never held)
+     - 0
+   * - beat with payload DW 63 and the encrypted PCRC in ``fo_`` and ``gh_`` (``gh_win_end``)
+     - 3 + w
+   * - ``gh_tag_valid`` at the framer, used in the cycle it arrives
+     - 3 + w + T
+   * - beat with MAC DW0 and DW1 in ``fo_``
+     - 4 + w + T
+   * - same beat in the egress pass register
+     - 5 + w + T
+   * - same beat on ``ll_``
+     - 6 + w + T
+   * - MAC DW2, the last MAC beat, on ``ll_``
+     - 7 + w + T
 
-The chain binds each unit as follows. The framer presents the beat with a window's last DW to
-``gh_`` at most 3 cycles after the end beat. GHASH raises ``gh_tag_valid`` at most 2 cycles after
-the digit step that consumes the window's last DW, and at most 5 cycles after that DW's beat was
-at ``gh_``. The framer puts the MAC into ``fo_`` in the cycle after it sees ``gh_tag_valid``, and
-egress adds two registers. For every long last TLP the tag comes at most 8 cycles after the end
-beat and, with B at the band, L is at most 12.
+w is the number of cycles by which the framer's pipeline trails ingress, set by the delay of a
+window's first take after ``ks_start``. It is 1 for a delay of 3 cycles and 2 for a delay of 4. At
+w = 1, L = 8 + T, so the target needs T of at most 4, which leaves the engine its ``gh_`` input
+register, the digit step of the last digit, and the tag register. T of 4 also makes the band 8
+beats. The GHASH core as first built takes 7 cycles from the window's last input beat to
+``tag_valid`` when it is not behind, so T is above 4 and the target is not met yet. This is open.
 
-For a window that ends in a short TLP the chain starts at the prefix decision, one cycle after the
-end beat. The prefix reaches ``gh_`` at cycle 2, and GHASH then does that TLP's own s digit
-steps (its A and C segments) before the tag, so L = 8 + s. s is 4 for a 3-DW header with up to 3
-payload DWs, 5 for a first 4-DW header with up to 3 payload DWs, 6 for a 3-DW header with 4 or 5
-payload DWs, and up to 8 for a 4-DW header that is not the window's first. Only s = 4 meets 12
-cycles, so a short last TLP with s above 4 misses the target by s - 4 cycles. This is open and
-is reported by the ``latency`` run as ``mac_latency_max``.
+A window that ends in a short TLP follows the same chain because of the speculative prefix. The
+TLP's beats reach ``gh_`` as they arrive and its close decision comes one cycle after its end
+beat, before its PCRC DW is needed. ``gh_resolve`` therefore reaches GHASH before the TLP's third
+block can complete, GHASH does not stall, and L = 7 + w + T as for a long TLP. This is to be
+confirmed by the ``latency`` run.
 
 
 Counters and keys
@@ -419,10 +457,16 @@ refuses it.
      - a key load is in progress
    * - 4
      - 1
-     - a window is open on that slot
+     - a window is open on that slot, including one that opens in the cycle of the check, until
+       its last TLP is handed to egress (``ks_end``)
    * - 5
      - 2
      - continuing load while the slot's count-valid is clear
+
+The framer registers the command for one cycle before it checks it, so that the check sees
+every window start from registers, and a window start on the command's slot waits for it. The
+answer (``kc_done`` with ``kc_refused`` and ``kc_cause``) comes 2 cycles after ``kc_valid``.
+A refused command leaves a load in progress running.
 
 An accepted load latches FIXED[st] into the slot, clears the slot's key-valid, and sends the key
 to the engine. A new-key load (continue bit 0) sets the counter to 1 and count-valid to 1. A
@@ -435,6 +479,11 @@ open. The engine's power cycle clears every key-valid flag but keeps counters an
 so keys reloaded with a continuing load after a clean power cycle continue their counts. A
 continuing load is refused while count-valid is clear, so that no IV repeats under one key after
 a reset or a cut.
+
+A cut window stays open at the receiver, because the TLPs sent before the cut carried M = 0, and
+the transmitter can't close it. Before a stream sends again, on either key set, every slot of
+it whose count-valid is clear must get a new key at both ends, which also resets the receiver's
+window. A stream that the cut left enabled must be disabled first.
 
 
 Resets
@@ -460,7 +509,8 @@ sequencer.
        and waits for the release.
    * - ``reg_rst_n``
      - reg_clk side of the register port. The access in flight is abandoned with no
-       ``cfg_ack``. The tx_clk side and traffic are unchanged.
+       ``cfg_ack``. An abandoned write may already have taken effect on the tx_clk side, once or
+       not at all. Traffic is unchanged, and the handshake returns to idle by itself.
      - ``cfg_ack`` low, ``cfg_rdata`` 0, ``cfg_req`` ignored
    * - ``eng_rst_n``
      - every engine register. Bank contents stay but are unused until keys are reloaded.
@@ -481,7 +531,9 @@ acknowledge completed (1 more) before the tx_clk side samples the request again.
 ``reg_rst_n``, the reg_clk side needs its reset synchronizer and a flushed acknowledge
 synchronizer (4 reg_clk cycles). The tx_clk side needs 3 tx_clk cycles to see the request fall
 and drop its acknowledge, and this is taken as 8 so that the acknowledge is low before the reg_clk
-side samples it again.
+side samples it again. The logic of each domain alone needs only 2 cycles of its own clock
+(``tx_rst_n`` with tx_clk running), and the figures below are kept because they also cover the
+other domain's part of the handshake.
 
 .. list-table::
    :header-rows: 1
@@ -509,24 +561,41 @@ it to the framer as ``iso_req``. The framer then stops taking keystream. The res
 in flight, whose first beat was accepted, is sent with zeros in its payload, PCRC and MAC
 positions and ends with ``ll_abort``, unless its tag is already held, in which case it completes
 normally. Later IDE TLPs are dropped and counted in DROP_POWER. A window that is cut, or left
-open with no TLP to close it, clears its slot's count-valid and sets POWER bit 2. A key load in
-progress is abandoned, and its slot's key-valid stays clear. Bypass TLPs pass throughout. When
-no window is open and no keystream take is outstanding, the framer raises ``iso_ack``. The framer
-does not wait for ``gh_tag_valid`` after ``iso_req``. The sequencer then sets the clamps, closes
-the engine clock gate and asserts the engine reset, one step per cycle. With the last step it
-clears every key-valid flag and drops ``eng_on``.
+open with no TLP to close it, clears its slot's count-valid and sets POWER bit 2. Every key-valid
+flag clears once ``iso_req`` is seen, and a key load in progress is abandoned. Bypass TLPs pass
+throughout. When no window is open and no keystream take is outstanding, the framer raises
+``iso_ack``. The framer does not wait for ``gh_tag_valid`` after ``iso_req``. The sequencer then
+takes three steps, one per cycle: it sets the clamps and drops ``eng_on`` one cycle after
+``iso_ack``, stops the engine clock one cycle later, and asserts the engine reset one cycle after
+that.
 
 The minimum time from ``pwr_iso_en`` rising to the supply switching off is 24 tx_clk cycles
 (192 ns). The chain is at most 3 cycles of synchronizer, 1 for ``iso_req``, 4 for the framer to
 end the window and let its last takes return, 1 for ``iso_ack`` and 3 sequencer steps, 12 in all,
-and the figure doubles it. Firmware can also poll POWER bit 0, which reads 0 once the sequence
-is done.
+and the figure doubles it. Firmware can also poll POWER bit 0. It reads 0 from the clamp step
+on, and a register read takes longer than the two steps that remain.
 
-Power-up starts when the synchronized ``pwr_good`` is high with ``pwr_iso_en`` low. The
-sequencer opens the engine clock gate, releases the engine reset through its synchronizer two
-cycles later, releases the clamps four cycles after that, and raises ``eng_on``. The clamps are
-released last so that the top sees nothing from the engine before the engine has been clocked
-in reset. Firmware then reloads keys.
+Power-up starts when the synchronized ``pwr_good`` is high with ``pwr_iso_en`` low. The sequencer
+opens the engine clock gate, releases the engine reset through its synchronizer, releases the
+clamps, and raises ``eng_on``. The clamps are released after the reset so that the top sees
+nothing from the engine before the engine has been clocked in reset. Firmware then reloads keys.
+The steps were measured from ``pwr_good`` rising at the pin, in tx_clk cycles, the spread coming
+from the synchronizer:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - step
+     - tx_clk cycles after ``pwr_good``
+   * - engine clock running
+     - 3 to 4
+   * - engine reset released
+     - 6 to 7
+   * - clamps released
+     - 8 to 9
+   * - ``eng_on`` high
+     - 9 to 10
 
 Every engine output passes an AND clamp (enable high passes) in the top. The clamp enable is a
 sequencer flop on VDD that resets to clamped and holds its value without a clock. In test mode
@@ -689,56 +758,37 @@ Budgets
 Cells
 ~~~~~
 
-The aim is about 105,000 synthesized cells. The first synthesis counts each unit and sets R
-within 4 to 7 to come nearest the aim. If R falls below 7, the throughput target is restated
-for that R.
+The aim was about 105,000 synthesized cells, planned as about 92,000 in the engine and 13,000
+in the top at R = 7. The first synthesis of the full design counted each level flat as follows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 16 14 16 54
 
-   * - unit
-     - level
-     - cells
-   * - round units, 7 x 8,500
-     - engine
-     - 59,500
-   * - round-key registers and tags
-     - engine
-     - 3,500
-   * - GHASH (digit multiplier, squaring network, length multiplier, FIFO)
-     - engine
-     - 14,000
-   * - key expansion
-     - engine
-     - 2,500
-   * - rotator and keystream buffer
-     - engine
-     - 3,000
-   * - scheduler, opening store control, port registers
-     - engine
-     - 4,500
-   * - SRAM output registers and fanout buffers
-     - engine
-     - 5,000
-   * - slot table (counters, flags, latched fixed fields)
-     - top
-     - 5,000
-   * - framer datapath (ingress, XOR, shift, PCRC, MAC insertion)
-     - top
-     - 4,500
-   * - egress queues
-     - top
-     - 1,500
-   * - register port and key staging
-     - top
-     - 1,300
-   * - sequencer, clamps, synchronizers
-     - top
-     - 700
+   * - level
+     - plan
+     - first synthesis
+     - largest units
+   * - ``ide_engine``
+     - 92,000
+     - 135,295
+     - ring 56,439, GHASH 37,861, opening store 12,971, rotator 9,429, prep table 8,317
+   * - ``ide_tx`` (own logic)
+     - 13,000
+     - 40,441
+     - framer 30,268, egress queues 6,226, register file 2,060
    * - total
-     -
      - 105,000
+     - 175,736
+     -
+
+Both levels are over the plan. The engine stays within what the sign-off size check allows
+(187,500 cells), but the top exceeds both its plan and the 25,500 cells that the check allows
+for it. This is open. A large part of the
+framer is the slot table's 24 x (64 + 32) flip-flops (counters and latched fixed fields). R stays
+7 in spite of the count, because the throughput target (at least 99% egress busy) needs one
+keystream block every two cycles, which only R = 7 gives. At R = 5 or 6 the ring would bind at
+54 cycles per 256-byte window, and at R = 4 at 72. Counts of later runs are kept with the runs.
 
 Throughput
 ~~~~~~~~~~
@@ -752,7 +802,7 @@ Throughput
      - GHASH steps
      - ring cycles
      - egress beats
-     - egress busy
+     - egress busy bound
    * - 4-DW header
      - 34
      - 37
@@ -764,16 +814,21 @@ Throughput
      - 36
      - 36
      - 36
-     - 95%
+     - 95% (estimate)
 
 The ring cycles are 18 blocks at R = 7: blocks 8 to 16 of the window (65 DW need 17 blocks, of
 which the opening gave 8) and the next prep of that sub-stream (E_K(J0) and 8 opening blocks).
 H is made only after a key change. Egress binds at R = 7 with 4-DW headers, and the target is
-at least 99% busy. With 3-DW headers a TLP leaves only 2 spare ingress cycles, but the next
-window's first beat is seen one cycle after the end beat, ``ks_start`` follows a cycle later, and
-the first beat can be accepted only 3 cycles after ``ks_start``. TLPs are then accepted 38 cycles
-apart and egress is busy 36 of 38 cycles.
-Below R = 7 the ring binds at one block per ceil(14/R) cycles, 54 cycles per window at R = 4 to 6.
+at least 99% busy. With 3-DW headers a TLP leaves only 2 spare ingress cycles, which the
+first-beat decode hold uses up, so the wait from ``ks_start`` to the first take shows as
+egress idle cycles. The estimate is 36 busy cycles in 38, to be confirmed by the ``headers3``
+run.
+
+Measured with the engine at its ports, two streams alternating took 37.08 cycles per 37-beat
+window (99%). One stream back to back with N = 1 took about 39.5 cycles per 36-beat window
+(about 91%). This is a known limit: the scheduler makes the next window's E_K(J0) only after the
+current window's live blocks, so ``ks_open_ready`` for the same sub-stream comes late. These
+figures are to be confirmed by the testbench's ``workload`` and ``one_stream`` runs.
 
 Boundaries and SRAM paths
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -805,9 +860,8 @@ many random lengths against AES-256-GCM from the Python ``cryptography`` package
 multi-TLP window's keystream against AES in counter mode. It also writes the vector files that
 the testbench's ``vectors`` run reads.
 
-The window and counter protocol is model-checked in Murphi before its RTL, with a message model
-and a cycle-level model of the framer's window state. Each counterexample becomes a test case
-for the testbench.
+The window and counter protocol is model-checked in Murphi (see Protocol model below). Each
+counterexample becomes a test case for the testbench.
 
 The self-checking top-level testbench is written from this specification. It acts as a
 receiver, checking window legality, ciphertext, PCRC and MAC against its own reference, order,
@@ -850,6 +904,46 @@ simulator.
        each reset
    * - ``vectors``
      - the reference model's vectors, egress compared word for word
+
+Protocol model
+~~~~~~~~~~~~~~
+
+Two Murphi models, run with Rumur by ``make model`` outside CI, check the windows, invocation
+counters and key loads. The message model treats each TLP as one message and checks the protocol
+as the link partner sees it. The pipeline model steps the framer's window, counter and key state
+one tx_clk cycle at a time, with the look-ahead, the key command check, the prep bookkeeping and
+the isolation cut in the cycle in which the RTL makes them. Both contain a receiver that holds
+the key and expected count of each slot and the open window of each sub-stream, so a TLP that
+the receiver does not expect is an error. They check order, at most one MAC per window in its
+last TLP, no IV reused under one key, the receiver in step, and freedom from deadlock.
+
+The models use two sub-streams (the second with one key set and short TLPs only), N = 2 and a
+2-bit counter. They leave out bypass TLPs in the pipeline model, more sub-streams and streams,
+payload, PCRC, MAC and keystream values, egress spill and the backlog band (the throttle is a free
+input), engine timing (``ks_open_ready`` and the end of an expansion are free events), the
+register handshake and reg_clk reset, and the sub-stream code 3 drop. Both pass, with about
+6.6 and 2.9 million states, and each property was seen to fail once on a copy of the model with
+one rule broken. The sizes, results and the failing variants are given in Window and counter
+protocol models.
+
+The models settled these rules, each stated in its own section above and covered by a test case:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - rule
+     - section
+   * - after a tx reset or an isolation cut, every slot of the stream whose count-valid is clear
+       gets a new key at both ends before the stream sends again
+     - Counters and keys
+   * - drop checks other than power apply only to a TLP that opens a window
+     - Ingress drops
+   * - a window stays open for new TLPs until its last TLP is handed to egress (``ks_end``), and
+       key loads into its slot are refused until then
+     - Window rule, Counters and keys
+   * - a key command is refused when a window opens on its slot in the same cycle
+     - Counters and keys
 
 The flow adds these checks of its own.
 
