@@ -1,0 +1,113 @@
+LEVELS := ide_engine ide_tx
+STAGES := 1_floorplan 2_place 3_cts 4_route 5_final
+THREADS ?= 6
+ENGINE_VIEW_STAGE ?= 4_route
+export THREADS
+
+.SECONDEXPANSION:
+.SECONDARY:
+
+include tools/tools.mk
+-include formal/model.mk
+-include flow/check/checks.mk
+.DEFAULT_GOAL := all
+
+.PHONY: all synth layout place ci signoff early check views pictures model clean FORCE
+all: layout
+
+# sources
+RTL_LIB := $(sort $(wildcard rtl/lib/*.sv))
+RTL_ENGINE := $(sort $(wildcard rtl/engine/*.sv))
+RTL_TOP := $(sort $(wildcard rtl/top/*.sv))
+SOURCES_ide_engine := $(RTL_LIB) $(RTL_ENGINE)
+SOURCES_ide_tx := $(RTL_LIB) rtl/engine/ide_engine.sv $(RTL_TOP)
+CONSTRAINTS_ide_engine := $(sort $(wildcard flow/ide_engine/constraints/*.sdc))
+CONSTRAINTS_ide_tx := $(sort $(wildcard flow/ide_tx/constraints/*.sdc))
+FLOW_LIB := flow/lib/setup.tcl flow/lib/stage.tcl flow/lib/scan.tcl flow/lib/rc.tcl flow/lib/tracks.tcl
+
+# Each stage hangs on a stamp that holds the checksums of its inputs. The
+# stamp is rewritten only when a checksum changes, so a stage is redone only
+# when the content of its inputs changes, whatever their times.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+build/stamps/%.synth: FORCE tools/synth.tcl $$(SOURCES_$$*) $$(CONSTRAINTS_$$*)
+	$(stamp)
+
+
+STAGE_SCRIPT_1_floorplan := floorplan
+STAGE_SCRIPT_2_place := place
+STAGE_SCRIPT_3_cts := cts
+STAGE_SCRIPT_4_route := route
+STAGE_SCRIPT_5_final := final
+STAGE_INPUT_1_floorplan = build/synth/$(1)/synth.v flow/$(1)/grid.tcl $(if $(filter ide_tx,$(1)),build/layout/ide_engine/abstract/ide_engine.lef)
+STAGE_INPUT_2_place = build/layout/$(1)/1_floorplan.odb
+STAGE_INPUT_3_cts = build/layout/$(1)/2_place.odb
+STAGE_INPUT_4_route = build/layout/$(1)/3_cts.odb
+STAGE_INPUT_5_final = build/layout/$(1)/4_route.odb
+
+build/stamps/%.stage: FORCE flow/$$(*D)/$$(STAGE_SCRIPT_$$(*F)).tcl $$(call STAGE_INPUT_$$(*F),$$(*D)) $$(CONSTRAINTS_$$(*D)) $(FLOW_LIB)
+	$(stamp)
+
+build/stamps/ide_engine.abstract: FORCE flow/ide_engine/abstract.tcl build/layout/ide_engine/$(ENGINE_VIEW_STAGE).odb $(CONSTRAINTS_ide_engine) $(FLOW_LIB)
+	$(stamp)
+
+# targets by level and stage
+synth: $(foreach level,$(LEVELS),build/synth/$(level)/synth.v)
+counts: $(foreach level,$(LEVELS),build/synth/$(level)/counts/cells.csv)
+place: $(foreach level,$(LEVELS),build/layout/$(level)/2_place.odb)
+layout: $(foreach level,$(LEVELS),build/layout/$(level)/5_final.gds)
+views: build/layout/ide_engine/abstract/ide_engine.lef
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(level)-$(stage): build/layout/$(level)/$(stage).odb)))
+$(foreach level,$(LEVELS),$(eval $(level): build/layout/$(level)/5_final.odb))
+
+# pictures of each level's latest layout
+pictures:
+	for level in $(LEVELS); do \
+	  stage=$$(ls build/layout/$$level/*.def | sort | tail -n 1 | xargs basename | sed 's/\.def$$//'); \
+	  LEVEL=$$level STAGE=$$stage $(PICTURE) flow/lib/picture.tcl; \
+	done
+
+# checks
+# The floorplan check holds each placed level to the floorplan and scan
+# targets; it is also run once on a damaged copy, which it must reject.
+check: place
+	for level in $(LEVELS); do \
+	  LEVEL=$$level $(PICTURE) flow/check/floorplan.tcl || exit 1; \
+	done
+	LEVEL=ide_engine DAMAGE=tests/cases/floorplan_flipped_bank.tcl $(PICTURE) flow/check/floorplan.tcl > build/check_damaged.log 2>&1; \
+	  status=$$?; grep -q "FLOORPLAN FAIL" build/check_damaged.log && [ $$status -ne 0 ] || \
+	  { echo "the floorplan check passed a damaged floorplan"; exit 1; }
+
+early: place
+	signoff run signoff/ide_engine.toml --early build/layout/ide_engine/2_place.def
+	signoff run signoff/ide_tx.toml --early build/layout/ide_tx/2_place.def
+
+ci:
+	signoff run signoff/ide_engine.toml --only lock,design,bench
+	signoff run signoff/ide_tx.toml --only lock,design,bench
+	$(MAKE) layout -k || true
+	$(MAKE) place
+	$(MAKE) early
+	$(MAKE) check
+
+signoff:
+	rm -rf build/synth build/layout build/stamps
+	$(MAKE) layout
+	signoff run signoff/ide_engine.toml
+	signoff run signoff/ide_tx.toml
+	$(MAKE) own-checks
+
+# The protocol models bring their own rule for model in formal/model.mk.
+ifeq ($(wildcard formal/model.mk),)
+model:
+	@echo "formal/model.mk, which runs the protocol models, is missing"; exit 1
+endif
+
+clean:
+	rm -rf build/synth build/layout build/stamps build/signoff
+
+FORCE:

@@ -1,0 +1,117 @@
+set level ide_engine
+set macros {RM_IHPSG13_1P_64x64_c2_bm_bist}
+set blocks {}
+source flow/lib/setup.tcl
+source flow/lib/stage.tcl
+source flow/lib/scan.tcl
+
+read_verilog build/synth/ide_engine/synth.v
+link_design ide_engine
+source flow/lib/rc.tcl
+
+# outline
+# The engine spans the top's core below the always-on band, so its height
+# follows from its area and the top's aspect ratio of 1.6.
+set utilization 0.62
+set aspect 1.6
+set band 480.0
+set top_margin 20.0
+set gap 20.0
+set site_width 0.48
+set row_height 3.78
+set margin_x [expr {10 * $site_width}]
+set margin_y [expr {2 * $row_height}]
+set contents [instance_area]
+set core_area [expr {$contents / $utilization}]
+set height 100.0
+while {1} {
+  set width [expr {$aspect * ($height + $band + 2 * ($top_margin + $gap)) - 2 * ($top_margin + $gap)}]
+  if {($width - 2 * $margin_x) * ($height - 2 * $margin_y) >= $core_area} break
+  set height [expr {$height + $row_height}]
+}
+set sites [expr {int(ceil(($width - 2 * $margin_x) / $site_width))}]
+set rows [expr {int(ceil(($height - 2 * $margin_y) / $row_height))}]
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+puts [format "outline: contents %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" $contents $core_width $core_height $die_width $die_height]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+source flow/lib/tracks.tcl
+
+# round-key banks
+# Round unit u reads banks u+1 and u+8: the two face each other across its
+# channel, pins inward. Units 0 to 3 stack in the west column and units 4 to
+# 6 in the east one, with bank 0 on top of the east column facing south.
+# Banks of neighbouring pairs stand back to back. The columns stand clear of
+# the die's edges, so that each channel opens at both ends.
+set bank_width 784.48
+set bank_height 64.36
+set back_gap 10.08
+set column_inset 151.2
+set core_left $margin_x
+set core_right [expr {$margin_x + $core_width}]
+set core_bottom $margin_y
+set core_top [expr {$margin_y + $core_height}]
+set channel [expr {($core_height - 8 * $bank_height - 3 * $back_gap) / 4.0}]
+set pair_pitch [expr {2 * $bank_height + $channel + $back_gap}]
+set banks {}
+foreach inst [get_cells -filter "ref_name == RM_IHPSG13_1P_64x64_c2_bm_bist" *] {
+  regexp {\[([0-9]+)\]} [get_full_name $inst] -> index
+  dict set banks $index [get_full_name $inst]
+}
+for {set unit 0} {$unit < 7} {incr unit} {
+  set column [expr {$unit < 4 ? $core_left + $column_inset : $core_right - $column_inset - $bank_width}]
+  set lower [expr {$core_bottom + ($unit % 4) * $pair_pitch}]
+  set upper [expr {$lower + $bank_height + $channel}]
+  place_macro -macro_name [dict get $banks [expr {$unit + 8}]] -location [list $column $lower] -orientation MX
+  place_macro -macro_name [dict get $banks [expr {$unit + 1}]] -location [list $column $upper] -orientation R0
+}
+place_macro -macro_name [dict get $banks 0] -location [list [expr {$core_right - $column_inset - $bank_width}] [expr {$core_top - $bank_height}]] -orientation R0
+
+# keep cells out of the narrow gaps between banks that stand back to back
+set block [ord::get_db_block]
+set unit_dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach column [list [expr {$core_left + $column_inset}] [expr {$core_right - $column_inset - $bank_width}]] {
+  for {set pair 0} {$pair < 3} {incr pair} {
+    set bottom [expr {$core_bottom + $pair * $pair_pitch + 2 * $bank_height + $channel}]
+    odb::dbBlockage_create $block [expr {int($column * $unit_dbu)}] [expr {int($bottom * $unit_dbu)}] \
+      [expr {int(($column + $bank_width) * $unit_dbu)}] [expr {int(($bottom + $back_gap) * $unit_dbu)}]
+  }
+}
+
+# keep a strip along each bank's pin edge free of cells, so that the router
+# reaches the pins where a channel's nets crowd out of its mouth
+set pin_halo [expr {2 * $row_height}]
+foreach bank [dict values $banks] {
+  set inst [$block findInst $bank]
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MX"} {
+    odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + int($pin_halo * $unit_dbu)}]
+  } else {
+    odb::dbBlockage_create $block [$box xMin] [expr {[$box yMin] - int($pin_halo * $unit_dbu)}] [$box xMax] [$box yMin]
+  }
+}
+cut_rows -halo_width_x 2 -halo_width_y 2
+
+# pins
+# Every port faces the top's band, so all of them lie on the north edge,
+# between the bank columns where the engine's port registers sit.
+set pins_from [expr {$core_left + $column_inset + $bank_width + 20.0}]
+set pins_to [expr {$core_right - $column_inset - $bank_width - 20.0}]
+set_io_pin_constraint -pin_names [get_ports *] -region top:$pins_from-$pins_to
+place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
+
+# scan flops
+scan_swap {}
+
+# constraints, once the flops have their final cells
+read_sdc flow/ide_engine/constraints/func_on.sdc
+
+# power grid
+source flow/ide_engine/grid.tcl
+
+save_stage ide_engine 1_floorplan
+report_stage ide_engine 1_floorplan

@@ -1,0 +1,31 @@
+set level ide_engine
+set macros {RM_IHPSG13_1P_64x64_c2_bm_bist}
+set blocks {}
+source flow/lib/setup.tcl
+source flow/lib/stage.tcl
+source flow/lib/scan.tcl
+
+load_stage ide_engine 1_floorplan
+read_sdc flow/ide_engine/constraints/func_on.sdc
+source flow/lib/rc.tcl
+
+# first placement
+global_placement -timing_driven -density 0.70 -pad_left 1 -pad_right 1
+
+# scan chains by location, four on the engine's clock
+scan_stitch tx_clk {0 1 2 3}
+
+# port buffers, once the scan ports have their chains
+buffer_ports
+global_placement -incremental -timing_driven -density 0.70 -pad_left 1 -pad_right 1
+
+# repair and legalize
+estimate_parasitics -placement
+repair_design -cap_margin 10 -slew_margin 10
+repair_timing -setup -setup_margin 0.05
+detailed_placement
+optimize_mirroring
+check_placement
+
+save_stage ide_engine 2_place
+report_stage ide_engine 2_place

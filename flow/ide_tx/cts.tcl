@@ -1,0 +1,34 @@
+set level ide_tx
+set macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+set blocks {ide_engine}
+source flow/lib/setup.tcl
+source flow/lib/stage.tcl
+
+load_stage ide_tx 2_place
+read_sdc flow/ide_tx/constraints/func_on.sdc
+source flow/lib/rc.tcl
+
+# clock tree
+# The kit's fanout limit of 8 holds on clock nets too, so leaves take eight
+# sinks at most.
+clock_tree_synthesis -sink_clustering_size 8 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 -apply_ndr none
+set_propagated_clock [all_clocks]
+
+# port budgets now count from the tree's mean arrival
+set ::clock_tree_built 1
+read_sdc flow/ide_tx/constraints/func_on.sdc
+set_propagated_clock [all_clocks]
+
+# repair
+# Sign-off reads the slow corner with the extraction's maximum RC, about 11%
+# over the nominal wires that the flow estimates, so setup keeps a margin.
+estimate_parasitics -placement
+repair_design -cap_margin 10 -slew_margin 10
+repair_timing -setup -setup_margin 0.3
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement
+
+save_stage ide_tx 3_cts
+report_stage ide_tx 3_cts
+report_clock_skew > build/layout/ide_tx/reports/3_cts.skew.txt

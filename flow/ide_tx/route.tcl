@@ -1,0 +1,47 @@
+set level ide_tx
+set macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+set blocks {ide_engine}
+source flow/lib/setup.tcl
+source flow/lib/stage.tcl
+
+load_stage ide_tx 3_cts
+set ::clock_tree_built 1
+read_sdc flow/ide_tx/constraints/func_on.sdc
+set_propagated_clock [all_clocks]
+source flow/lib/rc.tcl
+
+# global route
+# Metal2 is crowded by the cells' pins, so it keeps the most room back.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -congestion_report_file build/layout/ide_tx/reports/4_route.congestion.rpt
+estimate_parasitics -global_routing
+repair_design -cap_margin 10 -slew_margin 10
+repair_timing -setup -setup_margin 0.3
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+repair_antennas sg13g2_antennanp
+
+# detailed route
+detailed_route -output_drc build/layout/ide_tx/reports/4_route.drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -droute_end_iter 30
+
+# repair on extracted wires
+# Long operand nets load their drivers more than the global route's
+# estimate, so slew, setup and hold are repaired once more on the routed
+# wires. The setup margin stands for sign-off's maximum RC at the slow corner.
+repair_routed_timing -setup_margin 0.4 -hold_margin 0.1 -extract_args "-ext_model_file $extraction_rules -exact" -design_args "-cap_margin 10 -slew_margin 10"
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement
+
+save_stage ide_tx 4_route
+
+# Extraction refuses a layout with shorts, so the routed figures then rest
+# on the global route's estimate and the shorts stand in the DRC report.
+if {[catch {extract_parasitics -ext_model_file $extraction_rules} message]} {
+  puts "extraction: $message"
+  estimate_parasitics -global_routing
+}
+report_stage ide_tx 4_route

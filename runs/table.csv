@@ -1,0 +1,25 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc_count,area_um2,note
+first-synthesis,ide_engine,synthesis,-0.691,-26.793,,,,2559949,"135,295 cells (13,626 registers); ideal clocks, wires by fanout"
+first-synthesis,ide_tx,synthesis,-1.766,-631.260,,,,883947,"40,441 cells (6,760 registers); engine as a black box"
+engine-channels,ide_engine,global route,,,,"14% of the die over capacity, up to 215%",,,"bank columns at the die's edges; global route stopped (GRT-0116)"
+engine-channels,ide_engine,placement,0.431,0.000,-0.259,,,2870177,"bank columns inset 151 um; slow corner, ideal clocks"
+engine-channels,ide_engine,clock tree,0.077,0.000,0.100,,,2904607,"slow corner, propagated clocks"
+engine-channels,ide_engine,global route,,,,"12% of the die over 115%, up to 144%",,,"global route completes"
+first-placement,ide_tx,placement,-0.901,-77.618,-0.529,,,5243245,"slow corner, ideal clocks; area includes the engine block"
+engine-views,ide_tx,clock tree,-5.654,-3178.353,-1.850,,,,"engine views from its placement: 11.7 ns insertion, tree 97 deep"
+engine-views,ide_tx,clock tree,-1.102,-126.787,0.100,,,,"engine views after its tree; slow corner"
+first-route,ide_tx,detailed route,-0.879,-66.530,0.078,0,0,5663843,"slow corner, extracted; engine views from its clock tree; area includes the engine block and fill"
+first-route,ide_engine,detailed route,,,,,235,,"7 rounds, 36 min; 123 shorts on Metal5, most at the mouths of the west column's channels"
+pin-halo,ide_engine,placement,-0.528,-1.044,-0.333,,,,"7.56 um strips at the banks' pin edges; two GHASH endpoints"
+pin-halo,ide_engine,clock tree,0.217,0.000,0.100,,,,"slew repair added after the tree"
+pin-halo,ide_engine,detailed route,-1.671,-25.639,-0.085,0,0,,"0 violations in 6 min; GHASH operand nets on inv_1 chains, before repair on extracted wires"
+pin-halo,ide_engine,detailed route,0.055,0.000,0.041,0,0,,"after repair on extracted wires; slow corner"
+integration,ide_engine,synthesis,-0.896,-60.360,,,,2679083,"142,158 cells (14,922 registers)"
+integration,ide_tx,synthesis,-0.653,-1.319,,,,830639,"35,009 cells (6,749 registers)"
+integration,ide_engine,placement,-1.215,-224.179,-0.239,,,3016220,"ring round counter to bank enables, 57 stages"
+integration,ide_engine,detailed route,0.055,0.000,0.101,0,0,,"routing session; a fresh session reads hold -0.513 at the banks' data inputs"
+integration,ide_tx,placement,0.404,0.000,-0.536,,,,"payload queue reads"
+integration,ide_tx,detailed route,0.964,0.000,0.108,0,0,,"routing session; a fresh session reads hold -0.349 at the header queue's inputs"
+signoff-margin,ide_engine,sign-off timing,-0.458,-16.150,0.107,,,,"before the margins; slow corner, maximum RC"
+signoff-margin,ide_engine,sign-off timing,0.087,0.000,0.080,,0,,"setup margin 0.4 ns on routed wires; slack passes in every mode and corner"
+signoff-margin,ide_tx,detailed route,0.841,0.000,0.110,0,0,,"flow's routing session"

@@ -1,0 +1,54 @@
+include = "signoff/ide_engine.limits.toml"
+design = "designs/ide_engine.json"
+
+[files]
+synth = "build/synth/ide_engine/synth.v"
+def = "build/layout/ide_engine/5_final.def"
+gds = "build/layout/ide_engine/5_final.gds"
+
+[[mode]]
+name = "func_on"
+sdc = ["flow/ide_engine/constraints/func_on.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["flow/ide_engine/constraints/scan_shift.sdc"]
+
+# port budgets
+# The top leaves the engine's side 3.0 ns of each 8 ns period in and out, and
+# in shift the scan ports 12 ns of the 40 ns period.
+[[timing.port]]
+name = "tx_clk"
+driver = "sg13g2_buf_8"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 12.0]
+output_ns = [0.0, 12.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# the queues of the top, whose bench tests the engine where it stands
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after the floorplan"
