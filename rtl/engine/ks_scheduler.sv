@@ -68,8 +68,10 @@ module ks_scheduler #(
   end
 
   // prep gates
-  logic prep_hazard;
-  logic prep_allowed;
+  logic       last_valid;
+  logic [4:0] last_slot;
+  logic       prep_hazard;
+  logic       prep_allowed;
 
   always_comb begin
     prep_hazard = 1'b0;
@@ -83,11 +85,17 @@ module ks_scheduler #(
     end
   end
 
+  // a prep that changes slot waits while a window's H and E_K(J0) are read, because its
+  // round-key reads would hold banks 12 to 14 and those reads would fall behind the window starts
+  logic prep_reload;
+
+  assign prep_reload  = !(last_valid && last_slot == prep_slot);
   assign prep_allowed = prep_valid
                       && !(hold_valid && prep_slot == hold_slot)
                       && !store_blocked
                       && (5'(queue_count) + store_in_flight < 5'(QUEUE_DEPTH))
-                      && !prep_hazard;
+                      && !prep_hazard
+                      && !(pair_hold != '0 && prep_reload);
 
   assign window_grant = slot_free && window_valid && !(hold_valid && window_slot == hold_slot);
   assign prep_grant   = slot_free && !window_grant && prep_allowed;
@@ -104,8 +112,6 @@ module ks_scheduler #(
   assign granted_iv   = window_grant ? window_iv : prep_iv;
 
   // round-key reload on every change of slot
-  logic       last_valid;
-  logic [4:0] last_slot;
   logic       reload;
 
   assign reload = granted && !(last_valid && last_slot == granted_slot);
