@@ -58,3 +58,26 @@ session reads +0.101 ns and +0.108 ns. The macros ask for 1.04 ns of hold at
 their data pins at the slow corner. Sign-off's own extraction read the
 engine's hold as +0.107 ns, so the routing session is right and the final
 stage's figure is not to be trusted; the cause was not found.
+
+Later engine RTL
+----------------
+
+A later engine RTL (144,296 cells) brought a new worst path, from GHASH's
+input FIFO read pointer through the FIFO's read mux and the digit selection
+into the multiplier's operand registers:
+
+.. code-block:: text
+
+   placement  -2.196  u_ghash.u_fifo.read_pointer[0] -> u_ghash.multiply_operand[63]   72 stages
+   placement  -2.057  u_ghash.u_fifo.read_pointer[0] -> u_ghash.multiply_operand[84]   73 stages
+   routed     -1.282  u_ghash.u_fifo.read_pointer[0] -> u_ghash.multiply_operand[84]   83 stages
+   routed     -1.257  u_ghash.u_fifo.read_pointer[0] -> u_ghash.u_lengths.mask[92]     77 stages
+
+The FIFO's output should be registered before the operand is chosen from it;
+no layout setting recovers 72 stages at 8 ns.
+
+The RTL after it (143,393 cells) reached -5.48 ns at placement on the same
+kind of path, now 99 stages into ``u_ghash.resolve_count`` and the lengths
+unit, and its netlist holds a combinational loop through ``u_ghash.step``
+(``take_block``, ``issue_take``, ``leave``, ``direct`` and ``current_valid``
+in ``ghash_core``), which fails the early sign-off's ``constrained`` check.

@@ -23,3 +23,7 @@ integration,ide_tx,detailed route,0.964,0.000,0.108,0,0,,"routing session; a fre
 signoff-margin,ide_engine,sign-off timing,-0.458,-16.150,0.107,,,,"before the margins; slow corner, maximum RC"
 signoff-margin,ide_engine,sign-off timing,0.087,0.000,0.080,,0,,"setup margin 0.4 ns on routed wires; slack passes in every mode and corner"
 signoff-margin,ide_tx,detailed route,0.841,0.000,0.110,0,0,,"flow's routing session"
+later-engine,ide_engine,placement,-2.196,-847.654,0.048,,,,"144,296 cells; GHASH FIFO read pointer to multiply operand, 72 stages"
+later-engine,ide_engine,detailed route,-1.282,-644.776,0.101,0,,,"same path, 83 stages"
+later-engine-2,ide_engine,placement,-5.476,-4470.260,-0.251,,,3020315,"143,393 cells; GHASH FIFO read pointer to resolve_count and lengths, 99 stages; combinational loops in ghash_core"
+later-engine-2,ide_tx,placement,0.407,0.000,-0.555,,,,"35,562 cells"

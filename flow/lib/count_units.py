@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Count the cells of a flat netlist by the unit (first instance level) that holds them."""
 import re
 import sys
 from collections import Counter

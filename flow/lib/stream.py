@@ -1,6 +1,4 @@
 # klayout -zz -rd level=LEVEL -rd blocks="..." -r flow/lib/stream.py
-# Streams a level's final DEF to GDS, with the layouts of its cells, macros
-# and hardened blocks put in place of their LEF views.
 import glob
 import os
 
@@ -23,6 +21,7 @@ lefdef.produce_cell_outlines = False
 layout = pya.Layout()
 layout.read(f"build/layout/{level}/5_final.def", options)
 
+# cells, macros and hardened blocks take their own layouts
 merge = pya.LoadLayoutOptions()
 merge.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
 cells = [os.path.join(kit, "sg13g2_stdcell", "gds", "sg13g2_stdcell.gds")]
