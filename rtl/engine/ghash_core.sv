@@ -3,6 +3,7 @@ module ghash_core (
   input  logic         rst_n,
   input  logic         win_load,
   input  logic [127:0] win_h,
+  input  logic         win_ekj0_load,
   input  logic [127:0] win_ekj0,
   input  logic         in_valid,
   input  logic [63:0]  in_data,
@@ -34,11 +35,35 @@ module ghash_core (
   assign head_h      = queue_h[queue_read];
   assign head_ekj0   = queue_ekj0[queue_read];
 
-  // a third window is not queued, since the engine loads at most one ahead
+  // a third window is not queued, since the engine loads at most one ahead.
+  // E_K(J0) may follow its H, into the newest entry, and only the last step
+  // of the window waits for it
+  logic [1:0] queue_ekj0_valid;
+  logic       head_ekj0_valid;
+  logic       ekj0_write;
+
+  assign head_ekj0_valid = queue_ekj0_valid[queue_read];
+  assign ekj0_write      = win_load ? queue_write : !queue_write;
+
   always_ff @(posedge clk) begin
     if (win_load && queue_count != 2'd2) begin
-      queue_h[queue_write]    <= win_h;
-      queue_ekj0[queue_write] <= win_ekj0[127:32];
+      queue_h[queue_write] <= win_h;
+    end
+    if (win_ekj0_load && (!win_load || queue_count != 2'd2)) begin
+      queue_ekj0[ekj0_write] <= win_ekj0[127:32];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_ekj0_valid <= '0;
+    end else begin
+      if (queue_pop) begin
+        queue_ekj0_valid[queue_read] <= 1'b0;
+      end
+      if (win_ekj0_load && (!win_load || queue_count != 2'd2)) begin
+        queue_ekj0_valid[ekj0_write] <= 1'b1;
+      end
     end
   end
 
@@ -197,8 +222,6 @@ module ghash_core (
   assign look_new   = join0 ? new1 : new0;
   assign look_window_end   = join0 ? window_end1 : window_end0;
 
-  assign closed = (merged_count != 3'd0) &&
-                  (merged_tlp_end || (look_valid && ((merged_count == 3'd4) || look_new)));
   assign leave  = closed && take_block;
 
   // DWs that start the next block in the same cycle
@@ -225,6 +248,95 @@ module ghash_core (
   assign two_blocks = window_fresh && (merged_count == 3'd4) && !merged_tlp_end &&
                       look_valid && !look_new && !look_window_end;
 
+  // C DWs still to come in this TLP, from the prefix M bit and the Length
+  // of header DW0; a speculative prefix shows M clear, which only undercounts
+  logic [1:0]  parse_index;
+  logic        parse_m;
+  logic [10:0] c_left;
+  logic [1:0]  parse_index_next;
+  logic        parse_m_next;
+  logic [10:0] c_left_next;
+  logic [31:0] taken_dw [2];
+  logic        taken_ciph [2];
+  logic        taken_end [2];
+
+  assign taken_dw[0]   = dw0;
+  assign taken_dw[1]   = dw1;
+  assign taken_ciph[0] = ciph0;
+  assign taken_ciph[1] = ciph1;
+  assign taken_end[0]  = tlp_end0;
+  assign taken_end[1]  = tlp_end1;
+
+  always_comb begin
+    parse_index_next = parse_index;
+    parse_m_next     = parse_m;
+    c_left_next      = c_left;
+    for (int lane = 0; lane < 2; lane++) begin
+      if (consumed > 2'(lane)) begin
+        if (taken_ciph[lane]) begin
+          c_left_next = c_left_next - 11'd1;
+        end else if (parse_index_next == 2'd0) begin
+          parse_m_next = taken_dw[lane][23];
+        end else if (parse_index_next == 2'd1) begin
+          c_left_next = (taken_dw[lane][30] ? ((taken_dw[lane][9:0] == 10'd0) ? 11'd1024 : 11'(taken_dw[lane][9:0]))
+                                            : 11'd0) + 11'(parse_m_next);
+        end
+        if (!taken_ciph[lane] && parse_index_next != 2'd2) begin
+          parse_index_next = parse_index_next + 2'd1;
+        end
+        if (taken_end[lane]) begin
+          parse_index_next = 2'd0;
+        end
+      end
+    end
+  end
+
+  // a block is stepped digit by digit while it is still being assembled, when
+  // the issue stage is empty and the block's flags are already certain: an A
+  // block is never a window's last, and a window's first block takes H squared
+  // when its header has 4 DWs; a C block needs its TLP to carry a further C DW
+  // after it. only A blocks take their low digit early, since a C block that
+  // turns out to end the window must still find Y unchanged
+  logic block_hi_done;
+  logic block_lo_done;
+  logic block_two;
+  logic block_ciph;
+  logic issue_valid;
+  logic ready_valid;
+  logic step;
+  logic spec_open;
+  logic assembling;
+  logic assembly_ready;
+  logic assembly_ciph;
+  logic assembly_two;
+
+  assign assembling    = !issue_valid && !ready_valid && !leave;
+  assign assembly_ciph = (block_count == 3'd0) ? ciph0 : block_ciph;
+  assign assembly_two  = window_fresh && merged_data[93];
+  assign assembly_ready = assembling && !second_due && !block_lo_done &&
+                          (assembly_ciph ? (!block_hi_done && (merged_count >= 3'd2) && !spec_open &&
+                                            (c_left_next >= 11'(5 - merged_count)))
+                                         : (block_hi_done ? (merged_count == 3'd4)
+                                                          : (merged_count >= 3'd2)));
+
+  // a full block leaves without waiting to see the DW after it, except a
+  // window's first block under a 4-DW header, which waits to learn that it
+  // takes H squared
+  assign closed = (merged_count != 3'd0) &&
+                  (merged_tlp_end || (look_valid && ((merged_count == 3'd4) || look_new)) ||
+                   ((merged_count == 3'd4) && (!window_fresh || (!assembly_ciph && !merged_data[93]))));
+
+  // early digits are stepped again if the block turns out to end the window
+  // or to differ from its first-block guess; only a header that disagrees with
+  // its TLP can cause that
+  logic mismatch;
+  logic hi_kept;
+  logic lo_kept;
+
+  assign mismatch = merged_window_end || (window_fresh && block_hi_done && block_two != two_blocks);
+  assign hi_kept  = block_hi_done && !mismatch;
+  assign lo_kept  = block_lo_done && !mismatch;
+
   always_ff @(posedge clk) begin
     if (leave) begin
       block_data <= {fill0 ? fill_dw : 32'h0, fill1 ? dw1 : 32'h0, 64'h0};
@@ -245,11 +357,36 @@ module ghash_core (
       segment_ciph <= 1'b0;
       window_fresh <= 1'b1;
       second_due   <= 1'b0;
+      parse_index  <= '0;
+      parse_m      <= 1'b0;
+      c_left       <= '0;
+      block_hi_done <= 1'b0;
+      block_lo_done <= 1'b0;
+      block_two    <= 1'b0;
+      block_ciph   <= 1'b0;
       a_count      <= '0;
       c_count      <= '0;
       a_length     <= '0;
       c_length     <= '0;
     end else begin
+      parse_index <= parse_index_next;
+      parse_m     <= parse_m_next;
+      c_left      <= c_left_next;
+
+      if (leave) begin
+        block_hi_done <= 1'b0;
+        block_lo_done <= 1'b0;
+      end else if (assembly_ready && step) begin
+        block_hi_done <= 1'b1;
+        block_lo_done <= block_hi_done;
+        block_two     <= assembly_two;
+      end
+      if (leave) begin
+        block_ciph <= join0 ? ciph1 : ciph0;
+      end else if (block_count == 3'd0) begin
+        block_ciph <= ciph0;
+      end
+
       if (leave) begin
         block_count  <= {1'b0, fill1, fill0 && !fill1};
         block_tlp_end    <= fill0 && fill_tlp_end;
@@ -294,7 +431,6 @@ module ghash_core (
   logic         leaving_short;
   logic [18:0]  leaving_a_length;
   logic [18:0]  leaving_c_length;
-  logic         ready_valid;
   logic [127:0] ready_data;
   logic         ready_first;
   logic         ready_two;
@@ -304,6 +440,7 @@ module ghash_core (
   logic         ready_start;
   logic         ready_spec;
   logic         ready_tlp_end;
+  logic         ready_hi_done;
   logic [18:0]  ready_a_length;
   logic [18:0]  ready_c_length;
   logic         issue_take;
@@ -327,6 +464,7 @@ module ghash_core (
       ready_start    <= merged_start;
       ready_spec     <= merged_spec;
       ready_tlp_end  <= merged_tlp_end;
+      ready_hi_done  <= hi_kept;
       ready_a_length <= leaving_a_length;
       ready_c_length <= leaving_c_length;
     end
@@ -344,7 +482,6 @@ module ghash_core (
 
   // digit issue, one digit a cycle
   logic [127:0] issue_data;
-  logic         issue_valid;
   logic         issue_low;
   logic         issue_first;
   logic         issue_two;
@@ -356,7 +493,6 @@ module ghash_core (
   logic         issue_tlp_end;
   logic [18:0]  issue_a_length;
   logic [18:0]  issue_c_length;
-  logic         step;
   logic         skip;
   logic         block_done;
   logic [127:0] h_squared;
@@ -364,18 +500,47 @@ module ghash_core (
   logic [127:0] base_shifted;
   logic         spec_hold;
 
-  assign step       = issue_valid && queue_valid && !spec_hold;
-  assign skip       = issue_second && issue_short;
-  assign block_done = step && (issue_low || skip);
-  assign issue_take = !issue_valid || block_done;
-  assign queue_pop  = block_done && issue_last;
+  // a block that leaves into an empty issue stage is stepped in the same cycle
+  logic         direct;
+  logic         current_valid;
+  logic [127:0] current_data;
+  logic         current_low;
+  logic         current_first;
+  logic         current_two;
+  logic         current_second;
+  logic         current_last;
+  logic         current_short;
+  logic         current_start;
+  logic         current_spec;
+  logic         current_tlp_end;
+  logic [18:0]  current_a_length;
+
+  assign direct           = !issue_valid && !ready_valid && leave;
+  assign current_valid    = issue_valid || (direct && !lo_kept) || assembly_ready;
+  assign current_data     = issue_valid ? issue_data : merged_data;
+  assign current_low      = issue_valid ? issue_low : direct ? hi_kept : block_hi_done;
+  assign current_first    = issue_valid ? issue_first : window_fresh;
+  assign current_two      = issue_valid ? issue_two : direct ? two_blocks : assembly_two;
+  assign current_second   = issue_valid ? issue_second : second_due;
+  assign current_last     = issue_valid ? issue_last : direct && merged_window_end;
+  assign current_short    = issue_valid ? issue_short : leaving_short;
+  assign current_start    = issue_valid ? issue_start : merged_start;
+  assign current_spec     = issue_valid ? issue_spec : merged_spec;
+  assign current_tlp_end  = issue_valid ? issue_tlp_end : merged_tlp_end;
+  assign current_a_length = issue_valid ? issue_a_length : leaving_a_length;
+
+  assign step       = current_valid && queue_valid && !spec_hold &&
+                      !(current_last && current_low && !head_ekj0_valid);
+  assign skip       = current_second && current_short;
+  assign block_done = step && (current_low || skip);
+  assign queue_pop  = block_done && current_last;
 
   ghash_square u_square (
     .value  (head_h),
     .result (h_squared)
   );
 
-  assign base = (issue_two || issue_last) ? h_squared : head_h;
+  assign base = (current_two || current_last) ? h_squared : head_h;
 
   ghash_times_power #(.POWER(64)) u_beta (
     .value  (base),
@@ -416,7 +581,6 @@ module ghash_core (
   end
 
   // speculative TLP at issue
-  logic       spec_open;
   logic [1:0] spec_index;
   logic       spec_ended;
   logic       spec_waiting;
@@ -434,13 +598,36 @@ module ghash_core (
   // decision. the short block after the H-squared block skips its low digit,
   // so it never takes the fold and the block after it takes D*H^2 instead.
   assign spec_waiting = spec_open && spec_ended;
-  assign spec_own     = issue_start ? issue_spec : spec_open;
-  assign spec_power   = issue_start ? 2'd0 : spec_index;
+  assign spec_own     = current_start ? current_spec : spec_open;
+  assign spec_power   = current_start ? 2'd0 : spec_index;
   assign spec_settle  = spec_own && !spec_waiting && !skip && resolve_ready;
-  assign spec_hold    = issue_valid && !issue_low &&
+  assign spec_hold    = current_valid && !current_low &&
                         (spec_waiting ||
-                         (spec_own && !resolve_ready && (spec_power == 2'd2 || issue_last)));
-  assign first_step   = step && !issue_low;
+                         (spec_own && !resolve_ready && (spec_power == 2'd2 || current_last)));
+  // a block whose early digits are stepped again keeps the speculation
+  // bookkeeping and the fold of its first, early step
+  logic       redo;
+  logic       block_fold;
+  logic [1:0] block_fold_power;
+
+  assign redo         = direct && block_hi_done && mismatch;
+  assign first_step   = step && !current_low && !redo;
+
+  // the issue register's own completion, kept apart from the block under
+  // assembly so that a block's leave never depends on its own early step
+  logic issue_own;
+  logic issue_power_two;
+  logic issue_hold;
+  logic issue_done;
+
+  assign issue_own       = issue_start ? issue_spec : spec_open;
+  assign issue_power_two = !issue_start && spec_index == 2'd2;
+  assign issue_hold      = !issue_low &&
+                           (spec_waiting || (issue_own && !resolve_ready && (issue_power_two || issue_last)));
+  assign issue_done      = issue_valid && queue_valid && !issue_hold &&
+                           !(issue_last && issue_low && !head_ekj0_valid) &&
+                           (issue_low || (issue_second && issue_short));
+  assign issue_take      = !issue_valid || issue_done;
   assign fold_high    = spec_settle && resolve_head;
   assign resolve_take = (first_step && spec_settle) || (spec_waiting && resolve_ready);
 
@@ -451,6 +638,8 @@ module ghash_core (
       spec_ended       <= 1'b0;
       issue_fold       <= 1'b0;
       issue_fold_power <= '0;
+      block_fold       <= 1'b0;
+      block_fold_power <= '0;
     end else begin
       if (spec_waiting && resolve_ready) begin
         spec_open  <= 1'b0;
@@ -458,11 +647,18 @@ module ghash_core (
       end else if (first_step && spec_own) begin
         spec_open  <= !spec_settle;
         spec_index <= spec_power + 2'd1;
-        spec_ended <= !spec_settle && issue_tlp_end;
+        spec_ended <= !spec_settle && current_tlp_end;
+      end else if (leave && block_hi_done && merged_tlp_end && spec_open) begin
+        // a TLP whose last block was stepped before its end was seen
+        spec_ended <= 1'b1;
       end
       if (first_step) begin
         issue_fold       <= fold_high;
         issue_fold_power <= spec_power;
+      end
+      if (first_step && assembly_ready) begin
+        block_fold       <= fold_high;
+        block_fold_power <= spec_power;
       end
     end
   end
@@ -499,8 +695,8 @@ module ghash_core (
     .result (h_squared_times_11)
   );
 
-  assign fold_power  = issue_low ? issue_fold_power : spec_power;
-  assign fold_enable = issue_low ? issue_fold : fold_high;
+  assign fold_power  = current_low ? issue_fold_power : redo ? block_fold_power : spec_power;
+  assign fold_enable = current_low ? issue_fold : redo ? block_fold : fold_high;
 
   always_comb begin
     case (fold_power)
@@ -510,7 +706,7 @@ module ghash_core (
     endcase
   end
 
-  assign fold_digit = !fold_enable ? 64'h0 : issue_low ? fold_value[63:0] : fold_value[127:64];
+  assign fold_digit = !fold_enable ? 64'h0 : current_low ? fold_value[63:0] : fold_value[127:64];
 
   always_ff @(posedge clk) begin
     if (issue_load) begin
@@ -533,8 +729,8 @@ module ghash_core (
       issue_spec   <= 1'b0;
       issue_tlp_end <= 1'b0;
     end else if (issue_load) begin
-      issue_valid  <= 1'b1;
-      issue_low    <= 1'b0;
+      issue_valid  <= !(direct && (block_done || lo_kept));
+      issue_low    <= ready_valid ? ready_hi_done : (hi_kept || (direct && step));
       issue_first  <= ready_valid ? ready_first : window_fresh;
       issue_two    <= ready_valid ? ready_two : two_blocks;
       issue_second <= ready_valid ? ready_second : second_due;
@@ -545,7 +741,7 @@ module ghash_core (
       issue_tlp_end <= ready_valid ? ready_tlp_end : merged_tlp_end;
     end else if (block_done) begin
       issue_valid <= 1'b0;
-    end else if (step) begin
+    end else if (step && issue_valid) begin
       issue_low <= 1'b1;
     end
   end
@@ -557,9 +753,9 @@ module ghash_core (
   // narrow multiplier, is kept off the hold logic
   ghash_len_mul u_lengths (
     .clk        (clk),
-    .a_step     (step && issue_last && !issue_low),
-    .c_step     (issue_valid && queue_valid && issue_last && issue_low),
-    .a_dw_count (issue_a_length),
+    .a_step     (step && current_last && !current_low),
+    .c_step     (issue_valid && queue_valid && issue_last && issue_low && head_ekj0_valid),
+    .a_dw_count (current_a_length),
     .c_dw_count (issue_c_length),
     .hash_key   (head_h),
     .ekj0_top   (head_ekj0),
@@ -583,8 +779,8 @@ module ghash_core (
 
   always_ff @(posedge clk) begin
     if (step) begin
-      multiply_digit   <= (issue_low ? issue_data[63:0] : issue_data[127:64]) ^ fold_digit;
-      multiply_operand <= issue_low ? base_shifted : base;
+      multiply_digit   <= (current_low ? current_data[63:0] : current_data[127:64]) ^ fold_digit;
+      multiply_operand <= current_low ? base_shifted : base;
     end
   end
 
@@ -598,11 +794,11 @@ module ghash_core (
       multiply_last        <= 1'b0;
     end else begin
       multiply_valid       <= step;
-      multiply_use_y       <= !(issue_first || issue_second);
-      multiply_high        <= !issue_low;
-      multiply_use_partial <= issue_low || issue_second;
-      multiply_write_y     <= issue_low ? !issue_two : skip;
-      multiply_last        <= step && issue_low && issue_last;
+      multiply_use_y       <= !(current_first || current_second);
+      multiply_high        <= !current_low;
+      multiply_use_partial <= current_low || current_second;
+      multiply_write_y     <= current_low ? !current_two : skip;
+      multiply_last        <= step && current_low && current_last;
     end
   end
 
@@ -625,22 +821,13 @@ module ghash_core (
     end
   end
 
-  // tag, registered at the engine's port
-  logic tag_due;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tag_due <= 1'b0;
-    end else begin
-      tag_due <= multiply_last;
-    end
-  end
-
-  assign tag_valid = tag_due;
-  assign tag       = y_value[127:32] ^ mask;
+  // the tag is taken from the product of the last step, so the engine's
+  // output register is its only register
+  assign tag_valid = multiply_last;
+  assign tag       = product[127:32] ^ mask;
 
   assign idle = !head_valid && (block_count == 3'd0) && !ready_valid && !issue_valid &&
-                !multiply_valid && !tag_due && (queue_count == 2'd0) &&
+                !multiply_valid && (queue_count == 2'd0) &&
                 !resolve_ready && !spec_open;
 
 endmodule

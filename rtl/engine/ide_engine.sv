@@ -30,6 +30,9 @@ module ide_engine #(
   input  logic [1:0]    gh_ciph,
   input  logic          gh_tlp_end,
   input  logic          gh_win_end,
+  input  logic          gh_spec,
+  input  logic          gh_resolve,
+  input  logic          gh_close,
   output logic          gh_afull,
   output logic          gh_tag_valid,
   output logic [95:0]   gh_tag,
@@ -64,6 +67,9 @@ module ide_engine #(
   logic [1:0]   gh_ciph_q;
   logic         gh_tlp_end_q;
   logic         gh_win_end_q;
+  logic         gh_spec_q;
+  logic         gh_resolve_q;
+  logic         gh_close_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -82,6 +88,9 @@ module ide_engine #(
       gh_ciph_q    <= '0;
       gh_tlp_end_q <= 1'b0;
       gh_win_end_q <= 1'b0;
+      gh_spec_q    <= 1'b0;
+      gh_resolve_q <= 1'b0;
+      gh_close_q   <= 1'b0;
     end else begin
       key_load_q   <= key_load;
       key_slot_q   <= key_slot;
@@ -98,6 +107,9 @@ module ide_engine #(
       gh_ciph_q    <= gh_ciph;
       gh_tlp_end_q <= gh_tlp_end;
       gh_win_end_q <= gh_win_end;
+      gh_spec_q    <= gh_spec;
+      gh_resolve_q <= gh_resolve;
+      gh_close_q   <= gh_close;
     end
   end
 
@@ -246,6 +258,7 @@ module ide_engine #(
 
   logic         win_load;
   logic [127:0] win_h;
+  logic         win_ekj0_load;
   logic [127:0] win_ekj0;
   logic         window_busy;
 
@@ -270,6 +283,9 @@ module ide_engine #(
     .gh_ciph              (gh_ciph_q),
     .gh_tlp_end           (gh_tlp_end_q),
     .gh_win_end           (gh_win_end_q),
+    .gh_spec              (gh_spec_q),
+    .gh_resolve           (gh_resolve_q),
+    .gh_close             (gh_close_q),
     .candidate_valid      (window_valid),
     .candidate_kind       (window_kind),
     .candidate_index      (window_index),
@@ -312,6 +328,7 @@ module ide_engine #(
     .rotator_word_count   (rotator_word_count),
     .win_load             (win_load),
     .win_h                (win_h),
+    .win_ekj0_load        (win_ekj0_load),
     .win_ekj0             (win_ekj0),
     .busy                 (window_busy)
   );
@@ -462,21 +479,25 @@ module ide_engine #(
   logic        ghash_idle;
 
   ghash_core u_ghash (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .win_load   (win_load),
-    .win_h      (win_h),
-    .win_ekj0   (win_ekj0),
-    .in_valid   (gh_valid_q),
-    .in_data    (gh_data_q),
-    .in_dw_en   (gh_dw_en_q),
-    .in_ciph    (gh_ciph_q),
-    .in_tlp_end (gh_tlp_end_q),
-    .in_win_end (gh_win_end_q),
-    .in_afull   (ghash_afull),
-    .tag_valid  (tag_valid),
-    .tag        (tag),
-    .idle       (ghash_idle)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .win_load      (win_load),
+    .win_h         (win_h),
+    .win_ekj0_load (win_ekj0_load),
+    .win_ekj0      (win_ekj0),
+    .in_valid      (gh_valid_q),
+    .in_data       (gh_data_q),
+    .in_dw_en      (gh_dw_en_q),
+    .in_ciph       (gh_ciph_q),
+    .in_tlp_end    (gh_tlp_end_q),
+    .in_win_end    (gh_win_end_q),
+    .in_spec       (gh_spec_q),
+    .in_afull      (ghash_afull),
+    .resolve_valid (gh_resolve_q),
+    .resolve_close (gh_close_q),
+    .tag_valid     (tag_valid),
+    .tag           (tag),
+    .idle          (ghash_idle)
   );
 
   // output registers

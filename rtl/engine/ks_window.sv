@@ -21,6 +21,9 @@ module ks_window #(
   input  logic [1:0]    gh_ciph,
   input  logic          gh_tlp_end,
   input  logic          gh_win_end,
+  input  logic          gh_spec,
+  input  logic          gh_resolve,
+  input  logic          gh_close,
 
   output logic          candidate_valid,
   output logic [2:0]    candidate_kind,
@@ -70,6 +73,7 @@ module ks_window #(
 
   output logic          win_load,
   output logic [127:0]  win_h,
+  output logic          win_ekj0_load,
   output logic [127:0]  win_ekj0,
 
   output logic          busy
@@ -82,7 +86,10 @@ module ks_window #(
   localparam logic [2:0] KIND_WINDOW_EKJ0 = 3'd3;
   localparam logic [2:0] KIND_PREP_OPEN   = 3'd6;
 
-  // keystream needed, from the prefix and Length of each TLP seen on the GHASH input
+  // keystream needed, from the prefix and Length of each TLP seen on the GHASH
+  // input. a speculative prefix counts its PCRC DW at once, so that the block
+  // holding it is asked for early, and a resolution that keeps the window open
+  // takes it back
   logic [1:0]  header_position;
   logic        closing;
   logic [13:0] need_words;
@@ -100,7 +107,7 @@ module ks_window #(
     for (int lane = 0; lane < 2; lane++) begin
       if (gh_valid && gh_dw_en[lane] && !gh_ciph[lane]) begin
         if (position_next == 2'd0) begin
-          closing_next = gh_data[32*lane+23];
+          closing_next = gh_data[32*lane+23] || gh_spec;
         end else if (position_next == 2'd1) begin
           if (gh_data[32*lane+30]) begin
             need_next = need_next + ((gh_data[32*lane +: 10] == 10'd0) ? 14'd1024 : 14'(gh_data[32*lane +: 10]));
@@ -114,6 +121,9 @@ module ks_window #(
     end
     if (gh_valid && gh_tlp_end) begin
       position_next = 2'd0;
+    end
+    if (gh_resolve && !gh_close) begin
+      need_next = need_next - 14'd1;
     end
   end
 
@@ -323,7 +333,9 @@ module ks_window #(
   assign window_stored_blocks = stored;
   assign window_words_read    = words_read;
 
-  // H and E_K(J0) for GHASH, read from the store or made in the ring
+  // H and E_K(J0) for GHASH, read from the store or made in the ring. the
+  // first read goes out with the start, and each half goes to GHASH in the
+  // cycle its last word returns, because GHASH can't step before H is in
   logic         pair_busy;
   logic [3:0]   pair_sub;
   logic         pair_from_ring;
@@ -334,11 +346,37 @@ module ks_window #(
   logic [3:0]   queued_sub;
   logic         queued_from_ring;
   logic         pair_done;
+  logic         pair_free;
+  logic         take_queued;
+  logic         session_start;
+  logic         session_busy;
+  logic [3:0]   session_sub;
+  logic         session_from_ring;
+  logic [2:0]   session_issued;
+  logic [63:0]  h_high;
+  logic [63:0]  ekj0_high;
 
-  assign pair_done       = pair_busy && pair_have == 4'b1111;
-  assign pair_read_valid = pair_busy && !pair_from_ring && pair_issued != 3'd4;
-  assign pair_read_bank  = 4'd12 + 4'(pair_sub[3:2]);
-  assign pair_read_row   = 6'd48 + 6'({pair_sub[1:0], pair_issued[1:0]});
+  assign pair_done         = pair_busy && pair_have == 4'b1111;
+  assign pair_free         = !pair_busy || pair_done;
+  assign take_queued       = pair_free && queued_valid;
+  assign session_start     = pair_free && !queued_valid && start;
+  assign session_busy      = session_start || take_queued || !pair_free;
+  assign session_sub       = session_start ? start_sub : take_queued ? queued_sub : pair_sub;
+  assign session_from_ring = session_start ? !start_match : take_queued ? queued_from_ring : pair_from_ring;
+  assign session_issued    = (session_start || take_queued) ? 3'd0 : pair_issued;
+
+  assign pair_read_valid = session_busy && !session_from_ring && session_issued != 3'd4;
+  assign pair_read_bank  = 4'd12 + 4'(session_sub[3:2]);
+  assign pair_read_row   = 6'd48 + 6'({session_sub[1:0], session_issued[1:0]});
+
+  assign win_load      = (pair_return_valid && pair_word[1] == 2'd1)
+                       || (exit_valid && exit_kind == KIND_WINDOW_H);
+  assign win_ekj0_load = (pair_return_valid && pair_word[1] == 2'd3)
+                       || (exit_valid && exit_kind == KIND_WINDOW_EKJ0);
+  assign win_h         = (exit_valid && exit_kind == KIND_WINDOW_H) ? exit_block
+                       : {h_high, pair_return_data};
+  assign win_ekj0      = (exit_valid && exit_kind == KIND_WINDOW_EKJ0) ? exit_block
+                       : {ekj0_high, pair_return_data};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -352,13 +390,15 @@ module ks_window #(
       queued_valid     <= 1'b0;
       queued_sub       <= '0;
       queued_from_ring <= 1'b0;
-      win_load         <= 1'b0;
     end else begin
-      win_load     <= pair_done;
-      pair_word[0] <= pair_issued[1:0];
+      pair_word[0] <= session_issued[1:0];
       pair_word[1] <= pair_word[0];
-      if (pair_read_grant) begin
-        pair_issued <= pair_issued + 3'd1;
+      pair_busy      <= session_busy;
+      pair_sub       <= session_sub;
+      pair_from_ring <= session_from_ring;
+      pair_issued    <= session_issued + 3'(pair_read_grant);
+      if (session_start || take_queued) begin
+        pair_have <= '0;
       end
       if (pair_return_valid) begin
         pair_have[3 - pair_word[1]] <= 1'b1;
@@ -370,42 +410,22 @@ module ks_window #(
         pair_have[1:0] <= 2'b11;
       end
 
-      if (start && pair_busy && !pair_done) begin
+      if (start && !session_start) begin
         queued_valid     <= 1'b1;
         queued_sub       <= start_sub;
         queued_from_ring <= !start_match;
-      end else if (start) begin
-        pair_busy      <= 1'b1;
-        pair_sub       <= start_sub;
-        pair_from_ring <= !start_match;
-        pair_issued    <= '0;
-        pair_have      <= '0;
-      end else if (pair_done && queued_valid) begin
-        queued_valid   <= 1'b0;
-        pair_sub       <= queued_sub;
-        pair_from_ring <= queued_from_ring;
-        pair_issued    <= '0;
-        pair_have      <= '0;
-      end else if (pair_done) begin
-        pair_busy <= 1'b0;
+      end else if (take_queued) begin
+        queued_valid <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pair_return_valid) begin
-      case (pair_word[1])
-        2'd0: win_h[127:64]    <= pair_return_data;
-        2'd1: win_h[63:0]      <= pair_return_data;
-        2'd2: win_ekj0[127:64] <= pair_return_data;
-        default: win_ekj0[63:0] <= pair_return_data;
-      endcase
+    if (pair_return_valid && pair_word[1] == 2'd0) begin
+      h_high <= pair_return_data;
     end
-    if (exit_valid && exit_kind == KIND_WINDOW_H) begin
-      win_h <= exit_block;
-    end
-    if (exit_valid && exit_kind == KIND_WINDOW_EKJ0) begin
-      win_ekj0 <= exit_block;
+    if (pair_return_valid && pair_word[1] == 2'd2) begin
+      ekj0_high <= pair_return_data;
     end
   end
 

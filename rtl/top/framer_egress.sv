@@ -16,6 +16,9 @@ module framer_egress #(
   input  logic        queue_abort,
   input  logic        queue_tag,
   input  logic [4:0]  queue_slot,
+  input  logic        queue_hold,
+  input  logic        resolve_valid,
+  input  logic        resolve_m,
   output logic        queue_ready,
   output logic        tag_room,
   output logic [4:0]  backlog,
@@ -35,7 +38,7 @@ module framer_egress #(
 );
 
   localparam int PW = $clog2(DEPTH);
-  localparam int EW = 64 + 2 + 1 + 1 + 1 + 1 + 2 + 1 + 1 + 5;
+  localparam int EW = 64 + 2 + 1 + 1 + 1 + 1 + 2 + 1 + 1 + 5 + 1;
 
   // beats after the hash port, waiting for the link
   logic [EW-1:0] store [DEPTH];
@@ -61,15 +64,41 @@ module framer_egress #(
     end
   end
 
+  // a prefix sent before its close decision is held here until the decision
+  // sets its M and P bits
+  logic [PW-1:0] hold_pointer;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_pointer <= '0;
+    end else if (queue_push && queue_hold) begin
+      hold_pointer <= write_pointer;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (queue_push) begin
-      store[write_pointer] <= {queue_slot, queue_tag, queue_abort, queue_mac, queue_hdr, queue_ide,
+      store[write_pointer] <= {queue_hold, queue_slot, queue_tag, queue_abort, queue_mac, queue_hdr, queue_ide,
                                queue_eop, queue_sop, queue_dw_en, queue_data};
+    end
+    if (resolve_valid) begin
+      store[hold_pointer][79] <= 1'b0;
+      store[hold_pointer][23] <= resolve_m;
+      store[hold_pointer][20] <= resolve_m;
     end
   end
 
   assign queue_ready = count < (PW+1)'(DEPTH);
-  assign head = store[read_pointer];
+
+  // the decision is forwarded to a held prefix at the head
+  always_comb begin
+    head = store[read_pointer];
+    if (resolve_valid && read_pointer == hold_pointer) begin
+      head[79] = 1'b0;
+      head[23] = resolve_m;
+      head[20] = resolve_m;
+    end
+  end
 
   logic [63:0] head_data;
   logic [1:0]  head_dw_en;
@@ -81,6 +110,7 @@ module framer_egress #(
   logic        head_abort;
   logic        head_tag;
   logic [4:0]  head_slot;
+  logic        head_hold;
 
   assign head_data = head[63:0];
   assign head_dw_en = head[65:64];
@@ -92,6 +122,7 @@ module framer_egress #(
   assign head_abort = head[72];
   assign head_tag = head[73];
   assign head_slot = head[78:74];
+  assign head_hold = head[79];
 
   // tags in window order; none is taken once isolation is requested
   logic [95:0] tag_store [2];
@@ -170,7 +201,7 @@ module framer_egress #(
 
   assign abort_choice = entry_abort || (iso_req && !tag_ready);
   assign blocked = need_tag && !abort_choice && !tag_ready;
-  assign pop = load && mac_left == 2'd0 && count != '0 && !blocked;
+  assign pop = load && mac_left == 2'd0 && count != '0 && !blocked && !head_hold;
 
   logic        final_mac;
   logic        mac_tag_now;

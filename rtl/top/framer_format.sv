@@ -23,6 +23,9 @@ module framer_format (
   output logic [1:0]   gh_ciph,
   output logic         gh_tlp_end,
   output logic         gh_win_end,
+  output logic         gh_spec,
+  output logic         gh_resolve,
+  output logic         gh_close,
   input  logic         queue_ready,
   input  logic         tag_room,
   output logic         queue_push,
@@ -34,6 +37,9 @@ module framer_format (
   output logic         queue_hdr,
   output logic [1:0]   queue_mac,
   output logic         queue_abort,
+  output logic         queue_hold,
+  output logic         resolve_valid,
+  output logic         resolve_m,
   output logic         queue_tag,
   output logic [4:0]   queue_slot
 );
@@ -82,6 +88,7 @@ module framer_format (
   logic [31:0] crc;
   logic        decided;
   logic        decided_m;
+  logic        spec_pending;
   logic        afull_seen;
 
   logic        cur_ide;
@@ -106,22 +113,28 @@ module framer_format (
   assign cur_slot = {cur_sub, cur_set};
   assign stream_id = cfg_stream_id[8*cur_stream +: 8];
 
-  // closing decision of a short packet waits for its end beat
+  // closing decision of a short packet waits for its end beat. a packet that
+  // can't be decided at its first beat goes on with M clear in the hash
+  // copy of its prefix, and only its end beat waits
   logic short_undecided;
   logic end_seen;
   logic too_long;
   logic can_decide;
   logic m_fresh;
   logic m_now;
+  logic spec_now;
+  logic m_current;
 
   assign short_undecided = head_sop && head_ide && !head_long && !decided;
   assign end_seen = |end_flags;
   assign too_long = present[3] && !end_seen;
   assign can_decide = (end_seen && successor_current) || too_long || iso_req;
   assign m_fresh = too_long || iso_req || !successor_ok;
-  assign decide_valid = short_undecided && can_decide;
+  assign decide_valid = (short_undecided || spec_pending) && can_decide;
   assign decide_m = m_fresh;
-  assign m_now = head_long ? 1'b1 : (decided ? decided_m : m_fresh);
+  assign spec_now = short_undecided && !can_decide && !head_eop;
+  assign m_now = head_long ? 1'b1 : (decided ? decided_m : (m_fresh && can_decide));
+  assign m_current = spec_pending ? m_fresh : tlp_m;
 
   // beat assembly
   logic        from_extra;
@@ -144,7 +157,7 @@ module framer_format (
 
   assign from_extra = extra != EXTRA_NONE;
   assign from_head = !from_extra && present[0];
-  assign beat_m = from_head && head_sop ? m_now : tlp_m;
+  assign beat_m = from_head && head_sop ? m_now : m_current;
   assign prefix = {8'h92, beat_m, cur_set, 1'b0, beat_m, 2'b00, cur_substream, stream_id, 8'h00};
 
   always_comb begin
@@ -273,7 +286,8 @@ module framer_format (
               || (hash_lanes && afull_seen)
               || (cur_ide && !zero_mode && need > available)
               || (beat_pcrc && !zero_mode && !tag_room)
-              || (from_head && short_undecided && !can_decide);
+              || (from_head && short_undecided && !can_decide && head_eop)
+              || (from_head && !head_sop && head_eop && spec_pending && !can_decide);
   assign go = (from_extra || from_head) && !stall;
 
   assign buffer_pop = go && from_head;
@@ -294,6 +308,9 @@ module framer_format (
   assign queue_abort = cur_ide && abort_now && (beat_final || beat_pcrc);
   assign queue_tag = beat_pcrc && !abort_now;
   assign queue_slot = cur_slot;
+  assign queue_hold = from_head && spec_now;
+  assign resolve_valid = spec_pending && can_decide;
+  assign resolve_m = m_fresh;
 
   // state update
   always_ff @(posedge clk or negedge rst_n) begin
@@ -312,12 +329,17 @@ module framer_format (
       crc <= '0;
       decided <= 1'b0;
       decided_m <= 1'b0;
+      spec_pending <= 1'b0;
       afull_seen <= 1'b0;
     end else begin
       afull_seen <= gh_afull && !iso_req;
-      if (decide_valid) begin
+      if (decide_valid && short_undecided) begin
         decided <= 1'b1;
         decided_m <= m_fresh;
+      end
+      if (spec_pending && can_decide) begin
+        spec_pending <= 1'b0;
+        tlp_m <= m_fresh;
       end
       if (go) begin
         crc <= crc_next;
@@ -327,6 +349,7 @@ module framer_format (
         end else begin
           if (head_sop) begin
             decided <= 1'b0;
+            spec_pending <= spec_now;
             tlp_ide <= head_ide;
             tlp_m <= m_now;
             tlp_hdr4 <= head_hdr4;
@@ -353,8 +376,14 @@ module framer_format (
       gh_ciph <= '0;
       gh_tlp_end <= 1'b0;
       gh_win_end <= 1'b0;
+      gh_spec <= 1'b0;
+      gh_resolve <= 1'b0;
+      gh_close <= 1'b0;
     end else begin
       gh_valid <= go && hash_lanes;
+      gh_spec <= go && hash_lanes && from_head && spec_now;
+      gh_resolve <= resolve_valid;
+      gh_close <= resolve_valid && m_fresh;
       if (go && hash_lanes) begin
         gh_data <= queue_data;
         gh_dw_en <= lane_valid & ~lane_mac;

@@ -1,7 +1,7 @@
 module ide_framer #(
   parameter int BACKLOG_BAND = 11,
   parameter int START_LEAD = 1,
-  parameter int TAKE_DELAY = 4
+  parameter int TAKE_DELAY = 3
 ) (
   input  logic         tx_clk,
   input  logic         rst_n,
@@ -35,6 +35,9 @@ module ide_framer #(
   output logic [1:0]   gh_ciph,
   output logic         gh_tlp_end,
   output logic         gh_win_end,
+  output logic         gh_spec,
+  output logic         gh_resolve,
+  output logic         gh_close,
   input  logic         gh_afull,
   input  logic         gh_tag_valid,
   input  logic [95:0]  gh_tag,
@@ -332,6 +335,9 @@ module ide_framer #(
   logic        queue_abort;
   logic        queue_tag;
   logic [4:0]  queue_slot;
+  logic        queue_hold;
+  logic        resolve_valid;
+  logic        resolve_m;
 
   framer_format u_format (
     .clk(tx_clk),
@@ -358,6 +364,9 @@ module ide_framer #(
     .gh_ciph(gh_ciph),
     .gh_tlp_end(gh_tlp_end),
     .gh_win_end(gh_win_end),
+    .gh_spec(gh_spec),
+    .gh_resolve(gh_resolve),
+    .gh_close(gh_close),
     .queue_ready(queue_ready),
     .tag_room(tag_room),
     .queue_push(queue_push),
@@ -370,7 +379,10 @@ module ide_framer #(
     .queue_mac(queue_mac),
     .queue_abort(queue_abort),
     .queue_tag(queue_tag),
-    .queue_slot(queue_slot)
+    .queue_slot(queue_slot),
+    .queue_hold(queue_hold),
+    .resolve_valid(resolve_valid),
+    .resolve_m(resolve_m)
   );
 
   // backlog queue, mac insertion and egress stream
@@ -393,6 +405,9 @@ module ide_framer #(
     .queue_abort(queue_abort),
     .queue_tag(queue_tag),
     .queue_slot(queue_slot),
+    .queue_hold(queue_hold),
+    .resolve_valid(resolve_valid),
+    .resolve_m(resolve_m),
     .queue_ready(queue_ready),
     .tag_room(tag_room),
     .backlog(backlog),
@@ -436,7 +451,7 @@ module ide_framer #(
     .ks_prep(ks_prep),
     .ks_start(ks_start),
     .key_load(key_load),
-    .gh_valid(gh_valid),
+    .gh_valid(gh_valid || gh_resolve),
     .iso_ack(iso_ack)
   );
 

@@ -200,6 +200,9 @@ module ide_tx (
   logic [1:0]   gh_ciph;
   logic         gh_tlp_end;
   logic         gh_win_end;
+  logic         gh_spec;
+  logic         gh_resolve;
+  logic         gh_close;
 
   logic [63:0]  engine_ks_data;
   logic [3:0]   engine_ks_avail;
@@ -238,6 +241,9 @@ module ide_tx (
     .gh_ciph       (gh_ciph),
     .gh_tlp_end    (gh_tlp_end),
     .gh_win_end    (gh_win_end),
+    .gh_spec       (gh_spec),
+    .gh_resolve    (gh_resolve),
+    .gh_close      (gh_close),
     .gh_afull      (engine_gh_afull),
     .gh_tag_valid  (engine_gh_tag_valid),
     .gh_tag        (engine_gh_tag),
@@ -313,6 +319,9 @@ module ide_tx (
     .gh_ciph        (gh_ciph),
     .gh_tlp_end     (gh_tlp_end),
     .gh_win_end     (gh_win_end),
+    .gh_spec        (gh_spec),
+    .gh_resolve     (gh_resolve),
+    .gh_close       (gh_close),
     .gh_afull       (gh_afull),
     .gh_tag_valid   (gh_tag_valid),
     .gh_tag         (gh_tag),

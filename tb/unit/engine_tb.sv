@@ -28,6 +28,9 @@ module engine_tb #(
   logic [1:0]    gh_ciph = '0;
   logic          gh_tlp_end = 1'b0;
   logic          gh_win_end = 1'b0;
+  logic          gh_spec = 1'b0;
+  logic          gh_resolve = 1'b0;
+  logic          gh_close = 1'b0;
   logic          gh_afull;
   logic          gh_tag_valid;
   logic [95:0]   gh_tag;
@@ -65,6 +68,9 @@ module engine_tb #(
     .gh_ciph       (gh_ciph),
     .gh_tlp_end    (gh_tlp_end),
     .gh_win_end    (gh_win_end),
+    .gh_spec       (gh_spec),
+    .gh_resolve    (gh_resolve),
+    .gh_close      (gh_close),
     .gh_afull      (gh_afull),
     .gh_tag_valid  (gh_tag_valid),
     .gh_tag        (gh_tag),
@@ -197,6 +203,12 @@ module engine_tb #(
   } check_t;
 
   check_t      checks [$];
+
+  // cycles from gh_win_end driven to gh_tag_valid seen, as the framer counts them
+  int          win_end_at [$];
+  int          tag_delay;
+  int          tag_delay_max = 0;
+  int          tag_delay_min = 1000;
   logic [1:0]  last_take = '0;
 
   task automatic fail(input string what);
@@ -219,6 +231,9 @@ module engine_tb #(
     gh_ciph    = '0;
     gh_tlp_end = 1'b0;
     gh_win_end = 1'b0;
+    gh_spec    = 1'b0;
+    gh_resolve = 1'b0;
+    gh_close   = 1'b0;
     while (checks.size() != 0 && checks[0].due == cycle) begin
       check_t c;
       c = checks.pop_front();
@@ -228,6 +243,15 @@ module engine_tb #(
     end
     if (gh_tag_valid) begin
       tag_seen.push_back(gh_tag);
+      if (win_end_at.size() != 0) begin
+        tag_delay = cycle - win_end_at.pop_front();
+        if (tag_delay > tag_delay_max) begin
+          tag_delay_max = tag_delay;
+        end
+        if (tag_delay < tag_delay_min) begin
+          tag_delay_min = tag_delay;
+        end
+      end
     end
   endtask
 
@@ -292,6 +316,7 @@ module engine_tb #(
     int          payload_dw [8];
     bit          prep_next;
     bit          expect_stored;
+    bit          spec;
   } window_t;
 
   typedef struct {
@@ -304,6 +329,9 @@ module engine_tb #(
     bit          win_end;
     bit          first;
     bit          last_take_beat;
+    bit          spec;
+    bit          resolve;
+    bit          close;
   } beat_t;
 
   logic [95:0] tag_expected [$];
@@ -413,6 +441,9 @@ module engine_tb #(
           b.win_end        = 1'b0;
           b.first          = (t == 0 && i == 0);
           b.last_take_beat = 1'b0;
+          b.spec           = list[w].spec && (i == 0);
+          b.resolve        = list[w].spec && (i == 2);
+          b.close          = last;
           for (int lane = 0; lane < 2; lane++) begin
             if (i + lane < dws.size()) begin
               if (kinds[i+lane] == 1) begin
@@ -422,6 +453,10 @@ module engine_tb #(
                 b.gh_lanes[lane] = 1'b1;
                 b.ciph[lane]     = (kinds[i+lane] == 1);
                 b.a_dw[lane]     = dws[i+lane];
+                if (b.spec && lane == 0) begin
+                  b.a_dw[lane][23] = 1'b0;
+                  b.a_dw[lane][20] = 1'b0;
+                end
                 if (i + lane + 1 == dws.size() || kinds[i+lane+1] == 2) begin
                   b.tlp_end = 1'b1;
                   b.win_end = last;
@@ -514,6 +549,14 @@ module engine_tb #(
             gh_data    = {b.a_dw[1], b.a_dw[0]};
             gh_tlp_end = b.tlp_end;
             gh_win_end = b.win_end;
+            gh_spec    = b.spec;
+            if (b.win_end) begin
+              win_end_at.push_back(cycle);
+            end
+          end
+          if (b.resolve) begin
+            gh_resolve = 1'b1;
+            gh_close   = b.close;
           end
           if (b.last_take_beat) begin
             end_due = 1'b1;
@@ -559,6 +602,7 @@ module engine_tb #(
     w.payload_dw[0] = payload_dw;
     w.prep_next     = prep_next;
     w.expect_stored = 1'b1;
+    w.spec          = 1'b0;
     return w;
   endfunction
 
@@ -649,6 +693,7 @@ module engine_tb #(
     run_windows(list);
     $display("FIGURE two_stream_cycles_per_window %0d.%02d", window_cycles / 12, (window_cycles % 12) * 100 / 12);
     $display("FIGURE two_stream_egress_busy_pct %0d", 37 * 12 * 100 / window_cycles);
+    $display("FIGURE two_stream_win_end_to_tag %0d to %0d cycles", tag_delay_min, tag_delay_max);
     check_tags();
 
     // one sub-stream back to back, so the next opening is still being written
@@ -674,6 +719,27 @@ module engine_tb #(
     list[0].payload_dw[2] = 30;
     run_windows(list);
     check_tags();
+
+    // short windows sent before their close decision, resolved with their second beat
+    tag_delay_min = 1000;
+    tag_delay_max = 0;
+    iv_b = iv_b + 96'd1;
+    prep(4'd3, 5'd6, iv_b);
+    wait_ready(4'd3, latency);
+    list.delete();
+    list.push_back(one_tlp(4'd3, 5'd6, iv_b, 4, 2, 1'b1));
+    list[0].tlps          = 3;
+    list[0].spec          = 1'b1;
+    list[0].header_dw[1]  = 3;
+    list[0].payload_dw[1] = 4;
+    list[0].header_dw[2]  = 4;
+    list[0].payload_dw[2] = 1;
+    list.push_back(one_tlp(4'd3, 5'd6, iv_b + 96'd1, 3, 5, 1'b0));
+    list[1].spec          = 1'b1;
+    run_windows(list);
+    $display("FIGURE spec_win_end_to_tag %0d to %0d cycles", tag_delay_min, tag_delay_max);
+    check_tags();
+    iv_b = iv_b + 96'd1;
 
     // a long window measures the ring on its own
     prep(4'd5, 5'd0, 96'h00000005_00000000_00000001);

@@ -2,11 +2,16 @@
 
 module framer_tb;
 
-  // cycles from the framer's gh_win_end register to gh_tag_valid at its input
-  parameter int TAG_DELAY = 6;
+  // cycles from the framer's gh_win_end register to gh_tag_valid at its input.
+  // the real engine gives 4 when GHASH has caught up with its input, and 5 at
+  // the end of a back-to-back 256-byte window with a 4-DW header
+  parameter int TAG_DELAY = 4;
 
-  // cycles from ks_start to the first take; 4 keeps every take within ks_avail
-  parameter int TAKE_DELAY = 4;
+  // cycles from ks_start to the first take
+  parameter int TAKE_DELAY = 3;
+
+  // the specification's limit on the MAC, from the last payload beat presented
+  localparam int MAC_LIMIT = 12;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -44,6 +49,9 @@ module framer_tb;
   logic [1:0]   gh_ciph;
   logic         gh_tlp_end;
   logic         gh_win_end;
+  logic         gh_spec;
+  logic         gh_resolve;
+  logic         gh_close;
   logic         gh_afull = 1'b0;
   logic         gh_tag_valid = 1'b0;
   logic [95:0]  gh_tag = '0;
@@ -114,6 +122,9 @@ module framer_tb;
     .gh_ciph(gh_ciph),
     .gh_tlp_end(gh_tlp_end),
     .gh_win_end(gh_win_end),
+    .gh_spec(gh_spec),
+    .gh_resolve(gh_resolve),
+    .gh_close(gh_close),
     .gh_afull(gh_afull),
     .gh_tag_valid(gh_tag_valid),
     .gh_tag(gh_tag),
@@ -288,15 +299,48 @@ module framer_tb;
     end
   end
 
-  // engine stand-in: hash input record and tags
+  // engine stand-in: hash input record and tags; a speculative prefix is
+  // recorded with M clear and set by its resolution, which must come before
+  // any hash beat of the next packet
   logic [32:0] hash_record [$];
   int          tag_due [$];
   int          tags_sent = 0;
+  int          spec_at = -1;
+  bit          spec_open = 1'b0;
+  bit          spec_ended = 1'b0;
+  int          spec_count = 0;
+  int          spec_closed = 0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       gh_tag_valid <= 1'b0;
+      spec_open = 1'b0;
+      spec_ended = 1'b0;
     end else if (!engine_garbage) begin
+      if (gh_resolve) begin
+        if (!spec_open) begin
+          fail("gh_resolve with no speculative packet open");
+        end else begin
+          if (gh_close) begin
+            hash_record[spec_at][23] = 1'b1;
+            hash_record[spec_at][20] = 1'b1;
+            spec_closed++;
+          end
+          spec_open = 1'b0;
+        end
+      end
+      if (gh_valid && gh_spec) begin
+        if (spec_open) fail("speculative packet while another is open");
+        if (gh_data[23] || gh_data[20]) fail("speculative prefix with M or P set");
+        spec_open = 1'b1;
+        spec_ended = 1'b0;
+        spec_at = hash_record.size();
+        spec_count++;
+      end else if (gh_valid && spec_open && spec_ended) begin
+        fail("hash beat of the next packet before the resolution");
+      end
+      if (gh_valid && gh_win_end && spec_open) fail("window end before the resolution");
+      if (gh_valid && gh_tlp_end && spec_open) spec_ended = 1'b1;
       if (gh_valid) begin
         for (int l = 0; l < 2; l++) begin
           if (gh_dw_en[l]) begin
@@ -396,7 +440,11 @@ module framer_tb;
         fail("hash input missing");
         return;
       end
+      if (spec_open && spec_at == 0) begin
+        fail("hash input checked before its resolution");
+      end
       recorded = hash_record.pop_front();
+      spec_at--;
       if (recorded != hash_expect[i]) begin
         fail($sformatf("hash input %0d: got %h expected %h", i, recorded, hash_expect[i]));
       end
@@ -725,6 +773,7 @@ module framer_tb;
     source.delete();
     hash_record.delete();
     tag_due.delete();
+    spec_open = 1'b0;
     start_iv_log.delete();
     start_sub_log.delete();
     start_slot_log.delete();
@@ -775,7 +824,7 @@ module framer_tb;
     // port rules against 37 egress beats
     if (busy < (TAKE_DELAY >= 4 ? 97.2 : 99.0)) fail($sformatf("egress busy %0.2f", busy));
     if (later_holds != 0) fail("a later beat was held");
-    report_latency("workload", (TAKE_DELAY >= 4 ? 9 : 8) + TAG_DELAY);
+    report_latency("workload", MAC_LIMIT);
   endtask
 
   task automatic test_windows();
@@ -840,9 +889,10 @@ module framer_tb;
       send(0, 0, 1'b1, 1'b1, 64, 0, 1, 1'b0);
       drain(3000);
     end
-    // the last short member of a window waits for its end beat before its prefix
-    bound = 4 + 7 + TAG_DELAY;
+    bound = MAC_LIMIT;
     report_latency("latency", bound);
+    $display("latency: %0d speculative packets, %0d of them closed", spec_count, spec_closed);
+    if (spec_count == 0 || spec_closed == 0) fail("no speculative packet closed its window");
   endtask
 
   task automatic test_drops();
