@@ -7,4 +7,5 @@ headland-idetx
    specification
    interface
    integration
+   floorplan
    design_review
