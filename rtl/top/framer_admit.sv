@@ -42,6 +42,7 @@ module framer_admit #(
   output logic [13:0] add_need,
   output logic        add_close,
   output logic        abandon,
+  output logic        withdraw,
   output logic        successor_ok,
   output logic        successor_current,
   output logic        drop_tag,
@@ -89,6 +90,7 @@ module framer_admit #(
   logic        state_bad;
   logic        match;
   logic        cut_now;
+  logic        withdraw_now;
   logic        throttle_ok;
   logic        buffer_room;
   logic        admit;
@@ -170,10 +172,14 @@ module framer_admit #(
   end
 
   // a window that isolation finds open, or whose successor vanished, is cut
-  assign cut_now = ((cont_pending || started) && power_off)
-                || (cont_pending && presented && !match);
+  assign cut_now = cont_pending && (power_off || (presented && !match));
   assign cut_valid = cut_now;
-  assign abandon = cut_now;
+
+  // isolation before a started window admits its first beat drops that TLP,
+  // so the window is withdrawn instead of cut and its counter value is returned
+  assign withdraw_now = started && power_off;
+  assign withdraw = withdraw_now;
+  assign abandon = cut_now || withdraw_now;
 
   assign backlog_total = {8'b0, buffer_count} + {7'b0, backlog} + {2'b0, eg_backlog};
   assign throttle_ok = backlog_total <= 12'(BACKLOG_BAND);
@@ -181,7 +187,7 @@ module framer_admit #(
   assign buffer_room = buffer_count <= 4'(BUFFER_DEPTH - 2);
 
   // window start for an opening first beat, ahead of its admission
-  assign start_request = presented && !pending_decision && !cut_now && kind == KIND_OPEN
+  assign start_request = presented && !pending_decision && !abandon && kind == KIND_OPEN
                       && !started && open_ready[sub] && !window_open
                       && !(command_pending && command_target == slot_now);
   assign start_sub = sub;
@@ -191,7 +197,7 @@ module framer_admit #(
 
   always_comb begin
     admit = 1'b0;
-    if (presented && !pending_decision && !cut_now) begin
+    if (presented && !pending_decision && !abandon) begin
       case (kind)
         KIND_BYPASS: admit = throttle_ok && buffer_room;
         KIND_CONT: admit = throttle_ok && buffer_room;
@@ -286,7 +292,7 @@ module framer_admit #(
         window_limit <= cfg_window_n[3*view_stream +: 3];
         window_count <= 4'd1;
       end
-      if (cut_now) begin
+      if (abandon) begin
         started <= 1'b0;
         cont_pending <= 1'b0;
       end else if (admit && kind == KIND_OPEN) begin

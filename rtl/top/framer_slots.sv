@@ -18,6 +18,7 @@ module framer_slots (
   input  logic         start_valid,
   input  logic [4:0]   start_slot,
   input  logic [23:0]  cut_mask,
+  input  logic         rollback_valid,
   input  logic [4:0]   prep_slot,
   input  logic         prep_valid,
   output logic [95:0]  start_iv,
@@ -190,7 +191,8 @@ module framer_slots (
   end
 
   // invocation counters and latched fixed fields; the increment is made a
-  // cycle after the window start to keep the 64-bit carry off the ingress path
+  // cycle after the window start to keep the 64-bit carry off the ingress path.
+  // count_now keeps the start value, so a withdrawn window can put it back
   logic [63:0] count_now;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -233,6 +235,8 @@ module framer_slots (
       for (int s = 0; s < 24; s++) begin
         if (accept && !command_continue && command_slot == 5'(s)) begin
           exhausted[s] <= 1'b0;
+        end else if (rollback_valid && count_slot == 5'(s)) begin
+          exhausted[s] <= 1'b0;
         end else if (count_pending && count_slot == 5'(s) && &count_now[63:1] && !count_now[0]) begin
           exhausted[s] <= 1'b1;
         end
@@ -250,10 +254,13 @@ module framer_slots (
       for (int s = 0; s < 24; s++) begin
         if (accept && command_slot == 5'(s)) begin
           fixed[s] <= cfg_fixed[32*(s/6) +: 32];
-          if (!command_continue) begin
-            counter[s] <= 64'd1;
-          end
-        end else if (count_pending && count_slot == 5'(s)) begin
+        end
+
+        if (accept && !command_continue && command_slot == 5'(s)) begin
+          counter[s] <= 64'd1;
+        end else if (rollback_valid && count_slot == 5'(s)) begin
+          counter[s] <= count_now;
+        end else if (count_pending && count_slot == 5'(s) && !(accept && command_slot == 5'(s))) begin
           counter[s] <= next_count;
         end
       end

@@ -95,6 +95,7 @@ module ide_framer #(
   logic [13:0] start_need;
   logic        start_close;
   logic [23:0] cut_mask;
+  logic        rollback_valid;
   logic [4:0]  prep_slot;
   logic        prep_candidate;
   logic [95:0] start_iv;
@@ -123,6 +124,7 @@ module ide_framer #(
     .start_valid(start_request),
     .start_slot(start_slot),
     .cut_mask(cut_mask),
+    .rollback_valid(rollback_valid),
     .prep_slot(prep_slot),
     .prep_valid(prep_candidate),
     .start_iv(start_iv),
@@ -188,6 +190,7 @@ module ide_framer #(
   logic [13:0]  add_need;
   logic         add_close;
   logic         abandon;
+  logic         withdraw;
   logic         successor_ok;
   logic         successor_current;
   logic         drop_tag;
@@ -239,6 +242,7 @@ module ide_framer #(
     .add_need(add_need),
     .add_close(add_close),
     .abandon(abandon),
+    .withdraw(withdraw),
     .successor_ok(successor_ok),
     .successor_current(successor_current),
     .drop_tag(drop_tag),
@@ -430,9 +434,11 @@ module ide_framer #(
   always_ff @(posedge tx_clk or negedge rst_n) begin
     if (!rst_n) begin
       cut_mask <= '0;
+      rollback_valid <= 1'b0;
       st_cut_event <= 1'b0;
     end else begin
       cut_mask <= '0;
+      rollback_valid <= withdraw;
       if (admit_cut) begin
         cut_mask[window_slot] <= 1'b1;
       end

@@ -944,6 +944,7 @@ module framer_tb;
     int aborted_before;
     int skipped_before;
     int complete = 0;
+    int withdrawn = 0;
     for (int offset = 0; offset < 60; offset++) begin
       aborted_before = aborted;
       skipped_before = skipped;
@@ -966,12 +967,21 @@ module framer_tb;
       if (acked == 0) fail($sformatf("no iso_ack, offset %0d", offset));
       if (st_drop_power == 16'd0) fail("ide packet during isolation not dropped");
       if (cuts != 0 && st_count_valid[0]) fail("cut window kept count-valid");
-      // a packet dropped whole needs a cut only if its window had started
-      if ((aborted != aborted_before || start_iv_log.size() != 0) && cuts == 0) fail("aborted window not cut");
-      if (skipped != skipped_before && start_iv_log.size() == 0 && cuts != 0) fail("window cut that never started");
+      if (aborted != aborted_before && cuts == 0) fail("aborted window not cut");
+      if (skipped != skipped_before && cuts != 0) fail($sformatf("window cut with its only packet dropped, offset %0d", offset));
+
+      // a window started for a packet that was then dropped is withdrawn
+      if (start_iv_log.size() != 0) begin
+        if (skipped == skipped_before) fail("window started with no packet on egress or dropped");
+        if (!st_count_valid[0]) fail("withdrawn window cleared count-valid");
+        if (cnt_value != start_iv_log[0][63:0]) begin
+          fail($sformatf("counter %0d after a withdrawn window, expected %0d", cnt_value, start_iv_log[0][63:0]));
+        end
+        withdrawn++;
+      end
       if (aborted == aborted_before && skipped == skipped_before) complete++;
     end
-    $display("isolation: 60 offsets, %0d aborted, %0d dropped whole, %0d complete", aborted, skipped, complete);
+    $display("isolation: 60 offsets, %0d aborted, %0d dropped whole (%0d withdrawn), %0d complete", aborted, skipped, withdrawn, complete);
   endtask
 
   initial begin
