@@ -561,7 +561,10 @@ it to the framer as ``iso_req``. The framer then stops taking keystream. The res
 in flight, whose first beat was accepted, is sent with zeros in its payload, PCRC and MAC
 positions and ends with ``ll_abort``, unless its tag is already held, in which case it completes
 normally. Later IDE TLPs are dropped and counted in DROP_POWER. A window that is cut, or left
-open with no TLP to close it, clears its slot's count-valid and sets POWER bit 2. Every key-valid
+open with no TLP to close it, clears its slot's count-valid and sets POWER bit 2. The framer
+starts a window while the opening TLP's first beat still waits at ``tl_``. If isolation drops
+that TLP before its first beat is accepted, the window is withdrawn instead: no cut is counted,
+count-valid stays set and the slot's counter returns to the value it had at the start. Every key-valid
 flag clears once ``iso_req`` is seen, and a key load in progress is abandoned. Bypass TLPs pass
 throughout. When no window is open and no keystream take is outstanding, the framer raises
 ``iso_ack``. The framer does not wait for ``gh_tag_valid`` after ``iso_req``. The sequencer then
