@@ -1,6 +1,6 @@
 #!/bin/sh
-# The synthesis and layout tools named in tools.mk must be installed.
+# The synthesis, layout and equivalence tools named in tools.mk must be installed.
 set -eu
-for tool in gatesyn laypnr; do
+for tool in gatesyn laypnr eqcheck; do
   command -v "$tool" >/dev/null 2>&1 || { echo "CI: $tool is not installed"; exit 1; }
 done

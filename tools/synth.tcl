@@ -49,7 +49,11 @@ if {[llength $kept]} {
   set_dont_touch $kept
 }
 
-synthesize -effort medium
+if {$counting} {
+  synthesize -effort medium
+} else {
+  synthesize -effort medium -stages $out/stages
+}
 report_results > $out/results.txt
 report_memories > $out/memories.txt
 if {$counting} {

@@ -3,7 +3,7 @@ PIN := taskset -c 0-$(shell expr $(THREADS) - 1)
 SYNTH := $(PIN) gatesyn
 LAYOUT := $(PIN) laypnr -exit
 SIMULATE := poppy
-EQUIVALENCE := eqcheck
+EQUIVALENCE := $(PIN) eqcheck
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 STREAM := klayout -zz
 
@@ -35,3 +35,5 @@ build/layout/ide_engine/5_final.gds: build/layout/ide_engine/5_final.odb
 
 build/layout/ide_tx/5_final.gds: build/layout/ide_tx/5_final.odb build/layout/ide_engine/5_final.gds
 	$(STREAM) -rd level=ide_tx -rd blocks=ide_engine -r flow/lib/stream.py > $(@D)/stream.log 2>&1 || (tail -n 20 $(@D)/stream.log; exit 1)
+
+include tools/equivalence.mk
