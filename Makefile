@@ -81,6 +81,9 @@ check: place
 	LEVEL=ide_engine DAMAGE=tests/cases/floorplan_flipped_bank.tcl $(PICTURE) flow/check/floorplan.tcl > build/check_damaged.log 2>&1; \
 	  status=$$?; grep -q "FLOORPLAN FAIL" build/check_damaged.log && [ $$status -ne 0 ] || \
 	  { echo "the floorplan check passed a damaged floorplan"; exit 1; }
+	python3 flow/check/flow_results.py --layout tests/cases/flow_results_bad > build/check_flow_bad.log 2>&1; \
+	  status=$$?; grep -q "fail flow_ide_engine_drc" build/check_flow_bad.log && [ $$status -ne 0 ] || \
+	  { echo "the flow results check passed a layout with a router violation"; exit 1; }
 
 early: place
 	signoff run signoff/ide_engine.toml --early build/layout/ide_engine/2_place.def
@@ -89,10 +92,12 @@ early: place
 ci:
 	signoff run signoff/ide_engine.toml --only lock,design,bench
 	signoff run signoff/ide_tx.toml --only lock,design,bench
-	$(MAKE) layout -k || true
+	$(MAKE) layout
+	python3 flow/check/flow_results.py
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check
+	$(MAKE) equivalence
 
 signoff:
 	rm -rf build/synth build/layout build/stamps
