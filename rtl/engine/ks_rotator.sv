@@ -26,12 +26,15 @@ module ks_rotator #(
 
   localparam int LIVE_POINTER = $clog2(LIVE_DEPTH);
   localparam int COUNT_WIDTH  = $clog2(LIVE_DEPTH + 1);
+  localparam int WORD_DEPTH   = 7;
 
-  // words read from the opening store
-  logic [63:0] word_queue [4];
-  logic [1:0]  word_head;
-  logic [1:0]  word_tail;
+  // words read from the opening store. the window keeps at most seven granted
+  // and not yet taken, so the count fits its three bits
+  logic [63:0] word_queue [8];
+  logic [2:0]  word_head;
+  logic [2:0]  word_tail;
   logic        word_pop;
+  logic [1:0]  word_flight;
 
   // blocks from the ring
   logic [127:0]            live_queue [LIVE_DEPTH];
@@ -44,7 +47,8 @@ module ks_rotator #(
   logic [2:0]  line_count;
   logic [4:0]  words_left;
 
-  // the head of the next source is read directly, so that whatever arrives can go out in the next cycle
+  // the head of the next source is read directly, and a block leaving the ring
+  // is used in that cycle when no other block is queued
   logic [31:0] source [4];
   logic [2:0]  source_count;
   logic        source_from_words;
@@ -58,9 +62,9 @@ module ks_rotator #(
     source_count = (word_count != 3'd0) ? 3'd2 : 3'd0;
     if (!source_from_words) begin
       for (int j = 0; j < 4; j++) begin
-        source[j] = live_queue[live_head][127-32*j -: 32];
+        source[j] = (live_count == '0) ? block_data[127-32*j -: 32] : live_queue[live_head][127-32*j -: 32];
       end
-      source_count = (live_count != '0) ? 3'd4 : 3'd0;
+      source_count = (live_count != '0 || block_push) ? 3'd4 : 3'd0;
     end
   end
 
@@ -114,18 +118,22 @@ module ks_rotator #(
     end
   end
 
-  // doublewords that may be taken in the next cycle, including what arrives in it
+  // doublewords that may be taken in the next cycle, including what arrives in
+  // it. word_coming marks a store word granted now, which is counted from the
+  // next cycle, and every opening word must be counted before any block
   logic [COUNT_WIDTH-1:0] live_count_next;
   logic [2:0]             word_count_next;
+  logic [3:0]             word_granted;
   logic [4:0]             words_left_next;
   logic                   opening_arrived;
   logic [7:0]             total;
 
   assign live_count_next = live_count + COUNT_WIDTH'(block_push) - COUNT_WIDTH'(block_pop);
   assign word_count_next = word_count + 3'(word_push) - 3'(word_pop);
+  assign word_granted    = 4'(word_count_next) + 4'(word_flight[0]);
   assign words_left_next = words_left - 5'(word_pop);
-  assign opening_arrived = words_left_next == 5'(word_count_next) + 5'(word_coming);
-  assign total           = 8'(line_count_next) + 8'({word_count_next, 1'b0}) + 8'({word_coming, 1'b0})
+  assign opening_arrived = words_left_next == 5'(word_granted);
+  assign total           = 8'(line_count_next) + 8'({word_granted, 1'b0})
                          + (opening_arrived ? 8'({live_count_next, 2'b00}) + 8'({block_coming, 2'b00}) : 8'd0);
 
   always_comb begin
@@ -140,29 +148,32 @@ module ks_rotator #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      word_head  <= '0;
-      word_tail  <= '0;
-      word_count <= '0;
-      live_head  <= '0;
-      live_tail  <= '0;
-      live_count <= '0;
-      line_count <= '0;
-      words_left <= '0;
+      word_head   <= '0;
+      word_tail   <= '0;
+      word_count  <= '0;
+      word_flight <= '0;
+      live_head   <= '0;
+      live_tail   <= '0;
+      live_count  <= '0;
+      line_count  <= '0;
+      words_left  <= '0;
     end else if (flush) begin
-      word_head  <= '0;
-      word_tail  <= '0;
-      word_count <= '0;
-      live_head  <= '0;
-      live_tail  <= '0;
-      live_count <= '0;
-      line_count <= head_valid ? 3'd4 : 3'd0;
-      words_left <= stored_words;
+      word_head   <= '0;
+      word_tail   <= '0;
+      word_count  <= '0;
+      word_flight <= {1'b0, word_coming};
+      live_head   <= '0;
+      live_tail   <= '0;
+      live_count  <= '0;
+      line_count  <= head_valid ? 3'd4 : 3'd0;
+      words_left  <= stored_words;
     end else begin
+      word_flight <= {word_flight[0], word_coming};
       if (word_push) begin
-        word_tail <= word_tail + 2'd1;
+        word_tail <= word_tail + 3'd1;
       end
       if (word_pop) begin
-        word_head  <= word_head + 2'd1;
+        word_head  <= word_head + 3'd1;
         words_left <= words_left - 5'd1;
       end
       word_count <= word_count_next;
@@ -197,7 +208,36 @@ module ks_rotator #(
     if (rst_n && !flush) begin
       assert (4'(taken) <= 4'(line_count) + 4'(source_count));
       assert (!(block_push && live_count == COUNT_WIDTH'(LIVE_DEPTH) && !block_pop));
-      assert (!(word_push && word_count == 3'd4 && !word_pop));
+      assert (!(word_push && word_count == 3'(WORD_DEPTH) && !word_pop));
+      assert (word_push == word_flight[1]);
+      assert (!(word_pop && word_count == 3'd0));
+      assert (!(block_pop && live_count == '0 && !block_push));
+      assert (words_left >= 5'(word_count) + 5'(word_flight[0]) + 5'(word_flight[1]));
+    end
+  end
+
+  // a take is covered by the count of two cycles before, less the take in between
+  logic [3:0] promised [2];
+  logic [1:0] taken_before;
+  logic [2:0] settled;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      promised[0]  <= '0;
+      promised[1]  <= '0;
+      taken_before <= '0;
+      settled      <= '0;
+    end else begin
+      promised[0]  <= avail_next;
+      promised[1]  <= promised[0];
+      taken_before <= taken;
+      settled      <= flush ? 3'd0 : {settled[1:0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !flush && settled[2] && promised[1] != 4'd15) begin
+      assert (4'(taken) + 4'(taken_before) <= promised[1]);
     end
   end
 

@@ -80,6 +80,9 @@ module ks_window #(
 );
 
   localparam int COUNT_WIDTH = $clog2(LIVE_DEPTH + 1);
+  localparam int WORD_DEPTH  = 7;
+  localparam int START_DEPTH = 3;
+  localparam int RING_DELAY  = 17;
 
   localparam logic [2:0] KIND_WINDOW      = 3'd1;
   localparam logic [2:0] KIND_WINDOW_H    = 3'd2;
@@ -203,11 +206,13 @@ module ks_window #(
     end
   end
 
-  // the first block past the opening is made before its need is known
+  // two blocks past the opening are made before their need is known, so the
+  // second is out of the ring when the opening words run out
   logic wanted;
 
   assign wanted = (current_matched && current_next < 10'd8)
                || current_next == (current_matched ? 10'd8 : 10'd0)
+               || current_next == (current_matched ? 10'd9 : 10'd1)
                || {current_next, 2'b00} < 12'(current_need);
 
   always_comb begin
@@ -228,30 +233,32 @@ module ks_window #(
   assign candidate_slot = current_slot;
   assign candidate_iv   = current_iv;
 
-  // opening store reads
+  // opening store reads. room for one more word is decided a cycle ahead from
+  // the queued and granted words, leaving pops out, so no queue count reaches
+  // the bank address in the cycle of the read
   logic [1:0] read_pending;
   logic [1:0] read_epoch;
-  logic [2:0] reads_in_flight;
+  logic [3:0] words_held;
+  logic       read_room;
 
-  assign reads_in_flight = 3'(read_pending[0] && read_epoch[0] == epoch) + 3'(read_pending[1] && read_epoch[1] == epoch);
+  assign words_held = 4'(rotator_word_count)
+                    + 4'(read_pending[0] && read_epoch[0] == epoch)
+                    + 4'(read_pending[1] && read_epoch[1] == epoch)
+                    + 4'(open_read_grant);
 
-  always_comb begin
-    open_read_valid = current_open && current_words_read < {current_stored, 1'b0};
-    if (!start && rotator_word_count + reads_in_flight >= 3'd4) begin
-      open_read_valid = 1'b0;
-    end
-  end
-
-  assign open_read_bank = current_sub;
-  assign open_read_row  = 6'd48 + 6'(current_words_read);
+  assign open_read_valid = current_open && current_words_read < {current_stored, 1'b0} && (start || read_room);
+  assign open_read_bank  = current_sub;
+  assign open_read_row   = 6'd48 + 6'(current_words_read);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending <= '0;
       read_epoch   <= '0;
+      read_room    <= 1'b0;
     end else begin
       read_pending <= {read_pending[0], open_read_grant};
       read_epoch   <= {read_epoch[0], start ? !epoch : epoch};
+      read_room    <= start || words_held < 4'(WORD_DEPTH);
     end
   end
 
@@ -261,7 +268,7 @@ module ks_window #(
   assign rotator_stored_words = rotator_head_valid ? {start_written - 4'd1, 1'b0} : 5'd0;
   assign rotator_word_push    = open_return_valid && open && read_epoch[1] == epoch;
   assign rotator_word_data    = open_return_data;
-  assign rotator_word_coming  = read_pending[0] && open && !finish && read_epoch[0] == epoch;
+  assign rotator_word_coming  = open_read_grant;
 
   // blocks from the ring, including the opening blocks still in flight
   logic [2:0] exit_kind;
@@ -277,10 +284,34 @@ module ks_window #(
                                     && exit_generation == forward_generation));
   assign rotator_block_data = exit_block;
 
-  assign rotator_block_coming = exit_next_valid && open && !finish
-                              && (exit_next_meta[2:0] == KIND_WINDOW
-                                  || (matched && exit_next_meta[2:0] == KIND_PREP_OPEN && exit_next_meta[6:3] == sub
-                                      && exit_next_meta[10:7] == forward_generation));
+  // a window block leaves the ring a fixed time after its grant, so one due
+  // in either of the next two cycles is announced from the grant. opening
+  // blocks still in flight are seen a cycle ahead only
+  logic [RING_DELAY:1] ring_blocks;
+  logic                forward_coming;
+
+  assign forward_coming = exit_next_valid && open && !finish
+                        && matched && exit_next_meta[2:0] == KIND_PREP_OPEN && exit_next_meta[6:3] == sub
+                        && exit_next_meta[10:7] == forward_generation;
+
+  assign rotator_block_coming = ((ring_blocks[RING_DELAY-1] || ring_blocks[RING_DELAY-2]) && !finish)
+                              || forward_coming;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_blocks <= '0;
+    end else if (finish) begin
+      ring_blocks <= '0;
+    end else begin
+      ring_blocks <= {ring_blocks[RING_DELAY-1:1], candidate_grant && candidate_kind == KIND_WINDOW};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && open && !finish) begin
+      assert (ring_blocks[RING_DELAY] == (exit_valid && exit_kind == KIND_WINDOW));
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -342,9 +373,11 @@ module ks_window #(
   logic [2:0]   pair_issued;
   logic [3:0]   pair_have;
   logic [1:0]   pair_word [2];
+  logic [1:0]   queued_count;
+  logic [3:0]   queued_sub [START_DEPTH];
+  logic         queued_from_ring [START_DEPTH];
   logic         queued_valid;
-  logic [3:0]   queued_sub;
-  logic         queued_from_ring;
+  logic         enqueue;
   logic         pair_done;
   logic         pair_free;
   logic         take_queued;
@@ -358,11 +391,13 @@ module ks_window #(
 
   assign pair_done         = pair_busy && pair_have == 4'b1111;
   assign pair_free         = !pair_busy || pair_done;
+  assign queued_valid      = queued_count != 2'd0;
   assign take_queued       = pair_free && queued_valid;
   assign session_start     = pair_free && !queued_valid && start;
+  assign enqueue           = start && !session_start;
   assign session_busy      = session_start || take_queued || !pair_free;
-  assign session_sub       = session_start ? start_sub : take_queued ? queued_sub : pair_sub;
-  assign session_from_ring = session_start ? !start_match : take_queued ? queued_from_ring : pair_from_ring;
+  assign session_sub       = session_start ? start_sub : take_queued ? queued_sub[0] : pair_sub;
+  assign session_from_ring = session_start ? !start_match : take_queued ? queued_from_ring[0] : pair_from_ring;
   assign session_issued    = (session_start || take_queued) ? 3'd0 : pair_issued;
 
   assign pair_read_valid = session_busy && !session_from_ring && session_issued != 3'd4;
@@ -387,9 +422,6 @@ module ks_window #(
       pair_have        <= '0;
       pair_word[0]     <= '0;
       pair_word[1]     <= '0;
-      queued_valid     <= 1'b0;
-      queued_sub       <= '0;
-      queued_from_ring <= 1'b0;
     end else begin
       pair_word[0] <= session_issued[1:0];
       pair_word[1] <= pair_word[0];
@@ -409,14 +441,36 @@ module ks_window #(
       if (exit_valid && exit_kind == KIND_WINDOW_EKJ0) begin
         pair_have[1:0] <= 2'b11;
       end
+    end
+  end
 
-      if (start && !session_start) begin
-        queued_valid     <= 1'b1;
-        queued_sub       <= start_sub;
-        queued_from_ring <= !start_match;
-      end else if (take_queued) begin
-        queued_valid <= 1'b0;
+  // starts waiting for their H and E_K(J0), served in order
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queued_count <= '0;
+      for (int i = 0; i < START_DEPTH; i++) begin
+        queued_sub[i]       <= '0;
+        queued_from_ring[i] <= 1'b0;
       end
+    end else begin
+      queued_count <= queued_count + 2'(enqueue) - 2'(take_queued);
+      if (take_queued) begin
+        for (int i = 0; i < START_DEPTH - 1; i++) begin
+          queued_sub[i]       <= queued_sub[i+1];
+          queued_from_ring[i] <= queued_from_ring[i+1];
+        end
+      end
+      if (enqueue) begin
+        queued_sub[queued_count - 2'(take_queued)]       <= start_sub;
+        queued_from_ring[queued_count - 2'(take_queued)] <= !start_match;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(enqueue && queued_count == 2'(START_DEPTH) && !take_queued));
+      assert (queued_count <= 2'(START_DEPTH));
     end
   end
 
@@ -434,8 +488,10 @@ module ks_window #(
     if (pair_busy) begin
       pair_hold[pair_sub] = 1'b1;
     end
-    if (queued_valid) begin
-      pair_hold[queued_sub] = 1'b1;
+    for (int i = 0; i < START_DEPTH; i++) begin
+      if (2'(i) < queued_count) begin
+        pair_hold[queued_sub[i]] = 1'b1;
+      end
     end
   end
 

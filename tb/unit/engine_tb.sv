@@ -707,6 +707,19 @@ module engine_tb #(
     $display("FIGURE one_stream_cycles_per_window %0d.%02d", window_cycles / 6, (window_cycles % 6) * 100 / 6);
     check_tags();
 
+    // short windows back to back, so starts wait for their H and E_K(J0) reads
+    prep(4'd6, 5'd0, 96'h00000006_00000000_00000001);
+    prep(4'd9, 5'd6, 96'h00000009_00000000_00000001);
+    wait_ready(4'd6, latency);
+    wait_ready(4'd9, latency);
+    list.delete();
+    for (int i = 0; i < 4; i++) begin
+      list.push_back(one_tlp(4'd6, 5'd0, 96'h00000006_00000000_00000001 + 96'(i), 4, 1, 1'b1));
+      list.push_back(one_tlp(4'd9, 5'd6, 96'h00000009_00000000_00000001 + 96'(i), 4, 1, 1'b1));
+    end
+    run_windows(list);
+    check_tags();
+
     // a window of three TLPs with partial blocks carried over
     iv_b = iv_b + 96'd6;
     wait_ready(4'd3, latency);
