@@ -331,7 +331,7 @@ and the ring's blocks in flight for it.
 
 The engine makes only the keystream that the window needs. It reads each TLP's prefix M bit and
 header Length as they pass its ``gh_`` input, and until these are known it makes the opening and
-one speculative block past it. The framer therefore sends a TLP's prefix and header DW0 to
+two speculative blocks past it. The framer therefore sends a TLP's prefix and header DW0 to
 ``gh_`` before it needs keystream beyond that. For a speculative prefix, ``gh_resolve`` and
 ``gh_close`` give the engine the true M.
 
