@@ -71,6 +71,10 @@ pictures:
 	  LEVEL=$$level STAGE=$$stage $(PICTURE) flow/lib/picture.tcl; \
 	done
 
+# the README's picture of the routed top, made from its GDS
+runs/layout.png: build/layout/ide_tx/5_final.gds
+	$(STREAM) -rd gds=$< -rd png=$@ -r flow/lib/layout_picture.py
+
 # checks
 # The floorplan check holds each placed level to the floorplan and scan
 # targets; it is also run once on a damaged copy, which it must reject.

@@ -27,3 +27,9 @@ later-engine,ide_engine,placement,-2.196,-847.654,0.048,,,,"144,296 cells; GHASH
 later-engine,ide_engine,detailed route,-1.282,-644.776,0.101,0,,,"same path, 83 stages"
 later-engine-2,ide_engine,placement,-5.476,-4470.260,-0.251,,,3020315,"143,393 cells; GHASH FIFO read pointer to resolve_count and lengths, 99 stages; combinational loops in ghash_core"
 later-engine-2,ide_tx,placement,0.407,0.000,-0.555,,,,"35,562 cells"
+ci-475c774,ide_engine,detailed route,0.424,0.000,0.101,0,0,4189481,"clean checkout, CI flow"
+ci-475c774,ide_tx,detailed route,1.144,0.000,0.110,0,0,5893470,"clean checkout, CI flow"
+signoff-475c774,ide_engine,sign-off timing,0.347,0.000,0.139,,,,"first whole sign-off; LVS clean; structure, equiv and rtl fail"
+ci-2f5ebf2,ide_engine,placement,-2.252,-649.581,-0.183,,,3058972,"GHASH FIFO read pointer to the digit operand"
+ci-2f5ebf2,ide_engine,detailed route,-0.159,-0.839,0.133,0,0,4217973,"same path"
+ci-2f5ebf2,ide_tx,detailed route,0.513,0.000,0.109,0,0,5939760,"clean checkout, CI flow"

@@ -1,0 +1,67 @@
+CI on a clean checkout
+======================
+
+``.ci/run`` ran on clean checkouts with an empty HOME, six threads pinned.
+The first, on commit 475c774, went through every step in 12.5 minutes. The
+second, on commit 2f5ebf2 (keystream prefetch, isolation fix, bench change),
+stopped at the new check of the routed layouts, on the engine's setup slack.
+
+.. list-table:: Flow figures of the two checkouts (slow corner, the flow's own extraction)
+   :header-rows: 1
+
+   * - commit
+     - level
+     - placed WNS
+     - tree WNS
+     - routed WNS
+     - routed hold
+     - router violations
+   * - 475c774
+     - ide_engine
+     - +0.489 ns
+     - +0.371 ns
+     - +0.424 ns
+     - +0.101 ns
+     - 0
+   * - 475c774
+     - ide_tx
+     - +0.469 ns
+     - +1.101 ns
+     - +1.144 ns
+     - +0.110 ns
+     - 0
+   * - 2f5ebf2
+     - ide_engine
+     - -2.252 ns
+     - -0.445 ns
+     - -0.159 ns
+     - +0.133 ns
+     - 0
+   * - 2f5ebf2
+     - ide_tx
+     - +0.475 ns
+     - +1.089 ns
+     - +0.513 ns
+     - +0.109 ns
+     - 0
+
+The engine's worst routed paths on 2f5ebf2 run from the GHASH input FIFO's
+read pointer into the digit step's operand register:
+
+.. code-block:: text
+
+   -0.159  u_ghash.u_fifo.read_pointer[3] -> u_ghash.multiply_digit[46]
+   -0.124, -0.069, -0.065, -0.058   (the same kind of path)
+
+The same RTL of GHASH placed at +0.489 ns on 475c774, so the new keystream
+logic beside it changed the placement enough to expose the path. The latency
+work lets a block that completes while the issue stage is empty
+step in the same cycle, straight from the FIFO's head, so the FIFO's read
+pointer now selects the multiplier's operand within one cycle. A register
+between the FIFO's head and the operand select would take these paths off
+the list at the cost of one cycle of MAC latency; the miss stands in
+signoff/pending as ``flow_ide_engine_setup`` until then.
+
+The bench on 2f5ebf2 passes nine of twelve runs; ``latency``, ``one_stream``
+and ``headers3`` fail on their latency bounds (19, 15 and 13 cycles against
+12), and the workload measures 97.36% egress busy.
