@@ -399,9 +399,10 @@ AND clamp. "In cycle t" means that the register driving the port holds the value
    * - ``ks_avail``
      - out
      - 4
-     - DWs of the open window that may be taken, saturating at 15. In cycle t it accounts for
-       every ``ks_take`` up to t - 2 and for ``ks_start`` up to t - 3. When the window's opening
-       was prepared, it shows at least 4 two cycles after ``ks_start`` reaches the port.
+     - DWs of the open window that may be taken in cycles t - 1 to t + 1 together, saturating at
+       15. In cycle t it accounts for every ``ks_take`` up to t - 2 and for ``ks_start`` up to
+       t - 3. When the window's opening was prepared, it shows at least 4 two cycles after
+       ``ks_start`` reaches the port.
    * - ``ks_open_ready``
      - out
      - 12

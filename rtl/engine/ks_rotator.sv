@@ -118,9 +118,9 @@ module ks_rotator #(
     end
   end
 
-  // doublewords that may be taken in the next cycle, including what arrives in
-  // it. word_coming marks a store word granted now, which is counted from the
-  // next cycle, and every opening word must be counted before any block
+  // doublewords that can be taken up to three cycles on. a store word granted
+  // now is queued by then, so word_coming is counted at once, and every
+  // opening word must be counted before any block
   logic [COUNT_WIDTH-1:0] live_count_next;
   logic [2:0]             word_count_next;
   logic [3:0]             word_granted;
@@ -130,7 +130,7 @@ module ks_rotator #(
 
   assign live_count_next = live_count + COUNT_WIDTH'(block_push) - COUNT_WIDTH'(block_pop);
   assign word_count_next = word_count + 3'(word_push) - 3'(word_pop);
-  assign word_granted    = 4'(word_count_next) + 4'(word_flight[0]);
+  assign word_granted    = 4'(word_count_next) + 4'(word_flight[0]) + 4'(word_coming);
   assign words_left_next = words_left - 5'(word_pop);
   assign opening_arrived = words_left_next == 5'(word_granted);
   assign total           = 8'(line_count_next) + 8'({word_granted, 1'b0})
@@ -216,28 +216,32 @@ module ks_rotator #(
     end
   end
 
-  // a take is covered by the count of two cycles before, less the take in between
-  logic [3:0] promised [2];
-  logic [1:0] taken_before;
-  logic [2:0] settled;
+  // a take is covered by the count of three cycles before, less the two takes in between
+  logic [3:0] promised [3];
+  logic [1:0] taken_before [2];
+  logic [3:0] settled;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      promised[0]  <= '0;
-      promised[1]  <= '0;
-      taken_before <= '0;
-      settled      <= '0;
+      promised[0]     <= '0;
+      promised[1]     <= '0;
+      promised[2]     <= '0;
+      taken_before[0] <= '0;
+      taken_before[1] <= '0;
+      settled         <= '0;
     end else begin
-      promised[0]  <= avail_next;
-      promised[1]  <= promised[0];
-      taken_before <= taken;
-      settled      <= flush ? 3'd0 : {settled[1:0], 1'b1};
+      promised[0]     <= avail_next;
+      promised[1]     <= promised[0];
+      promised[2]     <= promised[1];
+      taken_before[0] <= taken;
+      taken_before[1] <= taken_before[0];
+      settled         <= flush ? 4'd0 : {settled[2:0], 1'b1};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && !flush && settled[2] && promised[1] != 4'd15) begin
-      assert (4'(taken) + 4'(taken_before) <= promised[1]);
+    if (rst_n && !flush && settled[3] && promised[2] != 4'd15) begin
+      assert (4'(taken) + 4'(taken_before[0]) + 4'(taken_before[1]) <= promised[2]);
     end
   end
 

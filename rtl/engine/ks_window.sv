@@ -285,7 +285,7 @@ module ks_window #(
   assign rotator_block_data = exit_block;
 
   // a window block leaves the ring a fixed time after its grant, so one due
-  // in either of the next two cycles is announced from the grant. opening
+  // in any of the next three cycles is announced from the grant. opening
   // blocks still in flight are seen a cycle ahead only
   logic [RING_DELAY:1] ring_blocks;
   logic                forward_coming;
@@ -294,7 +294,8 @@ module ks_window #(
                         && matched && exit_next_meta[2:0] == KIND_PREP_OPEN && exit_next_meta[6:3] == sub
                         && exit_next_meta[10:7] == forward_generation;
 
-  assign rotator_block_coming = ((ring_blocks[RING_DELAY-1] || ring_blocks[RING_DELAY-2]) && !finish)
+  assign rotator_block_coming = ((ring_blocks[RING_DELAY-1] || ring_blocks[RING_DELAY-2] || ring_blocks[RING_DELAY-3])
+                                 && !finish)
                               || forward_coming;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -210,6 +210,8 @@ module engine_tb #(
   int          tag_delay_max = 0;
   int          tag_delay_min = 1000;
   logic [1:0]  last_take = '0;
+  logic [1:0]  take_before = '0;
+  logic [3:0]  avail_before = '0;
 
   task automatic fail(input string what);
     errors++;
@@ -218,9 +220,11 @@ module engine_tb #(
 
   // one clock; outputs are read and checked in the middle of the new cycle
   task automatic tick();
+    avail_before = ks_avail;
     @(negedge clk);
     cycle++;
-    last_take  = ks_take;
+    take_before = last_take;
+    last_take   = ks_take;
     ks_prep    = 1'b0;
     key_load   = 1'b0;
     ks_take    = '0;
@@ -494,7 +498,9 @@ module engine_tb #(
       int  allowed;
       bit  sent;
       sent = 1'b0;
-      allowed = int'(ks_avail) - int'(last_take[0]) - int'(last_take[1]);
+      // decided a cycle ahead, as the framer registers its takes
+      allowed = int'(avail_before) - int'(take_before[0]) - int'(take_before[1])
+              - int'(last_take[0]) - int'(last_take[1]);
 
       if (window_next > 0 && start_cycle[window_next-1] >= 0 && first_avail_latency < 0 && ks_avail != 0
           && cycle > start_cycle[window_next-1]) begin
