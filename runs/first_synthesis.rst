@@ -96,3 +96,11 @@ missed by 0.72 ns on paths from the ingress read pointer into the framer's
 CRC registers.
 
 Not checked: equivalence of either netlist with the RTL.
+
+R stays at 7. The ring is 56,439 cells at R = 7, about 8,100 a unit, so R = 6
+would bring the engine about 8,000 cells nearer the plan but gives one block
+every ceil(14/6) = 3 cycles, two thirds of the two-cycle rate that 99% egress
+busy needs (17 blocks and E_K(J0) in 37 cycles). The S-box is the 256-entry
+table, 12 cells deep against 22 for a composite-field S-box, whose round was
+estimated at 6.2 ns at the slow corner before wiring; the composite one would
+save about 27,000 cells at R = 7 and stays the first choice if the size binds.
