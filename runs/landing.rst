@@ -5,6 +5,9 @@ CI on a clean checkout
 The first, on commit 475c774, went through every step in 12.5 minutes. The
 second, on commit 2f5ebf2 (keystream prefetch, isolation fix, bench change),
 stopped at the new check of the routed layouts, on the engine's setup slack.
+The third, on 70807de, listed that miss and passed in 11.5 minutes. The fourth,
+on fd9d7fe (keystream counted for the framer's registered take), met setup and
+hold at every stage of both levels, and the pending row was removed.
 
 .. list-table:: Flow figures of the two checkouts (slow corner, the flow's own extraction)
    :header-rows: 1
@@ -44,6 +47,20 @@ stopped at the new check of the routed layouts, on the engine's setup slack.
      - +0.513 ns
      - +0.109 ns
      - 0
+   * - fd9d7fe
+     - ide_engine
+     - -0.272 ns
+     - +0.342 ns
+     - +0.424 ns
+     - +0.135 ns
+     - 0
+   * - fd9d7fe
+     - ide_tx
+     - +0.467 ns
+     - +1.032 ns
+     - +1.042 ns
+     - +0.111 ns
+     - 0
 
 The engine's worst routed paths on 2f5ebf2 run from the GHASH input FIFO's
 read pointer into the digit step's operand register:
@@ -60,8 +77,12 @@ step in the same cycle, straight from the FIFO's head, so the FIFO's read
 pointer now selects the multiplier's operand within one cycle. A register
 between the FIFO's head and the operand select would take these paths off
 the list at the cost of one cycle of MAC latency; the miss stands in
-signoff/pending as ``flow_ide_engine_setup`` until then.
+signoff/pending as ``flow_ide_engine_setup`` on 2f5ebf2. On fd9d7fe the
+same GHASH placed differently and the engine met -0.272 ns at placement and
++0.424 ns after routing, so the path is fragile rather than fixed; the
+register remains the fix if it comes back.
 
-The bench on 2f5ebf2 passes nine of twelve runs; ``latency``, ``one_stream``
-and ``headers3`` fail on their latency bounds (19, 15 and 13 cycles against
-12), and the workload measures 97.36% egress busy.
+The bench on fd9d7fe passes nine of twelve runs: ``latency`` and
+``one_stream`` fail on their latency bounds (19 and 15 cycles against 12) and
+``headers3`` on its busy bound (97.29% against 99%); the workload measures
+100.00% egress busy and 14 cycles of MAC latency.

@@ -33,3 +33,7 @@ signoff-475c774,ide_engine,sign-off timing,0.347,0.000,0.139,,,,"first whole sig
 ci-2f5ebf2,ide_engine,placement,-2.252,-649.581,-0.183,,,3058972,"GHASH FIFO read pointer to the digit operand"
 ci-2f5ebf2,ide_engine,detailed route,-0.159,-0.839,0.133,0,0,4217973,"same path"
 ci-2f5ebf2,ide_tx,detailed route,0.513,0.000,0.109,0,0,5939760,"clean checkout, CI flow"
+ci-fd9d7fe,ide_engine,placement,-0.272,-0.888,-0.263,,,3041362,"clean checkout, CI flow"
+ci-fd9d7fe,ide_engine,detailed route,0.424,0.000,0.135,0,0,4217973,"clean checkout, CI flow"
+ci-fd9d7fe,ide_tx,placement,0.467,0.000,-0.501,,,5412307,"clean checkout, CI flow"
+ci-fd9d7fe,ide_tx,detailed route,1.042,0.000,0.111,0,0,5939760,"clean checkout, CI flow"

@@ -22,16 +22,16 @@ The specification, interface, integration notes and the design review table are 
 ## Targets and results
 
 Figures are from the runs named in the last column (records in [runs/](runs/)): the bench
-figures from the RTL of this commit, the flow figures from commit 2f5ebf2 (one keystream
-change earlier), and the whole sign-off of the engine from commit 475c774, before the last
-keystream and isolation changes. The design is **not signed off**: no whole sign-off run has been made yet, and
+and flow figures from commit fd9d7fe, whose RTL is the current one, and the whole sign-off of
+the engine from commit 475c774, before the last keystream and isolation changes. The design is **not signed off**: no whole sign-off run has been made yet, and
 the bench misses two of its targets.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | setup, slow corner 1.08 V 125 C, 5% OCV, every mode | >= 0 | engine +0.347 ns (sign-off); top +0.856 ns (sign-off timing checks only) | [engine_signoff_first](runs/engine_signoff_first.rst), [signoff_margin](runs/signoff_margin.rst) |
 | hold, slow and fast corners | >= 0 | engine +0.139 ns (sign-off); top +0.110 ns | same |
-| routed slack in the flow, both levels | >= 0 | engine -0.159 ns (open), top +0.513 ns; hold +0.133 / +0.109 ns | [landing](runs/landing.rst) |
+| routed slack in the flow, both levels | >= 0 | setup engine +0.424 ns, top +1.042 ns; hold +0.135 / +0.111 ns | [landing](runs/landing.rst) |
+| placed setup slack (trial target -0.4 ns) | >= -0.4 ns | engine -0.272 ns, top +0.467 ns | [landing](runs/landing.rst) |
 | router violations after detailed routing | 0 | 0 at both levels | [landing](runs/landing.rst) |
 | egress busy, back-to-back 256-byte writes, two streams | >= 99% | 100.00% (97.29% with 3-DW headers) | bench `workload`, `headers3` |
 | MAC latency after a window's last payload beat | <= 12 cycles | 19 in `latency`, 14 in `workload` (open) | bench |
@@ -58,7 +58,6 @@ Closed:
 Open (each miss that has been measured stands in [signoff/pending](signoff/pending) with its figure):
 - MAC latency (19 cycles in `latency`, 15 in `one_stream`), and egress busy with 3-DW
   headers (97.29%): the `latency`, `one_stream` and `headers3` runs fail on them;
-- the engine's routed setup slack on the GHASH input FIFO's direct path;
 - the top's cell count, over its planned size;
 - from the engine's first whole sign-off: a scan output with two drivers, an unread
   `test_mode` inside the engine, and three ring registers that the sign-off's equivalence
