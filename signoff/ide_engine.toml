@@ -52,3 +52,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after the floorplan"
+
+# the engine's test_mode port reaches no logic inside it: the top bypasses the
+# engine reset and the clock gate in test mode, and the port stays so that the
+# partition's scan interface matches the top's
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test mode acts in the top, on the engine's reset and clock gate; the port is kept for the scan interface"
