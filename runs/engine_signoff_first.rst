@@ -47,8 +47,8 @@ Diagnosis and what follows:
 
 * The engine's ``test_mode`` port drives nothing inside the partition. The
   engine reset arrives already bypassed in test mode from the top, so the
-  port is either listed under ``[[allow]]`` with that reason or removed from
-  the engine with the next RTL change.
+  port is now listed under ``[[allow]]`` in the engine's configuration with
+  that reason.
 * ``scan_out[0]`` of the engine keeps the tie that synthesis drove it from,
   beside the stitched chain's last flop. The scan stitching must take the
   old driver off the net when it hangs the port on the chain.

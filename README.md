@@ -59,9 +59,9 @@ Open (each miss that has been measured stands in [signoff/pending](signoff/pendi
 - MAC latency (19 cycles in `latency`, 15 in `one_stream`), and egress busy with 3-DW
   headers (97.29%): the `latency`, `one_stream` and `headers3` runs fail on them;
 - the top's cell count, over its planned size;
-- from the engine's first whole sign-off: a scan output with two drivers, an unread
-  `test_mode` inside the engine, and three ring registers that the sign-off's equivalence
-  finds different after layout;
+- from the engine's first whole sign-off: a scan output with two drivers, and three ring
+  registers that the sign-off's equivalence finds different after layout (the unread
+  `test_mode` port is now allowed with its reason);
 - coverage and mutants (they need every run to pass), power, IR drop and current density on
   sign-off data, DRC, a whole sign-off of the top, and RTL freeze.
 
