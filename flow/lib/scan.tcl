@@ -112,24 +112,43 @@ proc scan_stitch {clock chains} {
   }
 }
 
-# The RTL ties scan outputs low: the tie cell goes and the port takes the
-# chain's last Q.
+# The RTL drives scan outputs from a tie, through buffers after synthesis.
+# Once the port takes the chain's last Q, the old driver cells go with their
+# nets, since a net left under the port's name is a second driver in the
+# written netlist.
+proc remove_dead_drivers {net} {
+  if {[llength [$net getBTerms]] != 0} return
+  set driver ""
+  foreach pin [$net getITerms] {
+    if {![$pin isOutputSignal]} return
+    set driver [$pin getInst]
+  }
+  if {$driver eq ""} {
+    odb::dbNet_destroy $net
+    return
+  }
+  set master [[$driver getMaster] getName]
+  if {![string match sg13g2_buf_* $master] && ![string match sg13g2_tie* $master]} return
+  set inputs {}
+  foreach pin [$driver getITerms] {
+    if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+      lappend inputs [$pin getNet]
+    }
+  }
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    remove_dead_drivers $input
+  }
+}
+
 proc scan_output {name net} {
   set block [ord::get_db_block]
   set port [$block findBTerm $name]
   set old [$port getNet]
   if {$old ne "NULL"} {
     $port disconnect
-    set pins [$old getITerms]
-    if {[llength $pins] == 1 && [llength [$old getBTerms]] == 0} {
-      set inst [[lindex $pins 0] getInst]
-      if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
-        odb::dbInst_destroy $inst
-      }
-    }
-    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-      odb::dbNet_destroy $old
-    }
+    remove_dead_drivers $old
   }
   $port connect $net
 }
