@@ -82,6 +82,5 @@ Scan
 The block has seven scan chains, inserted after synthesis. Chain 0 is on reg_clk, chains 1 and
 2 are the top's tx_clk registers, and chains 3 to 6 are in the engine. No chain crosses a clock
 or power domain. ``scan_in`` and ``scan_out`` are on the north edge west of the register port.
-In test mode (``test_mode`` high) the tester holds ``pwr_iso_en`` low, which keeps the clamps
-open, the engine reset follows ``tx_rst_n`` and ignores ``pwr_good``, and the engine clock gate
-passes the clock. The engine must be powered during scan.
+In test mode (``test_mode`` high) the clamps are open, the engine reset follows ``tx_rst_n``
+and ignores ``pwr_good``, and the engine clock gate passes the clock. The engine must be powered during scan.

@@ -602,7 +602,8 @@ from the synchronizer:
 
 Every engine output passes an AND clamp (enable high passes) in the top. The clamp enable is a
 sequencer flop on VDD that resets to clamped and holds its value without a clock. In test mode
-the clamp enable is ``pwr_iso_en`` alone, which the tester holds low. The engine reset then
+the clamps pass, so that the engine's chains shift out through them, and ``pwr_iso_en`` reaches
+no logic but its synchronizer in any mode. The engine reset then
 follows ``tx_rst_n`` through the reset synchronizer's test bypass and ignores ``pwr_good``. The
 clock gate's test enable is ``test_mode``.
 

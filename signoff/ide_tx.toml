@@ -113,6 +113,6 @@ reason = "asserted asynchronously, released through the reset synchronizers"
 
 [[crossing]]
 scheme = "other"
-from = ["tx_rst_n", "reg_rst_n", "pwr_iso_en"]
+from = ["tx_rst_n", "reg_rst_n"]
 modes = ["scan_shift"]
-reason = "in test mode resets and the clamp enable come straight from the pins, which the tester holds still during shift"
+reason = "in test mode the resets come straight from the pins, which the tester holds still during shift"

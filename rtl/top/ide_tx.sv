@@ -162,9 +162,10 @@ module ide_tx (
     .engine_run (engine_run)
   );
 
-  // test mode takes the clamps from the pin and the engine reset from
-  // tx_rst_n, so that scan shift through the sequencer cannot pulse either
-  assign clamp_enable = test_mode ? !pwr_iso_en : clamp_pass;
+  // Test mode holds the clamps open and takes the engine reset from
+  // tx_rst_n, so that scan shift through the sequencer cannot pulse either.
+  // No pin reaches the clamps, so pwr_iso_en enters only by its synchronizer.
+  assign clamp_enable = test_mode || clamp_pass;
   assign engine_reset_request_n = tx_rst_n && (engine_run || test_mode);
 
   reset_sync engine_reset_sync (

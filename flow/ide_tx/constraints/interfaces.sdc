@@ -58,9 +58,8 @@ set_max_delay 8.0 -ignore_clock_latency -from $acknowledge -to [get_clocks reg_c
 set_false_path -hold -from $acknowledge -to [get_clocks reg_clk]
 
 # asynchronous inputs
-# pwr_iso_en and pwr_good enter through the sequencer's synchronizer (and in
-# test mode pwr_iso_en drives the clamps straight), so only a bound on the
-# wire applies.
+# pwr_iso_en and pwr_good enter only through the sequencer's synchronizer,
+# so only a bound on the wire applies.
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {pwr_iso_en pwr_good}]
 set_false_path -hold -from [get_ports {pwr_iso_en pwr_good}]
 # Both resets assert asynchronously and are released through reset

@@ -11,11 +11,8 @@ set_clock_uncertainty -hold 0.05 [get_clocks reg_clk]
 # shift: every scan flop takes its scan input
 set_case_analysis 1 [get_ports scan_en]
 # the tester holds test_mode high for the whole of shift, which opens the
-# engine's clock gate and takes resets and clamp enable from the pins
+# engine's clock gate and the clamps and takes the resets from the pins
 set_case_analysis 1 [get_ports test_mode]
-# In test mode pwr_iso_en alone enables the clamps, and the tester holds it
-# low for the whole of shift so that the engine's chains reach scan_out.
-set_case_analysis 0 [get_ports pwr_iso_en]
 
 set scan_budget 10.0
 source flow/ide_tx/constraints/interfaces.sdc
