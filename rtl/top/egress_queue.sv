@@ -148,6 +148,7 @@ module egress_queue #(
   logic in_to_out;
   logic in_to_slot;
   logic in_moves;
+  logic bypass;
 
   // beats bypass the queues only when nothing is spilled, to keep order
   assign direct_ok = queues_empty && slot_free;
@@ -167,6 +168,10 @@ module egress_queue #(
   // input stage
   assign accept = fo_valid && fo_ready;
 
+  // with nothing ahead of it, an accepted beat goes straight to the output
+  // register and the input stage stays empty
+  assign bypass = accept && !in_valid && direct_ok && (slot_count == 0) && out_load;
+
   always_comb begin
     fo_beat.data = fo_data;
     fo_beat.side.sop = fo_sop;
@@ -185,7 +190,7 @@ module egress_queue #(
       fo_ready <= 1'b0;
     end else begin
       if (!in_valid || in_moves) begin
-        in_valid <= skid_valid || accept;
+        in_valid <= skid_valid || (accept && !bypass);
         skid_valid <= 1'b0;
         fo_ready <= 1'b1;
       end else begin
@@ -285,7 +290,7 @@ module egress_queue #(
   end
 
   // once the queues are empty the head run is fully read and can go
-  assign head_drop = head_pop || (in_valid && direct_ok && head_valid);
+  assign head_drop = head_pop || ((in_valid || bypass) && direct_ok && head_valid);
   assign head_extend = write_go && in_extend && (pending_count == 0);
   assign pending_extend = write_go && in_extend && (pending_count != 0);
   assign pending_pop = head_drop && (pending_count != 0);
@@ -439,7 +444,15 @@ module egress_queue #(
   // output stage
   beat_t out_next;
 
-  assign out_next = (slot_count != 0) ? slot_beat[slot_take] : in_beat;
+  always_comb begin
+    if (slot_count != 0) begin
+      out_next = slot_beat[slot_take];
+    end else if (in_valid) begin
+      out_next = in_beat;
+    end else begin
+      out_next = fo_beat;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -451,8 +464,8 @@ module egress_queue #(
       ll_ide <= 1'b0;
       ll_abort <= 1'b0;
     end else if (out_load) begin
-      ll_valid <= slot_pop || in_to_out;
-      if (slot_pop || in_to_out) begin
+      ll_valid <= slot_pop || in_to_out || bypass;
+      if (slot_pop || in_to_out || bypass) begin
         {ll_data, ll_sop, ll_eop, ll_dw_en, ll_ide, ll_abort} <= out_next;
       end else begin
         {ll_sop, ll_eop, ll_dw_en, ll_ide, ll_abort} <= '0;
