@@ -174,6 +174,14 @@ module framer_egress #(
   logic        mac_tag;
   logic [4:0]  mac_slot;
   logic        load;
+  logic        out_valid;
+  logic [63:0] out_data;
+  logic        out_sop;
+  logic        out_eop;
+  logic [1:0]  out_dw_en;
+  logic        out_ide;
+  logic        out_abort;
+  logic        out_hdr;
   logic        tag_ready;
   logic        need_tag;
   logic        entry_abort;
@@ -181,7 +189,7 @@ module framer_egress #(
   logic        blocked;
   logic [95:0] tag;
 
-  assign load = !fo_valid || fo_ready;
+  assign load = !out_valid || fo_ready;
   // a tag is used in the cycle it arrives, to save a cycle of mac latency
   assign tag_ready = tag_count != 2'd0 || tag_push;
   assign tag = tag_count != 2'd0 ? tag_store[0] : gh_tag;
@@ -210,19 +218,40 @@ module framer_egress #(
   assign mac_tag_now = need_tag ? !abort_choice : mac_tag;
   assign mac_abort_now = need_tag ? abort_choice : mac_abort;
   assign final_mac = load && !blocked && (mac_left == 2'd1);
-  assign tag_pop = final_mac && mac_tag_now;
-  assign owed_done = final_mac && mac_expected;
+
+  // a beat with the first mac word that finds the register empty is shown
+  // straight from the tag, and when egress takes it the last mac beat is
+  // loaded behind it; this saves a cycle of mac latency
+  logic        show;
+  logic        fast;
+  logic [63:0] show_data;
+
+  assign show = !out_valid && need_tag && !abort_choice && tag_ready && (mac_left == 2'd2 || !head_hold);
+  assign fast = show && fo_ready;
+  assign show_data = mac_left == 2'd2 ? {tag[63:32], tag[95:64]} : {tag[95:64], head_data[31:0]};
+
+  assign tag_pop = (final_mac && mac_tag_now) || fast;
+  assign owed_done = (final_mac && mac_expected) || (fast && (mac_left == 2'd2 ? mac_expected : head_tag));
+
+  assign fo_valid = out_valid || show;
+  assign fo_data = show ? show_data : out_data;
+  assign fo_sop = show ? (mac_left == 2'd0 && head_sop) : out_sop;
+  assign fo_eop = !show && out_eop;
+  assign fo_dw_en = show ? (mac_left == 2'd2 ? 2'b11 : head_dw_en) : out_dw_en;
+  assign fo_ide = show ? (mac_left == 2'd0 && head_ide && head_sop) : out_ide;
+  assign fo_abort = !show && out_abort;
+  assign fo_hdr = show ? (mac_left == 2'd2 || head_hdr) : out_hdr;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fo_valid <= 1'b0;
-      fo_data <= '0;
-      fo_sop <= 1'b0;
-      fo_eop <= 1'b0;
-      fo_dw_en <= '0;
-      fo_ide <= 1'b0;
-      fo_abort <= 1'b0;
-      fo_hdr <= 1'b0;
+      out_valid <= 1'b0;
+      out_data <= '0;
+      out_sop <= 1'b0;
+      out_eop <= 1'b0;
+      out_dw_en <= '0;
+      out_ide <= 1'b0;
+      out_abort <= 1'b0;
+      out_hdr <= 1'b0;
       mac_left <= '0;
       mac_high <= 1'b0;
       mac_abort <= 1'b0;
@@ -230,41 +259,62 @@ module framer_egress #(
       mac_slot <= '0;
       mac_expected <= 1'b0;
     end else if (load) begin
-      if (mac_left != 2'd0 && !blocked) begin
-        fo_valid <= 1'b1;
-        fo_sop <= 1'b0;
-        fo_ide <= 1'b0;
-        fo_hdr <= 1'b1;
+      if (fast) begin
+        out_valid <= 1'b1;
+        out_sop <= 1'b0;
+        out_ide <= 1'b0;
+        out_hdr <= 1'b1;
+        out_eop <= 1'b1;
+        out_abort <= 1'b0;
+        mac_left <= 2'd0;
+        mac_tag <= 1'b1;
+        mac_abort <= 1'b0;
+        if (mac_left == 2'd2 && mac_high) begin
+          out_data <= {32'd0, tag[31:0]};
+          out_dw_en <= 2'b01;
+        end else begin
+          out_data <= {tag[31:0], tag[63:32]};
+          out_dw_en <= 2'b11;
+        end
+        if (mac_left == 2'd0) begin
+          mac_slot <= head_slot;
+          mac_expected <= head_tag;
+        end
+      end else if (mac_left != 2'd0 && !blocked) begin
+        out_valid <= 1'b1;
+        out_sop <= 1'b0;
+        out_ide <= 1'b0;
+        out_hdr <= 1'b1;
         mac_left <= mac_left - 2'd1;
         mac_tag <= mac_tag_now;
         mac_abort <= mac_abort_now;
         if (mac_left == 2'd2) begin
-          fo_data <= mac_tag_now ? {tag[63:32], tag[95:64]} : 64'd0;
-          fo_dw_en <= 2'b11;
-          fo_eop <= 1'b0;
-          fo_abort <= 1'b0;
+          out_data <= mac_tag_now ? {tag[63:32], tag[95:64]} : 64'd0;
+          out_dw_en <= 2'b11;
+          out_eop <= 1'b0;
+          out_abort <= 1'b0;
         end else begin
           if (mac_high) begin
-            fo_data <= mac_tag_now ? {32'd0, tag[31:0]} : 64'd0;
-            fo_dw_en <= 2'b01;
+            out_data <= mac_tag_now ? {32'd0, tag[31:0]} : 64'd0;
+            out_dw_en <= 2'b01;
           end else begin
-            fo_data <= mac_tag_now ? {tag[31:0], tag[63:32]} : 64'd0;
-            fo_dw_en <= 2'b11;
+            out_data <= mac_tag_now ? {tag[31:0], tag[63:32]} : 64'd0;
+            out_dw_en <= 2'b11;
           end
-          fo_eop <= 1'b1;
-          fo_abort <= mac_abort_now;
+          out_eop <= 1'b1;
+          out_abort <= mac_abort_now;
         end
       end else if (pop) begin
-        fo_valid <= 1'b1;
-        fo_sop <= head_sop;
-        fo_eop <= head_eop;
-        fo_dw_en <= head_dw_en;
-        fo_ide <= head_ide && head_sop;
-        fo_hdr <= head_hdr;
-        fo_abort <= head_eop && head_abort;
-        fo_data <= head_data;
+        out_valid <= 1'b1;
+        out_sop <= head_sop;
+        out_eop <= head_eop;
+        out_dw_en <= head_dw_en;
+        out_ide <= head_ide && head_sop;
+        out_hdr <= head_hdr;
+        out_abort <= head_eop && head_abort;
+        out_data <= head_data;
         if (head_mac == 2'd1) begin
-          fo_data <= {mac_tag_now ? tag[95:64] : 32'd0, head_data[31:0]};
+          out_data <= {mac_tag_now ? tag[95:64] : 32'd0, head_data[31:0]};
         end
         mac_left <= head_mac;
         mac_high <= head_mac == 2'd2;
@@ -273,7 +323,7 @@ module framer_egress #(
         mac_slot <= head_slot;
         mac_expected <= head_tag;
       end else begin
-        fo_valid <= 1'b0;
+        out_valid <= 1'b0;
       end
     end
   end
@@ -282,6 +332,6 @@ module framer_egress #(
   assign cut_valid = (pop && head_ide && head_eop && head_abort) || (final_mac && mac_abort_now);
   assign cut_slot = pop ? head_slot : mac_slot;
 
-  assign backlog = 5'(count) + 5'(fo_valid) + 5'(mac_left);
+  assign backlog = 5'(count) + 5'(out_valid) + 5'(mac_left);
 
 endmodule
