@@ -189,6 +189,9 @@ module ghash_core (
   logic [18:0]  a_added;
   logic [18:0]  c_added;
   logic         two_blocks;
+  logic         pass_ready;
+  logic         pass;
+  logic         pass_next;
 
   assign new0 = !segment_open || (ciph0 != segment_ciph);
   assign new1 = (ciph1 != ciph0);
@@ -232,7 +235,7 @@ module ghash_core (
   assign fill_window_end = fill1 ? window_end1 : (join0 ? window_end1 : window_end0);
   assign fill_start = fill0 && !join0 && !segment_open;
 
-  assign consumed = {1'b0, join0} + {1'b0, join1} + {1'b0, fill0} + {1'b0, fill1};
+  assign consumed = {1'b0, join0} + {1'b0, join1} + {1'b0, fill0} + {1'b0, fill1} + {1'b0, pass_next};
   assign pop      = head_valid && (consumed == left);
 
   assign last_ciph = (consumed == 2'd2) ? ciph1 : ciph0;
@@ -337,8 +340,11 @@ module ghash_core (
   assign hi_kept  = block_hi_done && !mismatch;
   assign lo_kept  = block_lo_done && !mismatch;
 
+
   always_ff @(posedge clk) begin
-    if (leave) begin
+    if (pass) begin
+      block_data <= {pass_next ? dw1 : 32'h0, 96'h0};
+    end else if (leave) begin
       block_data <= {fill0 ? fill_dw : 32'h0, fill1 ? dw1 : 32'h0, 64'h0};
     end else begin
       block_data <= merged_data;
@@ -382,12 +388,20 @@ module ghash_core (
         block_two     <= assembly_two;
       end
       if (leave) begin
-        block_ciph <= join0 ? ciph1 : ciph0;
+        block_ciph <= (join0 || pass) ? ciph1 : ciph0;
       end else if (block_count == 3'd0) begin
         block_ciph <= ciph0;
       end
 
-      if (leave) begin
+      if (pass) begin
+        block_count  <= {2'b00, pass_next};
+        block_tlp_end    <= pass_next && tlp_end1;
+        block_window_end    <= pass_next && window_end1;
+        block_start  <= 1'b0;
+        block_spec   <= 1'b0;
+        window_fresh <= merged_window_end;
+        second_due   <= 1'b0;
+      end else if (leave) begin
         block_count  <= {1'b0, fill1, fill0 && !fill1};
         block_tlp_end    <= fill0 && fill_tlp_end;
         block_window_end    <= fill0 && fill_window_end;
@@ -516,17 +530,23 @@ module ghash_core (
   logic [18:0]  current_a_length;
 
   assign direct           = !issue_valid && !ready_valid && leave;
-  assign current_valid    = issue_valid || (direct && !lo_kept) || assembly_ready;
-  assign current_data     = issue_valid ? issue_data : merged_data;
-  assign current_low      = issue_valid ? issue_low : direct ? hi_kept : block_hi_done;
-  assign current_first    = issue_valid ? issue_first : window_fresh;
-  assign current_two      = issue_valid ? issue_two : direct ? two_blocks : assembly_two;
-  assign current_second   = issue_valid ? issue_second : second_due;
-  assign current_last     = issue_valid ? issue_last : direct && merged_window_end;
-  assign current_short    = issue_valid ? issue_short : leaving_short;
-  assign current_start    = issue_valid ? issue_start : merged_start;
-  assign current_spec     = issue_valid ? issue_spec : merged_spec;
-  assign current_tlp_end  = issue_valid ? issue_tlp_end : merged_tlp_end;
+
+  // a first block whose digits were all stepped early leaves without a step,
+  // so the one-DW second block behind it (the last header DW) takes that step
+  // in the same cycle and never enters the block register. a DW after it in
+  // the beat opens the next block
+  assign pass_ready = direct && lo_kept && two_blocks && (block_count == 3'd4) && !fill1;
+  assign current_valid    = issue_valid || (direct && !lo_kept) || assembly_ready || pass_ready;
+  assign current_data     = issue_valid ? issue_data : pass_ready ? {dw0, 96'h0} : merged_data;
+  assign current_low      = issue_valid ? issue_low : pass_ready ? 1'b0 : direct ? hi_kept : block_hi_done;
+  assign current_first    = issue_valid ? issue_first : !pass_ready && window_fresh;
+  assign current_two      = issue_valid ? issue_two : pass_ready ? 1'b0 : direct ? two_blocks : assembly_two;
+  assign current_second   = issue_valid ? issue_second : pass_ready || second_due;
+  assign current_last     = issue_valid ? issue_last : direct && !pass_ready && merged_window_end;
+  assign current_short    = issue_valid ? issue_short : pass_ready || leaving_short;
+  assign current_start    = issue_valid ? issue_start : !pass_ready && merged_start;
+  assign current_spec     = issue_valid ? issue_spec : !pass_ready && merged_spec;
+  assign current_tlp_end  = issue_valid ? issue_tlp_end : pass_ready ? tlp_end0 : merged_tlp_end;
   assign current_a_length = issue_valid ? issue_a_length : leaving_a_length;
 
   assign step       = current_valid && queue_valid && !spec_hold &&
@@ -598,6 +618,14 @@ module ghash_core (
   // decision. the short block after the H-squared block skips its low digit,
   // so it never takes the fold and the block after it takes D*H^2 instead.
   assign spec_waiting = spec_open && spec_ended;
+
+  // the step's conditions for the passed block, repeated from registers to
+  // keep the block's consumption off the step logic
+  logic pass_ok;
+
+  assign pass_ok   = queue_valid && !spec_waiting && !(spec_open && !resolve_ready && spec_index == 2'd2);
+  assign pass      = pass_ready && pass_ok;
+  assign pass_next = pass && (left == 2'd2);
   assign spec_own     = current_start ? current_spec : spec_open;
   assign spec_power   = current_start ? 2'd0 : spec_index;
   assign spec_settle  = spec_own && !spec_waiting && !skip && resolve_ready;
