@@ -248,7 +248,7 @@ module ghash_core (
   // a first block of four A DWs that its segment continues is taken with
   // H squared, and the next one with H; a second block that would also close
   // the window is not allowed for, since every window ends in ciphertext
-  assign two_blocks = window_fresh && (merged_count == 3'd4) && !merged_tlp_end &&
+  assign two_blocks = merged_start && (merged_count == 3'd4) && !merged_tlp_end &&
                       look_valid && !look_new && !look_window_end;
 
   // C DWs still to come in this TLP, from the prefix M bit and the Length
@@ -315,7 +315,7 @@ module ghash_core (
 
   assign assembling    = !issue_valid && !ready_valid && !leave;
   assign assembly_ciph = (block_count == 3'd0) ? ciph0 : block_ciph;
-  assign assembly_two  = window_fresh && merged_data[93];
+  assign assembly_two  = merged_start && merged_data[93];
   assign assembly_ready = assembling && !second_due && !block_lo_done &&
                           (assembly_ciph ? (!block_hi_done && (merged_count >= 3'd2) && !spec_open &&
                                             (c_left_next >= 11'(5 - merged_count)))
@@ -327,7 +327,7 @@ module ghash_core (
   // takes H squared
   assign closed = (merged_count != 3'd0) &&
                   (merged_tlp_end || (look_valid && ((merged_count == 3'd4) || look_new)) ||
-                   ((merged_count == 3'd4) && (!window_fresh || (!assembly_ciph && !merged_data[93]))));
+                   ((merged_count == 3'd4) && (!merged_start || (!assembly_ciph && !merged_data[93]))));
 
   // early digits are stepped again if the block turns out to end the window
   // or to differ from its first-block guess; only a header that disagrees with
@@ -336,7 +336,7 @@ module ghash_core (
   logic hi_kept;
   logic lo_kept;
 
-  assign mismatch = merged_window_end || (window_fresh && block_hi_done && block_two != two_blocks);
+  assign mismatch = merged_window_end || (merged_start && block_hi_done && block_two != two_blocks);
   assign hi_kept  = block_hi_done && !mismatch;
   assign lo_kept  = block_lo_done && !mismatch;
 

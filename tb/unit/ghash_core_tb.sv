@@ -136,16 +136,24 @@ module ghash_core_tb;
     case_start[index] = at;
     tlps = words[at];
     case_tlps[index] = tlps;
-    case_steps[index] = words[at+1];
     case_mac[index] = {words[at+10], words[at+11], words[at+12]};
     case_has_spec[index] = 1'b0;
+    case_header_agrees[index] = 1'b1;
     at = at + 13;
-    // the core takes the window's first block as one of two under H squared
-    // only when header DW0 marks a 4-DW header
-    case_header_agrees[index] = (words[at] == 5) == words[at+4][29];
+    // two steps per padded block of each segment, less one for every TLP
+    // whose header has 4 DWs: its first block is taken under H squared and
+    // its last header DW as a one-digit block. the core decides this from
+    // header DW0, so a header that disagrees with its TLP is not counted
+    case_steps[index] = 0;
     for (int t = 0; t < tlps; t++) begin
       a_dws = words[at];
       c_dws = words[at+1];
+      case_steps[index] = case_steps[index] + 2 * ((a_dws + 3) / 4) + 2 * ((c_dws + 3) / 4);
+      if ((a_dws == 5) != words[at+4][29]) begin
+        case_header_agrees[index] = 1'b0;
+      end else if (a_dws == 5) begin
+        case_steps[index] = case_steps[index] - 1;
+      end
       if (words[at+2][0]) begin
         case_has_spec[index] = 1'b1;
       end
