@@ -218,6 +218,12 @@ module ghash_core (
 
   // a TLP opens a block with its first DW, whose beat carries the spec flag
   assign merged_start = block_start || (join0 && !segment_open);
+
+  // the same from registers alone, for the block forms that header DW0
+  // decides; it differs from merged_start only while the block is empty
+  logic tlp_first;
+
+  assign tlp_first = block_start || (block_count == 3'd0 && !segment_open);
   assign merged_spec  = block_spec || (join0 && !segment_open && head_spec);
 
   // the DW after the merged block decides a full or cut block
@@ -248,7 +254,7 @@ module ghash_core (
   // a first block of four A DWs that its segment continues is taken with
   // H squared, and the next one with H; a second block that would also close
   // the window is not allowed for, since every window ends in ciphertext
-  assign two_blocks = merged_start && (merged_count == 3'd4) && !merged_tlp_end &&
+  assign two_blocks = tlp_first && (merged_count == 3'd4) && !merged_tlp_end &&
                       look_valid && !look_new && !look_window_end;
 
   // C DWs still to come in this TLP, from the prefix M bit and the Length
@@ -313,12 +319,18 @@ module ghash_core (
   logic assembly_ciph;
   logic assembly_two;
 
+  // a block under assembly only joins DWs of its own segment, so C DWs left
+  // after it are counted from the register, off the leave and fill logic
+  logic [10:0] c_left_joined;
+
+  assign c_left_joined = c_left - {10'd0, join0} - {10'd0, join1};
+
   assign assembling    = !issue_valid && !ready_valid && !leave;
   assign assembly_ciph = (block_count == 3'd0) ? ciph0 : block_ciph;
-  assign assembly_two  = merged_start && merged_data[93];
+  assign assembly_two  = tlp_first && merged_data[93];
   assign assembly_ready = assembling && !second_due && !block_lo_done &&
                           (assembly_ciph ? (!block_hi_done && (merged_count >= 3'd2) && !spec_open &&
-                                            (c_left_next >= 11'(5 - merged_count)))
+                                            (c_left_joined >= 11'(5 - merged_count)))
                                          : (block_hi_done ? (merged_count == 3'd4)
                                                           : (merged_count >= 3'd2)));
 
@@ -327,7 +339,7 @@ module ghash_core (
   // takes H squared
   assign closed = (merged_count != 3'd0) &&
                   (merged_tlp_end || (look_valid && ((merged_count == 3'd4) || look_new)) ||
-                   ((merged_count == 3'd4) && (!merged_start || (!assembly_ciph && !merged_data[93]))));
+                   ((merged_count == 3'd4) && (!tlp_first || (!assembly_ciph && !merged_data[93]))));
 
   // early digits are stepped again if the block turns out to end the window
   // or to differ from its first-block guess; only a header that disagrees with
@@ -336,7 +348,7 @@ module ghash_core (
   logic hi_kept;
   logic lo_kept;
 
-  assign mismatch = merged_window_end || (merged_start && block_hi_done && block_two != two_blocks);
+  assign mismatch = merged_window_end || (tlp_first && block_hi_done && block_two != two_blocks);
   assign hi_kept  = block_hi_done && !mismatch;
   assign lo_kept  = block_lo_done && !mismatch;
 
@@ -535,7 +547,13 @@ module ghash_core (
   // so the one-DW second block behind it (the last header DW) takes that step
   // in the same cycle and never enters the block register. a DW after it in
   // the beat opens the next block
-  assign pass_ready = direct && lo_kept && two_blocks && (block_count == 3'd4) && !fill1;
+  // written out from registers and the head beat: the full first block is in
+  // the register with both digits stepped under H squared, the issue stage is
+  // empty, and the head's next DW is the fifth header DW with ciphertext or
+  // nothing behind it in the beat
+  assign pass_ready = !issue_valid && !ready_valid && (block_count == 3'd4) && block_lo_done && block_two &&
+                      block_start && !block_tlp_end && !block_window_end &&
+                      (left != 2'd0) && !new0 && !window_end0 && !((left == 2'd2) && !new1);
   assign current_valid    = issue_valid || (direct && !lo_kept) || assembly_ready || pass_ready;
   assign current_data     = issue_valid ? issue_data : pass_ready ? {dw0, 96'h0} : merged_data;
   assign current_low      = issue_valid ? issue_low : pass_ready ? 1'b0 : direct ? hi_kept : block_hi_done;
@@ -805,11 +823,11 @@ module ghash_core (
   logic [63:0]  digit;
   logic [127:0] product;
 
+  // loaded in every cycle, to keep the step decision off these 192 enables;
+  // a product that multiply_valid does not mark is never used
   always_ff @(posedge clk) begin
-    if (step) begin
-      multiply_digit   <= (current_low ? current_data[63:0] : current_data[127:64]) ^ fold_digit;
-      multiply_operand <= current_low ? base_shifted : base;
-    end
+    multiply_digit   <= (current_low ? current_data[63:0] : current_data[127:64]) ^ fold_digit;
+    multiply_operand <= current_low ? base_shifted : base;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
