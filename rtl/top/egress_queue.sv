@@ -149,6 +149,7 @@ module egress_queue #(
   logic in_to_slot;
   logic in_moves;
   logic bypass;
+  logic bypassed;
 
   // beats bypass the queues only when nothing is spilled, to keep order
   assign direct_ok = queues_empty && slot_free;
@@ -188,7 +189,9 @@ module egress_queue #(
       in_valid <= 1'b0;
       skid_valid <= 1'b0;
       fo_ready <= 1'b0;
+      bypassed <= 1'b0;
     end else begin
+      bypassed <= bypass;
       if (!in_valid || in_moves) begin
         in_valid <= skid_valid || (accept && !bypass);
         skid_valid <= 1'b0;
@@ -289,8 +292,11 @@ module egress_queue #(
     grown_tail.flags.abort = in_beat.side.abort;
   end
 
-  // once the queues are empty the head run is fully read and can go
-  assign head_drop = head_pop || ((in_valid || bypass) && direct_ok && head_valid);
+  // once the queues are empty the head run is fully read and can go. after a
+  // bypass it goes a cycle later, from a register, to keep fo_valid off the
+  // run list; nothing can be spilled in that cycle, since the output stage
+  // and drain slots were empty
+  assign head_drop = head_pop || ((in_valid || bypassed) && direct_ok && head_valid);
   assign head_extend = write_go && in_extend && (pending_count == 0);
   assign pending_extend = write_go && in_extend && (pending_count != 0);
   assign pending_pop = head_drop && (pending_count != 0);
@@ -474,22 +480,28 @@ module egress_queue #(
   end
 
   // backlog, with a second register one lower, so that the late ll_ready
-  // only selects between sums made from registers
+  // only selects between sums made from registers. a beat is counted a cycle
+  // after it is taken, since fo_valid may come late from the tag; it cannot
+  // leave on ll_ before that cycle
   logic [9:0] backlog_less;
   logic       sent;
+  logic       accepted;
 
   assign sent = ll_valid && ll_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      accepted <= 1'b0;
       eg_backlog <= '0;
       backlog_less <= '1;
     end else if (sent) begin
-      eg_backlog <= accept ? eg_backlog : backlog_less;
-      backlog_less <= accept ? backlog_less : backlog_less - 1'b1;
+      accepted <= accept;
+      eg_backlog <= accepted ? eg_backlog : backlog_less;
+      backlog_less <= accepted ? backlog_less : backlog_less - 1'b1;
     end else begin
-      eg_backlog <= accept ? eg_backlog + 1'b1 : eg_backlog;
-      backlog_less <= accept ? eg_backlog : backlog_less;
+      accepted <= accept;
+      eg_backlog <= accepted ? eg_backlog + 1'b1 : eg_backlog;
+      backlog_less <= accepted ? eg_backlog : backlog_less;
     end
   end
 
