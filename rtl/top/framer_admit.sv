@@ -1,5 +1,5 @@
 module framer_admit #(
-  parameter int BACKLOG_BAND = 7,
+  parameter int BACKLOG_BAND = 6,
   parameter int START_LEAD = 1,
   parameter int BUFFER_DEPTH = 8
 ) (

@@ -1,5 +1,5 @@
 module ide_framer #(
-  parameter int BACKLOG_BAND = 7,
+  parameter int BACKLOG_BAND = 6,
   parameter int START_LEAD = 1,
   parameter int TAKE_DELAY = 3
 ) (
