@@ -177,12 +177,22 @@ The tag is GHASH XOR E_K(J0). A one-TLP window is exactly AES-256-GCM with 96-bi
 A = prefix || header, P = payload || PCRC and a 96-bit tag, for every length. GHASH takes one
 64-bit digit per cycle. The window's last data block is multiplied by H squared and the lengths
 block's product with H comes from a narrow multiplier beside the digit multiplier, so the
-lengths block costs no digit step. A window's first A segment of 5 DW takes its first block
-times H squared, so its zero digit is skipped. A 256-byte write in a one-TLP window therefore
-takes 3 + 34 = 37 digit steps with a 4-DW header and 2 + 34 = 36 with a 3-DW header.
+lengths block costs no digit step. Every A segment of 5 DW (a TLP with a 4-DW header) takes its
+first block, with the hash so far XORed in, times H squared, and its fifth DW as a one-digit
+block times H, since ((Y XOR A1) H XOR A2) H = (Y XOR A1) H^2 XOR A2 H. Its zero digit is
+skipped, so the segment costs 3 digit steps instead of 4. A 256-byte write in a one-TLP window
+therefore takes 3 + 34 = 37 digit steps with a 4-DW header and 2 + 34 = 36 with a 3-DW header,
+and each further TLP of a window with a 4-DW header saves one step.
 
-GHASH reads its input from a FIFO of 16 beats, and a beat never holds DWs of two TLPs. The tag
-is registered one cycle after the window's last digit step.
+GHASH reads its input from a FIFO of 16 beats, and a beat never holds DWs of two TLPs. An empty
+FIFO passes the beat at the engine's ``gh_`` input register straight to block assembly. A digit
+is stepped as soon as its DWs are present where the block's form is already certain: both
+digits of an A block, and the high digit of a C block that more ciphertext follows in a TLP
+without a pending close decision. Other blocks are stepped when they leave assembly. A first
+block whose digits were all stepped ahead leaves without a step, and the one-digit block of the
+fifth header DW is stepped from the beat in that cycle. The tag is formed from the product of
+the window's last digit step, XORed with the lengths product and E_K(J0), and registered in the
+engine's ``gh_tag`` output register one cycle after that step.
 
 
 Windows
@@ -347,8 +357,10 @@ Egress queues and throttle
 --------------------------
 
 The header queue (256x64) and the payload queue (512x64) are single-port SRAMs behind a bypass.
-While ``ll_ready`` holds, beats pass through two registers (the pass register and the ``ll_``
-output register) and the SRAMs are idle. When the link stalls, beats spill into the SRAMs.
+While ``ll_ready`` holds and nothing waits ahead, a beat taken from ``fo_`` goes straight into
+the ``ll_`` output register and the SRAMs are idle. The pass register takes the beat instead
+while ``ll_`` is held or beats wait ahead of it in the drain slots, and the beats behind it then
+go through it in order. When the link stalls, beats spill into the SRAMs.
 Prefix, header, PCRC and MAC beats (``fo_hdr`` set) go to the header queue, and ciphertext and
 bypass payload to the payload queue, with their order kept. The queues keep a list of up to 32
 runs (a run is the beats of one queue within one TLP) to restore the order and flags on drain,
@@ -363,7 +375,7 @@ the beats in the framer's ingress buffer and in its queue behind the ``gh_`` por
 register, the MAC beats owed for windows in flight, and ``eg_backlog``. The framer holds a TLP's
 first beat in any of these cases:
 
-* B is above the backlog band of 11 beats derived below,
+* B is above the backlog band of 6 beats derived below,
 * the TLP opens a window and ``ks_open_ready[sub]`` is clear,
 * the TLP opens a window and its ``ks_start`` has not yet been issued. The framer issues
   ``ks_start`` while the first beat is held and accepts the beat one cycle later at the
@@ -375,12 +387,23 @@ the targeted traffic. The framer takes a window's last keystream DW (for the PCR
 the cycle of the end beat, so that ``ks_end`` follows in the next cycle and the next window's
 ``ks_start`` can be issued as soon as its first beat is seen.
 
+The framer's ``fo_`` outputs come from a register, except for the beat that carries MAC DW0.
+When that beat finds the register empty, it is shown on ``fo_`` in the cycle in which its tag is
+available, and when egress takes it the rest of the MAC is loaded into the register behind it.
+
 The backlog band must cover the tag delay T, the number of cycles from the beat with a window's
-last DW in the framer's ``gh_`` register to ``gh_tag_valid`` at the framer. Egress stays busy
-through a window's end only if about T + 4 beats are owed ahead of its MAC when that beat reaches
-the ``gh_`` register, so the band is T + 4. It is 11 beats for T = 7. A sweep of the band on the
-framer's bench at T = 7 showed 9 beats too small, with egress waiting for the MAC. The MAC waits
-behind the backlog, so the band also sets the latency of back-to-back windows, given below.
+last DW in the framer's ``gh_`` register to ``gh_tag_valid`` at the framer (see MAC latency). The
+beat with the encrypted PCRC reaches ``ll_`` 2 cycles after it reaches the ``gh_`` register when
+nothing waits ahead of it, and MAC DW0 can follow it on ``ll_`` T + 1 cycles after that
+register. Egress stays busy through a window's end only if T - 2 beats are queued ahead of the
+PCRC beat. ``eg_backlog`` counts a beat from the cycle after egress takes it. In the
+``workload`` run, with T = 5, B is 5 beats whenever a window's first beat is admitted. The band
+is T + 1 = 6, one beat above that, so the throttle does not hold the 256-byte windows of the
+workload, and a window that it does hold waits behind at most one beat more, which keeps L
+within 12 cycles. A band of 4 holds every window of the workload and drops egress busy to 77%.
+With egress ready the throttle holds no first beat in the ``workload``, ``latency``,
+``one_stream`` and ``headers3`` runs, since each TLP that opens a window is held 3 cycles for
+its decode and ``ks_start``, and ingress is no faster than egress.
 
 
 MAC latency
@@ -388,44 +411,81 @@ MAC latency
 
 Latency L is counted from the cycle in which the window's last payload beat (the end beat of its
 last TLP) is first presented on ``tl_`` to the cycle of the last MAC beat on ``ll_``, with egress
-always ready. The target is 12 cycles. The chain below is for a window that ends in a long TLP,
-here a 256-byte write with a 4-DW header, with B at the band. Its figures are to be confirmed
-by the testbench's ``latency`` run.
+always ready. The target is 12 cycles. The chain below counts every register on the way, for a
+window whose last TLP ends with a full end beat, as a 256-byte write with a 4-DW header does.
 
 .. list-table::
    :header-rows: 1
-   :widths: 62 38
+   :widths: 70 30
 
    * - step
      - cycles after the end beat
    * - end beat on ``tl_``, accepted (later beats are never held)
      - 0
-   * - beat with payload DW 63 and the encrypted PCRC in ``fo_`` and ``gh_`` (``gh_win_end``)
+   * - end beat at the head of the framer's ingress buffer
+     - 1
+   * - end beat formatted, its GHASH copy loaded into the framer's ``gh_`` register
+     - 1 + w
+   * - beat with the last payload DW and the encrypted PCRC formatted
+     - 2 + w
+   * - same beat in the framer's ``gh_`` register (``gh_win_end``)
      - 3 + w
-   * - ``gh_tag_valid`` at the framer, used in the cycle it arrives
+   * - same beat in the engine's ``gh_`` input register, first remaining digit step
+     - 4 + w
+   * - last digit step, S - 1 cycles later (S steps remain when the beat arrives)
+     - 3 + w + S
+   * - product of the last step in the multiply stage, XORed with the lengths product and E_K(J0)
+     - 4 + w + S
+   * - ``gh_tag_valid`` at the framer from the engine's output register, through the clamp, T = S + 2
      - 3 + w + T
-   * - beat with MAC DW0 and DW1 in ``fo_``
+   * - beat with MAC DW0 and DW1 shown on ``fo_`` and taken by egress
+     - 3 + w + T
+   * - same beat on ``ll_``, beat with MAC DW2 in the framer's ``fo_`` register
      - 4 + w + T
-   * - same beat in the egress pass register
-     - 5 + w + T
-   * - same beat on ``ll_``
-     - 6 + w + T
    * - MAC DW2, the last MAC beat, on ``ll_``
-     - 7 + w + T
+     - 5 + w + T
 
-w is the number of cycles by which the framer's pipeline trails ingress, set by the delay of a
-window's first take after ``ks_start``. It is 1 for a delay of 3 cycles and 2 for a delay of 4. At
-w = 1, L = 8 + T, so the target needs T of at most 4, which leaves the engine its ``gh_`` input
-register, the digit step of the last digit, and the tag register. T of 4 also makes the band 8
-beats. The GHASH core as first built takes 7 cycles from the window's last input beat to
-``tag_valid`` when it is not behind, so T is above 4 and the target is not met yet. This is open.
+So L = 5 + w + T. A window whose last TLP ends with a one-DW end beat carries the PCRC in the
+same position of its last formatted beat, next to MAC DW0, and follows the same chain.
 
-A window that ends in a short TLP follows the same chain because of the speculative prefix. The
-TLP's beats reach ``gh_`` as they arrive and its close decision comes one cycle after its end
-beat, before its PCRC DW is needed. ``gh_resolve`` therefore reaches GHASH before the TLP's third
-block can complete, GHASH does not stall, and L = 7 + w + T as for a long TLP. This is to be
-confirmed by the ``latency`` run.
+w is the number of cycles by which the framer's pipeline trails ingress. It is 1 for a window
+whose first TLP took its first keystream 3 cycles after ``ks_start`` and never waited since, and
+0 when the framer has caught up with ingress, as after a gap. It grows when the framer waits for
+keystream within the window, because ingress goes on filling the framer's buffer meanwhile.
 
+S depends on how the window's last beat falls on its last blocks. It is 2 when the beat
+completes one block (a 3-DW-header write of 256 bytes, T = 4), and 3 when it holds the last DW
+of one block and the PCRC alone in the next (a 4-DW-header write of 256 bytes, T = 5). It is 4
+for a short TLP whose blocks wait for its close decision, or whose header block was stepped
+late. S is also larger while GHASH works off earlier beats, or when H of the window reaches
+GHASH after the window's first beats, since no digit step can be made without it.
+
+The ``latency`` run of the testbench measured the following, as the number of windows at each L.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - run
+     - max
+     - windows at each L
+   * - ``latency``
+     - 17
+     - 9: 3, 10: 203, 11: 37, 12: 21, 13: 3, 14: 6, 15: 1, 17: 1
+   * - ``one_stream``
+     - 13
+     - 10: 66, 11: 102, 12: 8, 13: 2
+   * - ``workload``
+     - 11
+     - 11: 120 (w = 1, T = 5)
+   * - ``headers3``
+     - 10
+     - 10: 120 (w = 1, T = 4)
+
+Every window at w = 1 with H in place has L of at most 12. The windows above 12 have w of 2 to
+8, because the framer waited for keystream within the window, or T of 7 or 8, because H of the
+window reached GHASH up to 5 cycles after its first beat. Both come from the keystream side and
+are open.
 
 Counters and keys
 -----------------
