@@ -218,13 +218,13 @@ module ghash_core (
 
   // a TLP opens a block with its first DW, whose beat carries the spec flag
   assign merged_start = block_start || (join0 && !segment_open);
+  assign merged_spec  = block_spec || (join0 && !segment_open && head_spec);
 
   // the same from registers alone, for the block forms that header DW0
   // decides; it differs from merged_start only while the block is empty
   logic tlp_first;
 
   assign tlp_first = block_start || (block_count == 3'd0 && !segment_open);
-  assign merged_spec  = block_spec || (join0 && !segment_open && head_spec);
 
   // the DW after the merged block decides a full or cut block
   assign look_valid = join0 ? ((left == 2'd2) && !join1) : (left != 2'd0);
@@ -351,7 +351,6 @@ module ghash_core (
   assign mismatch = merged_window_end || (tlp_first && block_hi_done && block_two != two_blocks);
   assign hi_kept  = block_hi_done && !mismatch;
   assign lo_kept  = block_lo_done && !mismatch;
-
 
   always_ff @(posedge clk) begin
     if (pass) begin
@@ -545,12 +544,11 @@ module ghash_core (
 
   // a first block whose digits were all stepped early leaves without a step,
   // so the one-DW second block behind it (the last header DW) takes that step
-  // in the same cycle and never enters the block register. a DW after it in
-  // the beat opens the next block
-  // written out from registers and the head beat: the full first block is in
-  // the register with both digits stepped under H squared, the issue stage is
-  // empty, and the head's next DW is the fifth header DW with ciphertext or
-  // nothing behind it in the beat
+  // in the same cycle and never enters the block register; a DW after it in
+  // the beat opens the next block. the condition is written out from
+  // registers and the head beat: the full first block holds both digits
+  // stepped under H squared, the issue stage is empty, and the head's next DW
+  // is the fifth header DW with ciphertext or nothing behind it in the beat
   assign pass_ready = !issue_valid && !ready_valid && (block_count == 3'd4) && block_lo_done && block_two &&
                       block_start && !block_tlp_end && !block_window_end &&
                       (left != 2'd0) && !new0 && !window_end0 && !((left == 2'd2) && !new1);

@@ -294,8 +294,8 @@ module egress_queue #(
 
   // once the queues are empty the head run is fully read and can go. after a
   // bypass it goes a cycle later, from a register, to keep fo_valid off the
-  // run list; nothing can be spilled in that cycle, since the output stage
-  // and drain slots were empty
+  // run list; nothing can be spilled in that cycle, since the queues and the
+  // drain slots are still empty
   assign head_drop = head_pop || ((in_valid || bypassed) && direct_ok && head_valid);
   assign head_extend = write_go && in_extend && (pending_count == 0);
   assign pending_extend = write_go && in_extend && (pending_count != 0);
