@@ -250,9 +250,10 @@ coefficients of x^8 and x^11 in GCM's bit order). In Horner form the hash after 
 blocks of the TLP, counted from the prefix's block, changes by D times H^c. GHASH applies it as
 Y = Y XOR D*H^c for c = 0, 1 or 2 (D XORed into the block's input, D times H, or D times H
 squared, each a linear network of H or H squared), and does not complete a third block of a
-speculative TLP before its resolution has arrived. When a window's first A segment of 5 DW
-takes the H squared form, that segment counts as c = 2 once its steps are done. Resolutions
-wait in a queue of 4 in the engine and are matched to speculative TLPs in order.
+speculative TLP before its resolution has arrived. When a TLP's A segment of 5 DW (any TLP
+with a 4-DW header) takes the H squared form, that segment counts as c = 2 once its steps are
+done. Resolutions wait in a queue of 4 in the engine and are matched to speculative TLPs in
+order.
 
 Ingress drops
 ~~~~~~~~~~~~~
