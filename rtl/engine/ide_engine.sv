@@ -43,6 +43,12 @@ module ide_engine #(
   localparam int QUEUE_DEPTH = 10;
   localparam int LIVE_DEPTH  = 10;
 
+  // a block leaves the ring 17 cycles after its grant. ks_open_ready set 12 cycles after
+  // the grant of an opening's block 0 lets the first take reach the rotator 17 cycles
+  // after it at the earliest, through the output register, the framer's two and the input
+  // register
+  localparam int READY_LEAD  = 12;
+
   logic clk;
   logic rst_n;
 
@@ -163,8 +169,8 @@ module ide_engine #(
   logic [3:0]   start_written;
   logic [3:0]   start_generation;
   logic [127:0] start_head;
-  logic         exit_next_valid;
-  logic [20:0]  exit_next_meta;
+  logic [2:0]   soon_valid;
+  logic [62:0]  soon_meta;
 
   logic         prep_valid;
   logic [2:0]   prep_kind;
@@ -181,7 +187,9 @@ module ide_engine #(
   logic [11:0]  open_ready;
   logic         prep_busy;
 
-  ks_prep_table u_prep_table (
+  ks_prep_table #(
+    .READY_LEAD (READY_LEAD)
+  ) u_prep_table (
     .clk                  (clk),
     .rst_n                (rst_n),
     .prep                 (ks_prep_q),
@@ -312,8 +320,8 @@ module ide_engine #(
     .exit_valid           (exit_valid),
     .exit_meta            (exit_meta),
     .exit_block           (exit_block),
-    .exit_next_valid      (exit_next_valid),
-    .exit_next_meta       (exit_next_meta),
+    .soon_valid           (soon_valid),
+    .soon_meta            (soon_meta),
     .rotator_flush        (rotator_flush),
     .rotator_head_valid   (rotator_head_valid),
     .rotator_head_block   (rotator_head_block),
@@ -428,9 +436,9 @@ module ide_engine #(
     .bank_rdata    (bank_rdata),
     .exit_valid    (exit_valid),
     .exit_meta     (exit_meta),
-    .exit_block      (exit_block),
-    .exit_next_valid (exit_next_valid),
-    .exit_next_meta  (exit_next_meta)
+    .exit_block    (exit_block),
+    .soon_valid    (soon_valid),
+    .soon_meta     (soon_meta)
   );
 
   // store

@@ -1,4 +1,6 @@
-module ks_prep_table (
+module ks_prep_table #(
+  parameter int READY_LEAD = 12
+) (
   input  logic         clk,
   input  logic         rst_n,
 
@@ -122,6 +124,43 @@ module ks_prep_table (
   assign start_written    = written[start_sub] + 4'(exit_current && exit_kind == KIND_PREP_OPEN && exit_sub == start_sub);
   assign start_generation = generation[start_sub];
 
+  // ready follows the grant of the opening's block 0 by a fixed time, early enough
+  // that the block leaves the ring by the window's first take
+  logic       first_grant;
+  logic       ready_due;
+  logic [3:0] ready_due_sub;
+  logic [3:0] ready_due_generation;
+  logic       lead_valid      [1:READY_LEAD-1];
+  logic [3:0] lead_sub        [1:READY_LEAD-1];
+  logic [3:0] lead_generation [1:READY_LEAD-1];
+
+  assign first_grant          = candidate_grant && candidate_kind == KIND_PREP_OPEN && injected[head] == 4'd0;
+  assign ready_due            = lead_valid[READY_LEAD-1];
+  assign ready_due_sub        = lead_sub[READY_LEAD-1];
+  assign ready_due_generation = lead_generation[READY_LEAD-1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 1; k < READY_LEAD; k++) begin
+        lead_valid[k] <= 1'b0;
+      end
+    end else begin
+      lead_valid[1] <= first_grant;
+      for (int k = 2; k < READY_LEAD; k++) begin
+        lead_valid[k] <= lead_valid[k-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lead_sub[1]        <= head;
+    lead_generation[1] <= generation[head];
+    for (int k = 2; k < READY_LEAD; k++) begin
+      lead_sub[k]        <= lead_sub[k-1];
+      lead_generation[k] <= lead_generation[k-1];
+    end
+  end
+
   // block 0 of each opening is also kept in a register, so that a window can begin while its first reads are in flight
   logic head_exit;
 
@@ -193,8 +232,7 @@ module ks_prep_table (
           if (exited && exit_kind == KIND_PREP_OPEN) begin
             written[s] <= written[s] + 4'd1;
           end
-          // ready waits for the opening's first block as well, which a window may take from before ks_avail shows it
-          if (exited && exit_kind == KIND_PREP_OPEN && exit_index == 4'd0) begin
+          if (ready_due && ready_due_sub == 4'(s) && ready_due_generation == generation[s]) begin
             ready[s] <= 1'b1;
           end
         end

@@ -17,13 +17,12 @@ module ks_ring #(
   output logic                  exit_valid,
   output logic [META_WIDTH-1:0] exit_meta,
   output logic [127:0]          exit_block,
-  output logic                  exit_next_valid,
-  output logic [META_WIDTH-1:0] exit_next_meta
+  output logic [2:0]              soon_valid,
+  output logic [3*META_WIDTH-1:0] soon_meta
 );
 
   localparam int PASSES     = (14 + ROUND_UNITS - 1) / ROUND_UNITS;
   localparam int EXIT_STAGE = 13 % ROUND_UNITS;
-  localparam int LAST_STAGE = 12 % ROUND_UNITS;
 
   // window kinds in the meta field are 1 to 3
   function automatic logic [META_WIDTH-1:0] killed(input logic [META_WIDTH-1:0] meta);
@@ -162,8 +161,12 @@ module ks_ring #(
   assign exit_meta  = stage_meta[EXIT_STAGE];
   assign exit_block = stage_state[EXIT_STAGE];
 
-  // the block that leaves in the next cycle
-  assign exit_next_valid = stage_valid[LAST_STAGE] && stage_round[LAST_STAGE] == 4'd13;
-  assign exit_next_meta  = stage_meta[LAST_STAGE];
+  // blocks that leave in one, two and three cycles
+  for (genvar ahead = 1; ahead <= 3; ahead++) begin : g_soon
+    localparam int SOON_STAGE = (13 - ahead) % ROUND_UNITS;
+
+    assign soon_valid[ahead-1]                          = stage_valid[SOON_STAGE] && stage_round[SOON_STAGE] == 4'(14 - ahead);
+    assign soon_meta[META_WIDTH*(ahead-1) +: META_WIDTH] = stage_meta[SOON_STAGE];
+  end
 
 endmodule

@@ -138,7 +138,7 @@ module ks_rotator #(
 
   always_comb begin
     if (flush) begin
-      avail_next = head_valid ? 4'd4 : 4'd0;
+      avail_next = head_valid ? 4'd4 + {2'd0, word_coming, 1'b0} : 4'd0;
     end else if (total > 8'd15) begin
       avail_next = 4'd15;
     end else begin

@@ -55,8 +55,8 @@ module ks_window #(
   input  logic          exit_valid,
   input  logic [20:0]   exit_meta,
   input  logic [127:0]  exit_block,
-  input  logic          exit_next_valid,
-  input  logic [20:0]   exit_next_meta,
+  input  logic [2:0]    soon_valid,
+  input  logic [62:0]   soon_meta,
 
   output logic          rotator_flush,
   output logic          rotator_head_valid,
@@ -284,15 +284,21 @@ module ks_window #(
                                     && exit_generation == forward_generation));
   assign rotator_block_data = exit_block;
 
-  // a window block leaves the ring a fixed time after its grant, so one due
-  // in any of the next three cycles is announced from the grant. opening
-  // blocks still in flight are seen a cycle ahead only
+  // a block due to leave the ring in any of the next three cycles is
+  // announced, a window block from its grant and an opening block still in
+  // flight from its place in the ring
   logic [RING_DELAY:1] ring_blocks;
   logic                forward_coming;
 
-  assign forward_coming = exit_next_valid && open && !finish
-                        && matched && exit_next_meta[2:0] == KIND_PREP_OPEN && exit_next_meta[6:3] == sub
-                        && exit_next_meta[10:7] == forward_generation;
+  always_comb begin
+    forward_coming = 1'b0;
+    for (int ahead = 0; ahead < 3; ahead++) begin
+      if (soon_valid[ahead] && soon_meta[21*ahead +: 3] == KIND_PREP_OPEN
+          && soon_meta[21*ahead+3 +: 4] == sub && soon_meta[21*ahead+7 +: 4] == forward_generation) begin
+        forward_coming = open && !finish && matched;
+      end
+    end
+  end
 
   assign rotator_block_coming = ((ring_blocks[RING_DELAY-1] || ring_blocks[RING_DELAY-2] || ring_blocks[RING_DELAY-3])
                                  && !finish)

@@ -1,6 +1,6 @@
 module framer_admit #(
   parameter int BACKLOG_BAND = 6,
-  parameter int START_LEAD = 1,
+  parameter int START_LEAD = 0,
   parameter int BUFFER_DEPTH = 8
 ) (
   input  logic        clk,
@@ -195,13 +195,18 @@ module framer_admit #(
   assign start_need = 14'(payload) + 14'd1;
   assign start_close = long_tlp;
 
+  // an opening beat may be admitted in the cycle of its start request
+  logic [1:0] open_age;
+
+  assign open_age = start_request ? 2'd0 : started_age;
+
   always_comb begin
     admit = 1'b0;
     if (presented && !pending_decision && !abandon) begin
       case (kind)
         KIND_BYPASS: admit = throttle_ok && buffer_room;
         KIND_CONT: admit = throttle_ok && buffer_room;
-        KIND_OPEN: admit = started && started_age >= 2'(START_LEAD) && throttle_ok && buffer_room;
+        KIND_OPEN: admit = (started || start_request) && open_age >= 2'(START_LEAD) && throttle_ok && buffer_room;
         default: admit = 1'b1;
       endcase
     end

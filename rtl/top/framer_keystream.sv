@@ -1,6 +1,6 @@
 module framer_keystream #(
   parameter int DEPTH = 16,
-  parameter int TAKE_DELAY = 4
+  parameter int TAKE_DELAY = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -47,18 +47,20 @@ module framer_keystream #(
 
   assign flush = iso_req || !eng_on;
 
-  // takes of this cycle and the last are not yet in ks_avail; ks_avail shows
-  // a new window only three cycles after ks_start, and an earlier first take
-  // relies on the opening's first block being there by then
+  // takes of this cycle and the last are not yet in ks_avail. ks_avail shows
+  // a new window two cycles after ks_start, and the takes before that rely on
+  // the opening's first block, which ks_open_ready promises for them
   logic [2:0]  in_flight;
+  logic [3:0]  credit;
   logic        credit_one;
   logic        credit_two;
   logic [13:0] remaining;
 
   assign taken_now = {1'b0, ks_take[0]} + {1'b0, ks_take[1]};
   assign in_flight = {1'b0, taken_now} + {1'b0, taken_1};
-  assign credit_one = start_age == 2'd3 ? {1'b0, ks_avail} > {2'b0, in_flight} : in_flight < 3'd2;
-  assign credit_two = start_age == 2'd3 ? {1'b0, ks_avail} > {2'b0, in_flight} + 5'd1 : in_flight == 3'd0;
+  assign credit = start_age >= 2'd2 ? ks_avail : 4'd4;
+  assign credit_one = {1'b0, credit} > {2'b0, in_flight};
+  assign credit_two = {1'b0, credit} > {2'b0, in_flight} + 5'd1;
   assign space = 6'(DEPTH) - {{(5-PW){1'b0}}, stored} - {4'b0, taken_2} - {4'b0, taken_1} - {4'b0, taken_now};
 
   // owed counts words not yet in a take register, so ks_avail stays off its update

@@ -1,7 +1,7 @@
 module ide_framer #(
   parameter int BACKLOG_BAND = 11,
-  parameter int START_LEAD = 1,
-  parameter int TAKE_DELAY = 3
+  parameter int START_LEAD = 0,
+  parameter int TAKE_DELAY = 1
 ) (
   input  logic         tx_clk,
   input  logic         rst_n,
