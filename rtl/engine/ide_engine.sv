@@ -169,6 +169,7 @@ module ide_engine #(
   logic [3:0]   start_written;
   logic [3:0]   start_generation;
   logic [127:0] start_head;
+  logic [127:0] start_second;
   logic [2:0]   soon_valid;
   logic [62:0]  soon_meta;
 
@@ -207,6 +208,7 @@ module ide_engine #(
     .start_written        (start_written),
     .start_generation     (start_generation),
     .start_head           (start_head),
+    .start_second         (start_second),
     .candidate_valid      (prep_valid),
     .candidate_kind       (prep_kind),
     .candidate_sub        (prep_sub),
@@ -254,8 +256,10 @@ module ide_engine #(
   logic         rotator_flush;
   logic         rotator_head_valid;
   logic [127:0] rotator_head_block;
+  logic         rotator_second_valid;
+  logic [127:0] rotator_second_block;
   logic         rotator_word_coming;
-  logic         rotator_block_coming;
+  logic [1:0]   rotator_block_coming;
   logic [4:0]   rotator_stored_words;
   logic         rotator_word_push;
   logic [63:0]  rotator_word_data;
@@ -264,6 +268,7 @@ module ide_engine #(
   logic         rotator_block_pop;
   logic [2:0]   rotator_word_count;
 
+  logic         window_tag;
   logic         win_load;
   logic [127:0] win_h;
   logic         win_ekj0_load;
@@ -284,7 +289,11 @@ module ide_engine #(
     .start_written        (start_written),
     .start_generation     (start_generation),
     .start_head           (start_head),
+    .start_second         (start_second),
     .finish               (ks_end_q),
+    .invalidate           (key_load_q),
+    .invalidate_slot      (key_slot_q),
+    .ghash_tag            (window_tag),
     .gh_valid             (gh_valid_q),
     .gh_data              (gh_data_q),
     .gh_dw_en             (gh_dw_en_q),
@@ -325,6 +334,8 @@ module ide_engine #(
     .rotator_flush        (rotator_flush),
     .rotator_head_valid   (rotator_head_valid),
     .rotator_head_block   (rotator_head_block),
+    .rotator_second_valid (rotator_second_valid),
+    .rotator_second_block (rotator_second_block),
     .rotator_stored_words (rotator_stored_words),
     .rotator_word_push    (rotator_word_push),
     .rotator_word_data    (rotator_word_data),
@@ -352,6 +363,8 @@ module ide_engine #(
     .flush        (rotator_flush),
     .head_valid   (rotator_head_valid),
     .head_block   (rotator_head_block),
+    .second_valid (rotator_second_valid),
+    .second_block (rotator_second_block),
     .stored_words (rotator_stored_words),
     .word_push    (rotator_word_push),
     .word_data    (rotator_word_data),
@@ -536,5 +549,8 @@ module ide_engine #(
       assert (!(prep_push && key_push_valid));
     end
   end
+
+  // tags let the window control count the windows that GHASH holds
+  assign window_tag = tag_valid;
 
 endmodule

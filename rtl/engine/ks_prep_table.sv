@@ -21,6 +21,7 @@ module ks_prep_table #(
   output logic [3:0]   start_written,
   output logic [3:0]   start_generation,
   output logic [127:0] start_head,
+  output logic [127:0] start_second,
 
   output logic         candidate_valid,
   output logic [2:0]   candidate_kind,
@@ -59,6 +60,7 @@ module ks_prep_table #(
   logic [4:0]   h_slot      [12];
   logic         queued      [12];
   logic [127:0] head_block  [12];
+  logic [127:0] second_block [12];
 
   // arrival order
   logic [3:0]   order [12];
@@ -161,15 +163,23 @@ module ks_prep_table #(
     end
   end
 
-  // block 0 of each opening is also kept in a register, so that a window can begin while its first reads are in flight
+  // blocks 0 and 1 of each opening are also kept in registers. the window's
+  // first takes come from them while its store reads start, which a round-key
+  // reload at a slot change can hold off for two cycles
   logic head_exit;
+  logic second_exit;
 
-  assign head_exit  = exit_current && exit_kind == KIND_PREP_OPEN && exit_index == 4'd0;
-  assign start_head = (head_exit && exit_sub == start_sub) ? exit_block : head_block[start_sub];
+  assign head_exit    = exit_current && exit_kind == KIND_PREP_OPEN && exit_index == 4'd0;
+  assign second_exit  = exit_current && exit_kind == KIND_PREP_OPEN && exit_index == 4'd1;
+  assign start_head   = (head_exit && exit_sub == start_sub) ? exit_block : head_block[start_sub];
+  assign start_second = (second_exit && exit_sub == start_sub) ? exit_block : second_block[start_sub];
 
   always_ff @(posedge clk) begin
     if (head_exit) begin
       head_block[exit_sub] <= exit_block;
+    end
+    if (second_exit) begin
+      second_block[exit_sub] <= exit_block;
     end
   end
 

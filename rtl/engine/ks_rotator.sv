@@ -7,6 +7,8 @@ module ks_rotator #(
   input  logic          flush,
   input  logic          head_valid,
   input  logic [127:0]  head_block,
+  input  logic          second_valid,
+  input  logic [127:0]  second_block,
   input  logic [4:0]    stored_words,
 
   input  logic          word_push,
@@ -14,7 +16,7 @@ module ks_rotator #(
   input  logic          word_coming,
   input  logic          block_push,
   input  logic [127:0]  block_data,
-  input  logic          block_coming,
+  input  logic [1:0]    block_coming,
 
   input  logic [1:0]    take,
   output logic          block_pop,
@@ -138,7 +140,7 @@ module ks_rotator #(
 
   always_comb begin
     if (flush) begin
-      avail_next = head_valid ? 4'd4 + {2'd0, word_coming, 1'b0} : 4'd0;
+      avail_next = head_valid ? 4'd4 + {1'b0, second_valid, 2'b00} + {2'd0, word_coming, 1'b0} : 4'd0;
     end else if (total > 8'd15) begin
       avail_next = 4'd15;
     end else begin
@@ -159,14 +161,14 @@ module ks_rotator #(
       words_left  <= '0;
     end else if (flush) begin
       word_head   <= '0;
-      word_tail   <= '0;
-      word_count  <= '0;
+      word_tail   <= second_valid ? 3'd2 : 3'd0;
+      word_count  <= second_valid ? 3'd2 : 3'd0;
       word_flight <= {1'b0, word_coming};
       live_head   <= '0;
       live_tail   <= '0;
       live_count  <= '0;
       line_count  <= head_valid ? 3'd4 : 3'd0;
-      words_left  <= stored_words;
+      words_left  <= stored_words + (second_valid ? 5'd2 : 5'd0);
     end else begin
       word_flight <= {word_flight[0], word_coming};
       if (word_push) begin
@@ -196,7 +198,10 @@ module ks_rotator #(
     end else begin
       line <= line_next;
     end
-    if (word_push) begin
+    if (flush) begin
+      word_queue[0] <= second_block[127:64];
+      word_queue[1] <= second_block[63:0];
+    end else if (word_push) begin
       word_queue[word_tail] <= word_data;
     end
     if (block_push) begin

@@ -54,7 +54,12 @@ module ks_scheduler #(
   localparam int LEAD_STAGES = 2;
   localparam int WAVE_STAGES = 17;
 
-  // injection slots: one cycle apart at least, and never onto a block that is still recirculating
+  // injection slots: one cycle apart at least, and never onto a block that is still recirculating.
+  // where a block passes the ring twice, grants stay an even distance apart while earlier blocks
+  // go round, so that new blocks and second passes take alternate entry cycles. a grant at an odd
+  // distance would leave entry cycles unused until the ring drains
+  localparam int PASSES = (14 + ROUND_UNITS - 1) / ROUND_UNITS;
+
   logic [13:1] decided;
   logic        slot_free;
 
@@ -63,6 +68,13 @@ module ks_scheduler #(
     for (int pass = 1; pass * ROUND_UNITS <= 13; pass++) begin
       if (decided[pass*ROUND_UNITS]) begin
         slot_free = 1'b0;
+      end
+    end
+    if (PASSES == 2) begin
+      for (int distance = 3; distance < ROUND_UNITS; distance += 2) begin
+        if (decided[distance]) begin
+          slot_free = 1'b0;
+        end
       end
     end
   end

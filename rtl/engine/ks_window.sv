@@ -13,7 +13,11 @@ module ks_window #(
   input  logic [3:0]    start_written,
   input  logic [3:0]    start_generation,
   input  logic [127:0]  start_head,
+  input  logic [127:0]  start_second,
   input  logic          finish,
+  input  logic          invalidate,
+  input  logic [4:0]    invalidate_slot,
+  input  logic          ghash_tag,
 
   input  logic          gh_valid,
   input  logic [63:0]   gh_data,
@@ -61,13 +65,15 @@ module ks_window #(
   output logic          rotator_flush,
   output logic          rotator_head_valid,
   output logic [127:0]  rotator_head_block,
+  output logic          rotator_second_valid,
+  output logic [127:0]  rotator_second_block,
   output logic [4:0]    rotator_stored_words,
   output logic          rotator_word_push,
   output logic [63:0]   rotator_word_data,
   output logic          rotator_word_coming,
   output logic          rotator_block_push,
   output logic [127:0]  rotator_block_data,
-  output logic          rotator_block_coming,
+  output logic [1:0]    rotator_block_coming,
   input  logic          rotator_block_pop,
   input  logic [2:0]    rotator_word_count,
 
@@ -87,6 +93,7 @@ module ks_window #(
   localparam logic [2:0] KIND_WINDOW      = 3'd1;
   localparam logic [2:0] KIND_WINDOW_H    = 3'd2;
   localparam logic [2:0] KIND_WINDOW_EKJ0 = 3'd3;
+  localparam logic [2:0] KIND_PREP_EKJ0   = 3'd5;
   localparam logic [2:0] KIND_PREP_OPEN   = 3'd6;
 
   // keystream needed, from the prefix and Length of each TLP seen on the GHASH
@@ -188,7 +195,7 @@ module ks_window #(
       current_allocated  = start_match ? COUNT_WIDTH'(start_injected - start_written) : '0;
       current_h_due      = !start_match;
       current_ekj0_due   = !start_match;
-      current_words_read = (start_match && start_written != 4'd0) ? 5'd2 : 5'd0;
+      current_words_read = (start_match && start_written >= 4'd2) ? 5'd4 : ((start_match && start_written != 4'd0) ? 5'd2 : 5'd0);
       current_need       = (gh_windows == ks_windows) ? need_words : 14'd0;
     end else begin
       current_open       = open && !finish;
@@ -265,7 +272,9 @@ module ks_window #(
   assign rotator_flush        = start || finish;
   assign rotator_head_valid   = start && start_match && start_written != 4'd0;
   assign rotator_head_block   = start_head;
-  assign rotator_stored_words = rotator_head_valid ? {start_written - 4'd1, 1'b0} : 5'd0;
+  assign rotator_second_valid = start && start_match && start_written >= 4'd2;
+  assign rotator_second_block = start_second;
+  assign rotator_stored_words = rotator_second_valid ? {start_written - 4'd2, 1'b0} : 5'd0;
   assign rotator_word_push    = open_return_valid && open && read_epoch[1] == epoch;
   assign rotator_word_data    = open_return_data;
   assign rotator_word_coming  = open_read_grant;
@@ -284,25 +293,29 @@ module ks_window #(
                                     && exit_generation == forward_generation));
   assign rotator_block_data = exit_block;
 
-  // a block due to leave the ring in any of the next three cycles is
-  // announced, a window block from its grant and an opening block still in
-  // flight from its place in the ring
+  // blocks due to leave the ring in the next three cycles are counted, a
+  // window block from its grant and an opening block still in flight from
+  // its place in the ring. grants are two cycles apart at least, so at most
+  // two are due
   logic [RING_DELAY:1] ring_blocks;
-  logic                forward_coming;
+  logic [1:0]          forward_coming;
+  logic [1:0]          window_coming;
 
   always_comb begin
-    forward_coming = 1'b0;
+    forward_coming = '0;
     for (int ahead = 0; ahead < 3; ahead++) begin
       if (soon_valid[ahead] && soon_meta[21*ahead +: 3] == KIND_PREP_OPEN
           && soon_meta[21*ahead+3 +: 4] == sub && soon_meta[21*ahead+7 +: 4] == forward_generation) begin
-        forward_coming = open && !finish && matched;
+        forward_coming = forward_coming + 2'd1;
       end
+    end
+    if (!(open && !finish && matched)) begin
+      forward_coming = '0;
     end
   end
 
-  assign rotator_block_coming = ((ring_blocks[RING_DELAY-1] || ring_blocks[RING_DELAY-2] || ring_blocks[RING_DELAY-3])
-                                 && !finish)
-                              || forward_coming;
+  assign window_coming = finish ? 2'd0 : 2'(ring_blocks[RING_DELAY-1]) + 2'(ring_blocks[RING_DELAY-2]) + 2'(ring_blocks[RING_DELAY-3]);
+  assign rotator_block_coming = window_coming + forward_coming;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -376,12 +389,14 @@ module ks_window #(
   // cycle its last word returns, because GHASH can't step before H is in
   logic         pair_busy;
   logic [3:0]   pair_sub;
+  logic [4:0]   pair_slot;
   logic         pair_from_ring;
   logic [2:0]   pair_issued;
   logic [3:0]   pair_have;
   logic [1:0]   pair_word [2];
   logic [1:0]   queued_count;
   logic [3:0]   queued_sub [START_DEPTH];
+  logic [4:0]   queued_slot [START_DEPTH];
   logic         queued_from_ring [START_DEPTH];
   logic         queued_valid;
   logic         enqueue;
@@ -391,33 +406,132 @@ module ks_window #(
   logic         session_start;
   logic         session_busy;
   logic [3:0]   session_sub;
+  logic [4:0]   session_slot;
   logic         session_from_ring;
   logic [2:0]   session_issued;
   logic [63:0]  h_high;
   logic [63:0]  ekj0_high;
 
+  // the latest E_K(J0) out of the ring is kept for a few cycles. a window that
+  // starts while it still waits for its bank write takes it from here with its
+  // H, instead of reading it after the write
+  logic         held_valid;
+  logic [3:0]   held_sub;
+  logic [3:0]   held_generation;
+  logic [2:0]   held_age;
+  logic [95:0]  held_ekj0;
+  logic         session_held;
+  logic         pair_held;
+  logic         held_now;
+  logic [95:0]  pair_ekj0;
+
+  assign session_held = session_start && start_match && held_valid && held_sub == start_sub
+                      && held_generation == start_generation;
+  assign held_now     = session_start ? session_held : (!take_queued && pair_held);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid      <= 1'b0;
+      held_sub        <= '0;
+      held_generation <= '0;
+      held_age        <= '0;
+    end else if (exit_valid && exit_kind == KIND_PREP_EKJ0) begin
+      held_valid      <= 1'b1;
+      held_sub        <= exit_sub;
+      held_generation <= exit_generation;
+      held_age        <= '0;
+    end else begin
+      held_age <= held_age + 3'd1;
+      if (held_age == 3'd7) begin
+        held_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (exit_valid && exit_kind == KIND_PREP_EKJ0) begin
+      held_ekj0 <= exit_block[127:32];
+    end
+    if (session_start) begin
+      pair_ekj0 <= held_ekj0;
+    end
+  end
+
+  // GHASH queues two windows, counted here from their loads to their tags
+  logic [1:0]   ghash_windows;
+  logic         ghash_room;
+
+  assign ghash_room = ghash_windows != 2'd2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ghash_windows <= '0;
+    end else begin
+      ghash_windows <= ghash_windows + 2'(win_load) - 2'(ghash_tag);
+    end
+  end
+
+  // H of the last two slots loaded, so that a window on one of them loads H
+  // in the cycle its session begins. a key load drops its slot's entry
+  logic         cache_valid [2];
+  logic [4:0]   cache_slot  [2];
+  logic [127:0] cache_h     [2];
+  logic         cache_victim;
+  logic         cache_hit;
+  logic         cache_way;
+  logic         pair_stale;
+  logic         session_begin;
+
+  always_comb begin
+    cache_hit = 1'b0;
+    cache_way = 1'b0;
+    for (int way = 0; way < 2; way++) begin
+      if (cache_valid[way] && cache_slot[way] == session_slot
+          && !(invalidate && invalidate_slot == session_slot)) begin
+        cache_hit = 1'b1;
+        cache_way = 1'(way);
+      end
+    end
+    if (session_from_ring) begin
+      cache_hit = 1'b0;
+    end
+  end
+
   assign pair_done         = pair_busy && pair_have == 4'b1111;
   assign pair_free         = !pair_busy || pair_done;
   assign queued_valid      = queued_count != 2'd0;
-  assign take_queued       = pair_free && queued_valid;
-  assign session_start     = pair_free && !queued_valid && start;
+  assign take_queued       = pair_free && ghash_room && queued_valid;
+  assign session_start     = pair_free && ghash_room && !queued_valid && start;
+  assign session_begin     = session_start || take_queued;
   assign enqueue           = start && !session_start;
-  assign session_busy      = session_start || take_queued || !pair_free;
+  assign session_busy      = session_begin || !pair_free;
   assign session_sub       = session_start ? start_sub : take_queued ? queued_sub[0] : pair_sub;
+  assign session_slot      = session_start ? start_slot : take_queued ? queued_slot[0] : pair_slot;
   assign session_from_ring = session_start ? !start_match : take_queued ? queued_from_ring[0] : pair_from_ring;
-  assign session_issued    = (session_start || take_queued) ? 3'd0 : pair_issued;
+  assign session_issued    = session_begin ? (cache_hit ? 3'd2 : 3'd0) : pair_issued;
 
-  assign pair_read_valid = session_busy && !session_from_ring && session_issued != 3'd4;
+  assign pair_read_valid = session_busy && !session_from_ring && session_issued < (held_now ? 3'd2 : 3'd4);
   assign pair_read_bank  = 4'd12 + 4'(session_sub[3:2]);
   assign pair_read_row   = 6'd48 + 6'({session_sub[1:0], session_issued[1:0]});
 
-  assign win_load      = (pair_return_valid && pair_word[1] == 2'd1)
+  logic h_from_cache;
+  logic h_from_store;
+
+  assign h_from_cache  = session_begin && cache_hit;
+  assign h_from_store  = pair_return_valid && pair_word[1] == 2'd1;
+
+  assign win_load      = h_from_cache || h_from_store
                        || (exit_valid && exit_kind == KIND_WINDOW_H);
   assign win_ekj0_load = (pair_return_valid && pair_word[1] == 2'd3)
+                       || (h_from_store && pair_held)
+                       || (h_from_cache && session_held)
                        || (exit_valid && exit_kind == KIND_WINDOW_EKJ0);
   assign win_h         = (exit_valid && exit_kind == KIND_WINDOW_H) ? exit_block
+                       : h_from_cache ? cache_h[cache_way]
                        : {h_high, pair_return_data};
   assign win_ekj0      = (exit_valid && exit_kind == KIND_WINDOW_EKJ0) ? exit_block
+                       : h_from_cache ? {held_ekj0, 32'd0}
+                       : pair_held ? {pair_ekj0, 32'd0}
                        : {ekj0_high, pair_return_data};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -429,15 +543,23 @@ module ks_window #(
       pair_have        <= '0;
       pair_word[0]     <= '0;
       pair_word[1]     <= '0;
+      pair_held        <= 1'b0;
+      pair_slot        <= '0;
+      pair_stale       <= 1'b0;
     end else begin
       pair_word[0] <= session_issued[1:0];
       pair_word[1] <= pair_word[0];
       pair_busy      <= session_busy;
       pair_sub       <= session_sub;
+      pair_slot      <= session_slot;
       pair_from_ring <= session_from_ring;
       pair_issued    <= session_issued + 3'(pair_read_grant);
-      if (session_start || take_queued) begin
-        pair_have <= '0;
+      if (session_begin) begin
+        pair_have  <= {cache_hit, cache_hit, session_held, session_held};
+        pair_held  <= session_held;
+        pair_stale <= invalidate && invalidate_slot == session_slot;
+      end else if (invalidate && invalidate_slot == pair_slot) begin
+        pair_stale <= 1'b1;
       end
       if (pair_return_valid) begin
         pair_have[3 - pair_word[1]] <= 1'b1;
@@ -457,6 +579,7 @@ module ks_window #(
       queued_count <= '0;
       for (int i = 0; i < START_DEPTH; i++) begin
         queued_sub[i]       <= '0;
+        queued_slot[i]      <= '0;
         queued_from_ring[i] <= 1'b0;
       end
     end else begin
@@ -464,11 +587,13 @@ module ks_window #(
       if (take_queued) begin
         for (int i = 0; i < START_DEPTH - 1; i++) begin
           queued_sub[i]       <= queued_sub[i+1];
+          queued_slot[i]      <= queued_slot[i+1];
           queued_from_ring[i] <= queued_from_ring[i+1];
         end
       end
       if (enqueue) begin
         queued_sub[queued_count - 2'(take_queued)]       <= start_sub;
+        queued_slot[queued_count - 2'(take_queued)]      <= start_slot;
         queued_from_ring[queued_count - 2'(take_queued)] <= !start_match;
       end
     end
@@ -487,6 +612,42 @@ module ks_window #(
     end
     if (pair_return_valid && pair_word[1] == 2'd2) begin
       ekj0_high <= pair_return_data;
+    end
+  end
+
+  // an H read from the store or made in the ring fills the older entry,
+  // unless a key load for its slot came after the session began
+  logic cache_fill;
+
+  assign cache_fill = win_load && !h_from_cache && !pair_stale
+                    && !(invalidate && invalidate_slot == pair_slot);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cache_valid[0] <= 1'b0;
+      cache_valid[1] <= 1'b0;
+      cache_slot[0]  <= '0;
+      cache_slot[1]  <= '0;
+      cache_victim   <= 1'b0;
+    end else begin
+      for (int way = 0; way < 2; way++) begin
+        if (invalidate && cache_slot[way] == invalidate_slot) begin
+          cache_valid[way] <= 1'b0;
+        end
+      end
+      if (cache_fill) begin
+        cache_valid[cache_victim] <= 1'b1;
+        cache_slot[cache_victim]  <= pair_slot;
+        cache_victim              <= !cache_victim;
+      end else if (h_from_cache) begin
+        cache_victim <= !cache_way;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cache_fill) begin
+      cache_h[cache_victim] <= win_h;
     end
   end
 

@@ -213,6 +213,9 @@ module engine_tb #(
   logic [1:0]  take_before = '0;
   logic [3:0]  avail_before = '0;
 
+  // first cycle in which each ks_open_ready bit was seen set, -1 while clear
+  int          ready_since [12] = '{default: -1};
+
   task automatic fail(input string what);
     errors++;
     $display("BENCH FAIL cycle %0d: %s", cycle, what);
@@ -225,6 +228,13 @@ module engine_tb #(
     cycle++;
     take_before = last_take;
     last_take   = ks_take;
+    for (int s = 0; s < 12; s++) begin
+      if (!ks_open_ready[s]) begin
+        ready_since[s] = -1;
+      end else if (ready_since[s] < 0) begin
+        ready_since[s] = cycle;
+      end
+    end
     ks_prep    = 1'b0;
     key_load   = 1'b0;
     ks_take    = '0;
@@ -511,8 +521,10 @@ module engine_tb #(
         ks_end  = 1'b1;
         end_due = 1'b0;
         ended   = window_next - 1;
-      end else if (window_next < list.size() && ended == window_next - 1 && ks_open_ready[list[window_next].sub]) begin
-        // start the next window once the previous one has ended
+      end else if (window_next < list.size() && ended == window_next - 1 && ks_open_ready[list[window_next].sub]
+                   && cycle >= ready_since[list[window_next].sub] + 2) begin
+        // start the next window once the previous one has ended, two cycles after its
+        // ks_open_ready is first seen, as the framer registers the bit
         ks_start = 1'b1;
         ks_sub   = list[window_next].sub;
         ks_slot  = list[window_next].slot;
@@ -530,8 +542,13 @@ module engine_tb #(
         int    need;
         b = beats[beat_next];
         need = int'(b.take[0]) + int'(b.take[1]);
+        // until ks_avail shows the window, a prepared one is taken from its opening's
+        // first block, which ks_open_ready promises by the cycle after the start
+        if (start_cycle[b.window] >= 0 && list[b.window].expect_stored && cycle - start_cycle[b.window] <= 2) begin
+          allowed = 4 - ((cycle - start_cycle[b.window] == 2) ? int'(last_take[0]) + int'(last_take[1]) : 0);
+        end
         if (start_cycle[b.window] >= 0 && cycle > start_cycle[b.window]
-            && (need == 0 || (need <= allowed && cycle >= start_cycle[b.window] + 3))
+            && (need == 0 || (need <= allowed && (list[b.window].expect_stored || cycle >= start_cycle[b.window] + 3)))
             && !(b.gh_lanes != 0 && gh_afull)) begin
           check_t c;
           sent    = 1'b1;
