@@ -184,6 +184,7 @@ module ide_engine #(
 
   logic         prep_push;
   logic [3:0]   prep_push_bank;
+  logic [3:0]   prep_push_bank_low;
   logic [4:0]   prep_push_pair;
   logic [11:0]  open_ready;
   logic         prep_busy;
@@ -222,6 +223,7 @@ module ide_engine #(
     .exit_block           (exit_block),
     .store_push           (prep_push),
     .store_bank           (prep_push_bank),
+    .store_bank_low       (prep_push_bank_low),
     .store_pair           (prep_push_pair),
     .open_ready           (open_ready),
     .busy                 (prep_busy)
@@ -246,12 +248,13 @@ module ide_engine #(
   logic         open_read_grant;
   logic         open_return_valid;
   logic [63:0]  open_return_data;
-  logic         pair_read_valid;
-  logic [3:0]   pair_read_bank;
-  logic [5:0]   pair_read_row;
-  logic         pair_read_grant;
-  logic         pair_return_valid;
-  logic [63:0]  pair_return_data;
+  logic [1:0]   pair_read_valid;
+  logic [7:0]   pair_read_bank;
+  logic [4:0]   pair_read_pair;
+  logic [1:0]   pair_read_index;
+  logic [1:0]   pair_read_grant;
+  logic [1:0]   pair_return_valid;
+  logic [127:0] pair_return_data;
 
   logic         rotator_flush;
   logic         rotator_head_valid;
@@ -322,7 +325,8 @@ module ide_engine #(
     .open_return_data     (open_return_data),
     .pair_read_valid      (pair_read_valid),
     .pair_read_bank       (pair_read_bank),
-    .pair_read_row        (pair_read_row),
+    .pair_read_pair       (pair_read_pair),
+    .pair_read_index      (pair_read_index),
     .pair_read_grant      (pair_read_grant),
     .pair_return_valid    (pair_return_valid),
     .pair_return_data     (pair_return_data),
@@ -457,11 +461,13 @@ module ide_engine #(
   // store
   logic         push_valid;
   logic [3:0]   push_bank;
+  logic [3:0]   push_bank_low;
   logic [4:0]   push_pair;
   logic [127:0] push_data;
 
   assign push_valid = prep_push || key_push_valid;
   assign push_bank  = key_push_valid ? key_push_bank : prep_push_bank;
+  assign push_bank_low = key_push_valid ? key_push_bank : prep_push_bank_low;
   assign push_pair  = key_push_valid ? key_push_pair : prep_push_pair;
   assign push_data  = key_push_valid ? key_push_data : exit_block;
 
@@ -481,12 +487,14 @@ module ide_engine #(
     .open_return_data  (open_return_data),
     .pair_read_valid   (pair_read_valid),
     .pair_read_bank    (pair_read_bank),
-    .pair_read_row     (pair_read_row),
+    .pair_read_pair    (pair_read_pair),
+    .pair_read_index   (pair_read_index),
     .pair_read_grant   (pair_read_grant),
     .pair_return_valid (pair_return_valid),
     .pair_return_data  (pair_return_data),
     .push_valid        (push_valid),
     .push_bank         (push_bank),
+    .push_bank_low     (push_bank_low),
     .push_pair         (push_pair),
     .push_data         (push_data),
     .queue_count       (queue_count),

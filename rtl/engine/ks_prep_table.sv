@@ -37,6 +37,7 @@ module ks_prep_table #(
   input  logic [127:0] exit_block,
   output logic         store_push,
   output logic [3:0]   store_bank,
+  output logic [3:0]   store_bank_low,
   output logic [4:0]   store_pair,
 
   output logic [11:0]  open_ready,
@@ -108,15 +109,23 @@ module ks_prep_table #(
 
   assign store_push = exit_current;
 
-  // H and E_K(J0) of sub-stream s lie in bank 12 + s/4, rows 48 + 4(s%4) to 51 + 4(s%4)
+  // H and E_K(J0) of sub-stream s take rows 48 + 4(s/3) to 51 + 4(s/3), the high
+  // halves in bank 12 + s%3 and the low halves in the next of banks 12 to 14
+  logic [1:0] exit_third;
+  logic [1:0] exit_group;
+
   always_comb begin
-    store_bank = 4'd12 + 4'(exit_sub[3:2]);
-    store_pair = 5'd24 + 5'({exit_sub[1:0], 1'b0});
+    exit_third = 2'(exit_sub % 4'd3);
+    exit_group = 2'(exit_sub / 4'd3);
+    store_bank     = 4'd12 + 4'(exit_third);
+    store_bank_low = (exit_third == 2'd2) ? 4'd12 : 4'd13 + 4'(exit_third);
+    store_pair     = 5'd24 + 5'({exit_group, 1'b0});
     if (exit_kind == KIND_PREP_EKJ0) begin
-      store_pair = 5'd25 + 5'({exit_sub[1:0], 1'b0});
+      store_pair = 5'd25 + 5'({exit_group, 1'b0});
     end else if (exit_kind == KIND_PREP_OPEN) begin
-      store_bank = exit_sub;
-      store_pair = 5'd24 + 5'(exit_index);
+      store_bank     = exit_sub;
+      store_bank_low = exit_sub;
+      store_pair     = 5'd24 + 5'(exit_index);
     end
   end
 

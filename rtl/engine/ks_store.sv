@@ -15,15 +15,17 @@ module ks_store #(
   output logic              open_return_valid,
   output logic [63:0]       open_return_data,
 
-  input  logic              pair_read_valid,
-  input  logic [3:0]        pair_read_bank,
-  input  logic [5:0]        pair_read_row,
-  output logic              pair_read_grant,
-  output logic              pair_return_valid,
-  output logic [63:0]       pair_return_data,
+  input  logic [1:0]        pair_read_valid,
+  input  logic [7:0]        pair_read_bank,
+  input  logic [4:0]        pair_read_pair,
+  input  logic [1:0]        pair_read_index,
+  output logic [1:0]        pair_read_grant,
+  output logic [1:0]        pair_return_valid,
+  output logic [127:0]      pair_return_data,
 
   input  logic              push_valid,
   input  logic [3:0]        push_bank,
+  input  logic [3:0]        push_bank_low,
   input  logic [4:0]        push_pair,
   input  logic [127:0]      push_data,
   output logic [3:0]        queue_count,
@@ -32,8 +34,10 @@ module ks_store #(
 
   localparam int POINTER_WIDTH = $clog2(QUEUE_DEPTH);
 
-  // write queue, one block per entry, written a word at a time
+  // write queue, one block per entry, written a word at a time. the low word
+  // has its own bank, which differs from the high word's for H and E_K(J0)
   logic [3:0]               queue_bank [QUEUE_DEPTH];
+  logic [3:0]               queue_bank_low [QUEUE_DEPTH];
   logic [4:0]               queue_pair [QUEUE_DEPTH];
   logic [127:0]             queue_data [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0]   queue_valid;
@@ -46,26 +50,37 @@ module ks_store #(
   logic [5:0] head_row;
   logic [63:0] head_word;
 
-  assign head_bank = queue_bank[head];
+  assign head_bank = head_low ? queue_bank_low[head] : queue_bank[head];
   assign head_row  = {queue_pair[head], head_low};
   assign head_word = head_low ? queue_data[head][63:0] : queue_data[head][127:64];
 
   // reads wait for queued writes to the same rows
   function automatic logic pending_write(input logic [3:0] bank, input logic [5:0] row);
-    pending_write = push_valid && push_bank == bank && push_pair == row[5:1];
+    pending_write = push_valid && (row[0] ? push_bank_low : push_bank) == bank && push_pair == row[5:1];
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (queue_valid[i] && queue_bank[i] == bank && queue_pair[i] == row[5:1]) begin
+      if (queue_valid[i] && (row[0] ? queue_bank_low[i] : queue_bank[i]) == bank && queue_pair[i] == row[5:1]) begin
         pending_write = 1'b1;
       end
     end
   endfunction
 
+  // the two halves of an H or E_K(J0) lie in two banks and are read on their
+  // own, half 1 (high) from row pair_read_pair + index in bank pair_read_bank[7:4]
+  // and half 0 (low) from row pair + index in bank pair_read_bank[3:0]
+  logic [5:0] pair_row [2];
+
+  for (genvar half = 0; half < 2; half++) begin : g_pair
+    assign pair_row[half]        = {pair_read_pair + 5'(pair_read_index[half]), 1'(half == 0)};
+    assign pair_read_grant[half] = pair_read_valid[half] && !key_read[pair_read_bank[4*half +: 4]]
+                                 && !pending_write(pair_read_bank[4*half +: 4], pair_row[half]);
+  end
+
   assign open_read_grant = open_read_valid && !key_read[open_read_bank] && !pending_write(open_read_bank, open_read_row);
-  assign pair_read_grant = pair_read_valid && !key_read[pair_read_bank] && !pending_write(pair_read_bank, pair_read_row);
   assign write_grant     = queue_valid[head]
                          && !key_read[head_bank]
                          && !(open_read_grant && open_read_bank == head_bank)
-                         && !(pair_read_grant && pair_read_bank == head_bank);
+                         && !(pair_read_grant[1] && pair_read_bank[7:4] == head_bank)
+                         && !(pair_read_grant[0] && pair_read_bank[3:0] == head_bank);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -91,6 +106,7 @@ module ks_store #(
   always_ff @(posedge clk) begin
     if (push_valid) begin
       queue_bank[tail] <= push_bank;
+      queue_bank_low[tail] <= push_bank_low;
       queue_pair[tail] <= push_pair;
       queue_data[tail] <= push_data;
     end
@@ -125,8 +141,10 @@ module ks_store #(
         address = key_row[6*b +: 6];
       end else if (open_read_grant && open_read_bank == 4'(b)) begin
         address = open_read_row;
-      end else if (pair_read_grant && pair_read_bank == 4'(b)) begin
-        address = pair_read_row;
+      end else if (pair_read_grant[1] && pair_read_bank[7:4] == 4'(b)) begin
+        address = pair_row[1];
+      end else if (pair_read_grant[0] && pair_read_bank[3:0] == 4'(b)) begin
+        address = pair_row[0];
       end else if (write_grant && head_bank == 4'(b)) begin
         address = head_row;
         write   = 1'b1;
@@ -147,30 +165,35 @@ module ks_store #(
 
   // read returns, two cycles after the grant
   logic [1:0] open_pending;
-  logic [1:0] pair_pending;
+  logic [1:0] pair_pending [2];
   logic [3:0] open_bank_delay [2];
   logic [3:0] pair_bank_delay [2];
+  logic [3:0] pair_bank_low_delay [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      open_pending <= '0;
-      pair_pending <= '0;
+      open_pending    <= '0;
+      pair_pending[0] <= '0;
+      pair_pending[1] <= '0;
     end else begin
-      open_pending <= {open_pending[0], open_read_grant};
-      pair_pending <= {pair_pending[0], pair_read_grant};
+      open_pending    <= {open_pending[0], open_read_grant};
+      pair_pending[0] <= {pair_pending[0][0], pair_read_grant[0]};
+      pair_pending[1] <= {pair_pending[1][0], pair_read_grant[1]};
     end
   end
 
   always_ff @(posedge clk) begin
     open_bank_delay[0] <= open_read_bank;
     open_bank_delay[1] <= open_bank_delay[0];
-    pair_bank_delay[0] <= pair_read_bank;
+    pair_bank_delay[0] <= pair_read_bank[7:4];
     pair_bank_delay[1] <= pair_bank_delay[0];
+    pair_bank_low_delay[0] <= pair_read_bank[3:0];
+    pair_bank_low_delay[1] <= pair_bank_low_delay[0];
   end
 
   assign open_return_valid = open_pending[1];
   assign open_return_data  = bank_rdata[64*open_bank_delay[1] +: 64];
-  assign pair_return_valid = pair_pending[1];
-  assign pair_return_data  = bank_rdata[64*pair_bank_delay[1] +: 64];
+  assign pair_return_valid = {pair_pending[1][1], pair_pending[0][1]};
+  assign pair_return_data  = {bank_rdata[64*pair_bank_delay[1] +: 64], bank_rdata[64*pair_bank_low_delay[1] +: 64]};
 
 endmodule

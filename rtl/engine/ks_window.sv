@@ -49,12 +49,13 @@ module ks_window #(
   input  logic          open_return_valid,
   input  logic [63:0]   open_return_data,
 
-  output logic          pair_read_valid,
-  output logic [3:0]    pair_read_bank,
-  output logic [5:0]    pair_read_row,
-  input  logic          pair_read_grant,
-  input  logic          pair_return_valid,
-  input  logic [63:0]   pair_return_data,
+  output logic [1:0]    pair_read_valid,
+  output logic [7:0]    pair_read_bank,
+  output logic [4:0]    pair_read_pair,
+  output logic [1:0]    pair_read_index,
+  input  logic [1:0]    pair_read_grant,
+  input  logic [1:0]    pair_return_valid,
+  input  logic [127:0]  pair_return_data,
 
   input  logic          exit_valid,
   input  logic [20:0]   exit_meta,
@@ -385,13 +386,13 @@ module ks_window #(
   assign window_words_read    = words_read;
 
   // H and E_K(J0) for GHASH, read from the store or made in the ring. the
-  // first read goes out with the start, and each half goes to GHASH in the
-  // cycle its last word returns, because GHASH can't step before H is in
+  // halves of each lie in two banks and are read on their own, H first, since
+  // GHASH can't step before H is in. the first reads go out with the start
   logic         pair_busy;
   logic [3:0]   pair_sub;
   logic [4:0]   pair_slot;
   logic         pair_from_ring;
-  logic [2:0]   pair_issued;
+  logic [1:0]   pair_issued [2];
   logic [3:0]   pair_have;
   logic [1:0]   pair_word [2];
   logic [1:0]   queued_count;
@@ -408,9 +409,7 @@ module ks_window #(
   logic [3:0]   session_sub;
   logic [4:0]   session_slot;
   logic         session_from_ring;
-  logic [2:0]   session_issued;
-  logic [63:0]  h_high;
-  logic [63:0]  ekj0_high;
+  logic [1:0]   session_issued [2];
 
   // the latest E_K(J0) out of the ring is kept for a few cycles. a window that
   // starts while it still waits for its bank write takes it from here with its
@@ -508,38 +507,82 @@ module ks_window #(
   assign session_sub       = session_start ? start_sub : take_queued ? queued_sub[0] : pair_sub;
   assign session_slot      = session_start ? start_slot : take_queued ? queued_slot[0] : pair_slot;
   assign session_from_ring = session_start ? !start_match : take_queued ? queued_from_ring[0] : pair_from_ring;
-  assign session_issued    = session_begin ? (cache_hit ? 3'd2 : 3'd0) : pair_issued;
+  // rows of sub-stream s: 48 + 4(s/3) for H and the next pair for E_K(J0), the
+  // high halves in bank 12 + s%3 and the low halves in the next of banks 12 to 14
+  logic [1:0] session_third;
+  logic [1:0] session_group;
 
-  assign pair_read_valid = session_busy && !session_from_ring && session_issued < (held_now ? 3'd2 : 3'd4);
-  assign pair_read_bank  = 4'd12 + 4'(session_sub[3:2]);
-  assign pair_read_row   = 6'd48 + 6'({session_sub[1:0], session_issued[1:0]});
+  assign session_third  = 2'(session_sub % 4'd3);
+  assign session_group  = 2'(session_sub / 4'd3);
+  assign pair_read_bank = {4'd12 + 4'(session_third), (session_third == 2'd2) ? 4'd12 : 4'd13 + 4'(session_third)};
+  assign pair_read_pair = 5'd24 + 5'({session_group, 1'b0});
+
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    assign session_issued[half]  = session_begin ? {1'b0, cache_hit} : pair_issued[half];
+    assign pair_read_valid[half] = session_busy && !session_from_ring && session_issued[half] < (held_now ? 2'd1 : 2'd2);
+    assign pair_read_index[half] = session_issued[half][0];
+  end
+
+  // a value goes to GHASH in the cycle its second half returns, the first
+  // half being kept until then
+  logic         h_high_now;
+  logic         h_low_now;
+  logic         e_high_now;
+  logic         e_low_now;
+  logic         e_from_store;
+  logic [63:0]  h_part;
+  logic [63:0]  e_part;
+  logic [127:0] h_store;
+  logic [127:0] e_store;
+
+  assign h_high_now   = pair_return_valid[1] && pair_word[1][1] == 1'b0;
+  assign h_low_now    = pair_return_valid[0] && pair_word[1][0] == 1'b0;
+  assign e_high_now   = pair_return_valid[1] && pair_word[1][1] == 1'b1;
+  assign e_low_now    = pair_return_valid[0] && pair_word[1][0] == 1'b1;
+  assign e_from_store = (e_high_now || e_low_now) && (e_high_now || pair_have[1]) && (e_low_now || pair_have[0]);
+  assign h_store      = {h_high_now ? pair_return_data[127:64] : h_part, h_low_now ? pair_return_data[63:0] : h_part};
+  assign e_store      = {e_high_now ? pair_return_data[127:64] : e_part, e_low_now ? pair_return_data[63:0] : e_part};
+
+  always_ff @(posedge clk) begin
+    if (h_high_now && !h_low_now) begin
+      h_part <= pair_return_data[127:64];
+    end else if (h_low_now && !h_high_now) begin
+      h_part <= pair_return_data[63:0];
+    end
+    if (e_high_now && !e_low_now) begin
+      e_part <= pair_return_data[127:64];
+    end else if (e_low_now && !e_high_now) begin
+      e_part <= pair_return_data[63:0];
+    end
+  end
 
   logic h_from_cache;
   logic h_from_store;
 
   assign h_from_cache  = session_begin && cache_hit;
-  assign h_from_store  = pair_return_valid && pair_word[1] == 2'd1;
+  assign h_from_store  = (h_high_now || h_low_now) && (h_high_now || pair_have[3]) && (h_low_now || pair_have[2]);
 
   assign win_load      = h_from_cache || h_from_store
                        || (exit_valid && exit_kind == KIND_WINDOW_H);
-  assign win_ekj0_load = (pair_return_valid && pair_word[1] == 2'd3)
+  assign win_ekj0_load = e_from_store
                        || (h_from_store && pair_held)
                        || (h_from_cache && session_held)
                        || (exit_valid && exit_kind == KIND_WINDOW_EKJ0);
   assign win_h         = (exit_valid && exit_kind == KIND_WINDOW_H) ? exit_block
                        : h_from_cache ? cache_h[cache_way]
-                       : {h_high, pair_return_data};
+                       : h_store;
   assign win_ekj0      = (exit_valid && exit_kind == KIND_WINDOW_EKJ0) ? exit_block
                        : h_from_cache ? {held_ekj0, 32'd0}
                        : pair_held ? {pair_ekj0, 32'd0}
-                       : {ekj0_high, pair_return_data};
+                       : e_store;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_busy        <= 1'b0;
       pair_sub         <= '0;
       pair_from_ring   <= 1'b0;
-      pair_issued      <= '0;
+      pair_issued[0]   <= '0;
+      pair_issued[1]   <= '0;
       pair_have        <= '0;
       pair_word[0]     <= '0;
       pair_word[1]     <= '0;
@@ -547,13 +590,14 @@ module ks_window #(
       pair_slot        <= '0;
       pair_stale       <= 1'b0;
     end else begin
-      pair_word[0] <= session_issued[1:0];
+      pair_word[0] <= {session_issued[1][0], session_issued[0][0]};
       pair_word[1] <= pair_word[0];
       pair_busy      <= session_busy;
       pair_sub       <= session_sub;
       pair_slot      <= session_slot;
       pair_from_ring <= session_from_ring;
-      pair_issued    <= session_issued + 3'(pair_read_grant);
+      pair_issued[0] <= session_issued[0] + 2'(pair_read_grant[0]);
+      pair_issued[1] <= session_issued[1] + 2'(pair_read_grant[1]);
       if (session_begin) begin
         pair_have  <= {cache_hit, cache_hit, session_held, session_held};
         pair_held  <= session_held;
@@ -561,8 +605,17 @@ module ks_window #(
       end else if (invalidate && invalidate_slot == pair_slot) begin
         pair_stale <= 1'b1;
       end
-      if (pair_return_valid) begin
-        pair_have[3 - pair_word[1]] <= 1'b1;
+      if (h_high_now) begin
+        pair_have[3] <= 1'b1;
+      end
+      if (h_low_now) begin
+        pair_have[2] <= 1'b1;
+      end
+      if (e_high_now) begin
+        pair_have[1] <= 1'b1;
+      end
+      if (e_low_now) begin
+        pair_have[0] <= 1'b1;
       end
       if (exit_valid && exit_kind == KIND_WINDOW_H) begin
         pair_have[3:2] <= 2'b11;
@@ -603,15 +656,6 @@ module ks_window #(
     if (rst_n) begin
       assert (!(enqueue && queued_count == 2'(START_DEPTH) && !take_queued));
       assert (queued_count <= 2'(START_DEPTH));
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (pair_return_valid && pair_word[1] == 2'd0) begin
-      h_high <= pair_return_data;
-    end
-    if (pair_return_valid && pair_word[1] == 2'd2) begin
-      ekj0_high <= pair_return_data;
     end
   end
 
