@@ -170,8 +170,8 @@ module ide_engine #(
   logic [3:0]   start_generation;
   logic [127:0] start_head;
   logic [127:0] start_second;
-  logic [2:0]   soon_valid;
-  logic [62:0]  soon_meta;
+  logic [3:0]   soon_valid;
+  logic [83:0]  soon_meta;
 
   logic         prep_valid;
   logic [2:0]   prep_kind;
@@ -262,7 +262,7 @@ module ide_engine #(
   logic         rotator_second_valid;
   logic [127:0] rotator_second_block;
   logic         rotator_word_coming;
-  logic [1:0]   rotator_block_coming;
+  logic [1:0]   rotator_block_due;
   logic [4:0]   rotator_stored_words;
   logic         rotator_word_push;
   logic [63:0]  rotator_word_data;
@@ -346,7 +346,7 @@ module ide_engine #(
     .rotator_word_coming  (rotator_word_coming),
     .rotator_block_push   (rotator_block_push),
     .rotator_block_data   (rotator_block_data),
-    .rotator_block_coming (rotator_block_coming),
+    .rotator_block_due    (rotator_block_due),
     .rotator_block_pop    (rotator_block_pop),
     .rotator_word_count   (rotator_word_count),
     .win_load             (win_load),
@@ -375,7 +375,7 @@ module ide_engine #(
     .word_coming  (rotator_word_coming),
     .block_push   (rotator_block_push),
     .block_data   (rotator_block_data),
-    .block_coming (rotator_block_coming),
+    .block_due    (rotator_block_due),
     .take         (ks_take_q),
     .block_pop    (rotator_block_pop),
     .word_count   (rotator_word_count),

@@ -17,8 +17,8 @@ module ks_ring #(
   output logic                  exit_valid,
   output logic [META_WIDTH-1:0] exit_meta,
   output logic [127:0]          exit_block,
-  output logic [2:0]              soon_valid,
-  output logic [3*META_WIDTH-1:0] soon_meta
+  output logic [3:0]              soon_valid,
+  output logic [4*META_WIDTH-1:0] soon_meta
 );
 
   localparam int PASSES     = (14 + ROUND_UNITS - 1) / ROUND_UNITS;
@@ -161,8 +161,8 @@ module ks_ring #(
   assign exit_meta  = stage_meta[EXIT_STAGE];
   assign exit_block = stage_state[EXIT_STAGE];
 
-  // blocks that leave in one, two and three cycles
-  for (genvar ahead = 1; ahead <= 3; ahead++) begin : g_soon
+  // blocks that leave in one to four cycles
+  for (genvar ahead = 1; ahead <= 4; ahead++) begin : g_soon
     localparam int SOON_STAGE = (13 - ahead) % ROUND_UNITS;
 
     assign soon_valid[ahead-1]                          = stage_valid[SOON_STAGE] && stage_round[SOON_STAGE] == 4'(14 - ahead);

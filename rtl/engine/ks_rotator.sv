@@ -16,7 +16,7 @@ module ks_rotator #(
   input  logic          word_coming,
   input  logic          block_push,
   input  logic [127:0]  block_data,
-  input  logic [1:0]    block_coming,
+  input  logic [1:0]    block_due,
 
   input  logic [1:0]    take,
   output logic          block_pop,
@@ -122,21 +122,22 @@ module ks_rotator #(
 
   // doublewords that can be taken up to three cycles on. a store word granted
   // now is queued by then, so word_coming is counted at once, and every
-  // opening word must be counted before any block
+  // opening word must be counted before any block. a refill only moves
+  // doublewords into the line, so the count is taken from the state before it
   logic [COUNT_WIDTH-1:0] live_count_next;
   logic [2:0]             word_count_next;
   logic [3:0]             word_granted;
-  logic [4:0]             words_left_next;
+  logic [COUNT_WIDTH:0]   live_granted;
   logic                   opening_arrived;
   logic [7:0]             total;
 
   assign live_count_next = live_count + COUNT_WIDTH'(block_push) - COUNT_WIDTH'(block_pop);
   assign word_count_next = word_count + 3'(word_push) - 3'(word_pop);
-  assign word_granted    = 4'(word_count_next) + 4'(word_flight[0]) + 4'(word_coming);
-  assign words_left_next = words_left - 5'(word_pop);
-  assign opening_arrived = words_left_next == 5'(word_granted);
-  assign total           = 8'(line_count_next) + 8'({word_granted, 1'b0})
-                         + (opening_arrived ? 8'({live_count_next, 2'b00}) + 8'({block_coming, 2'b00}) : 8'd0);
+  assign word_granted    = 4'(word_count) + 4'(word_push) + 4'(word_flight[0]) + 4'(word_coming);
+  assign live_granted    = (COUNT_WIDTH+1)'(live_count) + (COUNT_WIDTH+1)'(block_due);
+  assign opening_arrived = words_left == 5'(word_granted);
+  assign total           = 8'(line_count) - 8'(taken) + 8'({word_granted, 1'b0})
+                         + (opening_arrived ? 8'({live_granted, 2'b00}) : 8'd0);
 
   always_comb begin
     if (flush) begin

@@ -60,8 +60,8 @@ module ks_window #(
   input  logic          exit_valid,
   input  logic [20:0]   exit_meta,
   input  logic [127:0]  exit_block,
-  input  logic [2:0]    soon_valid,
-  input  logic [62:0]   soon_meta,
+  input  logic [3:0]    soon_valid,
+  input  logic [83:0]   soon_meta,
 
   output logic          rotator_flush,
   output logic          rotator_head_valid,
@@ -74,7 +74,7 @@ module ks_window #(
   output logic          rotator_word_coming,
   output logic          rotator_block_push,
   output logic [127:0]  rotator_block_data,
-  output logic [1:0]    rotator_block_coming,
+  output logic [1:0]    rotator_block_due,
   input  logic          rotator_block_pop,
   input  logic [2:0]    rotator_word_count,
 
@@ -110,20 +110,21 @@ module ks_window #(
   logic [1:0]  position_next;
   logic        closing_next;
   logic [13:0] need_next;
+  logic [1:0]  header_lane;
+  logic [31:0] header_dw0;
+  logic        header_closing;
+  logic [13:0] header_need;
 
   always_comb begin
     position_next = header_position;
     closing_next  = closing;
-    need_next     = need_words;
+    header_lane   = '0;
     for (int lane = 0; lane < 2; lane++) begin
       if (gh_valid && gh_dw_en[lane] && !gh_ciph[lane]) begin
         if (position_next == 2'd0) begin
           closing_next = gh_data[32*lane+23] || gh_spec;
         end else if (position_next == 2'd1) begin
-          if (gh_data[32*lane+30]) begin
-            need_next = need_next + ((gh_data[32*lane +: 10] == 10'd0) ? 14'd1024 : 14'(gh_data[32*lane +: 10]));
-          end
-          need_next = need_next + 14'(closing_next);
+          header_lane[lane] = 1'b1;
         end
         if (position_next != 2'd2) begin
           position_next = position_next + 2'd1;
@@ -133,10 +134,15 @@ module ks_window #(
     if (gh_valid && gh_tlp_end) begin
       position_next = 2'd0;
     end
-    if (gh_resolve && !gh_close) begin
-      need_next = need_next - 14'd1;
-    end
   end
+
+  // a beat holds at most one header DW0, so its Length is picked before the one addition
+  assign header_dw0     = header_lane[1] ? gh_data[63:32] : gh_data[31:0];
+  assign header_closing = header_lane[1] ? closing_next : closing;
+  assign header_need    = (header_dw0[30] ? ((header_dw0[9:0] == 10'd0) ? 14'd1024 : 14'(header_dw0[9:0])) : 14'd0)
+                        + 14'(header_closing);
+  assign need_next      = need_words + ((header_lane != 2'b00) ? header_need : 14'd0)
+                        - 14'(gh_resolve && !gh_close);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -294,29 +300,42 @@ module ks_window #(
                                     && exit_generation == forward_generation));
   assign rotator_block_data = exit_block;
 
-  // blocks due to leave the ring in the next three cycles are counted, a
-  // window block from its grant and an opening block still in flight from
-  // its place in the ring. grants are two cycles apart at least, so at most
-  // two are due
+  // blocks of the window that leave the ring in this cycle or the next three
+  // are counted, a window block from its grant and an opening block still in
+  // flight from its place in the ring, a cycle ahead so that the count starts
+  // from registers. grants are two cycles apart at least, so at most two are due
   logic [RING_DELAY:1] ring_blocks;
-  logic [1:0]          forward_coming;
-  logic [1:0]          window_coming;
+  logic [3:0]          forward_match;
+  logic [3:0]          forward_due;
+  logic [3:0]          match_generation;
+  logic [2:0]          due_count;
+
+  assign match_generation = start ? start_generation : forward_generation;
 
   always_comb begin
-    forward_coming = '0;
-    for (int ahead = 0; ahead < 3; ahead++) begin
-      if (soon_valid[ahead] && soon_meta[21*ahead +: 3] == KIND_PREP_OPEN
-          && soon_meta[21*ahead+3 +: 4] == sub && soon_meta[21*ahead+7 +: 4] == forward_generation) begin
-        forward_coming = forward_coming + 2'd1;
-      end
-    end
-    if (!(open && !finish && matched)) begin
-      forward_coming = '0;
+    for (int ahead = 0; ahead < 4; ahead++) begin
+      forward_match[ahead] = soon_valid[ahead] && current_matched
+                           && soon_meta[21*ahead +: 3] == KIND_PREP_OPEN
+                           && soon_meta[21*ahead+3 +: 4] == current_sub
+                           && soon_meta[21*ahead+7 +: 4] == match_generation;
     end
   end
 
-  assign window_coming = finish ? 2'd0 : 2'(ring_blocks[RING_DELAY-1]) + 2'(ring_blocks[RING_DELAY-2]) + 2'(ring_blocks[RING_DELAY-3]);
-  assign rotator_block_coming = window_coming + forward_coming;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      forward_due <= '0;
+    end else begin
+      forward_due <= forward_match;
+    end
+  end
+
+  always_comb begin
+    due_count = 3'(ring_blocks[RING_DELAY]) + 3'(ring_blocks[RING_DELAY-1]) + 3'(ring_blocks[RING_DELAY-2])
+              + 3'(ring_blocks[RING_DELAY-3])
+              + 3'(forward_due[0]) + 3'(forward_due[1]) + 3'(forward_due[2]) + 3'(forward_due[3]);
+  end
+
+  assign rotator_block_due = (open && !finish) ? 2'(due_count) : 2'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -78,9 +78,14 @@ module framer_keystream #(
     end
   end
 
+  // add_valid is late, so both sums are formed and it only selects
   logic [13:0] owed_next;
+  logic [13:0] owed_added;
+  logic [13:0] owed_kept;
 
-  assign owed_next = owed + (add_valid ? add_need : 14'd0) - 14'(taken_now);
+  assign owed_added = owed + add_need - 14'(taken_now);
+  assign owed_kept = owed - 14'(taken_now);
+  assign owed_next = add_valid ? owed_added : owed_kept;
 
   // window bookkeeping and takes
   always_ff @(posedge clk or negedge rst_n) begin
