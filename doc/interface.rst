@@ -401,13 +401,14 @@ AND clamp. "In cycle t" means that the register driving the port holds the value
      - 4
      - DWs of the open window that may be taken in cycles t - 1 to t + 1 together, saturating at
        15. In cycle t it accounts for every ``ks_take`` up to t - 2 and for ``ks_start`` up to
-       t - 3. When the window's opening was prepared, it shows at least 4 two cycles after
-       ``ks_start`` reaches the port.
+       t - 3. It counts the opening blocks kept in registers, the store words being read and
+       the blocks that leave the ring up to three cycles later.
    * - ``ks_open_ready``
      - out
      - 12
-     - per sub-stream: E_K(J0) and opening block 0 of the latest prep are made. Reflects every
-       ``ks_prep`` up to t - 3.
+     - per sub-stream: opening block 0 of the latest prep went into the ring 12 cycles ago, and
+       E_K(J0) before it, so that block 0 is out of the ring by the cycle after a ``ks_start``
+       that keeps the rule below. Reflects every ``ks_prep`` up to t - 3.
    * - ``gh_valid``
      - in
      - 1
@@ -466,11 +467,13 @@ AND clamp. "In cycle t" means that the register driving the port holds the value
 
 The top must keep these rules:
 
-* A ``ks_start`` follows the ``ks_prep`` of the same slot and IV and waits until
-  ``ks_open_ready[sub]`` is seen set. A ``ks_start`` without a matching prep is served, but
-  every block of its window is made live.
-* The first ``ks_take`` and the first GHASH beat of a window come 3 or more cycles after its
-  ``ks_start``. Takes never exceed what ``ks_avail`` allows.
+* A ``ks_start`` follows the ``ks_prep`` of the same slot and IV and comes 2 or more cycles
+  after the first cycle in which ``ks_open_ready[sub]`` is seen set. A ``ks_start`` without a
+  matching prep is served, but every block of its window is made live.
+* The first ``ks_take`` of a window comes 1 or more cycles after its ``ks_start`` and its first
+  GHASH beat 2 or more. Until ``ks_avail`` accounts for the start, the takes of a window that
+  matches its prep total at most 4 DWs (opening block 0), and those of one that does not wait
+  for ``ks_avail``. After that, takes never exceed what ``ks_avail`` allows.
 * Only one window is open at a time, so ``ks_end`` comes before the next ``ks_start``.
 * A TLP's prefix and header DW0 reach ``gh_`` before the top needs keystream beyond the window's
   opening and one further block, since the engine reads M and Length there to bound the

@@ -286,9 +286,17 @@ Keystream
 R round units form a ring. At R = 7 a block passes the ring twice, unit u doing rounds u + 1 and
 u + 8, one round per unit per cycle, so one block leaves every two cycles after 14 cycles of
 rounds. For R from 4 to 7 a block passes ceil(14/R) times and the ring accepts one block every
-ceil(14/R) cycles. Round key 0 is added at the ring entry.
+ceil(14/R) cycles. Round key 0 is added at the ring entry. A block granted in cycle g leaves the
+ring in cycle g + 17.
 
-Each bank is 64 rows of 64 bits, and a 128-bit value takes two rows, the high half first.
+At R = 7 every block takes the ring's entry twice, seven cycles apart, so grants are kept an even
+number of cycles apart while earlier blocks still go round. New blocks and second passes then take
+alternate entry cycles. A grant at an odd distance would leave entry cycles unused, and the ring
+would fall to two blocks in five cycles until it drained.
+
+Each bank is 64 rows of 64 bits. A 128-bit value takes two rows, the high half in the even row.
+The halves of H and E_K(J0) lie in two different banks, so that both can be read in one cycle.
+For sub-stream s, let b = s mod 3 and q = floor(s / 3).
 
 .. list-table::
    :header-rows: 1
@@ -303,37 +311,93 @@ Each bank is 64 rows of 64 bits, and a 128-bit value takes two rows, the high ha
    * - 48 + 2j, 49 + 2j
      - s (0 to 11)
      - opening block j (0 to 7) of sub-stream s
-   * - 48 + 4(s mod 4) to 51 + 4(s mod 4)
-     - 12 + floor(s / 4)
-     - H, then E_K(J0), of sub-stream s
+   * - 48 + 4q, 50 + 4q
+     - 12 + b
+     - high halves of H and of E_K(J0) of sub-stream s
+   * - 49 + 4q, 51 + 4q
+     - 12 + ((b + 1) mod 3)
+     - low halves of H and of E_K(J0) of sub-stream s
 
 Each round has a 128-bit key register with a slot tag. It is loaded from its bank only when the
 slot of the block arriving at that round differs from the tag, and the read is issued early
-enough that a slot change costs no ring cycle. H is that of the sub-stream's latest prepared
-slot, and E_K(J0) and the opening are those of its latest prepared window.
+enough that a slot change costs no ring cycle. Bank r is then busy for two cycles, starting r - 1
+cycles after the grant (banks 0 and 1 in the grant cycle). H is that of the sub-stream's latest
+prepared slot, and E_K(J0) and the opening are those of its latest prepared window.
+
+Preps
+~~~~~
 
 A prep (``ks_prep``) for a sub-stream makes, in this order, H of the slot if the stored H is not
-that slot's, then E_K(J0) of the IV, then the opening blocks 0 to 7. Block 0 of every opening is
-also kept in registers. ``ks_open_ready[sub]`` sets when E_K(J0) and opening block 0 are made.
-The scheduler serves, in priority order, blocks 8 and onward of the open window while its
-keystream buffer has room, then preps in arrival order. A newer prep for a sub-stream replaces
-an older one. The framer issues the prep for a sub-stream's next window as soon as that window's
-IV is known, which is when the current window on that sub-stream starts, or after a key load or
-a change of active set.
+that slot's, then E_K(J0) of the IV, then the opening blocks 0 to 7. Blocks 0 and 1 of every
+opening are also kept in registers. The scheduler serves, in priority order, blocks of the open
+window while its keystream buffer has room, then preps in arrival order. A newer prep for a
+sub-stream replaces an older one. The framer issues the prep for a sub-stream's next window as
+soon as that window's IV is known, which is when the current window on that sub-stream starts, or
+after a key load or a change of active set.
 
-At ``ks_start`` the engine uses the opening of ``ks_sub`` if it was made for the same slot and
-IV. ``ks_avail`` then shows at least 4 DWs two cycles after ``ks_start`` reaches the port, from
-the registered block 0, so the first take may come 3 cycles after ``ks_start``. Opening words
-not yet written when the window starts are forwarded from the ring. A ``ks_start`` that matches
-no prep makes H, E_K(J0) and every block of the window live. The engine loads H and E_K(J0) of
-the window into GHASH at ``ks_start``. ``ks_end`` drops what is left of the window's keystream
-and the ring's blocks in flight for it.
+``ks_open_ready[sub]`` sets 12 cycles after opening block 0 of the latest prep is granted, which is
+5 cycles before the block leaves the ring. The framer registers the bit, so its ``ks_start`` comes
+2 or more cycles after the bit is first seen, and the block is out of the ring by the cycle after
+``ks_start`` reaches the engine, when the first take arrives there. E_K(J0) is granted before
+block 0 and so is out of the ring before the window starts. On one sub-stream back to back the
+next window can therefore start while its opening is still being made, and the ring, not the
+ready bit, sets the pace.
+
+Window start
+~~~~~~~~~~~~
+
+At ``ks_start`` the engine uses the opening of ``ks_sub`` if it was made for the same slot and IV
+(a matching start). Blocks 0 and 1 come from the registers when they have left the ring, block 0
+into the rotator's output line and block 1 into its word queue. The store is read at one word per
+cycle from block 2 on, for the blocks that left the ring before the start, and later blocks are
+forwarded from the ring as they leave it. The two registered blocks cover the first four take
+cycles, so a round-key reload at a slot change, which holds the sub-stream's bank for two of
+those cycles, does not delay the takes.
+
+The first take may come 1 cycle after ``ks_start``. Until ``ks_avail`` shows the window, which is 2
+cycles after ``ks_start``, the framer takes at most 4 DWs on the promise of ``ks_open_ready``.
+``ks_avail`` then counts the registered blocks, the store words granted, the window's blocks in
+the rotator, and the blocks of the window that leave the ring in the next three cycles, so both
+live and forwarded blocks are counted three cycles ahead. A ``ks_start`` that matches no prep makes
+H, E_K(J0) and every block of the window live, and its first take must wait for ``ks_avail``.
+``ks_end`` drops what is left of the window's keystream and the ring's blocks in flight for it.
 
 The engine makes only the keystream that the window needs. It reads each TLP's prefix M bit and
 header Length as they pass its ``gh_`` input, and until these are known it makes the opening and
 two speculative blocks past it. The framer therefore sends a TLP's prefix and header DW0 to
 ``gh_`` before it needs keystream beyond that. For a speculative prefix, ``gh_resolve`` and
 ``gh_close`` give the engine the true M.
+
+H and E_K(J0) for GHASH
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At ``ks_start`` the engine loads H and E_K(J0) of the window into GHASH, one window after another
+in start order. H comes from a cache of the last two slots loaded, else from the store, and
+E_K(J0) from a register that holds the last E_K(J0) to leave the ring for 8 cycles, else from the
+store. A store read takes the two halves of a value from their two banks, each when its bank is
+free, H first, and the value goes to GHASH in the cycle its second half returns. A key load drops
+its slot from the cache. A load into GHASH waits while GHASH holds two windows, counted from their
+loads to their tags. Cycles after ``ks_start`` reaches the engine, with no bank conflict:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - case
+     - H in GHASH
+     - E_K(J0) in GHASH
+   * - slot in the cache
+     - 0
+     - 2 (0 if held)
+   * - slot not in the cache
+     - 2
+     - 3 (2 if held)
+   * - start that matches no prep
+     - made in the ring
+     - made in the ring
+
+Key loads
+~~~~~~~~~
 
 A key load waits until the prep blocks in flight and the bank write queue have drained, then
 expands the key. Round key 14 is written about 53 cycles after the expansion starts. Preps are
@@ -805,33 +869,82 @@ Throughput
      - GHASH steps
      - ring cycles
      - egress beats
-     - egress busy bound
+     - spare ring cycles
    * - 4-DW header
      - 34
      - 37
      - 36
      - 37
-     - 100%
+     - 1
    * - 3-DW header
      - 34
      - 36
      - 36
      - 36
-     - 95% (estimate)
+     - 0
 
 The ring cycles are 18 blocks at R = 7: blocks 8 to 16 of the window (65 DW need 17 blocks, of
 which the opening gave 8) and the next prep of that sub-stream (E_K(J0) and 8 opening blocks).
-H is made only after a key change. Egress binds at R = 7 with 4-DW headers, and the target is
-at least 99% busy. With 3-DW headers a TLP leaves only 2 spare ingress cycles, which the
-first-beat decode hold uses up, so the wait from ``ks_start`` to the first take shows as
-egress idle cycles. The estimate is 36 busy cycles in 38, to be confirmed by the ``headers3``
-run.
+H is made only after a key change. Egress binds at R = 7, and the target is at least 99% busy.
+With 3-DW headers the ring has no spare cycle, so it may not idle while work is pending. This
+holds because the window's blocks take every other cycle from the start, the next prep fills the
+cycles after them, and grants keep one parity.
 
-Measured with the engine at its ports, two streams alternating took 37.08 cycles per 37-beat
-window (99%). One stream back to back with N = 1 took about 39.5 cycles per 36-beat window
-(about 91%). This is a known limit: the scheduler makes the next window's E_K(J0) only after the
-current window's live blocks, so ``ks_open_ready`` for the same sub-stream comes late. These
-figures are to be confirmed by the testbench's ``workload`` and ``one_stream`` runs.
+Ingress has 3 spare cycles per TLP with 4-DW headers and 2 with 3-DW headers, and the first-beat
+decode hold takes one of them. The gap between windows must fit in the rest. The chain below,
+from the ``headers3`` run, starts at the cycle in which the end beat of a window's last TLP is
+accepted, and every step after it is on a port register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - step
+     - cycle
+   * - end beat accepted, last keystream DW (the PCRC's) on ``ks_take``
+     - 0
+   * - ``ks_end``, next first beat presented on ``tl_``
+     - 1
+   * - first beat decoded, window start requested and the beat admitted
+     - 2
+   * - ``ks_start``, first beat accepted
+     - 3
+   * - first ``ks_take`` (opening block 0, from registers)
+     - 4
+   * - first GHASH beat on ``gh_``
+     - 5
+   * - first payload keystream used by the framer
+     - 6
+
+The takes of a window keep pace with its payload from the first one, so the framer trails
+ingress by one cycle (w = 1) through the window. Each TLP then needs 36 ingress cycles with
+either header, which the egress beats cover, and egress stays busy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 15 15
+
+   * - run
+     - traffic (256-byte posted writes, back to back)
+     - cycles per window
+     - egress busy
+   * - ``workload``
+     - 4-DW headers, two streams alternating, N = 1
+     - 37
+     - 100.00%
+   * - ``one_stream``
+     - 4-DW headers, one stream, N = 1 and then N = 2
+     - 37
+     - 100.00% and 100.00%
+   * - ``headers3``
+     - 3-DW headers, two streams alternating, N = 1
+     - 36
+     - 100.00%
+
+On one stream a 256-byte write closes its window, so every window holds one TLP and its prep is
+the one the next window uses. That prep is issued when the window starts and is granted after the
+window's own blocks. Because ``ks_open_ready`` follows the grant of block 0 and the remaining
+opening blocks are forwarded from the ring, the next window starts on time all the same.
 
 Boundaries and SRAM paths
 ~~~~~~~~~~~~~~~~~~~~~~~~~
