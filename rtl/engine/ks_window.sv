@@ -526,6 +526,7 @@ module ks_window #(
   assign session_sub       = session_start ? start_sub : take_queued ? queued_sub[0] : pair_sub;
   assign session_slot      = session_start ? start_slot : take_queued ? queued_slot[0] : pair_slot;
   assign session_from_ring = session_start ? !start_match : take_queued ? queued_from_ring[0] : pair_from_ring;
+
   // rows of sub-stream s: 48 + 4(s/3) for H and the next pair for E_K(J0), the
   // high halves in bank 12 + s%3 and the low halves in the next of banks 12 to 14
   logic [1:0] session_third;
