@@ -43,6 +43,12 @@ module ide_engine #(
   localparam int QUEUE_DEPTH = 10;
   localparam int LIVE_DEPTH  = 10;
 
+  // a block leaves the ring 17 cycles after its grant. ks_open_ready set 12 cycles after
+  // the grant of an opening's block 0 lets the first take reach the rotator 17 cycles
+  // after it at the earliest, through the output register, the framer's two and the input
+  // register
+  localparam int READY_LEAD  = 12;
+
   logic clk;
   logic rst_n;
 
@@ -163,8 +169,9 @@ module ide_engine #(
   logic [3:0]   start_written;
   logic [3:0]   start_generation;
   logic [127:0] start_head;
-  logic         exit_next_valid;
-  logic [20:0]  exit_next_meta;
+  logic [127:0] start_second;
+  logic [3:0]   soon_valid;
+  logic [83:0]  soon_meta;
 
   logic         prep_valid;
   logic [2:0]   prep_kind;
@@ -177,11 +184,14 @@ module ide_engine #(
 
   logic         prep_push;
   logic [3:0]   prep_push_bank;
+  logic [3:0]   prep_push_bank_low;
   logic [4:0]   prep_push_pair;
   logic [11:0]  open_ready;
   logic         prep_busy;
 
-  ks_prep_table u_prep_table (
+  ks_prep_table #(
+    .READY_LEAD (READY_LEAD)
+  ) u_prep_table (
     .clk                  (clk),
     .rst_n                (rst_n),
     .prep                 (ks_prep_q),
@@ -199,6 +209,7 @@ module ide_engine #(
     .start_written        (start_written),
     .start_generation     (start_generation),
     .start_head           (start_head),
+    .start_second         (start_second),
     .candidate_valid      (prep_valid),
     .candidate_kind       (prep_kind),
     .candidate_sub        (prep_sub),
@@ -212,6 +223,7 @@ module ide_engine #(
     .exit_block           (exit_block),
     .store_push           (prep_push),
     .store_bank           (prep_push_bank),
+    .store_bank_low       (prep_push_bank_low),
     .store_pair           (prep_push_pair),
     .open_ready           (open_ready),
     .busy                 (prep_busy)
@@ -236,18 +248,21 @@ module ide_engine #(
   logic         open_read_grant;
   logic         open_return_valid;
   logic [63:0]  open_return_data;
-  logic         pair_read_valid;
-  logic [3:0]   pair_read_bank;
-  logic [5:0]   pair_read_row;
-  logic         pair_read_grant;
-  logic         pair_return_valid;
-  logic [63:0]  pair_return_data;
+  logic [1:0]   pair_read_valid;
+  logic [7:0]   pair_read_bank;
+  logic [4:0]   pair_read_pair;
+  logic [1:0]   pair_read_index;
+  logic [1:0]   pair_read_grant;
+  logic [1:0]   pair_return_valid;
+  logic [127:0] pair_return_data;
 
   logic         rotator_flush;
   logic         rotator_head_valid;
   logic [127:0] rotator_head_block;
+  logic         rotator_second_valid;
+  logic [127:0] rotator_second_block;
   logic         rotator_word_coming;
-  logic         rotator_block_coming;
+  logic [1:0]   rotator_block_due;
   logic [4:0]   rotator_stored_words;
   logic         rotator_word_push;
   logic [63:0]  rotator_word_data;
@@ -256,6 +271,7 @@ module ide_engine #(
   logic         rotator_block_pop;
   logic [2:0]   rotator_word_count;
 
+  logic         window_tag;
   logic         win_load;
   logic [127:0] win_h;
   logic         win_ekj0_load;
@@ -276,7 +292,11 @@ module ide_engine #(
     .start_written        (start_written),
     .start_generation     (start_generation),
     .start_head           (start_head),
+    .start_second         (start_second),
     .finish               (ks_end_q),
+    .invalidate           (key_load_q),
+    .invalidate_slot      (key_slot_q),
+    .ghash_tag            (window_tag),
     .gh_valid             (gh_valid_q),
     .gh_data              (gh_data_q),
     .gh_dw_en             (gh_dw_en_q),
@@ -305,25 +325,28 @@ module ide_engine #(
     .open_return_data     (open_return_data),
     .pair_read_valid      (pair_read_valid),
     .pair_read_bank       (pair_read_bank),
-    .pair_read_row        (pair_read_row),
+    .pair_read_pair       (pair_read_pair),
+    .pair_read_index      (pair_read_index),
     .pair_read_grant      (pair_read_grant),
     .pair_return_valid    (pair_return_valid),
     .pair_return_data     (pair_return_data),
     .exit_valid           (exit_valid),
     .exit_meta            (exit_meta),
     .exit_block           (exit_block),
-    .exit_next_valid      (exit_next_valid),
-    .exit_next_meta       (exit_next_meta),
+    .soon_valid           (soon_valid),
+    .soon_meta            (soon_meta),
     .rotator_flush        (rotator_flush),
     .rotator_head_valid   (rotator_head_valid),
     .rotator_head_block   (rotator_head_block),
+    .rotator_second_valid (rotator_second_valid),
+    .rotator_second_block (rotator_second_block),
     .rotator_stored_words (rotator_stored_words),
     .rotator_word_push    (rotator_word_push),
     .rotator_word_data    (rotator_word_data),
     .rotator_word_coming  (rotator_word_coming),
     .rotator_block_push   (rotator_block_push),
     .rotator_block_data   (rotator_block_data),
-    .rotator_block_coming (rotator_block_coming),
+    .rotator_block_due    (rotator_block_due),
     .rotator_block_pop    (rotator_block_pop),
     .rotator_word_count   (rotator_word_count),
     .win_load             (win_load),
@@ -344,13 +367,15 @@ module ide_engine #(
     .flush        (rotator_flush),
     .head_valid   (rotator_head_valid),
     .head_block   (rotator_head_block),
+    .second_valid (rotator_second_valid),
+    .second_block (rotator_second_block),
     .stored_words (rotator_stored_words),
     .word_push    (rotator_word_push),
     .word_data    (rotator_word_data),
     .word_coming  (rotator_word_coming),
     .block_push   (rotator_block_push),
     .block_data   (rotator_block_data),
-    .block_coming (rotator_block_coming),
+    .block_due    (rotator_block_due),
     .take         (ks_take_q),
     .block_pop    (rotator_block_pop),
     .word_count   (rotator_word_count),
@@ -428,19 +453,21 @@ module ide_engine #(
     .bank_rdata    (bank_rdata),
     .exit_valid    (exit_valid),
     .exit_meta     (exit_meta),
-    .exit_block      (exit_block),
-    .exit_next_valid (exit_next_valid),
-    .exit_next_meta  (exit_next_meta)
+    .exit_block    (exit_block),
+    .soon_valid    (soon_valid),
+    .soon_meta     (soon_meta)
   );
 
   // store
   logic         push_valid;
   logic [3:0]   push_bank;
+  logic [3:0]   push_bank_low;
   logic [4:0]   push_pair;
   logic [127:0] push_data;
 
   assign push_valid = prep_push || key_push_valid;
   assign push_bank  = key_push_valid ? key_push_bank : prep_push_bank;
+  assign push_bank_low = key_push_valid ? key_push_bank : prep_push_bank_low;
   assign push_pair  = key_push_valid ? key_push_pair : prep_push_pair;
   assign push_data  = key_push_valid ? key_push_data : exit_block;
 
@@ -460,12 +487,14 @@ module ide_engine #(
     .open_return_data  (open_return_data),
     .pair_read_valid   (pair_read_valid),
     .pair_read_bank    (pair_read_bank),
-    .pair_read_row     (pair_read_row),
+    .pair_read_pair    (pair_read_pair),
+    .pair_read_index   (pair_read_index),
     .pair_read_grant   (pair_read_grant),
     .pair_return_valid (pair_return_valid),
     .pair_return_data  (pair_return_data),
     .push_valid        (push_valid),
     .push_bank         (push_bank),
+    .push_bank_low     (push_bank_low),
     .push_pair         (push_pair),
     .push_data         (push_data),
     .queue_count       (queue_count),
@@ -528,5 +557,8 @@ module ide_engine #(
       assert (!(prep_push && key_push_valid));
     end
   end
+
+  // tags let the window control count the windows that GHASH holds
+  assign window_tag = tag_valid;
 
 endmodule

@@ -1,4 +1,6 @@
-module ks_prep_table (
+module ks_prep_table #(
+  parameter int READY_LEAD = 12
+) (
   input  logic         clk,
   input  logic         rst_n,
 
@@ -19,6 +21,7 @@ module ks_prep_table (
   output logic [3:0]   start_written,
   output logic [3:0]   start_generation,
   output logic [127:0] start_head,
+  output logic [127:0] start_second,
 
   output logic         candidate_valid,
   output logic [2:0]   candidate_kind,
@@ -34,6 +37,7 @@ module ks_prep_table (
   input  logic [127:0] exit_block,
   output logic         store_push,
   output logic [3:0]   store_bank,
+  output logic [3:0]   store_bank_low,
   output logic [4:0]   store_pair,
 
   output logic [11:0]  open_ready,
@@ -57,6 +61,7 @@ module ks_prep_table (
   logic [4:0]   h_slot      [12];
   logic         queued      [12];
   logic [127:0] head_block  [12];
+  logic [127:0] second_block [12];
 
   // arrival order
   logic [3:0]   order [12];
@@ -104,15 +109,23 @@ module ks_prep_table (
 
   assign store_push = exit_current;
 
-  // H and E_K(J0) of sub-stream s lie in bank 12 + s/4, rows 48 + 4(s%4) to 51 + 4(s%4)
+  // H and E_K(J0) of sub-stream s take rows 48 + 4(s/3) to 51 + 4(s/3), the high
+  // halves in bank 12 + s%3 and the low halves in the next of banks 12 to 14
+  logic [1:0] exit_third;
+  logic [1:0] exit_group;
+
   always_comb begin
-    store_bank = 4'd12 + 4'(exit_sub[3:2]);
-    store_pair = 5'd24 + 5'({exit_sub[1:0], 1'b0});
+    exit_third = 2'(exit_sub % 4'd3);
+    exit_group = 2'(exit_sub / 4'd3);
+    store_bank     = 4'd12 + 4'(exit_third);
+    store_bank_low = (exit_third == 2'd2) ? 4'd12 : 4'd13 + 4'(exit_third);
+    store_pair     = 5'd24 + 5'({exit_group, 1'b0});
     if (exit_kind == KIND_PREP_EKJ0) begin
-      store_pair = 5'd25 + 5'({exit_sub[1:0], 1'b0});
+      store_pair = 5'd25 + 5'({exit_group, 1'b0});
     end else if (exit_kind == KIND_PREP_OPEN) begin
-      store_bank = exit_sub;
-      store_pair = 5'd24 + 5'(exit_index);
+      store_bank     = exit_sub;
+      store_bank_low = exit_sub;
+      store_pair     = 5'd24 + 5'(exit_index);
     end
   end
 
@@ -122,15 +135,60 @@ module ks_prep_table (
   assign start_written    = written[start_sub] + 4'(exit_current && exit_kind == KIND_PREP_OPEN && exit_sub == start_sub);
   assign start_generation = generation[start_sub];
 
-  // block 0 of each opening is also kept in a register, so that a window can begin while its first reads are in flight
-  logic head_exit;
+  // ready follows the grant of the opening's block 0 by a fixed time, early enough
+  // that the block leaves the ring by the window's first take
+  logic       first_grant;
+  logic       ready_due;
+  logic [3:0] ready_due_sub;
+  logic [3:0] ready_due_generation;
+  logic       lead_valid      [1:READY_LEAD-1];
+  logic [3:0] lead_sub        [1:READY_LEAD-1];
+  logic [3:0] lead_generation [1:READY_LEAD-1];
 
-  assign head_exit  = exit_current && exit_kind == KIND_PREP_OPEN && exit_index == 4'd0;
-  assign start_head = (head_exit && exit_sub == start_sub) ? exit_block : head_block[start_sub];
+  assign first_grant          = candidate_grant && candidate_kind == KIND_PREP_OPEN && injected[head] == 4'd0;
+  assign ready_due            = lead_valid[READY_LEAD-1];
+  assign ready_due_sub        = lead_sub[READY_LEAD-1];
+  assign ready_due_generation = lead_generation[READY_LEAD-1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 1; k < READY_LEAD; k++) begin
+        lead_valid[k] <= 1'b0;
+      end
+    end else begin
+      lead_valid[1] <= first_grant;
+      for (int k = 2; k < READY_LEAD; k++) begin
+        lead_valid[k] <= lead_valid[k-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lead_sub[1]        <= head;
+    lead_generation[1] <= generation[head];
+    for (int k = 2; k < READY_LEAD; k++) begin
+      lead_sub[k]        <= lead_sub[k-1];
+      lead_generation[k] <= lead_generation[k-1];
+    end
+  end
+
+  // blocks 0 and 1 of each opening are also kept in registers. the window's
+  // first takes come from them while its store reads start, which a round-key
+  // reload at a slot change can hold off for two cycles
+  logic head_exit;
+  logic second_exit;
+
+  assign head_exit    = exit_current && exit_kind == KIND_PREP_OPEN && exit_index == 4'd0;
+  assign second_exit  = exit_current && exit_kind == KIND_PREP_OPEN && exit_index == 4'd1;
+  assign start_head   = (head_exit && exit_sub == start_sub) ? exit_block : head_block[start_sub];
+  assign start_second = (second_exit && exit_sub == start_sub) ? exit_block : second_block[start_sub];
 
   always_ff @(posedge clk) begin
     if (head_exit) begin
       head_block[exit_sub] <= exit_block;
+    end
+    if (second_exit) begin
+      second_block[exit_sub] <= exit_block;
     end
   end
 
@@ -193,8 +251,7 @@ module ks_prep_table (
           if (exited && exit_kind == KIND_PREP_OPEN) begin
             written[s] <= written[s] + 4'd1;
           end
-          // ready waits for the opening's first block as well, which a window may take from before ks_avail shows it
-          if (exited && exit_kind == KIND_PREP_OPEN && exit_index == 4'd0) begin
+          if (ready_due && ready_due_sub == 4'(s) && ready_due_generation == generation[s]) begin
             ready[s] <= 1'b1;
           end
         end

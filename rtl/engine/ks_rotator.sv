@@ -7,6 +7,8 @@ module ks_rotator #(
   input  logic          flush,
   input  logic          head_valid,
   input  logic [127:0]  head_block,
+  input  logic          second_valid,
+  input  logic [127:0]  second_block,
   input  logic [4:0]    stored_words,
 
   input  logic          word_push,
@@ -14,7 +16,7 @@ module ks_rotator #(
   input  logic          word_coming,
   input  logic          block_push,
   input  logic [127:0]  block_data,
-  input  logic          block_coming,
+  input  logic [1:0]    block_due,
 
   input  logic [1:0]    take,
   output logic          block_pop,
@@ -120,25 +122,26 @@ module ks_rotator #(
 
   // doublewords that can be taken up to three cycles on. a store word granted
   // now is queued by then, so word_coming is counted at once, and every
-  // opening word must be counted before any block
+  // opening word must be counted before any block. a refill only moves
+  // doublewords into the line, so the count is taken from the state before it
   logic [COUNT_WIDTH-1:0] live_count_next;
   logic [2:0]             word_count_next;
   logic [3:0]             word_granted;
-  logic [4:0]             words_left_next;
+  logic [COUNT_WIDTH:0]   live_granted;
   logic                   opening_arrived;
   logic [7:0]             total;
 
   assign live_count_next = live_count + COUNT_WIDTH'(block_push) - COUNT_WIDTH'(block_pop);
   assign word_count_next = word_count + 3'(word_push) - 3'(word_pop);
-  assign word_granted    = 4'(word_count_next) + 4'(word_flight[0]) + 4'(word_coming);
-  assign words_left_next = words_left - 5'(word_pop);
-  assign opening_arrived = words_left_next == 5'(word_granted);
-  assign total           = 8'(line_count_next) + 8'({word_granted, 1'b0})
-                         + (opening_arrived ? 8'({live_count_next, 2'b00}) + 8'({block_coming, 2'b00}) : 8'd0);
+  assign word_granted    = 4'(word_count) + 4'(word_push) + 4'(word_flight[0]) + 4'(word_coming);
+  assign live_granted    = (COUNT_WIDTH+1)'(live_count) + (COUNT_WIDTH+1)'(block_due);
+  assign opening_arrived = words_left == 5'(word_granted);
+  assign total           = 8'(line_count) - 8'(taken) + 8'({word_granted, 1'b0})
+                         + (opening_arrived ? 8'({live_granted, 2'b00}) : 8'd0);
 
   always_comb begin
     if (flush) begin
-      avail_next = head_valid ? 4'd4 : 4'd0;
+      avail_next = head_valid ? 4'd4 + {1'b0, second_valid, 2'b00} + {2'd0, word_coming, 1'b0} : 4'd0;
     end else if (total > 8'd15) begin
       avail_next = 4'd15;
     end else begin
@@ -159,14 +162,14 @@ module ks_rotator #(
       words_left  <= '0;
     end else if (flush) begin
       word_head   <= '0;
-      word_tail   <= '0;
-      word_count  <= '0;
+      word_tail   <= second_valid ? 3'd2 : 3'd0;
+      word_count  <= second_valid ? 3'd2 : 3'd0;
       word_flight <= {1'b0, word_coming};
       live_head   <= '0;
       live_tail   <= '0;
       live_count  <= '0;
       line_count  <= head_valid ? 3'd4 : 3'd0;
-      words_left  <= stored_words;
+      words_left  <= stored_words + (second_valid ? 5'd2 : 5'd0);
     end else begin
       word_flight <= {word_flight[0], word_coming};
       if (word_push) begin
@@ -196,7 +199,10 @@ module ks_rotator #(
     end else begin
       line <= line_next;
     end
-    if (word_push) begin
+    if (flush) begin
+      word_queue[0] <= second_block[127:64];
+      word_queue[1] <= second_block[63:0];
+    end else if (word_push) begin
       word_queue[word_tail] <= word_data;
     end
     if (block_push) begin
