@@ -62,7 +62,9 @@ hard_blockage $margin $margin $core_right [expr {$margin + $gap}]
 hard_blockage $margin $margin [expr {$margin + $gap}] $band_bottom
 hard_blockage [expr {$core_right - $gap}] $margin $core_right $band_bottom
 hard_blockage $margin [expr {$band_bottom - $gap}] $core_right $band_bottom
-cut_rows -halo_width_x 2 -halo_width_y 2
+# A row that ends 2 um from a queue's edge left a PWell under 1.8 um wide
+# between its cells' NWell and the SRAM's (NW.b1), so rows stop 4 um short.
+cut_rows -halo_width_x 4 -halo_width_y 4
 
 # engine clock gate, in the band right above the engine's clock pin
 set gate [$block findInst [get_full_name [get_cells -filter "ref_name == sg13g2_slgcp_1" *engine_clock_gate*]]]
