@@ -18,6 +18,19 @@ scan_stitch tx_clk {1 2}
 
 # port buffers, once the scan ports have their chains
 buffer_ports
+
+# clamps
+# Repair folds some clamps into the gates behind them and clones the clamp
+# enable, after which the isolation that the power intent states no longer
+# names real cells. The clamps and the enable's driver are kept as drawn from
+# here on, after the port buffers, which a kept driver would refuse. Their
+# nets may still be buffered.
+set clamps [get_cells -filter "ref_name == sg13g2_and2_1" *engine_clamp*]
+set_dont_touch $clamps
+set clamp_enable [get_nets -of_objects [get_pins -of_objects $clamps -filter "name == B"]]
+set_dont_touch [get_cells -of_objects [get_pins -of_objects $clamp_enable -filter "direction == output"]]
+
+# placement with the port buffers
 global_placement -incremental -timing_driven -density 0.70 -pad_left 1 -pad_right 1
 
 # repair and legalize
