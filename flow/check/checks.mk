@@ -10,9 +10,9 @@ CHECK_THREADS := 2
 CHECK_MODES := func_on func_off scan_shift
 TECH_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 
-.PHONY: own-checks check-flat check-insertion check-current check-topmetal check-scan check-reset-x check-domain-off check-cases
+.PHONY: own-checks check-flat check-insertion check-current check-topmetal check-scan check-reset-x check-domain-off check-cases check-upf
 
-own-checks: check-flat check-insertion check-current check-topmetal check-scan check-reset-x check-domain-off
+own-checks: check-flat check-insertion check-current check-topmetal check-scan check-reset-x check-domain-off check-upf
 
 # flat timing of both levels, every mode, setup at slow and hold at both corners
 check-flat:
@@ -123,3 +123,43 @@ check-cases:
 	sh tools/reset_x_check.sh rtl $(CHECK_CASES)/reset_x/out $(CHECK_CASES)/reset_x > $(CHECK_CASES)/reset_x.log 2>&1; \
 	expect $$? "ll_valid unknown" $(CHECK_CASES)/reset_x/out/rtl.log reset_x_valid_unreset; \
 	exit $$status
+
+# power intent of the top, read onto its routed layout, with the names that
+# only the RTL holds checked on the elaborated RTL; each broken copy made by
+# a case in tests/cases must fail with the fault named after it
+UPF_TOP := flow/ide_tx/ide_tx.upf
+UPF_CASES := upf_engine_misnamed:no.instance.u_engine upf_signal_misnamed:w:clamp_enabled
+CHECK_YOSYS := yosys -q
+KIT_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach macro,256x64 512x64 64x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(macro)_c2_bm_bist_typ_1p20V_25C.lib)
+
+# read_upf FILE OUT: the UPF on the layout, then its RTL names
+read_upf = UPF=$(1) LAYOUT_DEF=build/layout/ide_tx/5_final.def ENGINE_LEF=build/layout/ide_engine/abstract/ide_engine.lef \
+    RTL_NAMES=$(2).ys $(CHECK_TIMEOUT) $(CHECK_OPENROAD) flow/check/upf.tcl > $(2).log 2>&1 && \
+  ! grep -q "WARNING UPF\|ERROR UPF" $(2).log && \
+  $(CHECK_YOSYS) -l $(2).rtl.log -p "read_liberty -lib $(KIT_LIBERTY); read_slang --top ide_tx --blackboxed-module ide_engine $(RTL_LIB) $(RTL_ENGINE) $(RTL_TOP); script $(2).ys" > /dev/null 2>&1
+
+check-upf: build/layout/ide_tx/5_final.odb build/layout/ide_engine/abstract/ide_engine.lef
+	@rm -rf $(CHECK_OUT)/upf
+	@mkdir -p $(CHECK_OUT)/upf
+	@if $(call read_upf,$(UPF_TOP),$(CHECK_OUT)/upf/ide_tx); then \
+	  grep "^domain\|^isolation\|^power state\|^UPF" $(CHECK_OUT)/upf/ide_tx.log; \
+	else \
+	  grep "UPF\|ERROR" $(CHECK_OUT)/upf/ide_tx.log $(CHECK_OUT)/upf/ide_tx.rtl.log 2>/dev/null; \
+	  echo "UPF FAIL: $(UPF_TOP) does not read, see $(CHECK_OUT)/upf"; exit 1; \
+	fi
+	@status=0; \
+	for case in $(UPF_CASES); do \
+	  name=$${case%%:*}; fault=$${case#*:}; \
+	  sed -f tests/cases/$$name.sed $(UPF_TOP) > $(CHECK_OUT)/upf/$$name.upf; \
+	  if cmp -s $(UPF_TOP) $(CHECK_OUT)/upf/$$name.upf; then echo "case $$name: changed nothing"; status=1; continue; fi; \
+	  if $(call read_upf,$(CHECK_OUT)/upf/$$name.upf,$(CHECK_OUT)/upf/$$name); then \
+	    echo "case $$name: the broken copy reads, see $(CHECK_OUT)/upf/$$name.log"; status=1; \
+	  elif grep -q "$$fault" $(CHECK_OUT)/upf/$$name.log $(CHECK_OUT)/upf/$$name.rtl.log 2>/dev/null; then \
+	    echo "case $$name: failed as it must"; \
+	  else \
+	    echo "case $$name: failed without naming $$fault, see $(CHECK_OUT)/upf/$$name.log"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+

@@ -1,0 +1,1 @@
+s/-elements {engine}/-elements {u_engine}/

@@ -1,0 +1,1 @@
+s/-isolation_signal clamp_enable/-isolation_signal clamp_enabled/
