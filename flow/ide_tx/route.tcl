@@ -10,6 +10,55 @@ read_sdc flow/ide_tx/constraints/func_on.sdc
 set_propagated_clock [all_clocks]
 source flow/lib/rc.tcl
 
+# antenna diodes at the engine's edge
+# The engine's abstract gives no gate area behind its pins, so the router's
+# antenna repair sees neither the gates behind the engine's inputs nor the
+# wires that its outputs run to the top's gates. A diode goes beside each
+# input pin, in the first row above the engine, and beside each gate that an
+# output drives.
+set block [ord::get_db_block]
+set engine [$block findInst [get_full_name [get_cells -filter "ref_name == ide_engine" *]]]
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set engine_top [[$engine getBBox] yMax]
+set first_row ""
+foreach row [$block getRows] {
+  set row_bottom [[$row getBBox] yMin]
+  if {$row_bottom >= $engine_top && ($first_row eq "" || $row_bottom < $first_row)} {
+    set first_row $row_bottom
+  }
+}
+if {$first_row eq ""} {
+  error "no row above the engine for its input diodes"
+}
+proc add_diode {master name net x y} {
+  set instance [odb::dbInst_create [ord::get_db_block] $master $name]
+  $instance setLocation $x $y
+  $instance setPlacementStatus PLACED
+  [$instance findITerm A] connect $net
+}
+set input_diodes 0
+set load_diodes 0
+foreach pin [$engine getITerms] {
+  set net [$pin getNet]
+  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+  if {[$pin isInputSignal]} {
+    set x [expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2}]
+    add_diode $diode engine_input_antenna_$input_diodes $net $x $first_row
+    incr input_diodes
+  } elseif {[$pin isOutputSignal]} {
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal] || [$load getInst] eq $engine} continue
+      lassign [[$load getInst] getLocation] x y
+      add_diode $diode engine_load_antenna_$load_diodes $net $x $y
+      incr load_diodes
+    }
+  }
+}
+puts "antenna diodes: $input_diodes at engine inputs, $load_diodes at gates behind engine outputs"
+global_connect
+detailed_placement
+check_placement
+
 # global route
 # Metal2 is crowded by the cells' pins, so it keeps the most room back.
 set_global_routing_layer_adjustment Metal2 0.65
