@@ -163,3 +163,40 @@ check-upf: build/layout/ide_tx/5_final.odb build/layout/ide_engine/abstract/ide_
 	done; \
 	exit $$status
 
+# antennas of the top's GDS by a stricter copy of the kit's deck
+# The kit's deck takes any diffusion on a net as a diode from Metal1 up,
+# even where only a higher metal joins it, so it passes the gates behind
+# the engine's pins. The copy made here counts a diode on each layer only
+# once that layer joins it. It runs for over half an hour, outside CI, and
+# first on the case from tests/cases, which it must fail.
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_TIMEOUT := timeout 7200
+ANTENNA_OUT := $(CHECK_OUT)/antenna
+
+# antenna_run GDS TOPCELL NAME; the deck takes paths from the GDS's folder
+antenna_run = klayout -b -r $(ANTENNA_OUT)/strict.drc -rd input=$(abspath $(1)) -rd topcell=$(2) \
+  -rd report=$(abspath $(ANTENNA_OUT)/$(3).lyrdb) -rd threads=$(CHECK_THREADS) > $(ANTENNA_OUT)/$(3).log 2>&1 && \
+  python3 flow/check/antenna_report.py $(ANTENNA_OUT)/$(3).lyrdb > $(ANTENNA_OUT)/$(3).txt 2>&1
+
+.PHONY: check-antenna
+check-antenna: build/layout/ide_tx/5_final.gds
+	@rm -rf $(ANTENNA_OUT)
+	@mkdir -p $(ANTENNA_OUT)
+	@sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_OUT)/strict.drc
+	@grep -q "put('has_diode', 0)" $(ANTENNA_OUT)/strict.drc && \
+	  grep -q '{ "d" => diode, var => ' $(ANTENNA_OUT)/strict.drc && \
+	  grep -q "area(d) > 0.16 ? 0 : area(#{var})" $(ANTENNA_OUT)/strict.drc && \
+	  grep -q "^script_dir = '$(ANTENNA_DECKS)'" $(ANTENNA_OUT)/strict.drc || \
+	  { echo "ANTENNA FAIL: the kit's deck has changed, so its strict copy was not made"; exit 1; }
+	@python3 tests/cases/antenna_late_diode.py $(ANTENNA_OUT)/late_diode.gds
+	@if $(call antenna_run,$(ANTENNA_OUT)/late_diode.gds,late_diode,late_diode); then \
+	  echo "case antenna_late_diode: the strict deck passed it, see $(ANTENNA_OUT)/late_diode.txt"; exit 1; \
+	elif grep -q "late_diode x1" $(ANTENNA_OUT)/late_diode.txt; then \
+	  echo "case antenna_late_diode: failed as it must"; \
+	else \
+	  echo "case antenna_late_diode: failed without finding its gate, see $(ANTENNA_OUT)/late_diode.log"; exit 1; \
+	fi
+	@$(ANTENNA_TIMEOUT) $(call antenna_run,build/layout/ide_tx/5_final.gds,ide_tx,ide_tx); \
+	  status=$$?; cat $(ANTENNA_OUT)/ide_tx.txt 2>/dev/null || tail -n 5 $(ANTENNA_OUT)/ide_tx.log; \
+	  [ $$status -eq 0 ] || { echo "ANTENNA FAIL: see $(ANTENNA_OUT)"; exit 1; }
