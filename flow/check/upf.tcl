@@ -219,6 +219,9 @@ proc passes {instance} {
 
 proc trace_loads {net} {
   set found {}
+  foreach port [$net getBTerms] {
+    lappend found [list port $port]
+  }
   foreach pin [$net getITerms] {
     if {![$pin isInputSignal]} continue
     set instance [$pin getInst]
@@ -230,7 +233,7 @@ proc trace_loads {net} {
         }
       }
     } else {
-      lappend found $pin
+      lappend found [list pin $pin]
     }
   }
   return $found
@@ -307,7 +310,12 @@ foreach isolation [$block getIsolations] {
       if {[llength $loads] == 0} {
         fault "isolation $name: $element/[[$pin getMTerm] getName] reaches no clamp"
       }
-      foreach load $loads {
+      foreach entry $loads {
+        lassign $entry kind load
+        if {$kind eq "port"} {
+          fault "isolation $name: $element/[[$pin getMTerm] getName] reaches the port [$load getName] unclamped"
+          continue
+        }
         set gate [$load getInst]
         if {![string match [dict get $clamp_cell $value] [[$gate getMaster] getName]]} {
           fault "isolation $name: $element/[[$pin getMTerm] getName] reaches [$gate getName] ([[$gate getMaster] getName]) unclamped"
