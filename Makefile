@@ -12,7 +12,7 @@ include tools/tools.mk
 -include flow/check/checks.mk
 .DEFAULT_GOAL := all
 
-.PHONY: all synth layout place ci signoff early check views pictures model clean FORCE
+.PHONY: all synth layout place ci signoff early check views pictures model clean handoff FORCE
 all: layout
 
 # sources
@@ -109,6 +109,81 @@ signoff:
 	signoff run signoff/ide_engine.toml
 	signoff run signoff/ide_tx.toml
 	$(MAKE) own-checks
+
+# hand-off views
+# Each level's views come from its final layout and from its sign-off run
+# (HANDOFF_RUNS/LEVEL, as `signoff run` writes it), which gives the
+# parasitics, the netlists and the IR drop of each supply. Every input must
+# exist, and each sign-off run must be newer than the layout it read.
+HANDOFF_RUNS ?= build/signoff
+HANDOFF := build/handoff
+HANDOFF_WORK := build/handoff_work
+HANDOFF_CORNERS := slow typ fast
+SPEF_slow := slow_1p08V_125C
+SPEF_typ := typ_1p20V_25C
+SPEF_fast := fast_1p32V_m40C
+MODES_ide_tx := func_on func_off scan_shift
+MODES_ide_engine := func_on scan_shift
+SUPPLIES_ide_tx := VDD VDD_SW VSS
+SUPPLIES_ide_engine := VDD_SW VSS
+HANDOFF_INPUTS := flow/ide_tx/ide_tx.upf \
+  $(foreach level,$(LEVELS),$(addprefix $(HANDOFF_RUNS)/$(level)/layout/,final.def final.v final.pg.v) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RUNS)/$(level)/parasitics/$(SPEF_$(corner)).spef) \
+    $(foreach net,$(SUPPLIES_$(level)),$(HANDOFF_RUNS)/$(level)/ir/$(net).voltage.csv $(HANDOFF_RUNS)/$(level)/ir/$(net).log))
+
+# views LEVEL VIEW LOG, with more settings before it
+views = LEVEL=$(1) VIEW=$(2) OUT=$(HANDOFF)/$(if $(filter ide_engine,$(1)),ide_engine) $(LAYOUT) flow/handoff/views.tcl \
+  > $(HANDOFF_WORK)/$(3).log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/$(3).log; exit 1; }
+
+# timing view of the top at one corner
+define corner_view
+	CORNER=$(1) SDC=$(HANDOFF_WORK)/func_on.sdc SPEF=$(HANDOFF_RUNS)/ide_tx/parasitics/$(SPEF_$(1)).spef $(call views,ide_tx,lib,ide_tx_$(1))
+
+endef
+
+handoff: layout
+	@status=0; \
+	for file in $(HANDOFF_INPUTS); do \
+	  [ -r $$file ] || { echo "HANDOFF FAIL: missing $$file"; status=1; }; \
+	done; \
+	for level in $(LEVELS); do \
+	  [ ! -r $(HANDOFF_RUNS)/$$level/layout/final.def ] || [ $(HANDOFF_RUNS)/$$level/layout/final.def -nt build/layout/$$level/5_final.def ] || \
+	    { echo "HANDOFF FAIL: the sign-off run in $(HANDOFF_RUNS)/$$level is older than build/layout/$$level/5_final.def"; status=1; }; \
+	done; \
+	exit $$status
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF)/ide_engine $(HANDOFF)/ir $(HANDOFF_WORK)
+	@# the top's timing views leave out the port drivers, or the clock port's
+	@# driver would count into every arc
+	sed '/^ *set_driving_cell/d' flow/ide_tx/constraints/interfaces.sdc > $(HANDOFF_WORK)/interfaces.sdc
+	sed 's|flow/ide_tx/constraints/interfaces.sdc|$(HANDOFF_WORK)/interfaces.sdc|' flow/ide_tx/constraints/func_on.sdc > $(HANDOFF_WORK)/func_on.sdc
+	@grep -q "^source $(HANDOFF_WORK)/interfaces.sdc" $(HANDOFF_WORK)/func_on.sdc && ! grep -q set_driving_cell $(HANDOFF_WORK)/*.sdc || \
+	  { echo "HANDOFF FAIL: no SDC without drivers could be made from flow/ide_tx/constraints"; exit 1; }
+	$(foreach corner,$(HANDOFF_CORNERS),$(call corner_view,$(corner)))
+	$(call views,ide_tx,lef,ide_tx_lef)
+	for mode in $(MODES_ide_tx); do MODE=$$mode $(call views,ide_tx,sdc,ide_tx_$$mode); done
+	for mode in $(MODES_ide_engine); do MODE=$$mode $(call views,ide_engine,sdc,ide_engine_$$mode); done
+	cp build/layout/ide_tx/5_final.gds $(HANDOFF)/ide_tx.gds
+	cp build/layout/ide_engine/5_final.gds $(HANDOFF)/ide_engine/ide_engine.gds
+	cp build/layout/ide_engine/abstract/ide_engine.lef $(foreach corner,$(HANDOFF_CORNERS),build/layout/ide_engine/abstract/ide_engine_$(corner).lib) $(HANDOFF)/ide_engine/
+	cp flow/ide_tx/ide_tx.upf $(HANDOFF)/ide_tx.upf
+	for level in $(LEVELS); do \
+	  folder=$(HANDOFF)/$$([ $$level = ide_engine ] && echo ide_engine); \
+	  cp $(HANDOFF_RUNS)/$$level/layout/final.v $$folder/$$level.v; \
+	  cp $(HANDOFF_RUNS)/$$level/layout/final.pg.v $$folder/$$level.pg.v; \
+	  $(foreach corner,$(HANDOFF_CORNERS),cp $(HANDOFF_RUNS)/$$level/parasitics/$(SPEF_$(corner)).spef $$folder/$${level}_$(corner).spef;) \
+	done
+	@# IR maps of each supply at each level
+	for net in $(SUPPLIES_ide_tx); do \
+	  python3 flow/handoff/ir_map.py $(HANDOFF_RUNS)/ide_tx/layout/final.def $(HANDOFF_RUNS)/ide_tx/ir/$$net.voltage.csv \
+	    $(HANDOFF_RUNS)/ide_tx/ir/$$net.log $(HANDOFF)/ir/ide_tx_$$net.png || exit 1; \
+	done
+	for net in $(SUPPLIES_ide_engine); do \
+	  python3 flow/handoff/ir_map.py $(HANDOFF_RUNS)/ide_engine/layout/final.def $(HANDOFF_RUNS)/ide_engine/ir/$$net.voltage.csv \
+	    $(HANDOFF_RUNS)/ide_engine/ir/$$net.log $(HANDOFF)/ir/ide_engine_$$net.png || exit 1; \
+	done
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@find $(HANDOFF) -type f | sort | xargs ls -l | awk '{ printf "%12d  %s\n", $$5, $$9 }'
 
 # The protocol models bring their own rule for model in formal/model.mk.
 ifeq ($(wildcard formal/model.mk),)
