@@ -85,3 +85,113 @@ or power domain. ``scan_in`` and ``scan_out`` are on the north edge west of the 
 In test mode (``test_mode`` high) the tester holds ``pwr_iso_en`` low, which keeps the clamps
 open, the engine reset follows ``tx_rst_n`` and ignores ``pwr_good``, and the engine clock gate
 passes the clock. The engine must be powered during scan.
+
+Hand-off
+--------
+
+``make handoff`` collects the views of both levels into ``build/handoff``. It reads each level's
+final layout and the sign-off run of that level (``HANDOFF_RUNS``, by default ``build/signoff``),
+which gives the parasitics, the netlists and the static IR drop of every supply. It fails when an
+input is missing or when a sign-off run is older than the layout it read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - file
+     - contents
+   * - ``ide_tx.gds``
+     - layout of the top with the engine's layout merged in
+   * - ``ide_tx.lef``
+     - abstract of the top for placement in the chip
+   * - ``ide_tx_slow.lib``, ``ide_tx_typ.lib``, ``ide_tx_fast.lib``
+     - timing models in ``func_on`` at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C
+   * - ``ide_tx.v``, ``ide_tx.pg.v``
+     - final netlist, without and with supply pins
+   * - ``ide_tx_slow.spef``, ``ide_tx_typ.spef``, ``ide_tx_fast.spef``
+     - parasitics extracted by the sign-off run, maximum RC at slow and minimum RC at fast
+   * - ``ide_tx_func_on.sdc``, ``ide_tx_func_off.sdc``, ``ide_tx_scan_shift.sdc``
+     - constraints of each mode with the port budgets resolved against the routed clock tree
+   * - ``ide_tx.upf``
+     - power intent (below)
+   * - ``ide_engine/``
+     - the engine's layout, abstract, timing models, netlists, parasitics and the SDC of its
+       modes ``func_on`` and ``scan_shift``
+   * - ``ir/LEVEL_NET.png``
+     - static IR drop of VDD, VDD_SW and VSS at the top, and of VDD_SW and VSS in the engine
+   * - ``SHA256SUMS``
+     - checksums of the files above
+
+Each timing model is written in a session that holds its corner alone, from the ``func_on``
+constraints without port drivers, so that the clock port's driver is not counted into every arc.
+The engine's timing models are the ones that the top was built and signed off with.
+
+An IR map gives the drop at every supply pin over the die, from blue (no drop) to red (the net's
+worst drop), and its title gives the worst drop and its share of the 1.2 V supply. At the top the
+engine is a macro whose power is only what its Liberty states, so the top's VDD_SW map shows the
+engine's supply pin alone. The drop on VDD_SW across the engine's own grid is in the engine's map,
+and the two levels' drops add.
+
+Power intent
+~~~~~~~~~~~~
+
+``ide_tx.upf`` follows IEEE 1801-2009. The top domain ``TOP`` holds everything but the engine
+instance ``engine``, which forms the domain ``ENGINE``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - domain
+     - power
+     - ground
+     - elements
+   * - ``TOP``
+     - VDD
+     - VSS
+     - the top's own logic, clamps, engine clock gate, sequencer and queues
+   * - ``ENGINE``
+     - VDD_SW
+     - VSS
+     - ``engine``
+
+VDD, VDD_SW and VSS are supply ports of the block. The board's load switch cuts VDD_SW, so the
+block holds no power switch. The isolation strategy ``engine_outputs`` describes the clamps of
+the RTL: every output of ``engine`` passes an ``sg13g2_and2_1`` in the top, on VDD, which forces
+it to 0 while ``clamp_enable`` is low. There are no isolation cells to insert or map. The power
+state table has two states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - state
+     - VDD
+     - VDD_SW
+     - VSS
+   * - ``engine_on``
+     - on, 1.08 to 1.32 V
+     - on, 1.08 to 1.32 V
+     - 0 V
+   * - ``engine_off``
+     - on, 1.08 to 1.32 V
+     - off
+     - 0 V
+
+``make check-upf`` reads the power intent with OpenROAD onto the routed top. It holds the domains'
+supplies to the layout's supply pins and to the engine's and the clamps' supply pins. It checks
+that every engine output reaches a clamp on VDD through buffers, inverters and delay cells only,
+and that all clamps take their enable from one driver at one polarity. The names that only the
+RTL holds (``clamp_enable``, ``engine``) are checked on the elaborated RTL. Two broken copies,
+made by the cases ``tests/cases/upf_engine_misnamed.sed`` and
+``tests/cases/upf_signal_misnamed.sed``, must fail it.
+
+Antennas at the engine's edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine's abstract carries no gate areas, so the router's antenna repair cannot see the gates
+behind the engine's inputs. The top therefore places an antenna diode beside each engine input pin
+and beside each gate that an engine output drives. ``make check-antenna`` checks the top's GDS with
+a copy of the kit's antenna deck, made at run time, that counts a diode only from the metal layer
+that joins it to the gate. Gates up to a ratio of 220 against the limit of 200 are accepted from
+that copy. The check runs for over half an hour and is not part of CI.
