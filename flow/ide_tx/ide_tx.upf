@@ -25,9 +25,9 @@ set_domain_supply_net ENGINE -primary_power_net VDD_SW -primary_ground_net VSS
 # switch and VDD_SW enters as a supply port like VDD.
 
 # isolation
-# The clamps already stand in the RTL: an sg13g2_and2_1 on every engine
-# output (engine_clamp), on VDD in the top. clamp_enable low forces each to
-# 0, so no isolation cell is to be inserted or mapped.
+# The clamps already stand in the RTL as engine_clamp, an sg13g2_and2_1 on
+# every engine output, on VDD in the top, which clamp_enable low forces to 0.
+# No isolation cell is to be inserted or mapped.
 set_isolation engine_outputs -domain ENGINE -applies_to outputs -clamp_value 0 -isolation_signal clamp_enable -isolation_sense low -location parent
 
 # supply states, 1.08 to 1.32 V as the slow and fast corners
