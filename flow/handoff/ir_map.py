@@ -17,7 +17,7 @@ BACKGROUND = (40, 40, 40)
 OUTLINE = (110, 110, 110)
 TEXT = (235, 235, 235)
 
-# 3 x 5 glyphs, one string of three bits per row
+# glyphs five rows high, one string of bits per row
 GLYPHS = {
     "0": ["111", "101", "101", "101", "111"],
     "1": ["010", "110", "010", "010", "111"],
@@ -34,11 +34,11 @@ GLYPHS = {
     "%": ["101", "001", "010", "100", "101"],
     "_": ["000", "000", "000", "000", "111"],
     " ": ["000", "000", "000", "000", "000"],
-    "m": ["000", "110", "111", "101", "101"],
+    "m": ["00000", "11010", "10101", "10101", "10101"],
     "D": ["110", "101", "101", "101", "110"],
     "S": ["011", "100", "010", "001", "110"],
     "V": ["101", "101", "101", "101", "010"],
-    "W": ["101", "101", "101", "111", "101"],
+    "W": ["10001", "10001", "10101", "10101", "01010"],
 }
 SCALE = 3
 
@@ -54,17 +54,19 @@ def colour(fraction):
 
 
 def draw_text(pixels, text, left, top):
-    for offset, character in enumerate(text):
+    offset = 0
+    for character in text:
         glyph = GLYPHS.get(character, GLYPHS[" "])
         for row, bits in enumerate(glyph):
             for column, bit in enumerate(bits):
                 if bit == "1":
                     for dy in range(SCALE):
                         for dx in range(SCALE):
-                            x = left + (offset * 4 + column) * SCALE + dx
+                            x = left + (offset + column) * SCALE + dx
                             y = top + row * SCALE + dy
                             if 0 <= y < len(pixels) and 0 <= x < len(pixels[0]):
                                 pixels[y][x] = TEXT
+        offset += len(glyph[0]) + 1
 
 
 def write_png(path, pixels):
