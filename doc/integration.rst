@@ -195,3 +195,9 @@ and beside each gate that an engine output drives. ``make check-antenna`` checks
 a copy of the kit's antenna deck, made at run time, that counts a diode only from the metal layer
 that joins it to the gate. Gates up to a ratio of 220 against the limit of 200 are accepted from
 that copy. The check runs for over half an hour and is not part of CI.
+
+On the routed top built from commit a978cb5 (454 diodes at engine inputs, 184 behind engine
+outputs) the check found no gate over a ratio of 200 in 66 minutes, and the case
+``tests/cases/antenna_late_diode.py`` failed it as it must (ratio 278.6). The same top built
+without the diodes, from commit f5c43ba, found none either, so on this layout the diodes are a
+margin rather than a repair.
