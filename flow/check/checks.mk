@@ -10,9 +10,9 @@ CHECK_THREADS := 2
 CHECK_MODES := func_on func_off scan_shift
 TECH_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 
-.PHONY: own-checks check-flat check-insertion check-current check-topmetal check-scan check-reset-x check-domain-off check-cases
+.PHONY: own-checks check-flat check-insertion check-current check-topmetal check-scan check-reset-x check-domain-off check-cases check-upf
 
-own-checks: check-flat check-insertion check-current check-topmetal check-scan check-reset-x check-domain-off
+own-checks: check-flat check-insertion check-current check-topmetal check-scan check-reset-x check-domain-off check-upf
 
 # flat timing of both levels, every mode, setup at slow and hold at both corners
 check-flat:
@@ -123,3 +123,80 @@ check-cases:
 	sh tools/reset_x_check.sh rtl $(CHECK_CASES)/reset_x/out $(CHECK_CASES)/reset_x > $(CHECK_CASES)/reset_x.log 2>&1; \
 	expect $$? "ll_valid unknown" $(CHECK_CASES)/reset_x/out/rtl.log reset_x_valid_unreset; \
 	exit $$status
+
+# power intent of the top, read onto its routed layout, with the names that
+# only the RTL holds checked on the elaborated RTL; each broken copy made by
+# a case in tests/cases must fail with the fault named after it
+UPF_TOP := flow/ide_tx/ide_tx.upf
+UPF_CASES := upf_engine_misnamed:no.instance.u_engine upf_signal_misnamed:w:clamp_enabled
+CHECK_YOSYS := yosys -q
+KIT_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach macro,256x64 512x64 64x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(macro)_c2_bm_bist_typ_1p20V_25C.lib)
+
+# read_upf FILE OUT: the UPF on the layout, then its RTL names
+read_upf = UPF=$(1) LAYOUT_DEF=build/layout/ide_tx/5_final.def ENGINE_LEF=build/layout/ide_engine/abstract/ide_engine.lef \
+    RTL_NAMES=$(2).ys $(CHECK_TIMEOUT) $(CHECK_OPENROAD) flow/check/upf.tcl > $(2).log 2>&1 && \
+  ! grep -q "WARNING UPF\|ERROR UPF" $(2).log && \
+  $(CHECK_YOSYS) -l $(2).rtl.log -p "read_liberty -lib $(KIT_LIBERTY); read_slang --top ide_tx --blackboxed-module ide_engine $(RTL_LIB) $(RTL_ENGINE) $(RTL_TOP); script $(2).ys" > /dev/null 2>&1
+
+check-upf: build/layout/ide_tx/5_final.odb build/layout/ide_engine/abstract/ide_engine.lef
+	@rm -rf $(CHECK_OUT)/upf
+	@mkdir -p $(CHECK_OUT)/upf
+	@if $(call read_upf,$(UPF_TOP),$(CHECK_OUT)/upf/ide_tx); then \
+	  grep "^domain\|^isolation\|^power state\|^UPF" $(CHECK_OUT)/upf/ide_tx.log; \
+	else \
+	  grep "UPF\|ERROR" $(CHECK_OUT)/upf/ide_tx.log $(CHECK_OUT)/upf/ide_tx.rtl.log 2>/dev/null; \
+	  echo "UPF FAIL: $(UPF_TOP) does not read, see $(CHECK_OUT)/upf"; exit 1; \
+	fi
+	@status=0; \
+	for case in $(UPF_CASES); do \
+	  name=$${case%%:*}; fault=$${case#*:}; \
+	  sed -f tests/cases/$$name.sed $(UPF_TOP) > $(CHECK_OUT)/upf/$$name.upf; \
+	  if cmp -s $(UPF_TOP) $(CHECK_OUT)/upf/$$name.upf; then echo "case $$name: changed nothing"; status=1; continue; fi; \
+	  if $(call read_upf,$(CHECK_OUT)/upf/$$name.upf,$(CHECK_OUT)/upf/$$name); then \
+	    echo "case $$name: the broken copy reads, see $(CHECK_OUT)/upf/$$name.log"; status=1; \
+	  elif grep -q "$$fault" $(CHECK_OUT)/upf/$$name.log $(CHECK_OUT)/upf/$$name.rtl.log 2>/dev/null; then \
+	    echo "case $$name: failed as it must"; \
+	  else \
+	    echo "case $$name: failed without naming $$fault, see $(CHECK_OUT)/upf/$$name.log"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# antennas of the top's GDS by a stricter copy of the kit's deck
+# The kit's deck takes any diffusion on a net as a diode from Metal1 up,
+# even where only a higher metal joins it, so it passes the gates behind
+# the engine's pins. The copy made here counts a diode on each layer only
+# once that layer joins it. It runs for over half an hour, outside CI, and
+# first on the case from tests/cases, which it must fail.
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_TIMEOUT := timeout 7200
+ANTENNA_OUT := $(CHECK_OUT)/antenna
+
+# antenna_run GDS TOPCELL NAME; the deck takes paths from the GDS's folder
+antenna_run = klayout -b -r $(ANTENNA_OUT)/strict.drc -rd input=$(abspath $(1)) -rd topcell=$(2) \
+  -rd report=$(abspath $(ANTENNA_OUT)/$(3).lyrdb) -rd threads=$(CHECK_THREADS) > $(ANTENNA_OUT)/$(3).log 2>&1 && \
+  python3 flow/check/antenna_report.py $(ANTENNA_OUT)/$(3).lyrdb > $(ANTENNA_OUT)/$(3).txt 2>&1
+
+.PHONY: check-antenna
+check-antenna: build/layout/ide_tx/5_final.gds
+	@rm -rf $(ANTENNA_OUT)
+	@mkdir -p $(ANTENNA_OUT)
+	@sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_OUT)/strict.drc
+	@grep -q "put('has_diode', 0)" $(ANTENNA_OUT)/strict.drc && \
+	  grep -q '{ "d" => diode, var => ' $(ANTENNA_OUT)/strict.drc && \
+	  grep -q "area(d) > 0.16 ? 0 : area(#{var})" $(ANTENNA_OUT)/strict.drc && \
+	  grep -q "^script_dir = '$(ANTENNA_DECKS)'" $(ANTENNA_OUT)/strict.drc || \
+	  { echo "ANTENNA FAIL: the kit's deck has changed, so its strict copy was not made"; exit 1; }
+	@python3 tests/cases/antenna_late_diode.py $(ANTENNA_OUT)/late_diode.gds
+	@if $(call antenna_run,$(ANTENNA_OUT)/late_diode.gds,late_diode,late_diode); then \
+	  echo "case antenna_late_diode: the strict deck passed it, see $(ANTENNA_OUT)/late_diode.txt"; exit 1; \
+	elif grep -q "late_diode x1" $(ANTENNA_OUT)/late_diode.txt; then \
+	  echo "case antenna_late_diode: failed as it must"; \
+	else \
+	  echo "case antenna_late_diode: failed without finding its gate, see $(ANTENNA_OUT)/late_diode.log"; exit 1; \
+	fi
+	@$(ANTENNA_TIMEOUT) $(call antenna_run,build/layout/ide_tx/5_final.gds,ide_tx,ide_tx); \
+	  status=$$?; cat $(ANTENNA_OUT)/ide_tx.txt 2>/dev/null || tail -n 5 $(ANTENNA_OUT)/ide_tx.log; \
+	  [ $$status -eq 0 ] || { echo "ANTENNA FAIL: see $(ANTENNA_OUT)"; exit 1; }
