@@ -52,7 +52,6 @@ module ks_store #(
 
   assign head_bank = head_low ? queue_bank_low[head] : queue_bank[head];
   assign head_row  = {queue_pair[head], head_low};
-  assign head_word = head_low ? queue_data[head][63:0] : queue_data[head][127:64];
 
   // reads wait for queued writes to the same rows
   function automatic logic pending_write(input logic [3:0] bank, input logic [5:0] row);
@@ -101,6 +100,29 @@ module ks_store #(
         end
       end
     end
+  end
+
+  // The write word reaches all fifteen banks across the engine, so it comes
+  // from its own register, loaded with the word that the queue's head will
+  // show in the next cycle.
+  logic [POINTER_WIDTH-1:0] next_head;
+  logic                     next_low;
+  logic [127:0]             next_block;
+
+  always_comb begin
+    next_head = head;
+    next_low  = head_low;
+    if (write_grant) begin
+      next_low = !head_low;
+      if (head_low) begin
+        next_head = (head == POINTER_WIDTH'(QUEUE_DEPTH - 1)) ? '0 : head + 1'b1;
+      end
+    end
+    next_block = (push_valid && tail == next_head) ? push_data : queue_data[next_head];
+  end
+
+  always_ff @(posedge clk) begin
+    head_word <= next_low ? next_block[63:0] : next_block[127:64];
   end
 
   always_ff @(posedge clk) begin
