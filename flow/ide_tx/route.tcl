@@ -68,7 +68,9 @@ global_route -congestion_report_file build/layout/ide_tx/reports/4_route.congest
 estimate_parasitics -global_routing
 repair_design -cap_margin 10 -slew_margin 10
 repair_timing -setup -setup_margin 0.3
-repair_timing -hold -hold_margin 0.05
+# Flat timing of both levels read hold into the engine's input registers up
+# to 0.13 ns worse than the engine's views tell the top, so hold keeps 0.2 ns.
+repair_timing -hold -hold_margin 0.15
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
@@ -81,7 +83,7 @@ detailed_route -output_drc build/layout/ide_tx/reports/4_route.drc.rpt -bottom_r
 # Long operand nets load their drivers more than the global route's
 # estimate, so slew, setup and hold are repaired once more on the routed
 # wires. The setup margin stands for sign-off's maximum RC at the slow corner.
-repair_routed_timing -setup_margin 0.4 -hold_margin 0.1 -extract_args "-ext_model_file $extraction_rules -exact" -design_args "-cap_margin 10 -slew_margin 10"
+repair_routed_timing -setup_margin 0.4 -hold_margin 0.2 -extract_args "-ext_model_file $extraction_rules -exact" -design_args "-cap_margin 10 -slew_margin 10"
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement
 

@@ -30,9 +30,13 @@ cells += [f"build/layout/{block}/5_final.gds" for block in blocks]
 for path in cells:
     layout.read(path, merge)
 
+# cells of the libraries that the design does not use go, with their own
+# children, so that the stream has one top cell
 top = layout.cell(level)
 for cell in layout.top_cells():
     if cell.cell_index() != top.cell_index():
-        cell.delete()
+        cell.prune_cell()
+if len(layout.top_cells()) != 1:
+    raise RuntimeError(f"{len(layout.top_cells())} top cells left in the stream of {level}")
 layout.write(f"build/layout/{level}/5_final.gds")
 print(f"streamed build/layout/{level}/5_final.gds")
