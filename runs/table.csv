@@ -37,3 +37,9 @@ ci-fd9d7fe,ide_engine,placement,-0.272,-0.888,-0.263,,,3041362,"clean checkout, 
 ci-fd9d7fe,ide_engine,detailed route,0.424,0.000,0.135,0,0,4217973,"clean checkout, CI flow"
 ci-fd9d7fe,ide_tx,placement,0.467,0.000,-0.501,,,5412307,"clean checkout, CI flow"
 ci-fd9d7fe,ide_tx,detailed route,1.042,0.000,0.111,0,0,5939760,"clean checkout, CI flow"
+signoff-f5c43ba,ide_tx,sign-off timing,1.084,0.000,0.112,,2,6342211,"first whole sign-off of the top, extra DRC rules in (134 min); NW.b1 and offgrid markers inside the engine's SRAMs"
+ci-bd3054c,ide_engine,detailed route,0.437,0.000,0.100,0,0,,"latency and throughput work merged; 155,288 cells; clean checkout, CI flow"
+ci-bd3054c,ide_tx,detailed route,0.954,0.000,0.112,0,0,,"clean checkout, CI flow"
+signoff-bd3054c,ide_engine,sign-off timing,0.085,0.000,0.085,,0,4759628,"whole sign-off, extra DRC rules out (33 min); IR 0.16%, 196.7 mW"
+signoff-bdc51e5,ide_tx,sign-off timing,0.977,0.000,0.110,,0,6708593,"whole sign-off (15 min); IR VDD 0.26%, VDD_SW 0.34%, VSS 0.50%; 250.9 mW"
+own-bdc51e5,both,flat timing,-0.079,-0.312,-0.078,,,,"own check on sign-off data: bank write word path; hold at port references and into engine inputs"

@@ -1,0 +1,152 @@
+Whole sign-off of both levels
+=============================
+
+Three whole runs of the sign-off command were made on clean checkouts, each
+after the flow of that checkout had routed and streamed both levels. The
+first ran on the top alone, at commit f5c43ba, with the kit's extra DRC rules.
+The second and third ran on the engine and then the top of one checkout
+(engine at bd3054c, top at bdc51e5; the engine's inputs did not change
+between the two), with the extra rules left out.
+
+First run of the top (f5c43ba)
+------------------------------
+
+.. code-block:: text
+
+   PASS  design, placement, grid, antenna, parasitics, electrical, corners,
+         slack (66 of 66), equiv, clocks, exceptions, constrained, macros, sdc,
+         power, routing, ir, rtl
+   FAIL  structure    drivers: scan_out[0], scan_out[1], scan_out[2]
+   FAIL  crossings    pwr_iso_en to framer.cut_mask[0] ... logic between stage 1
+                      and framer.u_slots.count_valid[0]
+   FAIL  drc          rule/NW.b1: 1 at (1968.98, 1849.59);
+                      rule/metal1_pin_Offgrid: 15360
+   ERROR lvs          inside/ide_engine: nothing shows that this macro is clean
+   FAIL  levels       ide_engine: no run of its own has judged this GDS
+   OPEN  size, bench, coverage, mutants, gatesim, goals
+
+The run took 134 minutes, 134 of them in DRC, whose extra rules ran clean.
+
+* The scan outputs kept a second driver at both levels. Synthesis drives each
+  tied scan output through a buffer, and the stitching took only a tie off
+  the port's net. The buffer kept driving a net under the port's name, which
+  the written netlist joins to the port. The stitching now removes the old
+  buffers and ties with their nets. The three ring registers that the
+  engine's first whole run found different after layout read that net, and
+  its equiv and rtl checks pass since.
+* In test mode the clamp enable was the ``pwr_iso_en`` pin itself, so the pin
+  reached the framer's cut registers through the clamps without a
+  synchronizer. Test mode now holds the clamps open, and ``pwr_iso_en`` enters
+  only through its synchronizer.
+* NW.b1 marked a row that ended 2 um below the header queue's corner: the
+  PWell between the cells' NWell and the SRAM's was under 1.8 um. Rows now
+  stop 4 um short of the queues.
+* All 15360 offgrid markers lie in ``RM_IHPSG13_1P_BLDRV``, a cell of the kit's
+  64x64 SRAM inside the engine's GDS, which the engine's own run takes as a
+  black box. With the engine's run present the top takes the engine as a
+  black box as well (third run), and the markers no longer show.
+* lvs and levels need the engine's own run in the same checkout, which the
+  third run has.
+
+Engine (bd3054c)
+----------------
+
+.. code-block:: text
+
+   PASS  design, size, placement, grid, antenna, structure, macros, crossings,
+         equiv, parasitics, electrical, slack (42 of 42), corners, power,
+         exceptions, constrained, clocks, sdc, routing, drc, lvs, ir
+   FAIL  bench        two pending rows (one_stream, headers3) no longer fail
+   FAIL  rtl          7 of 8: the pending row for the ring registers no longer
+                      fails
+   OPEN  coverage, mutants, gatesim   the latency run fails on 4 windows
+
+The run took 33 minutes. Its only failures were pending rows that the RTL of
+bd3054c had already closed; they were removed.
+
+Top (bdc51e5)
+-------------
+
+.. code-block:: text
+
+   PASS  design, placement, structure, antenna, grid, crossings, parasitics,
+         electrical, equiv, corners, slack (66 of 66), macros, clocks,
+         constrained, exceptions, sdc, power, routing, ir, rtl, lvs, drc
+   FAIL  levels       build/signoff/ide_engine/report.json says FAIL
+   OPEN  size         33,756 logic cells against 25,500
+   OPEN  bench, coverage, mutants, gatesim, goals   the latency run
+
+The run took 15 minutes. levels fails only because the engine's run failed
+on the stale pending rows above.
+
+.. list-table:: Figures of the second and third runs
+   :header-rows: 1
+
+   * - figure
+     - ide_engine
+     - ide_tx
+   * - setup slack, slow corner (every mode)
+     - +0.085 ns
+     - +0.977 ns
+   * - hold slack, fast corner (slow corner)
+     - +0.085 ns (+0.345 ns)
+     - +0.110 ns (+0.330 ns)
+   * - tx_clk arrival at the level's own registers, slow corner
+     - 1.712 ns
+     - 1.804 ns
+   * - clock skew
+     - 0.290 ns
+     - 0.104 ns
+   * - power at the workload (typical corner)
+     - 196.7 mW
+     - 250.9 mW with the engine's
+   * - static IR drop (limit 0.8% per level)
+     - VDD_SW 0.16%
+     - VDD 0.26%, VDD_SW 0.34%, VSS 0.50%
+   * - logic cells (buffers and ties aside)
+     - 144,403
+     - 33,756
+   * - die
+     - 4.76 mm2
+     - 6.71 mm2
+
+VDD_SW drops 0.34% at the top and 0.16% inside the engine, 0.50% in all at
+the workload's power and 0.63% at 1.25 times, against the requirement's 2%.
+VDD drops 0.26% (0.33% at 1.25 times). Both levels pass their shares.
+
+Not checked here: density, and the kit's extra rules in the second and third
+runs.
+
+Own checks on the data of the second and third runs
+---------------------------------------------------
+
+``make own-checks`` and ``make check-cases`` ran on the sign-off data of the
+same checkout. Every case failed as it must.
+
+.. code-block:: text
+
+   INSERTION PASS  top 1.968 ns, engine 2.620 ns (limit 3.0, slow corner)
+   CURRENT PASS    worst 41.8% of the DC limit at 1.25 times (top VDD, Metal1)
+   SCAN PASS       7 chains, 256 bits through each, power-good low
+   RESET X PASS    RTL and synthesized netlists
+   DOMAIN OFF PASS 4 bypass TLPs with the engine off; 20 DW after reload
+   UPF PASS        184 clamps on VDD, one enable
+   FLAT FAIL       func_on slow setup -0.079 ns; func_on fast hold -0.078 ns
+   TOPMETAL FAIL   the top's GDS has 10 top cells
+
+* Setup: the store's head_low selects the queue word that goes to the data
+  inputs of all fifteen banks, and the wire to the far column took 4.8 ns. The
+  engine's own run passed it with 0.085 ns, flat timing missed it by 0.079 ns.
+  The write word now comes from a register of its own (3977df7).
+* Hold at the ports: the SDC refers port budgets to the mean clock arrival of
+  the level's registers, which linked flat takes in the engine's later
+  registers and so moves every port's reference. Ports are each level's
+  sign-off's to judge, and the flat check now times paths between registers
+  and macros only.
+* Hold into the engine: four paths from the register file into the engine's
+  key register missed by up to 0.021 ns flat, where the engine's views gave
+  the top about 0.1 ns. The top's hold repair now keeps 0.2 ns.
+* One unread clamp output (eng_idle) has no load and so no parasitics; it no
+  longer counts as an unannotated driver.
+* The stream pruned only the first level of unused library cells; it now
+  prunes them with their children and fails if more than one top cell is left.
