@@ -849,10 +849,18 @@ module ghash_core (
   assign y_half = multiply_high ? y_value[127:64] : y_value[63:0];
   assign digit  = multiply_digit ^ (y_half & {64{multiply_use_y}});
 
+  // The last step takes the mask in with the accumulated half, whose
+  // registers settle early, so the tag leaves the multiplier's last xor with
+  // no gate behind it. Neither Y nor the partial product of a last step is
+  // read again.
+  logic [127:0] accumulate;
+
+  assign accumulate = (partial & {128{multiply_use_partial}}) ^ {mask & {96{multiply_last}}, 32'h0};
+
   ghash_mul_digit #(.WIDTH(64)) u_multiply (
     .digit      (digit),
     .operand    (multiply_operand),
-    .accumulate (partial & {128{multiply_use_partial}}),
+    .accumulate (accumulate),
     .result     (product)
   );
 
@@ -868,7 +876,7 @@ module ghash_core (
   // the tag is taken from the product of the last step, so the engine's
   // output register is its only register
   assign tag_valid = multiply_last;
-  assign tag       = product[127:32] ^ mask;
+  assign tag       = product[127:32];
 
   assign idle = !head_valid && (block_count == 3'd0) && !ready_valid && !issue_valid &&
                 !multiply_valid && (queue_count == 2'd0) &&
