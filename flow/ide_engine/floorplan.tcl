@@ -10,32 +10,21 @@ link_design ide_engine
 source flow/lib/rc.tcl
 
 # outline
-# The engine spans the top's core below the always-on band, so its height
-# follows from its area and the top's aspect ratio of 1.6.
-set utilization 0.62
-set aspect 1.6
-set band 480.0
-set top_margin 20.0
-set gap 20.0
+# The engine spans the top's core below the always-on band. Its outline was
+# sized at 62% utilization, with the top's aspect ratio of 1.6, and is held
+# fixed from RTL freeze on: 6651 sites by 391 rows.
 set site_width 0.48
 set row_height 3.78
 set margin_x [expr {10 * $site_width}]
 set margin_y [expr {2 * $row_height}]
-set contents [instance_area]
-set core_area [expr {$contents / $utilization}]
-set height 100.0
-while {1} {
-  set width [expr {$aspect * ($height + $band + 2 * ($top_margin + $gap)) - 2 * ($top_margin + $gap)}]
-  if {($width - 2 * $margin_x) * ($height - 2 * $margin_y) >= $core_area} break
-  set height [expr {$height + $row_height}]
-}
-set sites [expr {int(ceil(($width - 2 * $margin_x) / $site_width))}]
-set rows [expr {int(ceil(($height - 2 * $margin_y) / $row_height))}]
+set sites 6651
+set rows 391
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "outline: contents %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" $contents $core_width $core_height $die_width $die_height]
+set contents [instance_area]
+puts [format "outline: contents %.0f um2, core %.2f x %.2f um (%.1f%% filled), die %.2f x %.2f um" $contents $core_width $core_height [expr {100.0 * $contents / ($core_width * $core_height)}] $die_width $die_height]
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
