@@ -38,10 +38,12 @@ it.
      - Back-to-back windows with egress ready: a throttle holding about ten beats put the last
        MAC beat 14 cycles after the last payload beat.
      - serious
-     - Backlog band derived from the tag delay T as T + 4 beats, and only a TLP's first beat is
-       held. The latency is then 8 + T, so the target needs T of at most 4 and a band of 8. The
-       engine as first built has T above 4, and the band is 11.
-     - still open
+     - Backlog band derived from the tag delay T, and only a TLP's first beat is held. The
+       egress pass register is bypassed when nothing is ahead, the first MAC beat leaves
+       straight from the tag, and every 4-DW header takes the H-squared form, so T is 4 (5 in
+       the workload) and the band is T + 1 = 6 beats.
+     - 12 cycles in ``workload`` and ``one_stream``; 4 windows of the ``latency`` run still
+       take 13 to 16 cycles (open)
      - ``latency`` (``mac_latency_max``), ``workload``
    * - R4
      - One-TLP window with one payload DW after idle: E_K(J0) made live put the MAC about 19
@@ -56,11 +58,12 @@ it.
      - One stream, N = 1, back-to-back 256-byte writes: the next opening is written into the
        bank that the current window reads, 32 accesses in about 21 cycles on one port.
      - serious
-     - Opening words not yet written are forwarded from the ring to the rotator. One stream
-       with N = 1 then runs at about 91%, limited by the next E_K(J0), which is made after the
-       current window's live blocks. The target traffic alternates streams.
-     - fixed, limit listed
-     - ``one_stream`` with N = 1, busy measured
+     - Opening words not yet written are forwarded from the ring to the rotator.
+       ``ks_open_ready`` follows the grant of opening block 0, a second opening block is kept
+       in registers and E_K(J0) may follow the window's start, so one stream with N = 1 or 2
+       runs at 100% egress busy.
+     - fixed
+     - ``one_stream`` with N = 1 and 2, busy measured
    * - R6
      - ``pwr_iso_en`` rising at beat 12 of an IDE write: the clamps zeroed the keystream before
        the framer knew, so plaintext left on ``ll_data``.

@@ -1,7 +1,7 @@
 Floorplan and budgets
 =====================
 
-The die is a rectangle of 3173.76 um by 1983.24 um (1.60 to 1). The engine
+The die is a rectangle of 3282.72 um by 2051.28 um (1.60 to 1). The engine
 partition fills its southern part and the always-on band its northern part.
 Signals route on Metal2 to Metal5, the supply straps of the top run on
 TopMetal1, and nothing is drawn on TopMetal2, which belongs to the chip.
@@ -9,8 +9,11 @@ TopMetal1, and nothing is drawn on TopMetal2, which belongs to the chip.
 Outline
 -------
 
-The outline follows from synthesis at 62% starting utilization, counted
-over cells and macros before scan and repair. The band's height was set from
+The outline is fixed from RTL freeze on. It was sized by the rule below at
+62% starting utilization, counted over cells and macros before scan and
+repair, on the engine's netlist of the last sizing run (2.92 mm2 of
+contents): an engine core of 3192.48 um by 1477.98 um (6651 sites by 391 rows,
+die 3202.08 by 1493.10 um) and a top die of 3282.72 um by 2051.28 um. The band's height was set from
 the first synthesis of the top (0.88 mm2 of contents); the engine's size
 follows its netlist at every run. The figures below are those of the RTL at
 the first integration.
@@ -44,9 +47,10 @@ engine's height h then satisfies
 which gives an engine core of 3083.52 um by 1409.94 um (die 3093.12 by
 1425.06 um with its own margins of 4.8 um and 7.56 um). The top's die is the
 engine's width plus the gaps and margins, and its height is set by the
-aspect ratio, which leaves a band of 476.28 um. The engine's floorplan script
-computes its outline from its netlist by this rule, and the top's script from
-the engine's LEF view.
+aspect ratio, which leaves a band of 476.28 um. Until RTL freeze the engine's
+floorplan script computed its outline from its netlist by this rule; it now
+holds the frozen outline, and the top's script still derives its die from the
+engine's LEF view.
 
 Scan flops, the port buffers and the repair after placement raise the
 utilization to about 71% in the engine and 65% in the band (the band's figure
