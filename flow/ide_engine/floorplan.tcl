@@ -83,7 +83,9 @@ foreach bank [dict values $banks] {
     odb::dbBlockage_create $block [$box xMin] [expr {[$box yMin] - int($pin_halo * $unit_dbu)}] [$box xMax] [$box yMin]
   }
 }
-cut_rows -halo_width_x 2 -halo_width_y 2
+# A row that ends 2 um from a bank's corner left a PWell under 1.8 um wide
+# between its cells' NWell and the bank's (NW.b1), so rows stop 4 um short.
+cut_rows -halo_width_x 4 -halo_width_y 4
 
 # pins
 # Every port faces the top's band, so all of them lie on the north edge,
