@@ -83,9 +83,19 @@ foreach bank [dict values $banks] {
     odb::dbBlockage_create $block [$box xMin] [expr {[$box yMin] - int($pin_halo * $unit_dbu)}] [$box xMax] [$box yMin]
   }
 }
-# A row that ends 2 um from a bank's corner left a PWell under 1.8 um wide
-# between its cells' NWell and the bank's (NW.b1), so rows stop 4 um short.
-cut_rows -halo_width_x 4 -halo_width_y 4
+# A cell diagonal to a bank's corner, in a row that ends 2 um from the bank,
+# left a PWell under 1.8 um wide between its NWell and the bank's (NW.b1), so
+# the corners keep 4 um clear.
+set corner_clear [expr {int(4.0 * $unit_dbu)}]
+foreach bank [dict values $banks] {
+  set box [[$block findInst $bank] getBBox]
+  foreach x [list [$box xMin] [$box xMax]] {
+    foreach y [list [$box yMin] [$box yMax]] {
+      odb::dbBlockage_create $block [expr {$x - $corner_clear}] [expr {$y - $corner_clear}] [expr {$x + $corner_clear}] [expr {$y + $corner_clear}]
+    }
+  }
+}
+cut_rows -halo_width_x 2 -halo_width_y 2
 
 # pins
 # Every port faces the top's band, so all of them lie on the north edge,
