@@ -135,29 +135,35 @@ module ks_prep_table #(
   assign start_written    = written[start_sub] + 4'(exit_current && exit_kind == KIND_PREP_OPEN && exit_sub == start_sub);
   assign start_generation = generation[start_sub];
 
-  // ready follows the grant of the opening's block 0 by a fixed time, early enough
-  // that the block leaves the ring by the window's first take
-  logic       first_grant;
+  // ready follows the grant of the opening's block 5, which is READY_LEAD cycles
+  // after block 0 when the blocks are granted two cycles apart. block 0 then
+  // leaves the ring by the window's first take, and an opening that blocks of
+  // the open window held back makes its window wait instead of its takes
+  localparam int READY_BLOCK = 5;
+  localparam int READY_DELAY = READY_LEAD - 2 * READY_BLOCK;
+
+  logic       pace_grant;
   logic       ready_due;
   logic [3:0] ready_due_sub;
   logic [3:0] ready_due_generation;
-  logic       lead_valid      [1:READY_LEAD-1];
-  logic [3:0] lead_sub        [1:READY_LEAD-1];
-  logic [3:0] lead_generation [1:READY_LEAD-1];
+  logic       lead_valid      [1:READY_DELAY-1];
+  logic [3:0] lead_sub        [1:READY_DELAY-1];
+  logic [3:0] lead_generation [1:READY_DELAY-1];
 
-  assign first_grant          = candidate_grant && candidate_kind == KIND_PREP_OPEN && injected[head] == 4'd0;
-  assign ready_due            = lead_valid[READY_LEAD-1];
-  assign ready_due_sub        = lead_sub[READY_LEAD-1];
-  assign ready_due_generation = lead_generation[READY_LEAD-1];
+  assign pace_grant           = candidate_grant && candidate_kind == KIND_PREP_OPEN
+                              && injected[head] == 4'(READY_BLOCK);
+  assign ready_due            = lead_valid[READY_DELAY-1];
+  assign ready_due_sub        = lead_sub[READY_DELAY-1];
+  assign ready_due_generation = lead_generation[READY_DELAY-1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int k = 1; k < READY_LEAD; k++) begin
+      for (int k = 1; k < READY_DELAY; k++) begin
         lead_valid[k] <= 1'b0;
       end
     end else begin
-      lead_valid[1] <= first_grant;
-      for (int k = 2; k < READY_LEAD; k++) begin
+      lead_valid[1] <= pace_grant;
+      for (int k = 2; k < READY_DELAY; k++) begin
         lead_valid[k] <= lead_valid[k-1];
       end
     end
@@ -166,7 +172,7 @@ module ks_prep_table #(
   always_ff @(posedge clk) begin
     lead_sub[1]        <= head;
     lead_generation[1] <= generation[head];
-    for (int k = 2; k < READY_LEAD; k++) begin
+    for (int k = 2; k < READY_DELAY; k++) begin
       lead_sub[k]        <= lead_sub[k-1];
       lead_generation[k] <= lead_generation[k-1];
     end
