@@ -45,8 +45,7 @@ module framer_format (
 );
 
   localparam logic [1:0] EXTRA_NONE = 2'd0;
-  localparam logic [1:0] EXTRA_PLAIN = 2'd1;
-  localparam logic [1:0] EXTRA_PCRC_HIGH = 2'd2;
+  localparam logic [1:0] EXTRA_LAST = 2'd1;
   localparam logic [1:0] EXTRA_PCRC_LOW = 2'd3;
 
   logic [63:0] head_data;
@@ -115,7 +114,8 @@ module framer_format (
 
   // closing decision of a short packet waits for its end beat. a packet that
   // can't be decided at its first beat goes on with M clear in the hash
-  // copy of its prefix, and only its end beat waits
+  // copy of its prefix. a full end beat goes on too, and only the beat after
+  // it, which holds the PCRC if the packet closes, waits for the decision
   logic short_undecided;
   logic end_seen;
   logic too_long;
@@ -124,11 +124,12 @@ module framer_format (
   logic m_now;
   logic spec_now;
   logic m_current;
+  logic end_sent;
 
   assign short_undecided = head_sop && head_ide && !head_long && !decided;
   assign end_seen = |end_flags;
   assign too_long = present[3] && !end_seen;
-  assign can_decide = (end_seen && successor_current) || too_long || iso_req;
+  assign can_decide = ((end_seen || end_sent) && successor_current) || too_long || iso_req;
   assign m_fresh = too_long || iso_req || !successor_ok;
   assign decide_valid = (short_undecided || spec_pending) && can_decide;
   assign decide_m = m_fresh;
@@ -179,25 +180,21 @@ module framer_format (
       lane_valid = 2'b01;
       lane_header[0] = !carry_payload;
       lane_payload[0] = carry_payload;
-      case (extra)
-        EXTRA_PCRC_HIGH: begin
-          lane_valid = 2'b11;
-          lane_pcrc = 2'b10;
-          beat_pcrc = 1'b1;
-        end
-        EXTRA_PCRC_LOW: begin
-          lane_valid = 2'b11;
-          lane_header = 2'b00;
-          lane_payload = 2'b00;
-          lane_pcrc = 2'b01;
-          lane_mac = 2'b10;
-          beat_pcrc = 1'b1;
-        end
-        default: begin
-          beat_eop = 1'b1;
-          beat_final = 1'b1;
-        end
-      endcase
+      if (extra == EXTRA_PCRC_LOW) begin
+        lane_valid = 2'b11;
+        lane_header = 2'b00;
+        lane_payload = 2'b00;
+        lane_pcrc = 2'b01;
+        lane_mac = 2'b10;
+        beat_pcrc = 1'b1;
+      end else if (m_current) begin
+        lane_valid = 2'b11;
+        lane_pcrc = 2'b10;
+        beat_pcrc = 1'b1;
+      end else begin
+        beat_eop = 1'b1;
+        beat_final = 1'b1;
+      end
     end else if (cur_ide) begin
       beat_sop = head_sop;
       lane_value[0] = head_sop ? prefix : carry;
@@ -210,7 +207,7 @@ module framer_format (
       next_carry_payload = cur_index + 11'd1 >= 11'(header_dw);
       if (head_eop) begin
         if (head_dw_en[1]) begin
-          next_extra = beat_m ? EXTRA_PCRC_HIGH : EXTRA_PLAIN;
+          next_extra = EXTRA_LAST;
         end else if (beat_m) begin
           next_extra = EXTRA_PCRC_LOW;
         end else begin
@@ -287,7 +284,8 @@ module framer_format (
               || (cur_ide && !zero_mode && need > available)
               || (beat_pcrc && !zero_mode && !tag_room)
               || (from_head && short_undecided && !can_decide && head_eop)
-              || (from_head && !head_sop && head_eop && spec_pending && !can_decide);
+              || (from_head && !head_sop && head_eop && !head_dw_en[1] && spec_pending && !can_decide)
+              || (from_extra && extra == EXTRA_LAST && spec_pending && !can_decide);
   assign go = (from_extra || from_head) && !stall;
 
   assign buffer_pop = go && from_head;
@@ -304,7 +302,7 @@ module framer_format (
   assign queue_eop = beat_eop;
   assign queue_ide = cur_ide;
   assign queue_hdr = |(lane_header | lane_pcrc | lane_mac);
-  assign queue_mac = extra == EXTRA_PCRC_HIGH ? 2'd2 : (extra == EXTRA_PCRC_LOW ? 2'd1 : 2'd0);
+  assign queue_mac = extra == EXTRA_PCRC_LOW ? 2'd1 : (beat_pcrc ? 2'd2 : 2'd0);
   assign queue_abort = cur_ide && abort_now && (beat_final || beat_pcrc);
   assign queue_tag = beat_pcrc && !abort_now;
   assign queue_slot = cur_slot;
@@ -330,6 +328,7 @@ module framer_format (
       decided <= 1'b0;
       decided_m <= 1'b0;
       spec_pending <= 1'b0;
+      end_sent <= 1'b0;
       afull_seen <= 1'b0;
     end else begin
       afull_seen <= gh_afull && !iso_req;
@@ -339,7 +338,10 @@ module framer_format (
       end
       if (spec_pending && can_decide) begin
         spec_pending <= 1'b0;
+        end_sent <= 1'b0;
         tlp_m <= m_fresh;
+      end else if (go && from_head && head_eop && spec_pending) begin
+        end_sent <= 1'b1;
       end
       if (go) begin
         crc <= crc_next;
