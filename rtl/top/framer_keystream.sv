@@ -47,9 +47,9 @@ module framer_keystream #(
 
   assign flush = iso_req || !eng_on;
 
-  // takes of this cycle and the last are not yet in ks_avail. ks_avail shows
-  // a new window two cycles after ks_start, and the takes before that rely on
-  // the opening's first block, which ks_open_ready promises for them
+  // takes of this cycle and the last are not yet in ks_avail. ks_avail counts
+  // a new window three cycles after ks_start, and the takes before that rely
+  // on the opening's first two blocks, which ks_open_ready promises for them
   logic [2:0]  in_flight;
   logic [3:0]  credit;
   logic        credit_one;
@@ -58,7 +58,7 @@ module framer_keystream #(
 
   assign taken_now = {1'b0, ks_take[0]} + {1'b0, ks_take[1]};
   assign in_flight = {1'b0, taken_now} + {1'b0, taken_1};
-  assign credit = start_age >= 2'd2 ? ks_avail : 4'd4;
+  assign credit = start_age == 2'd3 ? ks_avail : 4'd8;
   assign credit_one = {1'b0, credit} > {2'b0, in_flight};
   assign credit_two = {1'b0, credit} > {2'b0, in_flight} + 5'd1;
   assign space = 6'(DEPTH) - {{(5-PW){1'b0}}, stored} - {4'b0, taken_2} - {4'b0, taken_1} - {4'b0, taken_now};
