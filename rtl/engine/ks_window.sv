@@ -90,6 +90,7 @@ module ks_window #(
   localparam int WORD_DEPTH  = 7;
   localparam int START_DEPTH = 3;
   localparam int RING_DELAY  = 17;
+  localparam int JOIN_WORDS  = 40;
 
   localparam logic [2:0] KIND_WINDOW      = 3'd1;
   localparam logic [2:0] KIND_WINDOW_H    = 3'd2;
@@ -106,6 +107,9 @@ module ks_window #(
   logic [13:0] need_words;
   logic [1:0]  gh_windows;
   logic [1:0]  ks_windows;
+  logic        header_seen;
+  logic        header_parsed;
+  logic        joined;
 
   logic [1:0]  position_next;
   logic        closing_next;
@@ -161,6 +165,39 @@ module ks_window #(
     end
   end
 
+  // once a TLP of the window is known not to close it, from its prefix or its
+  // resolution, a further TLP is certain to join, and keystream is made
+  // JOIN_WORDS beyond the need, so that a long TLP joining late finds its
+  // blocks out of the ring when the words before it run out. this follows
+  // the need a cycle or two later, from registers
+  logic [13:0] reach_words;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header_seen   <= 1'b0;
+      header_parsed <= 1'b0;
+      joined        <= 1'b0;
+      reach_words   <= '0;
+    end else begin
+      header_parsed <= header_lane != 2'b00;
+      reach_words   <= need_words + (joined ? 14'(JOIN_WORDS) : 14'd0);
+      if (gh_valid && gh_win_end) begin
+        header_seen <= 1'b0;
+        joined      <= 1'b0;
+        reach_words <= '0;
+      end else begin
+        if (header_lane != 2'b00) begin
+          header_seen <= 1'b1;
+        end
+        if (gh_resolve) begin
+          joined <= !gh_close;
+        end else if (header_parsed) begin
+          joined <= !closing;
+        end
+      end
+    end
+  end
+
   // window state
   logic                   open;
   logic [3:0]             sub;
@@ -189,6 +226,8 @@ module ks_window #(
   logic                   current_ekj0_due;
   logic [4:0]             current_words_read;
   logic [13:0]            current_need;
+  logic [13:0]            current_reach;
+  logic                   current_seen;
 
   always_comb begin
     if (start) begin
@@ -204,6 +243,8 @@ module ks_window #(
       current_ekj0_due   = !start_match;
       current_words_read = (start_match && start_written >= 4'd2) ? 5'd4 : ((start_match && start_written != 4'd0) ? 5'd2 : 5'd0);
       current_need       = (gh_windows == ks_windows) ? need_words : 14'd0;
+      current_reach      = (gh_windows == ks_windows) ? reach_words : 14'd0;
+      current_seen       = (gh_windows == ks_windows) && header_seen;
     end else begin
       current_open       = open && !finish;
       current_sub        = sub;
@@ -217,17 +258,20 @@ module ks_window #(
       current_ekj0_due   = ekj0_due;
       current_words_read = words_read;
       current_need       = (gh_windows == ks_windows - 2'd1) ? need_words : 14'd0;
+      current_reach      = (gh_windows == ks_windows - 2'd1) ? reach_words : 14'd0;
+      current_seen       = (gh_windows == ks_windows - 2'd1) && header_seen;
     end
   end
 
-  // two blocks past the opening are made before their need is known, so the
-  // second is out of the ring when the opening words run out
+  // two blocks past the opening are made before the first header shows the
+  // need, so the second is out of the ring when the opening words run out
   logic wanted;
 
   assign wanted = (current_matched && current_next < 10'd8)
-               || current_next == (current_matched ? 10'd8 : 10'd0)
-               || current_next == (current_matched ? 10'd9 : 10'd1)
-               || {current_next, 2'b00} < 12'(current_need);
+               || (!current_seen && current_next == (current_matched ? 10'd8 : 10'd0))
+               || (!current_seen && current_next == (current_matched ? 10'd9 : 10'd1))
+               || {current_next, 2'b00} < 12'(current_need)
+               || {current_next, 2'b00} < 12'(current_reach);
 
   always_comb begin
     candidate_valid = 1'b0;
