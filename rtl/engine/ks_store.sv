@@ -75,10 +75,37 @@ module ks_store #(
                                  && !pending_write(pair_read_bank[4*half +: 4], pair_row[half]);
   end
 
-  assign open_read_grant = open_read_valid && !key_read[open_read_bank] && !pending_write(open_read_bank, open_read_row);
+  // an opening word whose block waits at the head of the write queue is read
+  // from the queue, since the writes and reads of one bank would otherwise
+  // take turns and halve the read rate. the head is the oldest write to its
+  // rows, so it is taken only when no later entry holds the same row
+  logic [QUEUE_DEPTH-1:0] open_match;
+  logic                   open_push_match;
+  logic                   open_queued;
+  logic                   open_head_only;
+  logic                   open_bank_grant;
+  logic                   open_queue_grant;
+
+  always_comb begin
+    open_push_match = push_valid && push_pair == open_read_row[5:1]
+                   && (open_read_row[0] ? push_bank_low : push_bank) == open_read_bank;
+    open_head_only  = !open_push_match;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      open_match[i] = queue_valid[i] && queue_pair[i] == open_read_row[5:1]
+                   && (open_read_row[0] ? queue_bank_low[i] : queue_bank[i]) == open_read_bank;
+      if (open_match[i] != (head == POINTER_WIDTH'(i))) begin
+        open_head_only = 1'b0;
+      end
+    end
+  end
+
+  assign open_queued      = open_push_match || open_match != '0;
+  assign open_bank_grant  = open_read_valid && !key_read[open_read_bank] && !open_queued;
+  assign open_queue_grant = open_read_valid && open_head_only;
+  assign open_read_grant  = open_bank_grant || open_queue_grant;
   assign write_grant     = queue_valid[head]
                          && !key_read[head_bank]
-                         && !(open_read_grant && open_read_bank == head_bank)
+                         && !(open_bank_grant && open_read_bank == head_bank)
                          && !(pair_read_grant[1] && pair_read_bank[7:4] == head_bank)
                          && !(pair_read_grant[0] && pair_read_bank[3:0] == head_bank);
 
@@ -139,7 +166,7 @@ module ks_store #(
       address = key_row[6*b +: 6];
       if (key_read[b]) begin
         address = key_row[6*b +: 6];
-      end else if (open_read_grant && open_read_bank == 4'(b)) begin
+      end else if (open_bank_grant && open_read_bank == 4'(b)) begin
         address = open_read_row;
       end else if (pair_read_grant[1] && pair_read_bank[7:4] == 4'(b)) begin
         address = pair_row[1];
@@ -163,7 +190,23 @@ module ks_store #(
     );
   end
 
-  // read returns, two cycles after the grant
+  // read returns, two cycles after the grant, a word from the queue as well
+  logic [63:0] queue_word [2];
+  logic [1:0]  queue_read;
+
+  always_ff @(posedge clk) begin
+    queue_word[0] <= open_read_row[0] ? queue_data[head][63:0] : queue_data[head][127:64];
+    queue_word[1] <= queue_word[0];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_read <= '0;
+    end else begin
+      queue_read <= {queue_read[0], open_queue_grant};
+    end
+  end
+
   logic [1:0] open_pending;
   logic [1:0] pair_pending [2];
   logic [3:0] open_bank_delay [2];
@@ -192,7 +235,7 @@ module ks_store #(
   end
 
   assign open_return_valid = open_pending[1];
-  assign open_return_data  = bank_rdata[64*open_bank_delay[1] +: 64];
+  assign open_return_data  = queue_read[1] ? queue_word[1] : bank_rdata[64*open_bank_delay[1] +: 64];
   assign pair_return_valid = {pair_pending[1][1], pair_pending[0][1]};
   assign pair_return_data  = {bank_rdata[64*pair_bank_delay[1] +: 64], bank_rdata[64*pair_bank_low_delay[1] +: 64]};
 
