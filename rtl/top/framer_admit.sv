@@ -1,6 +1,7 @@
 module framer_admit #(
   parameter int BACKLOG_BAND = 6,
   parameter int START_LEAD = 0,
+  parameter int UNCACHED_LEAD = 5,
   parameter int BUFFER_DEPTH = 8
 ) (
   input  logic        clk,
@@ -25,6 +26,8 @@ module framer_admit #(
   input  logic [11:0] open_ready,
   input  logic        command_pending,
   input  logic [4:0]  command_target,
+  input  logic        key_load,
+  input  logic [4:0]  key_slot,
   input  logic        window_open,
   input  logic [3:0]  buffer_count,
   input  logic [4:0]  backlog,
@@ -68,7 +71,7 @@ module framer_admit #(
   logic        in_packet;
   logic        dropping;
   logic        started;
-  logic [1:0]  started_age;
+  logic [2:0]  started_age;
   logic        cont_pending;
   logic        pending_decision;
   logic [1:0]  window_stream;
@@ -195,10 +198,61 @@ module framer_admit #(
   assign start_need = 14'(payload) + 14'd1;
   assign start_close = long_tlp;
 
-  // an opening beat may be admitted in the cycle of its start request
-  logic [1:0] open_age;
+  // the engine keeps H of the last two slots started and reads any other
+  // slot's H and E_K(J0) from banks that round-key reloads can hold for
+  // several cycles, so such a window starts UNCACHED_LEAD cycles ahead of its
+  // first beat, and its first takes get ahead as well. this copy of the
+  // engine's choice only moves the first beat and never affects the output
+  logic [4:0] recent_slot [2];
+  logic [1:0] recent_valid;
+  logic       recent_newer;
+  logic       recent_hit;
+  logic       recent_way;
+  logic       started_uncached;
+  logic       uncached;
 
-  assign open_age = start_request ? 2'd0 : started_age;
+  always_comb begin
+    recent_hit = 1'b0;
+    recent_way = 1'b0;
+    for (int way = 0; way < 2; way++) begin
+      if (recent_valid[way] && recent_slot[way] == slot_now) begin
+        recent_hit = 1'b1;
+        recent_way = 1'(way);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      recent_slot[0] <= '0;
+      recent_slot[1] <= '0;
+      recent_valid <= '0;
+      recent_newer <= 1'b0;
+      started_uncached <= 1'b0;
+    end else begin
+      if (start_request) begin
+        started_uncached <= !recent_hit;
+        if (recent_hit) begin
+          recent_newer <= recent_way;
+        end else begin
+          recent_slot[!recent_newer] <= slot_now;
+          recent_valid[!recent_newer] <= 1'b1;
+          recent_newer <= !recent_newer;
+        end
+      end
+      for (int way = 0; way < 2; way++) begin
+        if ((key_load && recent_slot[way] == key_slot) || !eng_on) begin
+          recent_valid[way] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // an opening beat may be admitted in the cycle of its start request
+  logic [2:0] open_age;
+
+  assign open_age = start_request ? 3'd0 : started_age;
+  assign uncached = start_request ? !recent_hit : started_uncached;
 
   always_comb begin
     admit = 1'b0;
@@ -206,7 +260,8 @@ module framer_admit #(
       case (kind)
         KIND_BYPASS: admit = throttle_ok && buffer_room;
         KIND_CONT: admit = throttle_ok && buffer_room;
-        KIND_OPEN: admit = (started || start_request) && open_age >= 2'(START_LEAD) && throttle_ok && buffer_room;
+        KIND_OPEN: admit = (started || start_request) && open_age >= (uncached ? 3'(UNCACHED_LEAD) : 3'(START_LEAD))
+                        && throttle_ok && buffer_room;
         default: admit = 1'b1;
       endcase
     end
@@ -284,12 +339,12 @@ module framer_admit #(
       window_limit <= '0;
       window_count <= '0;
     end else begin
-      if (started_age != 2'd3) begin
-        started_age <= started_age + 2'd1;
+      if (started_age != 3'd7) begin
+        started_age <= started_age + 3'd1;
       end
       if (start_request) begin
         started <= 1'b1;
-        started_age <= 2'd1;
+        started_age <= 3'd1;
         window_stream <= view_stream;
         window_substream <= view_substream;
         window_set <= set_now;

@@ -225,6 +225,8 @@ module ide_framer #(
     .open_ready(open_ready),
     .command_pending(command_pending),
     .command_target(command_target),
+    .key_load(key_load),
+    .key_slot(key_slot),
     .window_open(window_open),
     .buffer_count(buffer_count),
     .backlog(backlog),
