@@ -593,16 +593,10 @@ module ghash_core (
   logic       resolve_ready;
   logic       resolve_head;
 
-  // a pulse into a full queue is lost, so the framer must never owe more than
-  // four. a resolution that finds the queue empty is used in the cycle it
-  // arrives, being written and read past in that cycle, except by the passed
-  // block, which keeps to the queue to stay off the consumption logic
-  logic       resolve_queued;
-
-  assign resolve_push   = resolve_valid && (resolve_count != 3'd4);
-  assign resolve_queued = (resolve_count != 3'd0);
-  assign resolve_ready  = resolve_queued || resolve_valid;
-  assign resolve_head   = resolve_queued ? resolve_bits[resolve_read] : resolve_close;
+  // a pulse into a full queue is lost, so the framer must never owe more than four
+  assign resolve_push  = resolve_valid && (resolve_count != 3'd4);
+  assign resolve_ready = (resolve_count != 3'd0);
+  assign resolve_head  = resolve_bits[resolve_read];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -645,7 +639,7 @@ module ghash_core (
   // keep the block's consumption off the step logic
   logic pass_ok;
 
-  assign pass_ok   = queue_valid && !spec_waiting && !(spec_open && !resolve_queued && spec_index == 2'd2);
+  assign pass_ok   = queue_valid && !spec_waiting && !(spec_open && !resolve_ready && spec_index == 2'd2);
   assign pass      = pass_ready && pass_ok;
   assign pass_next = pass && (left == 2'd2);
   assign spec_own     = current_start ? current_spec : spec_open;
