@@ -406,9 +406,10 @@ AND clamp. "In cycle t" means that the register driving the port holds the value
    * - ``ks_open_ready``
      - out
      - 12
-     - per sub-stream: opening block 0 of the latest prep went into the ring 12 cycles ago, and
-       E_K(J0) before it, so that block 0 is out of the ring by the cycle after a ``ks_start``
-       that keeps the rule below. Reflects every ``ks_prep`` up to t - 3.
+     - per sub-stream: opening block 5 of the latest prep went into the ring 2 cycles ago, and
+       E_K(J0) and blocks 0 to 4 before it, so that block 0 is out of the ring by the cycle after
+       a ``ks_start`` that keeps the rule below, and block 1 two cycles later. Reflects every
+       ``ks_prep`` up to t - 3.
    * - ``gh_valid``
      - in
      - 1
@@ -472,8 +473,8 @@ The top must keep these rules:
   matching prep is served, but every block of its window is made live.
 * The first ``ks_take`` of a window comes 1 or more cycles after its ``ks_start`` and its first
   GHASH beat 2 or more. Until ``ks_avail`` accounts for the start, the takes of a window that
-  matches its prep total at most 4 DWs (opening block 0), and those of one that does not wait
-  for ``ks_avail``. After that, takes never exceed what ``ks_avail`` allows.
+  matches its prep total at most 8 DWs (opening blocks 0 and 1), and those of one that does not
+  wait for ``ks_avail``. After that, takes never exceed what ``ks_avail`` allows.
 * Only one window is open at a time, so ``ks_end`` comes before the next ``ks_start``.
 * A TLP's prefix and header DW0 reach ``gh_`` before the top needs keystream beyond the window's
   opening and one further block, since the engine reads M and Length there to bound the

@@ -240,9 +240,12 @@ Speculative prefix
 
 A short TLP's close decision comes one cycle after its end beat, but GHASH does not wait for it. The
 framer sends the TLP to ``gh_`` as it arrives, with M and P clear in GHASH's copy of the prefix
-and ``gh_spec`` set on its first GHASH beat, and holds only the TLP's egress beats until the
+and ``gh_spec`` set on its first GHASH beat, and holds the TLP's egress beats until the
 decision. It then pulses ``gh_resolve``, with ``gh_close`` set if the TLP closes its window,
-before any GHASH beat of the next TLP. The prefix on egress always carries the true M.
+before any GHASH beat of the next TLP. The prefix on egress always carries the true M. An end
+beat that holds two DWs is formatted before the decision, and the beat after it, which holds the
+encrypted PCRC if the TLP closes, waits for the decision. An end beat that holds one DW waits
+for the decision itself, because it is the TLP's last beat unless the TLP closes.
 
 When a speculative TLP turns out to close, its prefix block differs from the one hashed by the
 correction block D, which has only bits 23 (M) and 20 (P) of the block's first DW set (the
@@ -346,13 +349,17 @@ sub-stream replaces an older one. The framer issues the prep for a sub-stream's 
 soon as that window's IV is known, which is when the current window on that sub-stream starts, or
 after a key load or a change of active set.
 
-``ks_open_ready[sub]`` sets 12 cycles after opening block 0 of the latest prep is granted, which is
-5 cycles before the block leaves the ring. The framer registers the bit, so its ``ks_start`` comes
-2 or more cycles after the bit is first seen, and the block is out of the ring by the cycle after
-``ks_start`` reaches the engine, when the first take arrives there. E_K(J0) is granted before
-block 0 and so is out of the ring before the window starts. On one sub-stream back to back the
-next window can therefore start while its opening is still being made, and the ring, not the
-ready bit, sets the pace.
+``ks_open_ready[sub]`` sets 2 cycles after opening block 5 of the latest prep is granted. The
+scheduler grants the blocks of a prep two cycles apart when nothing else is due, and the bit then
+sets 12 cycles after block 0 is granted, which is 5 cycles before that block leaves the ring. The
+framer registers the bit, so its ``ks_start`` comes 2 or more cycles after the bit is first seen.
+Block 0 is then out of the ring by the cycle after ``ks_start`` reaches the engine, when the
+first take arrives there, and block 1 by the third cycle, when the takes can first reach its
+words. When blocks of the open window are granted between the blocks of an opening, the bit
+sets as much later, so that the next window's first beat waits at ingress and its takes do not
+run out in mid-window. E_K(J0) is granted before block 0 and so is out of the ring before the
+window starts. On one sub-stream back to back the next window can therefore start while its
+opening is still being made, and the ring, not the ready bit, sets the pace.
 
 Window start
 ~~~~~~~~~~~~
@@ -363,10 +370,15 @@ into the rotator's output line and block 1 into its word queue. The store is rea
 cycle from block 2 on, for the blocks that left the ring before the start, and later blocks are
 forwarded from the ring as they leave it. The two registered blocks cover the first four take
 cycles, so a round-key reload at a slot change, which holds the sub-stream's bank for two of
-those cycles, does not delay the takes.
+those cycles, does not delay the takes. A block that has left the ring can still wait in the
+store's write queue, whose writes yield to round-key and store reads. A word of such a block is
+taken from the queue when the block is at its head and no later entry holds the same row,
+because the writes and the reads of the sub-stream's bank would otherwise take turns and halve
+the read rate.
 
-The first take may come 1 cycle after ``ks_start``. Until ``ks_avail`` shows the window, which is 2
-cycles after ``ks_start``, the framer takes at most 4 DWs on the promise of ``ks_open_ready``.
+The first take may come 1 cycle after ``ks_start``. ``ks_avail`` accounts for the window 3 cycles
+after ``ks_start``, and until then the framer takes at most 8 DWs, opening blocks 0 and 1, on the
+promise of ``ks_open_ready``.
 ``ks_avail`` then counts the registered blocks, the store words granted, the window's blocks in
 the rotator, and the blocks of the window that leave the ring in the next three cycles, so both
 live and forwarded blocks are counted three cycles ahead. A ``ks_start`` that matches no prep makes
@@ -374,10 +386,16 @@ H, E_K(J0) and every block of the window live, and its first take must wait for 
 ``ks_end`` drops what is left of the window's keystream and the ring's blocks in flight for it.
 
 The engine makes only the keystream that the window needs. It reads each TLP's prefix M bit and
-header Length as they pass its ``gh_`` input, and until these are known it makes the opening and
-two speculative blocks past it. The framer therefore sends a TLP's prefix and header DW0 to
-``gh_`` before it needs keystream beyond that. For a speculative prefix, ``gh_resolve`` and
-``gh_close`` give the engine the true M.
+header Length as they pass its ``gh_`` input, and until the window's first header is known it
+makes the opening and two spare blocks past it. The framer therefore sends a TLP's prefix and
+header DW0 to ``gh_`` before it needs keystream beyond that. For a speculative prefix,
+``gh_resolve`` and ``gh_close`` give the engine the true M. Once a TLP of the window is known not
+to close it, from a prefix with M clear that is not speculative or from a resolution that keeps
+the window open, a further TLP is certain to join, and the engine makes keystream 40 DWs beyond
+the need. A long TLP that joins after short ones then finds its blocks out of the ring, because
+its Length reaches the engine only with its header, about 18 cycles before the blocks that it
+asks for can be taken. Without this margin a 30-DW TLP that joined a window after six short TLPs
+waited 7 cycles for keystream in the ``latency`` run.
 
 H and E_K(J0) for GHASH
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -442,10 +460,17 @@ first beat in any of these cases:
 
 * B is above the backlog band of 6 beats derived below,
 * the TLP opens a window and ``ks_open_ready[sub]`` is clear,
-* the TLP opens a window and its ``ks_start`` has not yet been issued. The framer issues
-  ``ks_start`` while the first beat is held and accepts the beat one cycle later at the
-  earliest, so that the window's first take and its first GHASH beat come at least 3 cycles
-  after ``ks_start``.
+* the TLP opens a window and its start has not yet been requested. The framer requests the
+  start while the first beat is held and admits the beat in the same cycle, so ``ks_start`` and
+  the acceptance of the beat coincide. The window's first take comes 1 cycle after
+  ``ks_start`` and its first GHASH beat 2 cycles after.
+* the TLP opens a window whose slot is neither of the slots of the two windows started last,
+  and its start was requested less than 5 cycles before. The engine keeps H of those two slots
+  only, and it reads H and E_K(J0) of any other slot from banks that round-key reloads can hold
+  for several cycles, so such a window's first GHASH beat comes 7 cycles after ``ks_start``.
+  Its takes start 1 cycle after ``ks_start`` all the same and get ahead of its payload. The
+  wait is at ingress and does not count in the MAC latency, and the runs that measure egress
+  busy use two slots at most.
 
 Later beats may wait only for keystream or GHASH space (``gh_afull``), which must not happen in
 the targeted traffic. The framer takes a window's last keystream DW (for the PCRC) no later than
@@ -462,13 +487,12 @@ beat with the encrypted PCRC reaches ``ll_`` 2 cycles after it reaches the ``gh_
 nothing waits ahead of it, and MAC DW0 can follow it on ``ll_`` T + 1 cycles after that
 register. Egress stays busy through a window's end only if T - 2 beats are queued ahead of the
 PCRC beat. ``eg_backlog`` counts a beat from the cycle after egress takes it. In the
-``workload`` run, with T = 5, B is 5 beats whenever a window's first beat is admitted. The band
-is T + 1 = 6, one beat above that, so the throttle does not hold the 256-byte windows of the
-workload, and a window that it does hold waits behind at most one beat more, which keeps L
-within 12 cycles. A band of 4 holds every window of the workload and drops egress busy to 77%.
-With egress ready the throttle holds no first beat in the ``workload``, ``latency``,
-``one_stream`` and ``headers3`` runs, since each TLP that opens a window is held 3 cycles for
-its decode and ``ks_start``, and ingress is no faster than egress.
+``workload`` run T is 6 or 7, and B is 6 or 7 beats when a window's start is requested. The band
+is 6, so the throttle holds the first beat of every second window 2 cycles after its
+``ks_start``, egress stays 100% busy, and a window that it holds waits behind at most one beat
+more than the band, which keeps L within 12 cycles. A band of 4 holds every window of the
+workload and drops egress busy to 77%. In the ``headers3`` run, with T = 4, B is 5 beats and
+the throttle holds no first beat, and in the ``latency`` run B is at most 4.
 
 
 MAC latency
@@ -513,19 +537,25 @@ window whose last TLP ends with a full end beat, as a 256-byte write with a 4-DW
 So L = 5 + w + T. A window whose last TLP ends with a one-DW end beat carries the PCRC in the
 same position of its last formatted beat, next to MAC DW0, and follows the same chain.
 
-w is the number of cycles by which the framer's pipeline trails ingress. It is 1 for a window
-whose first TLP took its first keystream 3 cycles after ``ks_start`` and never waited since, and
-0 when the framer has caught up with ingress, as after a gap. It grows when the framer waits for
-keystream within the window, because ingress goes on filling the framer's buffer meanwhile.
+w is the number of cycles by which the framer's pipeline trails ingress. The framer accepts a
+window's first beat in the cycle of its ``ks_start`` and takes keystream from the next cycle on,
+so the first payload DWs find their keystream and the framer keeps pace with ingress through
+the window: w is 0 in the ``workload``, ``one_stream`` and ``headers3`` runs. It is 1 for a
+window whose last TLP is short and ends with a one-DW end beat, which waits a cycle for the
+close decision. It grows when the framer waits for keystream within the window, because ingress
+goes on filling the framer's buffer meanwhile.
 
 S depends on how the window's last beat falls on its last blocks. It is 2 when the beat
-completes one block (a 3-DW-header write of 256 bytes, T = 4), and 3 when it holds the last DW
-of one block and the PCRC alone in the next (a 4-DW-header write of 256 bytes, T = 5). It is 4
-for a short TLP whose blocks wait for its close decision, or whose header block was stepped
-late. S is also larger while GHASH works off earlier beats, or when H of the window reaches
-GHASH after the window's first beats, since no digit step can be made without it.
+completes one block (a 3-DW-header write of 256 bytes, T = 4). A 4-DW-header write of 256 bytes
+takes 37 digit steps, as many as its egress beats, so GHASH keeps pace with its beats and has no
+slack to get ahead. Its last beat holds the last DW of one block and the PCRC alone in the
+next, and S is 4, or 5 in every second window of the ``workload`` run, whose first block meets
+the last steps of the window before it (T = 6 or 7). S is larger for a short TLP whose third
+block waits for its close resolution, while GHASH works off earlier beats, or when H or E_K(J0)
+of the window reaches GHASH late, since no digit step can be made without H and the last one
+needs E_K(J0).
 
-The ``latency`` run of the testbench measured the following, as the number of windows at each L.
+The testbench measured the following, as the number of windows at each L.
 
 .. list-table::
    :header-rows: 1
@@ -535,22 +565,26 @@ The ``latency`` run of the testbench measured the following, as the number of wi
      - max
      - windows at each L
    * - ``latency``
-     - 17
-     - 9: 3, 10: 203, 11: 37, 12: 21, 13: 3, 14: 6, 15: 1, 17: 1
+     - 12
+     - 9: 12, 10: 230, 11: 21, 12: 12
    * - ``one_stream``
-     - 13
-     - 10: 66, 11: 102, 12: 8, 13: 2
+     - 12
+     - 10: 83, 11: 56, 12: 39
    * - ``workload``
-     - 11
-     - 11: 120 (w = 1, T = 5)
+     - 12
+     - 10: 2, 11: 59, 12: 59 (w = 0, T = 6 and 7)
    * - ``headers3``
-     - 10
-     - 10: 120 (w = 1, T = 4)
+     - 9
+     - 9: 120 (w = 0, T = 4)
 
-Every window at w = 1 with H in place has L of at most 12. The windows above 12 have w of 2 to
-8, because the framer waited for keystream within the window, or T of 7 or 8, because H of the
-window reached GHASH up to 5 cycles after its first beat. Both come from the keystream side and
-are open.
+Every window of these runs is within 12 cycles. The windows of the ``latency`` run at 12 end
+with a short TLP of eight DWs whose close decision is pending. Its first C block is the third
+block of the TLP, which waits for the resolution in the GHASH queue, and the resolution is
+there one cycle after the beat that completes the block. The ``latency`` run with seeds 1 to 100
+(``+seed``) measured 27,500 windows, of which 10, in 10 of the runs, took 13 to 15 cycles. All
+of them are one-TLP windows in the part of the run that interleaves two streams and three
+sub-streams, where the ring changes slot at nearly every block. The round-key reloads then hold
+the banks, and the window's E_K(J0) or opening words, or its H, come late. These are open.
 
 Counters and keys
 -----------------
