@@ -94,8 +94,8 @@ early: place
 	signoff run signoff/ide_tx.toml --early build/layout/ide_tx/2_place.def
 
 ci:
-	signoff run signoff/ide_engine.toml --only lock,design,bench
-	signoff run signoff/ide_tx.toml --only lock,design,bench
+	signoff run signoff/ide_engine.toml -j $(THREADS) --only lock,design,bench,coverage,mutants
+	signoff run signoff/ide_tx.toml -j $(THREADS) --only lock,design,bench,coverage,mutants
 	$(MAKE) layout
 	python3 flow/check/flow_results.py
 	$(MAKE) place
