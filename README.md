@@ -21,49 +21,66 @@ The specification, interface, integration notes and the design review table are 
 
 ## Targets and results
 
-Figures are from the runs named in the last column (records in [runs/](runs/)): the bench
-and flow figures from commit fd9d7fe, whose RTL is the current one, and the whole sign-off of
-the engine from commit 475c774, before the last keystream and isolation changes. The design is **not signed off**: no whole sign-off run has been made yet, and
-the bench misses two of its targets.
+The design is **not signed off**. The top's cell count stays over its limit, the top's
+mutant bar is open, and the RTL frozen at 7a6e4d1 has not had a whole sign-off run yet. The
+whole sign-off runs of both levels (on bd3054c for the engine and bdc51e5 for the top, and
+again on 928c1b7) and the project's own checks on their data are recorded in
+[runs/signoff_whole.rst](runs/signoff_whole.rst); the bench figures come from 7a6e4d1.
+Records are in [runs/](runs/).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, slow corner 1.08 V 125 C, 5% OCV, every mode | >= 0 | engine +0.347 ns (sign-off); top +0.856 ns (sign-off timing checks only) | [engine_signoff_first](runs/engine_signoff_first.rst), [signoff_margin](runs/signoff_margin.rst) |
-| hold, slow and fast corners | >= 0 | engine +0.139 ns (sign-off); top +0.110 ns | same |
-| routed slack in the flow, both levels | >= 0 | setup engine +0.424 ns, top +1.042 ns; hold +0.135 / +0.111 ns | [landing](runs/landing.rst) |
-| placed setup slack (trial target -0.4 ns) | >= -0.4 ns | engine -0.272 ns, top +0.467 ns | [landing](runs/landing.rst) |
-| router violations after detailed routing | 0 | 0 at both levels | [landing](runs/landing.rst) |
-| egress busy, back-to-back 256-byte writes, two streams | >= 99% | 100.00% (97.29% with 3-DW headers) | bench `workload`, `headers3` |
-| MAC latency after a window's last payload beat | <= 12 cycles | 19 in `latency`, 14 in `workload` (open) | bench |
-| tx_clk insertion delay, both domains | <= 3.0 ns | 2.41 ns top, 2.51 ns engine, estimated on the clock-tree databases, not on sign-off data | own check `check-insertion` |
-| static IR drop per level at the workload's power | <= 0.8% | not measured yet (the workload run failed in the only whole run) | |
-| supply current density at 1.25 times that power | <= 70% of the DC limit | not measured on sign-off data | |
-| LVS of the engine's GDS | clean | clean | [engine_signoff_first](runs/engine_signoff_first.rst) |
-| DRC | clean | not finished | |
-| cells, engine / top | 187,500 / 25,500 logic cells for the size check (planned 92,000 / 13,000) | 143,350 / 32,927 (top open) | synthesis |
-| domain-off final-netlist simulation | passes | passed on a pre-route netlist only | own check `check-domain-off` |
+| setup, slow corner 1.08 V 125 C, 5% OCV, every mode | >= 0 | engine +0.085 ns, top +0.977 ns (whole runs on bd3054c / bdc51e5); engine -0.041 ns on 928c1b7 (open) | [signoff_whole](runs/signoff_whole.rst) |
+| hold, slow and fast corners | >= 0 | engine +0.085 ns, top +0.110 ns (fast corner) | same |
+| flat timing across both levels (own check) | >= 0 | hold passes in every mode; setup -0.274 ns in GHASH's digit step on 928c1b7 data (open) | same |
+| tx_clk insertion delay, both domains, slow corner (own check) | <= 3.0 ns | top 1.920 ns, engine 2.617 ns (928c1b7 data) | same |
+| static IR drop at the workload's power, per level | <= 0.8% | engine VDD_SW 0.16%; top VDD 0.26%, VDD_SW 0.34%, VSS 0.50% | same |
+| IR drop of each rail at 1.25 times that power, both levels | <= 2% | VDD 0.33%, VDD_SW 0.63% | same |
+| supply current density at 1.25 times that power (own check) | <= 70% of the DC limit | at most 41.8% (top VDD, Metal1) | same |
+| DRC, LVS | clean | engine clean on bd3054c (extra rules clean on 475c774); top clean on bdc51e5 (extra rules clean on f5c43ba apart from markers inside the kit's SRAM cells); engine NW.b1 at 4 bank corners on 928c1b7 (open) | same |
+| scan shift through every chain, power-good low (own check) | passes | 7 chains, 256 bits through each | same |
+| domain-off final-netlist simulation (own check) | passes | bypass TLPs pass with the engine off; 20 DW match after reload | same |
+| egress busy, back-to-back 256-byte writes | >= 99% | 100.00% in workload, one_stream (N = 1, 2) and headers3 | bench on 7a6e4d1 |
+| MAC latency after a window's last payload beat | <= 12 cycles | 12 in latency, workload and one_stream; 9 in headers3 | bench on 7a6e4d1 |
+| bench runs, coverage, mutants | pass, >= 90%, 26 of 30 and 14 of 20 | 12 of 12 runs; coverage passes at both levels; mutants pass at the engine, top 25 of 30 (open) | CI, bench |
+| logic cells, engine / top | 187,500 / 25,500 | 144,403 / 33,756 (top open) | whole runs |
+| routed slack and router violations in the flow | >= 0, 0 | top +1.035 ns, 0; engine on 7a6e4d1 open (its channel mouths overflow the global route) | flow |
 
 ## Status
+
+RTL freeze is declared at commit 7a6e4d1. The outline that the layout keeps from here on is
+the engine's core of 3192.48 um by 1477.98 um (6651 sites by 391 rows, die 3202.08 um by
+1493.10 um) and the top's die of 3282.72 um by 2051.28 um (1.60 to 1), sized at 62% starting
+utilization ([doc/floorplan.rst](doc/floorplan.rst)). Later RTL changes need a reason from a
+report, a review or a failing test.
 
 Closed:
 - specification, interface, integration notes, the review table, the Python reference model
   (checked against FIPS-197 and AES-GCM), and the Murphi models of the window and counter
   protocol (`make model`);
-- the RTL of both levels at full size, with the speculative prefix that lets a short last TLP
-  be hashed before its close decision;
-- the self-checking top-level bench (twelve runs), nine of which pass;
-- the flow at both levels from synthesis through scan, floorplan, grid, placement, clock
-  tree, routing and GDS, in about six minutes on six threads.
+- the RTL of both levels at full size; the self-checking top-level bench, whose twelve runs
+  all pass, with egress busy 100% in every throughput run and the MAC within 12 cycles of a
+  window's last payload beat in every window;
+- coverage of both levels and mutants of the engine, in CI;
+- the flow of both levels from synthesis through scan, floorplan, grid, placement, clock tree,
+  routing and GDS; UPF of both supplies; the hand-off views (`make handoff`);
+- whole sign-off runs of both levels in every mode, and the project's own checks on their data.
 
-Open (each miss that has been measured stands in [signoff/pending](signoff/pending) with its figure):
-- MAC latency (19 cycles in `latency`, 15 in `one_stream`), and egress busy with 3-DW
-  headers (97.29%): the `latency`, `one_stream` and `headers3` runs fail on them;
-- the top's cell count, over its planned size;
-- from the engine's first whole sign-off: a scan output with two drivers, and three ring
-  registers that the sign-off's equivalence finds different after layout (the unread
-  `test_mode` port is now allowed with its reason);
-- coverage and mutants (they need every run to pass), power, IR drop and current density on
-  sign-off data, DRC, a whole sign-off of the top, and RTL freeze.
+Open (each stands in [signoff/pending](signoff/pending) with its figure):
+- the top's cell count (33,756 logic cells against 25,500): the framer's slot table of 24
+  slots of 64-bit counters and 32-bit fixed fields, with its read ports, is about 13,800 cells;
+- the top's mutant bar (25 of 30 caught, 26 needed);
+- the RTL frozen at 7a6e4d1 has not had a whole sign-off run yet. The last runs (928c1b7) left
+  the engine's setup at -0.041 ns in the GHASH tag path, NW.b1 at four bank corners and a gate
+  on one top port's own net; each has a fix in the RTL or flow since, not yet measured. With
+  the engine failing, the top's levels, DRC and LVS fail too;
+- in the flow on 7a6e4d1 the engine's channel mouths overflow the global route (about 1,800
+  nets across 1,500 tracks) and its routed setup slack was -0.249 ns at 12 threads;
+- flat timing reads GHASH's digit step about 0.2 ns worse than the engine's own sign-off
+  (-0.274 ns on 928c1b7);
+- the unit benches of the framer and the top's infrastructure (tb/unit/framer_tb.sv,
+  topinfra_tb.sv) fail on the current RTL; they are not part of CI, and the top-level bench
+  covers those units.
 
 ## Using it
 
@@ -71,15 +88,22 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the sign-off command on the RTL and bench of both levels, the whole flow at full size,
-a check of the routed slack and router violations against `signoff/pending`, the early
-sign-off on the placed layouts, the floorplan and scan check, and the equivalence proof of
-the final netlists. `make signoff` rebuilds both levels from a clean tree and runs the whole
-sign-off and the project's own checks (`make own-checks`). `make model` runs the protocol
-models (outside CI; it installs `rumur`).
+It runs the sign-off command on the RTL, bench, coverage and mutants of both levels, the
+whole flow at full size, a check of the routed slack and router violations against
+`signoff/pending`, the early sign-off on the placed layouts, the floorplan and scan check,
+and the equivalence proof of the final netlists.
+
+`make signoff` rebuilds both levels from a clean tree and runs the whole sign-off of each and
+the project's own checks (`make own-checks`): flat timing across both levels, tx_clk insertion
+delay, supply current density, TopMetal spacing, scan shift through every chain, the
+four-state reset run, the final-netlist domain-off simulation and the UPF check
+(`make check-cases` shows each of them failing on its bad input from tests/cases).
+`make check-antenna` runs the stricter antenna check of the top's GDS (over half an hour),
+`make handoff` collects GDS, LEF, Liberty, netlists, SPEF, SDC, UPF and IR maps, and
+`make model` runs the protocol models (outside CI; it installs `rumur`).
 
 The project needs the machine's `signoff` command, which is its sign-off; OpenROAD, KLayout,
-Verilator, Python 3 and the IHP SG13G2 kit under `$PDK_ROOT`; and the team's synthesis,
+Yosys, Verilator, Python 3 and the IHP SG13G2 kit under `$PDK_ROOT`; and the team's synthesis,
 layout, simulation and equivalence tools, whose versions and steps are listed in
 [tools/README.rst](tools/README.rst).
 
