@@ -150,3 +150,39 @@ same checkout. Every case failed as it must.
   longer counts as an unannotated driver.
 * The stream pruned only the first level of unused library cells; it now
   prunes them with their children and fails if more than one top cell is left.
+
+Second round on 928c1b7
+-----------------------
+
+The store's write word register and the flat check's new scope were in;
+both levels ran whole again, then the own checks.
+
+.. code-block:: text
+
+   ide_engine  FAIL  slack   setup -0.041 ns, u_ghash.y_value[23] to gh_tag[15]
+               FAIL  drc     rule/NW.b1: 4, at bank corners (y 1048.19 um)
+               OPEN  bench, coverage, mutants, gatesim (latency run)
+   ide_tx      FAIL  electrical  port_buffers: tl_data[44]
+               FAIL  drc, lvs, levels  the engine's run failed
+   own checks  FLAT  hold passes in every mode; setup -0.274 ns (func_on,
+                     slow) in GHASH's digit step
+               INSERTION PASS  top 1.920 ns, engine 2.617 ns
+               CURRENT PASS, SCAN PASS, RESET X PASS, DOMAIN OFF PASS, UPF PASS
+
+* The tag path ended in a xor of the mask behind the multiplier's last level.
+  The mask is a register, so it now enters the multiplier's accumulate input
+  on the last step (b9e264a).
+* The NW.b1 markers were all at bank corners. Cutting every row 4 um short of
+  the banks moved the placement enough to put a path to a far bank's address
+  at -0.48 ns placed, so the rows keep 2 um and a 4 um square round each
+  corner is kept free.
+* Repair had put a gate on a port's own net beside its buffer. The nets
+  between the ports and their buffers are now kept from repair.
+* Flat timing reads the digit step about 0.2 ns worse than the engine's own
+  run. This stays open with its figure.
+
+None of these fixes has been measured by a whole run yet. After them the
+last latency fixes were merged (7a6e4d1, RTL freeze), and in the flow the
+engine's channel mouths then overflowed the global route (about 1,800 nets
+across 1,500 tracks). Metal3 now keeps as little back as Metal5 and the
+detailed router settles the overflow.

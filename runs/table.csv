@@ -43,3 +43,7 @@ ci-bd3054c,ide_tx,detailed route,0.954,0.000,0.112,0,0,,"clean checkout, CI flow
 signoff-bd3054c,ide_engine,sign-off timing,0.085,0.000,0.085,,0,4759628,"whole sign-off, extra DRC rules out (33 min); IR 0.16%, 196.7 mW"
 signoff-bdc51e5,ide_tx,sign-off timing,0.977,0.000,0.110,,0,6708593,"whole sign-off (15 min); IR VDD 0.26%, VDD_SW 0.34%, VSS 0.50%; 250.9 mW"
 own-bdc51e5,both,flat timing,-0.079,-0.312,-0.078,,,,"own check on sign-off data: bank write word path; hold at port references and into engine inputs"
+signoff-928c1b7,ide_engine,sign-off timing,-0.041,-0.052,0.085,,4,,"whole run; y_value to gh_tag; NW.b1 at four bank corners"
+signoff-928c1b7,ide_tx,sign-off timing,,,,,,,"whole run; port_buffers on tl_data[44]; drc, lvs and levels fail with the engine's run"
+own-928c1b7,both,flat timing,-0.274,-3.640,0.072,,,,"GHASH digit step; hold passes in every mode"
+flow-7a6e4d1,ide_engine,global route,,,,"1,814 nets across 1,464 tracks at a channel mouth",,,"GRT-0116 after the last latency merge, 12 threads"
