@@ -1078,6 +1078,13 @@ module ide_tx_tb;
     if (status[0] || status[1] == status[2]) begin
       fail($sformatf("key load on slot %0d: status %08x after %0d polls", slot, status, polls));
     end
+    // the answer holds until the next command, read at shifted phases of tx_clk
+    for (int i = 0; i < 3; i++) begin
+      repeat (i) begin
+        @(posedge reg_clk);
+      end
+      expect_reg(ADDR_KEY_STATUS, 32'hff, status, $sformatf("KEY_STATUS after the load on slot %0d", slot));
+    end
     if (expect_cause == 0 && !accepted) begin
       fail($sformatf("key load on slot %0d (continue %0d) refused, cause %0d", slot, continuing, status[7:4]));
     end
@@ -1171,6 +1178,7 @@ module ide_tx_tb;
                      where, state_count, power_count, drops_seen[DROP_STATE], drops_seen[DROP_POWER], uncertain));
     end
     expect_reg(ADDR_POWER, 32'h4, {29'h0, cut_expected, 2'b00}, {where, ": POWER cut flag"});
+    expect_reg(ADDR_KEY_STATUS, 32'h1, 32'h0, {where, ": KEY_STATUS busy with no load running"});
 
     for (int s = 0; s < 24; s++) begin
       int last;
