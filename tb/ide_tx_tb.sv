@@ -1143,6 +1143,10 @@ module ide_tx_tb;
     end
   endtask
 
+  function automatic int saturated(input int count);
+    return count > 16'hffff ? 16'hffff : count;
+  endfunction
+
   // registers against what the receiver saw, when traffic is idle
   task automatic check_status_body(input string where);
     logic [31:0] data;
@@ -1154,6 +1158,7 @@ module ide_tx_tb;
     int state_count;
     int power_count;
     int uncertain;
+    int total;
     for (int s = 0; s < 24; s++) begin
       key_valid[s] = shadow_key_valid[s];
       count_valid[s] = shadow_count_valid[s];
@@ -1168,12 +1173,17 @@ module ide_tx_tb;
     reg_read(ADDR_DROP_POWER, data);
     power_count = data[15:0];
     uncertain = drops_seen[DROP_ANY] + drops_seen[DROP_MAYBE];
-    if (tag_count != drops_seen[DROP_TAG]) begin
+    total = drops_seen[DROP_STATE] + drops_seen[DROP_POWER] + uncertain;
+    if (tag_count != saturated(drops_seen[DROP_TAG])) begin
       fail($sformatf("%s: DROP_TAG %0d, %0d tlps with sub-stream code 3 were dropped", where, tag_count,
                      drops_seen[DROP_TAG]));
     end
-    if (state_count < drops_seen[DROP_STATE] || power_count < drops_seen[DROP_POWER]
-        || state_count + power_count != drops_seen[DROP_STATE] + drops_seen[DROP_POWER] + uncertain) begin
+    // a saturated counter leaves the sum a bound only
+    if (state_count < saturated(drops_seen[DROP_STATE]) || power_count < saturated(drops_seen[DROP_POWER])
+        || state_count > saturated(drops_seen[DROP_STATE] + uncertain)
+        || power_count > saturated(drops_seen[DROP_POWER] + uncertain)
+        || state_count + power_count > total
+        || (state_count != 16'hffff && power_count != 16'hffff && state_count + power_count != total)) begin
       fail($sformatf("%s: DROP_STATE %0d and DROP_POWER %0d, receiver saw %0d state, %0d power, %0d either",
                      where, state_count, power_count, drops_seen[DROP_STATE], drops_seen[DROP_POWER], uncertain));
     end
@@ -1804,7 +1814,9 @@ module ide_tx_tb;
   task automatic run_power_cycle();
     bit accepted;
     logic [255:0] key;
+    logic [31:0] data;
     int slot;
+    int flood;
     slot = slot_of(0, 0, 0);
     setup_streams(4, 2, 3'b000);
     key = epoch_table[slot][0].key;
@@ -1831,6 +1843,21 @@ module ide_tx_tb;
     drain();
     load_key(slot, key, 1'b1, 3, accepted);
     check_status("engine off");
+
+    // more drops than DROP_POWER can count, then it holds at its top
+    reg_read(ADDR_DROP_POWER, data);
+    flood = 16'hffff + 3 - int'(data[15:0]);
+    watchdog_cycles += 5 * flood;
+    for (int i = 0; i < flood; i++) begin
+      send(make_tlp(1'b1, i % 2, 1, 1'b0, 0, 1'b0));
+    end
+    drain(5 * flood);
+    for (int i = 0; i < 2; i++) begin
+      send(make_tlp(1'b1, 0, 1, 1'b0, 0, 1'b0));
+      drain();
+      expect_reg(ADDR_DROP_POWER, 32'hffff, 32'hffff, "DROP_POWER past its top");
+    end
+    check_status("drop counter saturated");
 
     // power up and continue the count with the same key
     power_changing = 1'b1;
