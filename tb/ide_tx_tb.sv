@@ -1520,6 +1520,20 @@ module ide_tx_tb;
       send(make_random($urandom_range(0, 2) != 0, st, ss, 1'b1), $urandom_range(0, 4) == 0 ? $urandom_range(1, 20) : 0);
     end
     drain();
+
+    // two sub-streams in turn with ingress gaps: windows start after their E_K(J0) left
+    // the ring while its bank write still waits behind the other's opening
+    set_stream(0, 1'b1, 1, 3'b010, 8'h40);
+    ready_mode = 0;
+    ingress_bubble_pct = 50;
+    for (int i = 0; i < 1000; i++) begin
+      send(make_tlp(1'b1, 0, i % 2, 1'b0, $urandom_range(12, 40), 1'b1));
+    end
+    drain(60000);
+    check_status("sub-streams in turn");
+    ready_mode = 1;
+    ingress_bubble_pct = 10;
+
     // bypass alone, all streams off
     for (int st = 0; st < 4; st++) begin
       set_stream(st, 1'b0, 1, 3'b000, 8'h40);
