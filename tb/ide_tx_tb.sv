@@ -29,6 +29,7 @@ module ide_tx_tb;
   localparam int REG_RESET_CYCLES = 4;
 
   localparam int MAC_LATENCY_LIMIT = 12;
+  localparam int BACKLOG_BAND = 6;
   localparam real BUSY_GOAL_PCT = 99.0;
 
   // clocks
@@ -1571,13 +1572,51 @@ module ide_tx_tb;
           fail("ingress did not stall with egress stopped");
         end
         note($sformatf("egress stopped: %0d tlps taken, %0d held at ingress", expected.size(), send_queue.size()));
+        check_held_behind("egress stopped");
         ready_mode = 0;
       end
       drain(60000);
     end
+
+    // one bypass tlp of 64 beats with egress stopped: the next first beat waits for egress
+    ready_mode = 4;
+    send(make_tlp(1'b0, 1, 0, 1'b0, 125, 1'b1));
+    send(make_tlp(1'b0, 1, 0, 1'b0, 1, 1'b1));
+    wait_tx(400);
+    check_held_behind("64 beats with egress stopped");
+    if (expected.size() != 1) begin
+      fail($sformatf("64 beats with egress stopped: %0d tlps taken", expected.size()));
+    end
+    ready_mode = 0;
+    drain();
+
+    // windows of several short tlps while egress stalls, since the phases above change
+    // stream at every tlp
+    ready_mode = 1;
+    ready_pct = 40;
+    for (int i = 0; i < 120; i++) begin
+      send(make_write(1'b1, 0, i % 3 == 0, $urandom_range(1, 4)), $urandom_range(0, 5) == 0 ? 6 : 0);
+    end
+    drain(60000);
     ready_mode = 0;
     check_status("after backpressure");
   endtask
+
+  // with egress stopped since the traffic began, every tlp taken before the last first
+  // beat admitted was inside the backlog when that beat passed the band. 4 beats are
+  // allowed for a beat between two counted places
+  function automatic void check_held_behind(input string where);
+    int beats;
+    beats = 0;
+    for (int i = 0; i + 1 < expected.size(); i++) begin
+      if (expected[i].drop_kind == DROP_NONE) begin
+        beats += beats_of(expected[i]);
+      end
+    end
+    if (beats > BACKLOG_BAND + 4) begin
+      fail($sformatf("%s: first beat taken behind %0d beats, backlog band %0d", where, beats, BACKLOG_BAND));
+    end
+  endfunction
 
   task automatic run_keys();
     bit accepted;
