@@ -29,6 +29,7 @@ module ide_tx_tb;
   localparam int REG_RESET_CYCLES = 4;
 
   localparam int MAC_LATENCY_LIMIT = 12;
+  localparam int BACKLOG_BAND = 6;
   localparam real BUSY_GOAL_PCT = 99.0;
 
   // clocks
@@ -1078,6 +1079,13 @@ module ide_tx_tb;
     if (status[0] || status[1] == status[2]) begin
       fail($sformatf("key load on slot %0d: status %08x after %0d polls", slot, status, polls));
     end
+    // the answer holds until the next command, read at shifted phases of tx_clk
+    for (int i = 0; i < 3; i++) begin
+      repeat (i) begin
+        @(posedge reg_clk);
+      end
+      expect_reg(ADDR_KEY_STATUS, 32'hff, status, $sformatf("KEY_STATUS after the load on slot %0d", slot));
+    end
     if (expect_cause == 0 && !accepted) begin
       fail($sformatf("key load on slot %0d (continue %0d) refused, cause %0d", slot, continuing, status[7:4]));
     end
@@ -1136,6 +1144,10 @@ module ide_tx_tb;
     end
   endtask
 
+  function automatic int saturated(input int count);
+    return count > 16'hffff ? 16'hffff : count;
+  endfunction
+
   // registers against what the receiver saw, when traffic is idle
   task automatic check_status_body(input string where);
     logic [31:0] data;
@@ -1147,6 +1159,7 @@ module ide_tx_tb;
     int state_count;
     int power_count;
     int uncertain;
+    int total;
     for (int s = 0; s < 24; s++) begin
       key_valid[s] = shadow_key_valid[s];
       count_valid[s] = shadow_count_valid[s];
@@ -1161,16 +1174,22 @@ module ide_tx_tb;
     reg_read(ADDR_DROP_POWER, data);
     power_count = data[15:0];
     uncertain = drops_seen[DROP_ANY] + drops_seen[DROP_MAYBE];
-    if (tag_count != drops_seen[DROP_TAG]) begin
+    total = drops_seen[DROP_STATE] + drops_seen[DROP_POWER] + uncertain;
+    if (tag_count != saturated(drops_seen[DROP_TAG])) begin
       fail($sformatf("%s: DROP_TAG %0d, %0d tlps with sub-stream code 3 were dropped", where, tag_count,
                      drops_seen[DROP_TAG]));
     end
-    if (state_count < drops_seen[DROP_STATE] || power_count < drops_seen[DROP_POWER]
-        || state_count + power_count != drops_seen[DROP_STATE] + drops_seen[DROP_POWER] + uncertain) begin
+    // a saturated counter leaves the sum a bound only
+    if (state_count < saturated(drops_seen[DROP_STATE]) || power_count < saturated(drops_seen[DROP_POWER])
+        || state_count > saturated(drops_seen[DROP_STATE] + uncertain)
+        || power_count > saturated(drops_seen[DROP_POWER] + uncertain)
+        || state_count + power_count > total
+        || (state_count != 16'hffff && power_count != 16'hffff && state_count + power_count != total)) begin
       fail($sformatf("%s: DROP_STATE %0d and DROP_POWER %0d, receiver saw %0d state, %0d power, %0d either",
                      where, state_count, power_count, drops_seen[DROP_STATE], drops_seen[DROP_POWER], uncertain));
     end
     expect_reg(ADDR_POWER, 32'h4, {29'h0, cut_expected, 2'b00}, {where, ": POWER cut flag"});
+    expect_reg(ADDR_KEY_STATUS, 32'h1, 32'h0, {where, ": KEY_STATUS busy with no load running"});
 
     for (int s = 0; s < 24; s++) begin
       int last;
@@ -1502,6 +1521,20 @@ module ide_tx_tb;
       send(make_random($urandom_range(0, 2) != 0, st, ss, 1'b1), $urandom_range(0, 4) == 0 ? $urandom_range(1, 20) : 0);
     end
     drain();
+
+    // two sub-streams in turn with ingress gaps: windows start after their E_K(J0) left
+    // the ring while its bank write still waits behind the other's opening
+    set_stream(0, 1'b1, 1, 3'b010, 8'h40);
+    ready_mode = 0;
+    ingress_bubble_pct = 50;
+    for (int i = 0; i < 1000; i++) begin
+      send(make_tlp(1'b1, 0, i % 2, 1'b0, $urandom_range(12, 40), 1'b1));
+    end
+    drain(60000);
+    check_status("sub-streams in turn");
+    ready_mode = 1;
+    ingress_bubble_pct = 10;
+
     // bypass alone, all streams off
     for (int st = 0; st < 4; st++) begin
       set_stream(st, 1'b0, 1, 3'b000, 8'h40);
@@ -1539,13 +1572,51 @@ module ide_tx_tb;
           fail("ingress did not stall with egress stopped");
         end
         note($sformatf("egress stopped: %0d tlps taken, %0d held at ingress", expected.size(), send_queue.size()));
+        check_held_behind("egress stopped");
         ready_mode = 0;
       end
       drain(60000);
     end
+
+    // one bypass tlp of 64 beats with egress stopped: the next first beat waits for egress
+    ready_mode = 4;
+    send(make_tlp(1'b0, 1, 0, 1'b0, 125, 1'b1));
+    send(make_tlp(1'b0, 1, 0, 1'b0, 1, 1'b1));
+    wait_tx(400);
+    check_held_behind("64 beats with egress stopped");
+    if (expected.size() != 1) begin
+      fail($sformatf("64 beats with egress stopped: %0d tlps taken", expected.size()));
+    end
+    ready_mode = 0;
+    drain();
+
+    // windows of several short tlps while egress stalls, since the phases above change
+    // stream at every tlp
+    ready_mode = 1;
+    ready_pct = 40;
+    for (int i = 0; i < 120; i++) begin
+      send(make_write(1'b1, 0, i % 3 == 0, $urandom_range(1, 4)), $urandom_range(0, 5) == 0 ? 6 : 0);
+    end
+    drain(60000);
     ready_mode = 0;
     check_status("after backpressure");
   endtask
+
+  // with egress stopped since the traffic began, every tlp taken before the last first
+  // beat admitted was inside the backlog when that beat passed the band. 4 beats are
+  // allowed for a beat between two counted places
+  function automatic void check_held_behind(input string where);
+    int beats;
+    beats = 0;
+    for (int i = 0; i + 1 < expected.size(); i++) begin
+      if (expected[i].drop_kind == DROP_NONE) begin
+        beats += beats_of(expected[i]);
+      end
+    end
+    if (beats > BACKLOG_BAND + 4) begin
+      fail($sformatf("%s: first beat taken behind %0d beats, backlog band %0d", where, beats, BACKLOG_BAND));
+    end
+  endfunction
 
   task automatic run_keys();
     bit accepted;
@@ -1796,7 +1867,9 @@ module ide_tx_tb;
   task automatic run_power_cycle();
     bit accepted;
     logic [255:0] key;
+    logic [31:0] data;
     int slot;
+    int flood;
     slot = slot_of(0, 0, 0);
     setup_streams(4, 2, 3'b000);
     key = epoch_table[slot][0].key;
@@ -1823,6 +1896,21 @@ module ide_tx_tb;
     drain();
     load_key(slot, key, 1'b1, 3, accepted);
     check_status("engine off");
+
+    // more drops than DROP_POWER can count, then it holds at its top
+    reg_read(ADDR_DROP_POWER, data);
+    flood = 16'hffff + 3 - int'(data[15:0]);
+    watchdog_cycles += 5 * flood;
+    for (int i = 0; i < flood; i++) begin
+      send(make_tlp(1'b1, i % 2, 1, 1'b0, 0, 1'b0));
+    end
+    drain(5 * flood);
+    for (int i = 0; i < 2; i++) begin
+      send(make_tlp(1'b1, 0, 1, 1'b0, 0, 1'b0));
+      drain();
+      expect_reg(ADDR_DROP_POWER, 32'hffff, 32'hffff, "DROP_POWER past its top");
+    end
+    check_status("drop counter saturated");
 
     // power up and continue the count with the same key
     power_changing = 1'b1;
