@@ -1098,9 +1098,12 @@ simulator.
    * - ``headers3``
      - the workload with 3-DW headers
    * - ``bypass_mix``
-     - bypass and IDE TLPs mixed, order kept
+     - bypass and IDE TLPs mixed, order kept; two sub-streams of one stream in turn with
+       ingress gaps
    * - ``backpressure``
-     - worst-case ``ll_ready`` patterns, queues filling and draining
+     - worst-case ``ll_ready`` patterns, queues filling and draining, the backlog band with
+       egress stopped, a 64-beat bypass TLP with egress stopped, windows of several TLPs under
+       egress stalls
    * - ``keys``
      - key loads and key-set switches under traffic, loads into the idle set, reload of a slot,
        continuing loads, every refusal cause, FIXED written after a load
@@ -1109,7 +1112,8 @@ simulator.
    * - ``isolation``
      - ``pwr_iso_en`` raised in each cycle of a TLP and of its MAC
    * - ``power_cycle``
-     - power down and up with key reload, new-key load needed after a cut window
+     - power down and up with key reload, new-key load needed after a cut window, DROP_POWER
+       driven past saturation
    * - ``resets``
      - each reset alone in mid-traffic and both together at the minimum length, from a random
        start state, in each cycle of a register transfer, and an access in the first cycle after
