@@ -21,8 +21,8 @@ The specification, interface, integration notes and the design review table are 
 
 ## Targets and results
 
-The design is **not signed off**. The top's cell count stays over its limit, and the RTL
-frozen at 7a6e4d1 has not had a whole sign-off run yet. The
+The design is **not signed off**. The top's cell count stays over its limit, the engine's
+mutant bar is open, and the RTL frozen at 7a6e4d1 has not had a whole sign-off run yet. The
 whole sign-off runs of both levels (on bd3054c for the engine and bdc51e5 for the top, and
 again on 928c1b7) and the project's own checks on their data are recorded in
 [runs/signoff_whole.rst](runs/signoff_whole.rst); the bench figures come from 7a6e4d1.
@@ -42,7 +42,7 @@ Records are in [runs/](runs/).
 | domain-off final-netlist simulation (own check) | passes | bypass TLPs pass with the engine off; 20 DW match after reload | same |
 | egress busy, back-to-back 256-byte writes | >= 99% | 100.00% in workload, one_stream (N = 1, 2) and headers3 | bench on 7a6e4d1 |
 | MAC latency after a window's last payload beat | <= 12 cycles | 12 in latency, workload and one_stream; 9 in headers3 | bench on 7a6e4d1 |
-| bench runs, coverage, mutants | pass, >= 90%, 26 of 30 and 14 of 20 | 12 of 12 runs; coverage and mutants pass at both levels (top 28 of 30 and 18 of 20) | CI |
+| bench runs, coverage, mutants | pass, >= 90%, 26 of 30 and 14 of 20 | 12 of 12 runs; coverage passes at both levels; mutants pass at the top (28 of 30, 18 of 20), engine 25 of 30 (open) | sign-off on 7a6e4d1 with the current bench |
 | logic cells, engine / top | 187,500 / 25,500 | 144,403 / 33,756 (top open) | whole runs |
 | routed slack and router violations in the flow | >= 0, 0 | top +1.035 ns, 0; engine on 7a6e4d1 open (its channel mouths overflow the global route) | flow |
 
@@ -61,12 +61,14 @@ Closed:
 - the RTL of both levels at full size; the self-checking top-level bench, whose twelve runs
   all pass, with egress busy 100% in every throughput run and the MAC within 12 cycles of a
   window's last payload beat in every window;
-- coverage and mutants of both levels, in CI;
+- coverage and mutants of both levels in CI, and the top's mutant bars;
 - the flow of both levels from synthesis through scan, floorplan, grid, placement, clock tree,
   routing and GDS; UPF of both supplies; the hand-off views (`make handoff`);
 - whole sign-off runs of both levels in every mode, and the project's own checks on their data.
 
 Open (each stands in [signoff/pending](signoff/pending) with its figure):
+- the engine's mutant bar over all modules (25 of 30 caught, 26 needed); one survivor sits in
+  the engine's `eng_idle` output, which the top does not read;
 - the top's cell count (33,756 logic cells against 25,500): the framer's slot table of 24
   slots of 64-bit counters and 32-bit fixed fields, with its read ports, is about 13,800 cells;
 - the RTL frozen at 7a6e4d1 has not had a whole sign-off run yet. The last runs (928c1b7) left
