@@ -182,7 +182,7 @@ both levels ran whole again, then the own checks.
   run. This stays open with its figure.
 
 None of these fixes has been measured by a whole run yet. After them the
-last latency fixes were merged (7a6e4d1, RTL freeze), and in the flow the
+last latency fixes were merged (6e4b5fd, RTL freeze), and in the flow the
 engine's channel mouths then overflowed the global route (about 1,800 nets
 across 1,500 tracks). Metal3 now keeps as little back as Metal5 and the
 detailed router settles the overflow.

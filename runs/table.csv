@@ -46,4 +46,4 @@ own-bdc51e5,both,flat timing,-0.079,-0.312,-0.078,,,,"own check on sign-off data
 signoff-928c1b7,ide_engine,sign-off timing,-0.041,-0.052,0.085,,4,,"whole run; y_value to gh_tag; NW.b1 at four bank corners"
 signoff-928c1b7,ide_tx,sign-off timing,,,,,,,"whole run; port_buffers on tl_data[44]; drc, lvs and levels fail with the engine's run"
 own-928c1b7,both,flat timing,-0.274,-3.640,0.072,,,,"GHASH digit step; hold passes in every mode"
-flow-7a6e4d1,ide_engine,global route,,,,"1,814 nets across 1,464 tracks at a channel mouth",,,"GRT-0116 after the last latency merge, 12 threads"
+flow-6e4b5fd,ide_engine,global route,,,,"1,814 nets across 1,464 tracks at a channel mouth",,,"GRT-0116 after the last latency merge, 12 threads"

@@ -22,10 +22,10 @@ The specification, interface, integration notes and the design review table are 
 ## Targets and results
 
 The design is **not signed off**. The top's cell count stays over its limit, the engine's
-mutant bar is open, and the RTL frozen at 7a6e4d1 has not had a whole sign-off run yet. The
+mutant bar is open, and the RTL frozen at 6e4b5fd has not had a whole sign-off run yet. The
 whole sign-off runs of both levels (on bd3054c for the engine and bdc51e5 for the top, and
 again on 928c1b7) and the project's own checks on their data are recorded in
-[runs/signoff_whole.rst](runs/signoff_whole.rst); the bench figures come from 7a6e4d1.
+[runs/signoff_whole.rst](runs/signoff_whole.rst); the bench figures come from 6e4b5fd.
 Records are in [runs/](runs/).
 
 | target | limit | measured | run |
@@ -40,15 +40,15 @@ Records are in [runs/](runs/).
 | DRC, LVS | clean | engine clean on bd3054c (extra rules clean on 475c774); top clean on bdc51e5 (extra rules clean on f5c43ba apart from markers inside the kit's SRAM cells); engine NW.b1 at 4 bank corners on 928c1b7 (open) | same |
 | scan shift through every chain, power-good low (own check) | passes | 7 chains, 256 bits through each | same |
 | domain-off final-netlist simulation (own check) | passes | bypass TLPs pass with the engine off; 20 DW match after reload | same |
-| egress busy, back-to-back 256-byte writes | >= 99% | 100.00% in workload, one_stream (N = 1, 2) and headers3 | bench on 7a6e4d1 |
-| MAC latency after a window's last payload beat | <= 12 cycles | 12 in latency, workload and one_stream; 9 in headers3 | bench on 7a6e4d1 |
-| bench runs, coverage, mutants | pass, >= 90%, 26 of 30 and 14 of 20 | 12 of 12 runs; coverage passes at both levels; mutants pass at the top (28 of 30, 18 of 20), engine 25 of 30 (open) | sign-off on 7a6e4d1 with the current bench |
+| egress busy, back-to-back 256-byte writes | >= 99% | 100.00% in workload, one_stream (N = 1, 2) and headers3 | bench on 6e4b5fd |
+| MAC latency after a window's last payload beat | <= 12 cycles | 12 in latency, workload and one_stream; 9 in headers3 | bench on 6e4b5fd |
+| bench runs, coverage, mutants | pass, >= 90%, 26 of 30 and 14 of 20 | 12 of 12 runs; coverage passes at both levels; mutants pass at the top (28 of 30, 18 of 20), engine 25 of 30 (open) | sign-off on 6e4b5fd with the current bench |
 | logic cells, engine / top | 187,500 / 25,500 | 144,403 / 33,756 (top open) | whole runs |
-| routed slack and router violations in the flow | >= 0, 0 | top +1.035 ns, 0; engine on 7a6e4d1 open (its channel mouths overflow the global route) | flow |
+| routed slack and router violations in the flow | >= 0, 0 | top +1.035 ns, 0; engine on 6e4b5fd open (its channel mouths overflow the global route) | flow |
 
 ## Status
 
-RTL freeze is declared at commit 7a6e4d1. The outline that the layout keeps from here on is
+RTL freeze is declared at commit 6e4b5fd. The outline that the layout keeps from here on is
 the engine's core of 3192.48 um by 1477.98 um (6651 sites by 391 rows, die 3202.08 um by
 1493.10 um) and the top's die of 3282.72 um by 2051.28 um (1.60 to 1), sized at 62% starting
 utilization ([doc/floorplan.rst](doc/floorplan.rst)). Later RTL changes need a reason from a
@@ -71,11 +71,11 @@ Open (each stands in [signoff/pending](signoff/pending) with its figure):
   the engine's `eng_idle` output, which the top does not read;
 - the top's cell count (33,756 logic cells against 25,500): the framer's slot table of 24
   slots of 64-bit counters and 32-bit fixed fields, with its read ports, is about 13,800 cells;
-- the RTL frozen at 7a6e4d1 has not had a whole sign-off run yet. The last runs (928c1b7) left
+- the RTL frozen at 6e4b5fd has not had a whole sign-off run yet. The last runs (928c1b7) left
   the engine's setup at -0.041 ns in the GHASH tag path, NW.b1 at four bank corners and a gate
   on one top port's own net; each has a fix in the RTL or flow since, not yet measured. With
   the engine failing, the top's levels, DRC and LVS fail too;
-- in the flow on 7a6e4d1 the engine's channel mouths overflow the global route (about 1,800
+- in the flow on 6e4b5fd the engine's channel mouths overflow the global route (about 1,800
   nets across 1,500 tracks) and its routed setup slack was -0.249 ns at 12 threads;
 - flat timing reads GHASH's digit step about 0.2 ns worse than the engine's own sign-off
   (-0.274 ns on 928c1b7);
