@@ -12,8 +12,8 @@ crypto engine `ide_engine`, a hardened partition on the switched supply VDD_SW w
 
 ![ide_tx after routing](runs/layout.png)
 
-The routed top with the engine inside it (supply straps hidden), made from its GDS by
-`make runs/layout.png`.
+The routed top with the engine inside it (supply straps hidden), made from the GDS of the
+whole sign-off run on 928c1b7 by `make runs/layout.png`.
 
 The specification, interface, integration notes and the design review table are in
 [doc/](doc/index.rst); the floorplan and its sizes are derived in
