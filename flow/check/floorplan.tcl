@@ -67,8 +67,8 @@ foreach inst [$block getInsts] {
     lappend keepouts [$inst getBBox]
   }
 }
-if {$level eq "ide_engine" && [llength [$block getBlockages]] != 21} {
-  fail "the engine has [llength [$block getBlockages]] blockages, not 6 between banks and 15 at their pins"
+if {$level eq "ide_engine" && [llength [$block getBlockages]] != 81} {
+  fail "the engine has [llength [$block getBlockages]] blockages, not 6 between banks, 15 at their pins and 60 at their corners"
 }
 if {$level eq "ide_tx" && [llength [$block getBlockages]] != 4} {
   fail "the top has [llength [$block getBlockages]] blockages round the engine, not 4"
