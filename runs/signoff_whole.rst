@@ -185,4 +185,7 @@ None of these fixes has been measured by a whole run yet. After them the
 last latency fixes were merged (6e4b5fd, RTL freeze), and in the flow the
 engine's channel mouths then overflowed the global route (about 1,800 nets
 across 1,500 tracks). Metal3 now keeps as little back as Metal5 and the
-detailed router settles the overflow.
+detailed router settles the overflow. It did, from 43,548 violations to 0 in
+about 14 iterations, but the engine then routed at -0.487 ns (TNS -10.9 ns) on
+the GHASH FIFO's read pointer to the digit operand, ks_sub to far banks'
+addresses and the digit step, which stays open.

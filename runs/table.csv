@@ -47,3 +47,4 @@ signoff-928c1b7,ide_engine,sign-off timing,-0.041,-0.052,0.085,,4,,"whole run; y
 signoff-928c1b7,ide_tx,sign-off timing,,,,,,,"whole run; port_buffers on tl_data[44]; drc, lvs and levels fail with the engine's run"
 own-928c1b7,both,flat timing,-0.274,-3.640,0.072,,,,"GHASH digit step; hold passes in every mode"
 flow-6e4b5fd,ide_engine,global route,,,,"1,814 nets across 1,464 tracks at a channel mouth",,,"GRT-0116 after the last latency merge, 12 threads"
+flow-6e4b5fd,ide_engine,detailed route,-0.487,-10.872,0.101,,0,,"global route with congestion left to the detailed router; 0 violations after about 14 iterations; 6 threads, clean checkout"

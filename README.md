@@ -44,7 +44,7 @@ Records are in [runs/](runs/).
 | MAC latency after a window's last payload beat | <= 12 cycles | 12 in latency, workload and one_stream; 9 in headers3 | bench on 6e4b5fd |
 | bench runs, coverage, mutants | pass, >= 90%, 26 of 30 and 14 of 20 | 12 of 12 runs; coverage passes at both levels; mutants pass at the top (28 of 30, 18 of 20), engine 25 of 30 (open) | sign-off on 6e4b5fd with the current bench |
 | logic cells, engine / top | 187,500 / 25,500 | 144,403 / 33,756 (top open) | whole runs |
-| routed slack and router violations in the flow | >= 0, 0 | top +1.035 ns, 0; engine on 6e4b5fd open (its channel mouths overflow the global route) | flow |
+| routed slack and router violations in the flow | >= 0, 0 | top +1.035 ns, 0; engine -0.487 ns (open), 0 violations | flow on 6e4b5fd |
 
 ## Status
 
@@ -76,7 +76,9 @@ Open (each stands in [signoff/pending](signoff/pending) with its figure):
   on one top port's own net; each has a fix in the RTL or flow since, not yet measured. With
   the engine failing, the top's levels, DRC and LVS fail too;
 - in the flow on 6e4b5fd the engine's channel mouths overflow the global route (about 1,800
-  nets across 1,500 tracks) and its routed setup slack was -0.249 ns at 12 threads;
+  nets across 1,500 tracks); the detailed router clears them (0 violations), but the engine's
+  routed setup slack is -0.487 ns (GHASH FIFO to the digit operand, ks_sub to far banks'
+  addresses, the digit step);
 - flat timing reads GHASH's digit step about 0.2 ns worse than the engine's own sign-off
   (-0.274 ns on 928c1b7);
 - the unit benches of the framer and the top's infrastructure (tb/unit/framer_tb.sv,
