@@ -17,17 +17,7 @@ scan_stitch reg_clk {0}
 scan_stitch tx_clk {1 2}
 
 # port buffers, once the scan ports have their chains
-# Later repair moved a gate onto one port's own net, past its buffer, so the
-# nets between the ports and their buffers are kept as they stand. The clock
-# ports are left to the tree.
 buffer_ports
-foreach port [[ord::get_db_block] getBTerms] {
-  if {[$port getSigType] ne "SIGNAL" || [$port getName] in {tx_clk reg_clk}} continue
-  set net [$port getNet]
-  if {$net ne "NULL"} {
-    $net setDoNotTouch 1
-  }
-}
 
 # clamps
 # Repair folds some clamps into the gates behind them and clones the clamp
