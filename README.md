@@ -44,7 +44,7 @@ Records are in [runs/](runs/).
 | MAC latency after a window's last payload beat | <= 12 cycles | 12 in latency, workload and one_stream; 9 in headers3 | bench on 6e4b5fd |
 | bench runs, coverage, mutants | pass, >= 90%, 26 of 30 and 14 of 20 | 12 of 12 runs; coverage passes at both levels; mutants pass at the top (28 of 30, 18 of 20), engine 25 of 30 (open) | sign-off on 6e4b5fd with the current bench |
 | logic cells, engine / top | 187,500 / 25,500 | 144,403 / 33,756 (top open) | whole runs |
-| routed slack and router violations in the flow | >= 0, 0 | top +1.035 ns, 0; engine -0.487 ns (open), 0 violations | flow on 6e4b5fd |
+| routed slack and router violations in the flow | >= 0, 0 | engine -0.487 ns (open), 0 violations, on 6e4b5fd; top +1.035 ns, 0 violations, before the last RTL merge | flow |
 
 ## Status
 
@@ -72,9 +72,9 @@ Open (each stands in [signoff/pending](signoff/pending) with its figure):
 - the top's cell count (33,756 logic cells against 25,500): the framer's slot table of 24
   slots of 64-bit counters and 32-bit fixed fields, with its read ports, is about 13,800 cells;
 - the RTL frozen at 6e4b5fd has not had a whole sign-off run yet. The last runs (928c1b7) left
-  the engine's setup at -0.041 ns in the GHASH tag path, NW.b1 at four bank corners and a gate
-  on one top port's own net; each has a fix in the RTL or flow since, not yet measured. With
-  the engine failing, the top's levels, DRC and LVS fail too;
+  the engine's setup at -0.041 ns in the GHASH tag path and NW.b1 at four bank corners, each
+  with a fix in the RTL or flow since, not yet measured, and a gate that repair put on one top
+  port's own net (no fix yet). With the engine failing, the top's levels, DRC and LVS fail too;
 - in the flow on 6e4b5fd the engine's channel mouths overflow the global route (about 1,800
   nets across 1,500 tracks); the detailed router clears them (0 violations), but the engine's
   routed setup slack is -0.487 ns (GHASH FIFO to the digit operand, ks_sub to far banks'
