@@ -176,12 +176,14 @@ both levels ran whole again, then the own checks.
   the banks moved the placement enough to put a path to a far bank's address
   at -0.48 ns placed, so the rows keep 2 um and a 4 um square round each
   corner is kept free.
-* Repair had put a gate on a port's own net beside its buffer. The nets
-  between the ports and their buffers are now kept from repair.
+* Repair had put a gate on a port's own net beside its buffer. Keeping the
+  nets between the ports and their buffers from repair then stopped the
+  antenna diodes at the engine's edge from joining test_mode (ODB-0373), so
+  that change was taken back and the finding stays open.
 * Flat timing reads the digit step about 0.2 ns worse than the engine's own
   run. This stays open with its figure.
 
-None of these fixes has been measured by a whole run yet. After them the
+None of the other fixes has been measured by a whole run yet. After them the
 last latency fixes were merged (6e4b5fd, RTL freeze), and in the flow the
 engine's channel mouths then overflowed the global route (about 1,800 nets
 across 1,500 tracks). Metal3 now keeps as little back as Metal5 and the
