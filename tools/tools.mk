@@ -7,6 +7,10 @@ EQUIVALENCE := $(PIN) eqcheck
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 STREAM := klayout -zz
 
+# the router's own steps, which the layout scripts call by hook
+FLOW_HOOKS := tools/hooks/routed_repair.tcl
+export ROUTED_REPAIR := tools/hooks/routed_repair.tcl
+
 # synthesis
 build/synth/%/synth.v: build/stamps/%.synth
 	mkdir -p $(@D)
