@@ -46,7 +46,7 @@ STAGE_SCRIPT_5_final := final
 STAGE_INPUT_1_floorplan = build/synth/$(1)/synth.v flow/$(1)/grid.tcl $(if $(filter ide_tx,$(1)),build/layout/ide_engine/abstract/ide_engine.lef)
 STAGE_INPUT_2_place = build/layout/$(1)/1_floorplan.odb
 STAGE_INPUT_3_cts = build/layout/$(1)/2_place.odb
-STAGE_INPUT_4_route = build/layout/$(1)/3_cts.odb
+STAGE_INPUT_4_route = build/layout/$(1)/3_cts.odb $(FLOW_HOOKS)
 STAGE_INPUT_5_final = build/layout/$(1)/4_route.odb
 
 build/stamps/%.stage: FORCE flow/$$(*D)/$$(STAGE_SCRIPT_$$(*F)).tcl $$(call STAGE_INPUT_$$(*F),$$(*D)) $$(CONSTRAINTS_$$(*D)) $(FLOW_LIB)

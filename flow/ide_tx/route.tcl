@@ -83,7 +83,8 @@ detailed_route -output_drc build/layout/ide_tx/reports/4_route.drc.rpt -bottom_r
 # Long operand nets load their drivers more than the global route's
 # estimate, so slew, setup and hold are repaired once more on the routed
 # wires. The setup margin stands for sign-off's maximum RC at the slow corner.
-repair_routed_timing -setup_margin 0.4 -hold_margin 0.2 -extract_args "-ext_model_file $extraction_rules -exact" -design_args "-cap_margin 10 -slew_margin 10"
+source $::env(ROUTED_REPAIR)
+repair_on_routed_wires 0.4 0.2
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement
 
