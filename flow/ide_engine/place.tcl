@@ -22,7 +22,12 @@ global_placement -incremental -timing_driven -density 0.70 -pad_left 1 -pad_righ
 # repair and legalize
 estimate_parasitics -placement
 repair_design -cap_margin 10 -slew_margin 10
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin 0.3
+detailed_placement
+# Legalization moves cells off the positions that repair judged, so the
+# worst paths are repaired again on the legal placement.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.3
 detailed_placement
 optimize_mirroring
 check_placement
