@@ -17,7 +17,23 @@ scan_stitch reg_clk {0}
 scan_stitch tx_clk {1 2}
 
 # port buffers, once the scan ports have their chains
+# Later repair swapped some port buffers for inverters and moved a gate onto
+# one port's own net, so the buffers are kept as placed. The clock ports are
+# left to the tree.
 buffer_ports
+set port_buffers {}
+foreach port [[ord::get_db_block] getBTerms] {
+  if {[$port getSigType] ne "SIGNAL" || [$port getName] in {tx_clk reg_clk}} continue
+  set net [$port getNet]
+  if {$net eq "NULL"} continue
+  foreach pin [$net getITerms] {
+    set cell [$pin getInst]
+    if {[string match sg13g2_buf_* [[$cell getMaster] getName]]} {
+      lappend port_buffers [$cell getName]
+    }
+  }
+}
+set_dont_touch [get_cells $port_buffers]
 
 # clamps
 # Repair folds some clamps into the gates behind them and clones the clamp
