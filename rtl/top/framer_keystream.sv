@@ -78,9 +78,10 @@ module framer_keystream #(
     end
   end
 
-  // add_valid is late, so both sums are formed and it only selects
+  // add_valid is late, so both sums are formed and it only selects. the
+  // sum is kept, or synthesis folds the select into the adder's input
   logic [13:0] owed_next;
-  logic [13:0] owed_added;
+  (* keep *) logic [13:0] owed_added;
   logic [13:0] owed_kept;
 
   assign owed_added = owed + add_need - 14'(taken_now);

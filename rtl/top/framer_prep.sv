@@ -15,8 +15,7 @@ module framer_prep (
   input  logic        count_busy,
   output logic [4:0]  prep_slot,
   output logic        prep_candidate,
-  input  logic [95:0] start_iv,
-  input  logic [95:0] prep_iv,
+  input  logic [95:0] slot_iv,
   input  logic [11:0] ks_open_ready,
   output logic [11:0] open_ready,
   output logic        ks_prep,
@@ -120,11 +119,13 @@ module framer_prep (
       if (start_request) begin
         ks_sub <= start_sub;
         ks_slot <= start_slot;
-        ks_iv <= start_iv;
       end else if (prep_fire) begin
         ks_sub <= prep_sub;
         ks_slot <= prep_slot;
-        ks_iv <= prep_iv;
+      end
+      // the slot table's one read port serves the start or the prep
+      if (start_request || prep_candidate) begin
+        ks_iv <= slot_iv;
       end
     end
   end

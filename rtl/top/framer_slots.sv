@@ -21,8 +21,7 @@ module framer_slots (
   input  logic         rollback_valid,
   input  logic [4:0]   prep_slot,
   input  logic         prep_valid,
-  output logic [95:0]  start_iv,
-  output logic [95:0]  prep_iv,
+  output logic [95:0]  slot_iv,
   output logic [23:0]  key_valid,
   output logic [23:0]  count_valid,
   output logic [23:0]  exhausted,
@@ -204,7 +203,7 @@ module framer_slots (
       count_pending <= start_valid;
       if (start_valid) begin
         count_slot <= start_slot;
-        count_now <= start_iv[63:0];
+        count_now <= slot_iv[63:0];
       end
     end
   end
@@ -244,6 +243,22 @@ module framer_slots (
     end
   end
 
+  // one write value serves every counter, and only the enables are per
+  // slot. a load and a count update can meet in one cycle on different
+  // slots, so the load's counter value of 1 is a set of its own
+  logic [63:0] count_write;
+  logic [23:0] load_select;
+  logic [23:0] count_select;
+
+  assign count_write = rollback_valid ? count_now : next_count;
+
+  always_comb begin
+    for (int s = 0; s < 24; s++) begin
+      load_select[s] = accept && command_slot == 5'(s);
+      count_select[s] = count_slot == 5'(s) && (rollback_valid || (count_pending && !load_select[s]));
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s < 24; s++) begin
@@ -252,34 +267,41 @@ module framer_slots (
       end
     end else begin
       for (int s = 0; s < 24; s++) begin
-        if (accept && command_slot == 5'(s)) begin
+        if (load_select[s]) begin
           fixed[s] <= cfg_fixed[32*(s/6) +: 32];
         end
 
-        if (accept && !command_continue && command_slot == 5'(s)) begin
+        if (load_select[s] && !command_continue) begin
           counter[s] <= 64'd1;
-        end else if (rollback_valid && count_slot == 5'(s)) begin
-          counter[s] <= count_now;
-        end else if (count_pending && count_slot == 5'(s) && !(accept && command_slot == 5'(s))) begin
-          counter[s] <= next_count;
+        end else if (count_select[s]) begin
+          counter[s] <= count_write;
         end
       end
     end
   end
 
-  // the start port is indexed from the ingress port; the prep port also
-  // serves the counter readback between preps
-  logic [4:0] port_slot;
+  // one read port, shared in time: a window start first, else a prep, else
+  // the counter readback. a prep never fires in the cycle of a start, and
+  // the readback waits out both
+  logic [4:0]  read_slot;
+  logic [95:0] read_iv;
 
-  assign start_iv = start_slot > 5'd23 ? 96'd0 : {fixed[start_slot], counter[start_slot]};
-  assign port_slot = prep_valid ? prep_slot : cnt_sel;
-  assign prep_iv = port_slot > 5'd23 ? 96'd0 : {fixed[port_slot], counter[port_slot]};
+  assign read_slot = start_valid ? start_slot : (prep_valid ? prep_slot : cnt_sel);
+
+  always_comb begin
+    read_iv = '0;
+    for (int s = 0; s < 24; s++) begin
+      read_iv = read_iv | ({fixed[s], counter[s]} & {96{read_slot == 5'(s)}});
+    end
+  end
+
+  assign slot_iv = read_iv;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cnt_value <= '0;
-    end else if (!prep_valid) begin
-      cnt_value <= prep_iv[63:0];
+    end else if (!prep_valid && !start_valid) begin
+      cnt_value <= read_iv[63:0];
     end
   end
 

@@ -98,8 +98,7 @@ module ide_framer #(
   logic        rollback_valid;
   logic [4:0]  prep_slot;
   logic        prep_candidate;
-  logic [95:0] start_iv;
-  logic [95:0] prep_iv;
+  logic [95:0] slot_iv;
   logic        count_busy;
   logic        command_pending;
   logic [4:0]  command_target;
@@ -127,8 +126,7 @@ module ide_framer #(
     .rollback_valid(rollback_valid),
     .prep_slot(prep_slot),
     .prep_valid(prep_candidate),
-    .start_iv(start_iv),
-    .prep_iv(prep_iv),
+    .slot_iv(slot_iv),
     .key_valid(key_valid),
     .count_valid(count_valid),
     .exhausted(exhausted),
@@ -164,8 +162,7 @@ module ide_framer #(
     .count_busy(count_busy),
     .prep_slot(prep_slot),
     .prep_candidate(prep_candidate),
-    .start_iv(start_iv),
-    .prep_iv(prep_iv),
+    .slot_iv(slot_iv),
     .ks_open_ready(ks_open_ready),
     .open_ready(open_ready),
     .ks_prep(ks_prep),
