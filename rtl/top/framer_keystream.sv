@@ -29,7 +29,8 @@ module framer_keystream #(
 
   localparam int PW = $clog2(DEPTH);
 
-  logic [31:0]   store [DEPTH];
+  logic [31:0]   store_even [DEPTH/2];
+  logic [31:0]   store_odd [DEPTH/2];
   logic [PW-1:0] read_pointer;
   logic [PW-1:0] write_pointer;
   logic [PW:0]   stored;
@@ -148,14 +149,26 @@ module framer_keystream #(
     end
   end
 
+  // even and odd words sit in two banks, so that each bank has one read
+  // and one write value, and the lanes are swapped once at either side
+  logic [31:0] even_read;
+  logic [31:0] odd_read;
+  logic [31:0] stored_first;
+  logic [31:0] stored_second;
+
+  assign even_read = store_even[read_pointer[PW-1:1] + (PW-1)'(read_pointer[0])];
+  assign odd_read = store_odd[read_pointer[PW-1:1]];
+  assign stored_first = read_pointer[0] ? odd_read : even_read;
+  assign stored_second = read_pointer[0] ? even_read : odd_read;
+
   always_comb begin
     if (stored >= (PW+1)'(1)) begin
-      stream_first = store[read_pointer];
+      stream_first = stored_first;
     end else begin
       stream_first = arriving[0];
     end
     if (stored >= (PW+1)'(2)) begin
-      stream_second = store[read_pointer + PW'(1)];
+      stream_second = stored_second;
     end else if (stored == (PW+1)'(1)) begin
       stream_second = arriving[0];
     end else begin
@@ -179,12 +192,22 @@ module framer_keystream #(
     end
   end
 
+  logic [31:0]   even_write;
+  logic [31:0]   odd_write;
+  logic [PW-1:0] next_pointer;
+
+  assign even_write = write_pointer[0] ? arriving[1] : arriving[0];
+  assign odd_write = write_pointer[0] ? arriving[0] : arriving[1];
+  assign next_pointer = write_pointer + PW'(1);
+
   always_ff @(posedge clk) begin
-    if (!flush && taken_2 != 2'd0) begin
-      store[write_pointer] <= arriving[0];
-    end
-    if (!flush && taken_2 == 2'd2) begin
-      store[write_pointer + PW'(1)] <= arriving[1];
+    for (int i = 0; i < DEPTH/2; i++) begin
+      if (!flush && ((taken_2 != 2'd0 && write_pointer == PW'(2*i)) || (taken_2 == 2'd2 && next_pointer == PW'(2*i)))) begin
+        store_even[i] <= even_write;
+      end
+      if (!flush && ((taken_2 != 2'd0 && write_pointer == PW'(2*i+1)) || (taken_2 == 2'd2 && next_pointer == PW'(2*i+1)))) begin
+        store_odd[i] <= odd_write;
+      end
     end
   end
 
