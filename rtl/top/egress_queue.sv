@@ -303,7 +303,14 @@ module egress_queue #(
   assign head_load_new = run_alloc && (!head_valid || (head_drop && pending_count == 0));
   assign pending_push = run_alloc && !head_load_new;
 
+  // head_extend comes late from the input stage, so both counts are formed
+  // and kept, and it only selects
   logic [9:0] unread_next;
+  (* keep *) logic [9:0] unread_grown;
+  (* keep *) logic [9:0] unread_kept;
+
+  assign unread_grown = head_unread + 10'd1 - 10'(read_go);
+  assign unread_kept = head_unread - 10'(read_go);
 
   always_comb begin
     if (head_load_new) begin
@@ -312,8 +319,10 @@ module egress_queue #(
       unread_next = head_next.length;
     end else if (head_drop) begin
       unread_next = '0;
+    end else if (head_extend) begin
+      unread_next = unread_grown;
     end else begin
-      unread_next = head_unread + head_extend - read_go;
+      unread_next = unread_kept;
     end
   end
 

@@ -1,5 +1,6 @@
 module framer_crc (
-  input  logic [31:0] crc_in,
+  input  logic [31:0] crc_state,
+  input  logic        crc_init,
   input  logic [63:0] data,
   input  logic [1:0]  lane_en,
   output logic [31:0] crc_mid,
@@ -46,18 +47,26 @@ module framer_crc (
   localparam mask_t MASK_HIGH = masks(2);
   localparam mask_t MASK_BOTH = masks(3);
 
-  logic [95:0] inputs;
+  // the start value is chosen late, by the packet's first beat, so the
+  // register's part of each parity is formed first and the choice is made
+  // between it and the start value's constant part
+  localparam logic [31:0] START = 32'hFFFF_FFFF;
+
+  logic [31:0] crc_in;
   logic [31:0] crc_low;
   logic [31:0] crc_high;
   logic [31:0] crc_both;
 
-  assign inputs = {data, crc_in};
+  assign crc_in = crc_init ? START : crc_state;
 
   always_comb begin
     for (int j = 0; j < 32; j++) begin
-      crc_low[j] = ^(inputs & MASK_LOW[j]);
-      crc_high[j] = ^(inputs & MASK_HIGH[j]);
-      crc_both[j] = ^(inputs & MASK_BOTH[j]);
+      crc_low[j] = (^(data & MASK_LOW[j][95:32]))
+                 ^ (crc_init ? ^(START & MASK_LOW[j][31:0]) : ^(crc_state & MASK_LOW[j][31:0]));
+      crc_high[j] = (^(data & MASK_HIGH[j][95:32]))
+                  ^ (crc_init ? ^(START & MASK_HIGH[j][31:0]) : ^(crc_state & MASK_HIGH[j][31:0]));
+      crc_both[j] = (^(data & MASK_BOTH[j][95:32]))
+                  ^ (crc_init ? ^(START & MASK_BOTH[j][31:0]) : ^(crc_state & MASK_BOTH[j][31:0]));
     end
   end
 

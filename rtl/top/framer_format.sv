@@ -233,10 +233,14 @@ module framer_format (
   logic [31:0] crc_final;
   logic [31:0] pcrc;
 
-  assign crc_base = from_head && head_sop && head_ide && !head_cont ? 32'hFFFF_FFFF : crc;
+  logic        crc_init;
+
+  assign crc_init = from_head && head_sop && head_ide && !head_cont;
+  assign crc_base = crc_init ? 32'hFFFF_FFFF : crc;
 
   framer_crc u_crc (
-    .crc_in(crc_base),
+    .crc_state(crc),
+    .crc_init(crc_init),
     .data({lane_value[1], carry}),
     .lane_en(lane_payload),
     .crc_mid(crc_mid),

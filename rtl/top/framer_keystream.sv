@@ -176,6 +176,25 @@ module framer_keystream #(
     end
   end
 
+  // consume comes late from the format unit, so the count is formed for
+  // each of its values and kept, and consume only selects
+  (* keep *) logic [PW:0] stored_none;
+  (* keep *) logic [PW:0] stored_one;
+  (* keep *) logic [PW:0] stored_two;
+  logic [PW:0] stored_next;
+
+  assign stored_none = stored + (PW+1)'(taken_2);
+  assign stored_one = stored + (PW+1)'(taken_2) - (PW+1)'(1);
+  assign stored_two = stored + (PW+1)'(taken_2) - (PW+1)'(2);
+
+  always_comb begin
+    case (consume)
+      2'd1: stored_next = stored_one;
+      2'd2: stored_next = stored_two;
+      default: stored_next = stored_none;
+    endcase
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pointer <= '0;
@@ -188,7 +207,7 @@ module framer_keystream #(
     end else begin
       write_pointer <= write_pointer + PW'(taken_2);
       read_pointer <= read_pointer + PW'(consume);
-      stored <= stored + (PW+1)'(taken_2) - (PW+1)'(consume);
+      stored <= stored_next;
     end
   end
 
