@@ -3,6 +3,7 @@ module framer_egress #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        iso_req,
   input  logic        eng_on,
   input  logic        queue_push,
@@ -76,15 +77,37 @@ module framer_egress #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      store[write_pointer] <= {queue_hold, queue_slot, queue_tag, queue_abort, queue_mac, queue_hdr, queue_ide,
-                               queue_eop, queue_sop, queue_dw_en, queue_data};
+  // each entry takes its clock through a gate of its own, so that no bit
+  // holds through a mux. the hold flag and the prefix's M and P bits are
+  // also written by the decision, so they stay in enabled registers
+  logic [EW-1:0] entry;
+  logic [2:0]    decided [DEPTH];
+
+  assign entry = {queue_hold, queue_slot, queue_tag, queue_abort, queue_mac, queue_hdr, queue_ide,
+                  queue_eop, queue_sop, queue_dw_en, queue_data};
+
+  for (genvar e = 0; e < DEPTH; e++) begin : beat
+    logic beat_clk;
+
+    clock_gate gate (
+      .clk         (clk),
+      .enable      (queue_push && write_pointer == PW'(e)),
+      .test_enable (test_mode),
+      .gated_clk   (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
+      store[e] <= entry;
     end
-    if (resolve_valid) begin
-      store[hold_pointer][79] <= 1'b0;
-      store[hold_pointer][23] <= resolve_m;
-      store[hold_pointer][20] <= resolve_m;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < DEPTH; e++) begin
+      if (resolve_valid && hold_pointer == PW'(e)) begin
+        decided[e] <= {1'b0, resolve_m, resolve_m};
+      end else if (queue_push && write_pointer == PW'(e)) begin
+        decided[e] <= {entry[79], entry[23], entry[20]};
+      end
     end
   end
 
@@ -93,6 +116,7 @@ module framer_egress #(
   // the decision is forwarded to a held prefix at the head
   always_comb begin
     head = store[read_pointer];
+    {head[79], head[23], head[20]} = decided[read_pointer];
     if (resolve_valid && read_pointer == hold_pointer) begin
       head[79] = 1'b0;
       head[23] = resolve_m;

@@ -4,6 +4,7 @@ module framer_ingress #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_mode,
   input  logic                 push,
   input  logic [WIDTH-1:0]     push_entry,
   input  logic                 pop,
@@ -35,9 +36,19 @@ module framer_ingress #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      store[write_pointer] <= push_entry;
+  // one clock gate for each entry, so that no bit holds through a mux
+  for (genvar e = 0; e < DEPTH; e++) begin : entry
+    logic entry_clk;
+
+    clock_gate gate (
+      .clk         (clk),
+      .enable      (push && write_pointer == PW'(e)),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      store[e] <= push_entry;
     end
   end
 

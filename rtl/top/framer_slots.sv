@@ -1,6 +1,7 @@
 module framer_slots (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic [127:0] cfg_fixed,
   input  logic         kc_valid,
   input  logic [4:0]   kc_slot,
@@ -259,23 +260,46 @@ module framer_slots (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int s = 0; s < 24; s++) begin
-        counter[s] <= '0;
-        fixed[s] <= '0;
-      end
-    end else begin
-      for (int s = 0; s < 24; s++) begin
-        if (load_select[s]) begin
-          fixed[s] <= cfg_fixed[32*(s/6) +: 32];
-        end
+  // each slot's counter and fixed field take their clock through gates of
+  // their own, so that a write is a clock edge and no bit holds through a mux
+  for (genvar g = 0; g < 24; g++) begin : slot
+    logic set_one;
+    logic count_enable;
+    logic count_clk;
+    logic fixed_clk;
 
-        if (load_select[s] && !command_continue) begin
-          counter[s] <= 64'd1;
-        end else if (count_select[s]) begin
-          counter[s] <= count_write;
-        end
+    assign set_one = load_select[g] && !command_continue;
+    assign count_enable = set_one || count_select[g];
+
+    clock_gate count_gate (
+      .clk         (clk),
+      .enable      (count_enable),
+      .test_enable (test_mode),
+      .gated_clk   (count_clk)
+    );
+
+    clock_gate fixed_gate (
+      .clk         (clk),
+      .enable      (load_select[g]),
+      .test_enable (test_mode),
+      .gated_clk   (fixed_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        counter[g] <= '0;
+      end else if (set_one) begin
+        counter[g] <= 64'd1;
+      end else begin
+        counter[g] <= count_write;
+      end
+    end
+
+    always_ff @(posedge fixed_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fixed[g] <= '0;
+      end else begin
+        fixed[g] <= cfg_fixed[32*(g/6) +: 32];
       end
     end
   end

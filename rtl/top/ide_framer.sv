@@ -5,6 +5,7 @@ module ide_framer #(
 ) (
   input  logic         tx_clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   input  logic         tl_valid,
   output logic         tl_ready,
@@ -106,6 +107,7 @@ module ide_framer #(
   framer_slots u_slots (
     .clk(tx_clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .cfg_fixed(cfg_fixed),
     .kc_valid(kc_valid),
     .kc_slot(kc_slot),
@@ -278,6 +280,7 @@ module ide_framer #(
   ) u_ingress (
     .clk(tx_clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .push(buffer_push),
     .push_entry(buffer_entry),
     .pop(buffer_pop),
@@ -395,6 +398,7 @@ module ide_framer #(
   framer_egress u_egress (
     .clk(tx_clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .iso_req(iso_req),
     .eng_on(eng_on),
     .queue_push(queue_push),

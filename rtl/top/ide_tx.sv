@@ -292,6 +292,7 @@ module ide_tx (
   ide_framer framer (
     .tx_clk         (tx_clk),
     .rst_n          (tx_reset_n),
+    .test_mode      (test_mode),
     .tl_valid       (tl_valid),
     .tl_ready       (tl_ready),
     .tl_data        (tl_data),
