@@ -3,6 +3,7 @@ module egress_queue #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic        fo_valid,
   output logic        fo_ready,
@@ -389,11 +390,24 @@ module egress_queue #(
     end else if (write_go) begin
       tail <= grown_tail;
     end
+  end
 
-    // the list copies the tail a cycle late, from registers only; the
-    // entry is read only after a newer run has been pushed behind it
-    if (tail_pending) begin
-      pending[tail_index] <= tail;
+  // the list copies the tail a cycle late, from registers only; the entry
+  // is read only after a newer run has been pushed behind it. each entry
+  // takes its clock through a gate of its own, so that no bit holds through
+  // a mux
+  for (genvar e = 0; e < RUN_DEPTH; e++) begin : run
+    logic run_clk;
+
+    clock_gate gate (
+      .clk         (clk),
+      .enable      (tail_pending && tail_index == RUN_BITS'(e)),
+      .test_enable (test_mode),
+      .gated_clk   (run_clk)
+    );
+
+    always_ff @(posedge run_clk) begin
+      pending[e] <= tail;
     end
   end
 

@@ -4,6 +4,7 @@ module framer_keystream #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        iso_req,
   input  logic        eng_on,
   input  logic        start_request,
@@ -219,14 +220,32 @@ module framer_keystream #(
   assign odd_write = write_pointer[0] ? arriving[0] : arriving[1];
   assign next_pointer = write_pointer + PW'(1);
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH/2; i++) begin
-      if (!flush && ((taken_2 != 2'd0 && write_pointer == PW'(2*i)) || (taken_2 == 2'd2 && next_pointer == PW'(2*i)))) begin
-        store_even[i] <= even_write;
-      end
-      if (!flush && ((taken_2 != 2'd0 && write_pointer == PW'(2*i+1)) || (taken_2 == 2'd2 && next_pointer == PW'(2*i+1)))) begin
-        store_odd[i] <= odd_write;
-      end
+  // each word takes its clock through a gate of its own, so that no bit
+  // holds through a mux
+  for (genvar i = 0; i < DEPTH/2; i++) begin : word
+    logic even_clk;
+    logic odd_clk;
+
+    clock_gate even_gate (
+      .clk         (clk),
+      .enable      (!flush && ((taken_2 != 2'd0 && write_pointer == PW'(2*i)) || (taken_2 == 2'd2 && next_pointer == PW'(2*i)))),
+      .test_enable (test_mode),
+      .gated_clk   (even_clk)
+    );
+
+    clock_gate odd_gate (
+      .clk         (clk),
+      .enable      (!flush && ((taken_2 != 2'd0 && write_pointer == PW'(2*i+1)) || (taken_2 == 2'd2 && next_pointer == PW'(2*i+1)))),
+      .test_enable (test_mode),
+      .gated_clk   (odd_clk)
+    );
+
+    always_ff @(posedge even_clk) begin
+      store_even[i] <= even_write;
+    end
+
+    always_ff @(posedge odd_clk) begin
+      store_odd[i] <= odd_write;
     end
   end
 

@@ -14,6 +14,7 @@ module framer_prep (
   input  logic [4:0]  start_slot,
   input  logic        count_busy,
   output logic [4:0]  prep_slot,
+  output logic [23:0] prep_select,
   output logic        prep_candidate,
   input  logic [95:0] slot_iv,
   input  logic [11:0] ks_open_ready,
@@ -56,6 +57,21 @@ module framer_prep (
   end
 
   assign prep_slot = {prep_sub, cfg_active_set[prep_sub]};
+
+  // the same choice as a one-hot slot select, made without the encoder, for
+  // the slot table's read port
+  logic [11:0] eligible_below;
+
+  always_comb begin
+    eligible_below[0] = 1'b0;
+    for (int s = 1; s < 12; s++) begin
+      eligible_below[s] = eligible_below[s-1] || eligible[s-1];
+    end
+    for (int s = 0; s < 12; s++) begin
+      prep_select[2*s] = eligible[s] && !eligible_below[s] && !cfg_active_set[s];
+      prep_select[2*s + 1] = eligible[s] && !eligible_below[s] && cfg_active_set[s];
+    end
+  end
   // a prep waits out the counter update that follows a window start
   assign prep_candidate = |eligible && !count_busy && !power_off;
   assign prep_fire = prep_candidate && !start_request;

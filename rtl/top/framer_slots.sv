@@ -20,7 +20,7 @@ module framer_slots (
   input  logic [4:0]   start_slot,
   input  logic [23:0]  cut_mask,
   input  logic         rollback_valid,
-  input  logic [4:0]   prep_slot,
+  input  logic [23:0]  prep_select,
   input  logic         prep_valid,
   output logic [95:0]  slot_iv,
   output logic [23:0]  key_valid,
@@ -307,15 +307,20 @@ module framer_slots (
   // one read port, shared in time: a window start first, else a prep, else
   // the counter readback. a prep never fires in the cycle of a start, and
   // the readback waits out both
-  logic [4:0]  read_slot;
+  logic [23:0] read_select;
   logic [95:0] read_iv;
-
-  assign read_slot = start_valid ? start_slot : (prep_valid ? prep_slot : cnt_sel);
 
   always_comb begin
     read_iv = '0;
     for (int s = 0; s < 24; s++) begin
-      read_iv = read_iv | ({fixed[s], counter[s]} & {96{read_slot == 5'(s)}});
+      if (start_valid) begin
+        read_select[s] = start_slot == 5'(s);
+      end else if (prep_valid) begin
+        read_select[s] = prep_select[s];
+      end else begin
+        read_select[s] = cnt_sel == 5'(s);
+      end
+      read_iv = read_iv | ({fixed[s], counter[s]} & {96{read_select[s]}});
     end
   end
 

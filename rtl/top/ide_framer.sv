@@ -98,6 +98,7 @@ module ide_framer #(
   logic [23:0] cut_mask;
   logic        rollback_valid;
   logic [4:0]  prep_slot;
+  logic [23:0] prep_select;
   logic        prep_candidate;
   logic [95:0] slot_iv;
   logic        count_busy;
@@ -126,7 +127,7 @@ module ide_framer #(
     .start_slot(start_slot),
     .cut_mask(cut_mask),
     .rollback_valid(rollback_valid),
-    .prep_slot(prep_slot),
+    .prep_select(prep_select),
     .prep_valid(prep_candidate),
     .slot_iv(slot_iv),
     .key_valid(key_valid),
@@ -163,6 +164,7 @@ module ide_framer #(
     .start_slot(start_slot),
     .count_busy(count_busy),
     .prep_slot(prep_slot),
+    .prep_select(prep_select),
     .prep_candidate(prep_candidate),
     .slot_iv(slot_iv),
     .ks_open_ready(ks_open_ready),
@@ -304,6 +306,7 @@ module ide_framer #(
   ) u_keystream (
     .clk(tx_clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .iso_req(iso_req),
     .eng_on(eng_on),
     .start_request(start_request),

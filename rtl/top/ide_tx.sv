@@ -113,6 +113,7 @@ module ide_tx (
   register_file registers (
     .clk            (tx_clk),
     .rst_n          (tx_reset_n),
+    .test_mode      (test_mode),
     .access_valid   (access_valid),
     .access_write   (access_write),
     .access_addr    (access_addr),
@@ -367,6 +368,7 @@ module ide_tx (
   egress_queue egress (
     .clk        (tx_clk),
     .rst_n      (tx_reset_n),
+    .test_mode  (test_mode),
     .fo_valid   (fo_valid),
     .fo_ready   (fo_ready),
     .fo_data    (fo_data),
