@@ -3,6 +3,7 @@ module egress_queue #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic        fo_valid,
   output logic        fo_ready,
@@ -303,7 +304,14 @@ module egress_queue #(
   assign head_load_new = run_alloc && (!head_valid || (head_drop && pending_count == 0));
   assign pending_push = run_alloc && !head_load_new;
 
+  // head_extend comes late from the input stage, so both counts are formed
+  // and kept, and it only selects
   logic [9:0] unread_next;
+  (* keep *) logic [9:0] unread_grown;
+  (* keep *) logic [9:0] unread_kept;
+
+  assign unread_grown = head_unread + 10'd1 - 10'(read_go);
+  assign unread_kept = head_unread - 10'(read_go);
 
   always_comb begin
     if (head_load_new) begin
@@ -312,8 +320,10 @@ module egress_queue #(
       unread_next = head_next.length;
     end else if (head_drop) begin
       unread_next = '0;
+    end else if (head_extend) begin
+      unread_next = unread_grown;
     end else begin
-      unread_next = head_unread + head_extend - read_go;
+      unread_next = unread_kept;
     end
   end
 
@@ -380,11 +390,24 @@ module egress_queue #(
     end else if (write_go) begin
       tail <= grown_tail;
     end
+  end
 
-    // the list copies the tail a cycle late, from registers only; the
-    // entry is read only after a newer run has been pushed behind it
-    if (tail_pending) begin
-      pending[tail_index] <= tail;
+  // the list copies the tail a cycle late, from registers only; the entry
+  // is read only after a newer run has been pushed behind it. each entry
+  // takes its clock through a gate of its own, so that no bit holds through
+  // a mux
+  for (genvar e = 0; e < RUN_DEPTH; e++) begin : run
+    logic run_clk;
+
+    clock_gate gate (
+      .clk         (clk),
+      .enable      (tail_pending && tail_index == RUN_BITS'(e)),
+      .test_enable (test_mode),
+      .gated_clk   (run_clk)
+    );
+
+    always_ff @(posedge run_clk) begin
+      pending[e] <= tail;
     end
   end
 

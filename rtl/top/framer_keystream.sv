@@ -4,6 +4,7 @@ module framer_keystream #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        iso_req,
   input  logic        eng_on,
   input  logic        start_request,
@@ -29,7 +30,8 @@ module framer_keystream #(
 
   localparam int PW = $clog2(DEPTH);
 
-  logic [31:0]   store [DEPTH];
+  logic [31:0]   store_even [DEPTH/2];
+  logic [31:0]   store_odd [DEPTH/2];
   logic [PW-1:0] read_pointer;
   logic [PW-1:0] write_pointer;
   logic [PW:0]   stored;
@@ -78,9 +80,10 @@ module framer_keystream #(
     end
   end
 
-  // add_valid is late, so both sums are formed and it only selects
+  // add_valid is late, so both sums are formed and it only selects. the
+  // sum is kept, or synthesis folds the select into the adder's input
   logic [13:0] owed_next;
-  logic [13:0] owed_added;
+  (* keep *) logic [13:0] owed_added;
   logic [13:0] owed_kept;
 
   assign owed_added = owed + add_need - 14'(taken_now);
@@ -147,19 +150,50 @@ module framer_keystream #(
     end
   end
 
+  // even and odd words sit in two banks, so that each bank has one read
+  // and one write value, and the lanes are swapped once at either side
+  logic [31:0] even_read;
+  logic [31:0] odd_read;
+  logic [31:0] stored_first;
+  logic [31:0] stored_second;
+
+  assign even_read = store_even[read_pointer[PW-1:1] + (PW-1)'(read_pointer[0])];
+  assign odd_read = store_odd[read_pointer[PW-1:1]];
+  assign stored_first = read_pointer[0] ? odd_read : even_read;
+  assign stored_second = read_pointer[0] ? even_read : odd_read;
+
   always_comb begin
     if (stored >= (PW+1)'(1)) begin
-      stream_first = store[read_pointer];
+      stream_first = stored_first;
     end else begin
       stream_first = arriving[0];
     end
     if (stored >= (PW+1)'(2)) begin
-      stream_second = store[read_pointer + PW'(1)];
+      stream_second = stored_second;
     end else if (stored == (PW+1)'(1)) begin
       stream_second = arriving[0];
     end else begin
       stream_second = arriving[1];
     end
+  end
+
+  // consume comes late from the format unit, so the count is formed for
+  // each of its values and kept, and consume only selects
+  (* keep *) logic [PW:0] stored_none;
+  (* keep *) logic [PW:0] stored_one;
+  (* keep *) logic [PW:0] stored_two;
+  logic [PW:0] stored_next;
+
+  assign stored_none = stored + (PW+1)'(taken_2);
+  assign stored_one = stored + (PW+1)'(taken_2) - (PW+1)'(1);
+  assign stored_two = stored + (PW+1)'(taken_2) - (PW+1)'(2);
+
+  always_comb begin
+    case (consume)
+      2'd1: stored_next = stored_one;
+      2'd2: stored_next = stored_two;
+      default: stored_next = stored_none;
+    endcase
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -174,16 +208,44 @@ module framer_keystream #(
     end else begin
       write_pointer <= write_pointer + PW'(taken_2);
       read_pointer <= read_pointer + PW'(consume);
-      stored <= stored + (PW+1)'(taken_2) - (PW+1)'(consume);
+      stored <= stored_next;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!flush && taken_2 != 2'd0) begin
-      store[write_pointer] <= arriving[0];
+  logic [31:0]   even_write;
+  logic [31:0]   odd_write;
+  logic [PW-1:0] next_pointer;
+
+  assign even_write = write_pointer[0] ? arriving[1] : arriving[0];
+  assign odd_write = write_pointer[0] ? arriving[0] : arriving[1];
+  assign next_pointer = write_pointer + PW'(1);
+
+  // each word takes its clock through a gate of its own, so that no bit
+  // holds through a mux
+  for (genvar i = 0; i < DEPTH/2; i++) begin : word
+    logic even_clk;
+    logic odd_clk;
+
+    clock_gate even_gate (
+      .clk         (clk),
+      .enable      (!flush && ((taken_2 != 2'd0 && write_pointer == PW'(2*i)) || (taken_2 == 2'd2 && next_pointer == PW'(2*i)))),
+      .test_enable (test_mode),
+      .gated_clk   (even_clk)
+    );
+
+    clock_gate odd_gate (
+      .clk         (clk),
+      .enable      (!flush && ((taken_2 != 2'd0 && write_pointer == PW'(2*i+1)) || (taken_2 == 2'd2 && next_pointer == PW'(2*i+1)))),
+      .test_enable (test_mode),
+      .gated_clk   (odd_clk)
+    );
+
+    always_ff @(posedge even_clk) begin
+      store_even[i] <= even_write;
     end
-    if (!flush && taken_2 == 2'd2) begin
-      store[write_pointer + PW'(1)] <= arriving[1];
+
+    always_ff @(posedge odd_clk) begin
+      store_odd[i] <= odd_write;
     end
   end
 

@@ -1,6 +1,7 @@
 module framer_slots (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic [127:0] cfg_fixed,
   input  logic         kc_valid,
   input  logic [4:0]   kc_slot,
@@ -19,10 +20,9 @@ module framer_slots (
   input  logic [4:0]   start_slot,
   input  logic [23:0]  cut_mask,
   input  logic         rollback_valid,
-  input  logic [4:0]   prep_slot,
+  input  logic [23:0]  prep_select,
   input  logic         prep_valid,
-  output logic [95:0]  start_iv,
-  output logic [95:0]  prep_iv,
+  output logic [95:0]  slot_iv,
   output logic [23:0]  key_valid,
   output logic [23:0]  count_valid,
   output logic [23:0]  exhausted,
@@ -204,7 +204,7 @@ module framer_slots (
       count_pending <= start_valid;
       if (start_valid) begin
         count_slot <= start_slot;
-        count_now <= start_iv[63:0];
+        count_now <= slot_iv[63:0];
       end
     end
   end
@@ -244,42 +244,93 @@ module framer_slots (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int s = 0; s < 24; s++) begin
-        counter[s] <= '0;
-        fixed[s] <= '0;
-      end
-    end else begin
-      for (int s = 0; s < 24; s++) begin
-        if (accept && command_slot == 5'(s)) begin
-          fixed[s] <= cfg_fixed[32*(s/6) +: 32];
-        end
+  // one write value serves every counter, and only the enables are per
+  // slot. a load and a count update can meet in one cycle on different
+  // slots, so the load's counter value of 1 is a set of its own
+  logic [63:0] count_write;
+  logic [23:0] load_select;
+  logic [23:0] count_select;
 
-        if (accept && !command_continue && command_slot == 5'(s)) begin
-          counter[s] <= 64'd1;
-        end else if (rollback_valid && count_slot == 5'(s)) begin
-          counter[s] <= count_now;
-        end else if (count_pending && count_slot == 5'(s) && !(accept && command_slot == 5'(s))) begin
-          counter[s] <= next_count;
-        end
+  assign count_write = rollback_valid ? count_now : next_count;
+
+  always_comb begin
+    for (int s = 0; s < 24; s++) begin
+      load_select[s] = accept && command_slot == 5'(s);
+      count_select[s] = count_slot == 5'(s) && (rollback_valid || (count_pending && !load_select[s]));
+    end
+  end
+
+  // each slot's counter and fixed field take their clock through gates of
+  // their own, so that a write is a clock edge and no bit holds through a mux
+  for (genvar g = 0; g < 24; g++) begin : slot
+    logic set_one;
+    logic count_enable;
+    logic count_clk;
+    logic fixed_clk;
+
+    assign set_one = load_select[g] && !command_continue;
+    assign count_enable = set_one || count_select[g];
+
+    clock_gate count_gate (
+      .clk         (clk),
+      .enable      (count_enable),
+      .test_enable (test_mode),
+      .gated_clk   (count_clk)
+    );
+
+    clock_gate fixed_gate (
+      .clk         (clk),
+      .enable      (load_select[g]),
+      .test_enable (test_mode),
+      .gated_clk   (fixed_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        counter[g] <= '0;
+      end else if (set_one) begin
+        counter[g] <= 64'd1;
+      end else begin
+        counter[g] <= count_write;
+      end
+    end
+
+    always_ff @(posedge fixed_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fixed[g] <= '0;
+      end else begin
+        fixed[g] <= cfg_fixed[32*(g/6) +: 32];
       end
     end
   end
 
-  // the start port is indexed from the ingress port; the prep port also
-  // serves the counter readback between preps
-  logic [4:0] port_slot;
+  // one read port, shared in time: a window start first, else a prep, else
+  // the counter readback. a prep never fires in the cycle of a start, and
+  // the readback waits out both
+  logic [23:0] read_select;
+  logic [95:0] read_iv;
 
-  assign start_iv = start_slot > 5'd23 ? 96'd0 : {fixed[start_slot], counter[start_slot]};
-  assign port_slot = prep_valid ? prep_slot : cnt_sel;
-  assign prep_iv = port_slot > 5'd23 ? 96'd0 : {fixed[port_slot], counter[port_slot]};
+  always_comb begin
+    read_iv = '0;
+    for (int s = 0; s < 24; s++) begin
+      if (start_valid) begin
+        read_select[s] = start_slot == 5'(s);
+      end else if (prep_valid) begin
+        read_select[s] = prep_select[s];
+      end else begin
+        read_select[s] = cnt_sel == 5'(s);
+      end
+      read_iv = read_iv | ({fixed[s], counter[s]} & {96{read_select[s]}});
+    end
+  end
+
+  assign slot_iv = read_iv;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cnt_value <= '0;
-    end else if (!prep_valid) begin
-      cnt_value <= prep_iv[63:0];
+    end else if (!prep_valid && !start_valid) begin
+      cnt_value <= read_iv[63:0];
     end
   end
 

@@ -5,6 +5,7 @@ module ide_framer #(
 ) (
   input  logic         tx_clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   input  logic         tl_valid,
   output logic         tl_ready,
@@ -97,9 +98,9 @@ module ide_framer #(
   logic [23:0] cut_mask;
   logic        rollback_valid;
   logic [4:0]  prep_slot;
+  logic [23:0] prep_select;
   logic        prep_candidate;
-  logic [95:0] start_iv;
-  logic [95:0] prep_iv;
+  logic [95:0] slot_iv;
   logic        count_busy;
   logic        command_pending;
   logic [4:0]  command_target;
@@ -107,6 +108,7 @@ module ide_framer #(
   framer_slots u_slots (
     .clk(tx_clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .cfg_fixed(cfg_fixed),
     .kc_valid(kc_valid),
     .kc_slot(kc_slot),
@@ -125,10 +127,9 @@ module ide_framer #(
     .start_slot(start_slot),
     .cut_mask(cut_mask),
     .rollback_valid(rollback_valid),
-    .prep_slot(prep_slot),
+    .prep_select(prep_select),
     .prep_valid(prep_candidate),
-    .start_iv(start_iv),
-    .prep_iv(prep_iv),
+    .slot_iv(slot_iv),
     .key_valid(key_valid),
     .count_valid(count_valid),
     .exhausted(exhausted),
@@ -163,9 +164,9 @@ module ide_framer #(
     .start_slot(start_slot),
     .count_busy(count_busy),
     .prep_slot(prep_slot),
+    .prep_select(prep_select),
     .prep_candidate(prep_candidate),
-    .start_iv(start_iv),
-    .prep_iv(prep_iv),
+    .slot_iv(slot_iv),
     .ks_open_ready(ks_open_ready),
     .open_ready(open_ready),
     .ks_prep(ks_prep),
@@ -281,6 +282,7 @@ module ide_framer #(
   ) u_ingress (
     .clk(tx_clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .push(buffer_push),
     .push_entry(buffer_entry),
     .pop(buffer_pop),
@@ -304,6 +306,7 @@ module ide_framer #(
   ) u_keystream (
     .clk(tx_clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .iso_req(iso_req),
     .eng_on(eng_on),
     .start_request(start_request),
@@ -398,6 +401,7 @@ module ide_framer #(
   framer_egress u_egress (
     .clk(tx_clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .iso_req(iso_req),
     .eng_on(eng_on),
     .queue_push(queue_push),
