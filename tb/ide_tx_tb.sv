@@ -248,6 +248,9 @@ module ide_tx_tb;
   bit x_check_on = 1'b0;
   bit trace_on = 1'b0;
   bit latency_check = 1'b0;
+  // a tighter bound from the latency chain, for windows after the first few of a phase
+  int latency_bound = 0;
+  int bound_skip = 0;
   bit latency_measure = 1'b0;
   int latency_max = 0;
   bit busy_measure = 1'b0;
@@ -679,6 +682,12 @@ module ide_tx_tb;
       if (latency_check && latency > MAC_LATENCY_LIMIT) begin
         fail($sformatf("%s: mac left %0d cycles after the last payload beat was presented (limit %0d)",
                        tlp_name(item), latency, MAC_LATENCY_LIMIT));
+      end
+      if (latency_bound > 0 && bound_skip > 0) begin
+        bound_skip--;
+      end else if (latency_bound > 0 && latency > latency_bound) begin
+        fail($sformatf("%s: mac left %0d cycles after the last payload beat was presented, the chain gives %0d",
+                       tlp_name(item), latency, latency_bound));
       end
     end
     if (item.aborted) begin
@@ -1329,9 +1338,10 @@ module ide_tx_tb;
   endtask
 
   // common set-up: streams 0 to 3 with their own ids, one key per used slot
-  task automatic setup_streams(input int window_n, input int used_streams, input logic [2:0] sets);
+  task automatic setup_streams(input int window_n, input int used_streams, input logic [2:0] sets,
+                              input int first_stream = 0);
     wait_power(1'b1, 4000);
-    for (int st = 0; st < used_streams; st++) begin
+    for (int st = first_stream; st < first_stream + used_streams; st++) begin
       set_fixed(st, 32'hf1e0_0000 + 32'(st));
       for (int ss = 0; ss < 3; ss++) begin
         load_key_ok(slot_of(st, ss, sets[ss]), random_key());
@@ -1356,28 +1366,70 @@ module ide_tx_tb;
   // the power workload measures busy and latency and leaves their bounds to the sign-off's
   // goals, so that its activity is taken even where a figure misses; the 3-dw variant and
   // the latency run still fail on them
-  task automatic run_workload(input bit four_dw, input string figure, input bit judge);
-    setup_streams(1, 2, 3'b000);
+  // the 3-dw variant repeats on streams 2 and 3, since each sub-stream keeps its own H
+  task automatic run_workload(input bit four_dw, input string figure, input bit judge, input int pairs = 1);
     latency_check = judge;
     latency_measure = 1'b1;
-    for (int i = 0; i < 120; i++) begin
-      send(make_write(1'b1, i % 2, four_dw, 64));
+    for (int pair = 0; pair < pairs; pair++) begin
+      int first;
+      longint start_seq;
+      first = 2 * pair;
+      setup_streams(1, 2, 3'b000, first);
+      start_seq = accept_seq;
+      busy_cycles = 0;
+      busy_beats = 0;
+      for (int i = 0; i < 120; i++) begin
+        send(make_write(1'b1, first + i % 2, four_dw, 64));
+      end
+      while (accept_seq < start_seq + 20) begin
+        @(posedge tx_clk);
+      end
+      busy_measure = 1'b1;
+      while (send_queue.size() > 10) begin
+        @(posedge tx_clk);
+      end
+      busy_measure = 1'b0;
+      drain();
+      if (pair == 0) begin
+        $display("FIGURE %s %0.2f", figure, busy_pct());
+      end else begin
+        note($sformatf("egress busy %0.2f%% on streams %0d and %0d", busy_pct(), first, first + 1));
+      end
+      if (judge && busy_pct() < BUSY_GOAL_PCT) begin
+        fail($sformatf("streams %0d and %0d: egress busy %0.2f%% over %0d cycles, goal %0.1f%%", first, first + 1,
+                       busy_pct(), busy_cycles, BUSY_GOAL_PCT));
+      end
     end
-    while (accept_seq < 20) begin
-      @(posedge tx_clk);
+    $display("FIGURE %s_mac_latency_max %0d", test_name, latency_max);
+    check_status("after workload");
+  endtask
+
+  // 3-dw writes back to back on one sub-stream: each window starts while its opening is
+  // still made, and ks_avail counts the blocks forwarded from the ring three cycles ahead,
+  // so the framer keeps pace (w = 0) and L = 5 + w + T = 9 with T = 4. the first two
+  // windows start from an idle ring and are left out
+  task automatic run_forwarded_windows();
+    set_stream(0, 1'b1, 1, 3'b000, 8'h40);
+    latency_bound = 9;
+    bound_skip = 2;
+    busy_cycles = 0;
+    busy_beats = 0;
+    for (int i = 0; i < 40; i++) begin
+      send(make_write(1'b1, 0, 1'b0, 64));
     end
+    wait_tx(200);
     busy_measure = 1'b1;
-    while (send_queue.size() > 10) begin
+    while (send_queue.size() > 6) begin
       @(posedge tx_clk);
     end
     busy_measure = 1'b0;
     drain();
-    $display("FIGURE %s %0.2f", figure, busy_pct());
-    if (judge && busy_pct() < BUSY_GOAL_PCT) begin
-      fail($sformatf("egress busy %0.2f%% over %0d cycles, goal %0.1f%%", busy_pct(), busy_cycles, BUSY_GOAL_PCT));
+    latency_bound = 0;
+    note($sformatf("egress busy %0.2f%% with 3-dw writes on one sub-stream", busy_pct()));
+    if (busy_pct() < BUSY_GOAL_PCT) begin
+      fail($sformatf("3-dw writes on one sub-stream: egress busy %0.2f%%, goal %0.1f%%", busy_pct(), BUSY_GOAL_PCT));
     end
-    $display("FIGURE %s_mac_latency_max %0d", test_name, latency_max);
-    check_status("after workload");
+    check_status("after 3-dw writes on one sub-stream");
   endtask
 
   task automatic run_one_stream();
@@ -1627,6 +1679,7 @@ module ide_tx_tb;
     key_a = random_key();
     key_b = random_key();
     key_c = random_key();
+    latency_check = 1'b1;
 
     // fixed written after the key load takes effect at the next load
     set_fixed(0, 32'h0000_0000);
@@ -1753,6 +1806,30 @@ module ide_tx_tb;
     load_key(slot_of(0, 0, 0), key_a, 1'b0, -1, accepted);
     note($sformatf("load into the active set under traffic %s", accepted ? "accepted" : "refused"));
     drain();
+
+    // long writes while the idle set loads: a load holds only its own slot's blocks, so
+    // the windows in flight keep their keystream and their mac latency
+    for (int load = 0; load < 4; load++) begin
+      for (int i = 0; i < 12; i++) begin
+        send(make_write(1'b1, 0, 1'b0, 64));
+      end
+      wait_tx($urandom_range(60, 200));
+      load_key(slot_of(0, 0, 1), random_key(), 1'b0, 0, accepted);
+      drain();
+    end
+
+    // a new key before each burst of two sub-streams in turn: the openings made again
+    // after the load can still wait in the store's write queue when their windows start,
+    // and their words are then read from the queue at full rate
+    load_key_ok(slot_of(0, 1, 0), random_key());
+    set_stream(0, 1'b1, 1, 3'b000, 8'h50);
+    for (int round = 0; round < 20; round++) begin
+      load_key_ok(slot_of(0, 0, 0), random_key());
+      for (int i = 0; i < 4 + round % 5; i++) begin
+        send(make_tlp(1'b1, 0, i % 2, 1'b0, 13, 1'b1), i == 0 ? 10 : 0);
+      end
+      drain();
+    end
     check_status("after keys");
   endtask
 
@@ -2215,7 +2292,10 @@ module ide_tx_tb;
     start_design();
     case (test_name)
       "workload": run_workload(1'b1, "egress_busy_pct", 1'b0);
-      "headers3": run_workload(1'b0, "egress_busy_pct_3dw", 1'b1);
+      "headers3": begin
+        run_workload(1'b0, "egress_busy_pct_3dw", 1'b1, 2);
+        run_forwarded_windows();
+      end
       "one_stream": run_one_stream();
       "latency": run_latency();
       "bypass_mix": run_bypass_mix();
