@@ -1096,7 +1096,10 @@ simulator.
    * - ``one_stream``
      - one stream, N = 1 and N = 2, long and short TLPs back to back. Prints its busy figure.
    * - ``headers3``
-     - the workload with 3-DW headers
+     - the workload with 3-DW headers, on streams 0 and 1 and again on streams 2 and 3, then 3-DW
+       writes back to back on one sub-stream. From the third of these windows on, the MAC must
+       leave within L = 9 cycles (w = 0, T = 4), since the forwarded opening blocks keep the
+       framer at the pace of ingress
    * - ``bypass_mix``
      - bypass and IDE TLPs mixed, order kept; two sub-streams of one stream in turn with
        ingress gaps
@@ -1105,8 +1108,10 @@ simulator.
        egress stopped, a 64-beat bypass TLP with egress stopped, windows of several TLPs under
        egress stalls
    * - ``keys``
-     - key loads and key-set switches under traffic, loads into the idle set, reload of a slot,
-       continuing loads, every refusal cause, FIXED written after a load
+     - key loads and key-set switches under traffic, loads into the idle set (also during long
+       writes), reload of a slot, continuing loads, every refusal cause, FIXED written after a
+       load, and a new key before each burst of two sub-streams in turn. The MAC latency limit is
+       checked throughout
    * - ``illegal``
      - sub-stream code 3 on every stream, disabled streams, no valid key
    * - ``isolation``
