@@ -3,6 +3,14 @@
 # setup and hold, routes the changes and extracts again, and takes back a
 # round that made things worse. -exact extracts every net, not only those
 # near the changes.
-proc repair_on_routed_wires {setup_margin hold_margin} {
-  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args "-ext_model_file $::extraction_rules -exact" -design_args "-cap_margin 10 -slew_margin 10"
+proc repair_on_routed_wires {setup_margin hold_margin {design_margin 10}} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args "-ext_model_file $::extraction_rules -exact" -design_args "-cap_margin $design_margin -slew_margin $design_margin"
+}
+
+# closing repair on a routed layout
+# Rounds go on for any gain (-all_gains, -more_rounds), with area spent more
+# freely on speed than the router's default price.
+proc close_on_routed_wires {setup_margin hold_margin design_margin} {
+  set_opt_config -area_per_period 20
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -all_gains -more_rounds -rounds 6 -extract_args "-ext_model_file $::extraction_rules -exact" -design_args "-cap_margin $design_margin -slew_margin $design_margin"
 }
