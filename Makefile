@@ -1,7 +1,7 @@
 LEVELS := ide_engine ide_tx
-STAGES := 1_floorplan 2_place 3_cts 4_route 5_final
+STAGES := 1_floorplan 2_place 3_cts 4_route 4_eco 5_final
 THREADS ?= 6
-ENGINE_VIEW_STAGE ?= 4_route
+ENGINE_VIEW_STAGE ?= 4_eco
 export THREADS
 
 .SECONDEXPANSION:
@@ -42,12 +42,15 @@ STAGE_SCRIPT_1_floorplan := floorplan
 STAGE_SCRIPT_2_place := place
 STAGE_SCRIPT_3_cts := cts
 STAGE_SCRIPT_4_route := route
+STAGE_SCRIPT_4_eco := eco
 STAGE_SCRIPT_5_final := final
 STAGE_INPUT_1_floorplan = build/synth/$(1)/synth.v flow/$(1)/grid.tcl $(if $(filter ide_tx,$(1)),build/layout/ide_engine/abstract/ide_engine.lef)
 STAGE_INPUT_2_place = build/layout/$(1)/1_floorplan.odb
 STAGE_INPUT_3_cts = build/layout/$(1)/2_place.odb
 STAGE_INPUT_4_route = build/layout/$(1)/3_cts.odb $(FLOW_HOOKS)
-STAGE_INPUT_5_final = build/layout/$(1)/4_route.odb
+STAGE_INPUT_4_eco = build/layout/$(1)/4_route.odb $(FLOW_HOOKS)
+# the engine closes on its routed layout in an ECO stage of its own
+STAGE_INPUT_5_final = build/layout/$(1)/$(if $(filter ide_engine,$(1)),4_eco,4_route).odb
 
 build/stamps/%.stage: FORCE flow/$$(*D)/$$(STAGE_SCRIPT_$$(*F)).tcl $$(call STAGE_INPUT_$$(*F),$$(*D)) $$(CONSTRAINTS_$$(*D)) $(FLOW_LIB)
 	$(stamp)

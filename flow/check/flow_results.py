@@ -6,12 +6,13 @@ import pathlib
 import re
 import sys
 
-LEVELS = ["ide_engine", "ide_tx"]
+# the last routed stage of each level: the engine closes in an ECO stage
+LEVELS = {"ide_engine": "4_eco", "ide_tx": "4_route"}
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--layout", default="build/layout")
 parser.add_argument("--pending", default="signoff/pending")
-parser.add_argument("--stage", default="4_route")
+parser.add_argument("--stage", help="read this stage at every level")
 args = parser.parse_args()
 
 pending = set()
@@ -23,10 +24,11 @@ if pending_path.exists():
 
 misses = []
 errors = []
-for level in LEVELS:
+for level, last_stage in LEVELS.items():
+    stage = args.stage or last_stage
     reports = pathlib.Path(args.layout) / level / "reports"
-    figures_path = reports / f"{args.stage}.figures"
-    drc_path = reports / f"{args.stage}.drc.rpt"
+    figures_path = reports / f"{stage}.figures"
+    drc_path = reports / f"{stage}.drc.rpt"
     if not figures_path.exists() or not drc_path.exists():
         errors.append(f"{level}: missing {figures_path} or {drc_path}")
         continue

@@ -4,7 +4,7 @@ set blocks {}
 source flow/lib/setup.tcl
 source flow/lib/stage.tcl
 
-load_stage ide_engine 4_route
+load_stage ide_engine 4_eco
 set ::clock_tree_built 1
 read_sdc flow/ide_engine/constraints/func_on.sdc
 set_propagated_clock [all_clocks]

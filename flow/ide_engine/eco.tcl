@@ -1,0 +1,32 @@
+set level ide_engine
+set macros {RM_IHPSG13_1P_64x64_c2_bm_bist}
+set blocks {}
+source flow/lib/setup.tcl
+source flow/lib/stage.tcl
+
+load_stage ide_engine 4_route
+set ::clock_tree_built 1
+read_sdc flow/ide_engine/constraints/func_on.sdc
+set_propagated_clock [all_clocks]
+source flow/lib/rc.tcl
+remove_fillers
+
+# closing repair
+# Sign-off reads the slow corner with 12% more wire capacitance than this
+# extraction. On the long GHASH operand nets its setup came out 0.6 ns worse
+# than the route's own figure, and one tie net's slew 22% over the limit
+# (whole run on e7052dc), so setup keeps 0.7 ns in hand and slew and
+# capacitance 25%.
+source $::env(ROUTED_REPAIR)
+close_on_routed_wires 0.7 0.1 25
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement
+
+save_stage ide_engine 4_eco
+drt::check_drc -output_file build/layout/ide_engine/reports/4_eco.drc.rpt
+
+if {[catch {extract_parasitics -ext_model_file $extraction_rules} message]} {
+  puts "extraction: $message"
+  estimate_parasitics -global_routing
+}
+report_stage ide_engine 4_eco
