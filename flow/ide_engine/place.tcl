@@ -10,14 +10,21 @@ read_sdc flow/ide_engine/constraints/func_on.sdc
 source flow/lib/rc.tcl
 
 # first placement
-global_placement -timing_driven -density 0.70 -pad_left 1 -pad_right 1
+global_placement -timing_driven -density 0.70
 
 # scan chains by location, four on the engine's clock
 scan_stitch tx_clk {0 1 2 3}
 
 # port buffers, once the scan ports have their chains
 buffer_ports
-global_placement -incremental -timing_driven -density 0.70 -pad_left 1 -pad_right 1
+
+# one tie cell beside each tied pin
+# Synthesis ties the reset pins of the registers without a reset to one cell,
+# whose net of some 14,000 pins spanned the die as a buffer tree, and sign-off
+# read slews over the limit on it.
+repair_tie_fanout -separation 1 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 1 sg13g2_tielo/L_LO
+global_placement -incremental -timing_driven -density 0.70
 
 # repair and legalize
 estimate_parasitics -placement
