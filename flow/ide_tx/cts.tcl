@@ -19,6 +19,13 @@ set ::clock_tree_built 1
 read_sdc flow/ide_tx/constraints/func_on.sdc
 set_propagated_clock [all_clocks]
 
+# hold margin into the engine
+# Flat timing of both levels read hold into the engine's key inputs up to
+# 0.26 ns worse at the fast corner than the engine's timing view does, so
+# these repairs ask 0.3 ns more hold at the engine's clock pin. The
+# constraints keep their own uncertainty.
+set_clock_uncertainty -hold 0.35 [get_pins engine/tx_clk]
+
 # repair
 # Sign-off reads the slow corner with the extraction's maximum RC, about 11%
 # over the nominal wires that the flow estimates, so setup keeps a margin.

@@ -59,6 +59,13 @@ global_connect
 detailed_placement
 check_placement
 
+# hold margin into the engine
+# Flat timing of both levels read hold into the engine's key inputs up to
+# 0.26 ns worse at the fast corner than the engine's timing view does, so
+# these repairs ask 0.3 ns more hold at the engine's clock pin. The
+# constraints keep their own uncertainty.
+set_clock_uncertainty -hold 0.35 [get_pins engine/tx_clk]
+
 # global route
 # Metal2 is crowded by the cells' pins, so it keeps the most room back.
 set_global_routing_layer_adjustment Metal2 0.65
