@@ -191,3 +191,88 @@ detailed router settles the overflow. It did, from 43,548 violations to 0 in
 about 14 iterations, but the engine then routed at -0.487 ns (TNS -10.9 ns) on
 the GHASH FIFO's read pointer to the digit operand, ks_sub to far banks'
 addresses and the digit step, which stays open.
+
+Third round on e7052dc (frozen RTL)
+-----------------------------------
+
+Both levels ran whole on a clean checkout of e7052dc after its flow (six
+threads), engine first, then the own checks on their data.
+
+.. code-block:: text
+
+   ide_engine  FAIL  slack       setup -1.075 ns, u_ghash.multiply_digit[6] to
+                                 partial[87], 213 of 35,964 endpoints, TNS -46.1 ns;
+                                 recovery -0.029 ns, eng_rst_n to gh_tag[86]
+               FAIL  electrical  slew at u_ghash.y_value[11]/RESET_B 3.057 ns
+                                 (limit 2.507), 6 pins; 303.3 fF at
+                                 u_ghash.u_lengths.mask[91]/Q (limit 300)
+               FAIL  drc         only the pending row: NW.b1 is clean
+               OPEN  mutants     25 of 30
+               PASS  the other 23 checks, hold +0.090 ns, 199.7 mW
+   ide_tx      OPEN  size        33,751 logic cells
+               OPEN  drc, lvs, levels  the engine's run failed
+               FAIL  electrical  only the pending row: every port has its buffer
+               PASS  slack (66 of 66), mutants, rtl and the other checks
+   own checks  FLAT FAIL        func_on slow setup -1.248 ns (GHASH);
+                                func_on and scan_shift fast hold -0.063 ns
+               INSERTION PASS   top 1.736 ns, engine 2.863 ns (limit 3.0)
+               CURRENT PASS, TOPMETAL PASS, SCAN PASS, RESET X PASS,
+               DOMAIN OFF PASS, UPF PASS
+
+* The corner blockages cleared NW.b1, the stream's pruning cleared the
+  TopMetal check, and the tag's mask change cleared the tag path, so those
+  rows were removed.
+* The engine's setup miss grew from the flow's -0.487 ns to -1.075 ns in
+  sign-off. On the worst path, multiply_digit[6] drives 458 fF and a buf_4
+  behind it 802 fF to three loads about 550 um apart. The flow's own session
+  read the same wires at 414 and 719 fF, and sign-off adds 12% to the
+  extraction's capacitance at the slow corner. After detailed routing the
+  engine read -0.949 ns against +0.258 ns after the tree: the router took the
+  GHASH nets round the congestion, and 5,900 of the 9,800 overflowing tracks
+  of the global route lay in the 200 um along the engine's east edge, where
+  GHASH sits, and 2,700 in the channel west of it.
+* The six slews over the limit were on the single tie net of some 14,000
+  reset pins of registers without a reset, which repair had built into a
+  buffer tree across the die.
+* Flat hold missed by 0.063 ns from the register file's key words into the
+  engine's key register at the fast corner, where the top's own run read
+  +0.2 ns from the engine's timing view.
+
+The engine's placement was then judged at global route, before repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - placed WNS
+     - tracks over 115%
+     - worst slack at global route
+     - TNS at global route
+   * - frozen flow, repaired again on the legal placement
+     - +0.304 ns
+     - 10,778
+     - -4.34 ns
+     - -290 ns
+   * - the same, with the placer's routability target at 0.85
+     - +0.195 ns
+     - 14,533
+     - -2.78 ns
+     - -328 ns
+   * - no cell padding
+     - -0.313 ns
+     - 6,926
+     - -1.12 ns
+     - -96 ns
+   * - no cell padding, one tie cell beside each tied pin
+     - -0.379 ns
+     - 6,861
+     - -2.19 ns
+     - -96 ns
+
+The last placement was taken (3a07132). A closing repair on the routed layout
+of e7052dc, with rounds for any gain and 0.7 ns of setup margin, took
+sign-off's setup from -1.075 to -0.956 ns (198 endpoints, TNS -35.3 ns) in
+three minutes, and is the engine's ECO stage since (504b5a0). The top's
+repairs now ask 0.3 ns more hold at the engine's clock pin, and flat hold
+then passed in every mode (+0.067 ns at the fast corner) on the top of
+0c5696b with the engine of e7052dc (e3073da).
