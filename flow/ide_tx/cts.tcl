@@ -14,6 +14,23 @@ source flow/lib/rc.tcl
 clock_tree_synthesis -sink_clustering_size 8 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 -apply_ndr none
 set_propagated_clock [all_clocks]
 
+# balance to the engine
+# The engine's registers sit behind its clock gate and its own tree, about
+# 1 ns later than the top's leaves at the slow corner, so the top's branch of
+# the root gets four more buffers of its own.
+set gate_clock [get_pins engine_clock_gate.icg/CLK]
+set root_net [get_nets -of_objects $gate_clock]
+set branch {}
+foreach pin [get_pins -of_objects $root_net -filter "direction == input"] {
+  if {[get_full_name $pin] ne [get_full_name $gate_clock]} {
+    lappend branch [get_full_name $pin]
+  }
+}
+for {set stage 0} {$stage < 4} {incr stage} {
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $branch -buffer_name clock_delay -net_name clock_delay -load_pins_on_diff_nets
+}
+detailed_placement
+
 # port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc flow/ide_tx/constraints/func_on.sdc
