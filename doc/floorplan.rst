@@ -215,3 +215,13 @@ repaired to a margin of 0.3 ns after the clock tree and at global route, and
 0.4 ns on the routed wires. Hold is repaired to 0.1 ns, which the banks and
 queues need most: they ask for 1.04 ns of hold at their data pins at the slow
 corner. Slew and capacitance keep 10% below the Liberty limits.
+
+The engine then closes in an ECO stage on its routed layout, with 0.7 ns of
+setup margin and 25% on slew and capacitance, because on its long GHASH nets
+sign-off's setup came out 0.6 ns below the route's own figure. Its cells are
+placed without padding, which left the global route about a third less
+overflow along the east edge, and each tied pin has a tie cell of its own.
+At the top, the repairs ask 0.3 ns more hold at the engine's clock pin than
+the constraints do, for the paths into the engine's key inputs, and the top's
+branch of the clock root has four buffers of its own, so that the top's
+leaves come nearer the engine's latency.
