@@ -219,8 +219,8 @@ corner. Slew and capacitance keep 10% below the Liberty limits.
 The engine then closes in an ECO stage on its routed layout, with 0.7 ns of
 setup margin and 25% on slew and capacitance, because on its long GHASH nets
 sign-off's setup came out 0.6 ns below the route's own figure. Its cells are
-placed without padding, which left the global route about a third less
-overflow along the east edge, and each tied pin has a tie cell of its own.
+placed without padding, which left about a third fewer tracks over capacity
+in the global route, and each tied pin has a tie cell of its own.
 At the top, the repairs ask 0.3 ns more hold at the engine's clock pin than
 the constraints do, for the paths into the engine's key inputs, and the top's
 branch of the clock root has four buffers of its own, so that the top's
