@@ -555,7 +555,9 @@ block waits for its close resolution, while GHASH works off earlier beats, or wh
 of the window reaches GHASH late, since no digit step can be made without H and the last one
 needs E_K(J0).
 
-The testbench measured the following, as the number of windows at each L.
+The testbench measured the following on the frozen RTL (6e4b5fd), as the number of windows at
+each L. On the current RTL and bench the maxima are the same (12, 12, 12 and 9), and the
+``headers3`` run has more windows than the table counts.
 
 .. list-table::
    :header-rows: 1
