@@ -52,11 +52,17 @@ STAGE_INPUT_4_eco = build/layout/$(1)/4_route.odb $(FLOW_HOOKS)
 # the engine closes on its routed layout in an ECO stage of its own
 STAGE_INPUT_5_final = build/layout/$(1)/$(if $(filter ide_engine,$(1)),4_eco,4_route).odb
 
-build/stamps/%.stage: FORCE flow/$$(*D)/$$(STAGE_SCRIPT_$$(*F)).tcl $$(call STAGE_INPUT_$$(*F),$$(*D)) $$(CONSTRAINTS_$$(*D)) $(FLOW_LIB)
+# every stage of the top times the engine by its views
+BLOCK_VIEWS_ide_tx := $(foreach corner,slow typ fast,build/layout/ide_engine/abstract/ide_engine_$(corner).lib)
+
+build/stamps/%.stage: FORCE flow/$$(*D)/$$(STAGE_SCRIPT_$$(*F)).tcl $$(call STAGE_INPUT_$$(*F),$$(*D)) $$(CONSTRAINTS_$$(*D)) $(FLOW_LIB) $$(BLOCK_VIEWS_$$(*D))
 	$(stamp)
 
 build/stamps/ide_engine.abstract: FORCE flow/ide_engine/abstract.tcl build/layout/ide_engine/$(ENGINE_VIEW_STAGE).odb $(CONSTRAINTS_ide_engine) $(FLOW_LIB)
 	$(stamp)
+
+# the engine's timing views come with its LEF
+build/layout/ide_engine/abstract/%.lib: build/layout/ide_engine/abstract/ide_engine.lef ;
 
 # targets by level and stage
 synth: $(foreach level,$(LEVELS),build/synth/$(level)/synth.v)
