@@ -113,7 +113,6 @@ module ide_tx (
   register_file registers (
     .clk            (tx_clk),
     .rst_n          (tx_reset_n),
-    .test_mode      (test_mode),
     .access_valid   (access_valid),
     .access_write   (access_write),
     .access_addr    (access_addr),

@@ -1,7 +1,6 @@
 module register_file (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         test_mode,
 
   input  logic         access_valid,
   input  logic         access_write,
@@ -107,71 +106,30 @@ module register_file (
     end
   end
 
-  // configuration. the wide words take their clock through gates of their
-  // own, so that no bit holds through a mux
-  logic write;
-
-  assign write = execute && access_write;
-
-  for (genvar i = 0; i < 4; i++) begin : stream_word
-    logic control_clk;
-    logic fixed_clk;
-
-    clock_gate control_gate (
-      .clk         (clk),
-      .enable      (write && is_stream_ctrl && access_addr[1:0] == 2'(i)),
-      .test_enable (test_mode),
-      .gated_clk   (control_clk)
-    );
-
-    clock_gate fixed_gate (
-      .clk         (clk),
-      .enable      (write && is_fixed && access_addr[1:0] == 2'(i)),
-      .test_enable (test_mode),
-      .gated_clk   (fixed_clk)
-    );
-
-    always_ff @(posedge control_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        stream_ctrl[i] <= '0;
-      end else begin
-        stream_ctrl[i] <= {access_wdata[15:8], 1'b0, access_wdata[6:0]};
-      end
-    end
-
-    always_ff @(posedge fixed_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        fixed[i] <= '0;
-      end else begin
-        fixed[i] <= access_wdata;
-      end
-    end
-  end
-
-  for (genvar k = 0; k < 8; k++) begin : key_staging
-    logic key_clk;
-
-    clock_gate gate (
-      .clk         (clk),
-      .enable      (write && is_key && access_addr[2:0] == 3'(k)),
-      .test_enable (test_mode),
-      .gated_clk   (key_clk)
-    );
-
-    always_ff @(posedge key_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        key_word[k] <= '0;
-      end else begin
-        key_word[k] <= access_wdata;
-      end
-    end
-  end
-
+  // configuration
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      for (int i = 0; i < 4; i++) begin
+        stream_ctrl[i] <= '0;
+        fixed[i] <= '0;
+      end
+      for (int i = 0; i < 8; i++) begin
+        key_word[i] <= '0;
+      end
       cnt_sel <= '0;
-    end else if (write && access_addr == ADDR_COUNT_SEL) begin
-      cnt_sel <= access_wdata[4:0];
+    end else if (execute && access_write) begin
+      if (is_stream_ctrl) begin
+        stream_ctrl[access_addr[1:0]] <= {access_wdata[15:8], 1'b0, access_wdata[6:0]};
+      end
+      if (is_fixed) begin
+        fixed[access_addr[1:0]] <= access_wdata;
+      end
+      if (is_key) begin
+        key_word[access_addr[2:0]] <= access_wdata;
+      end
+      if (access_addr == ADDR_COUNT_SEL) begin
+        cnt_sel <= access_wdata[4:0];
+      end
     end
   end
 
