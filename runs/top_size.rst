@@ -105,3 +105,18 @@ the port buffers that the flow now keeps from repair):
 
 Both rows were removed. The whole sign-off of the top on this RTL is recorded
 with the whole runs.
+
+Register words taken back
+-------------------------
+
+The engine's whole run on 3a07132 simulated its final netlist in the top's
+bench from random start states, and the keys run failed with seed 1: the
+first payload DW of stream 3's first window after a key load came out
+d75ff050 for b4b89100. The RTL bench does the same with
+``+verilator+rand+reset+2`` and seeds 1 and 5; the frozen RTL does not. Taking
+back the commits one unit at a time showed the register file's row gates
+(STREAM_CTRL, FIXED and the key staging words, the only gated rows with an
+asynchronous reset) as the cause, and with them taken back every run passes
+from zero and from seeds 1 to 12 (ba4843e). The cause inside the gated rows
+was not found. The register file holds its words through a mux again, about
+1,000 cells more.
