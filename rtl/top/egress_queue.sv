@@ -398,6 +398,7 @@ module egress_queue #(
   // a mux
   for (genvar e = 0; e < RUN_DEPTH; e++) begin : run
     logic run_clk;
+    run_t value;
 
     clock_gate gate (
       .clk         (clk),
@@ -407,8 +408,10 @@ module egress_queue #(
     );
 
     always_ff @(posedge run_clk) begin
-      pending[e] <= tail;
+      value <= tail;
     end
+
+    assign pending[e] = value;
   end
 
   // read pipeline, matching the wrappers' two-cycle read latency

@@ -87,7 +87,8 @@ module framer_egress #(
                   queue_eop, queue_sop, queue_dw_en, queue_data};
 
   for (genvar e = 0; e < DEPTH; e++) begin : beat
-    logic beat_clk;
+    logic          beat_clk;
+    logic [EW-1:0] value;
 
     clock_gate gate (
       .clk         (clk),
@@ -97,8 +98,10 @@ module framer_egress #(
     );
 
     always_ff @(posedge beat_clk) begin
-      store[e] <= entry;
+      value <= entry;
     end
+
+    assign store[e] = value;
   end
 
   always_ff @(posedge clk) begin

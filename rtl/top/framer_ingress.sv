@@ -38,7 +38,8 @@ module framer_ingress #(
 
   // one clock gate for each entry, so that no bit holds through a mux
   for (genvar e = 0; e < DEPTH; e++) begin : entry
-    logic entry_clk;
+    logic             entry_clk;
+    logic [WIDTH-1:0] value;
 
     clock_gate gate (
       .clk         (clk),
@@ -48,8 +49,10 @@ module framer_ingress #(
     );
 
     always_ff @(posedge entry_clk) begin
-      store[e] <= push_entry;
+      value <= push_entry;
     end
+
+    assign store[e] = value;
   end
 
   // end flags of the first four entries, for the end-beat look-ahead

@@ -223,8 +223,10 @@ module framer_keystream #(
   // each word takes its clock through a gate of its own, so that no bit
   // holds through a mux
   for (genvar i = 0; i < DEPTH/2; i++) begin : word
-    logic even_clk;
-    logic odd_clk;
+    logic        even_clk;
+    logic        odd_clk;
+    logic [31:0] even_value;
+    logic [31:0] odd_value;
 
     clock_gate even_gate (
       .clk         (clk),
@@ -241,12 +243,15 @@ module framer_keystream #(
     );
 
     always_ff @(posedge even_clk) begin
-      store_even[i] <= even_write;
+      even_value <= even_write;
     end
 
     always_ff @(posedge odd_clk) begin
-      store_odd[i] <= odd_write;
+      odd_value <= odd_write;
     end
+
+    assign store_even[i] = even_value;
+    assign store_odd[i] = odd_value;
   end
 
   // nothing more can come for a word that is still wanted

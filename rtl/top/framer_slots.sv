@@ -267,6 +267,8 @@ module framer_slots (
     logic count_enable;
     logic count_clk;
     logic fixed_clk;
+    logic [63:0] count_value;
+    logic [31:0] fixed_value;
 
     assign set_one = load_select[g] && !command_continue;
     assign count_enable = set_one || count_select[g];
@@ -287,21 +289,24 @@ module framer_slots (
 
     always_ff @(posedge count_clk or negedge rst_n) begin
       if (!rst_n) begin
-        counter[g] <= '0;
+        count_value <= '0;
       end else if (set_one) begin
-        counter[g] <= 64'd1;
+        count_value <= 64'd1;
       end else begin
-        counter[g] <= count_write;
+        count_value <= count_write;
       end
     end
 
     always_ff @(posedge fixed_clk or negedge rst_n) begin
       if (!rst_n) begin
-        fixed[g] <= '0;
+        fixed_value <= '0;
       end else begin
-        fixed[g] <= cfg_fixed[32*(g/6) +: 32];
+        fixed_value <= cfg_fixed[32*(g/6) +: 32];
       end
     end
+
+    assign counter[g] = count_value;
+    assign fixed[g] = fixed_value;
   end
 
   // one read port, shared in time: a window start first, else a prep, else
