@@ -912,7 +912,7 @@ Clocking
 tx_clk enters on the north edge. The top's tree drives the always-on registers, the queue SRAMs
 and the engine clock gate, which sits at the engine's north edge in the band. The engine's tree
 starts behind the gate. Rows of the top's register arrays that are written whole take tx_clk
-through 121 row clock gates (test enable ``test_mode``), which the tree treats as its own
+through 104 row clock gates (test enable ``test_mode``), which the tree treats as its own
 branches. Insertion delay must be at most 3.0 ns to every register and SRAM in both
 domains, and the top balances its own leaves to the engine's latency (gate plus engine tree,
 estimated at 2.2 to 2.5 ns at the slow corner), so that the ports between the levels see no skew
@@ -953,10 +953,10 @@ Both levels are over the plan. The engine stays within what the sign-off size ch
 (187,500 cells). The top first exceeded the 25,500 cells that the check allows for it, because
 nearly every register array behind the framer held its value through a mux, which the cell
 library builds as two cells a bit. Rows that are written whole (slot counters and fixed
-fields, ingress entries, egress beats and runs, keystream words and the wide register words)
+fields, ingress entries, egress beats and runs, and keystream words)
 now take their clock through a clock gate of their own, and the slot table has one read port
 shared in time between a window start, a prep and the counter readback. The top then counts
-23,588 logic cells by the check's measure (25,228 cells with buffers and inverters). R stays
+24,676 logic cells by the check's measure (whole sign-off run on 2172d45). R stays
 7 in spite of the count, because the throughput target (at least 99% egress busy) needs one
 keystream block every two cycles, which only R = 7 gives. At R = 5 or 6 the ring would bind at
 54 cycles per 256-byte window, and at R = 4 at 72. Counts of later runs are kept with the runs.

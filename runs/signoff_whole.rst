@@ -276,3 +276,57 @@ three minutes, and is the engine's ECO stage since (504b5a0). The top's
 repairs now ask 0.3 ns more hold at the engine's clock pin, and flat hold
 then passed in every mode (+0.067 ns at the fast corner) on the top of
 0c5696b with the engine of e7052dc (e3073da).
+
+Fourth round: engine of 3a07132, top of 2172d45
+-----------------------------------------------
+
+A clean checkout ran the flow at six threads. The engine ran whole on its
+layout of 3a07132; its flow has not changed since. The top ran whole on
+2172d45, after the register words' gates were taken back and the row-gated
+arrays rewritten for the RTL check (see the record of the top's size), with
+the engine's run in the same checkout. ``runs/signoff.csv`` holds both runs'
+figures, as ``signoff run --record`` wrote them.
+
+.. code-block:: text
+
+   ide_engine  FAIL  slack       setup -0.969 ns, u_ghash.u_fifo.used[0] to
+                                 multiply_digit[55], 596 of 35,964 endpoints,
+                                 TNS -181 ns; recovery -0.379 ns, eng_rst_n to
+                                 gh_tag[45], 5 endpoints
+               FAIL  electrical  slew 2.55 ns at gh_tag[6]/SCE (limit 2.507);
+                                 307.7 fF at u_scheduler.lead_iv[2][93]/Q
+               FAIL  gatesim     keys, seed 1: the register words' gates (RTL of
+                                 3a07132); passes 24 of 24 on 2172d45's RTL
+                                 (--only gatesim)
+               PASS  24 checks, among them drc, lvs, ir (VDD_SW 0.080%,
+                     VSS 0.113%), mutants (27 of 30, 16 of 20), coverage
+                     (98.2% lines, 97.9% branches), hold +0.077 ns
+   ide_tx      PASS  26 checks: size (24,676 logic cells), slack 66 of 66
+                     (setup +0.936 ns, hold +0.200 ns), electrical, rtl,
+                     gatesim, mutants (27 of 30, 18 of 20), ir (VDD 0.126%,
+                     VDD_SW 0.355%, VSS 0.514%), power 227.2 mW
+               FAIL  drc, lvs    only the pending rows, now removed: both
+                                 clean with the engine's run present
+               OPEN  levels      the engine's run fails
+   own checks  FLAT FAIL        func_on slow setup -1.142 ns inside the engine
+                                (GHASH's FIFO count to the digit operand)
+               FLAT PASS        hold in every mode, +0.064 ns at the fast corner
+               INSERTION PASS   top 2.362 ns, engine 2.775 ns (limit 3.0)
+               CURRENT PASS     worst 31.6% of the DC limit (VSS, Metal1)
+               TOPMETAL, SCAN (7 chains), RESET X, DOMAIN OFF, UPF PASS
+
+* The engine's placement without padding gave the global route a third less
+  overflow, but after detailed routing its setup read -1.371 ns (TNS -185 ns)
+  before repair, against -0.949 ns (TNS -128 ns) for the padded placement of
+  e7052dc, and the ECO stage recovered nothing more. Sign-off's worst slack
+  moved from -1.075 to -0.969 ns, while its total grew from -46 to -181 ns.
+  The same flow with the padded placement and its second repair routed much
+  more slowly (1,200 violations left after thirteen iterations) and was not
+  finished.
+* The ties cleared the slews on the reset pins; two scan-enable pins and one
+  register output are now just over the limits.
+* The engine's setup stays open: three attempts (route adjustments with the
+  congestion left to the detailed router, the ECO stage's closing repair, and
+  the placement without padding) have moved it by about 0.1 ns. What limits
+  it is the one-cycle GHASH step, whose operand nets span GHASH's region of
+  about 1.1 mm by 1.5 mm along the congested east edge.

@@ -48,3 +48,15 @@ signoff-928c1b7,ide_tx,sign-off timing,,,,,,,"whole run; port_buffers on tl_data
 own-928c1b7,both,flat timing,-0.274,-3.640,0.072,,,,"GHASH digit step; hold passes in every mode"
 flow-6e4b5fd,ide_engine,global route,,,,"1,814 nets across 1,464 tracks at a channel mouth",,,"GRT-0116 after the last latency merge, 12 threads"
 flow-6e4b5fd,ide_engine,detailed route,-0.487,-10.872,0.101,,0,,"global route with congestion left to the detailed router; 0 violations after about 14 iterations; 6 threads, clean checkout"
+signoff-e7052dc,ide_engine,sign-off timing,-1.075,-46.07,0.090,,0,,"whole run on the frozen RTL; GHASH digit step; tie net slews over the limit; drc clean"
+signoff-e7052dc,ide_tx,sign-off timing,0.760,0.000,0.211,,,,"whole run; size 33,751; levels, drc, lvs open with the engine's run failing"
+own-e7052dc,both,flat timing,-1.248,-124.0,-0.063,,,,"GHASH digit step; hold from the register file into the engine's key inputs at the fast corner"
+gr-e7052dc-padded,ide_engine,global route,-4.34,-290.3,,"10,778 tracks over 115%",,,"placement repaired again on the legal placement; before global-route repair"
+gr-nopad-ties,ide_engine,global route,-2.19,-95.7,,"6,861 tracks over 115%",,,"no cell padding, one tie cell a pin; before global-route repair"
+flow-3a07132,ide_engine,placement,-0.379,-15.906,-0.414,,,3340473,"clean checkout, six threads"
+flow-3a07132,ide_engine,detailed route,-0.590,-105.156,0.084,0,0,4547058,"after the routed repair and the ECO stage"
+flow-2172d45,ide_tx,placement,0.469,0.000,-0.558,,,5666338,"clean checkout, six threads"
+flow-2172d45,ide_tx,detailed route,0.985,0.000,0.200,0,0,6314670,"engine of 3a07132"
+signoff-3a07132,ide_engine,sign-off timing,-0.969,-181.0,0.077,,0,,"whole run; recovery -0.379 ns; electrical 2 slews and 1 load over; drc, lvs, ir clean; 199.4 mW"
+signoff-2172d45,ide_tx,sign-off timing,0.936,0.000,0.200,,0,,"whole run; 26 checks pass, levels open with the engine's run; 24,676 logic cells; 227.2 mW"
+own-2172d45,both,flat timing,-1.142,-383.0,0.064,,,,"setup inside the engine (GHASH); hold passes in every mode"

@@ -49,7 +49,7 @@ Each step kept the bench's twelve runs passing and was measured with
 
 A row gate is the ``clock_gate`` wrapper (the kit's scan clock gate), with the
 row's write enable as its enable and ``test_mode`` as its test enable, as for
-the engine's gate. The top has 121 of them. Bits that a second writer also
+the engine's gate. The top had 120 of them then (104 once the register words went back, below). Bits that a second writer also
 changes (the egress queue's hold flag and the prefix's M and P bits) stay in
 enabled registers.
 
@@ -120,3 +120,9 @@ asynchronous reset) as the cause, and with them taken back every run passes
 from zero and from seeds 1 to 12 (ba4843e). The cause inside the gated rows
 was not found. The register file holds its words through a mux again, about
 1,000 cells more.
+
+The sign-off's RTL check then read each row-gated array as one memory with a
+write port on every row clock, which no memory mapping takes. Each row now
+holds its register inside the generate block and drives the array by
+continuous assignment (2172d45). The whole run of the top on 2172d45 counts
+24,676 logic cells and passes every check but the engine's levels.
