@@ -13,7 +13,7 @@ crypto engine `ide_engine`, a hardened partition on the switched supply VDD_SW w
 ![ide_tx after routing](runs/layout.png)
 
 The routed top with the engine inside it (supply straps hidden), made from the GDS of the
-whole sign-off run on 928c1b7 by `make runs/layout.png`.
+whole sign-off run of 2172d45 by `make runs/layout.png`.
 
 The specification, interface, integration notes and the design review table are in
 [doc/](doc/index.rst); the floorplan and its sizes are derived in
@@ -21,30 +21,36 @@ The specification, interface, integration notes and the design review table are 
 
 ## Targets and results
 
-The design is **not signed off**. The top's cell count stays over its limit, the engine's
-mutant bar is open, and the RTL frozen at 6e4b5fd has not had a whole sign-off run yet. The
-whole sign-off runs of both levels (on bd3054c for the engine and bdc51e5 for the top, and
-again on 928c1b7) and the project's own checks on their data are recorded in
-[runs/signoff_whole.rst](runs/signoff_whole.rst); the bench figures come from 6e4b5fd.
-Records are in [runs/](runs/).
+The design is **not signed off**. The engine misses setup by about 1 ns in GHASH's one-cycle
+digit step, and two of its scan-enable pins and one register output are just over their slew
+and load limits. Everything else that the sign-off command and the project's own checks judge
+passes. The figures below come from one clean checkout at 2172d45: the whole sign-off run of
+the engine (its layout and flow are those of 3a07132, unchanged since), the whole run of the
+top, and the own checks on their data, recorded in
+[runs/signoff_whole.rst](runs/signoff_whole.rst) and [runs/signoff.csv](runs/signoff.csv).
+Records of every run that decided something are in [runs/](runs/).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, slow corner 1.08 V 125 C, 5% OCV, every mode | >= 0 | engine +0.085 ns, top +0.977 ns (whole runs on bd3054c / bdc51e5); engine -0.041 ns on 928c1b7 (open) | [signoff_whole](runs/signoff_whole.rst) |
-| hold, slow and fast corners | >= 0 | engine +0.085 ns, top +0.110 ns (fast corner) | same |
-| flat timing across both levels (own check) | >= 0 | hold passes in every mode; setup -0.274 ns in GHASH's digit step on 928c1b7 data (open) | same |
-| tx_clk insertion delay, both domains, slow corner (own check) | <= 3.0 ns | top 1.920 ns, engine 2.617 ns (928c1b7 data) | same |
-| static IR drop at the workload's power, per level | <= 0.8% | engine VDD_SW 0.16%; top VDD 0.26%, VDD_SW 0.34%, VSS 0.50% | same |
-| IR drop of each rail at 1.25 times that power, both levels | <= 2% | VDD 0.33%, VDD_SW 0.63% | same |
-| supply current density at 1.25 times that power (own check) | <= 70% of the DC limit | at most 41.8% (top VDD, Metal1) | same |
-| DRC, LVS | clean | engine clean on bd3054c (extra rules clean on 475c774); top clean on bdc51e5 (extra rules clean on f5c43ba apart from markers inside the kit's SRAM cells); engine NW.b1 at 4 bank corners on 928c1b7 (open) | same |
-| scan shift through every chain, power-good low (own check) | passes | 7 chains, 256 bits through each | same |
-| domain-off final-netlist simulation (own check) | passes | bypass TLPs pass with the engine off; 20 DW match after reload | same |
-| egress busy, back-to-back 256-byte writes | >= 99% | 100.00% in workload, one_stream (N = 1, 2) and headers3 | bench on 6e4b5fd |
-| MAC latency after a window's last payload beat | <= 12 cycles | 12 in latency, workload and one_stream; 9 in headers3 | bench on 6e4b5fd |
-| bench runs, coverage, mutants | pass, >= 90%, 26 of 30 and 14 of 20 | 12 of 12 runs; coverage passes at both levels; mutants pass at the top (28 of 30, 18 of 20), engine 25 of 30 (open) | sign-off on 6e4b5fd with the current bench |
-| logic cells, engine / top | 187,500 / 25,500 | 144,403 / 33,756 (top open) | whole runs |
-| routed slack and router violations in the flow | >= 0, 0 | engine -0.487 ns (open), 0 violations, on 6e4b5fd; top +1.035 ns, 0 violations, before the last RTL merge | flow |
+| setup, slow corner 1.08 V 125 C, 5% OCV, every mode | >= 0 | top +0.936 ns; engine -0.969 ns, 596 endpoints, and recovery -0.379 ns (open) | whole runs, 2172d45 / 3a07132 |
+| hold, slow and fast corners | >= 0 | top +0.200 ns, engine +0.077 ns | same |
+| flat timing across both levels (own check) | >= 0 | hold passes in every mode (+0.064 ns, fast corner); setup -1.142 ns inside the engine (open) | own checks, 2172d45 |
+| tx_clk insertion delay, both domains, slow corner (own check) | <= 3.0 ns | top 2.362 ns, engine 2.775 ns | same |
+| static IR drop at the workload's power, per level | <= 0.8% | top VDD 0.13%, VDD_SW 0.35%, VSS 0.51%; engine VDD_SW 0.08%, VSS 0.11% | whole runs |
+| IR drop of each rail at 1.25 times that power, both levels | <= 2% | VDD 0.16%, VDD_SW 0.54% | same, scaled |
+| supply current density at 1.25 times that power (own check) | <= 70% of the DC limit | at most 31.6% (top VSS, Metal1) | own checks, 2172d45 |
+| DRC, LVS | clean | both levels clean (engine on 3a07132, top on 2172d45 with the engine as a checked black box) | whole runs |
+| slew, capacitance, fanout | within Liberty limits | top passes; engine 2.55 ns against 2.507 ns at two scan-enable pins and 307.7 fF against 300 fF at one register (open) | same |
+| scan shift through every chain, power-good low (own check) | passes | 7 chains, 256 bits through each | own checks, 2172d45 |
+| four-state reset run, no control output unknown (own check) | passes | RTL and synthesized netlists | same |
+| domain-off final-netlist simulation (own check) | passes | 4 bypass TLPs pass with the engine off; 20 DW match after reload | same |
+| egress busy, back-to-back 256-byte writes | >= 99% | 100% in workload, one_stream (N = 1, 2) and headers3 | whole runs |
+| MAC latency after a window's last payload beat | <= 12 cycles | 12 in latency, workload and one_stream; 9 in headers3 | same |
+| bench, coverage, mutants, final-netlist simulation | pass, >= 90%, 26 of 30 and 14 of 20 | 12 of 12 runs; coverage 98.4% lines, 98.1% branches; mutants top 27 of 30 and 18 of 20, engine 27 of 30 and 16 of 20; gate-level runs pass at both levels | whole runs; the engine's gate-level runs on 2172d45's RTL |
+| logic cells, engine / top | 187,500 / 25,500 | 146,840 / 24,676 | whole runs |
+| placed slack, slow corner | >= about -0.4 ns | engine -0.379 ns, top +0.469 ns | flow, clean checkout |
+| routed slack and router violations in the flow | >= 0, 0 | engine -0.590 ns (open), top +0.985 ns; 0 violations at both levels | same |
+| power at the workload, typical corner | | 227.2 mW for the top with the engine (engine alone 199.4 mW) | whole runs |
 
 ## Status
 
@@ -52,7 +58,12 @@ RTL freeze is declared at commit 6e4b5fd. The outline that the layout keeps from
 the engine's core of 3192.48 um by 1477.98 um (6651 sites by 391 rows, die 3202.08 um by
 1493.10 um) and the top's die of 3282.72 um by 2051.28 um (1.60 to 1), sized at 62% starting
 utilization ([doc/floorplan.rst](doc/floorplan.rst)). Later RTL changes need a reason from a
-report, a review or a failing test.
+report, a review or a failing test. Since the freeze the top's RTL changed three times, each
+for a report: the size check (33,751 logic cells against 25,500) brought a shared slot read
+port and row clock gates; the engine's gate-level simulation from a random start state took
+the register words' gates back; and the RTL check, which read the row-gated arrays as
+memories with many clocks, had each row hold its own register
+([runs/top_size.rst](runs/top_size.rst)). The engine's RTL has not changed.
 
 Closed:
 - specification, interface, integration notes, the review table, the Python reference model
@@ -61,26 +72,23 @@ Closed:
 - the RTL of both levels at full size; the self-checking top-level bench, whose twelve runs
   all pass, with egress busy 100% in every throughput run and the MAC within 12 cycles of a
   window's last payload beat in every window;
-- coverage and mutants of both levels in CI, and the top's mutant bars;
+- coverage and mutants of both levels in CI, both levels' mutant bars, and the top's size;
 - the flow of both levels from synthesis through scan, floorplan, grid, placement, clock tree,
-  routing and GDS; UPF of both supplies; the hand-off views (`make handoff`);
-- whole sign-off runs of both levels in every mode, and the project's own checks on their data.
+  routing, the engine's ECO stage and GDS, with placed slack within 0.4 ns at both levels;
+  UPF of both supplies; the hand-off views (`make handoff`);
+- whole sign-off runs of both levels in every mode, and the project's own checks on their
+  data, all of which pass but flat setup; the top passes every sign-off check but levels,
+  which waits for the engine.
 
 Open (each stands in [signoff/pending](signoff/pending) with its figure):
-- the engine's mutant bar over all modules (25 of 30 caught, 26 needed); one survivor sits in
-  the engine's `eng_idle` output, which the top does not read;
-- the top's cell count (33,756 logic cells against 25,500): the framer's slot table of 24
-  slots of 64-bit counters and 32-bit fixed fields, with its read ports, is about 13,800 cells;
-- the RTL frozen at 6e4b5fd has not had a whole sign-off run yet. The last runs (928c1b7) left
-  the engine's setup at -0.041 ns in the GHASH tag path and NW.b1 at four bank corners, each
-  with a fix in the RTL or flow since, not yet measured, and a gate that repair put on one top
-  port's own net (no fix yet). With the engine failing, the top's levels, DRC and LVS fail too;
-- in the flow on 6e4b5fd the engine's channel mouths overflow the global route (about 1,800
-  nets across 1,500 tracks); the detailed router clears them (0 violations), but the engine's
-  routed setup slack is -0.487 ns (GHASH FIFO to the digit operand, ks_sub to far banks'
-  addresses, the digit step);
-- flat timing reads GHASH's digit step about 0.2 ns worse than the engine's own sign-off
-  (-0.274 ns on 928c1b7);
+- the engine's setup: -0.969 ns in sign-off and -1.142 ns in flat timing, in GHASH's
+  one-cycle digit step, whose operand nets span GHASH's region along the engine's congested
+  east edge, and -0.590 ns in the flow. Three attempts (route adjustments with the congestion
+  left to the detailed router, the ECO stage's closing repair, placement without padding) moved
+  it by about 0.1 ns; its recovery path from `eng_rst_n` to `gh_tag` misses by 0.379 ns;
+- the engine's slews at two scan-enable pins (2.55 ns against 2.507 ns) and one register's
+  load (307.7 fF against 300 fF);
+- with the engine's run failing, the top's levels check fails;
 - the unit benches of the framer and the top's infrastructure (tb/unit/framer_tb.sv,
   topinfra_tb.sv) fail on the current RTL; they are not part of CI, and the top-level bench
   covers those units.
