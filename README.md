@@ -24,7 +24,7 @@ The specification, interface, integration notes and the design review table are 
 The design is **not signed off**. The engine misses setup by about 1 ns in GHASH's one-cycle
 digit step, and two of its scan-enable pins and one register output are just over their slew
 and load limits. Everything else that the sign-off command and the project's own checks judge
-passes. The figures below come from one clean checkout at 2172d45: the whole sign-off run of
+passes, apart from the top's levels check, which waits for a clean engine. The figures below come from one clean checkout at 2172d45: the whole sign-off run of
 the engine (its layout and flow are those of 3a07132, unchanged since), the whole run of the
 top, and the own checks on their data, recorded in
 [runs/signoff_whole.rst](runs/signoff_whole.rst) and [runs/signoff.csv](runs/signoff.csv).
