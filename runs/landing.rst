@@ -86,3 +86,12 @@ The bench on fd9d7fe passes nine of twelve runs: ``latency`` and
 ``one_stream`` fail on their latency bounds (19 and 15 cycles against 12) and
 ``headers3`` on its busy bound (97.29% against 99%); the workload measures
 100.00% egress busy and 14 cycles of MAC latency.
+
+On c33ea67, ``.ci/run`` on a clean clone with an empty HOME passed in 85
+minutes at six threads: the sign-off's lock, design, bench, coverage and
+mutant checks at both levels (engine mutants 410 s, top 551 s), the flow at
+full size with the engine's ECO stage (engine routed -0.590 ns, listed in
+signoff/pending; 0 router violations at both levels), the early sign-off,
+the floorplan and scan check with its damaged case, and the equivalence
+proofs of both levels with their damaged case. The engine's detailed route
+is most of the time, about 45 minutes.
