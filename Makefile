@@ -23,7 +23,7 @@ SOURCES_ide_engine := $(RTL_LIB) $(RTL_ENGINE)
 SOURCES_ide_tx := $(RTL_LIB) rtl/engine/ide_engine.sv $(RTL_TOP)
 CONSTRAINTS_ide_engine := $(sort $(wildcard flow/ide_engine/constraints/*.sdc))
 CONSTRAINTS_ide_tx := $(sort $(wildcard flow/ide_tx/constraints/*.sdc))
-FLOW_LIB := flow/lib/setup.tcl flow/lib/stage.tcl flow/lib/scan.tcl flow/lib/rc.tcl flow/lib/tracks.tcl
+FLOW_LIB := flow/lib/setup.tcl flow/lib/stage.tcl flow/lib/scan.tcl flow/lib/rc.tcl flow/lib/tracks.tcl flow/lib/regions.tcl flow/lib/port_tree.tcl
 
 # Each stage hangs on a stamp that holds the checksums of its inputs. The
 # stamp is rewritten only when a checksum changes, so a stage is redone only
