@@ -23,7 +23,7 @@ set_propagated_clock [all_clocks]
 # Sign-off reads the slow corner with the extraction's maximum RC, about 11%
 # over the nominal wires that the flow estimates, so setup keeps a margin.
 estimate_parasitics -placement
-repair_design -cap_margin 10 -slew_margin 10
+repair_design -cap_margin 10 -slew_margin 10 -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin 0.3
 repair_timing -hold -hold_margin 0.1
 detailed_placement

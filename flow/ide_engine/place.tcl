@@ -61,13 +61,14 @@ drop_region ghash
 # reset and scan enable trees
 # The repair steps buffered the reset as a chain of 35 cells along its
 # Steiner tree (4.9 ns, recovery missed by 0.38 ns at sign-off), and the
-# scan enable's slew broke the limit at the far end of its own chain.
-build_port_tree eng_rst_n 16
-build_port_tree scan_en 24
+# scan enable's slew broke the limit at the far end of its own chain. The
+# kit's fanout limit of 8 binds these trees too.
+build_port_tree eng_rst_n 8
+build_port_tree scan_en 8
 
 # repair and legalize
 estimate_parasitics -placement
-repair_design -cap_margin 10 -slew_margin 10
+repair_design -cap_margin 10 -slew_margin 10 -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin 0.3
 detailed_placement
 # Legalization moves cells off the positions that repair judged, so the

@@ -21,7 +21,7 @@ set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -allow_congestion -congestion_report_file build/layout/ide_engine/reports/4_route.congestion.rpt
 estimate_parasitics -global_routing
-repair_design -cap_margin 10 -slew_margin 10
+repair_design -cap_margin 10 -slew_margin 10 -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin 0.3
 repair_timing -hold -hold_margin 0.05
 detailed_placement
