@@ -53,6 +53,14 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# the engine's own bench, written from its port table: eng_idle, which no unit
+# of the top reads, starts that match no prep, and resolutions that come as late
+# as the interface allows
+[[extra_bench]]
+top = "ide_engine_tb"
+files = ["tb/ide_ref_pkg.sv", "tb/ide_engine_tb.sv"]
+plusargs = ["+test=windows", "+test=unprepared", "+test=idle"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,740 @@
+module ide_engine_tb;
+  import ide_ref_pkg::*;
+
+  // eng_idle bounds, derived in the specification's testbench section
+  localparam int IDLE_AFTER_PREP = 41;
+  localparam int IDLE_AFTER_REQUEST = 20;
+  localparam int BUSY_AFTER_START = 3;
+
+  logic tx_clk = 1'b0;
+  real period_ns = 8.0;
+
+  initial begin
+    string text;
+    if ($value$plusargs("period_ns=%s", text)) begin
+      period_ns = text.atoreal();
+    end
+    forever begin
+      #(period_ns * 0.5ns);
+      tx_clk = !tx_clk;
+    end
+  end
+
+  // design
+  logic          eng_rst_n = 1'b0;
+  logic          key_load = 1'b0;
+  logic [4:0]    key_slot = '0;
+  logic [255:0]  key_value = '0;
+  logic          key_busy;
+  logic          ks_prep = 1'b0;
+  logic          ks_start = 1'b0;
+  logic [3:0]    ks_sub = '0;
+  logic [4:0]    ks_slot = '0;
+  logic [95:0]   ks_iv = '0;
+  logic [1:0]    ks_take = '0;
+  logic          ks_end = 1'b0;
+  logic [63:0]   ks_data;
+  logic [3:0]    ks_avail;
+  logic [11:0]   ks_open_ready;
+  logic          gh_valid = 1'b0;
+  logic [63:0]   gh_data = '0;
+  logic [1:0]    gh_dw_en = '0;
+  logic [1:0]    gh_ciph = '0;
+  logic          gh_tlp_end = 1'b0;
+  logic          gh_win_end = 1'b0;
+  logic          gh_spec = 1'b0;
+  logic          gh_resolve = 1'b0;
+  logic          gh_close = 1'b0;
+  logic          gh_afull;
+  logic          gh_tag_valid;
+  logic [95:0]   gh_tag;
+  logic          eng_idle;
+  logic [3:0]    scan_out;
+
+  ide_engine dut (
+    .tx_clk        (tx_clk),
+    .eng_rst_n     (eng_rst_n),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       (4'd0),
+    .scan_out      (scan_out),
+    .key_load      (key_load),
+    .key_slot      (key_slot),
+    .key_value     (key_value),
+    .key_busy      (key_busy),
+    .ks_prep       (ks_prep),
+    .ks_start      (ks_start),
+    .ks_sub        (ks_sub),
+    .ks_slot       (ks_slot),
+    .ks_iv         (ks_iv),
+    .ks_take       (ks_take),
+    .ks_end        (ks_end),
+    .ks_data       (ks_data),
+    .ks_avail      (ks_avail),
+    .ks_open_ready (ks_open_ready),
+    .gh_valid      (gh_valid),
+    .gh_data       (gh_data),
+    .gh_dw_en      (gh_dw_en),
+    .gh_ciph       (gh_ciph),
+    .gh_tlp_end    (gh_tlp_end),
+    .gh_win_end    (gh_win_end),
+    .gh_spec       (gh_spec),
+    .gh_resolve    (gh_resolve),
+    .gh_close      (gh_close),
+    .gh_afull      (gh_afull),
+    .gh_tag_valid  (gh_tag_valid),
+    .gh_tag        (gh_tag),
+    .eng_idle      (eng_idle)
+  );
+
+  // results
+  string test_name = "windows";
+  int errors = 0;
+  int cycle = 0;
+  bit finished = 1'b0;
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 30) begin
+      $display("ERROR cycle %0d: %s", cycle, message);
+    end
+  endfunction
+
+  function automatic void finish_run();
+    if (finished) begin
+      return;
+    end
+    finished = 1'b1;
+    $display("run %s: %0d errors, %0d cycles", test_name, errors, cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  // keys by slot
+  key_schedule_t schedule [24];
+  bit key_loaded [24];
+
+  // a window as the framer would send it
+  typedef struct {
+    int sub;
+    int slot;
+    logic [95:0] iv;
+    bit prepared;
+    int tlps;
+    int header_dws [8];
+    int payload_dws [8];
+    bit spec [8];
+    // cycles from the tlp's last beat to its resolution, -1 for a resolution right after its first beat
+    int resolve_delay [8];
+  } window_t;
+
+  // one gh_ beat and the takes behind it
+  typedef struct {
+    int window;
+    int tlp;
+    logic [1:0] lanes;
+    logic [1:0] ciph;
+    logic [63:0] data;
+    bit tlp_end;
+    bit win_end;
+    bit spec;
+    logic [1:0] take;
+    logic [31:0] key_dw [2];
+    int taken_at;
+  } beat_t;
+
+  // checks on the ports, against what the bench drove
+  logic [63:0] data_due [$];
+  longint data_cycle [$];
+  logic [95:0] tag_due [$];
+  int tags_seen = 0;
+  int window_started [$];
+  int quiet_since = 0;
+  int idle_due = 0;
+  bit idle_before = 1'b0;
+  bit prep_outstanding = 1'b0;
+  int prep_last = 0;
+  int idle_max_wait = 0;
+  bit reset_done = 1'b0;
+  int idle_rises = 0;
+
+  // outputs of the cycle just ended, and the inputs driven in it
+  bit trace_on = 1'b0;
+
+  function automatic void monitor();
+    logic [63:0] want;
+    want = '0;
+    if (trace_on) begin
+      $display("trace %0d: load %b busy %b prep %b start %b sub %0d take %b avail %0d end %b ready %03h gh %b/%b%b afull %b res %b/%b tag %b idle %b",
+               cycle, key_load, key_busy, ks_prep, ks_start, ks_sub, ks_take, ks_avail, ks_end, ks_open_ready,
+               gh_valid, gh_tlp_end, gh_win_end, gh_afull, gh_resolve, gh_close, gh_tag_valid, eng_idle);
+    end
+    if (data_cycle.size() > 0 && data_cycle[0] == cycle - 2) begin
+      want = data_due.pop_front();
+      void'(data_cycle.pop_front());
+    end
+    if (reset_done && ks_data !== want) begin
+      fail($sformatf("ks_data %016h, expected %016h", ks_data, want));
+    end
+    if ($isunknown({key_busy, ks_avail, ks_open_ready, gh_afull, gh_tag_valid, eng_idle}) && reset_done) begin
+      fail("unknown on a control output");
+    end
+    if (gh_tag_valid) begin
+      if (tag_due.size() == 0) begin
+        fail($sformatf("gh_tag_valid with no window waiting, tag %024h", gh_tag));
+      end else begin
+        logic [95:0] tag;
+        tag = tag_due.pop_front();
+        if (gh_tag !== tag) begin
+          fail($sformatf("gh_tag %024h, expected %024h (window %0d)", gh_tag, tag, tags_seen));
+        end
+      end
+      tags_seen++;
+    end
+
+    // eng_idle: no key load, prep, window or tag in progress
+    if (reset_done) begin
+      if (key_busy && eng_idle) begin
+        fail("eng_idle with key_busy high");
+      end
+      if (window_started.size() > 0 && cycle >= window_started[0] + BUSY_AFTER_START && eng_idle) begin
+        fail($sformatf("eng_idle while the window started in cycle %0d awaits its tag", window_started[0]));
+      end
+      if (gh_tag_valid && window_started.size() > 0) begin
+        void'(window_started.pop_front());
+      end
+      if (key_load || ks_prep || ks_start || ks_take != 2'b00 || ks_end || gh_valid || gh_resolve || key_busy
+          || window_started.size() > 0) begin
+        int bound;
+        if (ks_prep) begin
+          prep_outstanding = 1'b1;
+          prep_last = cycle - 1;
+        end
+        bound = prep_outstanding ? IDLE_AFTER_PREP : IDLE_AFTER_REQUEST;
+        if (cycle - 1 + bound > idle_due) begin
+          idle_due = cycle - 1 + bound;
+        end
+        quiet_since = cycle - 1;
+      end else if (!eng_idle && cycle > idle_due) begin
+        fail($sformatf("eng_idle low %0d cycles after the last request", cycle - quiet_since));
+        idle_due = cycle + 1000;
+      end
+      if (eng_idle && cycle >= prep_last + BUSY_AFTER_START) begin
+        prep_outstanding = 1'b0;
+      end
+      if (eng_idle && !idle_before) begin
+        if (cycle - quiet_since > idle_max_wait) begin
+          idle_max_wait = cycle - quiet_since;
+        end
+        idle_rises++;
+      end
+    end
+    idle_before = eng_idle;
+  endfunction
+
+  // outputs of the cycle before, as the framer's registers hold them
+  logic [3:0] avail_prev = '0;
+  logic [11:0] ready_prev = '0;
+  logic afull_prev = 1'b0;
+
+  // inputs change and outputs are read mid-cycle, away from the clock edge. pulses
+  // fall unless the caller drives them again
+  task automatic tick();
+    avail_prev = ks_avail;
+    ready_prev = ks_open_ready;
+    afull_prev = gh_afull;
+    @(negedge tx_clk);
+    cycle++;
+    monitor();
+    key_load <= 1'b0;
+    ks_prep <= 1'b0;
+    ks_start <= 1'b0;
+    ks_take <= 2'b00;
+    ks_end <= 1'b0;
+    gh_valid <= 1'b0;
+    gh_dw_en <= 2'b00;
+    gh_ciph <= 2'b00;
+    gh_tlp_end <= 1'b0;
+    gh_win_end <= 1'b0;
+    gh_spec <= 1'b0;
+    gh_resolve <= 1'b0;
+    gh_close <= 1'b0;
+    if (cycle > 200000) begin
+      fail("watchdog");
+      finish_run();
+    end
+  endtask
+
+  task automatic ticks(input int count);
+    repeat (count) begin
+      tick();
+    end
+  endtask
+
+  function automatic logic [255:0] random_key();
+    logic [255:0] key;
+    for (int i = 0; i < 8; i++) begin
+      key[32 * i +: 32] = $urandom();
+    end
+    return key;
+  endfunction
+
+  task automatic load_key(input int slot, input logic [255:0] key);
+    int waited;
+    key_load <= 1'b1;
+    key_slot <= 5'(slot);
+    key_value <= key;
+    schedule[slot] = aes_expand(key);
+    key_loaded[slot] = 1'b1;
+    tick();
+    waited = 0;
+    while (!key_busy && waited < 4) begin
+      tick();
+      waited++;
+    end
+    if (!key_busy) begin
+      fail($sformatf("key_busy not raised by the load of slot %0d", slot));
+    end
+    waited = 0;
+    while (key_busy && waited < 400) begin
+      tick();
+      waited++;
+    end
+    if (key_busy) begin
+      fail($sformatf("key load of slot %0d did not end", slot));
+    end
+  endtask
+
+  function automatic logic [31:0] keystream_dw(input int slot, input logic [95:0] iv, input int index);
+    logic [127:0] block;
+    block = aes_encrypt(schedule[slot], {iv, 32'(index / 4 + 2)});
+    return block[127 - 32 * (index % 4) -: 32];
+  endfunction
+
+  // the window's beats as egress would carry them, with its tag from the reference
+  function automatic void build_beats(input int index, input window_t window, ref beat_t beats[$]);
+    window_model model;
+    int keystream_index;
+    model = new(schedule[window.slot], window.iv);
+    keystream_index = 0;
+    for (int t = 0; t < window.tlps; t++) begin
+      logic [31:0] aad[$];
+      logic [31:0] plain[$];
+      logic [31:0] egress[$];
+      logic [31:0] dws[$];
+      bit cipher[$];
+      bit last;
+      logic [9:0] length;
+      last = t == window.tlps - 1;
+      length = 10'(window.payload_dws[t]);
+      aad.push_back(ide_prefix(last, window.slot[0], 2'(window.sub % 3), 8'h60 + 8'(window.sub)));
+      aad.push_back({1'b0, window.payload_dws[t] != 0, window.header_dws[t] == 4, 19'h0, length});
+      for (int i = 1; i < window.header_dws[t]; i++) begin
+        aad.push_back($urandom());
+      end
+      for (int i = 0; i < window.payload_dws[t]; i++) begin
+        plain.push_back($urandom());
+      end
+      model.add_tlp(aad, plain, last, egress);
+      foreach (aad[i]) begin
+        dws.push_back(aad[i]);
+        cipher.push_back(1'b0);
+      end
+      // ciphertext and pcrc; the mac is not hashed
+      for (int i = 0; i < egress.size() - (last ? 3 : 0); i++) begin
+        dws.push_back(egress[i]);
+        cipher.push_back(1'b1);
+      end
+      if (last) begin
+        logic [127:0] tag;
+        tag = {egress[egress.size() - 3], egress[egress.size() - 2], egress[egress.size() - 1], 32'h0};
+        tag_due.push_back(tag[127:32]);
+      end
+      // the hash copy of a speculative prefix has M and P clear
+      if (window.spec[t]) begin
+        dws[0][23] = 1'b0;
+        dws[0][20] = 1'b0;
+      end
+      for (int i = 0; i < dws.size(); i += 2) begin
+        beat_t beat;
+        beat.window = index;
+        beat.tlp = t;
+        beat.lanes = (i + 1 < dws.size()) ? 2'b11 : 2'b01;
+        beat.ciph = {(i + 1 < dws.size()) && cipher[i + 1], cipher[i]};
+        beat.data = {(i + 1 < dws.size()) ? dws[i + 1] : 32'h0, dws[i]};
+        beat.tlp_end = i + 2 >= dws.size();
+        beat.win_end = beat.tlp_end && last;
+        beat.spec = window.spec[t] && i == 0;
+        beat.take = beat.ciph;
+        beat.taken_at = -1;
+        for (int lane = 0; lane < 2; lane++) begin
+          beat.key_dw[lane] = 32'h0;
+          if (beat.take[lane]) begin
+            beat.key_dw[lane] = keystream_dw(window.slot, window.iv, keystream_index);
+            keystream_index++;
+          end
+        end
+        beats.push_back(beat);
+      end
+    end
+  endfunction
+
+  // windows back to back as the framer sends them: preps one window ahead, takes within
+  // ks_avail, hash beats two cycles after their takes, resolutions before the next tlp
+  task automatic run_windows(input window_t windows[$], input int gap = 0);
+    beat_t beats[$];
+    int first_beat [$];
+    int last_take [$];
+    int prep_cycle [$];
+    int ready_seen [$];
+    int start_cycle [$];
+    int take_next;
+    int hash_next;
+    int started;
+    int ended;
+    int taken_total;
+    int take_history [3];
+    bit end_due;
+    int ended_at;
+    bit resolve_pending;
+    int resolve_window;
+    int resolve_tlp;
+    int resolve_at;
+    bit resolve_close;
+
+    foreach (windows[w]) begin
+      first_beat.push_back(beats.size());
+      build_beats(w, windows[w], beats);
+      last_take.push_back(-1);
+      for (int b = first_beat[w]; b < beats.size(); b++) begin
+        if (beats[b].take != 2'b00) begin
+          last_take[w] = b;
+        end
+      end
+      prep_cycle.push_back(-1);
+      ready_seen.push_back(-1);
+      start_cycle.push_back(-1);
+    end
+
+    take_next = 0;
+    hash_next = 0;
+    started = 0;
+    ended = 0;
+    taken_total = 0;
+    take_history = '{0, 0, 0};
+    end_due = 1'b0;
+    ended_at = -100;
+    resolve_pending = 1'b0;
+    resolve_window = -1;
+    resolve_tlp = -1;
+    resolve_at = -1;
+    resolve_close = 1'b0;
+    while (hash_next < beats.size() || end_due || resolve_pending || ended < windows.size()) begin
+      int current;
+      bit prep_now;
+      tick();
+      if (started < windows.size()) begin
+        if (!ready_prev[windows[started].sub]) begin
+          ready_seen[started] = -1;
+        end else if (prep_cycle[started] >= 0 && cycle - 1 >= prep_cycle[started] + 3 && ready_seen[started] < 0) begin
+          ready_seen[started] = cycle - 1;
+        end
+      end
+
+      // window end after its last take, then the next start, else a prep
+      prep_now = 1'b0;
+      if (end_due) begin
+        ks_end <= 1'b1;
+        end_due = 1'b0;
+        ended++;
+        ended_at = cycle;
+      end else if (started < windows.size() && ended == started && cycle >= ended_at + 1 + gap
+                   && (!windows[started].prepared || (ready_seen[started] >= 0 && cycle >= ready_seen[started] + 3))) begin
+        ks_start <= 1'b1;
+        ks_sub <= 4'(windows[started].sub);
+        ks_slot <= 5'(windows[started].slot);
+        ks_iv <= windows[started].iv;
+        start_cycle[started] = cycle;
+        window_started.push_back(cycle);
+        taken_total = 0;
+        started++;
+      end else begin
+        for (int w = started; w < windows.size() && !prep_now; w++) begin
+          bit blocked;
+          blocked = 1'b0;
+          for (int v = started; v < w; v++) begin
+            if (windows[v].sub == windows[w].sub) begin
+              blocked = 1'b1;
+            end
+          end
+          if (windows[w].prepared && prep_cycle[w] < 0 && !blocked) begin
+            ks_prep <= 1'b1;
+            ks_sub <= 4'(windows[w].sub);
+            ks_slot <= 5'(windows[w].slot);
+            ks_iv <= windows[w].iv;
+            prep_cycle[w] = cycle;
+            prep_now = 1'b1;
+          end
+        end
+      end
+
+      // takes of the open window, from ks_avail of the cycle just ended
+      current = started - 1;
+      take_history[0] = take_history[1];
+      take_history[1] = take_history[2];
+      take_history[2] = 0;
+      if (current >= 0 && ended == current && cycle >= start_cycle[current] + 1) begin
+        while (take_next < beats.size() && beats[take_next].window == current && beats[take_next].take == 2'b00) begin
+          beats[take_next].taken_at = cycle;
+          take_next++;
+        end
+        if (take_next < beats.size() && beats[take_next].window == current) begin
+          int need;
+          int allowed;
+          need = int'(beats[take_next].take[0]) + int'(beats[take_next].take[1]);
+          if (cycle - 1 >= start_cycle[current] + 3) begin
+            allowed = int'(avail_prev) - take_history[0] - take_history[1];
+          end else if (windows[current].prepared) begin
+            allowed = 8 - taken_total;
+          end else begin
+            allowed = 0;
+          end
+          if (need <= allowed) begin
+            ks_take <= beats[take_next].take;
+            data_due.push_back({beats[take_next].key_dw[1], beats[take_next].key_dw[0]});
+            data_cycle.push_back(cycle);
+            beats[take_next].taken_at = cycle;
+            take_history[2] = need;
+            taken_total += need;
+            if (take_next == last_take[current]) begin
+              end_due = 1'b1;
+            end
+            take_next++;
+          end
+        end
+      end
+
+      // resolutions and hash beats in order
+      if (resolve_pending && resolve_at >= 0 && cycle >= resolve_at) begin
+        gh_resolve <= 1'b1;
+        gh_close <= resolve_close;
+        resolve_pending = 1'b0;
+      end else if (hash_next < beats.size() && beats[hash_next].taken_at >= 0
+                   && cycle >= beats[hash_next].taken_at + 2 && cycle >= start_cycle[beats[hash_next].window] + 2
+                   && !afull_prev
+                   && !(resolve_pending && (beats[hash_next].window != resolve_window || beats[hash_next].tlp != resolve_tlp
+                                            || beats[hash_next].win_end))) begin
+        beat_t beat;
+        int delay;
+        beat = beats[hash_next];
+        gh_valid <= 1'b1;
+        gh_dw_en <= beat.lanes;
+        gh_ciph <= beat.ciph;
+        gh_data <= beat.data;
+        gh_tlp_end <= beat.tlp_end;
+        gh_win_end <= beat.win_end;
+        gh_spec <= beat.spec;
+        delay = windows[beat.window].resolve_delay[beat.tlp];
+        if (beat.spec) begin
+          resolve_pending = 1'b1;
+          resolve_window = beat.window;
+          resolve_tlp = beat.tlp;
+          resolve_close = beat.tlp == windows[beat.window].tlps - 1;
+          resolve_at = (delay < 0) ? cycle + 1 : -1;
+        end
+        // a closing tlp's last beat, which holds the pcrc, waits for the resolution
+        if (resolve_pending && resolve_at < 0 && beat.window == resolve_window && beat.tlp == resolve_tlp
+            && (beat.tlp_end || (resolve_close && beats[hash_next + 1].win_end))) begin
+          resolve_at = cycle + 1 + delay;
+        end
+        hash_next++;
+      end
+    end
+    // the tags of the last windows
+    ticks(40);
+  endtask
+
+  function automatic window_t one_window(input int sub, input int slot, input logic [95:0] iv, input bit prepared);
+    window_t window;
+    window.sub = sub;
+    window.slot = slot;
+    window.iv = iv;
+    window.prepared = prepared;
+    window.tlps = 0;
+    for (int t = 0; t < 8; t++) begin
+      window.header_dws[t] = 4;
+      window.payload_dws[t] = 0;
+      window.spec[t] = 1'b0;
+      window.resolve_delay[t] = 0;
+    end
+    return window;
+  endfunction
+
+  function automatic void add_tlp(ref window_t window, input int header_dws, input int payload_dws,
+                                  input bit spec = 1'b0, input int resolve_delay = 0);
+    window.header_dws[window.tlps] = header_dws;
+    window.payload_dws[window.tlps] = payload_dws;
+    window.spec[window.tlps] = spec;
+    window.resolve_delay[window.tlps] = resolve_delay;
+    window.tlps++;
+  endfunction
+
+  logic [95:0] next_iv [24];
+
+  function automatic logic [95:0] take_iv(input int slot);
+    logic [95:0] iv;
+    iv = next_iv[slot];
+    next_iv[slot] = iv + 96'd1;
+    return iv;
+  endfunction
+
+  // runs
+  // prepared windows of one and several tlps, short tlps speculative with their
+  // resolution early, at their last beat and late
+  task automatic run_prepared();
+    window_t windows[$];
+    for (int round = 0; round < 3; round++) begin
+      for (int sub = 0; sub < 4; sub++) begin
+        window_t window;
+        int slot;
+        slot = sub * 2 + (round % 2);
+        window = one_window(sub, slot, take_iv(slot), 1'b1);
+        case ((round * 4 + sub) % 6)
+          0: add_tlp(window, 4, 64);
+          1: add_tlp(window, 3, 64);
+          2: begin
+            add_tlp(window, 4, 2, 1'b1, 0);
+            add_tlp(window, 3, 4, 1'b1, 2);
+            add_tlp(window, 4, 1, 1'b1, 5);
+          end
+          3: begin
+            add_tlp(window, 4, 3, 1'b1, -1);
+            add_tlp(window, 4, 0, 1'b1, 6);
+          end
+          4: begin
+            add_tlp(window, 4, 4, 1'b1, 8);
+            add_tlp(window, 3, 30);
+          end
+          default: begin
+            for (int t = 0; t < 6; t++) begin
+              add_tlp(window, 3 + t % 2, 1 + t % 4, 1'b1, (t * 3) % 7);
+            end
+          end
+        endcase
+        windows.push_back(window);
+      end
+    end
+    run_windows(windows);
+    windows.delete();
+    // back to back on one sub-stream
+    for (int i = 0; i < 6; i++) begin
+      window_t window;
+      window = one_window(5, 10, take_iv(10), 1'b1);
+      add_tlp(window, 4 - i % 2, 64);
+      windows.push_back(window);
+    end
+    run_windows(windows);
+  endtask
+
+  // windows with no matching prep, among prepared ones, also while GHASH holds two
+  // windows so that their starts wait in the engine's start queue
+  task automatic run_unprepared();
+    window_t windows[$];
+    for (int i = 0; i < 12; i++) begin
+      window_t window;
+      int sub;
+      int slot;
+      sub = i % 3;
+      slot = sub * 2;
+      window = one_window(sub, slot, take_iv(slot), i % 3 != 1);
+      if (i % 4 == 0) begin
+        add_tlp(window, 4, 2 + i);
+      end else begin
+        add_tlp(window, 3, 1);
+      end
+      windows.push_back(window);
+    end
+    run_windows(windows);
+    windows.delete();
+    for (int i = 0; i < 8; i++) begin
+      window_t window;
+      window = one_window(7, 14 + i % 2, take_iv(14 + i % 2), i % 2 == 0);
+      add_tlp(window, 4, 1);
+      windows.push_back(window);
+    end
+    run_windows(windows);
+  endtask
+
+  // eng_idle around each kind of request alone
+  task automatic run_idle();
+    window_t windows[$];
+    window_t window;
+    ticks(60);
+    load_key(20, random_key());
+    ticks(60);
+    ks_prep <= 1'b1;
+    ks_sub <= 4'd10;
+    ks_slot <= 5'd20;
+    ks_iv <= take_iv(20);
+    tick();
+    ticks(80);
+    window = one_window(11, 22, take_iv(22), 1'b0);
+    add_tlp(window, 3, 8);
+    windows.push_back(window);
+    run_windows(windows);
+    ticks(60);
+    if (idle_rises < 3) begin
+      fail($sformatf("eng_idle rose %0d times after requests, 3 expected", idle_rises));
+    end
+  endtask
+
+  initial begin
+    int seed;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "windows";
+    end
+    trace_on = $test$plusargs("trace");
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    if (reference_selftest() != 0) begin
+      fail("reference model fails its known-answer tests");
+    end
+    for (int s = 0; s < 24; s++) begin
+      next_iv[s] = {32'hf1e0_0000 + 32'(s), 64'd1};
+      key_loaded[s] = 1'b0;
+    end
+    eng_rst_n = 1'b0;
+    ticks(6);
+    eng_rst_n <= 1'b1;
+    ticks(2);
+    reset_done = 1'b1;
+    quiet_since = cycle;
+    idle_due = cycle + IDLE_AFTER_REQUEST;
+    for (int s = 0; s < 24; s++) begin
+      if (test_name != "idle" || s == 20 || s == 22) begin
+        load_key(s, random_key());
+      end
+    end
+    case (test_name)
+      "windows": run_prepared();
+      "unprepared": run_unprepared();
+      "idle": run_idle();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    ticks(60);
+    if (tag_due.size() != 0) begin
+      fail($sformatf("%0d tags never came", tag_due.size()));
+    end
+    if (!eng_idle) begin
+      fail("eng_idle low at the end of the run");
+    end
+    $display("note: eng_idle rose at most %0d cycles after the last request", idle_max_wait);
+    finish_run();
+  end
+
+endmodule
