@@ -443,6 +443,7 @@ module ide_tx_tb;
         level = ready_level;
       end
       3: level = !ll_ready;
+      5: level = cycle % 12 == 0;
       default: level = 1'b0;
     endcase
     ll_ready <= level;
@@ -1641,6 +1642,16 @@ module ide_tx_tb;
     end
     ready_mode = 0;
     drain();
+
+    // 3-dw writes of 16 dw, two streams in turn, under egress ready one cycle in twelve:
+    // each spills as three runs of even length (prefix and header, payload, pcrc and
+    // mac) while its first run drains, so runs wait behind the one being drained while
+    // the run list wraps
+    ready_mode = 5;
+    for (int i = 0; i < 96; i++) begin
+      send(make_write(1'b1, i % 2, 1'b0, 16));
+    end
+    drain(60000);
 
     // windows of several short tlps while egress stalls, since the phases above change
     // stream at every tlp
