@@ -1113,8 +1113,9 @@ simulator.
        ingress gaps
    * - ``backpressure``
      - worst-case ``ll_ready`` patterns, queues filling and draining, the backlog band with
-       egress stopped, a 64-beat bypass TLP with egress stopped, windows of several TLPs under
-       egress stalls
+       egress stopped, a 64-beat bypass TLP with egress stopped, 3-DW writes of 16 DWs on two streams in
+       turn with egress ready one cycle in twelve, so that the run list wraps with runs
+       waiting behind its head, windows of several TLPs under egress stalls
    * - ``keys``
      - key loads and key-set switches under traffic, loads into the idle set (also during long
        writes), reload of a slot, continuing loads, every refusal cause, FIXED written after a
@@ -1133,6 +1134,44 @@ simulator.
        each reset
    * - ``vectors``
      - the reference model's vectors, egress compared word for word
+
+The engine also has a bench of its own (``ide_engine_tb``), which drives its ports as the
+framer does and checks ``ks_data`` in every cycle and each ``gh_tag`` against the same reference.
+It exercises what the framer never sends: starts that match no prep, also while GHASH holds two
+windows so that they wait in the engine's start queue, and resolutions of speculative TLPs held
+back to the last cycle that the interface allows. It also checks ``eng_idle``, which no unit of
+the top reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - content
+   * - ``windows``
+     - prepared windows of one to six TLPs on four sub-streams and two key sets, 3-DW and 4-DW
+       headers, speculative TLPs resolved after their first beat, at their last beat and up to
+       8 cycles later, then 256-byte writes back to back on one sub-stream
+   * - ``unprepared``
+     - starts with no matching prep among prepared ones, back to back with one-DW payloads so
+       that starts queue behind two windows in GHASH
+   * - ``idle``
+     - a key load, a prep and a window, each alone
+
+``eng_idle`` is registered like every engine port, and a request reaches the engine's state one
+cycle after its input register, so the bench expects it low from 3 cycles after ``ks_start``
+until the window's ``gh_tag_valid``, and in every cycle in which ``key_busy`` is high, which
+comes from the same state. It must be high again, with no further request, within these bounds:
+
+* 41 cycles after a ``ks_prep``. The engine makes at most ten blocks for it (H, E_K(J0) and
+  opening blocks 0 to 7), the first granted 2 cycles after the prep and the rest two cycles
+  apart, so the last is granted 20 cycles after the prep. It leaves the ring 17 cycles later, its
+  store write takes 2 cycles through the write queue and the bank, and the idle state and the
+  output register one cycle each.
+* 20 cycles after any other request. The last block granted for a window is granted no later
+  than the cycle after ``ks_end`` reaches the engine, and it leaves the ring 17 cycles later.
+
+The bench measured 41 and 14 cycles.
 
 Protocol model
 ~~~~~~~~~~~~~~

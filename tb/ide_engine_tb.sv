@@ -152,6 +152,9 @@ module ide_engine_tb;
   longint data_cycle [$];
   logic [95:0] tag_due [$];
   int tags_seen = 0;
+  int win_end_cycle [$];
+  int tag_delay_max = 0;
+  int tag_delay_sum = 0;
   int window_started [$];
   int quiet_since = 0;
   int idle_due = 0;
@@ -183,7 +186,16 @@ module ide_engine_tb;
     if ($isunknown({key_busy, ks_avail, ks_open_ready, gh_afull, gh_tag_valid, eng_idle}) && reset_done) begin
       fail("unknown on a control output");
     end
+    if (reset_done && gh_valid && gh_win_end) begin
+      win_end_cycle.push_back(cycle - 1);
+    end
     if (gh_tag_valid) begin
+      if (win_end_cycle.size() > 0) begin
+        int delay;
+        delay = cycle - win_end_cycle.pop_front();
+        tag_delay_max = delay > tag_delay_max ? delay : tag_delay_max;
+        tag_delay_sum += delay;
+      end
       if (tag_due.size() == 0) begin
         fail($sformatf("gh_tag_valid with no window waiting, tag %024h", gh_tag));
       end else begin
@@ -667,6 +679,24 @@ module ide_engine_tb;
       windows.push_back(window);
     end
     run_windows(windows);
+    windows.delete();
+    // two short prepared windows, then one with no matching prep while GHASH still
+    // holds both. in the second round that sub-stream's store holds an older prep
+    for (int round = 0; round < 2; round++) begin
+      for (int group = 0; group < 3; group++) begin
+        for (int k = 0; k < 3; k++) begin
+          window_t window;
+          int sub;
+          int slot;
+          sub = 3 + 3 * group + (k + round) % 3;
+          slot = 2 * sub;
+          window = one_window(sub, slot, take_iv(slot), k != 2);
+          add_tlp(window, 3, 1);
+          windows.push_back(window);
+        end
+      end
+    end
+    run_windows(windows);
   endtask
 
   // eng_idle around each kind of request alone
@@ -734,6 +764,8 @@ module ide_engine_tb;
       fail("eng_idle low at the end of the run");
     end
     $display("note: eng_idle rose at most %0d cycles after the last request", idle_max_wait);
+    $display("note: %0d tags, %0d cycles at most and %0d in all from the window's last beat", tags_seen,
+             tag_delay_max, tag_delay_sum);
     finish_run();
   end
 
