@@ -1,7 +1,7 @@
 module ide_engine_tb;
   import ide_ref_pkg::*;
 
-  // eng_idle bounds, derived in the specification's testbench section
+  // cycles until eng_idle rises after a prep or after any other request, and falls after a start
   localparam int IDLE_AFTER_PREP = 41;
   localparam int IDLE_AFTER_REQUEST = 20;
   localparam int BUSY_AFTER_START = 3;
@@ -165,7 +165,7 @@ module ide_engine_tb;
   bit reset_done = 1'b0;
   int idle_rises = 0;
 
-  // outputs of the cycle just ended, and the inputs driven in it
+  // outputs of this cycle, and the inputs driven for the cycle before
   bit trace_on = 1'b0;
 
   function automatic void monitor();
