@@ -1,0 +1,188 @@
+Surviving mutants of the whole runs
+===================================
+
+The whole runs of 2172d45 passed both mutant bars, but left 7 survivors at
+the engine and 5 at the top. Each was made again by hand in a copy of the RTL
+outside the checkout and run against the bench. Where a specified behaviour
+could see it, a run was added or extended until the copy failed and the real
+RTL passed. Where none could, the reason is given below. The RTL was not
+changed.
+
+Changes to the benches
+----------------------
+
+* The engine has a bench of its own (``tb/ide_engine_tb.sv``), listed in
+  ``signoff/ide_engine.toml`` as an extra bench, so that the engine's
+  coverage and mutant checks run it beside the top's bench. It drives the
+  engine's ports as the framer does, checks ``ks_data`` in every cycle and
+  each ``gh_tag`` against the testbench's reference, and checks
+  ``eng_idle`` against its definition in the interface, with the bounds that
+  the specification derives (Verification plan). Its ``unprepared`` run
+  starts windows with no matching prep, also while GHASH still holds two
+  windows so that the start waits in the engine's start queue.
+* The ``backpressure`` run adds 3-DW writes of 16 DWs on two streams in turn
+  while egress takes one beat in twelve. Each write spills as three
+  runs of even length while its first run drains, so several runs wait
+  behind the head as the egress run list wraps through all 32 entries.
+
+Verdicts
+--------
+
+.. list-table:: Engine (``signoff/ide_engine.toml``)
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - mutant
+     - place
+     - verdict
+   * - all 2
+     - ``ks_window.sv:246``, ``reach_words[6]`` stuck at 1 in the start
+       cycle's ``current_reach``
+     - Not observable. The term counts only in the cycle of ``ks_start``
+       and only once GHASH's input has closed every earlier window, when
+       ``reach_words`` is 0 and no header of the new window has arrived
+       (its first GHASH beat comes 2 or more cycles after the start). A
+       matched start then has at most 8 blocks injected, so ``wanted`` is
+       already set, and an unmatched one asks for H first. The same blocks
+       are asked for.
+   * - all 11
+     - ``ide_engine.sv:551``, ``eng_idle`` stuck at 0
+     - Caught by ``ide_engine_tb``, all three runs: "eng_idle low 21 cycles
+       after the last request", and "eng_idle low at the end of the run".
+   * - all 31
+     - ``ghash_core.sv:297``, bit 0 of the parse index forced after each
+       DW that does not end its TLP
+     - Survives, no port value changes. It corrupts ``c_left``, which only
+       decides whether a C block's high digit is stepped ahead of the
+       block. Every digit is still stepped once with its own power of H (an
+       early step of a block that turns out to end the window is stepped
+       again), and GHASH keeps pace with the beats at one digit a cycle
+       either way. In the engine bench's runs every tag and its cycle were
+       the same, and the top's runs gave the same latency figures.
+   * - control 95
+     - ``ghash_core.sv:232``, ``window_end0`` stuck at 0 in
+       ``look_window_end``
+     - Not observable. ``look_window_end`` is read only when a TLP's first
+       block of four A DWs asks whether the next DW is a fifth A DW. A DW
+       that ends the window is the encrypted PCRC, a C DW, so ``look_new``
+       already rules the two-block form out.
+   * - control 100
+     - ``ks_scheduler.sv:76``, ``decided[5]`` stuck at 0 as a block of
+       ``slot_free``
+     - Survives. It allows a grant five cycles after an earlier one. That
+       happens in several runs (44 times in ``bypass_mix``) without any
+       change at the ports, and never in the runs that measure throughput,
+       whose grants stay two cycles apart. A sweep that held the first
+       GHASH beat of 256-byte windows 13 and 14 cycles after ``ks_start``
+       delayed one window's ``ks_end`` by one cycle. No figure of the
+       specification bounds that cycle.
+   * - control 108
+     - ``ghash_core.sv:672``, ``issue_low`` stuck at 1 in ``issue_last &&
+       issue_low``
+     - Not observable. It changes ``issue_done`` only for the high digit of
+       a window's last block that is also the one-digit fifth header DW of a
+       4-DW header. That block is A, and a window's last block holds its
+       PCRC, which is C.
+   * - control 109
+     - ``ghash_core.sv:643``, ``pass_ok`` stuck at 1 in ``pass_ready &&
+       pass_ok``
+     - Not observable. ``pass_ready`` needs a TLP's first block stepped
+       whole under H squared, after which that TLP's correction power is 1,
+       not 2. An earlier speculative TLP has its resolution queued by then,
+       since the framer must send it before this TLP's first GHASH beat, and
+       H stays queued until the window's last block. So ``pass_ok`` is true
+       whenever ``pass_ready`` is. The engine bench's late resolutions did
+       not change this.
+
+.. list-table:: Top (``signoff/ide_tx.toml``)
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - mutant
+     - place
+     - verdict
+   * - all 7
+     - ``egress_queue.sv:335``, length bit 0 of run entry 31 stuck at 1 when
+       read from the list
+     - Caught by ``backpressure``: "tlp 408 (ide st 1 ss 0, 19 dw): 18
+       payload dw on egress (m 1), 16 sent". Before, the run reached entry
+       31 with two runs behind it only by chance of the random ready
+       pattern.
+   * - all 16
+     - ``framer_ingress.sv:64``, an end flag of the ingress buffer's
+       look-ahead stuck at 1
+     - Not observable. The end flags are read only together with
+       ``successor_current``, which is set only while ingress is between
+       TLPs. A short TLP at the head of the buffer then has all its beats,
+       at most four, in the first four entries, so its end flag is already
+       set. Only an IDE TLP longer than its header says would differ, which
+       the specification excludes.
+   * - all 18
+     - ``framer_prep.sv:91``, ``!power_off`` stuck at 1 in ``open_ready``
+     - No effect. ``open_ready`` is read only by the window start request,
+       together with the TLP kind being an opening, and that kind is never
+       given in a cycle with ``iso_req`` set or ``eng_on`` clear.
+   * - control 90
+     - ``framer_format.sv:343``, the held ``tlp_m`` stuck at 1
+     - Survives, not reached. The held value is read only for a TLP whose
+       close decision was made at its first beat, at a beat formatted two
+       or more cycles later. With M clear that needs the whole short TLP in
+       the framer's buffer and its successor waiting on ``tl_`` when its
+       first beat is formatted, the framer a whole TLP behind ingress. A
+       copy of the RTL that counted every such read found none in the
+       twelve runs, nor in a trial with short windows behind spilled
+       writes.
+   * - control 104
+     - ``ks_window.sv:572``, the start queue's ``from_ring`` flag stuck at
+       0
+     - Not observable at the top. The framer starts only windows whose prep
+       it has seen ready, so every start matches and the flag is never set
+       (a counting copy found no unmatched start in the twelve runs). At the
+       engine the same change is caught by ``ide_engine_tb``'s
+       ``unprepared`` run: "gh_tag ..., expected ...".
+
+Figures
+-------
+
+Both mutant checks ran with ``signoff run signoff/NAME.toml -j 3 --only
+mutants`` on 309704f, the engine's in 728 s and the top's in 795 s. The
+benches of 7857810 differ from it only in two comments.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 37 37
+
+   * - level
+     - draw
+     - whole run of 2172d45
+     - 309704f
+   * - engine
+     - all
+     - 27 of 30
+     - 28 of 30 (93.3%)
+   * - engine
+     - control
+     - 16 of 20
+     - 16 of 20 (80%)
+   * - top
+     - all
+     - 27 of 30
+     - 28 of 30 (93.3%)
+   * - top
+     - control
+     - 18 of 20
+     - 18 of 20 (90%)
+
+``--only bench,coverage`` on 7857810 passed at both levels. The engine's
+coverage with its own bench reads 100% of lines (1482) and 99.8% of branches
+(902 of 904, the two left being GHASH's fold selects for a block stepped
+again), against 98.2% and 97.9% from the top's bench alone. The top reads
+98.4% of lines and 98.1% of branches.
+
+An extra bench does not count at a release, where the engine's figures are
+those of the top's bench alone: 27 of 30 (90%) and 16 of 20 (80%), still
+above the bars of 26 and 14. The top's twelve runs take about 9 s in the
+sign-off's build and the engine bench's three runs well under a second.
+
+Not run for this record: gatesim and the flow. The engine bench was not run
+on a netlist.
