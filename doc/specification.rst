@@ -1113,9 +1113,9 @@ simulator.
        ingress gaps
    * - ``backpressure``
      - worst-case ``ll_ready`` patterns, queues filling and draining, the backlog band with
-       egress stopped, a 64-beat bypass TLP with egress stopped, 3-DW writes of 16 DWs on two streams in
-       turn with egress ready one cycle in twelve, so that the run list wraps with runs
-       waiting behind its head, windows of several TLPs under egress stalls
+       egress stopped, a 64-beat bypass TLP with egress stopped, 3-DW writes of 16 DWs on two
+       streams in turn with egress ready one cycle in twelve, so that the run list wraps with
+       runs waiting behind its head, windows of several TLPs under egress stalls
    * - ``keys``
      - key loads and key-set switches under traffic, loads into the idle set (also during long
        writes), reload of a slot, continuing loads, every refusal cause, FIXED written after a
