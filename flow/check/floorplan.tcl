@@ -208,9 +208,9 @@ foreach net [$block getNets] {
 }
 
 # scan chains
-# Each chain runs from its scan_in port through SCD and Q, and the buffers
-# and inverters that repair puts between them, to its scan_out port, on one
-# clock, and ends on no synchronizer's first stage.
+# Each chain runs from its scan_in port through SCD and Q, and the buffers,
+# delay cells and inverters that repair puts between them, to its scan_out
+# port, on one clock, and ends on no synchronizer's first stage.
 proc through_buffers {net} {
   set nets [list $net]
   set found {}
@@ -220,7 +220,7 @@ proc through_buffers {net} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[$iterm isInputSignal] && [string match sg13g2_buf_* $master]} {
+      if {[$iterm isInputSignal] && ([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master])} {
         lappend nets [[$inst findITerm X] getNet]
       }
       if {[$iterm isInputSignal] && [string match sg13g2_inv_* $master]} {
