@@ -27,6 +27,10 @@ remove_fillers
 # than the route's own figure, and one tie net's slew 22% over the limit
 # (whole run on e7052dc), so setup keeps 0.7 ns in hand and slew and
 # capacitance 25%.
+# Long nets: one of six loads on over 1 mm of wire (0.96 pF) passed the
+# flow's slew limit and reached 2.8 ns at sign-off, which reads long wires
+# slower than this extraction. The closing repair holds every net to 0.5 pF.
+set_max_capacitance 0.5 [current_design]
 source $::env(ROUTED_REPAIR)
 close_on_routed_wires 0.7 0.1 25
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -6,10 +6,16 @@
 # port to its farthest register. This builds a tree by halving the sinks by
 # place, two halvings a level, with one buffer at the middle of each group,
 # so that the way from the port to any pin is about as long as the straight
-# way. The tree's cells and nets are kept from later repairs.
+# way. A group is a leaf once it has few enough pins and spans little
+# enough: leaves cut by count alone spread the reset's sparse pins over up to
+# 3 mm of wire (669 fF on one leaf), which sign-off read 1 ns slower than the
+# flow did. The tree's cells and nets are kept from later repairs.
 
-# capacitance of wire per micron, used only to pick each buffer's size
-set tree_wire_cap 0.00025
+# capacitance of routed wire per micron of the straight way, used only to
+# pick each buffer's size
+set tree_wire_cap 0.0004
+# longest side of a leaf's pins, in microns
+set tree_leaf_span 150
 set tree_cells {sg13g2_buf_2 0.04 sg13g2_buf_4 0.10 sg13g2_buf_8 0.25 sg13g2_buf_16 100}
 # input capacitance of the tree's cells and of a register's pin, in pF (slow
 # corner Liberty, rounded up)
@@ -75,14 +81,26 @@ proc tree_buffer {name sinks} {
   list $input $x $y [dict get $::tree_input_cap $cell]
 }
 
+# a group that one leaf buffer drives
+proc tree_is_leaf {sinks leaf_size} {
+  if {[llength $sinks] > $leaf_size} {
+    return 0
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set xs [lmap s $sinks {lindex $s 1}]
+  set ys [lmap s $sinks {lindex $s 2}]
+  set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  expr {$span <= $::tree_leaf_span * $dbu}
+}
+
 # the tree below one group of sinks
 proc tree_level {prefix sinks leaf_size} {
-  if {[llength $sinks] <= $leaf_size} {
+  if {[tree_is_leaf $sinks $leaf_size]} {
     return [tree_buffer ${prefix} $sinks]
   }
   set groups {}
   foreach half [tree_halve $sinks] {
-    if {[llength $half] <= $leaf_size} {
+    if {[tree_is_leaf $half $leaf_size]} {
       lappend groups $half
     } else {
       lappend groups {*}[tree_halve $half]
