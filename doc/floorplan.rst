@@ -83,14 +83,37 @@ crowd out of its mouth.
      - 151.2 um
      - room for the channel's second mouth
    * - centre between the columns
-     - 1212.2 um
-     - GHASH, key loader, store control, rotator and port registers
+     - 1321.1 um
+     - GHASH under the north edge, then key loader, store control, rotator,
+       prep table and port registers
 
 The columns stand 151.2 um in from the core's edges because a channel that
 opens at one end only cannot carry a round unit's nets (see the run record
 on the engine's channels). Every port lies on the north edge between the
 columns, under the top's band. The banks block Metal1 to Metal4, so nets
 cross them on Metal5 only.
+
+For its first placement the engine holds GHASH (its core and the tag
+registers, 41,144 cells of 0.57 mm2) in a region between the columns under
+the north edge, where its ports lie: 20 um clear of the banks on each side,
+and high enough for the cells to fill 65% of it (1281 by 687 um). Synthesis
+flattens the engine and only registers keep their unit's name, so each gate
+is given to the unit of the nearest register whose input cone holds it. The
+region is dropped once the cells have their places, so that repair and
+legalization are free of it. Left free, the placer spread GHASH over the east
+column, whose banks its operand nets can cross on Metal5 alone, and the
+router took those nets round the banks (see the run record on the engine's
+placement).
+
+The reset and the scan enable each reach thousands of pins across the die.
+After placement each gets a buffer tree of its own, built by halving the
+pins by place, two halvings a level, with one buffer in the middle of each
+group, sized by its estimated load and kept from later repairs. A leaf has
+at most 8 pins and a branch 4 buffers, for the kit's fanout limit of 8, and
+a leaf's pins lie within 150 um of each other: cut by count alone, one leaf
+of the reset's sparse pins had 669 fF of wire, which sign-off read 1 ns
+slower than the flow. The repairs had buffered the
+reset as a chain of 35 cells along its Steiner tree.
 
 The engine's grid has Metal1 rails, Metal4 straps (1.84 um every 50.4 um)
 and Metal5 straps (1.6 um every 15.12 um) over the whole core, banks
@@ -218,7 +241,11 @@ corner. Slew and capacitance keep 10% below the Liberty limits.
 
 The engine then closes in an ECO stage on its routed layout, with 0.7 ns of
 setup margin and 25% on slew and capacitance, because on its long GHASH nets
-sign-off's setup came out 0.6 ns below the route's own figure. Its cells are
+sign-off's setup came out 0.6 ns below the route's own figure. Its repairs on
+routed wires, in the route and ECO stages, read the slow corner on a copy of
+the extraction rules whose capacitances are scaled by 1.12, which is the
+maximum RC that sign-off reads there; the fast corner is read on the same
+copy. Its cells are
 placed without padding, which left about a third fewer tracks over capacity
 in the global route, and each tied pin has a tie cell of its own.
 At the top, the repairs ask 0.3 ns more hold at the engine's clock pin than
