@@ -46,7 +46,7 @@ STAGE_SCRIPT_4_eco := eco
 STAGE_SCRIPT_5_final := final
 STAGE_INPUT_1_floorplan = build/synth/$(1)/synth.v flow/$(1)/grid.tcl $(if $(filter ide_tx,$(1)),build/layout/ide_engine/abstract/ide_engine.lef)
 STAGE_INPUT_2_place = build/layout/$(1)/1_floorplan.odb
-STAGE_INPUT_3_cts = build/layout/$(1)/2_place.odb
+STAGE_INPUT_3_cts = build/layout/$(1)/2_place.odb $(FLOW_HOOKS)
 STAGE_INPUT_4_route = build/layout/$(1)/3_cts.odb $(FLOW_HOOKS) $(if $(filter ide_engine,$(1)),flow/lib/max_rc.py)
 STAGE_INPUT_4_eco = build/layout/$(1)/4_route.odb $(FLOW_HOOKS) flow/lib/max_rc.py
 # the engine closes on its routed layout in an ECO stage of its own

@@ -11,7 +11,11 @@ source flow/lib/rc.tcl
 # clock tree
 # The kit's fanout limit of 8 holds on clock nets too, so leaves take eight
 # sinks at most.
-clock_tree_synthesis -sink_clustering_size 8 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 -apply_ndr none
+# Skew is held to 0.9 ns: spent freely on setup, it put one port register
+# 0.55 ns off the mean of the port registers, over sign-off's 0.5 ns, and
+# the store's head registers 0.9 ns after the banks that they write.
+source $::env(CLOCK_TREE)
+bounded_clock_tree 0.9 -sink_clustering_size 8 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 -apply_ndr none
 set_propagated_clock [all_clocks]
 
 # port budgets now count from the tree's mean arrival
