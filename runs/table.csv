@@ -60,3 +60,17 @@ flow-2172d45,ide_tx,detailed route,0.985,0.000,0.200,0,0,6314670,"engine of 3a07
 signoff-3a07132,ide_engine,sign-off timing,-0.969,-181.0,0.077,,0,,"whole run; recovery -0.379 ns; electrical 2 slews and 1 load over; drc, lvs, ir clean; 199.4 mW"
 signoff-2172d45,ide_tx,sign-off timing,0.936,0.000,0.200,,0,,"whole run; 26 checks pass, levels open with the engine's run; 24,676 logic cells; 227.2 mW"
 own-2172d45,both,flat timing,-1.142,-383.0,0.064,,,,"setup inside the engine (GHASH); hold passes in every mode"
+trial-acf4c7d,ide_engine,global route,-2.156,-115.2,0.072,"15%, 4,747 tracks over 115%",,,"stage scripts of acf4c7d, four threads; after global-route repair"
+trial-trees,ide_engine,global route,-1.862,-65.3,0.081,"15%, 5,168 tracks over 115%",,,"reset and scan enable trees"
+trial-ghash-north,ide_engine,global route,-0.442,-4.4,-0.309,"20%, 5,895 tracks over 115%, 27 edges short",,,"GHASH held under the north edge, trees"
+trial-ghash-south,ide_engine,global route,-0.716,-28.6,0.062,"21%, 30,948 tracks over 115%, 50 edges short",,,"GHASH held on the south edge, trees"
+trial-ghash-south-units,ide_engine,global route,-0.759,-52.6,-0.089,"23%, 6,934 tracks over 115%, 64 edges short",,,"GHASH south, round units in their channels, trees"
+trial-ghash-north-units,ide_engine,global route,-0.344,-14.8,0.077,"21%, 4,104 tracks over 115%",,,"GHASH north, round units in their channels, trees; full flow stopped in detailed routing"
+flow-cf7b904,ide_engine,detailed route,-0.177,-5.256,0.101,0,0,4547058,"GHASH's region and port trees; after the ECO stage"
+signoff-cf7b904,ide_engine,sign-off timing,-0.733,-53.0,,,,,"recovery +1.745; electrical: tree fanout 14 over 8, one 1 pF net; run stopped before drc"
+flow-59d9a05,ide_engine,detailed route,-0.243,-13.941,0.100,0,0,4547058,"leaves of 8, wires within 1 mm before routing"
+signoff-59d9a05,ide_engine,sign-off timing,-1.011,-36.7,,,,,"recovery -0.063; 3 slews, 3 loads; port skew 0.555; run stopped before drc"
+flow-86b5717,ide_engine,detailed route,-0.404,-73.835,0.101,0,0,4547058,"routed repairs on the maximum RC"
+signoff-86b5717,ide_engine,sign-off timing,-0.493,-20.0,,,0,,"recovery -0.052; 2 slews 2.807 ns; port skew 0.554; drc, lvs, ir, mutants, gatesim pass"
+flow-d72f6e5,ide_engine,detailed route,-0.536,-75.5,0.103,0,,,"leaves within 150 um, nets within 0.5 pF in the ECO"
+flow-1c4b441,ide_engine,detailed route,-0.453,-74.229,0.100,0,,,"the same, clock skew held to 0.9 ns"
