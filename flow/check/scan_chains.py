@@ -10,7 +10,9 @@ PASSING = [
     (re.compile(r"sg13g2_inv_\d+$"), ("A",), True),
     (re.compile(r"sg13g2_and2_\d+$"), ("A", "B"), False),
 ]
-SEARCH_DEPTH = 12
+# Cells between two flops of a chain: the engine's routed repairs on the
+# maximum RC put more than 12 buffers and delay cells on one scan net.
+SEARCH_DEPTH = 64
 
 
 class Unreadable(Exception):
