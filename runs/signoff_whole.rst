@@ -330,3 +330,54 @@ figures, as ``signoff run --record`` wrote them.
   the placement without padding) have moved it by about 0.1 ns. What limits
   it is the one-cycle GHASH step, whose operand nets span GHASH's region of
   about 1.1 mm by 1.5 mm along the congested east edge.
+
+Fifth round: engine and top of 1c4b441
+--------------------------------------
+
+The engine's flow changed as the record of the engine's closure round tells:
+GHASH held under the north edge for the first placement, buffer trees on the
+reset and the scan enable, the routed repairs on the maximum RC, nets held to
+0.5 pF in the ECO stage, and the clock tree's skew held to 0.9 ns. The RTL
+did not change; the engine's sign-off now also runs its own bench. One
+checkout of 1c4b441's flow ran the engine at six threads, then the top on the
+engine's new views, the whole sign-off of the engine and then of the top, and
+the own checks on their data. ``runs/signoff.csv`` holds both runs' figures,
+as ``signoff run --record`` wrote them.
+
+.. code-block:: text
+
+   ide_engine  OPEN  slack       setup -0.592 ns, u_store.head_word[36] to
+                                 g_bank[0]'s A_DIN[36], 211 of 35,964
+                                 endpoints, TNS -27.8 ns; -0.049 ns from
+                                 u_prep_table.head_block[8][72] to scan_out[0]
+                                 outside shift; recovery passes
+               FAIL  electrical  only the pending row, now removed: every
+                                 slew, load and fanout passes
+               PASS  25 checks, among them clocks (port skew 0.189 ns),
+                     drc, lvs, ir (VDD_SW 0.082%, VSS 0.083%), mutants
+                     (28 of 30, 16 of 20 with the engine's own bench),
+                     coverage (100% lines, 99.8% branches), gatesim, rtl,
+                     hold +0.069 ns, 146,843 logic cells, 199.4 mW
+   ide_tx      PASS  28 checks: slack 66 of 66 (setup +1.034 ns, hold
+                     +0.202 ns), electrical, drc, lvs, rtl, gatesim,
+                     mutants (28 of 30, 18 of 20), ir (VDD 0.126%,
+                     VDD_SW 0.355%, VSS 0.514%), 24,676 logic cells,
+                     power 227.5 mW
+               OPEN  levels      the engine's run fails
+   own checks  FLAT FAIL        func_on slow setup -0.729 ns (TNS -111 ns)
+                                inside the engine
+               FLAT PASS        hold in every mode, +0.046 ns at the fast corner
+               INSERTION FAIL   engine 3.087 ns at u_ring.round_key[2][16]
+                                (limit 3.0); top 2.305 ns
+               CURRENT PASS     worst 27.4% of the DC limit (VSS, Metal1)
+               TOPMETAL, SCAN (7 chains), RESET X, DOMAIN OFF, UPF PASS
+
+* Against the fourth round, the engine's worst setup went from -0.969 to
+  -0.592 ns and its total from -181 to -27.8 ns; recovery (-0.379 ns) and
+  every electrical miss closed.
+* What limits setup now is the die's width: the store's write word reaches
+  all fifteen banks, the scheduler addresses them, and the rotator and the
+  round units read them, each in one cycle, across 3.2 mm between the two
+  columns.
+* The engine's latest clock arrival grew from 2.775 to 3.087 ns with the new
+  placement and tree; the own check's limit is 3.0 ns.
