@@ -8,6 +8,12 @@ load_stage ide_engine 2_place
 read_sdc flow/ide_engine/constraints/func_on.sdc
 source flow/lib/rc.tcl
 
+# repair effort
+# The repairs before routing run at the router's high effort, with speed
+# priced over area: see the hook's notes.
+source $::env(REPAIR_EFFORT)
+repair_effort
+
 # clock tree
 # The kit's fanout limit of 8 holds on clock nets too, so leaves take eight
 # sinks at most.

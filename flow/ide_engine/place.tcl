@@ -11,6 +11,12 @@ load_stage ide_engine 1_floorplan
 read_sdc flow/ide_engine/constraints/func_on.sdc
 source flow/lib/rc.tcl
 
+# repair effort
+# The repairs before routing run at the router's high effort, with speed
+# priced over area: see the hook's notes.
+source $::env(REPAIR_EFFORT)
+repair_effort
+
 # GHASH's region
 # Left free, the placer spread GHASH over the east column of banks, which
 # its operand nets can cross on Metal5 alone: the router took them round the

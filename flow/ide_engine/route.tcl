@@ -10,6 +10,12 @@ read_sdc flow/ide_engine/constraints/func_on.sdc
 set_propagated_clock [all_clocks]
 source flow/lib/rc.tcl
 
+# repair effort
+# The repairs before routing run at the router's high effort, with speed
+# priced over area: see the hook's notes.
+source $::env(REPAIR_EFFORT)
+repair_effort
+
 # the slow corner on the maximum RC
 # Sign-off reads the slow corner with the extraction's capacitance times
 # 1.12. The repairs on routed wires and this stage's figures read the routed
@@ -40,6 +46,7 @@ global_route -end_incremental
 repair_antennas sg13g2_antennanp
 
 # detailed route
+routing_effort
 detailed_route -output_drc build/layout/ide_engine/reports/4_route.drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -droute_end_iter 30
 
 # repair on extracted wires
