@@ -52,8 +52,8 @@ if {[llength $kept]} {
 # Effort stays at medium. At high effort the engine's estimate came 0.24 ns
 # nearer the clock and its placement met setup with 0.40 ns to spare, but
 # its global route crowded 7,577 gcells against 2,888 to 3,868 for medium's
-# netlist, and detailed routing took over an hour to settle (against 23
-# minutes). A goal of speed and the maximum effort placed worse.
+# netlist, and detailed routing ran 68 minutes and left 31 violations, where
+# medium's closed in 23. A goal of speed and the maximum effort placed worse.
 if {$counting} {
   synthesize -effort medium
 } else {
