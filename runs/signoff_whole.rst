@@ -381,3 +381,44 @@ as ``signoff run --record`` wrote them.
   columns.
 * The engine's latest clock arrival grew from 2.775 to 3.087 ns with the new
   placement and tree; the own check's limit is 3.0 ns.
+
+Sixth round: engine and top of e7fd47e
+--------------------------------------
+
+The engine's placement, clock tree and route stages now repair at the
+router's high effort, with speed priced at 20% of area for 1% of period
+(runs/engine_effort.rst). RTL, constraints and synthesis did not change. One
+checkout of e7fd47e's flow ran the engine at six threads, then the top on the
+engine's new views, the whole sign-off of the engine and then of the top, and
+the own checks on their data. The pending rows of the engine's slack, the
+top's levels and the flow's engine setup were taken out before the sign-off
+runs, once a first engine run had shown nothing failing under them.
+``runs/signoff.csv`` holds both runs' figures, as ``signoff run --record``
+wrote them.
+
+.. code-block:: text
+
+   ide_engine  SIGNOFF PASS  27 checks: slack 42 of 42 (setup +0.421 ns,
+                     hold +0.101 ns), electrical, clocks (port skew
+                     0.323 ns), drc, lvs, ir (VDD_SW 0.09%, VSS 0.10%),
+                     mutants (28 of 30, 16 of 20), coverage (100% lines,
+                     99.8% branches), gatesim, rtl, 146,843 logic cells,
+                     200.7 mW
+   ide_tx      SIGNOFF PASS  29 checks: slack 66 of 66 (setup +0.855 ns,
+                     hold +0.203 ns), levels, electrical, drc, lvs, rtl,
+                     gatesim, mutants (28 of 30, 18 of 20), ir (VDD 0.12%,
+                     VDD_SW 0.36%, VSS 0.52%), 24,676 logic cells, power
+                     228.8 mW
+   own checks  FLAT PASS        every mode: setup +0.310 ns (func_on, slow),
+                                hold +0.071 ns (fast)
+               INSERTION FAIL   engine 3.083 ns at u_window.cache_h[1][31]
+                                (limit 3.0); top 2.366 ns
+               CURRENT PASS     worst 48.3% of the DC limit (VSS, Metal1)
+               TOPMETAL, SCAN (7 chains), RESET X, DOMAIN OFF, UPF PASS
+
+* Against the fifth round, the engine's worst setup went from -0.592 to
+  +0.421 ns; the flow's last figure (+0.593 ns on the maximum RC) was
+  0.17 ns above sign-off's.
+* The engine's latest clock arrival is 3.083 ns, 0.132 ns of it behind one
+  of 70 buffers that the ECO stage's closing repair put ahead of single late
+  registers, to move their clocks while it aimed at its 0.7 ns margin.

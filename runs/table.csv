@@ -74,3 +74,9 @@ flow-86b5717,ide_engine,detailed route,-0.404,-73.835,0.101,0,0,4547058,"routed 
 signoff-86b5717,ide_engine,sign-off timing,-0.493,-20.0,,,0,,"recovery -0.052; 2 slews 2.807 ns; port skew 0.554; drc, lvs, ir, mutants, gatesim pass"
 flow-d72f6e5,ide_engine,detailed route,-0.536,-75.5,0.103,0,,,"leaves within 150 um, nets within 0.5 pF in the ECO"
 flow-1c4b441,ide_engine,detailed route,-0.453,-74.229,0.100,0,,,"the same, clock skew held to 0.9 ns"
+trial-e7fd47e-medium,ide_engine,global route,0.21,0,,2888,,,"repairs at high effort on medium synthesis; crowded gcells of the congestion report"
+trial-e7fd47e-high,ide_engine,global route,0.00,0,,7577,,,"high-effort synthesis, repairs at normal effort"
+trial-e7fd47e-high-routed,ide_engine,detailed route,,,,7650,31,,"high-effort synthesis and repairs; router stopped after 68 minutes"
+flow-e7fd47e,ide_engine,placement,-0.207,-3.462,-0.612,,,3388986,"repairs at high effort, 20% of area for 1% of period"
+flow-e7fd47e,ide_engine,detailed route,0.593,0,0.102,0,0,4547058,"after the ECO stage, maximum RC"
+flow-e7fd47e,ide_tx,detailed route,0.850,0,0.204,0,0,6314670,"top on the engine's new views"

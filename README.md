@@ -13,7 +13,7 @@ crypto engine `ide_engine`, a hardened partition on the switched supply VDD_SW w
 ![ide_tx after routing](runs/layout.png)
 
 The routed top with the engine inside it (supply straps hidden), made from the GDS of the
-whole sign-off run of 1c4b441 by `make runs/layout.png`.
+whole sign-off run of e7fd47e by `make runs/layout.png`.
 
 The specification, interface, integration notes and the design review table are in
 [doc/](doc/index.rst); the floorplan and its sizes are derived in
@@ -21,39 +21,38 @@ The specification, interface, integration notes and the design review table are 
 
 ## Targets and results
 
-The design is **not signed off**. The engine misses setup by 0.59 ns on paths that cross its
-3.2 mm die between the round-key banks of both columns and the units that serve them all, and
-the engine's latest clock arrival is 0.09 ns over the 3.0 ns limit. Everything else that the
-sign-off command and the project's own checks judge passes, apart from the top's levels check,
-which waits for a clean engine. The figures below come from one checkout of the flow, RTL and
-benches of 1c4b441: the whole sign-off run of the engine, the whole run of the top on the
-engine's views, and the own checks on their data, recorded in
-[runs/signoff_whole.rst](runs/signoff_whole.rst) and [runs/signoff.csv](runs/signoff.csv).
-Records of every run that decided something are in [runs/](runs/), this round's engine work in
-[runs/engine_placement.rst](runs/engine_placement.rst).
+Both levels pass the whole sign-off (SIGNOFF PASS for `ide_engine` and `ide_tx`), and flat
+timing across both levels passes in every mode. The design is **not yet fully signed off**:
+one own check still misses, the engine's latest tx_clk arrival, 3.083 ns against the 3.0 ns
+limit. The figures below come from one checkout of the flow, RTL and benches of e7fd47e: the
+whole sign-off run of the engine, the whole run of the top on the engine's views, and the own
+checks on their data, recorded in [runs/signoff_whole.rst](runs/signoff_whole.rst) (sixth
+round) and [runs/signoff.csv](runs/signoff.csv). Records of every run that decided something
+are in [runs/](runs/), this round's engine work in
+[runs/engine_effort.rst](runs/engine_effort.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, slow corner 1.08 V 125 C, 5% OCV, every mode | >= 0 | top +1.034 ns; engine -0.592 ns, 211 endpoints, TNS -27.8 ns, and -0.049 ns to scan_out[0] outside shift (open); engine recovery passes | whole runs, 1c4b441 |
-| hold, slow and fast corners | >= 0 | top +0.202 ns, engine +0.069 ns | same |
-| flat timing across both levels (own check) | >= 0 | hold passes in every mode (+0.046 ns, fast corner); setup -0.729 ns inside the engine (open) | own checks, 1c4b441 |
-| tx_clk insertion delay, both domains, slow corner (own check) | <= 3.0 ns | top 2.305 ns; engine 3.087 ns (open) | same |
-| static IR drop at the workload's power, per level | <= 0.8% | top VDD 0.13%, VDD_SW 0.35%, VSS 0.51%; engine VDD_SW 0.08%, VSS 0.08% | whole runs |
-| IR drop of each rail at 1.25 times that power, both levels | <= 2% | VDD 0.16%, VDD_SW 0.55% | same, scaled |
-| supply current density at 1.25 times that power (own check) | <= 70% of the DC limit | at most 27.4% (VSS, Metal1) | own checks, 1c4b441 |
+| setup, slow corner 1.08 V 125 C, 5% OCV, every mode | >= 0 | engine +0.421 ns, top +0.855 ns; recovery passes | whole runs, e7fd47e |
+| hold, slow and fast corners | >= 0 | engine +0.101 ns, top +0.203 ns | same |
+| flat timing across both levels (own check) | >= 0 | every mode passes: setup +0.310 ns (func_on, slow), hold +0.071 ns (fast) | own checks, e7fd47e |
+| tx_clk insertion delay, both domains, slow corner (own check) | <= 3.0 ns | top 2.366 ns; engine 3.083 ns (open) | same |
+| static IR drop at the workload's power, per level | <= 0.8% | top VDD 0.12%, VDD_SW 0.36%, VSS 0.52%; engine VDD_SW 0.09%, VSS 0.10% | whole runs |
+| IR drop of each rail at 1.25 times that power, both levels | <= 2% | VDD 0.15%, VDD_SW 0.56% | same, scaled |
+| supply current density at 1.25 times that power (own check) | <= 70% of the DC limit | at most 48.3% (VSS, Metal1) | own checks, e7fd47e |
 | DRC, LVS | clean | both levels clean (the top with the engine as a checked black box) | whole runs |
 | slew, capacitance, fanout | within Liberty limits | both levels pass | same |
-| clock port skew | <= 0.5 ns | engine 0.189 ns, top 0.088 ns | same |
-| scan shift through every chain, power-good low (own check) | passes | 7 chains, 256 bits through each | own checks, 1c4b441 |
+| clock port skew | <= 0.5 ns | engine 0.323 ns, top 0.074 ns | same |
+| scan shift through every chain, power-good low (own check) | passes | 7 chains, 256 bits through each | own checks, e7fd47e |
 | four-state reset run, no control output unknown (own check) | passes | RTL and synthesized netlists | same |
 | domain-off final-netlist simulation (own check) | passes | 4 bypass TLPs pass with the engine off; 20 DW match after reload | same |
 | egress busy, back-to-back 256-byte writes | >= 99% | 100% in workload, one_stream (N = 1, 2) and headers3 | whole runs |
 | MAC latency after a window's last payload beat | <= 12 cycles | 12 in latency, workload and one_stream; 9 in headers3 | same |
 | bench, coverage, mutants, final-netlist simulation | pass, >= 90%, 26 of 30 and 14 of 20 | 12 of 12 top runs and 3 engine runs; coverage top 98.4% lines, 98.1% branches, engine 100% and 99.8%; mutants top 28 of 30 and 18 of 20, engine 28 of 30 and 16 of 20; gate-level runs pass at both levels | whole runs |
 | logic cells, engine / top | 187,500 / 25,500 | 146,843 / 24,676 | whole runs |
-| placed slack, slow corner | >= about -0.4 ns | engine -0.368 ns, top +0.469 ns | flow, 1c4b441 |
-| routed slack and router violations in the flow | >= 0, 0 | engine -0.453 ns on the maximum RC (open), top +1.078 ns; 0 violations at both levels | same |
-| power at the workload, typical corner | | 227.5 mW for the top with the engine (engine alone 199.4 mW) | whole runs |
+| placed slack, slow corner | >= about -0.4 ns | engine -0.207 ns, top +0.474 ns | flow, e7fd47e |
+| routed slack and router violations in the flow | >= 0, 0 | engine +0.593 ns on the maximum RC, top +0.850 ns; 0 violations at both levels | same |
+| power at the workload, typical corner | | 228.8 mW for the top with the engine (engine alone 200.7 mW) | whole runs |
 
 ## Status
 
@@ -79,27 +78,20 @@ Closed:
 - the flow of both levels from synthesis through scan, floorplan, grid, placement, clock tree,
   routing, the engine's ECO stage and GDS, with placed slack within 0.4 ns at both levels;
   UPF of both supplies; the hand-off views (`make handoff`);
-- whole sign-off runs of both levels in every mode, and the project's own checks on their
-  data, all of which pass but flat setup and the engine's insertion delay; the top passes
-  every sign-off check but levels, which waits for the engine;
-- the engine's recovery, slews, loads, fanouts and clock port skew, and its own bench (three
-  runs, among them eng_idle against its definition), which the engine's sign-off runs beside
-  the top's bench; every surviving mutant of both levels is answered in
-  [runs/mutants.rst](runs/mutants.rst).
+- whole sign-off runs of both levels in every mode, both SIGNOFF PASS on e7fd47e, and the
+  project's own checks on their data, all of which pass but the engine's insertion delay;
+- the engine's setup (+0.421 ns in sign-off, +0.310 ns in flat timing, +0.593 ns in the
+  flow), closed by repairs at the router's high effort before routing
+  ([runs/engine_effort.rst](runs/engine_effort.rst)); the engine's recovery, slews, loads,
+  fanouts and clock port skew, and its own bench (three runs, among them eng_idle against its
+  definition), which the engine's sign-off runs beside the top's bench; every surviving
+  mutant of both levels is answered in [runs/mutants.rst](runs/mutants.rst).
 
 Open (each stands in [signoff/pending](signoff/pending) with its figure):
-- the engine's setup: -0.592 ns in sign-off (211 endpoints, TNS -27.8 ns), -0.729 ns in flat
-  timing and -0.453 ns in the flow, on one-cycle paths across the 3.2 mm die between the banks
-  of both columns and the units that serve them all (the store's write word, the scheduler's
-  addresses, the rotator's and the round units' reads), and -0.049 ns from a scan flop to
-  `scan_out[0]` outside shift. Over this round the placement region for GHASH, the port trees
-  and the routed repairs on the maximum RC took it from -0.969 ns (TNS -181 ns); regions for
-  the round units or for the scheduler, rotator and window did not route
-  ([runs/engine_placement.rst](runs/engine_placement.rst)). What is left needs a register
-  stage on those broadcasts, or banks nearer the middle, which the frozen RTL and outline
-  do not allow without a new reason;
-- the engine's latest tx_clk arrival, 3.087 ns against 3.0 ns, with the new placement and tree;
-- with the engine's run failing, the top's levels check fails;
+- the engine's latest tx_clk arrival, 3.083 ns against 3.0 ns, counted from the top's port:
+  the engine's tree came out shorter with the new placement (1.34 to 1.63 ns by the tree
+  builder's estimate, against 1.71 to 1.80 ns), but the ECO stage's closing repair put 70
+  buffers ahead of single late registers to move their clocks, 0.132 ns at the latest one;
 - surviving mutants, each answered in [runs/mutants.rst](runs/mutants.rst): six change nothing
   that the specification lets a test see (engine all 2, control 95, 108 and 109; top all 16
   and 18), top control 104 is caught only by the engine's own bench, and three are not caught
