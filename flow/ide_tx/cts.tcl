@@ -14,19 +14,30 @@ source flow/lib/rc.tcl
 clock_tree_synthesis -sink_clustering_size 8 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 -apply_ndr none
 set_propagated_clock [all_clocks]
 
+# the engine's clock gate on the port's net
+# The engine's latest register took 3.083 ns from the port, against the
+# limit of 3.0 ns (own check on the whole run of e7fd47e), 0.57 ns of it in
+# the top up to the engine's pin, and 0.12 ns of that in the root buffer,
+# which the gate shared with the top's own branch. The gate, which stands
+# beside the port, is fed from the port's net.
+set gate_clock [get_pins engine_clock_gate.icg/CLK]
+set root_net [get_nets -of_objects $gate_clock]
+set port_net [get_nets -of_objects [get_ports tx_clk]]
+if {[get_full_name $root_net] ne [get_full_name $port_net]} {
+  disconnect_pin $root_net $gate_clock
+  connect_pin $port_net $gate_clock
+}
+
 # balance to the engine
 # The engine's registers sit behind its clock gate and its own tree, about
 # 1 ns later than the top's leaves at the slow corner, so the top's branch of
-# the root gets four more buffers of its own.
-set gate_clock [get_pins engine_clock_gate.icg/CLK]
-set root_net [get_nets -of_objects $gate_clock]
+# the root gets buffers of its own: three, with the gate ahead of the root
+# buffer.
 set branch {}
 foreach pin [get_pins -of_objects $root_net -filter "direction == input"] {
-  if {[get_full_name $pin] ne [get_full_name $gate_clock]} {
-    lappend branch [get_full_name $pin]
-  }
+  lappend branch [get_full_name $pin]
 }
-for {set stage 0} {$stage < 4} {incr stage} {
+for {set stage 0} {$stage < 3} {incr stage} {
   insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $branch -buffer_name clock_delay -net_name clock_delay -load_pins_on_diff_nets
 }
 detailed_placement
