@@ -129,7 +129,11 @@ The two queues stand side by side against the north edge at the east end,
 pins facing south to the egress logic below them. Together they are
 1589 um wide, a little over half the die, so the header queue's western end
 lies just west of the middle. The engine clock gate is placed in the band right
-above the engine's clock pin.
+above the engine's clock pin. It takes tx_clk from the port's own net, ahead of
+the top's root buffer, so that the engine's registers, which sit behind the
+gate and the engine's own tree, stay within the 3.0 ns insertion limit; the
+top's branch of the root carries three delay buffers to balance it
+(runs/engine_effort.rst).
 
 .. list-table::
    :header-rows: 1

@@ -227,3 +227,49 @@ round). Flat timing across both levels passed in every mode (setup
 +0.310 ns, hold +0.071 ns). The engine's latest clock arrival stayed at
 3.083 ns against 3.0 ns: its tree came out shorter, but the ECO stage's
 closing repair delayed the clocks of 70 late registers by a buffer each.
+
+Clock arrival
+-------------
+
+The own check counts tx_clk from the top's port to every register and SRAM
+of both levels. On e7fd47e the engine's latest register took 3.083 ns
+(limit 3.0 ns): 0.57 ns in the top up to the engine's pin, 2.51 ns inside
+the engine. Three changes were tried, each on e7fd47e's routed engine or
+top, and timed with OpenSTA on the sign-off command's parasitics of that
+layout (slow corner, latest arrival at any register or SRAM clock pin),
+unless named otherwise:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - engine's latest register, from its pin
+     - what else moved
+   * - none (e7fd47e)
+     - 2.511 ns
+     -
+   * - ECO stage: clock nets and tree buffers held through the closing
+       repair, which had put 70 buffers ahead of single late registers
+     - 2.495 ns
+     - ECO setup +0.544 ns in the flow; the sign-off run was stopped after
+       its slack check passed
+   * - the same, and the 65 clock nets whose pins span over 400 um routed
+       again on a rule of twice the width and spacing
+     - 3.254 ns (the flow's own extraction read 2.216 ns against 2.268 ns)
+     - sign-off's hold failed at every corner, -0.308 ns at the fast one
+       on 219 endpoints; dropped
+   * - top: the engine's clock gate fed from the port's net, ahead of the
+       root buffer that it shared with the top's branch, and one delay
+       buffer less on that branch
+     - engine unchanged
+     - the engine's pin 0.455 ns after the port against 0.569 ns, the top's
+       latest register 2.071 ns against 2.169 ns (the flow's extraction)
+
+The wide rule's wires came out of sign-off's extraction far slower than out
+of the flow's, and the skew between the tree's branches broke hold; the
+rule is not used. The top's change keeps the engine's layout of e7fd47e,
+whose whole sign-off stands.
+
+With the top's change, the own check on the seventh round's data
+(runs/signoff_whole.rst) read the engine's latest register at 2.979 ns and
+the top's at 2.286 ns, both within 3.0 ns.

@@ -27,16 +27,16 @@ ide_tx,bench_one_stream_mac_latency_max,12
 ide_tx,bench_one_stream_n1_busy_pct,100
 ide_tx,bench_one_stream_n2_busy_pct,100
 ide_tx,bench_workload_mac_latency_max,12
-ide_tx,cell_area_um2,777294
+ide_tx,cell_area_um2,775001
 ide_tx,core_area_um2,6.50808e+06
 ide_tx,die_area_um2,6.73378e+06
 ide_tx,excepted_endpoints,11444
 ide_tx,exceptions,16
-ide_tx,hold_slack_ns,0.202786
+ide_tx,hold_slack_ns,0.203185
 ide_tx,max_delays_ns,8
 ide_tx,period_ns,8
-ide_tx,power_mw,228.834
-ide_tx,setup_slack_ns,0.854842
+ide_tx,power_mw,228.831
+ide_tx,setup_slack_ns,0.709155
 ide_tx,synth_cells,26050
 ide_tx,timed_endpoints,54664
-ide_tx,wire_length_um,2.66178e+06
+ide_tx,wire_length_um,2.66252e+06

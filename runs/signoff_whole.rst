@@ -422,3 +422,30 @@ wrote them.
 * The engine's latest clock arrival is 3.083 ns, 0.132 ns of it behind one
   of 70 buffers that the ECO stage's closing repair put ahead of single late
   registers, to move their clocks while it aimed at its 0.7 ns margin.
+
+Seventh round: engine of e7fd47e, top of 3dea05d
+------------------------------------------------
+
+The top's clock tree now feeds the engine's clock gate from the port's net,
+ahead of the root buffer, with one delay buffer less on the top's branch.
+The engine's layout and its whole sign-off run are those of the sixth
+round. The same checkout ran the top's flow on the engine's views, the
+top's whole sign-off, the own checks and their bad inputs.
+
+.. code-block:: text
+
+   ide_engine  SIGNOFF PASS  (sixth round, unchanged)
+   ide_tx      SIGNOFF PASS  29 checks: slack 66 of 66 (setup +0.709 ns,
+                     hold +0.203 ns), levels, electrical, clocks (port skew
+                     0.088 ns), drc, lvs, rtl, gatesim, mutants (28 of 30,
+                     18 of 20), ir (VDD 0.12%, VDD_SW 0.36%, VSS 0.52%),
+                     24,676 logic cells, power 228.8 mW
+   own checks  FLAT PASS        every mode: setup +0.310 ns (func_on, slow),
+                                hold +0.073 ns (fast)
+               INSERTION PASS   engine 2.979 ns at u_window.cache_h[1][31]
+                                (limit 3.0); top 2.286 ns
+               CURRENT PASS     worst 48.3% of the DC limit (VSS, Metal1)
+               TOPMETAL, SCAN (7 chains), RESET X, DOMAIN OFF, UPF PASS
+   check cases every own check fails on its bad input
+
+* Every target of the sign-off command and of the own checks passes.

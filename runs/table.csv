@@ -80,3 +80,4 @@ trial-e7fd47e-high-routed,ide_engine,detailed route,,,,7650,31,,"high-effort syn
 flow-e7fd47e,ide_engine,placement,-0.207,-3.462,-0.612,,,3388986,"repairs at high effort, 20% of area for 1% of period"
 flow-e7fd47e,ide_engine,detailed route,0.593,0,0.102,0,0,4547058,"after the ECO stage, maximum RC"
 flow-e7fd47e,ide_tx,detailed route,0.850,0,0.204,0,0,6314670,"top on the engine's new views"
+flow-3dea05d,ide_tx,detailed route,0.910,0,0.205,0,0,6314670,"the engine's clock gate on the port's net; engine of e7fd47e"

@@ -13,7 +13,7 @@ crypto engine `ide_engine`, a hardened partition on the switched supply VDD_SW w
 ![ide_tx after routing](runs/layout.png)
 
 The routed top with the engine inside it (supply straps hidden), made from the GDS of the
-whole sign-off run of e7fd47e by `make runs/layout.png`.
+whole sign-off run of 3dea05d by `make runs/layout.png`.
 
 The specification, interface, integration notes and the design review table are in
 [doc/](doc/index.rst); the floorplan and its sizes are derived in
@@ -21,37 +21,37 @@ The specification, interface, integration notes and the design review table are 
 
 ## Targets and results
 
-Both levels pass the whole sign-off (SIGNOFF PASS for `ide_engine` and `ide_tx`), and flat
-timing across both levels passes in every mode. The design is **not yet fully signed off**:
-one own check still misses, the engine's latest tx_clk arrival, 3.083 ns against the 3.0 ns
-limit. The figures below come from one checkout of the flow, RTL and benches of e7fd47e: the
-whole sign-off run of the engine, the whole run of the top on the engine's views, and the own
-checks on their data, recorded in [runs/signoff_whole.rst](runs/signoff_whole.rst) (sixth
-round) and [runs/signoff.csv](runs/signoff.csv). Records of every run that decided something
-are in [runs/](runs/), this round's engine work in
-[runs/engine_effort.rst](runs/engine_effort.rst).
+Both levels pass the whole sign-off (SIGNOFF PASS for `ide_engine` and `ide_tx`), and every
+one of the project's own checks passes on their data, among them flat timing across both
+levels and the tx_clk insertion delay; nothing is pending. The figures
+below come from one checkout: the engine's flow, layout and whole sign-off run of e7fd47e,
+and the top's flow, layout and whole sign-off run of 3dea05d (which changed only the top's
+clock tree) on that engine, with the own checks on both runs' data, recorded in
+[runs/signoff_whole.rst](runs/signoff_whole.rst) (sixth and seventh rounds) and
+[runs/signoff.csv](runs/signoff.csv). Records of every run that decided something are in
+[runs/](runs/), this round's work in [runs/engine_effort.rst](runs/engine_effort.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, slow corner 1.08 V 125 C, 5% OCV, every mode | >= 0 | engine +0.421 ns, top +0.855 ns; recovery passes | whole runs, e7fd47e |
+| setup, slow corner 1.08 V 125 C, 5% OCV, every mode | >= 0 | engine +0.421 ns, top +0.709 ns; recovery passes | whole runs, engine e7fd47e, top 3dea05d |
 | hold, slow and fast corners | >= 0 | engine +0.101 ns, top +0.203 ns | same |
-| flat timing across both levels (own check) | >= 0 | every mode passes: setup +0.310 ns (func_on, slow), hold +0.071 ns (fast) | own checks, e7fd47e |
-| tx_clk insertion delay, both domains, slow corner (own check) | <= 3.0 ns | top 2.366 ns; engine 3.083 ns (open) | same |
+| flat timing across both levels (own check) | >= 0 | every mode passes: setup +0.310 ns (func_on, slow), hold +0.073 ns (fast) | own checks, same runs |
+| tx_clk insertion delay, both domains, slow corner (own check) | <= 3.0 ns | engine 2.979 ns, top 2.286 ns | same |
 | static IR drop at the workload's power, per level | <= 0.8% | top VDD 0.12%, VDD_SW 0.36%, VSS 0.52%; engine VDD_SW 0.09%, VSS 0.10% | whole runs |
 | IR drop of each rail at 1.25 times that power, both levels | <= 2% | VDD 0.15%, VDD_SW 0.56% | same, scaled |
-| supply current density at 1.25 times that power (own check) | <= 70% of the DC limit | at most 48.3% (VSS, Metal1) | own checks, e7fd47e |
+| supply current density at 1.25 times that power (own check) | <= 70% of the DC limit | at most 48.3% (VSS, Metal1) | own checks, same runs |
 | DRC, LVS | clean | both levels clean (the top with the engine as a checked black box) | whole runs |
 | slew, capacitance, fanout | within Liberty limits | both levels pass | same |
-| clock port skew | <= 0.5 ns | engine 0.323 ns, top 0.074 ns | same |
-| scan shift through every chain, power-good low (own check) | passes | 7 chains, 256 bits through each | own checks, e7fd47e |
+| clock port skew | <= 0.5 ns | engine 0.323 ns, top 0.088 ns | same |
+| scan shift through every chain, power-good low (own check) | passes | 7 chains, 256 bits through each | own checks, same runs |
 | four-state reset run, no control output unknown (own check) | passes | RTL and synthesized netlists | same |
 | domain-off final-netlist simulation (own check) | passes | 4 bypass TLPs pass with the engine off; 20 DW match after reload | same |
 | egress busy, back-to-back 256-byte writes | >= 99% | 100% in workload, one_stream (N = 1, 2) and headers3 | whole runs |
 | MAC latency after a window's last payload beat | <= 12 cycles | 12 in latency, workload and one_stream; 9 in headers3 | same |
 | bench, coverage, mutants, final-netlist simulation | pass, >= 90%, 26 of 30 and 14 of 20 | 12 of 12 top runs and 3 engine runs; coverage top 98.4% lines, 98.1% branches, engine 100% and 99.8%; mutants top 28 of 30 and 18 of 20, engine 28 of 30 and 16 of 20; gate-level runs pass at both levels | whole runs |
 | logic cells, engine / top | 187,500 / 25,500 | 146,843 / 24,676 | whole runs |
-| placed slack, slow corner | >= about -0.4 ns | engine -0.207 ns, top +0.474 ns | flow, e7fd47e |
-| routed slack and router violations in the flow | >= 0, 0 | engine +0.593 ns on the maximum RC, top +0.850 ns; 0 violations at both levels | same |
+| placed slack, slow corner | >= about -0.4 ns | engine -0.207 ns, top +0.474 ns | flow, e7fd47e and 3dea05d |
+| routed slack and router violations in the flow | >= 0, 0 | engine +0.593 ns on the maximum RC, top +0.910 ns; 0 violations at both levels | same |
 | power at the workload, typical corner | | 228.8 mW for the top with the engine (engine alone 200.7 mW) | whole runs |
 
 ## Status
@@ -78,8 +78,10 @@ Closed:
 - the flow of both levels from synthesis through scan, floorplan, grid, placement, clock tree,
   routing, the engine's ECO stage and GDS, with placed slack within 0.4 ns at both levels;
   UPF of both supplies; the hand-off views (`make handoff`);
-- whole sign-off runs of both levels in every mode, both SIGNOFF PASS on e7fd47e, and the
-  project's own checks on their data, all of which pass but the engine's insertion delay;
+- whole sign-off runs of both levels in every mode, both SIGNOFF PASS (engine e7fd47e, top
+  3dea05d), and the project's own checks on their data, all of which pass;
+- the engine's latest tx_clk arrival, 2.979 ns against 3.0 ns, with the engine's clock gate
+  in the top fed from the port's net ([runs/engine_effort.rst](runs/engine_effort.rst));
 - the engine's setup (+0.421 ns in sign-off, +0.310 ns in flat timing, +0.593 ns in the
   flow), closed by repairs at the router's high effort before routing
   ([runs/engine_effort.rst](runs/engine_effort.rst)); the engine's recovery, slews, loads,
@@ -87,11 +89,7 @@ Closed:
   definition), which the engine's sign-off runs beside the top's bench; every surviving
   mutant of both levels is answered in [runs/mutants.rst](runs/mutants.rst).
 
-Open (each stands in [signoff/pending](signoff/pending) with its figure):
-- the engine's latest tx_clk arrival, 3.083 ns against 3.0 ns, counted from the top's port:
-  the engine's tree came out shorter with the new placement (1.34 to 1.63 ns by the tree
-  builder's estimate, against 1.71 to 1.80 ns), but the ECO stage's closing repair put 70
-  buffers ahead of single late registers to move their clocks, 0.132 ns at the latest one;
+Open (no target is missed, so the project has no `signoff/pending` file):
 - surviving mutants, each answered in [runs/mutants.rst](runs/mutants.rst): six change nothing
   that the specification lets a test see (engine all 2, control 95, 108 and 109; top all 16
   and 18), top control 104 is caught only by the engine's own bench, and three are not caught
@@ -133,7 +131,7 @@ layout, simulation and equivalence tools, whose versions and steps are listed in
 | formal/ | Murphi models of the window and counter protocol |
 | flow/ | constraints by mode, layout scripts per level, own checks |
 | tools/ | everything that names the team's tools |
-| signoff/ | sign-off configurations, locked limits, pending items |
+| signoff/ | sign-off configurations and locked limits (pending items, when there are any) |
 | designs/ | design descriptions for the sign-off command |
 | runs/ | run table and records |
 | tests/cases/ | test inputs written here |
