@@ -7,9 +7,6 @@ module framer_tb;
   // the end of a back-to-back 256-byte window with a 4-DW header
   parameter int TAG_DELAY = 4;
 
-  // cycles from ks_start to the first take
-  parameter int TAKE_DELAY = 3;
-
   // the specification's limit on the MAC, from the last payload beat presented
   localparam int MAC_LIMIT = 12;
 
@@ -89,11 +86,10 @@ module framer_tb;
   logic         fo_hdr;
   logic [9:0]   eg_backlog;
 
-  ide_framer #(
-    .TAKE_DELAY(TAKE_DELAY)
-  ) dut (
+  ide_framer dut (
     .tx_clk(clk),
     .rst_n(rst_n),
+    .test_mode(1'b0),
     .tl_valid(tl_valid),
     .tl_ready(tl_ready),
     .tl_data(tl_data),
@@ -213,6 +209,7 @@ module framer_tb;
   // engine stand-in: preps, windows and keystream
   logic [100:0] prep_record [12];
   int           prep_cycle [12];
+  int           ready_since [12];
   bit           window_live = 1'b0;
   int           window_start_cycle = 0;
   logic [95:0]  window_iv;
@@ -225,10 +222,15 @@ module framer_tb;
   longint       next_count [24];
   int           starts_on_slot [24];
 
+  // until ks_avail accounts for the start, three cycles after it, only
+  // opening blocks 0 and 1 may be taken, on the promise of ks_open_ready
   function automatic int produced(int at);
     int p;
-    if (!window_live || at < window_start_cycle + 3) begin
+    if (!window_live || at < window_start_cycle + 1) begin
       return 0;
+    end
+    if (at < window_start_cycle + 3) begin
+      return 8;
     end
     p = 32 + 4 * ((at - window_start_cycle - 3) / 2);
     return p;
@@ -245,9 +247,15 @@ module framer_tb;
       for (int s = 0; s < 12; s++) begin
         prep_cycle[s] = -100;
         prep_record[s] = '0;
+        ready_since[s] = -1;
       end
     end else if (!engine_garbage) begin
       for (int s = 0; s < 12; s++) begin
+        if (!ks_open_ready[s]) begin
+          ready_since[s] = -1;
+        end else if (ready_since[s] < 0) begin
+          ready_since[s] = cycle;
+        end
         if (ks_open_ready[s] == 1'b0 && prep_cycle[s] >= 0 && cycle >= prep_cycle[s] + 2) begin
           ks_open_ready[s] <= 1'b1;
         end
@@ -259,7 +267,7 @@ module framer_tb;
       end
       if (ks_start) begin
         if (window_live) fail("ks_start while a window is open");
-        if (!ks_open_ready[ks_sub]) fail("ks_start before ks_open_ready");
+        if (ready_since[ks_sub] < 0 || cycle < ready_since[ks_sub] + 2) fail("ks_start less than 2 cycles after ks_open_ready was seen");
         if (prep_record[ks_sub] != {ks_slot, ks_iv}) fail("ks_start does not match the latest prep");
         if (ks_iv[63:0] != 64'(next_count[ks_slot])) fail($sformatf("iv count %0d, expected %0d", ks_iv[63:0], next_count[ks_slot]));
         if (ks_iv[95:64] != cfg_fixed[32*(ks_slot/6) +: 32]) fail("iv fixed field");
@@ -282,8 +290,7 @@ module framer_tb;
       if (ks_take == 2'b10) fail("take of lane 1 alone");
       if (n != 0) begin
         if (!window_live) fail("take with no window open");
-        if (cycle < window_start_cycle + 3) fail("take within three cycles of ks_start");
-        if (cycle < window_start_cycle + 4 && TAKE_DELAY >= 4) fail("take before ks_avail shows the window");
+        if (cycle < window_start_cycle + 1) fail("take in the cycle of ks_start");
         if (base + n > produced(cycle)) fail("take beyond what was available");
       end
       word = '0;
@@ -819,10 +826,7 @@ module framer_tb;
     busy = 100.0 * real'(ll_busy) / real'(ll_last - ll_first + 1);
     $display("FIGURE egress_busy_pct %0.2f", busy);
     $display("workload: egress busy %0.2f%%, first-beat holds %0d, later-beat holds %0d", busy, sop_holds, later_holds);
-    // a one-packet window of 65 keystream words needs 33 take cycles, 4 cycles
-    // from ks_start to the first take and 1 for ks_end, so 38 cycles under the
-    // port rules against 37 egress beats
-    if (busy < (TAKE_DELAY >= 4 ? 97.2 : 99.0)) fail($sformatf("egress busy %0.2f", busy));
+    if (busy < 99.0) fail($sformatf("egress busy %0.2f", busy));
     if (later_holds != 0) fail("a later beat was held");
     report_latency("workload", MAC_LIMIT);
   endtask
@@ -986,9 +990,7 @@ module framer_tb;
 
   initial begin
     repeat (400000) @(posedge clk);
-    fail("watchdog");
-    $display("BENCH FAIL watchdog");
-    $finish;
+    $fatal(1, "BENCH FAIL watchdog");
   end
 
   initial begin
@@ -1007,7 +1009,7 @@ module framer_tb;
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL %0d errors", errors);
+      $fatal(1, "BENCH FAIL %0d errors", errors);
     end
     $finish;
   end
