@@ -471,6 +471,7 @@ module topinfra_tb;
   egress_queue egress (
     .clk        (tx_clk),
     .rst_n      (tx_reset_n),
+    .test_mode  (test_mode),
     .fo_valid   (fo_valid),
     .fo_ready   (fo_ready),
     .fo_data    (fo_data),
@@ -501,6 +502,7 @@ module topinfra_tb;
   } beat_t;
 
   beat_t expected [$];
+  bit    taken_last = 0;
   int    sent_count = 0;
   int    spill_reads = 0;
   bit    check_idle_sram = 0;
@@ -510,7 +512,9 @@ module topinfra_tb;
     beat_t want;
     if (!tx_reset_n) begin
       expected.delete();
+      taken_last <= 1'b0;
     end else begin
+      taken_last <= fo_valid && fo_ready;
       if (ll_valid && ll_ready) begin
         seen = {ll_data, ll_sop, ll_eop, ll_dw_en, ll_ide, ll_abort};
         if (expected.size() == 0) begin
@@ -535,9 +539,11 @@ module topinfra_tb;
     end
   end
 
+  // eg_backlog counts a beat from the cycle after egress takes it, so the
+  // beat taken at the last edge is not in it yet
   always @(negedge tx_clk) begin
-    if (tx_reset_n && eg_backlog != expected.size()) begin
-      fail($sformatf("eg_backlog %0d, expected %0d", eg_backlog, expected.size()));
+    if (tx_reset_n && eg_backlog != expected.size() - int'(taken_last)) begin
+      fail($sformatf("eg_backlog %0d, expected %0d", eg_backlog, expected.size() - int'(taken_last)));
     end
   end
 
@@ -947,8 +953,7 @@ module topinfra_tb;
   // watchdog
   initial begin
     #5ms;
-    $display("BENCH FAIL watchdog");
-    $finish;
+    $fatal(1, "BENCH FAIL watchdog");
   end
 
   initial begin
@@ -985,7 +990,7 @@ module topinfra_tb;
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL %0d errors", errors);
+      $fatal(1, "BENCH FAIL %0d errors", errors);
     end
     $finish;
   end
