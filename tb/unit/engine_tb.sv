@@ -815,15 +815,14 @@ module engine_tb #(
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL (%0d errors)", errors);
+      $fatal(1, "BENCH FAIL (%0d errors)", errors);
     end
     $finish;
   end
 
   initial begin
     #2000000;
-    $display("BENCH FAIL watchdog");
-    $finish;
+    $fatal(1, "BENCH FAIL watchdog");
   end
 
 endmodule
