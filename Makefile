@@ -12,7 +12,7 @@ include tools/tools.mk
 -include flow/check/checks.mk
 .DEFAULT_GOAL := all
 
-.PHONY: all synth layout place ci signoff early check views pictures model clean handoff FORCE
+.PHONY: all synth layout place ci signoff early check views pictures model clean handoff unit FORCE
 all: layout
 
 # sources
@@ -98,11 +98,58 @@ check: place
 	  status=$$?; grep -q "fail flow_ide_engine_drc" build/check_flow_bad.log && [ $$status -ne 0 ] || \
 	  { echo "the flow results check passed a layout with a router violation"; exit 1; }
 
+# unit benches
+# Each bench is built with Verilator in build/unit/NAME and run from the
+# project's root, and passes only when it exits 0 with BENCH PASS and no
+# BENCH FAIL. UNIT_ARGS_NAME gives a bench plusargs of its own. The runs take
+# a second or less, so the C++ is compiled without optimization, which cuts
+# the engine bench's build from about 12 minutes to 2.
+UNIT_BENCHES := $(sort $(basename $(notdir $(wildcard tb/unit/*_tb.sv))))
+UNIT_THREADS ?= 4
+UNIT_TIMEOUT := timeout 600
+VERILATOR ?= verilator
+PDK_ROOT ?= /opt/pdk
+UNIT_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_,core_behavioral_bm_bist.v 64x64_c2_bm_bist.v 256x64_c2_bm_bist.v 512x64_c2_bm_bist.v) \
+  $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_stdcell.v sg13g2_udp.v)
+UNIT_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/ide_tx.json'))['files']))")
+
+define unit_bench
+	@folder=build/unit/$(1); rm -rf $$folder; mkdir -p $$folder; \
+	start=$$(date +%s.%N); \
+	if $(UNIT_TIMEOUT) $(VERILATOR) --binary --timing -j $(UNIT_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	     -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --top-module $(1) -Mdir $$folder/obj \
+	     $(UNIT_MODELS) $(UNIT_RTL) tb/unit/$(1).sv > $$folder/build.log 2>&1; then \
+	  built=$$(date +%s.%N); \
+	  $(UNIT_TIMEOUT) $$folder/obj/V$(1) $(UNIT_ARGS_$(1)) > $$folder/run.log 2>&1; \
+	  code=$$?; \
+	  ended=$$(date +%s.%N); \
+	  if [ $$code -eq 0 ] && grep -q "^BENCH PASS" $$folder/run.log && ! grep -q "BENCH FAIL" $$folder/run.log; then \
+	    result=PASS; \
+	  else \
+	    result="FAIL (exit $$code, $$folder/run.log)"; \
+	  fi; \
+	  timing=$$(echo "$$start $$built $$ended" | awk '{ printf "build %.1f s, run %.1f s", $$2 - $$1, $$3 - $$2 }'); \
+	else \
+	  result="FAIL (no build, $$folder/build.log)"; \
+	  timing=""; \
+	fi; \
+	echo "unit $(1): $$result $$timing" | tee -a build/unit/results.txt
+
+endef
+
+unit:
+	@rm -rf build/unit
+	@mkdir -p build/unit
+	$(foreach bench,$(UNIT_BENCHES),$(call unit_bench,$(bench)))
+	@[ $$(grep -c ": PASS " build/unit/results.txt) -eq $(words $(UNIT_BENCHES)) ] && [ $(words $(UNIT_BENCHES)) -gt 0 ] || \
+	  { echo "unit benches: $$(grep -c -v ': PASS ' build/unit/results.txt) of $(words $(UNIT_BENCHES)) failed"; exit 1; }
+	@echo "unit benches: all $(words $(UNIT_BENCHES)) passed"
+
 early: place
 	signoff run signoff/ide_engine.toml --early build/layout/ide_engine/2_place.def
 	signoff run signoff/ide_tx.toml --early build/layout/ide_tx/2_place.def
 
-ci:
+ci: unit
 	signoff run signoff/ide_engine.toml -j $(THREADS) --only lock,design,bench,coverage,mutants
 	signoff run signoff/ide_tx.toml -j $(THREADS) --only lock,design,bench,coverage,mutants
 	$(MAKE) layout
