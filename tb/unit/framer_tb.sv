@@ -7,6 +7,10 @@ module framer_tb;
   // the end of a back-to-back 256-byte window with a 4-DW header
   parameter int TAG_DELAY = 4;
 
+  // cycles from ks_prep to ks_open_ready: block 0 is granted 2 cycles after
+  // the prep and the bit sets 12 cycles after that
+  parameter int READY_DELAY = 14;
+
   // the specification's limit on the MAC, from the last payload beat presented
   localparam int MAC_LIMIT = 12;
 
@@ -256,7 +260,7 @@ module framer_tb;
         end else if (ready_since[s] < 0) begin
           ready_since[s] = cycle;
         end
-        if (ks_open_ready[s] == 1'b0 && prep_cycle[s] >= 0 && cycle >= prep_cycle[s] + 2) begin
+        if (ks_open_ready[s] == 1'b0 && prep_cycle[s] >= 0 && cycle >= prep_cycle[s] + READY_DELAY) begin
           ks_open_ready[s] <= 1'b1;
         end
       end
