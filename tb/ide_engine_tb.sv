@@ -3,8 +3,20 @@ module ide_engine_tb;
 
   // cycles until eng_idle rises after a prep or after any other request, and falls after a start
   localparam int IDLE_AFTER_PREP = 41;
+  // a prep's last block is granted 20 cycles after it, and a prep queued behind
+  // another waits for that one's blocks, since preps are served in arrival order
+  localparam int PREP_LAST_GRANT = 20;
   localparam int IDLE_AFTER_REQUEST = 20;
   localparam int BUSY_AFTER_START = 3;
+
+  // hash beats held until GHASH is idle
+  localparam int PACE_GAP = 8;
+
+  // cycles from a prep to its ks_open_ready when no window block is due, H stored:
+  // E_K(J0) granted 2 cycles after the prep, or 3 to keep an even distance to a block
+  // still going round, opening blocks 0 to 5 two apart after it, the bit set 2 cycles
+  // after block 5 and registered at the port. making H first adds one block
+  localparam int READY_AFTER_PREP = 18;
 
   logic tx_clk = 1'b0;
   real period_ns = 8.0;
@@ -130,6 +142,14 @@ module ide_engine_tb;
     bit spec [8];
     // cycles from the tlp's last beat to its resolution, -1 for a resolution right after its first beat
     int resolve_delay [8];
+    // the last hash beats wait until GHASH is idle and then follow back to back, and the
+    // tag comes exactly tag_delay cycles after the last of them
+    int pace_beats;
+    int tag_delay;
+    // a prep of another sub-stream this many cycles after the window's start, -1 for none
+    int side_delay;
+    int side_sub;
+    int side_slot;
   } window_t;
 
   // one gh_ beat and the takes behind it
@@ -153,6 +173,7 @@ module ide_engine_tb;
   logic [95:0] tag_due [$];
   int tags_seen = 0;
   int win_end_cycle [$];
+  int tag_delay_due [$];
   int tag_delay_max = 0;
   int tag_delay_sum = 0;
   int window_started [$];
@@ -161,9 +182,22 @@ module ide_engine_tb;
   bit idle_before = 1'b0;
   bit prep_outstanding = 1'b0;
   int prep_last = 0;
+  int prep_granted_by = 0;
   int idle_max_wait = 0;
   bit reset_done = 1'b0;
   int idle_rises = 0;
+
+  // ks_open_ready of a prep that meets no block of a window
+  int ready_watch_sub = -1;
+  int ready_watch_prep = 0;
+  int ready_watch_bound = 0;
+  int ready_delay_max = 0;
+
+  function automatic void ready_watch(input int sub, input bit make_h);
+    ready_watch_sub = sub;
+    ready_watch_prep = cycle;
+    ready_watch_bound = READY_AFTER_PREP + (make_h ? 2 : 0);
+  endfunction
 
   // outputs of this cycle, and the inputs driven for the cycle before
   bit trace_on = 1'b0;
@@ -192,9 +226,15 @@ module ide_engine_tb;
     if (gh_tag_valid) begin
       if (win_end_cycle.size() > 0) begin
         int delay;
+        int due;
         delay = cycle - win_end_cycle.pop_front();
+        due = tag_delay_due.pop_front();
         tag_delay_max = delay > tag_delay_max ? delay : tag_delay_max;
         tag_delay_sum += delay;
+        if (due >= 0 && delay != due) begin
+          fail($sformatf("gh_tag_valid %0d cycles after the window's last beat, %0d expected (window %0d)", delay, due,
+                         tags_seen));
+        end
       end
       if (tag_due.size() == 0) begin
         fail($sformatf("gh_tag_valid with no window waiting, tag %024h", gh_tag));
@@ -206,6 +246,20 @@ module ide_engine_tb;
         end
       end
       tags_seen++;
+    end
+
+    if (reset_done && ready_watch_sub >= 0 && cycle >= ready_watch_prep + 3) begin
+      if (ks_open_ready[ready_watch_sub]) begin
+        if (cycle - ready_watch_prep > ready_watch_bound) begin
+          fail($sformatf("ks_open_ready[%0d] %0d cycles after its prep, %0d at most", ready_watch_sub,
+                         cycle - ready_watch_prep, ready_watch_bound));
+        end
+        ready_delay_max = (cycle - ready_watch_prep > ready_delay_max) ? cycle - ready_watch_prep : ready_delay_max;
+        ready_watch_sub = -1;
+      end else if (cycle > ready_watch_prep + ready_watch_bound) begin
+        fail($sformatf("ks_open_ready[%0d] not set %0d cycles after its prep", ready_watch_sub, cycle - ready_watch_prep));
+        ready_watch_sub = -1;
+      end
     end
 
     // eng_idle: no key load, prep, window or tag in progress
@@ -225,6 +279,10 @@ module ide_engine_tb;
         if (ks_prep) begin
           prep_outstanding = 1'b1;
           prep_last = cycle - 1;
+          prep_granted_by = (prep_granted_by > cycle - 1 ? prep_granted_by : cycle - 1) + PREP_LAST_GRANT;
+          if (prep_granted_by + IDLE_AFTER_PREP - PREP_LAST_GRANT > idle_due) begin
+            idle_due = prep_granted_by + IDLE_AFTER_PREP - PREP_LAST_GRANT;
+          end
         end
         bound = prep_outstanding ? IDLE_AFTER_PREP : IDLE_AFTER_REQUEST;
         if (cycle - 1 + bound > idle_due) begin
@@ -395,6 +453,20 @@ module ide_engine_tb;
     end
   endfunction
 
+  // the first of a paced window's last beats waits for its last take and for a gap in
+  // the hash beats, so that the beats then follow back to back onto an idle GHASH
+  function automatic bit pace_hold(input window_t windows[$], input beat_t beats[$], input int first_beat[$],
+                                   input int index, input int hash_last);
+    int window;
+    int last;
+    window = beats[index].window;
+    last = (window + 1 < first_beat.size()) ? first_beat[window + 1] - 1 : beats.size() - 1;
+    if (windows[window].pace_beats == 0 || index != last + 1 - windows[window].pace_beats) begin
+      return 1'b0;
+    end
+    return beats[last].taken_at < 0 || cycle < beats[last].taken_at + 2 || cycle < hash_last + PACE_GAP;
+  endfunction
+
   // windows back to back as the framer sends them: preps one window ahead, takes within
   // ks_avail, hash beats two cycles after their takes, resolutions before the next tlp
   task automatic run_windows(input window_t windows[$], input int gap = 0);
@@ -412,13 +484,19 @@ module ide_engine_tb;
     int take_history [3];
     bit end_due;
     int ended_at;
+    int hash_last;
     bit resolve_pending;
     int resolve_window;
     int resolve_tlp;
     int resolve_at;
     bit resolve_close;
+    int sides_left;
 
+    sides_left = 0;
     foreach (windows[w]) begin
+      if (windows[w].side_delay >= 0) begin
+        sides_left++;
+      end
       first_beat.push_back(beats.size());
       build_beats(w, windows[w], beats);
       last_take.push_back(-1);
@@ -440,14 +518,16 @@ module ide_engine_tb;
     take_history = '{0, 0, 0};
     end_due = 1'b0;
     ended_at = -100;
+    hash_last = -100;
     resolve_pending = 1'b0;
     resolve_window = -1;
     resolve_tlp = -1;
     resolve_at = -1;
     resolve_close = 1'b0;
-    while (hash_next < beats.size() || end_due || resolve_pending || ended < windows.size()) begin
+    while (hash_next < beats.size() || end_due || resolve_pending || ended < windows.size() || sides_left > 0) begin
       int current;
       bit prep_now;
+      bit side_now;
       tick();
       if (started < windows.size()) begin
         if (!ready_prev[windows[started].sub]) begin
@@ -457,14 +537,26 @@ module ide_engine_tb;
         end
       end
 
-      // window end after its last take, then the next start, else a prep
+      // window end after its last take, then the next start, else a prep. a prep of
+      // another sub-stream at its set distance from the window's start goes first
+      current = started - 1;
+      side_now = current >= 0 && windows[current].side_delay >= 0
+                 && cycle == start_cycle[current] + windows[current].side_delay;
       prep_now = 1'b0;
+      if (side_now) begin
+        ks_prep <= 1'b1;
+        ks_sub <= 4'(windows[current].side_sub);
+        ks_slot <= 5'(windows[current].side_slot);
+        ks_iv <= take_iv(windows[current].side_slot);
+        ready_watch(windows[current].side_sub, 1'b0);
+        sides_left--;
+      end
       if (end_due) begin
         ks_end <= 1'b1;
         end_due = 1'b0;
         ended++;
         ended_at = cycle;
-      end else if (started < windows.size() && ended == started && cycle >= ended_at + 1 + gap
+      end else if (!side_now && started < windows.size() && ended == started && cycle >= ended_at + 1 + gap
                    && (!windows[started].prepared || (ready_seen[started] >= 0 && cycle >= ready_seen[started] + 3))) begin
         ks_start <= 1'b1;
         ks_sub <= 4'(windows[started].sub);
@@ -474,7 +566,7 @@ module ide_engine_tb;
         window_started.push_back(cycle);
         taken_total = 0;
         started++;
-      end else begin
+      end else if (!side_now) begin
         for (int w = started; w < windows.size() && !prep_now; w++) begin
           bit blocked;
           blocked = 1'b0;
@@ -537,7 +629,7 @@ module ide_engine_tb;
         resolve_pending = 1'b0;
       end else if (hash_next < beats.size() && beats[hash_next].taken_at >= 0
                    && cycle >= beats[hash_next].taken_at + 2 && cycle >= start_cycle[beats[hash_next].window] + 2
-                   && !afull_prev
+                   && !afull_prev && !pace_hold(windows, beats, first_beat, hash_next, hash_last)
                    && !(resolve_pending && (beats[hash_next].window != resolve_window || beats[hash_next].tlp != resolve_tlp
                                             || beats[hash_next].win_end))) begin
         beat_t beat;
@@ -550,6 +642,10 @@ module ide_engine_tb;
         gh_tlp_end <= beat.tlp_end;
         gh_win_end <= beat.win_end;
         gh_spec <= beat.spec;
+        if (beat.win_end) begin
+          tag_delay_due.push_back(windows[beat.window].pace_beats > 0 ? windows[beat.window].tag_delay : -1);
+        end
+        hash_last = cycle;
         delay = windows[beat.window].resolve_delay[beat.tlp];
         if (beat.spec) begin
           resolve_pending = 1'b1;
@@ -583,6 +679,9 @@ module ide_engine_tb;
       window.spec[t] = 1'b0;
       window.resolve_delay[t] = 0;
     end
+    window.pace_beats = 0;
+    window.tag_delay = -1;
+    window.side_delay = -1;
     return window;
   endfunction
 
@@ -650,6 +749,33 @@ module ide_engine_tb;
       windows.push_back(window);
     end
     run_windows(windows);
+    windows.delete();
+    // hash beats back to back onto an idle GHASH, which steps the high digit of a C
+    // block early only when more ciphertext of its TLP follows the block. a 3-DW
+    // write whose PCRC fills the last block alone keeps one step per beat, so its
+    // last beat finds the PCRC block's two steps left (T = 4). a window of two such
+    // writes of 4 DWs falls one step behind at the first write's last block and
+    // never catches up, so its last beat finds three steps left (T = 5)
+    for (int i = 0; i < 8; i++) begin
+      window_t window;
+      int slot;
+      slot = 2 * (4 + i) + i % 2;
+      window = one_window(4 + i, slot, take_iv(slot), 1'b1);
+      if (i % 3 == 2) begin
+        add_tlp(window, 4, 2, 1'b1, -1);
+      end
+      add_tlp(window, 3, 16 * (1 + i % 4));
+      window.pace_beats = 3;
+      window.tag_delay = 4;
+      windows.push_back(window);
+      window = one_window(4 + i, slot, take_iv(slot), 1'b1);
+      add_tlp(window, 3, 4);
+      add_tlp(window, 3, 4);
+      window.pace_beats = 9;
+      window.tag_delay = 5;
+      windows.push_back(window);
+    end
+    run_windows(windows);
   endtask
 
   // windows with no matching prep, among prepared ones, also while GHASH holds two
@@ -710,12 +836,27 @@ module ide_engine_tb;
     ks_sub <= 4'd10;
     ks_slot <= 5'd20;
     ks_iv <= take_iv(20);
+    ready_watch(10, 1'b1);
     tick();
     ticks(80);
     window = one_window(11, 22, take_iv(22), 1'b0);
     add_tlp(window, 3, 8);
     windows.push_back(window);
     run_windows(windows);
+    ticks(60);
+    // a short prepared window ends after one live block, which still goes round alone.
+    // preps of another sub-stream at each distance from the start meet it at even and
+    // odd distances, and the odd ones must wait a cycle, not break the parity
+    for (int distance = 3; distance <= 10; distance++) begin
+      windows.delete();
+      window = one_window(11, 22, take_iv(22), 1'b1);
+      add_tlp(window, 3, 1);
+      window.side_delay = distance;
+      window.side_sub = 10;
+      window.side_slot = 20;
+      windows.push_back(window);
+      run_windows(windows);
+    end
     ticks(60);
     if (idle_rises < 3) begin
       fail($sformatf("eng_idle rose %0d times after requests, 3 expected", idle_rises));
@@ -764,6 +905,9 @@ module ide_engine_tb;
       fail("eng_idle low at the end of the run");
     end
     $display("note: eng_idle rose at most %0d cycles after the last request", idle_max_wait);
+    if (ready_delay_max > 0) begin
+      $display("note: ks_open_ready at most %0d cycles after a prep that met no window block", ready_delay_max);
+    end
     $display("note: %0d tags, %0d cycles at most and %0d in all from the window's last beat", tags_seen,
              tag_delay_max, tag_delay_sum);
     finish_run();
