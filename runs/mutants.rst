@@ -52,13 +52,20 @@ Verdicts
    * - all 31
      - ``ghash_core.sv:297``, bit 0 of the parse index forced after each
        DW that does not end its TLP
-     - Survives, no port value changes. It corrupts ``c_left``, which only
-       decides whether a C block's high digit is stepped ahead of the
-       block. Every digit is still stepped once with its own power of H (an
-       early step of a block that turns out to end the window is stepped
-       again), and GHASH keeps pace with the beats at one digit a cycle
-       either way. In the engine bench's runs every tag and its cycle were
-       the same, and the top's runs gave the same latency figures.
+     - Not observable. The change acts only on the first DW that block assembly
+       takes in a cycle. GHASH beats are packed as on egress, so a TLP's prefix
+       and header DW0 share its first beat and are always taken in one cycle,
+       and header DW1 and DW2 share the second. ``c_left`` is therefore still
+       read from header DW0. The skipped index only lets the fifth DW of a 4-DW
+       header overwrite ``parse_m``, which is read again only after the next
+       prefix has set it. In the engine bench's three runs ``c_left`` took the
+       same values in the same cycles as on the real RTL. Beats that split a
+       4-DW header from its prefix, which egress packing excludes, do change
+       ``c_left``, yet a trial run with them failed no check either. A stronger
+       copy that forced the bit after both DWs of a cycle read ``c_left`` from
+       header DW2 and stepped the last C block of a TLP early, and the exact
+       tag delay of the ``windows`` run caught it ("gh_tag_valid 4 cycles after
+       the window's last beat, 5 expected").
    * - control 95
      - ``ghash_core.sv:232``, ``window_end0`` stuck at 0 in
        ``look_window_end``
@@ -69,13 +76,15 @@ Verdicts
    * - control 100
      - ``ks_scheduler.sv:76``, ``decided[5]`` stuck at 0 as a block of
        ``slot_free``
-     - Survives. It allows a grant five cycles after an earlier one. That
-       happens in several runs (44 times in ``bypass_mix``) without any
-       change at the ports, and never in the runs that measure throughput,
-       whose grants stay two cycles apart. A sweep that held the first
-       GHASH beat of 256-byte windows 13 and 14 cycles after ``ks_start``
-       delayed one window's ``ks_end`` by one cycle. No figure of the
-       specification bounds that cycle.
+     - Caught by ``ide_engine_tb``, ``idle``: "ks_open_ready[10] 19 cycles
+       after its prep, 18 at most". A short prepared window that ends at
+       once leaves one live block going round alone. A prep of another
+       sub-stream whose first block falls 5 cycles after it must wait one
+       cycle to keep grants an even distance apart (Keystream), and its
+       blocks then go two apart, so ``ks_open_ready`` comes 18 cycles after
+       the prep (17 with no wait). The copy grants at the odd distance, its
+       next block meets the lone block's second pass and the parity of its
+       own first grant, and the bit comes at 19.
    * - control 108
      - ``ghash_core.sv:672``, ``issue_low`` stuck at 1 in ``issue_last &&
        issue_low``
