@@ -1937,6 +1937,67 @@ module ide_tx_tb;
     drain();
   endtask
 
+  // isolation while a committed successor waits at the port: with egress stopped the
+  // backlog band holds the first beat of the next tlp of an open window, so the window
+  // is open with no tlp in flight. it must be left open, with count-valid cleared and
+  // POWER bit 2 set, and the held tlp dropped
+  task automatic isolation_held_successor();
+    tlp_item row[$];
+    logic [31:0] data;
+    bit accepted;
+    int slot;
+    int aborts;
+    slot = slot_of(0, 0, 0);
+    set_stream(0, 1'b1, 8, 3'b000, 8'h40);
+    ready_mode = 4;
+    for (int i = 0; i < 5; i++) begin
+      row.push_back(make_write(1'b1, 0, 1'b1, 4));
+      send(row[i]);
+    end
+    wait_tx(300);
+    if (expected.size() < 1 || expected.size() > 3 || send_queue.size() == 0) begin
+      fail($sformatf("held successor: %0d tlps taken with egress stopped, %0d still queued", expected.size(),
+                     send_queue.size()));
+    end
+    trial_active = 1'b1;
+    power_changing = 1'b1;
+    aborts = abort_count;
+    pwr_iso_en <= 1'b1;
+    wait_power(1'b0, 4000);
+    for (int s = 0; s < 24; s++) begin
+      shadow_key_valid[s] = 1'b0;
+    end
+    ready_mode = 0;
+    drain();
+    if (abort_count != aborts) begin
+      fail("held successor: a tlp was aborted, none was in flight");
+    end
+    if (!cut_expected) begin
+      fail("held successor: the open window was not left open at isolation");
+    end
+    foreach (row[i]) begin
+      if (row[i].egress.size() > 0 && row[i].mac) begin
+        fail($sformatf("held successor: %s closed its window", tlp_name(row[i])));
+      end
+    end
+    check_status("isolation with a successor held at the port");
+    trial_active = 1'b0;
+    pwr_iso_en <= 1'b0;
+    wait_power(1'b1, 4000);
+    power_changing = 1'b0;
+    load_key(slot, epoch_table[slot][epoch_total[slot] - 1].key, 1'b1, 2, accepted);
+    load_key(slot, random_key(), 1'b0, 0, accepted);
+    reg_write(ADDR_POWER, 32'h4);
+    cut_expected = 1'b0;
+    for (int ss = 1; ss < 3; ss++) begin
+      load_key_ok(slot_of(0, ss, 0), random_key());
+    end
+    set_stream(0, 1'b1, 2, 3'b000, 8'h40);
+    send(make_write(1'b1, 0, 1'b1, 2));
+    send(make_write(1'b1, 0, 1'b1, 2));
+    drain();
+  endtask
+
   task automatic run_isolation();
     setup_streams(2, 1, 3'b000);
     for (int offset = 0; offset < 34; offset++) begin
@@ -1945,6 +2006,7 @@ module ide_tx_tb;
     for (int offset = 0; offset < 8; offset++) begin
       isolation_trial(3 * offset, 8, 1'b0);
     end
+    isolation_held_successor();
     note($sformatf("%0d cut windows, %0d aborted tlps", cut_count, abort_count));
     if (abort_count == 0) begin
       fail("no trial aborted a tlp");
@@ -1984,6 +2046,41 @@ module ide_tx_tb;
     drain();
     load_key(slot, key, 1'b1, 3, accepted);
     check_status("engine off");
+
+    // power-up cut short while the sequencer starts the engine clock and releases its
+    // reset: pwr_good falls again, or isolation is requested again, 1 to 5 cycles after
+    // power-up began. the engine stays off until both allow it
+    for (int trial = 0; trial < 10; trial++) begin
+      int dropped;
+      power_changing = 1'b1;
+      if (trial < 5) begin
+        pwr_iso_en <= 1'b0;
+        wait_tx(8);
+        pwr_good <= 1'b1;
+        wait_tx(1 + trial);
+        pwr_good <= 1'b0;
+      end else begin
+        pwr_good <= 1'b1;
+        wait_tx(8);
+        pwr_iso_en <= 1'b0;
+        wait_tx(trial - 4);
+        pwr_iso_en <= 1'b1;
+      end
+      wait_tx(20);
+      power_changing = 1'b0;
+      expect_reg(ADDR_POWER, 32'h3, trial < 5 ? 32'h0 : 32'h2, $sformatf("POWER after power-up cut, trial %0d", trial));
+      reg_read(ADDR_DROP_POWER, data);
+      dropped = data[15:0];
+      send(make_write(1'b1, trial % 2, 1'b0, 2));
+      drain();
+      expect_reg(ADDR_DROP_POWER, 32'hffff, 32'(dropped + 1), $sformatf("DROP_POWER after power-up cut, trial %0d", trial));
+      key_command(slot, 1'b1, 3, accepted);
+      expect_reg(ADDR_POWER, 32'h1, 32'h0, $sformatf("POWER at the end of power-up cut, trial %0d", trial));
+      pwr_iso_en <= 1'b1;
+      pwr_good <= 1'b0;
+      wait_tx(10);
+    end
+    check_status("power-up cut");
 
     // more drops than DROP_POWER can count, then it holds at its top
     reg_read(ADDR_DROP_POWER, data);
