@@ -1124,10 +1124,13 @@ simulator.
    * - ``illegal``
      - sub-stream code 3 on every stream, disabled streams, no valid key
    * - ``isolation``
-     - ``pwr_iso_en`` raised in each cycle of a TLP and of its MAC
+     - ``pwr_iso_en`` raised in each cycle of a TLP and of its MAC, and while egress is stopped
+       and the backlog band holds at the port the first beat of a TLP that the look-ahead
+       joined to the open window
    * - ``power_cycle``
-     - power down and up with key reload, new-key load needed after a cut window, DROP_POWER
-       driven past saturation
+     - power down and up with key reload, power-up cut short by ``pwr_good`` falling or
+       ``pwr_iso_en`` rising again 1 to 5 cycles after it starts, new-key load needed after a
+       cut window, DROP_POWER driven past saturation
    * - ``resets``
      - each reset alone in mid-traffic and both together at the minimum length, from a random
        start state, in each cycle of a register transfer, and an access in the first cycle after

@@ -133,14 +133,25 @@ Verdicts
        given in a cycle with ``iso_req`` set or ``eng_on`` clear.
    * - control 90
      - ``framer_format.sv:343``, the held ``tlp_m`` stuck at 1
-     - Survives, not reached. The held value is read only for a TLP whose
-       close decision was made at its first beat, at a beat formatted two
-       or more cycles later. With M clear that needs the whole short TLP in
-       the framer's buffer and its successor waiting on ``tl_`` when its
-       first beat is formatted, the framer a whole TLP behind ingress. A
-       copy of the RTL that counted every such read found none in the
-       twelve runs, nor in a trial with short windows behind spilled
-       writes.
+     - Survives. The held value is read when a short TLP's end beat, or
+       the beat after it, is formatted two or more cycles after the TLP's
+       close decision. A decision at the first beat does not happen
+       (Coverage of the top level). A speculative TLP that waits two
+       cycles for keystream after its decision reads the value as well,
+       and a trial reached that: windows of eight 8-DW TLPs on two streams
+       in turn, 300 windows, while twenty keys load into idle slots. The
+       preps after a load put blocks of a third slot into the ring, whose
+       round-key reloads hold the banks, and once an opening still waited
+       in the store's write queue when its window started. A copy of the
+       RTL with the mutant made by hand then failed the ``keys`` run ("tlp
+       1425 (ide st 1 ss 2, 8 dw): 9 payload dw on egress (m 0), 5 sent"),
+       and the real RTL passed. The read came at only 4 of 10 phases of
+       reg_clk against tx_clk. The sign-off's mutant check on 8575ea4, whose
+       build takes a different number of cycles for a register access, did
+       not catch the mutant, so the trial was taken out of the run again
+       (3191415, where the mutant survives as before). No stimulus was
+       found that starves a window's keystream by two cycles at a chosen
+       time.
    * - control 104
      - ``ks_window.sv:572``, the start queue's ``from_ring`` flag stuck at
        0
