@@ -188,7 +188,8 @@ GHASH reads its input from a FIFO of 16 beats, and a beat never holds DWs of two
 FIFO passes the beat at the engine's ``gh_`` input register straight to block assembly. A digit
 is stepped as soon as its DWs are present where the block's form is already certain: both
 digits of an A block, and the high digit of a C block that more ciphertext follows in a TLP
-without a pending close decision. Other blocks are stepped when they leave assembly. A first
+whose close decision was known at its first digit step (a speculative TLP whose resolution
+comes later takes no early C step up to its end). Other blocks are stepped when they leave assembly. A first
 block whose digits were all stepped ahead leaves without a step, and the one-digit block of the
 fifth header DW is stepped from the beat in that cycle. The tag is formed from the product of
 the window's last digit step, XORed with the lengths product and E_K(J0), and registered in the
@@ -1154,12 +1155,20 @@ the top reads.
    * - ``windows``
      - prepared windows of one to six TLPs on four sub-streams and two key sets, 3-DW and 4-DW
        headers, speculative TLPs resolved after their first beat, at their last beat and up to
-       8 cycles later, then 256-byte writes back to back on one sub-stream
+       8 cycles later, then 256-byte writes back to back on one sub-stream; then 16 windows
+       whose GHASH beats follow back to back onto an idle GHASH, each with its exact tag delay
+       T from the MAC latency chain: single 3-DW writes of 16 to 64 DWs whose PCRC fills the
+       last block alone (T = 4), three of them behind a short speculative TLP, and windows of two
+       3-DW writes of 4 DWs (T = 5)
    * - ``unprepared``
      - starts with no matching prep among prepared ones, back to back with one-DW payloads so
        that starts queue behind two windows in GHASH
    * - ``idle``
-     - a key load, a prep and a window, each alone
+     - a key load, a prep and a window, each alone; then a short prepared window and a prep of
+       another sub-stream 3 to 10 cycles after its start, whose ``ks_open_ready`` must come
+       within 18 cycles of the prep (20 when H is made): its blocks are granted two cycles
+       apart, and the first waits a cycle when it would fall an odd distance after the lone
+       block of the short window that still goes round (Keystream)
 
 ``eng_idle`` is registered like every engine port, and a request reaches the engine's state one
 cycle after its input register, so the bench expects it low from 3 cycles after ``ks_start``
@@ -1170,7 +1179,12 @@ comes from the same state. It must be high again, with no further request, withi
   opening blocks 0 to 7), the first granted 2 cycles after the prep and the rest two cycles
   apart, so the last is granted 20 cycles after the prep. It leaves the ring 17 cycles later, its
   store write takes 2 cycles through the write queue and the bank, and the idle state and the
-  output register one cycle each.
+  output register one cycle each. Preps are served in arrival order, so a prep that finds
+  others waiting has its blocks granted after theirs: the bench adds 20 cycles for each, and
+  counts the last 21 cycles of the bound from the latest cycle by which every waiting prep can
+  have been granted. A prep whose first block meets a lone block of an earlier window going
+  round can be granted a cycle later (grants stay an even distance apart); in the bench's runs
+  such a prep still left ``eng_idle`` high within 41 cycles.
 * 20 cycles after any other request. The last block granted for a window is granted no later
   than the cycle after ``ks_end`` reaches the engine, and it leaves the ring 17 cycles later.
 

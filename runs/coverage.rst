@@ -124,8 +124,11 @@ Engine items
 ~~~~~~~~~~~~
 
 The two GHASH fold selects below are reached by no run at either level, the
-engine's own bench included. Their answer belongs to the engine's coverage and
-is added here with it.
+engine's own bench included; they are the only items of the engine level's
+list (100% of lines, 99.8% of branches). Verilator's coverage data shows the
+outer ``current_low`` arm of both lines taken, and the inner ``redo`` arm
+never, since ``current_low`` is 0 whenever ``redo`` is set: the arm is missed
+because no block is ever stepped again.
 
 .. list-table::
    :header-rows: 1
@@ -136,10 +139,25 @@ is added here with it.
      - answer
    * - ``ghash_core.sv:742``
      - ``redo ? block_fold_power`` of ``fold_power``, then arm
-     - Open at the time of this record.
+     - No legal input. The arm is taken only when a block whose high digit
+       was stepped ahead of assembly must be stepped again: the block turns
+       out to end the window, or it is a TLP's first block and its form
+       differs from what header DW0's Fmt[0] promised. An early C step
+       needs the C DWs left in the TLP, counted from the prefix's M bit and
+       header DW0's Length, to reach past the block, so such a block is
+       always followed by ciphertext and never holds the window's last DW
+       (a speculative prefix shows M clear, which only undercounts). An
+       early A step never meets a window's end, which is its PCRC, a C DW.
+       A redo therefore needs a TLP whose Length, Fmt or M disagrees with
+       the DWs it sends, which the specification excludes (TLP header). A
+       trial copy of the engine's bench that set Fmt[0] on 3-DW headers
+       reached the arm 13 times in ``windows`` and 27 times in
+       ``unprepared``, and every tag was right.
    * - ``ghash_core.sv:743``
      - ``redo ? block_fold`` of ``fold_enable``, then arm
-     - Open at the time of this record.
+     - No legal input, for the same reason: the same select and condition as
+       line 742, giving the fold enable kept from a block's first early
+       step, used only when that block is stepped again.
 
 Figures
 -------
