@@ -162,10 +162,9 @@ because no block is ever stepped again.
 Figures
 -------
 
-The last column comes from ``signoff run signoff/ide_tx.toml -j 3 --only
-bench,coverage,mutants`` on 3191415, whose testbench is that of 5ce6375.
-The run time is the sum of the twelve runs' wall times in the sign-off's own
-build of the testbench.
+The last column comes from the whole sign-off run of the top level with the
+benches of 45a8717 (runs/signoff_whole.rst, eighth round), the twelve runs'
+time from the sign-off's own build of the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -173,7 +172,7 @@ build of the testbench.
 
    * - figure
      - whole run of 3dea05d
-     - 3191415
+     - whole run, benches of 45a8717
    * - lines
      - 98.4% (2613 of 2656)
      - 98.7% (2622 of 2656)
@@ -191,10 +190,12 @@ build of the testbench.
      - 18 of 20
    * - twelve runs in Verilator
      - 14.1 s
-     - 13.3 s
+     - 14.7 s
 
-The survivors are those of the whole run of 3dea05d: all 16, all 18, control
-90 and control 104 (Surviving mutants of the whole runs). The run times of the
-two columns were taken under different machine load.
-Not run for this record: gatesim, the flow and the engine's sign-off
-configuration.
+The 25 items left are those of the table above less the three that
+``power_cycle`` and ``isolation`` now reach. The engine level's whole run
+with the same benches reads 100% of lines and 99.8% of branches (902 of 904),
+the two items left being the fold selects above. The survivors at the top
+are those of the whole run of 3dea05d: all 16, all 18, control 90 and control
+104 (Surviving mutants of the whole runs). The run times of the two columns
+were taken under different machine load (the second at twelve threads).

@@ -146,10 +146,10 @@ Verdicts
        RTL with the mutant made by hand then failed the ``keys`` run ("tlp
        1425 (ide st 1 ss 2, 8 dw): 9 payload dw on egress (m 0), 5 sent"),
        and the real RTL passed. The read came at only 4 of 10 phases of
-       reg_clk against tx_clk. The sign-off's mutant check on 8575ea4, whose
-       build takes a different number of cycles for a register access, did
-       not catch the mutant, so the trial was taken out of the run again
-       (3191415, where the mutant survives as before). No stimulus was
+       reg_clk against tx_clk. The sign-off's mutant check of a bench with
+       that trial in it, whose build takes a different number of cycles for
+       a register access, did not catch the mutant, so the trial was taken
+       out of the run again and the mutant survives as before. No stimulus was
        found that starves a window's keystream by two cycles at a chosen
        time.
    * - control 104
@@ -206,3 +206,40 @@ sign-off's build and the engine bench's three runs well under a second.
 
 Not run for this record: gatesim and the flow. The engine bench was not run
 on a netlist.
+
+Whole runs with the benches of 45a8717
+--------------------------------------
+
+The engine bench's ``windows`` and ``idle`` runs were extended for all 31
+and control 100 (verdicts above), and the top-level bench's ``power_cycle``
+and ``isolation`` runs for coverage (Coverage of the top level). The whole
+sign-off runs of both levels with these benches (runs/signoff_whole.rst,
+eighth round) gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 37 37
+
+   * - level
+     - draw
+     - whole runs of e7fd47e and 3dea05d
+     - whole runs, benches of 45a8717
+   * - engine
+     - all
+     - 28 of 30
+     - 28 of 30 (survivors all 2 and 31)
+   * - engine
+     - control
+     - 16 of 20
+     - 17 of 20 (survivors control 95, 108 and 109)
+   * - top
+     - all
+     - 28 of 30
+     - 28 of 30 (survivors all 16 and 18)
+   * - top
+     - control
+     - 18 of 20
+     - 18 of 20 (survivors control 90 and 104)
+
+At a release, where only the top's bench counts, the engine reads 90.0% of
+the all draw. Its three runs take under a second in all.

@@ -449,3 +449,48 @@ top's whole sign-off, the own checks and their bad inputs.
    check cases every own check fails on its bad input
 
 * Every target of the sign-off command and of the own checks passes.
+
+Eighth round: benches of 45a8717 on the layouts of the seventh round
+--------------------------------------------------------------------
+
+The top-level bench now cuts power-up short and isolates a window whose
+successor waits at the port, and the engine's own bench checks exact tag
+delays and the ``ks_open_ready`` bound of a prep that meets a lone block
+(runs/coverage.rst, runs/mutants.rst). RTL, constraints and flow are those of
+the seventh round, so its layouts (engine of e7fd47e, top of 3dea05d) were
+kept, and the whole sign-off of each level ran again on them with the
+benches of 45a8717, then the own checks and their bad inputs. A first try
+ran both levels side by side: the engine's run was stopped when the machine
+ran out of memory, and the top's LVS then found no signed-off engine
+(``inside/ide_engine``). Both were run again one after the other, at twelve
+threads: the engine in 43 minutes, the top in 17.
+
+.. code-block:: text
+
+   ide_engine  SIGNOFF PASS  27 checks: slack 42 of 42 (setup +0.421 ns,
+                     hold +0.101 ns), electrical, clocks (port skew
+                     0.323 ns), drc, lvs, ir (VSS 0.10%), mutants (28 of
+                     30, 17 of 20), coverage (100% lines, 99.8% branches),
+                     gatesim, rtl, 146,843 logic cells, 200.7 mW
+   ide_tx      SIGNOFF PASS  29 checks: slack 66 of 66 (setup +0.709 ns,
+                     hold +0.203 ns), levels, goals, electrical, clocks
+                     (port skew 0.088 ns), drc, lvs (the engine a black
+                     box that its own run passed), rtl, gatesim, coverage (98.7% lines,
+                     98.4% branches), mutants (28 of 30, 18 of 20), ir
+                     (VSS 0.52%), 24,676 logic cells, power 228.8 mW
+   own checks  FLAT PASS        every mode: setup +0.310 ns (func_on, slow),
+                                hold +0.073 ns (fast)
+               INSERTION PASS   engine 2.979 ns at u_window.cache_h[1][31]
+                                (limit 3.0); top 2.286 ns
+               CURRENT, TOPMETAL, SCAN (7 chains), RESET X, DOMAIN OFF,
+               UPF PASS
+   check cases every own check fails on its bad input
+
+* Timing, power, IR drop and the layout checks gave the figures of the sixth
+  and seventh rounds, as the layouts are the same. The engine's control
+  mutants went from 16 to 17 of 20 (control 100 is caught), and the top's
+  coverage from 98.4% to 98.7% of lines and 98.1% to 98.4% of branches.
+* The stricter antenna check (``make check-antenna``'s deck, which takes a
+  net as unprotected up to the layer that joins its diode) ran on the top's
+  GDS of 3dea05d at three threads in 111 minutes: no gate over the ratio of
+  200.

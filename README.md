@@ -24,31 +24,36 @@ The specification, interface, integration notes and the design review table are 
 Both levels pass the whole sign-off (SIGNOFF PASS for `ide_engine` and `ide_tx`), and every
 one of the project's own checks passes on their data, among them flat timing across both
 levels and the tx_clk insertion delay; nothing is pending. The figures
-below come from one checkout: the engine's flow, layout and whole sign-off run of e7fd47e,
-and the top's flow, layout and whole sign-off run of 3dea05d (which changed only the top's
-clock tree) on that engine, with the own checks on both runs' data, recorded in
-[runs/signoff_whole.rst](runs/signoff_whole.rst) (sixth and seventh rounds) and
+below come from one checkout: the engine's flow and layout of e7fd47e and the top's flow and
+layout of 3dea05d (which changed only the top's clock tree) on that engine, with the whole
+sign-off runs of both levels made again with the benches of 45a8717 (RTL, constraints and
+flow unchanged since 3dea05d) and the own checks on those runs' data, recorded in
+[runs/signoff_whole.rst](runs/signoff_whole.rst) (sixth to eighth rounds) and
 [runs/signoff.csv](runs/signoff.csv). Records of every run that decided something are in
-[runs/](runs/), this round's work in [runs/engine_effort.rst](runs/engine_effort.rst).
+[runs/](runs/); the engine's closure in [runs/engine_effort.rst](runs/engine_effort.rst), the
+latest bench work in [runs/coverage.rst](runs/coverage.rst),
+[runs/mutants.rst](runs/mutants.rst) and [runs/unit_benches.rst](runs/unit_benches.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, slow corner 1.08 V 125 C, 5% OCV, every mode | >= 0 | engine +0.421 ns, top +0.709 ns; recovery passes | whole runs, engine e7fd47e, top 3dea05d |
+| setup, slow corner 1.08 V 125 C, 5% OCV, every mode | >= 0 | engine +0.421 ns, top +0.709 ns; recovery passes | whole runs, layouts of e7fd47e (engine) and 3dea05d (top), benches of 45a8717 |
 | hold, slow and fast corners | >= 0 | engine +0.101 ns, top +0.203 ns | same |
 | flat timing across both levels (own check) | >= 0 | every mode passes: setup +0.310 ns (func_on, slow), hold +0.073 ns (fast) | own checks, same runs |
 | tx_clk insertion delay, both domains, slow corner (own check) | <= 3.0 ns | engine 2.979 ns, top 2.286 ns | same |
 | static IR drop at the workload's power, per level | <= 0.8% | top VDD 0.12%, VDD_SW 0.36%, VSS 0.52%; engine VDD_SW 0.09%, VSS 0.10% | whole runs |
 | IR drop of each rail at 1.25 times that power, both levels | <= 2% | VDD 0.15%, VDD_SW 0.56% | same, scaled |
 | supply current density at 1.25 times that power (own check) | <= 70% of the DC limit | at most 48.3% (VSS, Metal1) | own checks, same runs |
-| DRC, LVS | clean | both levels clean (the top with the engine as a checked black box) | whole runs |
+| DRC, LVS | clean | both levels clean (the top with the engine as a black box that its own run passed) | whole runs |
+| antenna ratio, stricter copy of the kit's deck, top GDS with the engine (`make check-antenna`) | no gate over 200 (220 may stand) | no gate over 200 | GDS of 3dea05d |
 | slew, capacitance, fanout | within Liberty limits | both levels pass | same |
 | clock port skew | <= 0.5 ns | engine 0.323 ns, top 0.088 ns | same |
 | scan shift through every chain, power-good low (own check) | passes | 7 chains, 256 bits through each | own checks, same runs |
 | four-state reset run, no control output unknown (own check) | passes | RTL and synthesized netlists | same |
 | domain-off final-netlist simulation (own check) | passes | 4 bypass TLPs pass with the engine off; 20 DW match after reload | same |
 | egress busy, back-to-back 256-byte writes | >= 99% | 100% in workload, one_stream (N = 1, 2) and headers3 | whole runs |
-| MAC latency after a window's last payload beat | <= 12 cycles | 12 in latency, workload and one_stream; 9 in headers3 | same |
-| bench, coverage, mutants, final-netlist simulation | pass, >= 90%, 26 of 30 and 14 of 20 | 12 of 12 top runs and 3 engine runs; coverage top 98.4% lines, 98.1% branches, engine 100% and 99.8%; mutants top 28 of 30 and 18 of 20, engine 28 of 30 and 16 of 20; gate-level runs pass at both levels | whole runs |
+| MAC latency after a window's last payload beat | <= 12 cycles | 12 in latency, workload and one_stream; 9 in headers3; 13 to 15 in 10 of 27,500 windows of a sweep over seeds (open, below) | same; sweep in doc/specification.rst, MAC latency |
+| bench, coverage, mutants, final-netlist simulation | pass, >= 90%, 26 of 30 and 14 of 20 | 12 of 12 top runs and 3 engine runs; coverage top 98.7% lines, 98.4% branches, engine 100% and 99.8%, every item left answered in runs/coverage.rst; mutants top 28 of 30 and 18 of 20, engine 28 of 30 and 17 of 20; gate-level runs pass at both levels | whole runs |
+| unit benches (`make unit`, in CI) | pass | 6 of 6 | `make unit` on 4211993 |
 | logic cells, engine / top | 187,500 / 25,500 | 146,843 / 24,676 | whole runs |
 | placed slack, slow corner | >= about -0.4 ns | engine -0.207 ns, top +0.474 ns | flow, e7fd47e and 3dea05d |
 | routed slack and router violations in the flow | >= 0, 0 | engine +0.593 ns on the maximum RC, top +0.910 ns; 0 violations at both levels | same |
@@ -73,13 +78,18 @@ Closed:
   protocol (`make model`);
 - the RTL of both levels at full size; the self-checking top-level bench, whose twelve runs
   all pass, with egress busy 100% in every throughput run and the MAC within 12 cycles of a
-  window's last payload beat in every window;
+  window's last payload beat in every window of those runs (other seeds: see Open);
 - coverage and mutants of both levels in CI, both levels' mutant bars, and the top's size;
+  every line and branch left uncovered is answered, by a run that now reaches it or by the
+  reason no legal input does ([runs/coverage.rst](runs/coverage.rst));
+- the six unit benches, which all pass and run in CI (`make unit`,
+  [runs/unit_benches.rst](runs/unit_benches.rst));
 - the flow of both levels from synthesis through scan, floorplan, grid, placement, clock tree,
   routing, the engine's ECO stage and GDS, with placed slack within 0.4 ns at both levels;
   UPF of both supplies; the hand-off views (`make handoff`);
-- whole sign-off runs of both levels in every mode, both SIGNOFF PASS (engine e7fd47e, top
-  3dea05d), and the project's own checks on their data, all of which pass;
+- whole sign-off runs of both levels in every mode, both SIGNOFF PASS (layouts of e7fd47e
+  and 3dea05d, benches of 45a8717), and the project's own checks on their data, all of which
+  pass; the stricter antenna check of the top's GDS;
 - the engine's latest tx_clk arrival, 2.979 ns against 3.0 ns, with the engine's clock gate
   in the top fed from the port's net ([runs/engine_effort.rst](runs/engine_effort.rst));
 - the engine's setup (+0.421 ns in sign-off, +0.310 ns in flat timing, +0.593 ns in the
@@ -89,14 +99,25 @@ Closed:
   definition), which the engine's sign-off runs beside the top's bench; every surviving
   mutant of both levels is answered in [runs/mutants.rst](runs/mutants.rst).
 
-Open (no target is missed, so the project has no `signoff/pending` file):
-- surviving mutants, each answered in [runs/mutants.rst](runs/mutants.rst): six change nothing
-  that the specification lets a test see (engine all 2, control 95, 108 and 109; top all 16
-  and 18), top control 104 is caught only by the engine's own bench, and three are not caught
-  by any run yet (engine all 31 and control 100, top control 90);
-- the unit benches of the framer and the top's infrastructure (tb/unit/framer_tb.sv,
-  topinfra_tb.sv) fail on the current RTL; they are not part of CI, and the top-level bench
-  covers those units.
+Open (no target of the sign-off command or the own checks is missed, so the project has no
+`signoff/pending` file):
+- MAC latency beyond the bench's seeds: the `latency` run over seeds 1 to 100 gave 10 windows
+  of about 27,500 at 13 to 15 cycles, one in each of 10 runs (repeated on the RTL of 4211993,
+  the current one, with the same count) (one-TLP windows where two streams and three sub-streams
+  interleave and round-key reloads hold the banks, so E_K(J0), opening words or H come late),
+  and a trial copy of the bench with reg_clk's start phase shifted failed the `keys` run at 3
+  of 10 phases, one window's MAC 13 cycles after its last payload beat (long writes while keys
+  load into the idle set). The committed runs are within 12 cycles; the requirement's 12 is
+  not met in every case ([doc/specification.rst](doc/specification.rst), MAC latency);
+- surviving mutants, each answered in [runs/mutants.rst](runs/mutants.rst): seven change
+  nothing that the specification lets a test see (engine all 2, all 31, control 95, 108 and
+  109; top all 16 and 18), top control 104 is caught only by the engine's own bench, and top
+  control 90 is not caught by any committed run (a trial reached it at 4 of 10 reg_clk
+  phases, not in the sign-off's build);
+- coverage items that no legal input reaches (runs/coverage.rst): a 64-bit counter one below
+  its limit, a load-state default, the key_busy time-out, the held M decision at a first beat,
+  and GHASH's fold arms for a block stepped again;
+- the tx_clk insertion delay meets its limit by 0.021 ns (engine 2.979 ns against 3.0 ns).
 
 ## Using it
 
@@ -104,7 +125,8 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the sign-off command on the RTL, bench, coverage and mutants of both levels, the
+It runs the unit benches (`make unit`), the sign-off command on the RTL, bench, coverage and
+mutants of both levels, the
 whole flow at full size, a check of the routed slack and router violations against
 `signoff/pending`, the early sign-off on the placed layouts, the floorplan and scan check,
 and the equivalence proof of the final netlists.
