@@ -1,5 +1,5 @@
 module ide_engine #(
-  parameter int ROUND_UNITS = 7
+  parameter int ROUND_UNITS = 4
 ) (
   input  logic          tx_clk,
   input  logic          eng_rst_n,
@@ -43,11 +43,14 @@ module ide_engine #(
   localparam int QUEUE_DEPTH = 10;
   localparam int LIVE_DEPTH  = 10;
 
-  // a block leaves the ring 17 cycles after its grant. ks_open_ready set 12 cycles after
-  // the grant of an opening's block 0 lets the first take reach the rotator 17 cycles
-  // after it at the earliest, through the output register, the framer's two and the input
-  // register
-  localparam int READY_LEAD  = 12;
+  // a block leaves the ring 17 cycles after its grant. ks_open_ready sets READY_DELAY
+  // cycles after the grant of an opening's last block (7). with R = 4 the ring takes one
+  // new block per entry phase in 16 cycles, so after an opening granted back to back the
+  // window's first own block (8) can wait up to 9 cycles for an entry. a start at least
+  // 2 cycles after the bit, 6 after block 7, then lets block 8 be granted within 3
+  // cycles of the start, and it leaves the ring within 3 cycles of the first beat that
+  // needs it (doc/specification.rst, Preps)
+  localparam int READY_DELAY = 4;
 
   logic clk;
   logic rst_n;
@@ -190,7 +193,7 @@ module ide_engine #(
   logic         prep_busy;
 
   ks_prep_table #(
-    .READY_LEAD (READY_LEAD)
+    .READY_DELAY (READY_DELAY)
   ) u_prep_table (
     .clk                  (clk),
     .rst_n                (rst_n),
@@ -233,6 +236,7 @@ module ide_engine #(
   logic         window_valid;
   logic [2:0]   window_kind;
   logic [9:0]   window_index;
+  logic         window_early;
   logic [4:0]   window_slot;
   logic [95:0]  window_iv;
   logic         window_grant;
@@ -309,6 +313,7 @@ module ide_engine #(
     .candidate_valid      (window_valid),
     .candidate_kind       (window_kind),
     .candidate_index      (window_index),
+    .candidate_early      (window_early),
     .candidate_slot       (window_slot),
     .candidate_iv         (window_iv),
     .candidate_grant      (window_grant),
@@ -403,6 +408,7 @@ module ide_engine #(
     .window_valid         (window_valid),
     .window_kind          (window_kind),
     .window_index         (window_index),
+    .window_early         (window_early),
     .window_slot          (window_slot),
     .window_iv            (window_iv),
     .window_grant         (window_grant),

@@ -1,5 +1,5 @@
 module ks_prep_table #(
-  parameter int READY_LEAD = 12
+  parameter int READY_DELAY = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -135,12 +135,12 @@ module ks_prep_table #(
   assign start_written    = written[start_sub] + 4'(exit_current && exit_kind == KIND_PREP_OPEN && exit_sub == start_sub);
   assign start_generation = generation[start_sub];
 
-  // ready follows the grant of the opening's block 5, which is READY_LEAD cycles
-  // after block 0 when the blocks are granted two cycles apart. block 0 then
-  // leaves the ring by the window's first take, and an opening that blocks of
-  // the open window held back makes its window wait instead of its takes
-  localparam int READY_BLOCK = 5;
-  localparam int READY_DELAY = READY_LEAD - 2 * READY_BLOCK;
+  // ready follows the grant of the opening's last block by READY_DELAY cycles,
+  // so that the window's first block past the opening finds a ring entry by the
+  // time its beats need it. blocks 0 and 1 have then left the ring long before
+  // the window's first take, and an opening that blocks of the open window
+  // held back makes its window wait instead of its takes
+  localparam int READY_BLOCK = 7;
 
   logic       pace_grant;
   logic       ready_due;

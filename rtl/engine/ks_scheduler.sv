@@ -8,6 +8,7 @@ module ks_scheduler #(
   input  logic          window_valid,
   input  logic [2:0]    window_kind,
   input  logic [9:0]    window_index,
+  input  logic          window_early,
   input  logic [4:0]    window_slot,
   input  logic [95:0]   window_iv,
   output logic          window_grant,
@@ -119,7 +120,7 @@ module ks_scheduler #(
 
   assign granted      = window_grant || prep_grant;
   assign granted_slot = window_grant ? window_slot : prep_slot;
-  assign granted_meta = window_grant ? {window_index, 4'd0, window_sub, window_kind}
+  assign granted_meta = window_grant ? {window_index, 3'd0, window_early, window_sub, window_kind}
                                      : {prep_index, prep_generation, prep_sub, prep_kind};
   assign granted_iv   = window_grant ? window_iv : prep_iv;
 

@@ -32,6 +32,7 @@ module ks_window #(
   output logic          candidate_valid,
   output logic [2:0]    candidate_kind,
   output logic [9:0]    candidate_index,
+  output logic          candidate_early,
   output logic [4:0]    candidate_slot,
   output logic [95:0]   candidate_iv,
   input  logic          candidate_grant,
@@ -110,9 +111,12 @@ module ks_window #(
   logic        header_seen;
   logic        header_parsed;
   logic        joined;
+  logic        definite;
+  logic        final_need;
 
   logic [1:0]  position_next;
   logic        closing_next;
+  logic        definite_next;
   logic [13:0] need_next;
   logic [1:0]  header_lane;
   logic [31:0] header_dw0;
@@ -122,11 +126,13 @@ module ks_window #(
   always_comb begin
     position_next = header_position;
     closing_next  = closing;
+    definite_next = definite;
     header_lane   = '0;
     for (int lane = 0; lane < 2; lane++) begin
       if (gh_valid && gh_dw_en[lane] && !gh_ciph[lane]) begin
         if (position_next == 2'd0) begin
-          closing_next = gh_data[32*lane+23] || gh_spec;
+          closing_next  = gh_data[32*lane+23] || gh_spec;
+          definite_next = gh_data[32*lane+23] && !gh_spec;
         end else if (position_next == 2'd1) begin
           header_lane[lane] = 1'b1;
         end
@@ -152,14 +158,23 @@ module ks_window #(
     if (!rst_n) begin
       header_position <= '0;
       closing         <= 1'b0;
+      definite        <= 1'b0;
+      final_need      <= 1'b0;
       need_words      <= '0;
       gh_windows      <= '0;
     end else begin
       header_position <= position_next;
       closing         <= closing_next;
+      definite        <= definite_next;
+      // the window's need is final once the header of a TLP that surely
+      // closes it has been read, or a speculative prefix resolves to close
+      if ((header_lane != 2'b00 && (header_lane[1] ? definite_next : definite)) || (gh_resolve && gh_close)) begin
+        final_need <= 1'b1;
+      end
       need_words      <= need_next;
       if (gh_valid && gh_win_end) begin
         need_words <= '0;
+        final_need <= 1'b0;
         gh_windows <= gh_windows + 2'd1;
       end
     end
@@ -212,6 +227,7 @@ module ks_window #(
   logic                   ekj0_due;
   logic [4:0]             words_read;
   logic                   epoch;
+  logic                   early_granted;
 
   // a window may issue in the cycle its start arrives
   logic                   current_open;
@@ -228,6 +244,8 @@ module ks_window #(
   logic [13:0]            current_need;
   logic [13:0]            current_reach;
   logic                   current_seen;
+  logic                   current_final;
+  logic                   current_early;
 
   always_comb begin
     if (start) begin
@@ -245,6 +263,8 @@ module ks_window #(
       current_need       = (gh_windows == ks_windows) ? need_words : 14'd0;
       current_reach      = (gh_windows == ks_windows) ? reach_words : 14'd0;
       current_seen       = (gh_windows == ks_windows) && header_seen;
+      current_final      = (gh_windows == ks_windows) && final_need;
+      current_early      = 1'b0;
     end else begin
       current_open       = open && !finish;
       current_sub        = sub;
@@ -260,8 +280,21 @@ module ks_window #(
       current_need       = (gh_windows == ks_windows - 2'd1) ? need_words : 14'd0;
       current_reach      = (gh_windows == ks_windows - 2'd1) ? reach_words : 14'd0;
       current_seen       = (gh_windows == ks_windows - 2'd1) && header_seen;
+      current_final      = (gh_windows == ks_windows - 2'd1) && final_need;
+      current_early      = early_granted;
     end
   end
+
+  // the closing TLP's last block, which holds the PCRC's keystream, is
+  // granted before the block ahead of it, so that the end beat, which needs
+  // both, waits no longer than the beat before it. it is held on its way
+  // out of the ring and follows the block ahead of it into the rotator
+  logic [9:0] last_index;
+  logic       swap_now;
+
+  assign last_index = 10'((current_need - 14'd1) >> 2);
+  assign swap_now   = current_final && current_need != 14'd0 && !current_early
+                   && current_next + 10'd1 == last_index;
 
   // two blocks past the opening are made before the first header shows the
   // need, so the second is out of the ring when the opening words run out
@@ -276,7 +309,7 @@ module ks_window #(
   always_comb begin
     candidate_valid = 1'b0;
     candidate_kind  = KIND_WINDOW;
-    candidate_index = current_next;
+    candidate_index = swap_now ? last_index : current_next;
     if (current_open && current_h_due) begin
       candidate_valid = 1'b1;
       candidate_kind  = KIND_WINDOW_H;
@@ -288,6 +321,7 @@ module ks_window #(
     end
   end
 
+  assign candidate_early = swap_now;
   assign candidate_slot = current_slot;
   assign candidate_iv   = current_iv;
 
@@ -338,17 +372,50 @@ module ks_window #(
   assign exit_kind          = exit_meta[2:0];
   assign exit_sub           = exit_meta[6:3];
   assign exit_generation    = exit_meta[10:7];
-  assign rotator_block_push = exit_valid && open && !finish
-                            && (exit_kind == KIND_WINDOW
-                                || (matched && exit_kind == KIND_PREP_OPEN && exit_sub == sub
+  // the early last block (generation bit 0 set) waits in tail_block until
+  // the block ahead of it has left, and is pushed in the cycle after
+  logic         exit_early;
+  logic         tail_valid;
+  logic         tail_due;
+  logic [127:0] tail_block;
+
+  assign exit_early         = exit_valid && exit_kind == KIND_WINDOW && exit_meta[7];
+  assign rotator_block_push = open && !finish
+                            && (tail_due
+                                || (exit_valid && exit_kind == KIND_WINDOW && !exit_meta[7])
+                                || (exit_valid && matched && exit_kind == KIND_PREP_OPEN && exit_sub == sub
                                     && exit_generation == forward_generation));
-  assign rotator_block_data = exit_block;
+  assign rotator_block_data = tail_due ? tail_block : exit_block;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_valid <= 1'b0;
+      tail_due   <= 1'b0;
+    end else if (start || finish) begin
+      tail_valid <= 1'b0;
+      tail_due   <= 1'b0;
+    end else begin
+      tail_due <= tail_valid && exit_valid && exit_kind == KIND_WINDOW && !exit_meta[7];
+      if (exit_early) begin
+        tail_valid <= 1'b1;
+      end else if (tail_due) begin
+        tail_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (exit_early) begin
+      tail_block <= exit_block;
+    end
+  end
 
   // blocks of the window that leave the ring in this cycle or the next three
   // are counted, a window block from its grant and an opening block still in
   // flight from its place in the ring, a cycle ahead so that the count starts
   // from registers. grants are two cycles apart at least, so at most two are due
   logic [RING_DELAY:1] ring_blocks;
+  logic [RING_DELAY+1:1] ring_tail;
   logic [3:0]          forward_match;
   logic [3:0]          forward_due;
   logic [3:0]          match_generation;
@@ -376,6 +443,8 @@ module ks_window #(
   always_comb begin
     due_count = 3'(ring_blocks[RING_DELAY]) + 3'(ring_blocks[RING_DELAY-1]) + 3'(ring_blocks[RING_DELAY-2])
               + 3'(ring_blocks[RING_DELAY-3])
+              + 3'(ring_tail[RING_DELAY+1]) + 3'(ring_tail[RING_DELAY]) + 3'(ring_tail[RING_DELAY-1])
+              + 3'(ring_tail[RING_DELAY-2])
               + 3'(forward_due[0]) + 3'(forward_due[1]) + 3'(forward_due[2]) + 3'(forward_due[3]);
   end
 
@@ -384,16 +453,22 @@ module ks_window #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ring_blocks <= '0;
+      ring_tail   <= '0;
     end else if (finish) begin
       ring_blocks <= '0;
+      ring_tail   <= '0;
     end else begin
-      ring_blocks <= {ring_blocks[RING_DELAY-1:1], candidate_grant && candidate_kind == KIND_WINDOW};
+      // the early block is counted with the block granted after it, as
+      // leaving the ring a cycle after that block
+      ring_blocks <= {ring_blocks[RING_DELAY-1:1], candidate_grant && candidate_kind == KIND_WINDOW && !swap_now};
+      ring_tail   <= {ring_tail[RING_DELAY:1], candidate_grant && candidate_kind == KIND_WINDOW && current_early};
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst_n && open && !finish) begin
-      assert (ring_blocks[RING_DELAY] == (exit_valid && exit_kind == KIND_WINDOW));
+      assert (ring_blocks[RING_DELAY] == (exit_valid && exit_kind == KIND_WINDOW && !exit_meta[7]));
+      assert (ring_tail[RING_DELAY+1] == tail_due);
     end
   end
 
@@ -413,7 +488,9 @@ module ks_window #(
       words_read         <= '0;
       epoch              <= 1'b0;
       ks_windows         <= '0;
+      early_granted      <= 1'b0;
     end else begin
+      early_granted <= current_early;
       open       <= current_open;
       sub        <= current_sub;
       slot       <= current_slot;
@@ -431,8 +508,11 @@ module ks_window #(
           h_due <= 1'b0;
         end else if (candidate_kind == KIND_WINDOW_EKJ0) begin
           ekj0_due <= 1'b0;
+        end else if (swap_now) begin
+          early_granted <= 1'b1;
         end else begin
-          next_index <= current_next + 10'd1;
+          next_index    <= current_next + (current_early ? 10'd2 : 10'd1);
+          early_granted <= 1'b0;
         end
       end
       if (start) begin

@@ -34,6 +34,7 @@ module framer_admit #(
   input  logic [9:0]  eg_backlog,
   input  logic        decide_valid,
   input  logic        decide_m,
+  input  logic [1:0]  ks_take,
   output logic        buffer_push,
   output logic [76:0] buffer_entry,
   output logic        start_request,
@@ -279,6 +280,69 @@ module framer_admit #(
                      && cfg_active_set[sub] == window_set && cfg_stream_en[view_stream]
                      && !power_off && window_count <= {1'b0, window_limit};
 
+  // keystream credit. a later beat of an encrypted TLP is accepted only
+  // when the keystream DWs of its payload have been taken from the engine,
+  // so that an accepted beat is encrypted without waiting. the end beat of a
+  // long TLP, which always closes its window, also needs the PCRC's DW. a
+  // short TLP's PCRC follows its close decision, which the format unit waits
+  // for in any case, so its end beat needs only its payload DWs. the credit
+  // counts the DWs taken in the window less those of the beats accepted; a
+  // short TLP that closes leaves its PCRC's DW over, which the next window's
+  // start clears
+  logic [5:0]  ks_credit;
+  logic [10:0] tlp_next_dw;
+  logic [10:0] tlp_dws;
+  logic [2:0]  tlp_header;
+  logic        tlp_encrypted;
+  logic        tlp_long;
+  logic [5:0]  beat_need;
+  logic [5:0]  beat_used;
+  logic [5:0]  next_need;
+  logic [5:0]  credit_next;
+  logic [10:0] index_next;
+  logic        keystream_ok;
+
+  function automatic logic [1:0] payload_dws(input logic [10:0] index, input logic [2:0] header,
+                                             input logic [10:0] dws);
+    payload_dws = 2'(index >= 11'(header) && index < dws) + 2'(index + 11'd1 >= 11'(header) && index + 11'd1 < dws);
+  endfunction
+
+  // a first beat holds header DWs only, so only later beats are counted
+  assign beat_used = (accepted && !tl_sop && tlp_encrypted)
+                   ? 6'(payload_dws(tlp_next_dw, tlp_header, tlp_dws)) + 6'(tlp_long && tlp_next_dw + 11'd2 >= tlp_dws)
+                   : 6'd0;
+  assign credit_next = (start_request || abandon || power_off) ? 6'd0 : ks_credit + 6'(ks_take[0]) + 6'(ks_take[1]) - beat_used;
+  assign index_next  = accepted ? (tl_sop ? 11'd2 : tlp_next_dw + 11'd2) : tlp_next_dw;
+  assign next_need   = 6'(payload_dws(index_next, accepted && tl_sop ? (hdr4 ? 3'd4 : 3'd3) : tlp_header,
+                                      accepted && tl_sop ? 11'(payload) + (hdr4 ? 11'd4 : 11'd3) : tlp_dws))
+                     + 6'((accepted && tl_sop ? accept_long : tlp_long)
+                          && index_next + 11'd2 >= (accepted && tl_sop ? 11'(payload) + (hdr4 ? 11'd4 : 11'd3) : tlp_dws));
+  // no more takes come once the keystream window has closed or the engine
+  // is isolated, and the format unit then ends the TLP on its own
+  assign keystream_ok = power_off || !window_open
+                     || !(accepted && tl_sop ? (accept_kind == KIND_OPEN || accept_kind == KIND_CONT) : tlp_encrypted)
+                     || credit_next >= next_need;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ks_credit     <= '0;
+      tlp_next_dw   <= '0;
+      tlp_dws       <= '0;
+      tlp_header    <= '0;
+      tlp_encrypted <= 1'b0;
+      tlp_long      <= 1'b0;
+    end else begin
+      ks_credit   <= credit_next;
+      tlp_next_dw <= index_next;
+      if (accepted && tl_sop) begin
+        tlp_dws       <= 11'(payload) + (hdr4 ? 11'd4 : 11'd3);
+        tlp_header    <= hdr4 ? 3'd4 : 3'd3;
+        tlp_encrypted <= accept_kind == KIND_OPEN || accept_kind == KIND_CONT;
+        tlp_long      <= accept_long;
+      end
+    end
+  end
+
   // ingress framing
   assign accepting_drop = tl_sop ? accept_kind >= KIND_DROP_TAG : dropping;
   assign next_in_packet = accepted ? !tl_eop : in_packet;
@@ -296,7 +360,7 @@ module framer_admit #(
       in_packet <= next_in_packet;
       dropping <= next_dropping;
       if (next_in_packet) begin
-        tl_ready <= next_dropping || buffer_room;
+        tl_ready <= next_dropping || (buffer_room && keystream_ok);
       end else begin
         tl_ready <= admit;
       end

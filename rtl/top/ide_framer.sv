@@ -234,6 +234,7 @@ module ide_framer #(
     .eg_backlog(eg_backlog),
     .decide_valid(decide_valid),
     .decide_m(decide_m),
+    .ks_take(ks_take),
     .buffer_push(buffer_push),
     .buffer_entry(buffer_entry),
     .start_request(start_request),
