@@ -212,6 +212,9 @@ module ide_tx_tb;
     end
     finished = 1'b1;
     report_errors();
+    foreach (latency_hist[value]) begin
+      $display("latency %0d: %0d windows", value, latency_hist[value]);
+    end
     foreach (error_kinds[kind]) begin
       $display("errors %6d x %s", error_kinds[kind], kind);
     end
@@ -262,6 +265,7 @@ module ide_tx_tb;
   int bound_skip = 0;
   bit latency_measure = 1'b0;
   int latency_max = 0;
+  int latency_hist [int];
   bit busy_measure = 1'b0;
   longint busy_cycles = 0;
   longint busy_beats = 0;
@@ -686,6 +690,11 @@ module ide_tx_tb;
     if (mac && !item.aborted) begin
       int latency;
       latency = int'(item.egress_end_cycle - item.last_presented_cycle);
+      if (latency_hist.exists(latency)) begin
+        latency_hist[latency]++;
+      end else begin
+        latency_hist[latency] = 1;
+      end
       if (latency_measure && latency > latency_max) begin
         latency_max = latency;
       end
