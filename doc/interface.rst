@@ -175,9 +175,11 @@ Both streams use valid and ready. A beat is taken in a cycle where both are high
 sender holds data and flags stable while valid is high and ready low. A TLP starts in lane 0 of
 its ``sop`` beat. A TLP's first beat, bypass or IDE, is taken no earlier than the second cycle
 after it is first presented, because its decode is registered while it waits. ``tl_ready`` is
-low for a first beat while the throttle holds it, and for a later beat only while keystream or
-GHASH space is missing or the egress queues are full, which does not happen in the targeted
-traffic with egress ready. The egress queues are full when their SRAMs are, or when they hold 32
+low for a first beat while the throttle holds it. It is low for a later beat of an encrypted TLP
+until the keystream DWs of its payload (and of the PCRC, for the end beat of a long TLP) have been
+taken from the engine, which past a window's opening holds the TLP to about half rate, and for any
+later beat while GHASH space is missing or the egress queues are full, which does not happen in
+the targeted traffic with egress ready. The egress queues are full when their SRAMs are, or when they hold 32
 runs (beats of one queue within one TLP), which many short TLPs reach first. The beats of a
 dropped TLP are taken at full rate. ``tl_ready`` is low while ``tx_rst_n`` is asserted and in
 the two cycles of its synchronized release.
@@ -406,10 +408,10 @@ AND clamp. "In cycle t" means that the register driving the port holds the value
    * - ``ks_open_ready``
      - out
      - 12
-     - per sub-stream: opening block 5 of the latest prep went into the ring 2 cycles ago, and
-       E_K(J0) and blocks 0 to 4 before it, so that block 0 is out of the ring by the cycle after
-       a ``ks_start`` that keeps the rule below, and block 1 two cycles later. Reflects every
-       ``ks_prep`` up to t - 3.
+     - per sub-stream: opening block 7 of the latest prep went into the ring 4 or more cycles
+       ago, and E_K(J0) and blocks 0 to 6 before it, so that blocks 0 and 1 are out of the ring
+       before the first take of a ``ks_start`` that keeps the rule below, and the window's block 8
+       can be granted within 3 cycles of that start. Reflects every ``ks_prep`` up to t - 3.
    * - ``gh_valid``
      - in
      - 1

@@ -32,8 +32,9 @@ Levels and names
      - key expansion, 15 round-key banks, R round units and their scheduler, opening store,
        byte-lane rotator, GHASH
 
-The number of round units is the parameter ``ROUND_UNITS`` (R), planned at 7. Indices are used
-throughout as follows.
+The number of round units is the parameter ``ROUND_UNITS`` (R). It is 4, the value that came
+nearest the cell target after the first synthesis (Budgets). Indices are used throughout as
+follows.
 
 .. list-table::
    :header-rows: 1
@@ -298,16 +299,19 @@ under check 3, which cuts the window. Bypass TLPs are never dropped.
 Keystream
 ---------
 
-R round units form a ring. At R = 7 a block passes the ring twice, unit u doing rounds u + 1 and
-u + 8, one round per unit per cycle, so one block leaves every two cycles after 14 cycles of
-rounds. For R from 4 to 7 a block passes ceil(14/R) times and the ring accepts one block every
-ceil(14/R) cycles. Round key 0 is added at the ring entry. A block granted in cycle g leaves the
-ring in cycle g + 17.
+Four round units form a ring. A block passes the ring four times, unit u doing rounds u + 1,
+u + 5, u + 9 and u + 13 (units 2 and 3 do three rounds), one round per unit per cycle. Round key 0
+is added at the ring's entry. A block granted in cycle g enters unit 0 in cycle g + 3, comes back
+to it in cycles g + 7, g + 11 and g + 15, and leaves the ring after round 14 in cycle g + 17.
 
-At R = 7 every block takes the ring's entry twice, seven cycles apart, so grants are kept an even
-number of cycles apart while earlier blocks still go round. New blocks and second passes then take
-alternate entry cycles. A grant at an odd distance would leave entry cycles unused, and the ring
-would fall to two blocks in five cycles until it drained.
+A block that goes round holds unit 0's entry 4, 8 and 12 cycles after it entered, so the
+scheduler grants a block only where no block was granted 4, 8 or 12 cycles before, and never in
+the cycle after a grant. Each entry phase (cycle mod 4) then takes one new block in every 16
+cycles, and the ring makes one block per 4 cycles. With blocks always waiting the grants fall at
+cycles 0, 2, 5 and 7 of every 16, so consecutive blocks are 2, 3 or 9 cycles apart. Grants at a
+fixed spacing of 4 would all take one entry phase and make one block per 16 cycles. Blocks of
+different slots are at least 2 cycles apart, so the two-cycle round-key reloads of a bank never
+overlap.
 
 Each bank is 64 rows of 64 bits. A 128-bit value takes two rows, the high half in the even row.
 The halves of H and E_K(J0) lie in two different banks, so that both can be read in one cycle.
@@ -350,17 +354,20 @@ sub-stream replaces an older one. The framer issues the prep for a sub-stream's 
 soon as that window's IV is known, which is when the current window on that sub-stream starts, or
 after a key load or a change of active set.
 
-``ks_open_ready[sub]`` sets 2 cycles after opening block 5 of the latest prep is granted. The
-scheduler grants the blocks of a prep two cycles apart when nothing else is due, and the bit then
-sets 12 cycles after block 0 is granted, which is 5 cycles before that block leaves the ring. The
-framer registers the bit, so its ``ks_start`` comes 2 or more cycles after the bit is first seen.
-Block 0 is then out of the ring by the cycle after ``ks_start`` reaches the engine, when the
-first take arrives there, and block 1 by the third cycle, when the takes can first reach its
-words. When blocks of the open window are granted between the blocks of an opening, the bit
-sets as much later, so that the next window's first beat waits at ingress and its takes do not
-run out in mid-window. E_K(J0) is granted before block 0 and so is out of the ring before the
-window starts. On one sub-stream back to back the next window can therefore start while its
-opening is still being made, and the ring, not the ready bit, sets the pace.
+``ks_open_ready[sub]`` sets 4 cycles after opening block 7 of the latest prep is granted. After an
+opening granted back to back the window's first block of its own (block 8) can wait up to 9
+cycles for a ring entry. The framer registers the bit, so its ``ks_start`` comes 2 or more cycles
+after the bit is first seen, which is 6 or more cycles after block 7's grant, and block 8 is then
+granted within 3 cycles of the start. The beat that first needs block 8 is accepted 17 or more
+cycles after the start, because the opening covers 32 keystream DWs, and block 8 leaves the ring
+17 cycles after its grant, so that beat waits at most 3 cycles. Blocks 0 and 1 have left the ring
+long before the first take. When blocks of the open window are granted between the blocks of an
+opening, the bit sets as much later, and the next window's first beat waits at ingress.
+
+A window always starts with its whole opening granted. Its start takes over any opening block
+that its prep has still to make, and a newer prep for the sub-stream waits while the open window
+still has to read the opening rows that the prep would write, so a newer prep never replaces one
+whose window has started.
 
 Window start
 ~~~~~~~~~~~~
@@ -376,6 +383,13 @@ store's write queue, whose writes yield to round-key and store reads. A word of 
 taken from the queue when the block is at its head and no later entry holds the same row,
 because the writes and the reads of the sub-stream's bank would otherwise take turns and halve
 the read rate.
+
+The closing TLP's last block, which holds the PCRC's keystream, is granted before the block ahead
+of it, once the window's need is final: the header of a TLP whose prefix has M set and is not
+speculative has been read, or a speculative prefix has been resolved to close. The block is held
+on its way out of the ring and goes into the rotator in the cycle after the block ahead of it,
+where ``ks_avail`` counts it. The end beat of a 256-byte write, which needs both blocks, then waits
+no longer than the beat before it, where it would otherwise wait for a later ring entry.
 
 The first take may come 1 cycle after ``ks_start``. ``ks_avail`` accounts for the window 3 cycles
 after ``ks_start``, and until then the framer takes at most 8 DWs, opening blocks 0 and 1, on the
@@ -473,8 +487,15 @@ first beat in any of these cases:
   wait is at ingress and does not count in the MAC latency, and the runs that measure egress
   busy use two slots at most.
 
-Later beats may wait only for keystream or GHASH space (``gh_afull``), which must not happen in
-the targeted traffic. The framer takes a window's last keystream DW (for the PCRC) no later than
+A later beat of an encrypted TLP is accepted only once the keystream DWs of its payload have been
+taken from the engine, and the end beat of a long TLP also needs the PCRC's DW. The framer counts
+the DWs taken in the window less those of the beats accepted, and sets ``tl_ready`` for the next
+beat from that count one cycle ahead, so an accepted beat is encrypted without waiting. A short
+TLP's end beat needs only its payload DWs, because its PCRC follows the close decision. Past its
+opening an encrypted TLP therefore enters at the ring's rate, one block (two payload beats) per 4
+cycles. ``tl_ready`` is low for a later beat exactly while its keystream DWs are not yet taken,
+while the ingress buffer holds 7 beats, which happens only when GHASH space (``gh_afull``) is
+missing or the egress queues are full, and during reset. The framer takes a window's last keystream DW (for the PCRC) no later than
 the cycle of the end beat, so that ``ks_end`` follows in the next cycle and the next window's
 ``ks_start`` can be issued as soon as its first beat is seen.
 
@@ -487,14 +508,10 @@ last DW in the framer's ``gh_`` register to ``gh_tag_valid`` at the framer (see 
 beat with the encrypted PCRC reaches ``ll_`` 2 cycles after it reaches the ``gh_`` register when
 nothing waits ahead of it, and MAC DW0 can follow it on ``ll_`` T + 1 cycles after that
 register. Egress stays busy through a window's end only if T - 2 beats are queued ahead of the
-PCRC beat. ``eg_backlog`` counts a beat from the cycle after egress takes it. In the
-``workload`` run T is 6 or 7, and B is 6 or 7 beats when a window's start is requested. The band
-is 6, so the throttle holds the first beat of every second window 2 cycles after its
-``ks_start``, egress stays 100% busy, and a window that it holds waits behind at most one beat
-more than the band, which keeps L within 12 cycles. A band of 4 holds every window of the
-workload and drops egress busy to 77%. In the ``headers3`` run, with T = 4, B is 5 beats and
-the throttle holds no first beat, and in the ``latency`` run B is at most 4.
-
+PCRC beat. ``eg_backlog`` counts a beat from the cycle after egress takes it. The band is 6. At
+R = 4 ingress is held to the ring's rate and egress is about half busy, so B stays within the
+band: in the ``workload``, ``one_stream``, ``headers3`` and ``latency`` runs the throttle held no
+first beat.
 
 MAC latency
 -----------
@@ -509,56 +526,59 @@ window whose last TLP ends with a full end beat, as a 256-byte write with a 4-DW
    :widths: 70 30
 
    * - step
-     - cycles after the end beat
-   * - end beat on ``tl_``, accepted (later beats are never held)
+     - cycles after the end beat is presented
+   * - end beat first presented on ``tl_``
      - 0
+   * - end beat accepted, once the keystream of its payload DWs and of the PCRC is taken
+     - a
    * - end beat at the head of the framer's ingress buffer
-     - 1
+     - 1 + a
    * - end beat formatted, its GHASH copy loaded into the framer's ``gh_`` register
-     - 1 + w
+     - 1 + a + w
    * - beat with the last payload DW and the encrypted PCRC formatted
-     - 2 + w
+     - 2 + a + w
    * - same beat in the framer's ``gh_`` register (``gh_win_end``)
-     - 3 + w
+     - 3 + a + w
    * - same beat in the engine's ``gh_`` input register, first remaining digit step
-     - 4 + w
+     - 4 + a + w
    * - last digit step, S - 1 cycles later (S steps remain when the beat arrives)
-     - 3 + w + S
+     - 3 + a + w + S
    * - product of the last step in the multiply stage, XORed with the lengths product and E_K(J0)
-     - 4 + w + S
+     - 4 + a + w + S
    * - ``gh_tag_valid`` at the framer from the engine's output register, through the clamp, T = S + 2
-     - 3 + w + T
+     - 3 + a + w + T
    * - beat with MAC DW0 and DW1 shown on ``fo_`` and taken by egress
-     - 3 + w + T
+     - 3 + a + w + T
    * - same beat on ``ll_``, beat with MAC DW2 in the framer's ``fo_`` register
-     - 4 + w + T
+     - 4 + a + w + T
    * - MAC DW2, the last MAC beat, on ``ll_``
-     - 5 + w + T
+     - 5 + a + w + T
 
-So L = 5 + w + T. A window whose last TLP ends with a one-DW end beat carries the PCRC in the
+So L = 5 + a + w + T. A window whose last TLP ends with a one-DW end beat carries the PCRC in the
 same position of its last formatted beat, next to MAC DW0, and follows the same chain.
 
-w is the number of cycles by which the framer's pipeline trails ingress. The framer accepts a
-window's first beat in the cycle of its ``ks_start`` and takes keystream from the next cycle on,
-so the first payload DWs find their keystream and the framer keeps pace with ingress through
-the window: w is 0 in the ``workload``, ``one_stream`` and ``headers3`` runs. It is 1 for a
-window whose last TLP is short and ends with a one-DW end beat, which waits a cycle for the
-close decision. It grows when the framer waits for keystream within the window, because ingress
-goes on filling the framer's buffer meanwhile.
+a is the wait of the end beat at ``tl_``. The beat before it was accepted with its own keystream,
+and the closing TLP's last block is granted before the block ahead of it (Window start), so the
+end beat waits only for the takes themselves. The framer takes at most 2 DWs a cycle, and the end
+beat of a 256-byte write with a 4-DW header needs 3 (two payload DWs and the PCRC's), so a is 1
+there and 0 for an end beat that needs 2 or fewer. After idle, or when the window's opening was
+granted just before its start, the window's first block past the opening can wait for a ring
+entry, and the ready rule of Preps keeps that wait within 3 cycles of the beat that needs it.
 
-S depends on how the window's last beat falls on its last blocks. It is 2 when the beat
-completes one block (a 3-DW-header write of 256 bytes, T = 4). A 4-DW-header write of 256 bytes
-takes 37 digit steps, as many as its egress beats, so GHASH keeps pace with its beats and has no
-slack to get ahead. Its last beat holds the last DW of one block and the PCRC alone in the
-next, and S is 4, or 5 in every second window of the ``workload`` run, whose first block meets
-the last steps of the window before it (T = 6 or 7). S is larger for a short TLP whose third
-block waits for its close resolution, while GHASH works off earlier beats, or when H or E_K(J0)
-of the window reaches GHASH late, since no digit step can be made without H and the last one
-needs E_K(J0).
+w is the number of cycles by which the framer's pipeline trails ingress. Since accepted beats
+never wait for keystream, w is 0, and 1 for a window whose last TLP is short and ends with a
+one-DW end beat, which waits a cycle for the close decision.
 
-The testbench measured the following on the frozen RTL (6e4b5fd), as the number of windows at
-each L. On the current RTL and bench the maxima are the same (12, 12, 12 and 9), and the
-``headers3`` run has more windows than the table counts.
+S depends on how the window's last beat falls on its last blocks. At R = 4 ingress runs at about
+half rate through a long window, so GHASH keeps up with the beats and S is the steps of the last
+beat alone. It is 3 for a 256-byte write with a 4-DW header (T = 5, so L = 5 + 1 + 0 + 5 = 11),
+whose last beat holds the last DW of one block and the PCRC alone in the next, and 2 for a 3-DW
+header (T = 4, a = 0, L = 9). S is larger for a short TLP whose third block waits for its close
+resolution, while GHASH works off earlier beats, or when H or E_K(J0) of the window reaches GHASH
+late, since no digit step can be made without H and the last one needs E_K(J0).
+
+The testbench measured the following on the RTL of R = 4, as the number of windows at each L
+(top-level bench, default seed).
 
 .. list-table::
    :header-rows: 1
@@ -569,25 +589,32 @@ each L. On the current RTL and bench the maxima are the same (12, 12, 12 and 9),
      - windows at each L
    * - ``latency``
      - 12
-     - 9: 12, 10: 230, 11: 21, 12: 12
+     - 9: 10, 10: 167, 11: 86, 12: 12
    * - ``one_stream``
      - 12
-     - 10: 83, 11: 56, 12: 39
+     - 10: 61, 11: 113, 12: 4
    * - ``workload``
-     - 12
-     - 10: 2, 11: 59, 12: 59 (w = 0, T = 6 and 7)
+     - 11
+     - 11: 120 (a = 1, w = 0, T = 5)
    * - ``headers3``
      - 9
-     - 9: 120 (w = 0, T = 4)
+     - 9: 280 (a = 0, w = 0, T = 4)
+   * - ``keys``
+     - 11
+     - 9: 168, 10: 201, 11: 25
 
-Every window of these runs is within 12 cycles. The windows of the ``latency`` run at 12 end
-with a short TLP of eight DWs whose close decision is pending. Its first C block is the third
-block of the TLP, which waits for the resolution in the GHASH queue, and the resolution is
-there one cycle after the beat that completes the block. The ``latency`` run with seeds 1 to 100
-(``+seed``) measured 27,500 windows, of which 10, in 10 of the runs, took 13 to 15 cycles. All
-of them are one-TLP windows in the part of the run that interleaves two streams and three
-sub-streams, where the ring changes slot at nearly every block. The round-key reloads then hold
-the banks, and the window's E_K(J0) or opening words, or its H, come late. These are open.
+The windows of the ``latency`` run at 12 end with a short TLP of eight DWs whose close decision
+is pending. Its first C block is the third block of the TLP, which waits for the resolution in the
+GHASH queue, and the resolution is there one cycle after the beat that completes the block.
+
+The latency sweep (``make check-latency``) runs ``latency`` with seeds 1 to 100 and ``keys`` with
+seeds 1 to 10, and each seed sets reg_clk's start phase (3.1 ns plus 2 ns for each step of the seed
+modulo 10), so key loads and register writes fall at ten phases of tx_clk. It fails when any window
+exceeds 12 cycles. At R = 7 it found 10 of about 27,500 windows at 13 to 15 cycles. At R = 4,
+before the ready rule of Preps, it found windows of 13 to 17 cycles at 3 latency seeds and 5 reg_clk
+phases of ``keys``, all of them TLPs of 32 to 35 DWs whose last block, the first past the opening,
+waited for a ring entry behind an opening granted just before the window's start. With the ready
+rule no window of the sweep exceeds 12 cycles (RTL of fb6283b, 110 runs).
 
 Counters and keys
 -----------------
@@ -842,16 +869,13 @@ Clamps and the engine clock gate sit in the band directly above the engine's por
 Engine region
 ~~~~~~~~~~~~~
 
-The engine fills the rest, 2.80 x 1.40 mm (3.92 mm2), with every port on its north edge. It holds
-0.757 mm2 of banks and 1.75 mm2 of cells, 64% of its area and 55% of the area free of banks. The
-bank pins lie along one long edge, so banks face the unit that reads them across that edge. The
-region is divided into three columns 784.48 um wide, one bank wide, with two channels of about
-224 um between them for the ring buses, and each column into three tiles 467 um high. A round
-unit tile has bank i + 1 at one long edge and bank i + 8 at the other, both with pins toward
-unit i in the 339 um between them. Seven tiles hold the round units in ring order. GHASH takes
-the middle column's north tile, under the ``gh_`` ports. The remaining tile holds key expansion,
-bank 0 and the ring entry. The rotator, scheduler and port registers lie in the channels near
-the north edge.
+The engine fills the rest, with every port on its north edge. The bank pins lie along one long
+edge, so banks face the unit that reads them across that edge. Each of the four round units sits
+beside the cluster of banks whose rounds it performs (unit u reads banks u + 1, u + 5, u + 9 and
+u + 13), with the banks' pins facing it, and bank 0 lies by the ring's entry. GHASH lies under the
+framer's ``gh_`` ports, and the rotator, scheduler and port registers near the north edge. The
+outline, the clusters and the channels sized from the ring buses that cross them are derived in
+Floorplan and budgets.
 
 Pins and supplies
 ~~~~~~~~~~~~~~~~~
@@ -926,15 +950,15 @@ Budgets
 Cells
 ~~~~~
 
-The aim was about 105,000 synthesized cells, planned as about 92,000 in the engine and 13,000
-in the top at R = 7. The first synthesis of the full design counted each level flat as follows.
+The aim is about 105,000 synthesized cells. The first synthesis at R = 7 counted each level flat
+as follows.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 14 16 54
 
    * - level
-     - plan
+     - plan at R = 7
      - first synthesis
      - largest units
    * - ``ide_engine``
@@ -950,17 +974,22 @@ in the top at R = 7. The first synthesis of the full design counted each level f
      - 175,736
      -
 
-Both levels are over the plan. The engine stays within what the sign-off size check allows
-(187,500 cells). The top first exceeded the 25,500 cells that the check allows for it, because
-nearly every register array behind the framer held its value through a mux, which the cell
-library builds as two cells a bit. Rows that are written whole (slot counters and fixed
-fields, ingress entries, egress beats and runs, and keystream words)
-now take their clock through a clock gate of their own, and the slot table has one read port
-shared in time between a window start, a prep and the counter readback. The top then counts
-24,676 logic cells by the check's measure (whole sign-off run on 2172d45). R stays
-7 in spite of the count, because the throughput target (at least 99% egress busy) needs one
-keystream block every two cycles, which only R = 7 gives. At R = 5 or 6 the ring would bind at
-54 cycles per 256-byte window, and at R = 4 at 72. Counts of later runs are kept with the runs.
+The ring took about 8,100 cells a round unit. The requirements accept R from 4 to 7 after trial
+synthesis, with the keystream at one block per ceil(14/R) cycles, so R is 4, the value that comes
+nearest 105,000. The S-box and multiplier structures stay as chosen on timing, and GHASH keeps its
+64-bit digit, because a 32-bit digit cannot meet the MAC latency: after idle a window's first 8
+blocks come from its opening, so ingress takes 16 payload beats at full rate while a 32-bit GHASH
+makes half a beat per cycle, and afterwards ring and GHASH run at the same rate (72 cycles against
+73 steps), so about 18 steps are still queued at the window's end and the MAC follows its last
+payload beat by about 29 cycles. At 64 bits GHASH keeps up with the opening and has half its steps
+to spare afterwards.
+
+The top's row-gated register arrays (rows written whole take their clock through a clock gate of
+their own, and the slot table has one read port shared in time between a window start, a prep and
+the counter readback) brought its own logic to about 25,000 cells. The planned sizes are therefore
+about 112,000 cells for the engine and 25,000 for the top, about 137,000 in all, against the
+requirements' 105,000. The sign-off size check allows 1.5 times its limits of 150,000 and 33,000
+cells. The counts at R = 4 and what makes up the rest of the gap are kept with the run records.
 
 Throughput
 ~~~~~~~~~~
@@ -972,58 +1001,28 @@ Throughput
    * - one 256-byte write, one-TLP windows
      - ingress beats
      - GHASH steps
+     - ring blocks
      - ring cycles
      - egress beats
-     - spare ring cycles
    * - 4-DW header
      - 34
      - 37
-     - 36
+     - 18
+     - 72
      - 37
-     - 1
    * - 3-DW header
      - 34
      - 36
+     - 18
+     - 72
      - 36
-     - 36
-     - 0
 
-The ring cycles are 18 blocks at R = 7: blocks 8 to 16 of the window (65 DW need 17 blocks, of
-which the opening gave 8) and the next prep of that sub-stream (E_K(J0) and 8 opening blocks).
-H is made only after a key change. Egress binds at R = 7, and the target is at least 99% busy.
-With 3-DW headers the ring has no spare cycle, so it may not idle while work is pending. This
-holds because the window's blocks take every other cycle from the start, the next prep fills the
-cycles after them, and grants keep one parity.
-
-Ingress has 3 spare cycles per TLP with 4-DW headers and 2 with 3-DW headers, and the first-beat
-decode hold takes one of them. The gap between windows must fit in the rest. The chain below,
-from the ``headers3`` run, starts at the cycle in which the end beat of a window's last TLP is
-accepted, and every step after it is on a port register.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 70 30
-
-   * - step
-     - cycle
-   * - end beat accepted, last keystream DW (the PCRC's) on ``ks_take``
-     - 0
-   * - ``ks_end``, next first beat presented on ``tl_``
-     - 1
-   * - first beat decoded, window start requested and the beat admitted
-     - 2
-   * - ``ks_start``, first beat accepted
-     - 3
-   * - first ``ks_take`` (opening block 0, from registers)
-     - 4
-   * - first GHASH beat on ``gh_``
-     - 5
-   * - first payload keystream used by the framer
-     - 6
-
-The takes of a window keep pace with its payload from the first one, so the framer trails
-ingress by one cycle (w = 1) through the window. Each TLP then needs 36 ingress cycles with
-either header, which the egress beats cover, and egress stays busy.
+The ring binds at R = 4. A one-TLP window of a 256-byte write needs 18 blocks: blocks 8 to 16 of
+the window (65 DWs need 17 blocks, of which the opening gave 8) and the next prep of that
+sub-stream (E_K(J0) and 8 opening blocks). H is made only after a key change. At one block per 4
+cycles that is 72 cycles for 37 egress beats with a 4-DW header (51.4% busy) and 36 with a 3-DW
+header (50.0%). The goal is at least 48% with 4-DW headers and 47% with 3-DW headers, which leaves
+about 3 points for slot changes and for windows that wait for their opening.
 
 .. list-table::
    :header-rows: 1
@@ -1031,25 +1030,26 @@ either header, which the egress beats cover, and egress stays busy.
 
    * - run
      - traffic (256-byte posted writes, back to back)
-     - cycles per window
+     - ring bound
      - egress busy
    * - ``workload``
      - 4-DW headers, two streams alternating, N = 1
-     - 37
-     - 100.00%
+     - 51.4%
+     - 51.47%
    * - ``one_stream``
      - 4-DW headers, one stream, N = 1 and then N = 2
-     - 37
-     - 100.00% and 100.00%
+     - 51.4%
+     - 49.18% and 49.18%
    * - ``headers3``
-     - 3-DW headers, two streams alternating, N = 1
-     - 36
-     - 100.00%
+     - 3-DW headers, two streams alternating, N = 1, then one sub-stream
+     - 50.0%
+     - 50.08%, 47.87%
 
 On one stream a 256-byte write closes its window, so every window holds one TLP and its prep is
-the one the next window uses. That prep is issued when the window starts and is granted after the
-window's own blocks. Because ``ks_open_ready`` follows the grant of block 0 and the remaining
-opening blocks are forwarded from the ring, the next window starts on time all the same.
+the one the next window uses. That prep is issued when the window starts, its blocks are granted
+after the window's own, and the next window waits at ingress until 4 cycles after its opening's
+last block is granted (Preps), which costs the one-stream runs about 2 points against the bound.
+The figures are those of the top-level bench at its default seed on the RTL of fb6283b.
 
 Boundaries and SRAM paths
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1087,7 +1087,11 @@ counterexample becomes a test case for the testbench.
 The self-checking top-level testbench is written from this specification. It acts as a
 receiver, checking window legality, ciphertext, PCRC and MAC against its own reference, order,
 drop counts and that no egress bit is unknown. It runs in Verilator and in the four-state
-simulator.
+simulator. reg_clk runs at 20.02 ns, so its phase walks across tx_clk, and its start phase comes
+from the run's seed (``+seed``, default 1): 3.1 ns plus 2 ns for each step of the seed modulo 10.
+The busy goals are 48% with 4-DW headers and 47% with 3-DW headers (Throughput), and the MAC
+latency limit is 12 cycles in every run that checks it. At the end of a run the bench prints the
+number of windows at each MAC latency.
 
 .. list-table::
    :header-rows: 1
@@ -1107,8 +1111,7 @@ simulator.
    * - ``headers3``
      - the workload with 3-DW headers, on streams 0 and 1 and again on streams 2 and 3, then 3-DW
        writes back to back on one sub-stream. From the third of these windows on, the MAC must
-       leave within L = 9 cycles (w = 0, T = 4), since the forwarded opening blocks keep the
-       framer at the pace of ingress
+       leave within L = 9 cycles (a = 0, w = 0, T = 4)
    * - ``bypass_mix``
      - bypass and IDE TLPs mixed, order kept; two sub-streams of one stream in turn with
        ingress gaps
