@@ -307,8 +307,12 @@ to it in cycles g + 7, g + 11 and g + 15, and leaves the ring after round 14 in 
 A block that goes round holds unit 0's entry 4, 8 and 12 cycles after it entered, so the
 scheduler grants a block only where no block was granted 4, 8 or 12 cycles before, and never in
 the cycle after a grant. Each entry phase (cycle mod 4) then takes one new block in every 16
-cycles, and the ring makes one block per 4 cycles. With blocks always waiting the grants fall at
-cycles 0, 2, 5 and 7 of every 16, so consecutive blocks are 2, 3 or 9 cycles apart. Grants at a
+cycles, and the ring makes up to one block per 4 cycles. From an empty ring with blocks always
+waiting the grants fall at cycles 0, 2, 5 and 7 of every 16, so consecutive blocks are 2, 3 or 9
+cycles apart. Grants 5 cycles apart also keep the rule, and from some histories the ring settles
+there at one block per 5 cycles. A rule that breaks such a run (no grant 5 and 10 cycles after two
+others) was tried and made four windows of the latency sweep late by 1 and 2 cycles, so it is not
+used; the throughput runs stay at 0, 2, 5 and 7. Grants at a
 fixed spacing of 4 would all take one entry phase and make one block per 16 cycles. Blocks of
 different slots are at least 2 cycles apart, so the two-cycle round-key reloads of a bank never
 overlap.
@@ -1147,7 +1151,7 @@ framer does and checks ``ks_data`` in every cycle and each ``gh_tag`` against th
 It exercises what the framer never sends: starts that match no prep, also while GHASH holds two
 windows so that they wait in the engine's start queue, and resolutions of speculative TLPs held
 back to the last cycle that the interface allows. It also checks ``eng_idle``, which no unit of
-the top reads.
+the top reads, and the ring entry rule.
 
 .. list-table::
    :header-rows: 1
@@ -1168,30 +1172,100 @@ the top reads.
        that starts queue behind two windows in GHASH
    * - ``idle``
      - a key load, a prep and a window, each alone; then a short prepared window and a prep of
-       another sub-stream 3 to 10 cycles after its start, whose ``ks_open_ready`` must come
-       within 18 cycles of the prep (20 when H is made): its blocks are granted two cycles
-       apart, and the first waits a cycle when it would fall an odd distance after the lone
-       block of the short window that still goes round (Keystream)
+       another sub-stream 3 to 10 cycles after its start, whose ``ks_open_ready`` timing is
+       checked in both directions
+
+Ring timing
+~~~~~~~~~~~
+
+The bounds below follow from the ring rule (Keystream). A block granted in cycle g leaves the
+ring in cycle g + 17, and no block is granted 1, 4, 8 or 12 cycles after another. Five grants
+therefore never fall within 16 cycles, and two grants are at least 2 cycles apart. From an empty
+ring the scheduler grants at 0, 2, 5, 7, 16, 18, 21, 23, 32 and 34, which is the least that the
+rule allows: the ninth block of a sequence is granted 32 cycles after the first and the tenth 34
+cycles after it. A prep's first block (H, or E_K(J0) when H is stored) is due 2 cycles after
+``ks_prep``, one cycle for the input register and one for the prep table. Opening block 7 is
+always the prep's last block.
+
+Grants 5 cycles apart never meet the rule, so the ring can also settle at one block in 5 cycles
+(Keystream).
+For every 12-cycle history that the rule allows, n blocks that are due from cycle g are granted by
+g + 5n - 1. The bench uses this only for preps that meet blocks of other preps or windows.
+
+Every ring entry is checked against the rule by a checker bound into the scheduler: no grant
+1 cycle after a grant of another slot, and none 4, 8 or 12 cycles after any grant. A grant enters
+unit 0 a fixed 3 cycles later, so the distances are those of the entries. With the scheduler's
+4-cycle term removed, the checker reported the first violating grant in each run. A flattened
+design has no scheduler to bind to, and the run then notes that the rule was not checked.
+
+``ks_open_ready``
+~~~~~~~~~~~~~~~~~
+
+The bit sets 4 cycles after opening block 7 is granted and is registered at the port, so it is
+seen 5 cycles after that grant. The bench checks each watched prep against a lower and an upper
+bound, counted from the cycle in which ``ks_prep`` is driven:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 36
+
+   * - case
+     - at least
+     - at most
+     - derivation
+   * - prep alone in an empty ring, H made
+     - 41
+     - 41
+     - 2 + 34 + 5
+   * - prep of another sub-stream 3 to 10 cycles after the start of a one-block window, H stored
+     - 39
+     - 40
+     - 2 + 32 + 5, and one cycle more
+
+In the second case the window's lone block is granted in the cycle after ``ks_start`` and is
+the only block in the ring. It is granted 4 to 11 cycles before the prep's first block is due.
+It holds the entries 1, 4, 8 and 12 cycles after it, which delays the prep's nine blocks by one
+cycle at most. A bit that sets before the lower bound would let a window start before its
+opening is made.
+
+``eng_idle``
+~~~~~~~~~~~~
 
 ``eng_idle`` is registered like every engine port, and a request reaches the engine's state one
-cycle after its input register, so the bench expects it low from 3 cycles after ``ks_start``
-until the window's ``gh_tag_valid``, and in every cycle in which ``key_busy`` is high, which
-comes from the same state. It must be high again, with no further request, within these bounds:
+cycle after its input register. The bench expects it low from 3 cycles after ``ks_start`` until
+the window's ``gh_tag_valid``, in every cycle in which ``key_busy`` is high, and from 3 cycles
+after a ``ks_prep`` until 55 cycles after it. The last block of a prep reaches ``eng_idle`` 21
+cycles after its grant: 17 in the ring, 2 for the two row writes of the block through the write
+queue, and one each for the idle state and the port register. With no further request,
+``eng_idle`` must be high again by these cycles:
 
-* 41 cycles after a ``ks_prep``. The engine makes at most ten blocks for it (H, E_K(J0) and
-  opening blocks 0 to 7), the first granted 2 cycles after the prep and the rest two cycles
-  apart, so the last is granted 20 cycles after the prep. It leaves the ring 17 cycles later, its
-  store write takes 2 cycles through the write queue and the bank, and the idle state and the
-  output register one cycle each. Preps are served in arrival order, so a prep that finds
-  others waiting has its blocks granted after theirs: the bench adds 20 cycles for each, and
-  counts the last 21 cycles of the bound from the latest cycle by which every waiting prep can
-  have been granted. A prep whose first block meets a lone block of an earlier window going
-  round can be granted a cycle later (grants stay an even distance apart); in the bench's runs
-  such a prep still left ``eng_idle`` high within 41 cycles.
-* 20 cycles after any other request. The last block granted for a window is granted no later
-  than the cycle after ``ks_end`` reaches the engine, and it leaves the ring 17 cycles later.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 44
 
-The bench measured 41 and 14 cycles.
+   * - after
+     - cycles
+     - derivation
+   * - any request other than a prep
+     - 19
+     - the window closes once ``ks_end`` leaves the input register, so its last block is granted
+       no later than the cycle in which ``ks_end`` is driven; 17 in the ring, one for the ring's
+       block count and one for the port register
+   * - a prep alone in an idle engine
+     - 57
+     - 2 + 34 + 21, exact with H made; 2 + 32 + 21 = 55 is the least for any prep
+   * - ``ks_open_ready`` of a pending prep
+     - 16
+     - block 7 was granted 5 cycles before the bit was seen; 21 - 5
+   * - other pending preps
+     - 5n + 21
+     - n is ten times the number of preps whose bit has not been seen; counted from 2 cycles
+       after the last request, or from the cycle after the last grant of the prep served before
+       them (the ring's slowest rate)
+
+A prep is pending from ``ks_prep`` until its ``ks_open_ready`` is seen, 3 cycles or more after
+the prep, or until ``eng_idle`` is high. The bench measured 57 cycles after the lone prep of the
+``idle`` run, and 14 cycles at most after other requests (``unprepared`` run).
 
 Protocol model
 ~~~~~~~~~~~~~~

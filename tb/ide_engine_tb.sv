@@ -1,22 +1,91 @@
+package ring_entry_pkg;
+  int entries = 0;
+  int faults = 0;
+endpackage
+
+// ring entry rule, bound into the scheduler: a grant enters unit 0 a fixed 3 cycles
+// later, so the distances between grants are those between entries. a flattened
+// design has no ks_scheduler, and the bind then leaves the check out
+module ring_entry_check (
+  input logic       clk,
+  input logic       rst_n,
+  input logic       granted,
+  input logic [4:0] granted_slot
+);
+  logic [12:1] earlier = '0;
+  logic [4:0]  slot_before = '0;
+  int          cycle = 0;
+
+  always @(negedge clk) begin
+    cycle++;
+    if (!rst_n) begin
+      earlier = '0;
+    end else begin
+      if (granted) begin
+        ring_entry_pkg::entries++;
+        if (earlier[4] || earlier[8] || earlier[12]) begin
+          ring_entry_pkg::faults++;
+          $display("ERROR cycle %0d: a new block enters where a block entered %0d cycles before", cycle,
+                   earlier[4] ? 4 : (earlier[8] ? 8 : 12));
+        end
+        if (earlier[1] && slot_before != granted_slot) begin
+          ring_entry_pkg::faults++;
+          $display("ERROR cycle %0d: blocks of slots %0d and %0d enter one cycle apart", cycle, slot_before,
+                   granted_slot);
+        end
+      end
+      earlier = {earlier[11:1], granted};
+      slot_before = granted_slot;
+    end
+  end
+endmodule
+
+bind ks_scheduler ring_entry_check u_ring_entry_check (
+  .clk          (clk),
+  .rst_n        (rst_n),
+  .granted      (granted),
+  .granted_slot (granted_slot)
+);
+
 module ide_engine_tb;
   import ide_ref_pkg::*;
 
-  // cycles until eng_idle rises after a prep or after any other request, and falls after a start
-  localparam int IDLE_AFTER_PREP = 41;
-  // a prep's last block is granted 20 cycles after it, and a prep queued behind
-  // another waits for that one's blocks, since preps are served in arrival order
-  localparam int PREP_LAST_GRANT = 20;
-  localparam int IDLE_AFTER_REQUEST = 20;
+  // ring timing. a block granted in cycle g leaves the ring in g + 17, and no block is
+  // granted 1, 4, 8 or 12 cycles after another. from an empty ring the grants then fall
+  // at 0, 2, 5, 7, 16, 18, 21, 23, 32 and 34, which is also the least that the rule allows,
+  // since five grants never fit in 16 cycles and two are at least 2 apart
+  localparam int PREP_FIRST = 2;
+  localparam int OPENING_SPAN = 32;
+  localparam int OPENING_SPAN_H = 34;
+
+  // the last grant reaches eng_idle after the ring, the two row writes of the block,
+  // the idle state and the port register
+  localparam int PREP_DRAIN = 17 + 2 + 1 + 1;
+
+  // ks_open_ready sets 4 cycles after opening block 7, the prep's last block, is
+  // granted, and is registered at the port
+  localparam int READY_PORT = 5;
+  localparam int READY_TO_IDLE = PREP_DRAIN - READY_PORT;
+
+  // grants 5 cycles apart never meet the rule, so the ring can settle at one block in 5
+  // cycles, and from every 12-cycle history that the rule allows, n blocks due from
+  // cycle g are granted by g + 5n - 1. this bounds preps that meet other blocks
+  localparam int BLOCK_WORST = 5;
+  localparam int PREP_BLOCKS = 10;
+
+  // a prep alone in an idle engine, with H made, leaves eng_idle high 57 cycles after it,
+  // and no prep can before 55 cycles, its nine blocks at least 32 cycles apart
+  localparam int IDLE_AFTER_PREP = PREP_FIRST + OPENING_SPAN_H + PREP_DRAIN;
+  localparam int IDLE_AFTER_PREP_MIN = PREP_FIRST + OPENING_SPAN + PREP_DRAIN;
+
+  // a window's last block is granted no later than the cycle in which ks_end is driven,
+  // since the window closes once ks_end leaves the input register. it leaves the ring 17
+  // cycles later, and the ring count and the port register add one cycle each
+  localparam int IDLE_AFTER_REQUEST = 17 + 1 + 1;
   localparam int BUSY_AFTER_START = 3;
 
   // hash beats held until GHASH is idle
   localparam int PACE_GAP = 8;
-
-  // cycles from a prep to its ks_open_ready when no window block is due, H stored:
-  // E_K(J0) granted 2 cycles after the prep, or 3 to keep an even distance to a block
-  // still going round, opening blocks 0 to 5 two apart after it, the bit set 2 cycles
-  // after block 5 and registered at the port. making H first adds one block
-  localparam int READY_AFTER_PREP = 18;
 
   logic tx_clk = 1'b0;
   real period_ns = 8.0;
@@ -117,6 +186,7 @@ module ide_engine_tb;
       return;
     end
     finished = 1'b1;
+    errors += ring_entry_pkg::faults;
     $display("run %s: %0d errors, %0d cycles", test_name, errors, cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -179,24 +249,31 @@ module ide_engine_tb;
   int window_started [$];
   int quiet_since = 0;
   int idle_due = 0;
-  bit idle_before = 1'b0;
-  bit prep_outstanding = 1'b0;
-  int prep_last = 0;
-  int prep_granted_by = 0;
+  int ready_idle_due = 0;
+  bit prep_pending [12];
+  bit prep_alone [12];
+  int prep_issued [12];
   int idle_max_wait = 0;
   bit reset_done = 1'b0;
   int idle_rises = 0;
+  bit idle_before = 1'b0;
 
-  // ks_open_ready of a prep that meets no block of a window
+  // ks_open_ready of a watched prep. E_K(J0), or H before it, is due 2 cycles after the
+  // prep. with the ring empty the bit comes exactly 2 + 32 + 5 cycles after the prep, or
+  // 2 + 34 + 5 with H made. a lone block granted 4 to 11 cycles before the first is due
+  // holds the entries 1, 4, 8 and 12 cycles after it, which delays the prep's blocks by
+  // at most one cycle
   int ready_watch_sub = -1;
   int ready_watch_prep = 0;
-  int ready_watch_bound = 0;
+  int ready_watch_min = 0;
+  int ready_watch_max = 0;
   int ready_delay_max = 0;
 
-  function automatic void ready_watch(input int sub, input bit make_h);
+  function automatic void ready_watch(input int sub, input bit make_h, input bit lone_block);
     ready_watch_sub = sub;
     ready_watch_prep = cycle;
-    ready_watch_bound = READY_AFTER_PREP + (make_h ? 2 : 0);
+    ready_watch_min = PREP_FIRST + (make_h ? OPENING_SPAN_H : OPENING_SPAN) + READY_PORT;
+    ready_watch_max = ready_watch_min + (lone_block ? 1 : 0);
   endfunction
 
   // outputs of this cycle, and the inputs driven for the cycle before
@@ -250,13 +327,17 @@ module ide_engine_tb;
 
     if (reset_done && ready_watch_sub >= 0 && cycle >= ready_watch_prep + 3) begin
       if (ks_open_ready[ready_watch_sub]) begin
-        if (cycle - ready_watch_prep > ready_watch_bound) begin
+        if (cycle - ready_watch_prep > ready_watch_max) begin
           fail($sformatf("ks_open_ready[%0d] %0d cycles after its prep, %0d at most", ready_watch_sub,
-                         cycle - ready_watch_prep, ready_watch_bound));
+                         cycle - ready_watch_prep, ready_watch_max));
+        end
+        if (cycle - ready_watch_prep < ready_watch_min) begin
+          fail($sformatf("ks_open_ready[%0d] %0d cycles after its prep, %0d at least", ready_watch_sub,
+                         cycle - ready_watch_prep, ready_watch_min));
         end
         ready_delay_max = (cycle - ready_watch_prep > ready_delay_max) ? cycle - ready_watch_prep : ready_delay_max;
         ready_watch_sub = -1;
-      end else if (cycle > ready_watch_prep + ready_watch_bound) begin
+      end else if (cycle >= ready_watch_prep + ready_watch_max) begin
         fail($sformatf("ks_open_ready[%0d] not set %0d cycles after its prep", ready_watch_sub, cycle - ready_watch_prep));
         ready_watch_sub = -1;
       end
@@ -264,37 +345,95 @@ module ide_engine_tb;
 
     // eng_idle: no key load, prep, window or tag in progress
     if (reset_done) begin
+      bit request;
+      bit shared;
+      int first_due;
+      int due;
+      int pending;
       if (key_busy && eng_idle) begin
         fail("eng_idle with key_busy high");
       end
       if (window_started.size() > 0 && cycle >= window_started[0] + BUSY_AFTER_START && eng_idle) begin
         fail($sformatf("eng_idle while the window started in cycle %0d awaits its tag", window_started[0]));
       end
+      foreach (prep_issued[s]) begin
+        if (eng_idle && cycle >= prep_issued[s] + BUSY_AFTER_START && cycle < prep_issued[s] + IDLE_AFTER_PREP_MIN) begin
+          fail($sformatf("eng_idle high %0d cycles after a prep, %0d at least", cycle - prep_issued[s], IDLE_AFTER_PREP_MIN));
+        end
+      end
       if (gh_tag_valid && window_started.size() > 0) begin
         void'(window_started.pop_front());
       end
-      if (key_load || ks_prep || ks_start || ks_take != 2'b00 || ks_end || gh_valid || gh_resolve || key_busy
-          || window_started.size() > 0) begin
-        int bound;
-        if (ks_prep) begin
-          prep_outstanding = 1'b1;
-          prep_last = cycle - 1;
-          prep_granted_by = (prep_granted_by > cycle - 1 ? prep_granted_by : cycle - 1) + PREP_LAST_GRANT;
-          if (prep_granted_by + IDLE_AFTER_PREP - PREP_LAST_GRANT > idle_due) begin
-            idle_due = prep_granted_by + IDLE_AFTER_PREP - PREP_LAST_GRANT;
+
+      // a prep alone in an idle engine has an exact bound. any other waits behind blocks
+      // already due and is bounded by the ring's slowest rate, until its ks_open_ready
+      // shows that its last block is granted
+      if (ks_prep) begin
+        bit alone;
+        alone = eng_idle && window_started.size() == 0;
+        foreach (prep_pending[s]) begin
+          if (prep_pending[s]) begin
+            alone = 1'b0;
+            prep_alone[s] = 1'b0;
           end
         end
-        bound = prep_outstanding ? IDLE_AFTER_PREP : IDLE_AFTER_REQUEST;
-        if (cycle - 1 + bound > idle_due) begin
-          idle_due = cycle - 1 + bound;
+        prep_pending[ks_sub] = 1'b1;
+        prep_alone[ks_sub] = alone;
+        prep_issued[ks_sub] = cycle - 1;
+      end
+      if (ks_start) begin
+        foreach (prep_alone[s]) begin
+          prep_alone[s] = 1'b0;
         end
+      end
+      foreach (prep_pending[s]) begin
+        if (prep_pending[s] && cycle >= prep_issued[s] + BUSY_AFTER_START) begin
+          if (ks_open_ready[s]) begin
+            if (cycle + READY_TO_IDLE > ready_idle_due) begin
+              ready_idle_due = cycle + READY_TO_IDLE;
+            end
+            prep_pending[s] = 1'b0;
+          end else if (eng_idle) begin
+            prep_pending[s] = 1'b0;
+          end
+        end
+      end
+
+      request = key_load || ks_prep || ks_start || ks_take != 2'b00 || ks_end || gh_valid || gh_resolve || key_busy
+                || window_started.size() > 0;
+      if (request) begin
         quiet_since = cycle - 1;
-      end else if (!eng_idle && cycle > idle_due) begin
+        if (quiet_since + IDLE_AFTER_REQUEST > idle_due) begin
+          idle_due = quiet_since + IDLE_AFTER_REQUEST;
+        end
+      end
+      due = idle_due > ready_idle_due ? idle_due : ready_idle_due;
+      pending = 0;
+      shared = 1'b0;
+      foreach (prep_pending[s]) begin
+        if (prep_pending[s]) begin
+          pending++;
+          shared = shared || !prep_alone[s];
+          if (prep_alone[s] && prep_issued[s] + IDLE_AFTER_PREP > due) begin
+            due = prep_issued[s] + IDLE_AFTER_PREP;
+          end
+        end
+      end
+      if (shared) begin
+        // the blocks left are due from 2 cycles after the last request, or from the cycle
+        // after the last grant of the prep served before them
+        first_due = quiet_since + PREP_FIRST > ready_idle_due - PREP_DRAIN + 1
+                  ? quiet_since + PREP_FIRST : ready_idle_due - PREP_DRAIN + 1;
+        if (first_due + BLOCK_WORST * PREP_BLOCKS * pending - 1 + PREP_DRAIN > due) begin
+          due = first_due + BLOCK_WORST * PREP_BLOCKS * pending - 1 + PREP_DRAIN;
+        end
+      end
+      if (!request && !eng_idle && cycle >= due) begin
         fail($sformatf("eng_idle low %0d cycles after the last request", cycle - quiet_since));
         idle_due = cycle + 1000;
-      end
-      if (eng_idle && cycle >= prep_last + BUSY_AFTER_START) begin
-        prep_outstanding = 1'b0;
+        foreach (prep_pending[s]) begin
+          prep_pending[s] = 1'b0;
+        end
       end
       if (eng_idle && !idle_before) begin
         if (cycle - quiet_since > idle_max_wait) begin
@@ -548,7 +687,7 @@ module ide_engine_tb;
         ks_sub <= 4'(windows[current].side_sub);
         ks_slot <= 5'(windows[current].side_slot);
         ks_iv <= take_iv(windows[current].side_slot);
-        ready_watch(windows[current].side_sub, 1'b0);
+        ready_watch(windows[current].side_sub, 1'b0, 1'b1);
         sides_left--;
       end
       if (end_due) begin
@@ -836,7 +975,7 @@ module ide_engine_tb;
     ks_sub <= 4'd10;
     ks_slot <= 5'd20;
     ks_iv <= take_iv(20);
-    ready_watch(10, 1'b1);
+    ready_watch(10, 1'b1, 1'b0);
     tick();
     ticks(80);
     window = one_window(11, 22, take_iv(22), 1'b0);
@@ -845,8 +984,8 @@ module ide_engine_tb;
     run_windows(windows);
     ticks(60);
     // a short prepared window ends after one live block, which still goes round alone.
-    // preps of another sub-stream at each distance from the start meet it at even and
-    // odd distances, and the odd ones must wait a cycle, not break the parity
+    // preps of another sub-stream at each distance from the start meet it 4 to 11 cycles
+    // after its grant, where it holds one entry of a phase
     for (int distance = 3; distance <= 10; distance++) begin
       windows.delete();
       window = one_window(11, 22, take_iv(22), 1'b1);
@@ -877,6 +1016,9 @@ module ide_engine_tb;
     end
     for (int s = 0; s < 24; s++) begin
       next_iv[s] = {32'hf1e0_0000 + 32'(s), 64'd1};
+      if (s < 12) begin
+        prep_issued[s] = -1000;
+      end
       key_loaded[s] = 1'b0;
     end
     eng_rst_n = 1'b0;
@@ -903,6 +1045,11 @@ module ide_engine_tb;
     end
     if (!eng_idle) begin
       fail("eng_idle low at the end of the run");
+    end
+    if (ring_entry_pkg::entries == 0) begin
+      $display("note: ring entry rule not checked, the design has no ks_scheduler");
+    end else begin
+      $display("note: %0d ring entries checked against the entry rule", ring_entry_pkg::entries);
     end
     $display("note: eng_idle rose at most %0d cycles after the last request", idle_max_wait);
     if (ready_delay_max > 0) begin

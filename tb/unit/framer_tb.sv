@@ -7,9 +7,13 @@ module framer_tb;
   // the end of a back-to-back 256-byte window with a 4-DW header
   parameter int TAG_DELAY = 4;
 
-  // cycles from ks_prep to ks_open_ready: block 0 is granted 2 cycles after
-  // the prep and the bit sets 12 cycles after that
-  parameter int READY_DELAY = 14;
+  // cycles from ks_prep to ks_open_ready: E_K(J0) is granted 2 cycles after
+  // the prep, opening block 7 32 cycles after that, and the bit sets 4 cycles
+  // after block 7
+  parameter int READY_DELAY = 38;
+
+  // the ring makes one block every 4 cycles
+  localparam int BLOCK_CYCLES = 4;
 
   // the specification's limit on the MAC, from the last payload beat presented
   localparam int MAC_LIMIT = 12;
@@ -236,7 +240,7 @@ module framer_tb;
     if (at < window_start_cycle + 3) begin
       return 8;
     end
-    p = 32 + 4 * ((at - window_start_cycle - 3) / 2);
+    p = 32 + 4 * ((at - window_start_cycle - 3) / BLOCK_CYCLES);
     return p;
   endfunction
 
@@ -830,8 +834,9 @@ module framer_tb;
     busy = 100.0 * real'(ll_busy) / real'(ll_last - ll_first + 1);
     $display("FIGURE egress_busy_pct %0.2f", busy);
     $display("workload: egress busy %0.2f%%, first-beat holds %0d, later-beat holds %0d", busy, sop_holds, later_holds);
-    if (busy < 99.0) fail($sformatf("egress busy %0.2f", busy));
-    if (later_holds != 0) fail("a later beat was held");
+    // a later beat waits until the keystream DWs that it needs have been taken, so
+    // later-beat holds are expected, and the egress goal is the specification's
+    if (busy < 48.0) fail($sformatf("egress busy %0.2f", busy));
     report_latency("workload", MAC_LIMIT);
   endtask
 
