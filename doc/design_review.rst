@@ -3,9 +3,12 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the requirements and the
 plan, each working concrete cases through it. R1 to R16 are the findings of that review, and C1
-to C6 are the cases of a second reading of the plan. Each fix is part of the specification, the
-outcome gives the state of the design as built, and each row names the run or check that covers
-it.
+to C6 are the cases of a second reading of the plan. A1 to A5 are the findings of the review of
+the change to R = 4 after the first synthesis, read against the requirements and the
+specification of the R = 7 design. Each fix is part of the specification, the outcome gives the
+state of the design as built, and each row names the run or check that covers it. The latency
+sweep is ``make check-latency``, the ``latency`` run at seeds 1 to 100 and the ``keys`` run at
+seeds 1 to 10, which start ``reg_clk`` at ten phases.
 
 .. list-table::
    :header-rows: 1
@@ -42,9 +45,8 @@ it.
        egress pass register is bypassed when nothing is ahead, the first MAC beat leaves
        straight from the tag, and every 4-DW header takes the H-squared form, so T is 4 (5 in
        the workload) and the band is T + 1 = 6 beats.
-     - 12 cycles in ``workload`` and ``one_stream``; 4 windows of the ``latency`` run still
-       take 13 to 16 cycles (open)
-     - ``latency`` (``mac_latency_max``), ``workload``
+     - fixed at R = 4
+     - ``latency`` (``mac_latency_max``), latency sweep, ``workload``
    * - R4
      - One-TLP window with one payload DW after idle: E_K(J0) made live put the MAC about 19
        cycles after the header.
@@ -52,7 +54,7 @@ it.
      - E_K(J0) of each sub-stream's next window made ahead with its opening, and a window's
        first beat held until it is made. A short last TLP is hashed before its close decision
        (speculative prefix), so its chain is that of a long TLP.
-     - fixed, latency open with R3
+     - fixed
      - ``latency`` after idle, short and payload-free windows
    * - R5
      - One stream, N = 1, back-to-back 256-byte writes: the next opening is written into the
@@ -200,6 +202,59 @@ it.
      - serious
      - E_K(J0) made before the opening. A window's first beat is held until ``ks_open_ready``
        (E_K(J0) and opening block 0 made) and until its ``ks_start`` is issued. The tag then
-       waits only for GHASH, whose delay is the open item of R3.
-     - fixed, latency open with R3
+       waits only for GHASH, whose delay R3 covers.
+     - fixed
      - ``latency``, ``one_stream``
+   * - A1
+     - One-TLP 256-byte write after idle with a 32-bit GHASH digit: the 16 opening beats enter
+       at full rate while GHASH makes half a beat per cycle, and afterwards the ring and GHASH
+       run at the same rate (72 cycles, 73 steps). About 18 steps are still queued at the
+       window's end, and the MAC follows the last payload beat by about 29 cycles.
+     - serious
+     - GHASH keeps its 64-bit digit at R = 4, so it keeps up with the opening and has half its
+       steps to spare afterwards. The GHASH core is that of R = 7.
+     - fixed
+     - ``latency``, latency sweep
+   * - A2
+     - The end beat of a 256-byte write carries the encrypted PCRC, whose keystream is in block
+       16, granted 4 cycles after block 15. L is 10 counted from the beat's acceptance and 13
+       from its first presentation, and a bench rule built on the engine's availability signal
+       does not see the wait.
+     - serious
+     - L stays counted from the first presentation. The ring grants a closing TLP's last block
+       before the block ahead of it, holds it on its way out of the ring and pushes it into the
+       rotator after that block. The framer accepts a later beat of an encrypted TLP only when
+       the keystream of its payload has been taken, so an accepted beat never waits.
+     - fixed
+     - ``latency``, latency sweep, ``workload`` and ``one_stream``
+       (``mac_latency_max``)
+   * - A3
+     - A fixed grant spacing of 4 cycles puts every block on one entry phase, where the block
+       granted 4 cycles earlier re-enters unit 0, and a scheduler that waits for a free entry
+       makes one block per 16 cycles.
+     - serious
+     - A block is granted only where none was granted 1, 4, 8 or 12 cycles before. Each entry
+       phase (cycle mod 4) then takes one new block in every 16 cycles, and all grants are at
+       least 2 cycles apart, so a bank's two-cycle reload for one slot never overlaps another.
+     - fixed
+     - engine bench (entry rule assertion), ``workload`` egress busy (goal 48%)
+   * - A4
+     - One stream, 256-byte writes: window k+1 starts while its prep's opening block 7 is still
+       to be granted, and window k+1 issues prep k+2, which replaces prep k+1. Window k+1 then
+       stops at beat 16 with no block coming.
+     - serious
+     - A window that starts takes over the blocks that its opening still has to make, and
+       ``ks_open_ready`` sets only 4 cycles after the opening's block 7 is granted, so a window
+       starts with its whole opening granted. A newer prep for the sub-stream waits while the
+       open window still reads the opening rows that the prep would write.
+     - fixed
+     - ``one_stream`` (256-byte writes, N = 1 and N = 2)
+   * - A5
+     - At R = 4 the encrypted workload keeps ingress and egress about half busy, while 256-byte
+       bypass writes back to back keep them almost fully busy, with nearly twice the data
+       switching on VDD.
+     - minor
+     - The limits stay at 1.25 times the workload's power. VDD's static drop and current
+       density are also to be reported with the activity of full-rate bypass writes.
+     - open
+     - none yet (IR and current density with a bypass activity file)

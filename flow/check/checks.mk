@@ -10,9 +10,9 @@ CHECK_THREADS := 2
 CHECK_MODES := func_on func_off scan_shift
 TECH_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 
-.PHONY: own-checks check-flat check-insertion check-current check-topmetal check-scan check-reset-x check-domain-off check-cases check-upf
+.PHONY: own-checks check-flat check-insertion check-current check-topmetal check-scan check-reset-x check-domain-off check-cases check-upf check-latency
 
-own-checks: check-flat check-insertion check-current check-topmetal check-scan check-reset-x check-domain-off check-upf
+own-checks: check-flat check-insertion check-current check-topmetal check-scan check-reset-x check-domain-off check-upf check-latency
 
 # flat timing of both levels, every mode, setup at slow and hold at both corners
 check-flat:
@@ -84,6 +84,11 @@ check-reset-x: build/synth/ide_tx/synth.v build/synth/ide_engine/synth.v
 check-domain-off:
 	sh tools/domain_off_check.sh final $(CHECK_OUT)/domain_off $(CHECK_RUNS)
 
+# MAC latency of every window in the latency run at seeds 1 to 100 and in
+# the keys run at the ten reg_clk phases
+check-latency:
+	sh tools/latency_sweep.sh $(CHECK_OUT)/latency $(CHECK_THREADS)
+
 # Each check runs once on its bad input from tests/cases and must fail there
 # with the symptom named in the grep, so that a check that cannot run is not
 # taken for one that caught the fault.
@@ -122,6 +127,10 @@ check-cases:
 	  sed -i -f tests/cases/reset_x_valid_unreset.sed $(CHECK_CASES)/reset_x/rtl/top/egress_queue.sv; \
 	sh tools/reset_x_check.sh rtl $(CHECK_CASES)/reset_x/out $(CHECK_CASES)/reset_x > $(CHECK_CASES)/reset_x.log 2>&1; \
 	expect $$? "ll_valid unknown" $(CHECK_CASES)/reset_x/out/rtl.log reset_x_valid_unreset; \
+	mkdir -p $(CHECK_CASES)/latency && cp -r rtl $(CHECK_CASES)/latency/ && \
+	  sed -i -f tests/cases/latency_late_last_block.sed $(CHECK_CASES)/latency/rtl/engine/ks_window.sv; \
+	sh tools/latency_sweep.sh $(CHECK_CASES)/latency/out $(CHECK_THREADS) $(CHECK_CASES)/latency > $(CHECK_CASES)/latency.log 2>&1; \
+	expect $$? "over 12 cycles" $(CHECK_CASES)/latency.log latency_late_last_block; \
 	exit $$status
 
 # power intent of the top, read onto its routed layout, with the names that
