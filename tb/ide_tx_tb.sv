@@ -1579,6 +1579,30 @@ module ide_tx_tb;
     check_status("after latency");
   endtask
 
+  // 256-byte bypass writes back to back with egress ready, the heaviest data switching on VDD;
+  // it gives the activity for the supply report at full bypass rate
+  task automatic run_bypass_rate();
+    longint start_seq;
+    setup_streams(1, 2, 3'b000);
+    start_seq = accept_seq;
+    busy_cycles = 0;
+    busy_beats = 0;
+    for (int i = 0; i < 240; i++) begin
+      send(make_write(1'b0, i % 2, 1'b1, 64));
+    end
+    while (accept_seq < start_seq + 20) begin
+      @(posedge tx_clk);
+    end
+    busy_measure = 1'b1;
+    while (send_queue.size() > 10) begin
+      @(posedge tx_clk);
+    end
+    busy_measure = 1'b0;
+    drain();
+    $display("FIGURE bypass_busy_pct %0.2f", busy_pct());
+    check_status("after bypass_rate");
+  endtask
+
   task automatic run_bypass_mix();
     setup_streams(4, 4, 3'b010);
     ready_mode = 1;
@@ -2425,6 +2449,7 @@ module ide_tx_tb;
       "one_stream": run_one_stream();
       "latency": run_latency();
       "bypass_mix": run_bypass_mix();
+      "bypass_rate": run_bypass_rate();
       "backpressure": run_backpressure();
       "keys": run_keys();
       "illegal": run_illegal();

@@ -10,9 +10,9 @@ CHECK_THREADS := 2
 CHECK_MODES := func_on func_off scan_shift
 TECH_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 
-.PHONY: own-checks check-flat check-insertion check-current check-topmetal check-scan check-reset-x check-domain-off check-cases check-upf check-latency
+.PHONY: own-checks check-flat check-insertion check-current check-topmetal check-scan check-reset-x check-domain-off check-cases check-upf check-latency check-bypass
 
-own-checks: check-flat check-insertion check-current check-topmetal check-scan check-reset-x check-domain-off check-upf check-latency
+own-checks: check-flat check-insertion check-current check-topmetal check-scan check-reset-x check-domain-off check-upf check-latency check-bypass
 
 # flat timing of both levels, every mode, setup at slow and hold at both corners
 check-flat:
@@ -88,6 +88,16 @@ check-domain-off:
 # the keys run at the ten reg_clk phases
 check-latency:
 	sh tools/latency_sweep.sh $(CHECK_OUT)/latency $(CHECK_THREADS)
+
+# the top's power, VDD's static drop and supply current density with the
+# activity of full-rate bypass writes, from a sign-off run of the top that
+# takes its power workload from the bypass_rate run; a report beside the
+# limits, which stay at the workload's power
+check-bypass:
+	@mkdir -p $(CHECK_OUT)
+	signoff run signoff/ide_tx_bypass.toml -j $(CHECK_THREADS) --only power,ir --out $(CHECK_RUNS)/ide_tx_bypass \
+	  > $(CHECK_OUT)/bypass_signoff.log 2>&1 || { tail -n 20 $(CHECK_OUT)/bypass_signoff.log; echo "BYPASS FAIL: the sign-off run stopped"; exit 1; }
+	sh flow/check/bypass_report.sh $(CHECK_RUNS)/ide_tx_bypass $(CHECK_OUT)/bypass
 
 # Each check runs once on its bad input from tests/cases and must fail there
 # with the symptom named in the grep, so that a check that cannot run is not
