@@ -582,7 +582,7 @@ resolution, while GHASH works off earlier beats, or when H or E_K(J0) of the win
 late, since no digit step can be made without H and the last one needs E_K(J0).
 
 The testbench measured the following on the RTL of R = 4, as the number of windows at each L
-(top-level bench, default seed).
+(top-level bench in Verilator, default seed, RTL of fb6283b).
 
 .. list-table::
    :header-rows: 1
@@ -618,7 +618,9 @@ exceeds 12 cycles. At R = 7 it found 10 of about 27,500 windows at 13 to 15 cycl
 before the ready rule of Preps, it found windows of 13 to 17 cycles at 3 latency seeds and 5 reg_clk
 phases of ``keys``, all of them TLPs of 32 to 35 DWs whose last block, the first past the opening,
 waited for a ring entry behind an opening granted just before the window's start. With the ready
-rule no window of the sweep exceeds 12 cycles (RTL of fb6283b, 110 runs).
+rule no window of the sweep exceeds 12 cycles: on 26a8718 the 100 ``latency`` runs measured
+27,500 windows (9: 1,291, 10: 17,080, 11: 8,418, 12: 711) and the 10 ``keys`` runs 3,960 windows,
+at most 11 cycles.
 
 Counters and keys
 -----------------
