@@ -183,17 +183,29 @@ MODES_ide_engine := func_on scan_shift
 SUPPLIES_ide_tx := VDD VDD_SW VSS
 SUPPLIES_ide_engine := VDD_SW VSS
 HANDOFF_INPUTS := flow/ide_tx/ide_tx.upf \
-  $(foreach level,$(LEVELS),$(addprefix $(HANDOFF_RUNS)/$(level)/layout/,final.def final.v final.pg.v) \
+  $(foreach level,$(LEVELS),$(HANDOFF_RUNS)/$(level)/report.json $(addprefix $(HANDOFF_RUNS)/$(level)/layout/,final.def final.v final.pg.v) \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RUNS)/$(level)/parasitics/$(SPEF_$(corner)).spef) \
     $(foreach net,$(SUPPLIES_$(level)),$(HANDOFF_RUNS)/$(level)/ir/$(net).voltage.csv $(HANDOFF_RUNS)/$(level)/ir/$(net).log))
 
-# views LEVEL VIEW LOG, with more settings before it
+# views LEVEL VIEW LOG, with more settings before it, and views_to FOLDER
+# LEVEL VIEW LOG into a folder of its own
 views = LEVEL=$(1) VIEW=$(2) OUT=$(HANDOFF)/$(if $(filter ide_engine,$(1)),ide_engine) $(LAYOUT) flow/handoff/views.tcl \
   > $(HANDOFF_WORK)/$(3).log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/$(3).log; exit 1; }
+views_to = LEVEL=$(2) VIEW=$(3) OUT=$(1) $(LAYOUT) flow/handoff/views.tcl > $(1)/$(4).log 2>&1 || { tail -n 20 $(1)/$(4).log; exit 1; }
 
 # timing view of the top at one corner
 define corner_view
 	CORNER=$(1) SDC=$(HANDOFF_WORK)/func_on.sdc SPEF=$(HANDOFF_RUNS)/ide_tx/parasitics/$(SPEF_$(1)).spef $(call views,ide_tx,lib,ide_tx_$(1))
+
+endef
+
+# boundary paths of the top at one corner, on the layout, then on its view
+define boundary_check
+	CORNER=$(1) PART=layout WORK=$(HANDOFF_WORK)/boundary SDC=$(HANDOFF_WORK)/func_on.sdc SPEF=$(HANDOFF_RUNS)/ide_tx/parasitics/$(SPEF_$(1)).spef \
+	  $(LAYOUT) flow/handoff/boundary_check.tcl > $(HANDOFF_WORK)/boundary_layout_$(1).log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/boundary_layout_$(1).log; exit 1; }
+	CORNER=$(1) PART=model WORK=$(HANDOFF_WORK)/boundary SDC=$(HANDOFF_WORK)/func_on.sdc MODEL=$(HANDOFF)/ide_tx_$(1).lib \
+	  $(LAYOUT) flow/handoff/boundary_check.tcl > $(HANDOFF_WORK)/boundary_model_$(1).log 2>&1; \
+	  status=$$?; grep "^boundary\|^BOUNDARY" $(HANDOFF_WORK)/boundary_model_$(1).log | tee $(HANDOFF)/boundary/ide_tx_$(1).txt; exit $$status
 
 endef
 
@@ -216,6 +228,16 @@ handoff: layout
 	@grep -q "^source $(HANDOFF_WORK)/interfaces.sdc" $(HANDOFF_WORK)/func_on.sdc && ! grep -q set_driving_cell $(HANDOFF_WORK)/*.sdc || \
 	  { echo "HANDOFF FAIL: no SDC without drivers could be made from flow/ide_tx/constraints"; exit 1; }
 	$(foreach corner,$(HANDOFF_CORNERS),$(call corner_view,$(corner)))
+	@# boundary paths on the routed top against its timing views, and once
+	@# against a view with one arc scaled, which the check must reject
+	mkdir -p $(HANDOFF)/boundary
+	$(foreach corner,slow fast,$(call boundary_check,$(corner)))
+	python3 tests/cases/handoff_scaled_arc.py $(HANDOFF)/ide_tx_slow.lib $(HANDOFF_WORK)/scaled_arc.lib
+	CORNER=slow PART=model WORK=$(HANDOFF_WORK)/boundary SDC=$(HANDOFF_WORK)/func_on.sdc MODEL=$(HANDOFF_WORK)/scaled_arc.lib \
+	  $(LAYOUT) flow/handoff/boundary_check.tcl > $(HANDOFF_WORK)/boundary_scaled_arc.log 2>&1; \
+	  status=$$?; grep -q "^BOUNDARY FAIL" $(HANDOFF_WORK)/boundary_scaled_arc.log && [ $$status -ne 0 ] || \
+	  { echo "HANDOFF FAIL: the boundary check passed a view with a scaled arc"; exit 1; }
+	@grep "tl_valid setup" $(HANDOFF_WORK)/boundary_scaled_arc.log
 	$(call views,ide_tx,lef,ide_tx_lef)
 	for mode in $(MODES_ide_tx); do MODE=$$mode $(call views,ide_tx,sdc,ide_tx_$$mode); done
 	for mode in $(MODES_ide_engine); do MODE=$$mode $(call views,ide_engine,sdc,ide_engine_$$mode); done
@@ -229,17 +251,33 @@ handoff: layout
 	  cp $(HANDOFF_RUNS)/$$level/layout/final.pg.v $$folder/$$level.pg.v; \
 	  $(foreach corner,$(HANDOFF_CORNERS),cp $(HANDOFF_RUNS)/$$level/parasitics/$(SPEF_$(corner)).spef $$folder/$${level}_$(corner).spef;) \
 	done
-	@# IR maps of each supply at each level
-	for net in $(SUPPLIES_ide_tx); do \
-	  python3 flow/handoff/ir_map.py $(HANDOFF_RUNS)/ide_tx/layout/final.def $(HANDOFF_RUNS)/ide_tx/ir/$$net.voltage.csv \
-	    $(HANDOFF_RUNS)/ide_tx/ir/$$net.log $(HANDOFF)/ir/ide_tx_$$net.png || exit 1; \
+	@# IR maps of each supply at each level, at 1.25 times the workload's power
+	$(foreach level,$(LEVELS),$(foreach net,$(SUPPLIES_$(level)),\
+	  python3 flow/handoff/ir_map.py $(HANDOFF_RUNS)/$(level) $(net) $(HANDOFF)/ir/$(level)_$(net).png >> $(HANDOFF)/ir/drops.txt &&)) true
+	@# the engine's drop on its own grid adds to the top's on the same net
+	for net in VDD_SW VSS; do \
+	  awk -v net=$$net '$$2 == net ":" { mv += $$5; pct += substr($$7, 2) + 0 } \
+	    END { printf "both levels %s: worst drops add to %.3f mV (%.3f%%) at 1.25 times\n", net, mv, pct }' $(HANDOFF)/ir/drops.txt >> $(HANDOFF)/ir/drops.txt; \
 	done
-	for net in $(SUPPLIES_ide_engine); do \
-	  python3 flow/handoff/ir_map.py $(HANDOFF_RUNS)/ide_engine/layout/final.def $(HANDOFF_RUNS)/ide_engine/ir/$$net.voltage.csv \
-	    $(HANDOFF_RUNS)/ide_engine/ir/$$net.log $(HANDOFF)/ir/ide_engine_$$net.png || exit 1; \
-	done
-	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@cat $(HANDOFF)/ir/drops.txt
+	python3 flow/handoff/manifest.py $(HANDOFF) $(HANDOFF_RUNS) build/layout
 	@find $(HANDOFF) -type f | sort | xargs ls -l | awk '{ printf "%12d  %s\n", $$5, $$9 }'
+
+# The layout tables of the integration notes come from the final top, both
+# levels linked flat with their sign-off parasitics, and the sign-off runs.
+INTEGRATION_WORK := build/integration_tables
+.PHONY: integration-tables
+
+integration-tables:
+	rm -rf $(INTEGRATION_WORK)
+	mkdir -p $(INTEGRATION_WORK)
+	for mode in $(MODES_ide_tx); do MODE=$$mode $(call views_to,$(INTEGRATION_WORK),ide_tx,sdc,sdc_$$mode); done
+	for session in func_on:slow func_on:fast scan_shift:slow; do \
+	  MODE=$${session%:*} CORNER=$${session#*:} SIGNOFF_RUNS=$(HANDOFF_RUNS) OUT=$(INTEGRATION_WORK) \
+	    $(LAYOUT) flow/handoff/clock_latency.tcl > $(INTEGRATION_WORK)/clocks_$${session%:*}_$${session#*:}.log 2>&1 || \
+	    { grep "FAIL\|Error" $(INTEGRATION_WORK)/clocks_$${session%:*}_$${session#*:}.log; exit 1; }; \
+	done
+	python3 flow/handoff/integration_tables.py $(HANDOFF_RUNS) $(INTEGRATION_WORK) doc/integration_tables.rst
 
 # The protocol models bring their own rule for model in formal/model.mk.
 ifeq ($(wildcard formal/model.mk),)

@@ -16,14 +16,39 @@ power domains, and the neighbors on ``tl_`` and ``ll_`` balance their own trees 
 target, so that the port budgets (3.2 ns at ingress and 4.0 ns at egress) hold without extra
 skew.
 
+Every port budget is counted from the mean tx_clk (or reg_clk) arrival at the top's own
+registers, so a neighbor balances its port registers to that mean. The engine is clocked through
+a clock gate in the top, close to the tx_clk port, and its registers see tx_clk later than the
+top's. Only the engine's ports to the top depend on that difference, and they are timed inside
+the block. The arrivals at both corners, at the engine clock gate and at the engine's clock pin
+are listed in `Clock arrivals`_.
+
 
 Resets
 ------
 
-``tx_rst_n`` and ``reg_rst_n`` are active low and may be asserted asynchronously. Each must be held
-low for at least 80 ns (8 tx_clk and 4 reg_clk cycles), with both clocks running. This is more than
-either domain needs alone, because it also covers the other domain's side of the register
-handshake. ``tx_rst_n`` must also reset the link layer's transmit side, because a tx_clk reset cuts
+``tx_rst_n`` and ``reg_rst_n`` are active low and may be asserted asynchronously. Each is released
+through a two-flop reset synchronizer in its own domain, and each may be asserted alone. The
+minimum lengths below hold with both clocks running. They are more than either domain needs
+alone, because they also cover the other domain's side of the register handshake.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - reset
+     - asserted alone
+     - minimum length
+   * - ``tx_rst_n``
+     - framer, queues, slot table, registers, drop counters and the tx_clk side of the register
+       port. The engine is clamped, reset and its clock stopped, and it is powered up again after
+       the release.
+     - 8 tx_clk and 4 reg_clk cycles (80 ns)
+   * - ``reg_rst_n``
+     - the reg_clk side of the register port only. Traffic is unchanged.
+     - 4 reg_clk and 8 tx_clk cycles (80 ns)
+
+The engine's own reset comes from the power sequencer, and in test mode from ``tx_rst_n``. ``tx_rst_n`` must also reset the link layer's transmit side, because a tx_clk reset cuts
 any TLP on egress with no end beat and the link layer would otherwise join its pieces to the next
 TLP. After ``tx_rst_n`` the registers hold their reset values, every stream is disabled, and every
 key-valid and count-valid flag is clear, so firmware configures the streams again and loads new
@@ -37,16 +62,57 @@ Power sequencing
 The engine and its banks are on VDD_SW, which a board load switch cuts when no IDE stream is up.
 Everything else, including the register port and the bypass, is on VDD.
 
-To power down, firmware disables the IDE streams (or lets them idle), then the chip raises
-``pwr_iso_en``. The load switch may open no earlier than 24 tx_clk cycles (192 ns) after
-``pwr_iso_en`` rises, or once POWER bit 0 reads 0. ``pwr_iso_en`` stays high until power is back
-and ``pwr_good`` is high. An IDE TLP that is in flight when isolation is requested is ended with
-``ll_abort``, and the link layer nullifies it.
+``pwr_iso_en`` and ``pwr_good`` are asynchronous inputs on VDD. Each enters the sequencer through
+a two-flop synchronizer on tx_clk, so tx_clk must run during both sequences.
 
-To power up, the switch closes and ``pwr_good`` rises with ``pwr_iso_en`` low. The sequencer
-starts the engine clock, releases the engine reset, releases the clamps and raises ``eng_on``,
-about 10 tx_clk cycles after ``pwr_good``. Firmware waits for POWER bit 0 to read 1, then
-reloads keys. POWER bit 0 clears at power-down as soon as the clamps are set.
+To power down, firmware disables the IDE streams (or lets them idle), then the chip raises
+``pwr_iso_en``. The framer ends any window, the sequencer sets the clamps and drops ``eng_on``,
+stops the engine clock and then asserts the engine reset. The load switch may open no earlier
+than 24 tx_clk cycles (192 ns) after ``pwr_iso_en`` rises, or once POWER bit 0 reads 0.
+``pwr_good`` must be low whenever VDD_SW is out of range, and falls at the latest when the switch
+opens. ``pwr_iso_en`` stays high until power is back and ``pwr_good`` is high. An IDE TLP that is
+in flight when isolation is requested is ended with ``ll_abort``, and the link layer nullifies
+it.
+
+To power up, the switch closes, ``pwr_good`` rises once VDD_SW is within range, and
+``pwr_iso_en`` falls. The sequencer starts when it sees ``pwr_good`` high and ``pwr_iso_en`` low,
+in either order, and the times below count from the later of the two edges at the pins. The
+spread of one cycle comes from the synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - step
+     - tx_clk cycles
+     - at 125 MHz
+   * - engine clock running
+     - 3 to 4
+     - 24 to 32 ns
+   * - engine reset released
+     - 6 to 7
+     - 48 to 56 ns
+   * - clamps released
+     - 8 to 9
+     - 64 to 72 ns
+   * - ``eng_on`` high, POWER bit 0 reads 1
+     - 9 to 10
+     - 72 to 80 ns
+
+Firmware waits for POWER bit 0 to read 1, then reloads keys. POWER bit 0 clears at power-down
+as soon as the clamps are set. If ``pwr_good`` falls or ``pwr_iso_en`` rises before the clamps are
+released, the sequencer stops the clock, asserts the engine reset and waits for the next start.
+Once the clamps are released only ``pwr_iso_en`` starts a power-down, and ``pwr_good`` falling
+alone is not acted on, so the chip raises ``pwr_iso_en`` before VDD_SW can leave its range.
+
+Clamps
+~~~~~~
+
+Every engine output passes an AND clamp (``sg13g2_and2_1``) in the top, on VDD, which forces it to
+0 while the clamp enable is low. The enable is a sequencer flop on VDD that resets to clamped and
+holds its value without a clock. It is ORed with ``test_mode``, so the clamps pass in scan and the
+engine's chains shift out through them. The chip drives no clamp enable of its own, since the
+sequence above is the only control. ``func_off`` times the top with every clamp output held at 0.
 
 Key rules for firmware
 ----------------------
@@ -81,10 +147,30 @@ Scan
 
 The block has seven scan chains, inserted after synthesis. Chain 0 is on reg_clk, chains 1 and
 2 are the top's tx_clk registers, and chains 3 to 6 are in the engine. No chain crosses a clock
-or power domain. ``scan_in`` and ``scan_out`` are on the north edge west of the register port.
-In test mode (``test_mode`` high) the clamps are open, the engine reset follows ``tx_rst_n``
-and ignores ``pwr_good``, and the engine clock gate passes the clock. The engine must be
-powered during scan.
+or power domain. Every ``scan_in`` and ``scan_out`` pin is on the north edge, and the lengths and
+positions are in `Scan chains`_. The chains are shifted with ``scan_en`` and ``test_mode`` high
+and both clock ports at 25 MHz. In test mode the clamps are open, the engine reset follows
+``tx_rst_n`` and ignores ``pwr_good``, and the engine clock gate passes the clock. The engine must
+be powered during scan.
+
+Supplies
+--------
+
+VDD, VDD_SW and VSS each enter at five taps on the north edge and five on the south edge. A tap
+is the end of a 10 um TopMetal1 strap that runs the full height of the block, and the whole
+strap belongs to the supply pin in the abstract. The block uses no TopMetal2. Each tap of every
+net on both edges must be joined to the chip's TopMetal2 straps. Where a TopMetal2 line is wider
+than 5 um and runs beside another for more than 50 um, the two must be 5 um apart (the kit's rule
+TM2.bR), and this includes supply straps. The tap positions are in `Supply taps`_.
+
+The IR limit of 2% at 1.25 times the workload's power is shared out between the levels, because
+their drops on VDD_SW and VSS add. Each level is held to 1% at that power, 0.8% of the supply at
+the workload's power that sign-off analyses.
+
+Layout tables
+-------------
+
+.. include:: integration_tables.rst
 
 Hand-off
 --------
@@ -92,7 +178,9 @@ Hand-off
 ``make handoff`` collects the views of both levels into ``build/handoff``. It reads each level's
 final layout and the sign-off run of that level (``HANDOFF_RUNS``, by default ``build/signoff``),
 which gives the parasitics, the netlists and the static IR drop of every supply. It fails when an
-input is missing or when a sign-off run is older than the layout it read.
+input is missing, when a sign-off run is older than the layout it read, when the boundary check
+fails, or when a file has no known generator for the manifest. ``make integration-tables``
+writes the layout tables of this part from the same inputs.
 
 .. list-table::
    :header-rows: 1
@@ -103,9 +191,11 @@ input is missing or when a sign-off run is older than the layout it read.
    * - ``ide_tx.gds``
      - layout of the top with the engine's layout merged in
    * - ``ide_tx.lef``
-     - abstract of the top for placement in the chip
+     - abstract of the top for placement in the chip, with its signal pins and the supply straps
+       and taps of VDD, VDD_SW and VSS on TopMetal1
    * - ``ide_tx_slow.lib``, ``ide_tx_typ.lib``, ``ide_tx_fast.lib``
-     - timing models in ``func_on`` at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C
+     - timing models of the top with the engine inside, in ``func_on`` at 1.08 V 125 C,
+       1.20 V 25 C and 1.32 V -40 C
    * - ``ide_tx.v``, ``ide_tx.pg.v``
      - final netlist, without and with supply pins
    * - ``ide_tx_slow.spef``, ``ide_tx_typ.spef``, ``ide_tx_fast.spef``
@@ -118,16 +208,46 @@ input is missing or when a sign-off run is older than the layout it read.
      - the engine's layout, abstract, timing models, netlists, parasitics and the SDC of its
        modes ``func_on`` and ``scan_shift``
    * - ``ir/LEVEL_NET.png``
-     - static IR drop of VDD, VDD_SW and VSS at the top, and of VDD_SW and VSS in the engine
-   * - ``SHA256SUMS``
-     - checksums of the files above
+     - static IR drop at 1.25 times the workload's power, of VDD, VDD_SW and VSS at the top and
+       of VDD_SW and VSS in the engine
+   * - ``ir/drops.txt``
+     - worst drop of each net and level at 1.25 times, with the run, and the sums of both
+       levels on VDD_SW and VSS
+   * - ``boundary/ide_tx_slow.txt``, ``boundary/ide_tx_fast.txt``
+     - boundary paths timed on the routed top and on its timing models (below)
+   * - ``MANIFEST``
+     - the commit (with ``dirty`` for local changes), and for every file its checksum, its
+       generator and the sign-off run or layout stage it came from
 
-Each timing model is written in a session that holds its corner alone, from the ``func_on``
-constraints without port drivers, so that the clock port's driver is not counted into every arc.
-The engine's timing models are the ones that the top was built and signed off with.
+Each timing model is written in a session that holds its corner alone, from the routed top with
+the sign-off run's parasitics of that corner and the ``func_on`` constraints without port drivers,
+so that the clock port's driver is not counted into every arc. The models hold no path from an
+input to an output, since the block has none. Setup and hold arcs include the 5% OCV of the
+constraints. Clock-to-output arcs leave it out, so the chip applies its own cell derate to the
+model as it does to any cell. The exceptions between reg_clk and tx_clk lie inside the block and
+are not in the models. The engine's timing models are the ones that the top was built and signed
+off with.
+
+``make handoff`` checks the top's models against the routed layout at the slow and fast corners.
+Six boundary paths are timed both ways, input to register at ``tl_valid``, ``ll_ready`` and
+``cfg_wdata[0]``, and register to output at ``tl_ready``, ``ll_data[0]`` and ``cfg_rdata[0]``,
+each for setup and hold. Each is timed from or to its port alone, with no budget or uncertainty
+and the same output load, and with the constraints' derates applied to the model. The check
+fails when a model is missing, when the two sides differ in their input-to-output paths, or when
+a slack differs by more than 10 ps. The bound allows for the interpolation of the model's tables
+between the slews and loads at which it was written. It is run once more on a copy of the slow
+model whose setup arc at ``tl_valid`` is 20% longer (``tests/cases/handoff_scaled_arc.py``),
+which it must reject.
+
+On the R = 7 layout and its sign-off runs every difference was within 1 ps at both corners, and
+the scaled copy failed with a difference of 211 ps at ``tl_valid``.
 
 An IR map gives the drop at every supply pin over the die, from blue (no drop) to red (the net's
-worst drop), and its title gives the worst drop and its share of the 1.2 V supply. At the top the
+worst drop). Sign-off analyses the static drop at the workload's power. Static drop grows in
+proportion to the current, so the maps and ``drops.txt`` scale every drop by 1.25, in the same way
+as the sign-off limit of 0.8% per level at the workload's power was derived from 2% at 1.25 times,
+and the title says so. The title also gives the worst drop in mV and
+in percent of the 1.2 V supply, and the sign-off run with its version and date. At the top the
 engine is a macro whose power is only what its Liberty states, so the top's VDD_SW map shows the
 engine's supply pin alone. The drop on VDD_SW across the engine's own grid is in the engine's map,
 and the two levels' drops add.

@@ -1,14 +1,21 @@
 import csv
+import datetime
+import json
+import os
 import re
 import struct
 import sys
 import zlib
 
-# python3 flow/handoff/ir_map.py LAYOUT.def NET.voltage.csv NET.log MAP.png
-# The drop at each supply pin of the sign-off's static analysis over the
+# python3 flow/handoff/ir_map.py RUN NET MAP.png
+# The drop at each supply pin of a sign-off run's static analysis over the
 # die, worst pin of each pixel, from blue (none) to red (the net's worst
-# drop). The title gives the net, its worst drop and that drop in percent
-# of the supply.
+# drop). The run analyses the workload's power, and static drop grows in
+# proportion to the current, so every figure is scaled to the 1.25 times
+# that the limits are set at. The title gives the level, the net, the
+# scaled worst drop in mV and in percent of the supply, and the run.
+POWER_SCALE = 1.25
+NOMINAL_SUPPLY = 1.2
 
 WIDTH = 960
 MARGIN = 24
@@ -29,16 +36,42 @@ GLYPHS = {
     "7": ["111", "001", "010", "010", "010"],
     "8": ["111", "101", "111", "101", "111"],
     "9": ["111", "101", "111", "001", "111"],
-    ".": ["000", "000", "000", "000", "010"],
+    ".": ["0", "0", "0", "0", "1"],
+    ",": ["00", "00", "00", "01", "10"],
+    ":": ["0", "1", "0", "1", "0"],
     "-": ["000", "000", "111", "000", "000"],
     "%": ["101", "001", "010", "100", "101"],
     "_": ["000", "000", "000", "000", "111"],
-    " ": ["000", "000", "000", "000", "000"],
+    "/": ["001", "001", "010", "100", "100"],
+    " ": ["00", "00", "00", "00", "00"],
     "m": ["00000", "11010", "10101", "10101", "10101"],
+    "x": ["000", "101", "010", "101", "101"],
+    "A": ["010", "101", "111", "101", "101"],
+    "B": ["110", "101", "110", "101", "110"],
+    "C": ["011", "100", "100", "100", "011"],
     "D": ["110", "101", "101", "101", "110"],
+    "E": ["111", "100", "110", "100", "111"],
+    "F": ["111", "100", "110", "100", "100"],
+    "G": ["011", "100", "101", "101", "011"],
+    "H": ["101", "101", "111", "101", "101"],
+    "I": ["111", "010", "010", "010", "111"],
+    "J": ["001", "001", "001", "101", "010"],
+    "K": ["101", "101", "110", "101", "101"],
+    "L": ["100", "100", "100", "100", "111"],
+    "M": ["10001", "11011", "10101", "10001", "10001"],
+    "N": ["1001", "1101", "1011", "1001", "1001"],
+    "O": ["010", "101", "101", "101", "010"],
+    "P": ["110", "101", "110", "100", "100"],
+    "Q": ["010", "101", "101", "110", "011"],
+    "R": ["110", "101", "110", "101", "101"],
     "S": ["011", "100", "010", "001", "110"],
+    "T": ["111", "010", "010", "010", "010"],
+    "U": ["101", "101", "101", "101", "111"],
     "V": ["101", "101", "101", "101", "010"],
     "W": ["10001", "10001", "10101", "10101", "01010"],
+    "X": ["101", "101", "010", "101", "101"],
+    "Y": ["101", "101", "010", "010", "010"],
+    "Z": ["111", "001", "010", "100", "111"],
 }
 SCALE = 3
 
@@ -56,7 +89,7 @@ def colour(fraction):
 def draw_text(pixels, text, left, top):
     offset = 0
     for character in text:
-        glyph = GLYPHS.get(character, GLYPHS[" "])
+        glyph = GLYPHS.get(character) or GLYPHS.get(character.upper(), GLYPHS[" "])
         for row, bits in enumerate(glyph):
             for column, bit in enumerate(bits):
                 if bit == "1":
@@ -103,27 +136,42 @@ def die_area(path):
     raise ValueError(f"{path} gives no die area")
 
 
+def run_identity(run):
+    path = os.path.join(run, "report.json")
+    with open(path) as handle:
+        report = json.load(handle)
+    written = datetime.datetime.fromtimestamp(os.path.getmtime(path), datetime.timezone.utc)
+    return report["name"], report.get("version", "unknown"), written.strftime("%Y-%m-%d %H:%M UTC")
+
+
 def main():
-    layout, voltages, log, png = sys.argv[1:5]
-    with open(log) as handle:
+    run, net_name, png = sys.argv[1:4]
+    level, version, written = run_identity(run)
+    with open(os.path.join(run, "ir", f"{net_name}.log")) as handle:
         report = handle.read()
     net = re.search(r"^Net\s*:\s*(\S+)", report, re.MULTILINE).group(1)
+    if net != net_name:
+        raise ValueError(f"{run}/ir/{net_name}.log reports the net {net}")
     supply = report_figure(report, "Supply voltage")
-    worst = report_figure(report, "Worstcase IR drop")
-    percent = report_figure(report, "Percentage drop")
+    analysed = report_figure(report, "Worstcase IR drop")
+    worst = POWER_SCALE * analysed
+    # VSS's drop is given in percent of the 1.2 V supply
+    percent = 100.0 * worst / (supply if supply > 0 else NOMINAL_SUPPLY)
 
     points = []
-    with open(voltages, newline="") as handle:
+    with open(os.path.join(run, "ir", f"{net}.voltage.csv"), newline="") as handle:
         for row in csv.DictReader(handle):
-            points.append((float(row["X location"]), float(row["Y location"]), abs(float(row["Voltage"]) - supply)))
+            drop = POWER_SCALE * abs(float(row["Voltage"]) - supply)
+            points.append((float(row["X location"]), float(row["Y location"]), drop))
     if not points:
-        raise ValueError(f"{voltages} holds no supply pins")
+        raise ValueError(f"{run}/ir/{net}.voltage.csv holds no supply pins")
 
-    left, bottom, right, top = die_area(layout)
+    left, bottom, right, top = die_area(os.path.join(run, "layout", "final.def"))
     map_width = WIDTH - 3 * MARGIN - BAR
     scale = (map_width - 1) / (right - left)
     map_height = round((top - bottom) * scale) + 1
-    title_height = 5 * SCALE + MARGIN
+    line_height = 5 * SCALE + MARGIN // 2
+    title_height = 2 * line_height + MARGIN // 2
     height = title_height + map_height + MARGIN
 
     drop = [[None] * map_width for _ in range(map_height)]
@@ -160,10 +208,14 @@ def main():
         for column in range(BAR):
             pixels[title_height + row][bar_left + column] = shade
 
-    draw_text(pixels, f"{net} {worst * 1000:.2f}mV {percent:.2f}%", MARGIN, MARGIN // 2)
+    draw_text(pixels, f"{level.upper()} {net} AT 1.25x POWER: {worst * 1000:.2f} mV, {percent:.2f}%", MARGIN, MARGIN // 2)
+    draw_text(pixels, f"RUN {run.upper()}, SIGNOFF {version.upper()}, {written.upper()}", MARGIN, MARGIN // 2 + line_height)
     draw_text(pixels, "0", bar_left, title_height + map_height + 4)
     write_png(png, pixels)
-    print(f"{png}: {net}, {len(points)} pins, worst drop {worst * 1000:.3f} mV ({percent:.2f}%)")
+    print(f"{level} {net}: worst drop {worst * 1000:.3f} mV ({percent:.3f}%) at 1.25 times, "
+          f"{analysed * 1000:.3f} mV as analysed, {len(points)} pins, run {run} ({version}, {written})")
+
+
 
 
 if __name__ == "__main__":
