@@ -152,6 +152,7 @@ early: place
 ci: unit
 	signoff run signoff/ide_engine.toml -j $(THREADS) --only lock,design,bench,coverage,mutants
 	signoff run signoff/ide_tx.toml -j $(THREADS) --only lock,design,bench,coverage,mutants
+	$(MAKE) check-latency
 	$(MAKE) layout
 	python3 flow/check/flow_results.py
 	$(MAKE) place
