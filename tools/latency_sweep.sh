@@ -19,7 +19,7 @@ case $limit in
 esac
 
 # kit models, then the design from the rtl root and the bench from the project
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 {
   for macro in core_behavioral 64x64_c2 256x64_c2 512x64_c2; do
     echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_${macro}_bm_bist.v"
