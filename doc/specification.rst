@@ -1168,14 +1168,21 @@ the top reads, and the ring entry rule.
        whose GHASH beats follow back to back onto an idle GHASH, each with its exact tag delay
        T from the MAC latency chain: single 3-DW writes of 16 to 64 DWs whose PCRC fills the
        last block alone (T = 4), three of them behind a short speculative TLP, and windows of two
-       3-DW writes of 4 DWs (T = 5)
+       3-DW writes of 4 DWs (T = 5); then 20 short windows whose keystream fits their opening,
+       with TLPs without payload among them, whose GHASH beats wait for the last take and then
+       follow at one beat a cycle, in pairs of windows and one window at a time; then 8 windows
+       that open with a speculative TLP with a 4-DW header, sent whole onto an idle GHASH and
+       resolved 1 to 4 cycles after its last beat
    * - ``unprepared``
      - starts with no matching prep among prepared ones, back to back with one-DW payloads so
-       that starts queue behind two windows in GHASH
+       that starts queue behind two windows in GHASH; then a 4-DW write of 64 DWs with no
+       matching prep, alone and while a key load of another slot runs, whose last take must
+       come within 88 cycles of its start
    * - ``idle``
      - a key load, a prep and a window, each alone; then a short prepared window and a prep of
        another sub-stream 3 to 10 cycles after its start, whose ``ks_open_ready`` timing is
-       checked in both directions
+       checked in both directions; then two preps alone on each sub-stream, the first making
+       H and the second finding it stored
 
 Ring timing
 ~~~~~~~~~~~
@@ -1193,6 +1200,14 @@ Grants 5 cycles apart never meet the rule, so the ring can also settle at one bl
 (Keystream).
 For every 12-cycle history that the rule allows, n blocks that are due from cycle g are granted by
 g + 5n - 1. The bench uses this only for preps that meet blocks of other preps or windows.
+
+A start that matches no prep makes H, E_K(J0) and every block of its window
+live, due from 2 cycles after ``ks_start``. A 4-DW write of 64 DWs needs 19
+blocks, and from an empty ring the 19th is granted 4 x 16 + 5 = 69 cycles after
+the first. It leaves the ring 17 cycles later, and ``ks_avail`` has counted it
+by then, so the window's last take comes no later than 2 + 69 + 17 = 88 cycles
+after the start. A key load of another slot holds no block of the window (Key
+loads), and the bound holds while one runs.
 
 Every ring entry is checked against the rule by a checker bound into the scheduler: no grant
 1 cycle after a grant of another slot, and none 4, 8 or 12 cycles after any grant. A grant enters
@@ -1219,6 +1234,10 @@ bound, counted from the cycle in which ``ks_prep`` is driven:
      - 41
      - 41
      - 2 + 34 + 5
+   * - prep alone in an empty ring, H stored
+     - 39
+     - 39
+     - 2 + 32 + 5
    * - prep of another sub-stream 3 to 10 cycles after the start of a one-block window, H stored
      - 39
      - 40

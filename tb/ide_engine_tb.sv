@@ -84,6 +84,12 @@ module ide_engine_tb;
   localparam int IDLE_AFTER_REQUEST = 17 + 1 + 1;
   localparam int BUSY_AFTER_START = 3;
 
+  // a start that matches no prep makes H, E_K(J0) and every block of the window live,
+  // due from 2 cycles after the start. a 4-DW write of 64 DWs needs 19 blocks, and from
+  // an empty ring the 19th is granted 4 * 16 + 5 cycles after the first. it leaves the
+  // ring 17 cycles later, and ks_avail has counted it by then
+  localparam int LIVE_WRITE_TAKE = PREP_FIRST + 4 * 16 + 5 + 17;
+
   // hash beats held until GHASH is idle
   localparam int PACE_GAP = 8;
 
@@ -220,6 +226,14 @@ module ide_engine_tb;
     int side_delay;
     int side_sub;
     int side_slot;
+    // windows of one burst group hold their hash beats until the group's last take and
+    // then send them at the full gh_ rate, -1 for none
+    int burst;
+    // a key load of another slot this many cycles after the start, -1 for none, and the
+    // most cycles from the start to the window's last take, -1 for no bound
+    int load_delay;
+    int load_slot;
+    int take_bound;
   } window_t;
 
   // one gh_ beat and the takes behind it
@@ -612,6 +626,7 @@ module ide_engine_tb;
     beat_t beats[$];
     int first_beat [$];
     int last_take [$];
+    int release_take [$];
     int prep_cycle [$];
     int ready_seen [$];
     int start_cycle [$];
@@ -647,6 +662,15 @@ module ide_engine_tb;
       prep_cycle.push_back(-1);
       ready_seen.push_back(-1);
       start_cycle.push_back(-1);
+    end
+
+    foreach (windows[w]) begin
+      int last;
+      last = w;
+      while (windows[w].burst >= 0 && last + 1 < windows.size() && windows[last + 1].burst == windows[w].burst) begin
+        last++;
+      end
+      release_take.push_back(last_take[last]);
     end
 
     take_next = 0;
@@ -689,6 +713,14 @@ module ide_engine_tb;
         ks_iv <= take_iv(windows[current].side_slot);
         ready_watch(windows[current].side_sub, 1'b0, 1'b1);
         sides_left--;
+      end
+      if (current >= 0 && windows[current].load_delay >= 0 && cycle == start_cycle[current] + windows[current].load_delay) begin
+        logic [255:0] key;
+        key = random_key();
+        key_load <= 1'b1;
+        key_slot <= 5'(windows[current].load_slot);
+        key_value <= key;
+        schedule[windows[current].load_slot] = aes_expand(key);
       end
       if (end_due) begin
         ks_end <= 1'b1;
@@ -755,6 +787,10 @@ module ide_engine_tb;
             taken_total += need;
             if (take_next == last_take[current]) begin
               end_due = 1'b1;
+              if (windows[current].take_bound >= 0 && cycle - start_cycle[current] > windows[current].take_bound) begin
+                fail($sformatf("last take of window %0d %0d cycles after its start, %0d at most", current,
+                               cycle - start_cycle[current], windows[current].take_bound));
+              end
             end
             take_next++;
           end
@@ -769,6 +805,9 @@ module ide_engine_tb;
       end else if (hash_next < beats.size() && beats[hash_next].taken_at >= 0
                    && cycle >= beats[hash_next].taken_at + 2 && cycle >= start_cycle[beats[hash_next].window] + 2
                    && !afull_prev && !pace_hold(windows, beats, first_beat, hash_next, hash_last)
+                   && !(windows[beats[hash_next].window].burst >= 0
+                        && (beats[release_take[beats[hash_next].window]].taken_at < 0
+                            || cycle < beats[release_take[beats[hash_next].window]].taken_at + 2))
                    && !(resolve_pending && (beats[hash_next].window != resolve_window || beats[hash_next].tlp != resolve_tlp
                                             || beats[hash_next].win_end))) begin
         beat_t beat;
@@ -821,6 +860,9 @@ module ide_engine_tb;
     window.pace_beats = 0;
     window.tag_delay = -1;
     window.side_delay = -1;
+    window.burst = -1;
+    window.load_delay = -1;
+    window.take_bound = -1;
     return window;
   endfunction
 
@@ -915,7 +957,105 @@ module ide_engine_tb;
       windows.push_back(window);
     end
     run_windows(windows);
+    run_bursts();
   endtask
+
+  // short prepared windows, whose keystream fits their opening, with their hash beats
+  // held back and then sent back to back at the full gh_ rate, alone and in pairs
+  task automatic run_bursts();
+    window_t windows[$];
+    for (int round = 0; round < 2; round++) begin
+      for (int kind = 0; kind < 10; kind++) begin
+        window_t window;
+        int sub;
+        int slot;
+        sub = kind % 4;
+        slot = sub * 2 + round;
+        window = one_window(sub, slot, take_iv(slot), 1'b1);
+        case (kind)
+          0: begin
+            add_tlp(window, 4, 0);
+            add_tlp(window, 4, 0);
+            add_tlp(window, 4, 0);
+            add_tlp(window, 4, 4);
+          end
+          1: begin
+            add_tlp(window, 3, 0);
+            add_tlp(window, 4, 0);
+            add_tlp(window, 3, 2);
+            add_tlp(window, 4, 3);
+          end
+          2: begin
+            add_tlp(window, 4, 4);
+            add_tlp(window, 4, 4);
+            add_tlp(window, 4, 4);
+            add_tlp(window, 4, 3);
+          end
+          3: begin
+            for (int t = 0; t < 8; t++) begin
+              add_tlp(window, (t >= 4 && t % 2 == 1) ? 3 : 4, 1 + t % 3);
+            end
+          end
+          4: add_tlp(window, 4, 31);
+          5: add_tlp(window, 3, 31);
+          6: begin
+            add_tlp(window, 4, 2, 1'b1, 0);
+            add_tlp(window, 4, 0, 1'b1, -1);
+            add_tlp(window, 4, 3, 1'b1, 3);
+          end
+          7: begin
+            add_tlp(window, 4, 5);
+            add_tlp(window, 4, 0, 1'b1, 1);
+            add_tlp(window, 4, 6);
+          end
+          8: begin
+            add_tlp(window, 4, 0);
+            add_tlp(window, 4, 8);
+            add_tlp(window, 4, 0);
+            add_tlp(window, 4, 9);
+          end
+          default: begin
+            add_tlp(window, 4, 1);
+            add_tlp(window, 4, 0, 1'b1, 0);
+            add_tlp(window, 3, 0);
+            add_tlp(window, 4, 2);
+          end
+        endcase
+        // pairs in the first round, one window at a time in the second
+        window.burst = round == 0 ? kind / 2 : 100 + kind;
+        windows.push_back(window);
+      end
+    end
+    run_windows(windows);
+    windows.delete();
+    // a speculative TLP with a 4-DW header, all of its beats back to back onto an idle
+    // GHASH and its resolution 1 to 4 cycles after its last beat, closing its window or
+    // followed by a 3-DW write
+    for (int i = 0; i < 8; i++) begin
+      window_t window;
+      int sub;
+      int slot;
+      sub = 4 + i;
+      slot = 2 * sub + i % 2;
+      window = one_window(sub, slot, take_iv(slot), 1'b1);
+      add_tlp(window, 4, 2 + i / 2, 1'b1, 1 + i / 2);
+      if (i % 2 == 1) begin
+        add_tlp(window, 3, 8);
+      end
+      window.pace_beats = beat_count(window);
+      windows.push_back(window);
+    end
+    run_windows(windows);
+  endtask
+
+  function automatic int beat_count(input window_t window);
+    int count;
+    count = 0;
+    for (int t = 0; t < window.tlps; t++) begin
+      count += (window.header_dws[t] + 1 + window.payload_dws[t] + (t == window.tlps - 1 ? 1 : 0) + 1) / 2;
+    end
+    return count;
+  endfunction
 
   // windows with no matching prep, among prepared ones, also while GHASH holds two
   // windows so that their starts wait in the engine's start queue
@@ -962,6 +1102,21 @@ module ide_engine_tb;
       end
     end
     run_windows(windows);
+    windows.delete();
+    // a window with no matching prep, alone in the engine, then the same while a key load
+    // of another slot runs, which holds no block of the window
+    for (int i = 0; i < 2; i++) begin
+      window_t window;
+      window = one_window(0, 0, take_iv(0), 1'b0);
+      add_tlp(window, 4, 64);
+      window.take_bound = LIVE_WRITE_TAKE;
+      if (i == 1) begin
+        window.load_delay = 8;
+        window.load_slot = 23;
+      end
+      windows.push_back(window);
+    end
+    run_windows(windows, 30);
   endtask
 
   // eng_idle around each kind of request alone
@@ -997,6 +1152,19 @@ module ide_engine_tb;
       run_windows(windows);
     end
     ticks(60);
+    // a prep on each sub-stream that makes H, then one that finds it stored. sub-stream
+    // 10 holds the H of slot 20 from the preps above
+    for (int sub = 0; sub < 12; sub++) begin
+      for (int again = 0; again < 2; again++) begin
+        ks_prep <= 1'b1;
+        ks_sub <= 4'(sub);
+        ks_slot <= 5'd20;
+        ks_iv <= take_iv(20);
+        ready_watch(sub, again == 0 && sub != 10, 1'b0);
+        tick();
+        ticks(60);
+      end
+    end
     if (idle_rises < 3) begin
       fail($sformatf("eng_idle rose %0d times after requests, 3 expected", idle_rises));
     end
