@@ -12,6 +12,7 @@ FLOW_HOOKS := tools/hooks/routed_repair.tcl tools/hooks/clock_tree.tcl tools/hoo
 export ROUTED_REPAIR := tools/hooks/routed_repair.tcl
 export CLOCK_TREE := tools/hooks/clock_tree.tcl
 export REPAIR_EFFORT := tools/hooks/effort.tcl
+export EXTRACTION := tools/hooks/extraction.tcl
 
 # synthesis
 build/synth/%/synth.v: build/stamps/%.synth
