@@ -1,7 +1,7 @@
 Floorplan and budgets
 =====================
 
-The die is a rectangle of 3282.72 um by 2051.28 um (1.60 to 1). The engine
+The die is a rectangle of 3128.64 um by 1956.78 um (1.60 to 1). The engine
 partition fills its southern part and the always-on band its northern part.
 Signals route on Metal2 to Metal5, the supply straps of the top run on
 TopMetal1, and nothing is drawn on TopMetal2, which belongs to the chip.
@@ -9,14 +9,9 @@ TopMetal1, and nothing is drawn on TopMetal2, which belongs to the chip.
 Outline
 -------
 
-The outline is fixed from RTL freeze on. It was sized by the rule below at
-62% starting utilization, counted over cells and macros before scan and
-repair, on the engine's netlist of the last sizing run (2.92 mm2 of
-contents): an engine core of 3192.48 um by 1477.98 um (6651 sites by 391 rows,
-die 3202.08 by 1493.10 um) and a top die of 3282.72 um by 2051.28 um. The band's height was set from
-the first synthesis of the top (0.88 mm2 of contents); the engine's size
-follows its netlist at every run. The figures below are those of the RTL at
-the first integration.
+The outline is fixed from RTL freeze on. It was sized from the synthesized
+netlists of the R = 4 RTL (fb6283b) at 62% starting utilization, counted
+over cells and macros before scan and repair.
 
 .. list-table::
    :header-rows: 1
@@ -27,48 +22,106 @@ the first integration.
      - contents
      - core at 62%
    * - ide_engine
-     - 1.92 mm2
+     - 2.00 mm2 (138,979 cells)
      - 0.76 mm2 (15 banks of 784.48 x 64.36 um)
-     - 2.68 mm2
-     - 4.32 mm2
+     - 2.76 mm2
+     - 4.45 mm2
    * - ide_tx, own logic
-     - 0.59 mm2
+     - 0.52 mm2 (26,356 cells)
      - 0.24 mm2 (two queues)
-     - 0.83 mm2
-     - 1.34 mm2
+     - 0.76 mm2
+     - 1.22 mm2
 
 The engine spans the top's core below the band, with a 20.16 um gap on every
-side and a 20.16 um core margin at the top. The band must hold 1.43 mm2
-(first synthesis) over a width of about 3 mm, so it is 480 um high. With the die at 1.6 to 1, the
-engine's height h then satisfies
+side and a 20.16 um core margin at the top; the engine's own die adds 4.8 um
+and 7.56 um to its core on each side. With the top's die W wide and the band
+b high, the band's core and the engine's core must hold their contents at
+62%, and the die must be 1.6 times as wide as it is high:
 
-    (1.6 (h + 480 + 80.64) - 80.64) h = 4.32 mm2
+    (W - 40.32) b = 1.22 mm2
 
-which gives an engine core of 3083.52 um by 1409.94 um (die 3093.12 by
-1425.06 um with its own margins of 4.8 um and 7.56 um). The top's die is the
-engine's width plus the gaps and margins, and its height is set by the
-aspect ratio, which leaves a band of 476.28 um. Until RTL freeze the engine's
-floorplan script computed its outline from its netlist by this rule; it now
-holds the frozen outline, and the top's script still derives its die from the
-engine's LEF view.
+    (W - 90.24) (W / 1.6 - b - 95.76) = 4.45 mm2
 
-Scan flops, the port buffers and the repair after placement raise the
-utilization to about 71% in the engine and 65% in the band (the band's figure
-leaves out the engine and the gap round it). The floorplan check holds both
-between 55% and 78%.
+This gives W = 3128.9 um, b = 396.5 um and an engine core of 3038.6 um by
+1463.3 um. On the cell grid the engine core is 6330 sites by 387 rows,
+3038.40 um by 1462.86 um (62.0%), in a die of 3048.00 um by 1477.98 um. The
+top's die is the engine's width plus the gaps and margins, 3128.64 um, and its
+height follows from the aspect ratio as 507 rows and the margins, 1956.78 um,
+which leaves a band of 396.90 um on the rows (61.9%). The engine's floorplan script holds
+this outline, and the top's script derives its die from the engine's LEF
+view.
+
+Scan flops, tie cells, the port buffers and the repair after placement raise
+the utilization to 74.2% in the engine and 73.1% in the band (the band's
+figure leaves out the engine and the gap round it). The floorplan check holds
+both between 55% and 78%.
 
 Engine
 ------
 
-The round-key banks stand in two columns of pairs. Round unit u reads banks
-u+1 and u+8, which face each other across its channel: bank u+8 is mirrored
-(MX) with its pins at its top edge and bank u+1 is upright (R0) with its pins
-at its bottom edge. Units 0 to 3 stack in the west column and units 4 to 6 in
-the east one, with bank 0 at the top of the east column, facing south. Pairs
-stand back to back with a 10.08 um gap that a placement blockage keeps free,
-and a strip two rows high (7.56 um) along each bank's pin edge is kept free
-of cells too, so that the router reaches the pins where a channel's nets
-crowd out of its mouth.
+The ring sets the engine's floorplan. Round unit u performs rounds u+1, u+5,
+u+9 and u+13 and reads the banks of those rounds, and bank 0's key is added at
+the ring's entry, ahead of unit 0. Each unit passes a 128-bit state with its
+valid, round and meta bits (154 nets) to the next, and unit 3 passes back to
+unit 0. A block leaves the ring from unit 1 after round 14 for the store, the
+prep table, the window and the rotator. Banks 0 to 11 also hold the openings
+of sub-streams 0 to 11, which the store reads for the window and the rotator,
+and banks 12 to 14 hold H and E_K(J0) for GHASH.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - rounds and banks
+     - column
+   * - 0
+     - 1, 5, 9, 13, and bank 0 at the entry
+     - west
+   * - 1
+     - 2, 6, 10, 14
+     - east
+   * - 2
+     - 3, 7, 11
+     - east
+   * - 3
+     - 4, 8, 12
+     - west
+
+The banks stand in two columns, which the ring runs round: unit 0 to unit 1
+across the south of the middle, up the east column to unit 2, across the
+north to unit 3 and down the west column to unit 0. Each column lists its
+banks from south to north in the order of its units, and each two that
+follow each other face across a channel, the lower one mirrored (MX) with
+its pins at its top edge and the upper one upright (R0) with its pins at its
+bottom edge. Units 0 and 3 meet in the channel of banks 13 and 12, which the
+link from unit 3 to unit 0 crosses. The east column has one bank fewer, so
+its northern slot is left open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel (south to north)
+     - west column, lower and upper bank
+     - east column, lower and upper bank
+   * - 1
+     - 0 and 1 (entry, unit 0)
+     - 2 and 6 (unit 1)
+   * - 2
+     - 5 and 9 (unit 0)
+     - 10 and 14 (unit 1)
+   * - 3
+     - 13 and 12 (units 0 and 3)
+     - 3 and 7 (unit 2)
+   * - 4
+     - 8 and 4 (unit 3)
+     - 11 (unit 2), open above
+
+Pairs stand back to back with a 10.08 um gap that a placement blockage keeps
+free, and a strip two rows high (7.56 um) along each bank's pin edge is kept
+free of cells too, so that the router reaches the pins where a channel's
+nets crowd out of its mouth. The banks block Metal1 to Metal4 and Metal5 runs
+east to west, so a net can cross a column only along a channel or round its
+ends.
 
 .. list-table::
    :header-rows: 1
@@ -77,33 +130,33 @@ crowd out of its mouth.
      - value
      - from
    * - channel height
-     - 216.2 um
-     - (1409.94 - 8 x 64.36 - 3 x 10.08) / 4
+     - 229.43 um
+     - (1462.86 - 8 x 64.36 - 3 x 10.08) / 4
+   * - channel mouth
+     - about 830 tracks
+     - Metal3 and Metal5 across 229 um, less the adjustments and the Metal5
+       straps, for two banks' data, address and read nets (about 400) and a
+       ring link (154)
    * - column inset from the core edge
      - 151.2 um
-     - room for the channel's second mouth
-   * - centre between the columns
-     - 1321.1 um
-     - GHASH under the north edge, then key loader, store control, rotator,
-       prep table and port registers
+     - a ring link and a round key between channels (282 nets) at about 2.4
+       free tracks per um on Metal2 and Metal4, 116 um, and cells at the
+       mouths
+   * - middle between the columns
+     - 1167.5 um
+     - the rest of the core
 
-The columns stand 151.2 um in from the core's edges because a channel that
-opens at one end only cannot carry a round unit's nets (see the run record
-on the engine's channels). Every port lies on the north edge between the
-columns, under the top's band. The banks block Metal1 to Metal4, so nets
-cross them on Metal5 only.
+Every port lies on the north edge between the columns, under the top's band.
+GHASH's ports (``gh_*``) take the middle 400 um of that edge.
 
-For its first placement the engine holds GHASH (its core and the tag
-registers, 41,144 cells of 0.57 mm2) in a region between the columns under
-the north edge, where its ports lie: 20 um clear of the banks on each side,
-and high enough for the cells to fill 65% of it (1281 by 687 um). Synthesis
-flattens the engine and only registers keep their unit's name, so each gate
-is given to the unit of the nearest register whose input cone holds it. The
-region is dropped once the cells have their places, so that repair and
-legalization are free of it. Left free, the placer spread GHASH over the east
-column, whose banks its operand nets can cross on Metal5 alone, and the
-router took those nets round the banks (see the run record on the engine's
-placement).
+The engine is placed without regions. With GHASH held in a block under the
+north edge, as at R = 7, the cells outside it packed against its walls and
+the columns' inner mouths, and the router's first iterations climbed to over
+200,000 violations. Round units held at their banks' pin edges, or the
+keystream control held in the middle, crowded the mouths more still
+(runs/layout_r4.rst). Left free, the placer keeps the ring together west of
+the middle, beside the west column, and puts GHASH in the north-east, round
+the east column's open slot and partly over its top banks.
 
 The reset and the scan enable each reach thousands of pins across the die.
 After placement each gets a buffer tree of its own, built by halving the
@@ -131,9 +184,9 @@ pins facing south to the egress logic below them. Together they are
 lies just west of the middle. The engine clock gate is placed in the band right
 above the engine's clock pin. It takes tx_clk from the port's own net, ahead of
 the top's root buffer, so that the engine's registers, which sit behind the
-gate and the engine's own tree, stay within the 3.0 ns insertion limit; the
-top's branch of the root carries three delay buffers to balance it
-(runs/engine_effort.rst).
+gate and the engine's own tree, stay within the specification's insertion
+limit of 3.0 ns, which the layout holds to 2.85 ns; the top's branch of the
+root carries three delay buffers to balance it (runs/engine_effort.rst).
 
 .. list-table::
    :header-rows: 1
@@ -157,7 +210,7 @@ top's branch of the root carries three delay buffers to balance it
      - north and south, five taps each
      - TopMetal1
 
-The top's grid runs 15 TopMetal1 straps (10 um wide, about 211 um apart) north to
+The top's grid runs 15 TopMetal1 straps (10 um wide, about 208 um apart) north to
 south over the whole die, five of each net in turn, and each strap is a tap
 on both edges. Wide TopMetal lines keep 5 um apart where they run side by
 side for over 50 um, which straps this far apart always do. VDD_SW and VSS
@@ -184,10 +237,10 @@ snake by rows and cut into chains of equal length.
      - 77
    * - 1, 2
      - tx_clk, top
-     - 3,329 each
+     - 3,363 and 3,362
    * - 3 to 6
      - tx_clk behind the engine's clock gate, engine
-     - about 3,730 each
+     - 4,295 (4,294 in the last)
 
 No chain crosses a clock or a power domain, and none ends on a synchronizer,
 since synchronizer flops are left out of the chains.
@@ -245,7 +298,14 @@ corner. Slew and capacitance keep 10% below the Liberty limits.
 
 The engine then closes in an ECO stage on its routed layout, with 0.7 ns of
 setup margin and 25% on slew and capacitance, because on its long GHASH nets
-sign-off's setup came out 0.6 ns below the route's own figure. Its repairs on
+sign-off's setup came out 0.6 ns below the route's own figure. That stage
+also holds every net to 0.5 pF and 1.0 ns of slew, since at R = 4 the routed
+misses each ran through two or three nets of 0.1 to 0.4 pF behind
+single-size gates, each slower than 1 ns, which the Liberty limit lets pass.
+Ahead of that repair, each register that starts a routed miss and has over
+1 ns of slack at its own input takes its clock from the net ahead of its leaf
+buffer, about 0.2 ns earlier, one register to a net within the fanout
+limit of 8. Its repairs on
 routed wires, in the route and ECO stages, read the slow corner on a copy of
 the extraction rules whose capacitances are scaled by 1.12, which is the
 maximum RC that sign-off reads there; the fast corner is read on the same
@@ -254,5 +314,5 @@ placed without padding, which left about a third fewer tracks over capacity
 in the global route, and each tied pin has a tie cell of its own.
 At the top, the repairs ask 0.3 ns more hold at the engine's clock pin than
 the constraints do, for the paths into the engine's key inputs, and the top's
-branch of the clock root has four buffers of its own, so that the top's
+branch of the clock root has three buffers of its own, so that the top's
 leaves come nearer the engine's latency.

@@ -143,12 +143,56 @@ if {$level eq "ide_tx"} {
 }
 
 # macro orientation
-# Banks u+1 and u+8 of round unit u face each other across its channel, and
-# the queues stand against the north edge in the east half, pins south.
+# Round unit u reads the banks of rounds u+1, u+5, u+9 and u+13, and bank 0
+# feeds the ring's entry ahead of unit 0. The west column holds bank 0 and
+# units 0 and 3, the east column units 1 and 2, each listed from south to
+# north. Each two banks that follow each other in a column face across a
+# channel, the lower mirrored (MX) and the upper upright (R0). The queues
+# stand against the north edge in the east half, pins south.
+set ring_units 4
+proc unit_banks {unit} {
+  set found {}
+  for {set round [expr {$unit + 1}]} {$round <= 14} {incr round $::ring_units} {
+    lappend found $round
+  }
+  return $found
+}
 set banks {}
 foreach inst [$block getInsts] {
   if {[regexp {\[([0-9]+)\\?\]} [$inst getName] -> index] && [[$inst getMaster] getName] eq "RM_IHPSG13_1P_64x64_c2_bm_bist"} {
     dict set banks $index $inst
+  }
+}
+if {$level eq "ide_engine"} {
+  if {[dict size $banks] != 15} {
+    fail "the engine has [dict size $banks] banks, not 15"
+  }
+  set columns [list west [concat 0 [unit_banks 0] [lreverse [unit_banks 3]]] east [concat [unit_banks 1] [unit_banks 2]]]
+  set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+  dict for {column order} $columns {
+    set previous ""
+    foreach {lower upper} $order {
+      set lower_box [[dict get $banks $lower] getBBox]
+      if {[[dict get $banks $lower] getOrient] ne "MX"} {
+        fail "bank $lower is [[dict get $banks $lower] getOrient], not MX"
+      }
+      if {($column eq "west") != ([$lower_box xMax] < $middle)} {
+        fail "bank $lower is not in the $column column"
+      }
+      if {$previous ne "" && ([$previous xMin] != [$lower_box xMin] || [$lower_box yMin] <= [$previous yMax])} {
+        fail "bank $lower does not stand above the banks before it in the $column column"
+      }
+      set previous $lower_box
+      if {$upper eq ""} continue
+      set upper_box [[dict get $banks $upper] getBBox]
+      if {[[dict get $banks $upper] getOrient] ne "R0"} {
+        fail "bank $upper is [[dict get $banks $upper] getOrient], not R0"
+      }
+      if {[$upper_box xMin] != [$lower_box xMin] || [$upper_box yMin] <= [$lower_box yMax]} {
+        fail "bank $upper does not face bank $lower across a channel"
+      }
+      set previous $upper_box
+    }
   }
 }
 foreach inst [$block getInsts] {
@@ -156,19 +200,6 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set orient [$inst getOrient]
   set box [$inst getBBox]
-  if {$master eq "RM_IHPSG13_1P_64x64_c2_bm_bist"} {
-    regexp {\[([0-9]+)\\?\]} $name -> index
-    set wanted [expr {$index >= 8 ? "MX" : "R0"}]
-    if {$orient ne $wanted} {
-      fail "bank $index is $orient, not $wanted"
-    }
-    if {$index >= 8} {
-      set partner_box [[dict get $banks [expr {$index - 7}]] getBBox]
-      if {[$partner_box xMin] != [$box xMin] || [$partner_box yMin] <= [$box yMax]} {
-        fail "bank $index does not face bank [expr {$index - 7}] across a channel"
-      }
-    }
-  }
   if {[string match RM_IHPSG13_1P_*x64_c2_bm_bist $master] && $level eq "ide_tx"} {
     if {$orient ne "R0"} {
       fail "queue $name is $orient, not R0"

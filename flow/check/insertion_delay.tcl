@@ -1,6 +1,8 @@
 set check_name INSERTION
 source flow/check/flat_design.tcl
-set limit_ns 3.0
+# The specification allows 3.0 ns; the layout holds 2.85 ns, which leaves
+# room for the difference between this timing and the chip's.
+set limit_ns 2.85
 
 # extra constraints or edits for a test case
 if {[info exists ::env(EXTRA_TCL)] && $::env(EXTRA_TCL) ne ""} {
@@ -41,11 +43,24 @@ dict for {name pin} $sinks {
 }
 foreach domain {top engine} {
   lassign [dict get $worst $domain] latest latest_pin count
-  puts [format "insertion %s: %d tx_clk sinks, latest %.3f ns at %s (limit %.1f)" $domain $count $latest $latest_pin $limit_ns]
+  puts [format "insertion %s: %d tx_clk sinks, latest %.3f ns at %s (limit %.2f)" $domain $count $latest $latest_pin $limit_ns]
   if {$count == 0} {
     puts "insertion: no tx_clk sink found in the $domain"
     incr misses
   }
+}
+
+# each level's own share: the top up to the engine's clock pin, the
+# engine from its pin to its latest sink
+set engine_pin [get_pins $engine/tx_clk]
+set pin_arrival [get_property $engine_pin arrival_max_rise]
+lassign [dict get $worst engine] latest latest_pin
+if {[string is double -strict $pin_arrival] && $pin_arrival < 1e20} {
+  puts [format "insertion level ide_tx: %.3f ns from tx_clk to the engine's clock pin" $pin_arrival]
+  puts [format "insertion level ide_engine: %.3f ns from its clock pin to %s" [expr {$latest - $pin_arrival}] $latest_pin]
+} else {
+  puts "insertion: the engine's clock pin is not reached by tx_clk"
+  incr misses
 }
 
 # clock-path slew, judged where the SDC limits it

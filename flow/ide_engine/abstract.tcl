@@ -20,7 +20,8 @@ set ::clock_tree_built 1
 read_sdc flow/ide_engine/constraints/func_on.sdc
 set_propagated_clock [all_clocks]
 source flow/lib/rc.tcl
-if {$stage ni {4_route 4_eco 5_final} || [catch {extract_parasitics -ext_model_file $extraction_rules}]} {
+source $::env(EXTRACTION)
+if {$stage ni {4_route 4_eco 5_final} || [catch {extract_for_timing $extraction_rules}]} {
   estimate_parasitics -placement
 }
 

@@ -21,6 +21,54 @@ exec python3 flow/lib/max_rc.py $extraction_rules 1.12 build/layout/rules/max_rc
 set extraction_rules build/layout/rules/max_rc.rules
 remove_fillers
 
+# earlier clocks at the starts of the misses
+# After the closing repair alone the routed misses (-0.092 ns, 91 ends)
+# started at a few registers, 57 of them at ks_sub_q[3]. Each register that
+# starts a miss, and whose own input has over 1 ns of slack, takes its clock
+# from the net ahead of its leaf buffer, about 0.2 ns earlier, where that net
+# stays within the kit's fanout limit of 8.
+source $::env(EXTRACTION)
+extract_for_timing $extraction_rules
+set block [ord::get_db_block]
+set moves {}
+set used_nets {}
+foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0.0] {
+  set start [[get_property $path startpoint] instance]
+  set inst [$block findInst [get_full_name $start]]
+  if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL" || [dict exists $moves [$inst getName]]} continue
+  set input [get_pins -of_objects $start -filter "name == D"]
+  if {[llength $input] != 1} continue
+  set input_path [lindex [find_timing_paths -path_delay max -to $input] 0]
+  if {$input_path eq "" || [get_property $input_path slack] < 1.0} continue
+  set clock_pin [$inst findITerm CLK]
+  set leaf [$clock_pin getNet]
+  set leaf_buffer ""
+  foreach pin [$leaf getITerms] {
+    if {[$pin isOutputSignal]} {
+      set leaf_buffer [$pin getInst]
+    }
+  }
+  if {$leaf_buffer eq "" || [$leaf_buffer findITerm A] eq "NULL"} continue
+  set upper [[$leaf_buffer findITerm A] getNet]
+  if {$upper eq "NULL" || [$upper getName] in $used_nets || [llength [$upper getITerms]] > 8} continue
+  lappend used_nets [$upper getName]
+  dict set moves [$inst getName] [list $clock_pin $leaf $upper]
+}
+puts "earlier clocks: [dict size $moves] registers"
+global_route -start_incremental
+dict for {name move} $moves {
+  lassign $move clock_pin leaf upper
+  $clock_pin disconnect
+  $clock_pin connect $upper
+  foreach net [list $leaf $upper] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_route -end_incremental
+detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -droute_end_iter 30
+
 # closing repair
 # Sign-off reads the slow corner with 12% more wire capacitance than this
 # extraction. On the long GHASH operand nets its setup came out 0.6 ns worse
@@ -31,6 +79,11 @@ remove_fillers
 # flow's slew limit and reached 2.8 ns at sign-off, which reads long wires
 # slower than this extraction. The closing repair holds every net to 0.5 pF.
 set_max_capacitance 0.5 [current_design]
+# At R = 4 the routed setup misses (-0.419 ns on the maximum RC) each ran
+# through two or three nets of 0.1 to 0.42 pF behind single-size gates and
+# a bank's read register, 1.0 to 1.3 ns of slew apiece, which the Liberty
+# limit lets pass. The closing repair holds every net to 1.0 ns of slew.
+set_max_transition 1.0 [current_design]
 source $::env(ROUTED_REPAIR)
 close_on_routed_wires 0.7 0.1 25
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

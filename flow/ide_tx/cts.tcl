@@ -10,8 +10,14 @@ source flow/lib/rc.tcl
 
 # clock tree
 # The kit's fanout limit of 8 holds on clock nets too, so leaves take eight
-# sinks at most.
-clock_tree_synthesis -sink_clustering_size 8 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 -apply_ndr none
+# sinks at most. Left unbounded, the top's leaves spread from 2.15 to
+# 3.01 ns at the slow corner, over the insertion limit, so skew is held to
+# 0.5 ns. At R = 7 three delay buffers on the top's branch of the root
+# balanced it to the engine's longer tree; at R = 4, with one of them, the
+# top's latest register took 2.94 ns against the engine's 2.61 ns (flat
+# insertion on the flow's own extraction), so the branch has none.
+source $::env(CLOCK_TREE)
+bounded_clock_tree 0.5 -sink_clustering_size 8 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 -apply_ndr none
 set_propagated_clock [all_clocks]
 
 # the engine's clock gate on the port's net
@@ -27,20 +33,6 @@ if {[get_full_name $root_net] ne [get_full_name $port_net]} {
   disconnect_pin $root_net $gate_clock
   connect_pin $port_net $gate_clock
 }
-
-# balance to the engine
-# The engine's registers sit behind its clock gate and its own tree, about
-# 1 ns later than the top's leaves at the slow corner, so the top's branch of
-# the root gets buffers of its own: three, with the gate ahead of the root
-# buffer.
-set branch {}
-foreach pin [get_pins -of_objects $root_net -filter "direction == input"] {
-  lappend branch [get_full_name $pin]
-}
-for {set stage 0} {$stage < 3} {incr stage} {
-  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $branch -buffer_name clock_delay -net_name clock_delay -load_pins_on_diff_nets
-}
-detailed_placement
 
 # port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1

@@ -15,7 +15,8 @@ source flow/lib/rc.tcl
 # placement's estimate and the shorts stand in the DRC report. Sign-off's
 # own extraction is the one that counts: this session reads hold at the
 # macros' data pins about 0.5 ns lower than it does.
-if {[catch {extract_parasitics -ext_model_file $extraction_rules} message]} {
+source $::env(EXTRACTION)
+if {[catch {extract_for_timing $extraction_rules} message]} {
   puts "extraction: $message"
   estimate_parasitics -placement
 }

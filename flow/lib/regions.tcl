@@ -6,14 +6,17 @@
 # step), which is how far the logic of a unit reaches.
 
 # A register's unit is its module's instance name; the round ring's stages
-# and round keys are told apart by unit: unit u holds stage u and the round
-# keys u+1 and u+8, which come from the two banks that face its channel.
+# and round keys are told apart by unit. Unit u holds stage u and the round
+# keys of the rounds it performs (u+1, u+5, u+9 and u+13), which come from
+# the banks that face its channels. Round key 0 is added at the ring's entry,
+# ahead of unit 0, so it goes with unit 0.
+set ring_units 4
 proc unit_of_name {name} {
   if {[regexp {^u_ring\.stage_[a-z]+\\\[([0-9]+)\\\]} $name -> unit]} {
     return ring$unit
   }
-  if {[regexp {^u_ring\.round_key\\\[([0-9]+)\\\]} $name -> key] && $key > 0} {
-    return ring[expr {($key - 1) % 7}]
+  if {[regexp {^u_ring\.round_key\\\[([0-9]+)\\\]} $name -> key]} {
+    return ring[expr {$key == 0 ? 0 : ($key - 1) % $::ring_units}]
   }
   if {[regexp {^(u_[a-z_]+|gh_tag|ks_[a-z_]+|eng_[a-z_]+)} $name -> unit]} {
     return $unit
@@ -80,7 +83,7 @@ proc label_units {} {
   return $unit_of
 }
 
-# cell area of the given units, in um2
+# cell area of the given units, in um2, macros left out
 proc units_area {unit_of units} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -88,28 +91,34 @@ proc units_area {unit_of units} {
   dict for {inst_name unit} $unit_of {
     if {$unit ni $units} continue
     set master [[$block findInst $inst_name] getMaster]
+    if {[$master getType] eq "BLOCK"} continue
     set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   }
   return $area
 }
 
-# A region in microns that holds the cells of the given units; other cells
-# may stand in it too.
-proc unit_region {name unit_of units box} {
+# A region in microns, of one box or more, that holds the cells of the given
+# units; other cells may stand in it too.
+proc unit_region {name unit_of units boxes} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set region [odb::dbRegion_create $block $name]
-  lassign $box x0 y0 x1 y1
-  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set box_area 0.0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    set box_area [expr {$box_area + ($x1 - $x0) * ($y1 - $y0)}]
+  }
   set count 0
   dict for {inst_name unit} $unit_of {
     if {$unit ni $units} continue
-    $region addInst [$block findInst $inst_name]
+    set inst [$block findInst $inst_name]
+    if {[[$inst getMaster] getType] eq "BLOCK"} continue
+    $region addInst $inst
     incr count
   }
   set area [units_area $unit_of $units]
-  set box_area [expr {($x1 - $x0) * ($y1 - $y0)}]
-  puts [format "region %s: %d cells of %s, %.0f um2 in %.0f x %.0f um (%.0f%%)" $name $count $units $area [expr {$x1 - $x0}] [expr {$y1 - $y0}] [expr {100.0 * $area / $box_area}]]
+  puts [format "region %s: %d cells of %s, %.0f um2 in %d boxes of %.0f um2 (%.0f%%)" $name $count $units $area [llength $boxes] $box_area [expr {100.0 * $area / $box_area}]]
   return $region
 }
 

@@ -1,0 +1,218 @@
+Layout at R = 4: floorplan, outline and closure
+===============================================
+
+The RTL at four round units was laid out on the outline derived in the
+floorplan document (engine core 6330 sites by 387 rows, top die 3128.64 um
+by 1956.78 um). Every figure below is the flow's own (slow corner, the
+placement's or the global route's estimate of the wires), not sign-off's,
+and comes from a run of the engine's stages in build/layout on eight
+threads. Every run, the final layouts among them, read the netlist of
+fb6283b (138,979 cells, 2.757 mm2), except one placement and route with
+GHASH's and the round units' regions (placed -0.076 ns, 33% of the die over
+capacity at its global route), which read a netlist with a trial change to
+the scheduler (138,605 cells) that the RTL no longer has.
+
+Setup at placement
+------------------
+
+With the R = 7 scripts' only region, GHASH held under the north edge between
+the columns, the worst placed paths ran from the sub-stream register
+``ks_sub_q`` to ``ks_avail`` and to the store's write word, some 60 gates
+deep:
+
+.. code-block:: text
+
+   -0.665 ks_sub_q[2]$_DFF_PN0_/Q -> ks_avail[1]$_DFF_PN0_/D
+   -0.446 ks_sub_q[2]$_DFF_PN0_/Q -> u_store.head_word[22]$_DFF_P_/D
+
+The logic is the RTL's, but the cells lay from the west column's strip
+(x = 188 um) to the east one (x = 2245 um), 1.9 mm of wire. Labelling each
+gate with the unit of the nearest register whose input cone holds it showed
+why: the placer drew the four round units together into the south of the
+middle and pushed the prep table, window, rotator and store into the
+channels of both columns. Holding the window, store, scheduler and the ``ks_``
+port registers in the middle below GHASH met setup at placement (+0.083 ns),
+but it walled that block off from everything round it (next section).
+Without any region the same paths come to -0.168 ns at placement, and the
+clock tree's repair and skew close them (+0.341 ns after the tree, +0.131 ns
+after the global route's repair, with the repairs' margin of 0.3 ns).
+
+Congestion and router violations
+--------------------------------
+
+Each placement was judged at a global route of its own, with the route
+stage's layer adjustments, before any routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement regions
+     - placed WNS (ns)
+     - die over capacity, worst gcell
+     - tracks over 115%
+     - detailed route
+   * - GHASH, round units (strips to the core edge), keystream block
+     - +0.083
+     - 54%, 1257% (after the tree)
+     - 177,748
+     - stopped before routing
+   * - GHASH, round units (strips to the core edge)
+     - -0.090
+     - 29%, 176%
+     - not read
+     - not run
+   * - GHASH, round units (column wide), routability-driven
+     - -0.763
+     - 31%, 212%
+     - 39,673
+     - not run
+   * - GHASH, routability-driven
+     - -0.168
+     - 24%, 171%
+     - 19,037
+     - 93k, 252k, 203k violations in 3 iterations, stopped
+   * - none, routability-driven
+     - -0.168
+     - 11%, 143%
+     - 3,556
+     - see below
+
+The congestion gathered at the columns' inner mouths, next to each region's
+edge, and over the banks' ends, where only Metal5 is left. Any region leaves
+the cells outside it to pack at the walls that it draws, and the nets that
+cross into it meet in the few rows between the region and the columns. The
+floorplan therefore keeps its blockages at the banks and places without
+regions. The detailed route of that placement fell from 39,544 violations
+after its first iteration to 1,357 after its sixth.
+
+Setup on routed wires
+---------------------
+
+The route stage ended at -0.490 ns (TNS -58.8 ns, 0 router violations) on
+the maximum RC that sign-off reads at the slow corner; the routed repair had
+taken it from -1.805 ns. The ECO stage's closing repair took it to
+-0.419 ns, and gave up with "the wires are crowded". Each of the worst paths
+ran through two or three nets of 0.1 to 0.42 pF behind single-size gates or a
+bank's read register, each over 1 ns of slew, which the Liberty limit lets
+pass:
+
+.. code-block:: text
+
+   u_store.g_bank[0].u_bank.rdata[56]$_DFFE_PP_/Q   0.419 pF  1.331 ns slew  1.259 ns
+   remap109458/Y (sg13g2_nand2_2)                   0.253 pF  1.225 ns slew  0.993 ns
+   _237973_/Y (sg13g2_a22oi_1)                      0.098 pF  1.287 ns slew  1.050 ns
+   -0.419 slack, u_store.g_bank[0] read register to u_ring.stage_state[0][42]
+
+The ECO stage now holds every net to 1.0 ns of slew (0.75 ns with its 25%
+margin), which put 8,356 pins over the limit at its start. Its rounds then
+came to -0.092 ns (TNS -3.9 ns) with no pin over a limit. Of the 91 ends
+still short, 57 started at one register, ``ks_sub_q[3]``, and most of the
+rest at ``ks_sub_q[1]``, ``u_ghash.multiply_use_y``,
+``u_scheduler.wave_valid[3]`` and ``u_ring.entry_held``, each with slack to
+spare at its own input. The ECO stage therefore first moves the clock pin of
+every register that starts a miss, where its input keeps over 1 ns of slack,
+to the net ahead of its leaf buffer, about 0.2 ns earlier, one register to a
+net so that no clock net passes the fanout limit of 8. It moved 26, and the
+stage ended at -0.078 ns (TNS -1.99 ns, 0 router violations, hold
++0.101 ns). The ends still short all start at ``ks_sub_q[1]``, which shares
+its leaf with ``ks_sub_q[0]`` and ``ks_sub_q[2]`` and could not move:
+
+.. code-block:: text
+
+   -0.078 ks_sub_q[1]$_DFF_PN0_ -> u_store.head_word[17]$_DFF_P_
+   -0.077 ks_sub_q[1]$_DFF_PN0_ -> ks_avail[2]$_DFF_PN0_
+   -0.076 ks_sub_q[1]$_DFF_PN0_ -> u_store.head_word[16]$_DFF_P_
+
+Extraction for the timer
+------------------------
+
+The engine's final figures at first read setup 1.33 ns better and hold
+0.84 ns worse than the routed repair's own figures on the same layout. The
+final stage and the engine's timing views extracted the wires but never
+handed them to the timer, so both were timed with no wire at all, and the
+top was built on those views. Both now extract for the timer. With the views
+of the routed engine read so, the top placed at +0.469 ns, came to +0.420 ns
+after its tree and to +0.467 ns routed (hold +0.200 ns, 0 router
+violations), and its whole flow takes under two minutes.
+
+Clock insertion
+---------------
+
+The insertion check was run on both levels' final netlists with the flow's
+own extraction at the slow corner (the engine on the maximum RC), not on
+sign-off's, which was not run. With the R = 7 scripts' three delay buffers
+on the top's branch of the root, the top's leaves spread from 2.15 ns to
+3.01 ns. With its skew held to 0.5 ns and one buffer left, the check read
+2.944 ns at the top's latest register, and with none:
+
+.. code-block:: text
+
+   insertion top: 6737 tx_clk sinks, latest 2.844 ns at framer.u_egress.beat[5].value[47]$_DFF_P_/CLK (limit 2.85)
+   insertion engine: 17194 tx_clk sinks, latest 2.608 ns at engine/u_store.g_bank[1].u_bank.rdata[30]$_DFFE_PP_/CLK (limit 2.85)
+   insertion level ide_tx: 0.564 ns from tx_clk to the engine's clock pin
+   insertion level ide_engine: 2.044 ns from its clock pin to engine/u_store.g_bank[1].u_bank.rdata[30]$_DFFE_PP_/CLK
+   INSERTION PASS: func_on slow
+
+With the 6 pF load of tests/cases/insertion_heavy_clock.tcl on the port's
+net the same check fails (6.935 ns at the top, 6.668 ns in the engine).
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - before (run)
+     - after (run)
+   * - engine setup, placed
+     - -0.665 ns, ks_sub_q[2] to ks_avail[1] (GHASH's region)
+     - -0.168 ns (no regions)
+   * - engine setup, routed on the maximum RC
+     - -0.490 ns, TNS -58.8 ns (route stage)
+     - -0.078 ns, TNS -1.99 ns, ks_sub_q[1] to u_store.head_word[17] (ECO stage)
+   * - engine hold
+     - +0.102 ns (route stage)
+     - +0.101 ns (ECO stage)
+   * - engine slew and load, at the ECO's 1.0 ns
+     - 8,356 pins over (route stage)
+     - 8 pins over, none over the Liberty limits (ECO stage)
+   * - engine router violations
+     - 203k after 3 iterations (GHASH's region, stopped)
+     - 0 (route and ECO stages), antennas 0
+   * - top setup, routed
+     - +0.467 ns (engine views of 4_eco, three delay buffers)
+     - +0.512 ns (no delay buffer, skew held to 0.5 ns)
+   * - top hold, router violations, antennas
+     - +0.200 ns, 0, 0
+     - +0.200 ns, 0, 0
+   * - tx_clk insertion, slow (flow extraction)
+     - 2.944 ns at the top (one delay buffer)
+     - 2.844 ns at the top, 2.608 ns in the engine
+
+``python3 flow/check/flow_results.py`` passes every row but the engine's
+setup (wns -0.078), so it prints FLOW RESULTS FAIL. ``make check`` passes
+(engine 74.2%, band 73.1%, four engine chains of 4,295 flops and three top
+chains of 77, 3,363 and 3,362), and fails the damaged floorplan of its case.
+
+What limits it
+--------------
+
+The last misses run from the sub-stream registers through the window and the
+store's arbitration, some 60 gates, to the store's write word and ks_avail.
+They met at the global route (+0.131 ns with the repair's 0.3 ns margin) and
+lose about 0.6 ns on routed wires at the maximum RC. The placer keeps the
+ring together west of the middle, so units 1 and 2 stand some 1,000 um from
+their banks in the east column, and GHASH sits in the north-east, partly over
+the east column's top banks, while its ports are in the middle of the north
+edge: the floorplan's data flow and the placement disagree there, and no
+region that was tried routed.
+
+Not checked
+-----------
+
+Sign-off timing and electrical checks, IR drop, and the insertion check on
+sign-off's extraction were not run on these layouts. The insertion check ran
+in func_on at the slow corner only, since the SDC sets no clock-path slew
+limit. The early sign-off (``make early``) passed its four checks (lock,
+exceptions, constrained, sdc) on both placed layouts and judges nothing else.
