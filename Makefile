@@ -149,20 +149,26 @@ early: place
 	signoff run signoff/ide_engine.toml --early build/layout/ide_engine/2_place.def
 	signoff run signoff/ide_tx.toml --early build/layout/ide_tx/2_place.def
 
+# CI takes the engine through its clock tree only, with the top placed on the
+# engine's views of that stage, because the engine's routing and ECO stages
+# take over an hour; make signoff runs them, the routed checks and the
+# equivalence proof
+CI_VIEW_STAGE := 3_cts
+
 ci: unit
 	signoff run signoff/ide_engine.toml -j $(THREADS) --only lock,design,bench,coverage,mutants
 	signoff run signoff/ide_tx.toml -j $(THREADS) --only lock,design,bench,coverage,mutants
 	$(MAKE) check-latency
-	$(MAKE) layout
-	python3 flow/check/flow_results.py
-	$(MAKE) place
-	$(MAKE) early
-	$(MAKE) check
-	$(MAKE) equivalence
+	$(MAKE) ide_engine-3_cts ENGINE_VIEW_STAGE=$(CI_VIEW_STAGE)
+	$(MAKE) place ENGINE_VIEW_STAGE=$(CI_VIEW_STAGE)
+	$(MAKE) early ENGINE_VIEW_STAGE=$(CI_VIEW_STAGE)
+	$(MAKE) check ENGINE_VIEW_STAGE=$(CI_VIEW_STAGE)
 
 signoff:
 	rm -rf build/synth build/layout build/stamps
 	$(MAKE) layout
+	python3 flow/check/flow_results.py
+	$(MAKE) equivalence
 	signoff run signoff/ide_engine.toml
 	signoff run signoff/ide_tx.toml
 	$(MAKE) own-checks
