@@ -850,19 +850,17 @@ Sizes
      - 784.48 x 191.34 um, 0.150 mm2
    * - SRAM total
      - 1.00 mm2
-   * - cells after repair (estimate)
-     - 2.0 mm2, of which 0.25 mm2 in the top and 1.75 mm2 in the engine
-   * - core at 62% starting utilization
-     - 3.0 / 0.62 = 4.84 mm2, at 1.6 to 1 about 2.78 x 1.74 mm
-   * - core chosen
-     - 2.80 x 1.75 mm = 4.90 mm2, 61% utilization
+   * - engine contents at R = 4 (cells and banks, before scan and repair)
+     - 2.76 mm2, core at 62% 3038.40 x 1462.86 um
+   * - top die
+     - 3128.64 x 1956.78 um (1.60 to 1), band 396.90 um
 
-The outline is fixed at RTL freeze from trial placement.
+The outline is fixed at RTL freeze and derived in Floorplan and budgets.
 
 Top band
 ~~~~~~~~
 
-The always-on logic forms a band 0.35 mm high along the north edge (0.98 mm2). The two queue
+The always-on logic forms a band 396.90 um high along the north edge. The two queue
 SRAMs sit side by side against the north edge in its east part, pins facing south. Side by side
 they need 2 x 784.48 um plus spacing, about 1.60 mm, so they run from about x = 1.18 mm to the
 east edge and pass the die's center. The register port, power sequencer and scan pins therefore
@@ -945,9 +943,9 @@ and the engine clock gate, which sits at the engine's north edge in the band. Th
 starts behind the gate. Rows of the top's register arrays that are written whole take tx_clk
 through 104 row clock gates (test enable ``test_mode``), which the tree treats as its own
 branches. Insertion delay must be at most 3.0 ns to every register and SRAM in both
-domains, and the top balances its own leaves to the engine's latency (gate plus engine tree,
-estimated at 2.2 to 2.5 ns at the slow corner), so that the ports between the levels see no skew
-beyond the tree's own. reg_clk has its own small tree in the west of the band.
+domains, and both trees are built to 2.85 ns at the slow corner to leave margin. The top balances
+its own leaves to the engine's latency (gate plus engine tree), so that the ports between the
+levels see no skew beyond the tree's own. reg_clk has its own small tree in the west of the band.
 
 
 Budgets
