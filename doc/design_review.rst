@@ -255,6 +255,9 @@ seeds 1 to 10, which start ``reg_clk`` at ten phases.
        switching on VDD.
      - minor
      - The limits stay at 1.25 times the workload's power. VDD's static drop and current
-       density are also to be reported with the activity of full-rate bypass writes.
-     - open
-     - none yet (IR and current density with a bypass activity file)
+       density are also reported with the activity of full-rate bypass writes (the
+       ``bypass_rate`` run, 94.4% egress busy). On the layouts of 9d73413 VDD drops 0.15%
+       against 0.13% at the workload, and its current density reaches 28.8% of the DC limit at
+       1.25 times against 26.9%.
+     - reported
+     - ``make check-bypass``

@@ -239,8 +239,9 @@ between the slews and loads at which it was written. It is run once more on a co
 model whose setup arc at ``tl_valid`` is 20% longer (``tests/cases/handoff_scaled_arc.py``),
 which it must reject.
 
-On the R = 7 layout and its sign-off runs every difference was within 1 ps at both corners, and
-the scaled copy failed with a difference of 211 ps at ``tl_valid``.
+On the R = 4 layouts of 9d73413 and their first whole sign-off runs every difference was within
+4.2 ps at both corners (``tl_ready`` and ``ll_data[0]`` setup at the slow corner). The scaled
+copy failed as it must.
 
 An IR map gives the drop at every supply pin over the die, from blue (no drop) to red (the net's
 worst drop). Sign-off analyses the static drop at the workload's power. Static drop grows in
