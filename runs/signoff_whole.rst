@@ -494,3 +494,54 @@ threads: the engine in 43 minutes, the top in 17.
   net as unprotected up to the layer that joins its diode) ran on the top's
   GDS of 3dea05d at three threads in 111 minutes: no gate over the ratio of
   200.
+
+Ninth round: R = 4 (layouts of 9d73413)
+---------------------------------------
+
+The RTL moved to four round units (fb6283b) and the layouts of both levels were made again on
+the new outline (runs/layout_r4.rst). The whole sign-off of each level ran on 9d73413's layouts
+with the benches of ba52d08, the engine first and the top after it, at twelve threads. Both first
+runs failed only on the record of figures, because runs/signoff.csv still held the R = 7 figures,
+and the top's levels check failed on the engine's verdict. The record was written from those runs
+(6e897a6, ``flow/check/record_figures.py``) and both runs were made again.
+
+.. code-block:: text
+
+   ide_engine  first run: 28 checks pass, record fails (40 min)
+               slack 42 of 42 (setup +0.074 ns, hold +0.040 ns), electrical,
+               clocks (port skew 0.274 ns), drc, lvs, ir (0.07%), mutants
+               (26 of 30, 17 of 20), coverage (99.9% lines, 99.6% branches),
+               gatesim, equiv, rtl, 127,552 logic cells, 172.8 mW
+   ide_tx      first run: 29 checks pass, levels and record fail (17 min)
+               slack 66 of 66 (setup +0.567 ns, hold +0.199 ns), goals,
+               electrical, clocks (port skew 0.052 ns), drc, lvs (the engine
+               a black box), rtl, gatesim, coverage (98.6%, 97.9%), mutants
+               (27 of 30, 17 of 20), ir (VDD 0.13%, VDD_SW 0.28%, VSS 0.42%),
+               24,915 logic cells, 198.4 mW
+   own checks  FLAT FAIL        func_on slow: setup -0.207 ns at
+                                engine/ks_sub_q[1] to engine/u_store.g_bank[1]
+                                (write enable); hold +0.013 ns (fast);
+                                func_off and scan_shift pass
+               INSERTION FAIL   top 2.976 ns, engine 2.923 ns (limit 2.85)
+               CURRENT PASS     at most 26.9% (VDD, Metal1) at 1.25 times
+               TOPMETAL, SCAN (7 chains), RESET X, DOMAIN OFF, UPF PASS
+               LATENCY SWEEP PASS   110 runs, every window within 12 cycles
+
+* The flat path is the one that the engine's flow misses by 0.078 ns on the maximum RC: the
+  sub-stream register at the engine's port feeds, about 60 gates deep, the store's read and
+  write grants and a bank's write enable. The engine's own sign-off passes it by 0.074 ns. Flat,
+  with both levels' parasitics and the clock reaching the engine through the top's tree and its
+  gate, the same path misses by 0.207 ns; the difference between the two analyses was not taken
+  apart. It stays open (signoff/pending).
+* The tx_clk trees meet the requirement's 3.0 ns and miss the 2.85 ns they were built to. The
+  flow's extraction gave 2.844 ns at the top and 2.608 ns in the engine; sign-off's gives
+  2.976 and 2.923 ns.
+
+The second runs read the same layouts and the record of 6e897a6:
+
+.. code-block:: text
+
+   ide_engine  SIGNOFF PASS  29 checks, record 22 of 22; figures as in the first run
+               (37 min at twelve threads)
+   ide_tx      SIGNOFF PASS  31 checks, levels and record 23 of 23; figures as in
+               the first run (17 min)
