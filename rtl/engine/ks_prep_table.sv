@@ -15,6 +15,9 @@ module ks_prep_table #(
   input  logic [3:0]   start_sub,
   input  logic [4:0]   start_slot,
   input  logic [95:0]  start_iv,
+  input  logic [3:0]   next_start_sub,
+  input  logic [4:0]   next_start_slot,
+  input  logic [95:0]  next_start_iv,
   input  logic         start_takeover,
   output logic         start_match,
   output logic [3:0]   start_injected,
@@ -130,7 +133,6 @@ module ks_prep_table #(
   end
 
   // window start
-  assign start_match      = tag_valid[start_sub] && ready[start_sub] && tag_slot[start_sub] == start_slot && tag_iv[start_sub] == start_iv;
   assign start_injected   = injected[start_sub];
   assign start_written    = written[start_sub] + 4'(exit_current && exit_kind == KIND_PREP_OPEN && exit_sub == start_sub);
   assign start_generation = generation[start_sub];
@@ -177,6 +179,38 @@ module ks_prep_table #(
       lead_generation[k] <= lead_generation[k-1];
     end
   end
+
+  // window start match
+  // The match of a start is found a cycle ahead, from the values that the
+  // engine's input registers take (next_start_*), against the entry as it
+  // will stand in the start's cycle: a prep or a drop of the entry in this
+  // cycle clears its ready bit, and a ready bit due in this cycle sets it.
+  // The compare of the 96-bit IV otherwise led the path from the start's
+  // sub-stream register through the store's grants to a bank's write enable.
+  logic start_match_ahead;
+  logic start_match_q;
+
+  always_comb begin
+    start_match_ahead = 1'b0;
+    for (int s = 0; s < 12; s++) begin
+      if (next_start_sub == 4'(s)) begin
+        start_match_ahead = tag_valid[s] && tag_slot[s] == next_start_slot && tag_iv[s] == next_start_iv
+                         && !(prep && prep_sub == 4'(s))
+                         && !(invalidate && tag_slot[s] == invalidate_slot)
+                         && (ready[s] || (ready_due && ready_due_sub == 4'(s) && ready_due_generation == generation[s]));
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_match_q <= 1'b0;
+    end else begin
+      start_match_q <= start_match_ahead;
+    end
+  end
+
+  assign start_match      = start_match_q;
 
   // blocks 0 and 1 of each opening are also kept in registers. the window's
   // first takes come from them while its store reads start, which a round-key
@@ -299,5 +333,13 @@ module ks_prep_table #(
   end
 
   assign busy = order_count != 4'd0;
+
+  // the match found ahead is the match of the entry as it stands
+  always_ff @(posedge clk) begin
+    if (rst_n && start_sub < 4'd12) begin
+      assert (start_match == (tag_valid[start_sub] && ready[start_sub] && tag_slot[start_sub] == start_slot
+                              && tag_iv[start_sub] == start_iv));
+    end
+  end
 
 endmodule
