@@ -8,11 +8,12 @@ PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 STREAM := klayout -zz
 
 # the router's own steps, which the layout scripts call by hook
-FLOW_HOOKS := tools/hooks/routed_repair.tcl tools/hooks/clock_tree.tcl tools/hooks/effort.tcl
+FLOW_HOOKS := tools/hooks/routed_repair.tcl tools/hooks/clock_tree.tcl tools/hooks/effort.tcl tools/hooks/clock_routing.tcl
 export ROUTED_REPAIR := tools/hooks/routed_repair.tcl
 export CLOCK_TREE := tools/hooks/clock_tree.tcl
 export REPAIR_EFFORT := tools/hooks/effort.tcl
 export EXTRACTION := tools/hooks/extraction.tcl
+export CLOCK_ROUTING := tools/hooks/clock_routing.tcl
 
 # synthesis
 build/synth/%/synth.v: build/stamps/%.synth
