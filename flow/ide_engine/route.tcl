@@ -26,6 +26,12 @@ file mkdir build/layout/rules
 exec python3 flow/lib/max_rc.py $extraction_rules 1.12 build/layout/rules/max_rc.rules
 set extraction_rules build/layout/rules/max_rc.rules
 
+# clock trunks first
+# The tree's nets above the leaves are routed first, each within 1.6 times
+# its pins' half perimeter and 50 um: see the hook's notes.
+source $::env(CLOCK_ROUTING)
+route_clock_trunks_first 1.6 50
+
 # global route
 # Metal2 is crowded by the cells' pins, so it keeps the most room back.
 # Metal3 and Metal5 are the only layers that leave a channel between banks

@@ -66,6 +66,12 @@ check_placement
 # constraints keep their own uncertainty.
 set_clock_uncertainty -hold 0.35 [get_pins engine/tx_clk]
 
+# clock trunks first
+# The tree's nets above the leaves are routed first, each within 1.6 times
+# its pins' half perimeter and 50 um: see the hook's notes.
+source $::env(CLOCK_ROUTING)
+route_clock_trunks_first 1.6 50
+
 # global route
 # Metal2 is crowded by the cells' pins, so it keeps the most room back.
 set_global_routing_layer_adjustment Metal2 0.65
