@@ -21,7 +21,9 @@ read_sdc flow/ide_engine/constraints/func_on.sdc
 set_propagated_clock [all_clocks]
 source flow/lib/rc.tcl
 source $::env(EXTRACTION)
-if {$stage ni {4_route 4_eco 5_final} || [catch {extract_for_timing $extraction_rules}]} {
+if {$stage in {4_route 4_eco 5_final}} {
+  extract_for_timing $extraction_rules
+} else {
   estimate_parasitics -placement
 }
 
