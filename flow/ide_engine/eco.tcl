@@ -66,6 +66,58 @@ dict for {name move} $moves {
     }
   }
 }
+
+# port buffers again
+# The placement's setup repair moved the loads of an input port onto the
+# port's own net, round its port buffer, where the compare of the window
+# start reads ks_iv directly (sign-off of 2b8264d's layout: electrical,
+# ks_iv[74]). Each input port whose net reaches more than one cell, or one
+# that is no buffer or delay cell (antenna diodes aside), gets a buffer of
+# its own again; only the new buffers move in legalization.
+set new_buffers {}
+foreach port [get_ports -filter "direction == input"] {
+  set name [get_full_name $port]
+  if {$name in {tx_clk eng_rst_n scan_en}} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set cells {}
+  foreach pin [$net getITerms] {
+    set master [[[$pin getInst] getMaster] getName]
+    if {$master ne "sg13g2_antennanp"} {
+      lappend cells $master
+    }
+  }
+  if {[llength $cells] == 0} continue
+  if {[llength $cells] == 1 && [regexp {^sg13g2_(buf|dlygate)} [lindex $cells 0]]} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $name] -buffer_name port_buffer -net_name port_net]
+  lappend new_buffers [get_full_name $buffer]
+}
+puts "port buffers again: [llength $new_buffers] ports"
+if {[llength $new_buffers] > 0} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $new_buffers} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach name $new_buffers {
+    set inst [$block findInst $name]
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
 global_route -end_incremental
 detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -droute_end_iter 30
 
