@@ -185,8 +185,12 @@ lies just west of the middle. The engine clock gate is placed in the band right
 above the engine's clock pin. It takes tx_clk from the port's own net, ahead of
 the top's root buffer, so that the engine's registers, which sit behind the
 gate and the engine's own tree, stay within the specification's insertion
-limit of 3.0 ns, which the layout holds to 2.85 ns; the top's branch of the
-root carries three delay buffers to balance it (runs/engine_effort.rst).
+limit of 3.0 ns; the trees are to be built to 2.85 ns. The top's own
+tree is held to 0.5 ns of skew and its branch of the root carries no delay
+buffer: at R = 7 three balanced it to the engine's longer tree
+(runs/engine_effort.rst), but at R = 4 one of them already put the top's
+latest register 0.3 ns after the engine's (runs/layout_r4.rst, Clock
+insertion).
 
 .. list-table::
    :header-rows: 1
