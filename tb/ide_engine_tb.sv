@@ -234,6 +234,9 @@ module ide_engine_tb;
     int load_delay;
     int load_slot;
     int take_bound;
+    // a prep of another sub-stream in the cycle just before the window's start, -1 for none
+    int pre_sub;
+    int pre_slot;
   } window_t;
 
   // one gh_ beat and the takes behind it
@@ -645,6 +648,7 @@ module ide_engine_tb;
     int resolve_at;
     bit resolve_close;
     int sides_left;
+    bit pre_done [$];
 
     sides_left = 0;
     foreach (windows[w]) begin
@@ -660,6 +664,7 @@ module ide_engine_tb;
         end
       end
       prep_cycle.push_back(-1);
+      pre_done.push_back(1'b0);
       ready_seen.push_back(-1);
       start_cycle.push_back(-1);
     end
@@ -729,14 +734,24 @@ module ide_engine_tb;
         ended_at = cycle;
       end else if (!side_now && started < windows.size() && ended == started && cycle >= ended_at + 1 + gap
                    && (!windows[started].prepared || (ready_seen[started] >= 0 && cycle >= ready_seen[started] + 3))) begin
-        ks_start <= 1'b1;
-        ks_sub <= 4'(windows[started].sub);
-        ks_slot <= 5'(windows[started].slot);
-        ks_iv <= windows[started].iv;
-        start_cycle[started] = cycle;
-        window_started.push_back(cycle);
-        taken_total = 0;
-        started++;
+        if (windows[started].pre_sub >= 0 && !pre_done[started]) begin
+          // the start follows in the next cycle, when its condition still holds
+          ks_prep <= 1'b1;
+          ks_sub <= 4'(windows[started].pre_sub);
+          ks_slot <= 5'(windows[started].pre_slot);
+          ks_iv <= take_iv(windows[started].pre_slot);
+          pre_done[started] = 1'b1;
+          prep_now = 1'b1;
+        end else begin
+          ks_start <= 1'b1;
+          ks_sub <= 4'(windows[started].sub);
+          ks_slot <= 5'(windows[started].slot);
+          ks_iv <= windows[started].iv;
+          start_cycle[started] = cycle;
+          window_started.push_back(cycle);
+          taken_total = 0;
+          started++;
+        end
       end else if (!side_now) begin
         for (int w = started; w < windows.size() && !prep_now; w++) begin
           bit blocked;
@@ -863,6 +878,8 @@ module ide_engine_tb;
     window.burst = -1;
     window.load_delay = -1;
     window.take_bound = -1;
+    window.pre_sub = -1;
+    window.pre_slot = -1;
     return window;
   endfunction
 
@@ -927,6 +944,22 @@ module ide_engine_tb;
       window_t window;
       window = one_window(5, 10, take_iv(10), 1'b1);
       add_tlp(window, 4 - i % 2, 64);
+      windows.push_back(window);
+    end
+    run_windows(windows);
+    windows.delete();
+    // a prep of another sub-stream in the cycle just before each start of a prepared
+    // window. the start's match is found a cycle ahead, where that prep already clears
+    // the ready bit of its own entry and of no other, so the start still matches and
+    // its first takes, made without ks_avail, find the opening's blocks
+    for (int i = 0; i < 6; i++) begin
+      window_t window;
+      int slot;
+      slot = 2 * (i % 3) + i % 2;
+      window = one_window(i % 3, slot, take_iv(slot), 1'b1);
+      add_tlp(window, 4 - i % 2, 8 + 12 * i);
+      window.pre_sub = 6 + i;
+      window.pre_slot = 2 * (6 + i) + 1;
       windows.push_back(window);
     end
     run_windows(windows);
