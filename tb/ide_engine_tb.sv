@@ -948,22 +948,28 @@ module ide_engine_tb;
     end
     run_windows(windows);
     windows.delete();
-    // a prep of another sub-stream in the cycle just before each start of a prepared
-    // window. the start's match is found a cycle ahead, where that prep already clears
-    // the ready bit of its own entry and of no other, so the start still matches and
-    // its first takes, made without ks_avail, find the opening's blocks
-    for (int i = 0; i < 6; i++) begin
-      window_t window;
-      int slot;
-      slot = 2 * (i % 3) + i % 2;
-      window = one_window(i % 3, slot, take_iv(slot), 1'b1);
-      add_tlp(window, 4 - i % 2, 8 + 12 * i);
-      window.pre_sub = 6 + i;
-      window.pre_slot = 2 * (6 + i) + 1;
-      windows.push_back(window);
+    // a prep of another sub-stream in the cycle just before the start of a prepared
+    // window, on each of the 12 sub-streams. the start's match is found a cycle ahead,
+    // where that prep already clears the ready bit of its own entry and of no other, so
+    // the start still matches and its first takes, made without ks_avail, find the
+    // opening's blocks. the preps go to the half of the sub-streams that no window of the
+    // group uses, so that they replace no prep of a window to come
+    for (int half = 0; half < 2; half++) begin
+      for (int i = 0; i < 6; i++) begin
+        window_t window;
+        int sub;
+        int slot;
+        sub = 6 * (1 - half) + i;
+        slot = 2 * sub + i % 2;
+        window = one_window(sub, slot, take_iv(slot), 1'b1);
+        add_tlp(window, 4 - i % 2, 8 + 12 * i);
+        window.pre_sub = 6 * half + i;
+        window.pre_slot = 2 * (6 * half + i) + 1 - i % 2;
+        windows.push_back(window);
+      end
+      run_windows(windows);
+      windows.delete();
     end
-    run_windows(windows);
-    windows.delete();
     // hash beats back to back onto an idle GHASH, which steps the high digit of a C
     // block early only when more ciphertext of its TLP follows the block. a 3-DW
     // write whose PCRC fills the last block alone keeps one step per beat, so its
