@@ -52,13 +52,16 @@ foreach port [get_ports scan_in*] {
   set chain [regsub {.*\[(\d+)\]$} [get_full_name $port] {\1}]
   set first [lsort -unique [lmap pin [get_fanout -from $port -endpoints_only -flat] { file dirname [get_full_name $pin] }]]
   set last [lsort -unique [lmap pin [get_fanin -to [get_ports "scan_out\[$chain\]"] -startpoints_only -flat] { file dirname [get_full_name $pin] }]]
+  # the ends of a scan port's net also reach antenna diodes, which have no
+  # clock: the chain's end is the clocked one among them
   foreach {end instances} [list first $first last $last] {
-    set clocked [lsort -unique [lmap instance $instances { expr {[dict exists $clock_of $instance] ? [dict get $clock_of $instance] : [continue]} }]]
+    set flops [lmap instance $instances { expr {[dict exists $clock_of $instance] ? $instance : [continue]} }]
+    set clocked [lsort -unique [lmap instance $flops { dict get $clock_of $instance }]]
     if {[llength $clocked] != 1} {
       give_up "chain $chain: its $end flop has no single clock ($instances)"
     }
-    set level [expr {[string match $engine/* [lindex $instances 0]] ? "engine" : "top"}]
-    puts $record "chain $chain $end $clocked $level [lindex $instances 0]"
+    set level [expr {[string match $engine/* [lindex $flops 0]] ? "engine" : "top"}]
+    puts $record "chain $chain $end $clocked $level [lindex $flops 0]"
   }
 }
 close $record
