@@ -208,6 +208,121 @@ the east column's top banks, while its ports are in the middle of the north
 edge: the floorplan's data flow and the placement disagree there, and no
 region that was tried routed.
 
+Second layout: the window start's match registered
+--------------------------------------------------
+
+The misses above, and the flat timing check's -0.207 ns on the same path
+(runs/signoff_whole.rst, ninth round), all began at ``ks_sub_q`` and ran
+through the prep table's 96-bit IV compare into the store's grants. The RTL
+change of f224ad9 computes that compare a cycle ahead, from the engine's input
+ports against the entry as it will stand in the start's cycle, and takes the
+match from a register; an assertion in the prep table holds the registered
+match equal to the direct compare in every cycle (it fails on a copy that
+leaves out the ready bit due in the same cycle: engine bench, windows run).
+Both levels' route stages now also bound the length of the clock trunk nets
+(the router's hook, 1.6 times each net's half perimeter plus 50 um), and the
+engine's ECO stage gives an input port its own buffer again where the
+placement's repair had moved loads onto the port's net: on the first layout
+of this netlist sign-off's electrical check found ``ks_iv[74]`` meeting
+logic unbuffered. The stage buffered two ports (``ks_iv[74]``,
+``ks_iv[86]``).
+
+Figures of ``make THREADS=12 layout`` on a clean build/ at 3f2c936
+(each row the flow's own figure, slow corner; the engine's routed rows on the
+maximum RC):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - layouts of 9d73413
+     - this layout
+   * - engine synthesis: cells, worst estimate, TNS
+     - 138,979, -1.269 ns, -82.76 ns
+     - 138,489, -1.078 ns, -19.39 ns
+   * - engine setup: placed, after the tree
+     - -0.168, +0.341 ns
+     - +0.471, +0.915 ns
+   * - engine setup: route stage, ECO stage, final
+     - -0.490, -0.078 ns, -0.078 ns
+     - +0.474, +0.715, +0.747 ns
+   * - engine hold (ECO stage, final)
+     - +0.101 ns
+     - +0.101, +0.074 ns
+   * - engine router violations
+     - 0
+     - 0
+   * - top setup: placed, after the tree, routed
+     - +0.457, +0.420, +0.512 ns
+     - +0.467, +0.523, +0.587 ns
+   * - top hold, router violations
+     - +0.200 ns, 0
+     - +0.201 ns, 0
+
+The ks_sub_q paths left the synthesis estimate's worst ten, and
+``python3 flow/check/flow_results.py`` passes every row (FLOW RESULTS PASS).
+The whole flow of both levels, synthesis to the top's GDS, took 35 minutes at
+twelve threads.
+
+The tree builder's estimate of the engine's latency rose from 1.614 to
+1.695 ns on 9d73413 to 1.715 to 1.830 ns on this netlist. The trunk bound did
+not shorten the routed tree: at the route stage the latest leaf buffer's
+output came at 2.37 ns (2.16 ns on 9d73413's layout, read by the same script
+on the maximum RC, but with the earlier netlist and no bound, so the two
+differ in more than the bound), and 8 trunk nets still ran over twice their
+half perimeter, the bound not held (``clknet_8_153``: 2,062 um against its
+bound of 548 um for 311 um). Those nets join sinks on both sides of a pair
+of banks: the tree's clusters straddle the bank pairs of the columns (x = 156
+to 941 um and 2,107 to 2,892 um, pairs at y = 301 to 440, 670 to 808 and
+1,038 to 1,177 um), and the banks leave a crossing wire Metal5 alone, so the
+vertical crossings go round banks 784 um long. A trial that moved 13 of the
+far side's leaf buffers onto trunk nets of the same depth on their own side
+made the latest leaf later (2.39 ns) and was not kept. Trunk buffers of each
+region between bank pairs, or a tree built per band, were not tried.
+
+Insertion on the layouts of 3f2c936
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels of this layout pass the whole sign-off and every own check but the insertion check
+(runs/signoff_whole.rst, tenth round), which reads 3.186 ns at the top's latest register and
+3.022 ns at the engine's, over the requirement's 3.0 ns. The clock path to the engine's latest
+register, ``u_rotator.live_queue[6][125]``, on sign-off's parasitics at the slow corner, as the
+capture path of a setup check prints it (early delays; the insertion check's late arrival at the
+same pin is 3.022 ns):
+
+.. code-block:: text
+
+   tx_clk (in)                              0.046
+   engine_clock_gate.icg/GCLK                0.283   sg13g2_slgcp_1
+   clkbuf_0__00442_/X                        0.435   sg13g2_buf_16, top
+   engine/clkbuf_0_tx_clk/X                  0.693   root of the engine's tree
+   ... six trunk levels ...                  1.903
+   engine/clkbuf_8_153__f_tx_clk/X           2.138   sg13g2_buf_8, 0.385 pF, 0.275 ns slew
+   engine/clkbuf_leaf_1128_tx_clk/X          2.683   sg13g2_buf_4, 0.545 ns
+   u_rotator.live_queue[6][125]/CLK          2.685
+
+``clknet_8_153`` is the trunk net that the router took round a bank pair (2,062 um for 311 um
+of half perimeter). The top's tree is balanced to the engine view's longest clock path, so its
+registers sit at a mean of 3.094 ns, later than the engine's own mean of 2.618 ns.
+
+A fourth attempt sized up the engine's clock buffers on the routed layout: in the ECO stage,
+each clock buffer whose output slew on the routed wires passed 0.15 ns took the next size (30
+buffers, ``clkbuf_8_153__f_tx_clk`` among them at 0.299 ns), with only those moved in
+legalization and their nets routed again. The flow's figures held (ECO stage +0.711 ns, hold
++0.101 ns, 0 router violations; top routed +0.549 ns, its tree's estimate 2.750 ns at the
+latest register against 2.883 ns). Sign-off's timing on that layout (``--only
+lock,design,parasitics,corners,slack,electrical,clocks``, in a folder of its own) and the
+insertion check on it read:
+
+.. code-block:: text
+
+   insertion top: latest 3.079 ns at registers.fixed[3][28] (mean 2.994 ns)
+   insertion engine: latest 3.027 ns at engine/u_ghash.multiply_high (0.556 + 2.471 ns)
+   slack: hold -0.019 ns at the fast corner, u_store.head_word[60] to bank 3's A_DIN[60]
+
+The engine's tail moved to another branch instead of coming down, and hold into a bank failed,
+so the change was not kept; the layouts of 3f2c936 stand.
+
 Not checked
 -----------
 

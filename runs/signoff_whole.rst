@@ -545,3 +545,70 @@ The second runs read the same layouts and the record of 6e897a6:
                (37 min at twelve threads)
    ide_tx      SIGNOFF PASS  31 checks, levels and record 23 of 23; figures as in
                the first run (17 min)
+
+Tenth round: the window start's match registered (layouts of 3f2c936)
+---------------------------------------------------------------------
+
+The RTL change of f224ad9 (runs/layout_r4.rst, Second layout) was laid out again on a clean
+build/ (``make THREADS=12 layout``, 35 minutes for both levels). The engine's runs, at twelve
+threads, came first:
+
+.. code-block:: text
+
+   ide_engine  partial run (--only lock,design,size,placement,routing,bench,power,
+               parasitics,corners,slack,constrained,exceptions,electrical,clocks):
+               14 of 14 pass, setup +0.582 ns, hold +0.020 ns (fast corner);
+               the record of the engine written from it (fd1cbe6)
+   ide_engine  first whole run: 28 pass, mutants fail (all 25 of 30, 83.3%,
+               bar 85), survivor 19 new in ks_prep_table.sv (runs/mutants.rst)
+   ide_engine  second whole run, bench of 13d2a6a: mutants fail again, 25 of 30
+               (the new windows started on sub-streams 0 to 2, the mutant acts
+               on sub-stream 11 alone); stopped after its mutant verdict
+   ide_engine  SIGNOFF PASS, third whole run, bench of 7670e3e: 29 checks,
+               record 22 of 22; slack 42 of 42 (setup +0.582 ns, hold
+               +0.020 ns), electrical 19 of 19, clocks (port skew 0.328 ns,
+               clock slew 67 ps), drc, lvs, ir (VDD_SW 0.072%, VSS 0.083%),
+               coverage (99.9% lines, 99.6% branches), mutants (26 of 30,
+               86.7%; control 15 of 20, 75%), gatesim, equiv, rtl; 128,151
+               logic cells, 171.7 mW (25 min)
+   ide_tx      partial run (the same groups and goals): 15 of 15 pass, setup
+               +0.671 ns, hold +0.201 ns; the record of the top written from it,
+               the power kept until the whole run (the partial run leaves out
+               the engine's power)
+   ide_tx      SIGNOFF PASS, first whole run: 31 checks, levels and record;
+               slack 66 of 66 (setup +0.671 ns, hold +0.201 ns), goals,
+               electrical 28 of 28, clocks (tx_clk port skew 0.081 ns), drc, lvs
+               (the engine a black box), ir (VDD 0.125%, VDD_SW 0.276%, VSS
+               0.416%), coverage (98.6%, 97.9%), mutants (27 of 30, 90%;
+               control 16 of 20, 80%), gatesim, rtl; 24,915 logic cells,
+               197.3 mW for the top with the engine (12 min)
+   own checks  FLAT PASS        every mode and corner; func_on slow setup
+                                +0.503 ns, hold +0.324 ns; func_on fast hold
+                                +0.001 ns; func_off and scan_shift pass
+               INSERTION FAIL   top 3.186 ns at framer.u_egress.hold_pointer[2],
+                                engine 3.022 ns at engine/u_rotator.live_queue
+                                [6][125] (0.554 ns to the engine's pin, 2.468 ns
+                                inside); limit 2.85 ns, requirement 3.0 ns
+               CURRENT PASS     at most 27.3% (VSS, Metal1, top) at 1.25 times
+               TOPMETAL, SCAN (7 chains), RESET X, DOMAIN OFF, UPF PASS
+               LATENCY SWEEP PASS   110 runs, every window within 12 cycles
+   flow        FLOW RESULTS PASS (engine ECO stage +0.715 ns, hold +0.101 ns;
+               top +0.587 ns, hold +0.201 ns; 0 router violations)
+   equivalence make equivalence: both levels' synthesized and final netlists
+               EQUIVALENT; the damaged netlist refused
+
+The top's record was then written again from its whole run (power 197.3 mW, within the 2% of
+the record that the run had read). The flat path that the ninth round missed by 0.207 ns is
+gone: the compare that led it now ends in a register.
+
+The tx_clk trees are now over the requirement's 3.0 ns at both levels, where the ninth round's
+layouts met it (2.976 and 2.923 ns). The insertion check's EXTRA_TCL hook, given a script outside
+the checkout, printed the top's registers at a mean of 3.094 ns (6,737 pins, all but 2 between
+2.9 and 3.2 ns), the engine clock gate's output at 0.329 ns and the engine's pin at 0.554 ns;
+the integration tables of the same runs give the engine's registers 2.496 / 2.618 / 3.022 ns
+(min / mean / max). The engine's tree estimate rose from 1.614 to 1.695 ns
+on 9d73413 to 1.715 to 1.830 ns on this netlist, and its routed tree at sign-off has a mean
+of 2.05 ns and its latest register 2.468 ns from the engine's pin. The top's own registers
+follow, since the top's tree is balanced to the engine view's longest clock path (2.10 to
+2.60 ns by input slew, from the engine's final stage) through a chain of up to 17 levels of
+small buffers. The item stays open (signoff/pending) with what was tried and what was not.
