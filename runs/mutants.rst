@@ -462,3 +462,40 @@ format unit no longer waits for keystream, and its other stalls (egress queues f
 tag room) do not arise in that cycle under the throttle's band of 6 beats. At R = 7 the format
 unit could wait for keystream in that cycle, which a trial copy of the bench reached at 4 of 10
 reg_clk phases. No legal input was found that shows control 90 at R = 4, and it stays listed.
+
+Engine after the window start's registered match (f224ad9)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL change of f224ad9 rewrote part of ``ks_prep_table.sv``, and the draw moved there. The
+engine's first whole run on 3f2c936's layout failed its mutant check at 25 of 30 in the all draw
+(83.3%, bar 85; 3 proved equivalent) and passed the control draw. Its survivors were all 2, 26,
+28 and 31, whose verdicts above stand (same places and terms), and two new ones:
+
+* all 19, ``ks_prep_table.sv:198``, the prep's sub-stream compare stuck at 1 in
+  ``start_match_ahead``, in the unrolled compare of sub-stream 11 (the mutated netlist compares
+  ``prep_sub`` with 4'hb): a prep in the cycle before a start on sub-stream 11 then clears the
+  match of the started entry. No run put a prep of another sub-stream right before a start,
+  since the bench issues preps for later windows when no start is possible. The ``windows`` run
+  now adds twelve prepared windows, one started on each sub-stream, each with a prep of a
+  sub-stream of the other half in the cycle just before its start (``pre_sub``). A first version
+  with six windows on sub-streams 0 to 2 caught a hand copy stuck on every sub-stream but not
+  the check's mutant (second whole run, survivor 19 again). A hand copy stuck on sub-stream 11
+  alone, built without assertions as the check builds its mutants, fails the final run ("ks_data
+  bdfbb6d6e1d23475, expected 62ebeeb6efaf1050" at cycle 3035): the start is taken as unmatched
+  and the first takes, made without ``ks_avail`` as for a matched start, find no keystream. The
+  real RTL passes all three runs (``windows`` now 5860 cycles).
+* control 106, ``ks_prep_table.sv:200``, the due sub-stream compare inverted: a ready bit due
+  for one sub-stream then counts for every other one with the same generation value, and not
+  for its own. It survives the new bench too (hand copy, all three runs pass). Its own
+  sub-stream needs a start in the very cycle in which its ready bit comes due, and the bench
+  starts a prepared window only 3 cycles after it sees ``ks_open_ready``. The other sub-streams
+  need a start of a prepared entry whose ready bit is not yet set, which the bench never
+  makes: a start before ``ks_open_ready`` would have to be taken as unmatched, and that case
+  was not written.
+
+The control draw's other survivors are control 95 (``look_window_end``), 109 (``issue_low``)
+and 110 (``pass_ok``), with the verdicts above of the same places (there numbered 95, 107 and
+108), and control 104, ``ks_prep_table.sv:161``, ``lead_valid`` never reset. A lost reset shows
+only where the register holds a 1 when the reset comes, and the bench applies ``eng_rst_n``
+only once, at the start of each run; a reset in the middle of a prep's ready delay was not
+written.
