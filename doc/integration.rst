@@ -11,10 +11,13 @@ Clocks
 
 ``tx_clk`` (125 MHz) comes from the PHY PLL and ``reg_clk`` (50 MHz) from the chip's register
 bus, with no phase relation between them. In scan shift both clock ports carry the 25 MHz shift
-clock. The block's tx_clk insertion delay is at most 3.0 ns to every register and SRAM in both
-power domains, and the neighbors on ``tl_`` and ``ll_`` balance their own trees to the same
-target, so that the port budgets (3.2 ns at ingress and 4.0 ns at egress) hold without extra
-skew.
+clock. The specification limits the block's tx_clk insertion delay to 3.0 ns to every register
+and SRAM in both power domains, and the neighbors on ``tl_`` and ``ll_`` balance their own trees
+to the same target, so that the port budgets (3.2 ns at ingress and 4.0 ns at egress) hold
+without extra skew. The present layout misses that limit: at the slow corner tx_clk reaches the
+top's latest register at 3.186 ns and the engine's at 3.022 ns (own insertion check on the whole
+sign-off runs of 3f2c936's layouts, an open item of the README). The top's registers, and so the
+port registers that the neighbors balance to, sit at a mean of 3.094 ns; see `Clock arrivals`_.
 
 Every port budget is counted from the mean tx_clk (or reg_clk) arrival at the top's own
 registers, so a neighbor balances its port registers to that mean. The engine is clocked through
@@ -240,8 +243,13 @@ model whose setup arc at ``tl_valid`` is 20% longer (``tests/cases/handoff_scale
 which it must reject.
 
 On the R = 4 layouts of 9d73413 and their first whole sign-off runs every difference was within
-4.2 ps at both corners (``tl_ready`` and ``ll_data[0]`` setup at the slow corner). The scaled
-copy failed as it must.
+4.2 ps at both corners (``tl_ready`` and ``ll_data[0]`` setup at the slow corner). On the layouts
+of 3f2c936 and their passing whole runs (``make handoff`` in a checkout of 3d54a4e with
+documentation changes not yet committed, so the manifest says ``dirty``; 34 files) every
+difference was within 4.0 ps (the same two paths), and the scaled copy failed as it must
+(-0.198 ns at ``tl_valid``). Its worst drops at 1.25 times the workload's power: top VDD 0.156%,
+VDD_SW 0.345%, VSS 0.521%; engine VDD_SW 0.089%, VSS 0.104%; both levels together VDD_SW
+0.434%, VSS 0.625%. A hand-off from a clean checkout was not run.
 
 An IR map gives the drop at every supply pin over the die, from blue (no drop) to red (the net's
 worst drop). Sign-off analyses the static drop at the workload's power. Static drop grows in
@@ -322,3 +330,17 @@ outputs) the check found no gate over a ratio of 200 in 66 minutes, and the case
 ``tests/cases/antenna_late_diode.py`` failed it as it must (ratio 278.6). The same top built
 without the diodes, from commit f5c43ba, found none either, so on this layout the diodes are a
 margin rather than a repair.
+
+
+Open items
+----------
+
+These are the open items of the README, as they bear on integration:
+
+* tx_clk insertion delay over the specification's 3.0 ns (top 3.186 ns, engine 3.022 ns at the
+  slow corner, see Clocks). The neighbors' trees would have to match the top's port registers,
+  which sit later than the 3.0 ns they were meant to balance to.
+* The top-level bench alone catches 76.7% and 55.0% of the engine's drawn mutants (the engine's
+  own bench brings them to 86.7% and 75%), below the 85% and 70% that bind at a release.
+* Release 1.0 is not made: the kit's extra rules were not run on the final layouts, and no
+  release run of the sign-off command was made.
