@@ -34,6 +34,68 @@ if {[get_full_name $root_net] ne [get_full_name $port_net]} {
   connect_pin $port_net $gate_clock
 }
 
+# the top's tree aims at the engine's mean, not its latest register
+# The tree builder balances the top's registers to the engine view's longest
+# clock path, through a chain of single-load buffers at its root (nine on the
+# layout of 3f2c936). On that layout's whole runs the top's registers sat at a
+# mean of 3.094 ns and the latest at 3.186 ns, over the 3.0 ns limit, while
+# the engine's port registers, which the interface paths meet, sat at a mean
+# of 2.604 ns (0.554 ns to the engine's pin and 2.05 ns inside; own insertion
+# check and sign-off's clocks check). The chain is shortened by as many
+# buffers as take out up to 0.45 ns at this stage's estimate; the repairs
+# below then hold the engine's inputs to their hold margin.
+set top_shift 0.45
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set root ""
+foreach pin [[$block findNet tx_clk] getITerms] {
+  if {[string match sg13g2_buf_* [[[$pin getInst] getMaster] getName]]} {
+    set root [$pin getInst]
+  }
+}
+if {$root eq ""} {
+  error "the top's tree has no root buffer on the tx_clk net"
+}
+set chain {}
+set inst $root
+while {1} {
+  set loads {}
+  foreach pin [[[$inst findITerm X] getNet] getITerms] {
+    if {[$pin isInputSignal]} {
+      lappend loads $pin
+    }
+  }
+  if {[llength $loads] != 1} break
+  set next [[lindex $loads 0] getInst]
+  if {![string match sg13g2_buf_* [[$next getMaster] getName]]} break
+  lappend chain $next
+  set inst $next
+}
+# the chain's last buffer drives the tree's first branches and stays
+set start [get_property [get_pins [$root getName]/X] arrival_max_rise]
+set cut 0
+for {set i 0} {$i < [llength $chain] - 1} {incr i} {
+  set arrival [get_property [get_pins [[lindex $chain $i] getName]/X] arrival_max_rise]
+  if {$arrival - $start > $top_shift} break
+  set cut [expr {$i + 1}]
+  set removed [expr {$arrival - $start}]
+}
+puts "top tree: root chain of [llength $chain] buffers, $cut taken out"
+if {$cut > 0} {
+  puts [format "top tree: %.3f ns taken out of the root chain" $removed]
+  set root_net [[$root findITerm X] getNet]
+  set keep_input [[lindex $chain $cut] findITerm A]
+  $keep_input disconnect
+  $keep_input connect $root_net
+  foreach inst [lrange $chain 0 [expr {$cut - 1}]] {
+    set out [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    if {[llength [$out getITerms]] == 0} {
+      odb::dbNet_destroy $out
+    }
+  }
+}
+
 # port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc flow/ide_tx/constraints/func_on.sdc
