@@ -187,10 +187,14 @@ the top's root buffer, so that the engine's registers, which sit behind the
 gate and the engine's own tree, stay within the specification's insertion
 limit of 3.0 ns; the trees are to be built to 2.85 ns. The top's own
 tree is held to 0.5 ns of skew and its branch of the root carries no delay
-buffer: at R = 7 three balanced it to the engine's longer tree
+buffer of the flow's: at R = 7 three balanced it to the engine's longer tree
 (runs/engine_effort.rst), but at R = 4 one of them already put the top's
 latest register 0.3 ns after the engine's (runs/layout_r4.rst, Clock
-insertion).
+insertion). The tree builder itself balances the top to the engine's latest
+register through a chain of single-load buffers at the root, and the clock
+tree stage shortens that chain by up to 0.45 ns, so that the top's registers
+meet the engine's port registers at their mean (runs/layout_r4.rst, Top tree
+aimed at the engine's mean).
 
 .. list-table::
    :header-rows: 1

@@ -14,10 +14,11 @@ bus, with no phase relation between them. In scan shift both clock ports carry t
 clock. The specification limits the block's tx_clk insertion delay to 3.0 ns to every register
 and SRAM in both power domains, and the neighbors on ``tl_`` and ``ll_`` balance their own trees
 to the same target, so that the port budgets (3.2 ns at ingress and 4.0 ns at egress) hold
-without extra skew. The present layout misses that limit: at the slow corner tx_clk reaches the
-top's latest register at 3.186 ns and the engine's at 3.022 ns (own insertion check on the whole
-sign-off runs of 3f2c936's layouts, an open item of the README). The top's registers, and so the
-port registers that the neighbors balance to, sit at a mean of 3.094 ns; see `Clock arrivals`_.
+without extra skew. The present layout misses that limit inside the engine: at the slow corner
+tx_clk reaches the engine's latest register at 3.028 ns, and the top's at 2.833 ns (own insertion
+check on the whole sign-off runs of the engine of 3f2c936 and the top of 397ddaf, an open item
+of the README). The top's port registers, which the neighbors balance to, sit at a mean of
+2.586 ns; see `Clock arrivals`_.
 
 Every port budget is counted from the mean tx_clk (or reg_clk) arrival at the top's own
 registers, so a neighbor balances its port registers to that mean. The engine is clocked through
@@ -243,11 +244,11 @@ model whose setup arc at ``tl_valid`` is 20% longer (``tests/cases/handoff_scale
 which it must reject.
 
 On the R = 4 layouts of 9d73413 and their first whole sign-off runs every difference was within
-4.2 ps at both corners (``tl_ready`` and ``ll_data[0]`` setup at the slow corner). On the layouts
-of 3f2c936 and their passing whole runs (``make handoff`` in a checkout of 3d54a4e with
-documentation changes not yet committed, so the manifest says ``dirty``; 34 files) every
-difference was within 4.0 ps (the same two paths), and the scaled copy failed as it must
-(-0.198 ns at ``tl_valid``). Its worst drops at 1.25 times the workload's power: top VDD 0.156%,
+4.2 ps at both corners (``tl_ready`` and ``ll_data[0]`` setup at the slow corner). On the engine of
+3f2c936, the top of 397ddaf and their passing whole runs (``make handoff`` in a checkout of
+397ddaf with documentation changes not yet committed, so the manifest says ``dirty``; 34 files)
+every difference was within 4.0 ps, and the scaled copy failed as it must. Its worst drops at
+1.25 times the workload's power: top VDD 0.155%,
 VDD_SW 0.345%, VSS 0.521%; engine VDD_SW 0.089%, VSS 0.104%; both levels together VDD_SW
 0.434%, VSS 0.625%. A hand-off from a clean checkout was not run.
 
@@ -337,9 +338,8 @@ Open items
 
 These are the open items of the README, as they bear on integration:
 
-* tx_clk insertion delay over the specification's 3.0 ns (top 3.186 ns, engine 3.022 ns at the
-  slow corner, see Clocks). The neighbors' trees would have to match the top's port registers,
-  which sit later than the 3.0 ns they were meant to balance to.
+* tx_clk insertion delay over the specification's 3.0 ns at the engine's latest register
+  (3.028 ns at the slow corner, see Clocks); the top's registers meet it (2.833 ns).
 * The top-level bench alone catches 76.7% and 55.0% of the engine's drawn mutants (the engine's
   own bench brings them to 86.7% and 75%), below the 85% and 70% that bind at a release.
 * Release 1.0 is not made: the kit's extra rules were not run on the final layouts, and no

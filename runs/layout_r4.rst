@@ -323,6 +323,31 @@ insertion check on it read:
 The engine's tail moved to another branch instead of coming down, and hold into a bank failed,
 so the change was not kept; the layouts of 3f2c936 stand.
 
+Top tree aimed at the engine's mean (397ddaf)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's tree had nine single-load buffers between its root and its first branch, the delay
+by which the tree builder balanced the top's registers to the engine view's longest clock path.
+On the whole runs of 3f2c936 the top's registers sat at a mean of 3.094 ns, 0.49 ns after the
+engine's port registers (mean 2.604 ns), which are what the interface paths between the levels
+meet. The top's clock tree stage now takes out as many of those buffers, from the root down, as
+remove up to 0.45 ns at the stage's estimate: three on this layout (0.360 ns), leaving six and
+the branching buffer. Only the top was laid out again (``make THREADS=9
+build/layout/ide_tx/5_final.gds``, on the engine's views of 3f2c936):
+
+.. code-block:: text
+
+   top tree: root chain of 10 buffers, 3 taken out
+   top tree: 0.360 ns taken out of the root chain
+   flow: after the tree +0.539 ns, routed +0.618 ns, hold +0.200 ns, 0 router violations
+   insertion top: latest 2.833 ns at egress.payload_queue.rdata[37] (mean 2.740 ns)
+   insertion engine: latest 3.028 ns at engine/u_rotator.live_queue[6][125]
+                     (0.560 ns to the engine's pin, 2.468 ns inside)
+
+The top now meets both the requirement's 3.0 ns and the 2.85 ns target. The engine's latest
+register stays over 3.0 ns by 28 ps: its tail is inside the engine (the path above), which this
+change does not touch.
+
 Not checked
 -----------
 

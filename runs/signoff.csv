@@ -27,16 +27,16 @@ ide_tx,bench_one_stream_mac_latency_max,12
 ide_tx,bench_one_stream_n1_busy_pct,49.18
 ide_tx,bench_one_stream_n2_busy_pct,49.18
 ide_tx,bench_workload_mac_latency_max,11
-ide_tx,cell_area_um2,768373
+ide_tx,cell_area_um2,769917
 ide_tx,core_area_um2,5.90697e+06
 ide_tx,die_area_um2,6.12206e+06
 ide_tx,excepted_endpoints,11510
 ide_tx,exceptions,16
-ide_tx,hold_slack_ns,0.201025
+ide_tx,hold_slack_ns,0.198774
 ide_tx,max_delays_ns,8
 ide_tx,period_ns,8
-ide_tx,power_mw,197.321
-ide_tx,setup_slack_ns,0.670882
+ide_tx,power_mw,197.318
+ide_tx,setup_slack_ns,0.691224
 ide_tx,synth_cells,26353
 ide_tx,timed_endpoints,54961
-ide_tx,wire_length_um,2.41313e+06
+ide_tx,wire_length_um,2.42848e+06

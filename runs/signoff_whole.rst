@@ -612,3 +612,34 @@ of 2.05 ns and its latest register 2.468 ns from the engine's pin. The top's own
 follow, since the top's tree is balanced to the engine view's longest clock path (2.10 to
 2.60 ns by input slew, from the engine's final stage) through a chain of up to 17 levels of
 small buffers. The item stays open (signoff/pending) with what was tried and what was not.
+
+The top was then laid out again with its tree aimed at the engine's mean (397ddaf,
+runs/layout_r4.rst), on the same engine views, and its record written first from a partial run
+(lock, design, parasitics, corners, slack, electrical, clocks: setup +0.691 ns, hold +0.199 ns)
+with the other figures of its first whole run:
+
+.. code-block:: text
+
+   ide_tx      SIGNOFF PASS, second whole run at nine threads: 31 checks, levels
+               (the engine's third run) and record; slack 66 of 66 (setup
+               +0.691 ns, hold +0.199 ns), electrical, clocks (tx_clk port skew
+               0.084 ns, port registers at a mean of 2.586 ns), drc, lvs, ir
+               (VDD 0.124%, VDD_SW 0.276%, VSS 0.416%), coverage and mutants as
+               in the first, 197.3 mW (15 min)
+   own checks  FLAT PASS        every mode and corner; func_on slow setup
+                                +0.188 ns (recovery, tx_reset_sync to a slot
+                                counter of the framer), hold +0.324 ns; func_on
+                                fast hold +0.001 ns
+               INSERTION FAIL   top 2.833 ns at egress.payload_queue.rdata[37]
+                                (meets 2.85 and 3.0 ns), engine 3.028 ns at
+                                engine/u_rotator.live_queue[6][125] (0.560 ns to
+                                the engine's pin, 2.468 ns inside)
+               CURRENT PASS     at most 26.7% (VSS, Metal1, top) at 1.25 times
+               TOPMETAL, SCAN (7 chains), RESET X, DOMAIN OFF, UPF PASS
+               LATENCY SWEEP PASS   110 runs, every window within 12 cycles
+               BYPASS           VDD 0.14% at full-rate bypass, current density
+                                25.9% (VDD, Metal1)
+
+The top's record was written again from this whole run. The engine's latest register is the one
+open insertion figure: 28 ps over the requirement's 3.0 ns, inside the engine.
+

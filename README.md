@@ -12,8 +12,8 @@ crypto engine `ide_engine`, a hardened partition on the switched supply VDD_SW w
 
 ![ide_tx after routing](runs/layout.png)
 
-The routed top with the engine inside it (supply straps hidden), from the layouts of 3f2c936
-(`make runs/layout.png`).
+The routed top with the engine inside it (supply straps hidden), from the top of 397ddaf with
+the engine of 3f2c936 (`make runs/layout.png`).
 
 The specification, interface, integration notes and the design review table are in
 [doc/](doc/index.rst); the floorplan and its sizes are derived in
@@ -22,27 +22,28 @@ The specification, interface, integration notes and the design review table are 
 ## Targets and results
 
 The design runs at R = 4 (four round units), at full size, on the outline declared below.
-Both levels pass the whole sign-off on the layouts of 3f2c936 (the RTL of f224ad9) with the
-benches of 3d54a4e: SIGNOFF PASS for `ide_engine` in its third whole run and for `ide_tx` in its
-first, recorded in [runs/signoff_whole.rst](runs/signoff_whole.rst), tenth round, and
-[runs/signoff.csv](runs/signoff.csv). Every own check passes on the same runs but one: the
-tx_clk insertion delay is over the requirement's 3.0 ns at both levels (top 3.186 ns, engine
-3.022 ns), and so over the 2.85 ns to which the trees were to be built. It stays in
-`signoff/pending`. The figures of the earlier R = 4 layouts (9d73413, ninth round) and of R = 7
+Both levels pass the whole sign-off on the RTL of f224ad9 with the benches of 3d54a4e: SIGNOFF
+PASS for `ide_engine` on its layout of 3f2c936 (third whole run) and for `ide_tx` on its layout
+of 397ddaf, built on those engine views (second whole run), recorded in
+[runs/signoff_whole.rst](runs/signoff_whole.rst), tenth round, and
+[runs/signoff.csv](runs/signoff.csv). Every own check passes on the same runs but one: tx_clk
+reaches the engine's latest register at 3.028 ns, over the requirement's 3.0 ns and the 2.85 ns
+to which the trees were to be built; the top's latest register meets both at 2.833 ns. It stays
+in `signoff/pending`. The figures of the earlier R = 4 layouts (9d73413, ninth round) and of R = 7
 are kept only as the record in runs/.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, slow corner 1.08 V 125 C, 5% OCV, every mode | >= 0 | engine +0.582 ns, top +0.671 ns; recovery passes | whole runs, layouts of 3f2c936, benches of 3d54a4e |
-| hold, slow and fast corners | >= 0 | engine +0.020 ns, top +0.201 ns | same |
-| flat timing across both levels (own check) | >= 0 | func_on slow setup +0.503 ns, hold +0.324 ns; func_on fast hold +0.001 ns; func_off and scan_shift pass | own checks on the same runs |
-| tx_clk insertion delay, both domains, slow corner (own check) | <= 3.0 ns, built to 2.85 ns | top 3.186 ns, engine 3.022 ns (0.554 ns to the engine's pin, 2.468 ns inside); open, pending | same |
-| static IR drop at the workload's power, per level | <= 0.8% | top VDD 0.125%, VDD_SW 0.276%, VSS 0.416%; engine VDD_SW 0.072%, VSS 0.083% | whole runs |
+| setup, slow corner 1.08 V 125 C, 5% OCV, every mode | >= 0 | engine +0.582 ns, top +0.691 ns; recovery passes | whole runs: engine of 3f2c936, top of 397ddaf, benches of 3d54a4e |
+| hold, slow and fast corners | >= 0 | engine +0.020 ns, top +0.199 ns | same |
+| flat timing across both levels (own check) | >= 0 | func_on slow setup +0.188 ns (a reset recovery path in the top), hold +0.324 ns; func_on fast hold +0.001 ns; func_off and scan_shift pass | own checks on the same runs |
+| tx_clk insertion delay, both domains, slow corner (own check) | <= 3.0 ns, built to 2.85 ns | top 2.833 ns; engine 3.028 ns (0.560 ns to the engine's pin, 2.468 ns inside), open, pending | same |
+| static IR drop at the workload's power, per level | <= 0.8% | top VDD 0.124%, VDD_SW 0.276%, VSS 0.416%; engine VDD_SW 0.072%, VSS 0.083% | whole runs |
 | IR drop of each rail at 1.25 times that power, both levels | <= 2% | VDD 0.16%, VDD_SW 0.43%, VSS 0.63% (top and engine added) | `make handoff` on the same runs |
-| supply current density at 1.25 times that power (own check) | <= 70% of the DC limit | at most 27.3% (VSS, Metal1, top); 25.8% (VDD) with full-rate bypass activity | own checks |
+| supply current density at 1.25 times that power (own check) | <= 70% of the DC limit | at most 26.7% (VSS, Metal1, top); 25.9% (VDD) with full-rate bypass activity | own checks |
 | DRC, LVS | clean | both levels clean (the top with the engine as a black box that its own run passed) | whole runs |
 | slew, capacitance, fanout | within Liberty limits | both levels pass | same |
-| clock port skew | <= 0.5 ns | engine 0.328 ns, top 0.081 ns | same |
+| clock port skew | <= 0.5 ns | engine 0.328 ns, top 0.084 ns | same |
 | scan shift through every chain, power-good low (own check) | passes | 7 chains (77, 3,363, 3,362 and 4 of 4,295 flops), 256 bits through each | own checks |
 | four-state reset run, domain-off final-netlist simulation, UPF (own checks) | pass | RTL and synthesized netlists; 4 bypass TLPs with the engine off; UPF reads onto the routed top | same |
 | egress busy, back-to-back 256-byte writes | >= 48% (ring bound 51.4%) | 51.47% in workload, 49.18% in one_stream (N = 1, 2), 50.08% in headers3 (3-DW, goal 47%) | whole runs |
@@ -50,8 +51,8 @@ are kept only as the record in runs/.
 | bench, coverage, mutants, final-netlist simulation | pass, >= 90%, 85% and 70% | 12 of 12 top runs and 3 engine runs; coverage top 98.6% lines, 97.9% branches, engine 99.9% and 99.6%; mutants top 27 of 30 and 16 of 20, engine 26 of 30 and 15 of 20; gate-level runs pass at both levels | whole runs |
 | unit benches (`make unit`, in CI) | pass | 6 of 6 | `make unit` on 26a8718 |
 | logic cells, engine / top (sign-off's count) | 225,000 / 49,500 (1.5 times 150,000 / 33,000) | 128,151 / 24,915 (synthesis 138,474 / 26,353) | whole runs |
-| placed slack, slow corner | >= about -0.4 ns | engine +0.471 ns, top +0.467 ns | flow, 3f2c936 |
-| routed slack and router violations in the flow | >= 0, 0 | engine +0.715 ns on the maximum RC (ECO stage), top +0.587 ns; 0 violations at both levels | same |
+| placed slack, slow corner | >= about -0.4 ns | engine +0.471 ns, top +0.467 ns | flow: engine 3f2c936, top 397ddaf |
+| routed slack and router violations in the flow | >= 0, 0 | engine +0.715 ns on the maximum RC (ECO stage), top +0.618 ns; 0 violations at both levels | same |
 | power at the workload, typical corner |  | 197.3 mW for the top with the engine (engine alone 171.7 mW) | whole runs |
 
 ## Status
@@ -83,8 +84,9 @@ Closed:
 - the floorplan for four units, the flow of both levels to GDS with 0 router violations and
   every flow figure met (`python3 flow/check/flow_results.py`: FLOW RESULTS PASS), the engine's
   ECO stage ([runs/layout_r4.rst](runs/layout_r4.rst));
-- whole sign-off runs of both levels in every mode on the layouts of 3f2c936, SIGNOFF PASS, and
-  every own check on their data but insertion; flat timing across both levels passes in every
+- whole sign-off runs of both levels in every mode (engine of 3f2c936, top of 397ddaf), SIGNOFF
+  PASS, and every own check on their data but the engine's insertion; the top's tree aims at the
+  engine's mean port-register arrival, and the top's insertion (2.833 ns) meets its target; flat timing across both levels passes in every
   mode and corner; the supply report at full-rate bypass traffic (`make check-bypass`, review
   finding A5); the equivalence proofs of both levels' final netlists (`make equivalence`);
 - the hand-off views of those runs (`make handoff`, boundary check within 4.0 ps) and the
@@ -92,11 +94,10 @@ Closed:
   documentation changes not yet committed.
 
 Open (in `signoff/pending`, each with its best figure and what limits it):
-- tx_clk insertion delay: top 3.186 ns, engine 3.022 ns at sign-off's extraction, over the
-  requirement's 3.0 ns and the 2.85 ns target. The engine's routed tree reaches its latest
-  registers 0.4 ns after its mean, through trunk nets that the router took round the bank
-  pairs, and the top's tree is balanced to the engine view's longest clock path, so the top's
-  registers follow it up (mean 3.094 ns). Four attempts are recorded (runs/layout_r4.rst); the
+- tx_clk insertion delay in the engine: 3.028 ns at sign-off's extraction, over the
+  requirement's 3.0 ns and the 2.85 ns target (the top meets both at 2.833 ns). The engine's
+  routed tree reaches its latest registers 0.4 ns after its mean, through trunk nets that the
+  router took round the bank pairs. Five attempts are recorded (runs/layout_r4.rst); the
   layouts of 9d73413 met 3.0 ns (2.976 and 2.923 ns) but missed flat timing, which the RTL
   change of f224ad9 fixed;
 - the placement does not keep units 1 and 2 beside their banks in the east column, nor GHASH
