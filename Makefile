@@ -171,7 +171,7 @@ signoff:
 	$(MAKE) equivalence
 	signoff run signoff/ide_engine.toml
 	signoff run signoff/ide_tx.toml
-	$(MAKE) own-checks
+	$(MAKE) -k own-checks
 
 # hand-off views
 # Each level's views come from its final layout and from its sign-off run

@@ -135,7 +135,8 @@ the whole sign-off of each level and the project's own checks (`make own-checks`
 across both levels, tx_clk insertion delay, supply current density, TopMetal spacing, scan shift
 through every chain, the four-state reset run, the final-netlist domain-off simulation, the UPF
 check, the latency sweep and the supply report at full-rate bypass traffic (`make check-bypass`).
-While the engine's insertion delay is open, `make signoff` ends failing at the insertion check.
+It runs every own check even where one fails, so while the engine's insertion delay is open it
+ends failing on the insertion check alone.
 The flow of both levels took 35 minutes at twelve threads on the machine of the tenth round.
 `make check-cases` shows each check failing on its bad input from tests/cases.
 `make check-antenna` runs the stricter antenna check of the top's GDS (over half an hour),
