@@ -256,13 +256,15 @@ since synchronizer flops are left out of the chains.
 Timing budgets
 --------------
 
-Every engine port is registered inside the engine. Of each 8 ns period the
-top's side of an engine port takes 3.0 ns: the launching register's clock to
-output, the wire across the band and the clamp for outputs, or the wire to
-the engine's pin for inputs. The engine therefore has an input delay of
-3.0 ns and an output delay of 3.0 ns, and 8.0 - 3.0 - 0.24 = 4.76 ns for its
-own side of each port path. Minimum delays are 0 ns at both levels, so each
-port register carries its own hold margin.
+Every engine port is registered inside the engine. ``ks_sub``, ``ks_slot``
+and ``ks_iv`` also feed the start match before their input registers. Of
+each 8 ns period the top's side of an engine port takes 3.0 ns: the
+launching register's clock to output, the wire across the band and the clamp
+for outputs, or the wire to the engine's pin for inputs. The engine
+therefore has an input delay of 3.0 ns and an output delay of 3.0 ns, and
+8.0 - 3.0 - 0.24 = 4.76 ns for its own side of each port path. Minimum
+delays are 0 ns at both levels, so each port register carries its own hold
+margin.
 
 In shift, the top's scan ports take 10 ns of the 40 ns period each way. The
 engine's scan ports take 12 ns, which adds 2 ns for the top's wires between

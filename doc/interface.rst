@@ -141,7 +141,7 @@ Ports of ide_tx
      - out
      - 32
      - reg_clk
-     - read data, valid with ``cfg_ack``, 0 otherwise
+     - read data, valid with ``cfg_ack`` and held until the next ``cfg_ack``
    * - ``pwr_iso_en``
      - in
      - 1
@@ -229,7 +229,7 @@ after ``tx_rst_n``.
      - RW
      - 0
      - [0] enable. [3:1] N - 1. [6:4] active key set of sub-streams 0 to 2. [15:8] stream ID.
-       N and the enable are sampled when a TLP's first beat is accepted, the active set when a
+       N is sampled when a window starts, the enable with the drop checks, the active set when a
        window opens.
    * - 0x08 + st
      - FIXED[st]
@@ -316,8 +316,9 @@ again.
 Ports of ide_engine
 -------------------
 
-Every engine port is registered inside the engine. In the top every engine output passes an
-AND clamp. "In cycle t" means that the register driving the port holds the value during cycle t.
+Every engine port is registered inside the engine. ``ks_sub``, ``ks_slot`` and ``ks_iv`` also
+feed the start match before their input registers. In the top every engine output passes an AND
+clamp. "In cycle t" means that the register driving the port holds the value during cycle t.
 
 .. list-table::
    :header-rows: 1
@@ -408,8 +409,8 @@ AND clamp. "In cycle t" means that the register driving the port holds the value
    * - ``ks_open_ready``
      - out
      - 12
-     - per sub-stream: opening block 7 of the latest prep went into the ring 4 or more cycles
-       ago, and E_K(J0) and blocks 0 to 6 before it, so that blocks 0 and 1 are out of the ring
+     - per sub-stream: opening block 7 of the latest prep was granted 5 or more cycles before,
+       and E_K(J0) and blocks 0 to 6 before it, so that blocks 0 and 1 are out of the ring
        before the first take of a ``ks_start`` that keeps the rule below, and the window's block 8
        can be granted within 3 cycles of that start. Reflects every ``ks_prep`` up to t - 3.
    * - ``gh_valid``

@@ -278,11 +278,11 @@ below, and the first that applies counts it. Counters saturate at 16'hFFFF.
      - sub-stream code 3
      - DROP_TAG
    * - 2
-     - stream not enabled
-     - DROP_STATE
-   * - 3
      - engine off (``eng_on`` low) or isolation requested
      - DROP_POWER
+   * - 3
+     - stream not enabled
+     - DROP_STATE
    * - 4
      - active slot without a valid key
      - DROP_STATE
@@ -290,10 +290,10 @@ below, and the first that applies counts it. Counters saturate at 16'hFFFF.
      - opening a window: slot count-valid clear, or slot counter all ones
      - DROP_STATE
 
-Checks 2, 4 and 5 apply only to a TLP that opens a window. A TLP that the look-ahead has joined
+Checks 3, 4 and 5 apply only to a TLP that opens a window. A TLP that the look-ahead has joined
 to an open window is sent in it, with the window's key set and count, even if firmware
 disables the stream or switches the key set before its first beat is taken. It is dropped only
-under check 3, which cuts the window. Bypass TLPs are never dropped.
+under check 2, which cuts the window. Bypass TLPs are never dropped.
 
 
 Keystream
@@ -361,7 +361,7 @@ after a key load or a change of active set.
 ``ks_open_ready[sub]`` sets 4 cycles after opening block 7 of the latest prep is granted. After an
 opening granted back to back the window's first block of its own (block 8) can wait up to 9
 cycles for a ring entry. The framer registers the bit, so its ``ks_start`` comes 2 or more cycles
-after the bit is first seen, which is 6 or more cycles after block 7's grant, and block 8 is then
+after the bit is first seen, which is 7 or more cycles after block 7's grant, and block 8 is then
 granted within 3 cycles of the start. The beat that first needs block 8 is accepted 17 or more
 cycles after the start, because the opening covers 32 keystream DWs, and block 8 leaves the ring
 17 cycles after its grant, so that beat waits at most 3 cycles. Blocks 0 and 1 have left the ring
@@ -1051,15 +1051,17 @@ about 3 points for slot changes and for windows that wait for their opening.
 
 On one stream a 256-byte write closes its window, so every window holds one TLP and its prep is
 the one the next window uses. That prep is issued when the window starts, its blocks are granted
-after the window's own, and the next window waits at ingress until 4 cycles after its opening's
-last block is granted (Preps), which costs the one-stream runs about 2 points against the bound.
+after the window's own, and the next window waits at ingress until its start, 7 or more cycles
+after its opening's last block is granted (Preps), which costs the one-stream runs about 2 points
+against the bound.
 The figures are those of the top-level bench at its default seed on the RTL of fb6283b.
 
 Boundaries and SRAM paths
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every engine port is registered inside the engine, inputs captured at the port and outputs
-driven from registers. 3.0 ns of each 8 ns period is left to the top's side of every boundary
+driven from registers. ``ks_sub``, ``ks_slot`` and ``ks_iv`` also feed the start match before
+their input registers. 3.0 ns of each 8 ns period is left to the top's side of every boundary
 path (launch register, clamp and wire), and the engine's side gets the rest less uncertainty.
 
 SRAM clock to data out at the slow corner is 5.2 to 5.5 ns for the 64x64 and 256x64 and 6.4 to

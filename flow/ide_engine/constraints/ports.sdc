@@ -16,7 +16,8 @@ set_load 0.010 [all_outputs]
 source /opt/signoff/sdc.tcl
 set top_side [at_mean_arrival tx_clk]
 
-# engine ports, all registered at the boundary
+# engine ports, registered at the boundary. ks_sub, ks_slot and ks_iv also
+# feed the start match before their input registers
 set inputs [delete_from_list [all_inputs -no_clocks] [get_ports {scan_en test_mode scan_in*}]]
 set_input_delay {*}$top_side -max 3.0 $inputs
 set_input_delay {*}$top_side -min 0.0 $inputs
