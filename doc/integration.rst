@@ -75,8 +75,8 @@ stops the engine clock and then asserts the engine reset. The load switch may op
 than 24 tx_clk cycles (192 ns) after ``pwr_iso_en`` rises, or once POWER bit 0 reads 0.
 ``pwr_good`` must be low whenever VDD_SW is out of range, and falls at the latest when the switch
 opens. ``pwr_iso_en`` stays high until power is back and ``pwr_good`` is high. An IDE TLP that is
-in flight when isolation is requested is ended with ``ll_abort``, and the link layer nullifies
-it.
+in flight when isolation is requested may end with ``ll_abort``, as Interface (Requests that
+meet) gives, and the link layer nullifies a TLP that does.
 
 To power up, the switch closes, ``pwr_good`` rises once VDD_SW is within range, and
 ``pwr_iso_en`` falls. The sequencer starts when it sees ``pwr_good`` high and ``pwr_iso_en`` low,

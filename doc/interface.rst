@@ -172,8 +172,9 @@ Ingress and egress
 ~~~~~~~~~~~~~~~~~~
 
 Both streams use valid and ready. A beat is taken in a cycle where both are high, and the
-sender holds data and flags stable while valid is high and ready low. A TLP starts in lane 0 of
-its ``sop`` beat. A TLP's first beat, bypass or IDE, is taken no earlier than the second cycle
+sender holds data and flags stable while valid is high and ready low. The transaction layer may
+leave cycles with ``tl_valid`` low between the beats of a TLP. A TLP starts in lane 0 of its
+``sop`` beat. A TLP's first beat, bypass or IDE, is taken no earlier than the second cycle
 after it is first presented, because its decode is registered while it waits. ``tl_ready`` is
 low for a first beat while the throttle holds it. It is low for a later beat of an encrypted TLP
 until the keystream DWs of its payload (and of the PCRC, for the end beat of a long TLP) have been
@@ -246,7 +247,7 @@ after ``tx_rst_n``.
      - KEY_CMD
      - WO
      -
-     - [4:0] slot. [8] 1 continuing load, 0 new key. Every write starts a load.
+     - [4:0] slot. [8] 1 continuing load, 0 new key. Every write starts a load. Reads return 0.
    * - 0x19
      - KEY_STATUS
      - RO
@@ -285,7 +286,8 @@ after ``tx_rst_n``.
      - RO, W1C
      - 0
      - [0] engine on (``eng_on``). [1] isolation requested. [2] a window was cut or left open by
-       isolation, sticky, cleared by writing 1 to bit 2.
+       isolation, sticky, cleared by writing 1 to bit 2. A cut in the cycle of the write that
+       clears bit 2 leaves it set.
    * - 0x20
      - COUNT_SEL
      - RW
@@ -300,13 +302,13 @@ after ``tx_rst_n``.
      - COUNT_HI
      - RO
      - 0
-     - counter bits [63:32] of the selected slot
+     - counter bits [63:32] of the selected slot, 0 for a slot above 23
 
 A KEY_CMD write clears refused, done and the cause, and busy reads 1 until the command is answered.
 For an accepted command busy stays set until the slot's key-valid sets, and done sets in that
-cycle. A refused command sets refused and its cause. Busy then stays set only while an earlier load
-is still expanding, so a command refused with cause 4 shows refused and busy together, and done
-sets when that earlier load ends. A load abandoned by isolation clears busy and leaves done clear.
+cycle. A refused command sets refused and its cause. After any refusal, busy stays set while an
+earlier load is still expanding, and done sets when it ends. A load abandoned by isolation clears
+busy and leaves done clear.
 The drop checks, the refusal order and the counter rules are given in the specification. POWER bit
 0 clears with the first power-down step, when the clamps are set, and sets after the clamps are
 released at power-up. After ``tx_rst_n`` it reads 1 once the sequencer has powered the engine up
@@ -539,7 +541,8 @@ Requests that meet
      - If the TLP's tag is already held, the TLP completes normally. Otherwise its remaining
        payload, PCRC and MAC positions are sent as zeros and its end beat carries
        ``ll_abort``. Its window is cut, the slot's count-valid clears and POWER bit 2 sets. The
-       prefix and header already sent stay as sent.
+       prefix and header already sent stay as sent. An M-clear TLP whose beats were all
+       formatted before ``iso_req`` is seen may end with or without ``ll_abort``.
    * - isolation with a window open and no TLP in flight
      - The window is left open. Count-valid of its slot clears and POWER bit 2 sets.
    * - isolation during a key load
@@ -549,7 +552,8 @@ Requests that meet
        Earlier loads are abandoned as above.
    * - TLP start and isolation
      - An IDE TLP whose first beat is accepted after ``iso_req`` is seen is dropped and counted
-       in DROP_POWER. One accepted before is cut as above. Bypass TLPs pass throughout.
+       in DROP_POWER. One accepted before it is seen, or in that cycle, is cut as above. Bypass
+       TLPs pass throughout.
    * - COUNT_SEL write and COUNT_LO or COUNT_HI read
      - Accesses are executed in order, so a read after the write returns the new slot's
        counter. COUNT_LO and COUNT_HI are read separately and a window starting between the

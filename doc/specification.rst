@@ -264,8 +264,9 @@ Ingress drops
 ~~~~~~~~~~~~~
 
 An IDE TLP that is dropped is consumed whole (``tl_ready`` stays high for its beats) and
-nothing of it reaches egress. The checks are made when its first beat is accepted, in the order
-below, and the first that applies counts it. Counters saturate at 16'hFFFF.
+nothing of it reaches egress. The checks, and the sampling of the enable, are made in the cycle
+before the first beat is taken. They are made in the order below, and the first that applies
+counts it. Counters saturate at 16'hFFFF.
 
 .. list-table::
    :header-rows: 1
@@ -823,11 +824,12 @@ Modes and clocks
      - top, engine
      - both clock ports at 25 MHz (40 ns), ``test_mode`` and ``scan_en`` high
 
-Every register takes the rising edge. Uncertainty is 3% of the period for setup (0.24 ns on
-tx_clk, 0.6 ns on reg_clk) and 50 ps for hold. Timing closes at the slow corner (1.08 V, 125 C)
-with 5% OCV, and hold also at the fast corner. Every crossing between reg_clk and tx_clk goes
-through the register port's handshake with two-flop synchronizers. ``pwr_iso_en`` and
-``pwr_good`` are asynchronous and are synchronized into the sequencer.
+reg_clk may run at any frequency up to 50 MHz. ``test_mode`` is held low in ``func_on`` and
+``func_off``. Every register takes the rising edge. Uncertainty is 3% of the period for setup
+(0.24 ns on tx_clk, 0.6 ns on reg_clk) and 50 ps for hold. Timing closes at the slow corner
+(1.08 V, 125 C) with 5% OCV, and hold also at the fast corner. Every crossing between reg_clk and
+tx_clk goes through the register port's handshake with two-flop synchronizers. ``pwr_iso_en``
+and ``pwr_good`` are asynchronous and are synchronized into the sequencer.
 
 
 Floorplan and clocking
@@ -1026,7 +1028,8 @@ the window (65 DWs need 17 blocks, of which the opening gave 8) and the next pre
 sub-stream (E_K(J0) and 8 opening blocks). H is made only after a key change. At one block per 4
 cycles that is 72 cycles for 37 egress beats with a 4-DW header (51.4% busy) and 36 with a 3-DW
 header (50.0%). The goal is at least 48% with 4-DW headers and 47% with 3-DW headers, which leaves
-about 3 points for slot changes and for windows that wait for their opening.
+about 3 points for slot changes and for windows that wait for their opening. The goal holds for
+such writes on any slots in turn, from any history but the one-in-5 state of Keystream.
 
 .. list-table::
    :header-rows: 1
