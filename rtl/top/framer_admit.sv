@@ -155,8 +155,11 @@ module framer_admit #(
   assign hdr4 = view_hdr4;
   assign payload = view_payload;
   assign long_tlp = payload > (hdr4 ? 11'd4 : 11'd5);
-  assign state_bad = !substream_ok || !cfg_stream_en[view_stream] || !key_valid[slot_now]
-                  || !count_valid[slot_now] || exhausted[slot_now];
+  // once its window has started, a held first beat is committed to that window
+  // as a joined successor is, since the engine already holds the window's
+  // keystream and GHASH entry. a register write can then no longer drop it
+  assign state_bad = !started && (!substream_ok || !cfg_stream_en[view_stream] || !key_valid[slot_now]
+                  || !count_valid[slot_now] || exhausted[slot_now]);
   assign match = view_ide && view_stream == window_stream && view_substream == window_substream;
 
   always_comb begin
@@ -366,7 +369,7 @@ module framer_admit #(
       end
       if (admit) begin
         accept_kind <= kind;
-        accept_set <= kind == KIND_CONT ? window_set : set_now;
+        accept_set <= kind == KIND_CONT || started ? window_set : set_now;
         accept_long <= long_tlp;
       end
     end
