@@ -339,6 +339,8 @@ package ide_ref_pkg;
     logic [7:0] stream_id;
     int window_n;
     bit in_trial;
+    int config_seen;
+    bit committed;
 
     logic [31:0] egress[$];
     bit mac;

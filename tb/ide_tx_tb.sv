@@ -235,6 +235,7 @@ module ide_tx_tb;
   bit shadow_engine_on = 1'b1;
   bit cut_expected = 1'b0;
   int config_changing = 0;
+  int config_serial = 0;
   bit power_changing = 1'b0;
   bit trial_active = 1'b0;
   // a fixed table, since a queue per slot lost entries in one simulator
@@ -296,6 +297,8 @@ module ide_tx_tb;
     item.gap = 0;
     item.bubble_pct = 0;
     item.last_presented_cycle = -1;
+    item.config_seen = -1;
+    item.committed = 1'b0;
     item.has_expect = 1'b0;
     format = {1'b0, has_data, four_dw};
     kind = (substream == 2) ? 5'h0a : 5'h00;
@@ -354,7 +357,9 @@ module ide_tx_tb;
     if (item.substream == 3) begin
       return DROP_TAG;
     end
-    if (config_changing > 0 || power_changing) begin
+    // a tlp held at the port across a register write may have started its window
+    // before the write took effect, and is then sent in it
+    if (config_changing > 0 || power_changing || item.config_seen != config_serial) begin
       return DROP_MAYBE;
     end
     key_set = shadow_ctrl[item.stream][4 + item.substream];
@@ -368,15 +373,26 @@ module ide_tx_tb;
     return DROP_NONE;
   endfunction
 
+  // a tlp whose window has started is sent in it with the state of that moment
+  function automatic void commit_tlp(input tlp_item item);
+    item.committed = 1'b1;
+    item.drop_kind = predict_drop(item);
+    item.window_n = int'(shadow_ctrl[item.stream][3:1]) + 1;
+    item.key_set = shadow_ctrl[item.stream][4 + (item.substream % 3)];
+    item.key_set_certain = item.drop_kind != DROP_MAYBE;
+  endfunction
+
   function automatic void accept_tlp(input tlp_item item);
     item.seq = accept_seq;
     accept_seq++;
     item.accept_cycle = cycle;
-    item.drop_kind = predict_drop(item);
     item.stream_id = shadow_ctrl[item.stream][15:8];
-    item.window_n = int'(shadow_ctrl[item.stream][3:1]) + 1;
-    item.key_set = shadow_ctrl[item.stream][4 + (item.substream % 3)];
-    item.key_set_certain = config_changing == 0;
+    if (!item.committed) begin
+      item.drop_kind = predict_drop(item);
+      item.window_n = int'(shadow_ctrl[item.stream][3:1]) + 1;
+      item.key_set = shadow_ctrl[item.stream][4 + (item.substream % 3)];
+      item.key_set_certain = config_changing == 0 && item.config_seen == config_serial;
+    end
     item.in_trial = trial_active;
     item.egress.delete();
     expected.push_back(item);
@@ -418,6 +434,9 @@ module ide_tx_tb;
                  && $urandom_range(0, 99) < ingress_bubble_pct) begin
       tl_valid <= 1'b0;
     end else if (tlp_loaded) begin
+      if (beat_index == 0 && current_tlp.config_seen < 0) begin
+        current_tlp.config_seen = config_serial;
+      end
       tl_valid <= 1'b1;
       tl_data[31:0] <= current_tlp.dws[2 * beat_index];
       tl_data[63:32] <= (2 * beat_index + 1 < current_tlp.dws.size()) ? current_tlp.dws[2 * beat_index + 1] : 32'h0;
@@ -1043,6 +1062,7 @@ module ide_tx_tb;
     logic [31:0] value;
     value = {16'h0, id, 1'b0, sets, 3'(window_n - 1), enable};
     config_changing++;
+    config_serial++;
     reg_write(ADDR_STREAM_CTRL + 8'(stream), value);
     shadow_ctrl[stream] = value;
     wait_tx(4);
@@ -1096,6 +1116,7 @@ module ide_tx_tb;
       epoch_total[slot]++;
     end
     config_changing++;
+    config_serial++;
     epoch.issue_seq = accept_seq;
     reg_write(ADDR_KEY_CMD, {23'h0, continuing, 3'h0, 5'(slot)});
     polls = 0;
@@ -1723,6 +1744,62 @@ module ide_tx_tb;
     end
   endfunction
 
+  // a register write while an opening tlp's first beat is held after its window started.
+  // egress is stopped behind a bypass tlp, so the backlog band holds the beat long after
+  // the start. the tlp is then committed and must leave in its window, with that window's
+  // key set and count, and the next window must use its own slot
+  task automatic held_opening(input bit switch_set);
+    tlp_item victim;
+    ready_mode = 4;
+    send(make_tlp(1'b0, 2, 0, 1'b1, 24, 1'b1));
+    victim = make_tlp(1'b1, 1, 2, 1'b0, 4, 1'b1);
+    send(victim);
+    while (!(tlp_loaded && current_tlp == victim && tl_valid)) begin
+      @(posedge tx_clk);
+    end
+    wait_tx(40);
+    if (!(tlp_loaded && current_tlp == victim && beat_index == 0)) begin
+      fail($sformatf("%s: first beat not held with egress stopped", tlp_name(victim)));
+    end
+    commit_tlp(victim);
+    set_stream(1, switch_set, 8, switch_set ? 3'b100 : 3'b000, 8'h5c);
+    wait_tx(10);
+    ready_mode = 0;
+    if (switch_set) begin
+      send(make_tlp(1'b1, 1, 2, 1'b0, 4, 1'b1));
+    end else begin
+      set_stream(1, 1'b1, 8, 3'b000, 8'h5c);
+      send(make_tlp(1'b1, 1, 1, 1'b1, 0, 1'b0));
+    end
+    drain();
+    set_stream(1, 1'b1, 8, 3'b000, 8'h5c);
+  endtask
+
+  // the same write against the hold of a window on a slot outside the two started last,
+  // at every offset. the tlp may go either way, but in a window of the key set that its
+  // prefix names, and the next window must use its own slot
+  task automatic opening_write_sweep(input bit switch_set);
+    for (int gap = 0; gap < 16; gap++) begin
+      tlp_item victim;
+      send(make_tlp(1'b1, 1, 0, 1'b0, 2, 1'b1));
+      send(make_tlp(1'b1, 1, 1, 1'b1, 0, 1'b0));
+      drain();
+      victim = make_tlp(1'b1, 1, 2, 1'b0, 4, 1'b1);
+      send(victim, gap);
+      set_stream(1, switch_set, 8, switch_set ? 3'b100 : 3'b000, 8'h5c);
+      if (switch_set) begin
+        send(make_tlp(1'b1, 1, 2, 1'b0, 4, 1'b1));
+      end else begin
+        set_stream(1, 1'b1, 8, 3'b000, 8'h5c);
+        send(make_tlp(1'b1, 1, 1, 1'b1, 0, 1'b0));
+      end
+      drain();
+      note($sformatf("opening tlp %0d cycles behind a write of STREAM_CTRL: %s", gap,
+                     victim.egress.size() == 0 ? "dropped" : $sformatf("sent with key set %0d", victim.egress[0][22])));
+      set_stream(1, 1'b1, 8, 3'b000, 8'h5c);
+    end
+  endtask
+
   task automatic run_keys();
     bit accepted;
     logic [255:0] key_a;
@@ -1787,6 +1864,7 @@ module ide_tx_tb;
       reg_write(ADDR_KEY + 8'(i), key_b[255 - 32 * i -: 32]);
     end
     config_changing++;
+    config_serial++;
     reg_write(ADDR_KEY_CMD, 32'(slot_of(3, 2, 0)));
     reg_write(ADDR_KEY_CMD, 32'(slot_of(3, 2, 1)));
     reg_read(ADDR_KEY_STATUS, data);
@@ -1884,6 +1962,19 @@ module ide_tx_tb;
       drain();
     end
     check_status("after keys");
+
+    // register write during an opening tlp's first-beat hold
+    set_fixed(1, 32'hf1e0_0001);
+    for (int ss = 0; ss < 3; ss++) begin
+      load_key_ok(slot_of(1, ss, 0), random_key());
+      load_key_ok(slot_of(1, ss, 1), random_key());
+    end
+    set_stream(1, 1'b1, 8, 3'b000, 8'h5c);
+    for (int variant = 0; variant < 2; variant++) begin
+      held_opening(variant == 1);
+      opening_write_sweep(variant == 1);
+    end
+    check_status("register write at an opening's first beat");
   endtask
 
   task automatic run_illegal();
