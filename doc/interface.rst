@@ -229,8 +229,10 @@ after ``tx_rst_n``.
      - RW
      - 0
      - [0] enable. [3:1] N - 1. [6:4] active key set of sub-streams 0 to 2. [15:8] stream ID.
-       N and the enable are sampled when a TLP's first beat is accepted, the active set when a
-       window opens.
+       The enable, N and the active set are sampled when a window starts, which can be some
+       cycles before its first TLP's first beat is accepted, and that TLP is then sent in the
+       window even if they change in between. A TLP that joins an open window is checked when
+       the look-ahead joins it, and any other IDE TLP when its first beat is accepted.
    * - 0x08 + st
      - FIXED[st]
      - RW
@@ -514,10 +516,12 @@ Requests that meet
      - The open window keeps its key set to its end. The first TLP examined after the change
        opens a new window on the new set, so the TLP being decided closes the open one. When
        the write and the decision fall in the same cycle, the order is free. A TLP already
-       joined to the window is sent in it with the old set. A new set without a valid key drops
+       joined to the window, or one whose window has started while its first beat waits at
+       ``tl_``, is sent in it with the old set. A new set without a valid key drops
        the sub-stream's IDE TLPs (DROP_STATE) from the next window on.
    * - stream disabled during a window
-     - A TLP already joined to the window is sent in it. No further TLP joins, so the window
+     - A TLP already joined to the window, or one whose window has started while its first beat
+       waits at ``tl_``, is sent in it. No further TLP joins, so the window
        closes with the last TLP joined, and later IDE TLPs of the stream are dropped
        (DROP_STATE).
    * - register access during a reset

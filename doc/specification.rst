@@ -232,7 +232,15 @@ dropped does not keep the window open. Once a successor has kept the window open
 to that window, so it must be accepted even if a register changes before its first beat is
 taken.
 
-The key set of a window is the active set sampled when its first TLP is accepted. A change of
+A window starts while its first TLP's first beat waits at ``tl_``, as soon as no other window is
+open, the sub-stream's opening is ready and the TLP passes its drop checks. The beat can be held
+for some cycles after the start (Egress queues and throttle). From its start the TLP is
+committed to the window, as a joined successor is. It is sent in the window with the key set, N
+and count sampled at the start, even if firmware disables the stream or switches the key set
+before its first beat is accepted. Only isolation still drops it, and the window is then
+withdrawn (Power).
+
+The key set of a window is the active set sampled when the window starts. A change of
 STREAM_CTRL's active set while a window is open takes effect at the sub-stream's next window.
 The first TLP examined after the change no longer joins, so the open window closes with the TLP
 being decided. A TLP that was already joined keeps the window's key set.
@@ -290,10 +298,11 @@ below, and the first that applies counts it. Counters saturate at 16'hFFFF.
      - opening a window: slot count-valid clear, or slot counter all ones
      - DROP_STATE
 
-Checks 2, 4 and 5 apply only to a TLP that opens a window. A TLP that the look-ahead has joined
-to an open window is sent in it, with the window's key set and count, even if firmware
-disables the stream or switches the key set before its first beat is taken. It is dropped only
-under check 3, which cuts the window. Bypass TLPs are never dropped.
+Checks 2, 4 and 5 apply only to a TLP that opens a window, and no longer once its window has
+started (Window rule). A TLP that the look-ahead has joined to an open window is sent in it, with
+the window's key set and count, even if firmware disables the stream or switches the key set
+before its first beat is taken. It is dropped only under check 3, which cuts the window, or for
+a TLP whose own window has started, withdraws it. Bypass TLPs are never dropped.
 
 
 Keystream
