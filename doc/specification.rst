@@ -135,7 +135,7 @@ An IDE TLP leaves with one prefix DW in front of its header.
      - sub-stream code ``ss``
    * - [15:8]
      - stream ID
-     - STREAM_CTRL[st] bits [15:8], sampled when the TLP's first beat is accepted
+     - STREAM_CTRL[st] bits [15:8], read when the prefix is formatted
    * - [7:0]
      -
      - 0
@@ -490,9 +490,10 @@ first beat in any of these cases:
 * B is above the backlog band of 6 beats derived below,
 * the TLP opens a window and ``ks_open_ready[sub]`` is clear,
 * the TLP opens a window and its start has not yet been requested. The framer requests the
-  start while the first beat is held and admits the beat in the same cycle, so ``ks_start`` and
-  the acceptance of the beat coincide. The window's first take comes 1 cycle after
-  ``ks_start`` and its first GHASH beat 2 cycles after.
+  start while the first beat is held and admits the beat in the same cycle unless another case
+  here still holds it, so ``ks_start`` and the acceptance of the beat coincide when nothing else
+  holds the beat. The window's first take comes 1 cycle after ``ks_start`` and its first GHASH
+  beat 2 cycles after.
 * the TLP opens a window whose slot is neither of the slots of the two windows started last,
   and its start was requested less than 5 cycles before. The engine keeps H of those two slots
   only, and it reads H and E_K(J0) of any other slot from banks that round-key reloads can hold
