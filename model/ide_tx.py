@@ -298,10 +298,10 @@ class IdeTx:
     def drop_reason(self, tlp, joining=False):
         if tlp.substream == 3:
             return "tag"
-        if not self.stream_enabled(tlp.stream):
-            return "state"
         if not self.engine_on or self.isolation:
             return "power"
+        if not self.stream_enabled(tlp.stream):
+            return "state"
         slot = self.slots[slot_of(tlp.stream, tlp.substream, self.active_set(tlp.stream, tlp.substream))]
         if not slot.key_valid:
             return "state"
