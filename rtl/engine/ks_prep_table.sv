@@ -97,18 +97,23 @@ module ks_prep_table #(
     end
   end
 
-  // ring exits of preps still current
+  // ring exits of preps still current. an exit that meets a new prep or a key load of
+  // its entry is not, as in any later cycle: the stored H, E_K(J0) and openings that the
+  // entry records would otherwise take a block of the old prep or of the old key
   logic [2:0] exit_kind;
   logic [3:0] exit_sub;
   logic [3:0] exit_generation;
   logic [3:0] exit_index;
+  logic       exit_superseded;
   logic       exit_current;
 
   assign exit_kind       = exit_meta[2:0];
   assign exit_sub        = exit_meta[6:3];
   assign exit_generation = exit_meta[10:7];
   assign exit_index      = exit_meta[14:11];
-  assign exit_current    = exit_valid && exit_kind[2] && exit_kind != 3'd7 && exit_generation == generation[exit_sub];
+  assign exit_superseded = (prep && prep_sub == exit_sub) || (invalidate && tag_slot[exit_sub] == invalidate_slot);
+  assign exit_current    = exit_valid && exit_kind[2] && exit_kind != 3'd7 && exit_generation == generation[exit_sub]
+                         && !exit_superseded;
 
   assign store_push = exit_current;
 
