@@ -237,6 +237,8 @@ module ide_engine_tb;
     // a prep of another sub-stream in the cycle just before the window's start, -1 for none
     int pre_sub;
     int pre_slot;
+    // the cycle of the window's own prep where the caller has issued it, -1 for none
+    int prep_given;
   } window_t;
 
   // one gh_ beat and the takes behind it
@@ -663,7 +665,7 @@ module ide_engine_tb;
           last_take[w] = b;
         end
       end
-      prep_cycle.push_back(-1);
+      prep_cycle.push_back(windows[w].prep_given);
       pre_done.push_back(1'b0);
       ready_seen.push_back(-1);
       start_cycle.push_back(-1);
@@ -880,6 +882,7 @@ module ide_engine_tb;
     window.take_bound = -1;
     window.pre_sub = -1;
     window.pre_slot = -1;
+    window.prep_given = -1;
     return window;
   endfunction
 
@@ -997,6 +1000,64 @@ module ide_engine_tb;
     end
     run_windows(windows);
     run_bursts();
+    run_exit_races();
+  endtask
+
+  // a key load of slot 8, or a prep of slot 9, that meets the ring exits of a prep of slot 8
+  // on sub-stream 4, whose stored H is slot 9's. from an idle ring the prep's H, E_K(J0)
+  // and opening blocks 0 and 1 leave 19, 21, 24 and 26 cycles after it, and the request
+  // driven 16 to 27 cycles after the prep reaches the prep table in the cycle of each of
+  // these exits and in the cycles around them. the preps are issued again after the load,
+  // and windows on both slots follow in either order, so that a stale H, E_K(J0) or
+  // opening block recorded for either slot shows in its window's keystream or tag. two
+  // windows of other sub-streams end each round, so that GHASH's H cache holds neither
+  // slot and the H of both windows is read from the store
+  task automatic run_exit_races();
+    for (int distance = 16; distance <= 27; distance++) begin
+      for (int variant = 0; variant < 3; variant++) begin
+        window_t windows[$];
+        window_t window;
+        int waited;
+        ks_prep <= 1'b1;
+        ks_sub <= 4'd4;
+        ks_slot <= 5'd9;
+        ks_iv <= take_iv(9);
+        tick();
+        waited = 0;
+        while ((!eng_idle || waited < 4) && waited < 200) begin
+          tick();
+          waited++;
+        end
+        ks_prep <= 1'b1;
+        ks_sub <= 4'd4;
+        ks_slot <= 5'd8;
+        ks_iv <= take_iv(8);
+        tick();
+        ticks(distance - 1);
+        if (variant < 2) begin
+          load_key(8, random_key());
+          window = one_window(4, variant == 0 ? 8 : 9, take_iv(variant == 0 ? 8 : 9), 1'b1);
+        end else begin
+          window = one_window(4, 9, take_iv(9), 1'b1);
+          window.prep_given = cycle;
+          ks_prep <= 1'b1;
+          ks_sub <= 4'd4;
+          ks_slot <= 5'd9;
+          ks_iv <= window.iv;
+        end
+        add_tlp(window, 4, 6);
+        windows.push_back(window);
+        window = one_window(4, variant == 0 ? 9 : 8, take_iv(variant == 0 ? 9 : 8), 1'b1);
+        add_tlp(window, 3, 5);
+        windows.push_back(window);
+        for (int sub = 5; sub <= 6; sub++) begin
+          window = one_window(sub, 2 * sub, take_iv(2 * sub), 1'b1);
+          add_tlp(window, 3, 1);
+          windows.push_back(window);
+        end
+        run_windows(windows);
+      end
+    end
   endtask
 
   // short prepared windows, whose keystream fits their opening, with their hash beats
