@@ -1883,6 +1883,36 @@ module ide_tx_tb;
       end
       drain();
     end
+
+    // a new key into the slot that a key-set switch has just made active, the sets
+    // swapped each round. the switch makes the framer prepare that slot, whose H the
+    // engine then makes, and the KEY_CMD write follows the STREAM_CTRL write at once, so
+    // the load reaches the engine about 20 cycles after the prep. a read on sub-stream 1
+    // sent 0 to 15 cycles after the writes begin opens a window whose blocks go ahead of
+    // the prep's H, and in some rounds hold it back just so far that it leaves the ring
+    // in the cycle of the load
+    for (int round = 0; round < 32; round++) begin
+      logic [31:0] value;
+      int key_set;
+      key_set = 1 - round % 2;
+      stage_key(random_key());
+      value = {16'h0, 8'h50, 1'b0, 3'(key_set), 3'd0, 1'b1};
+      config_changing++;
+      fork
+        reg_write(ADDR_STREAM_CTRL, value);
+      join_none
+      fork
+        begin
+          wait_tx(round % 16);
+          send(make_tlp(1'b1, 0, 1, 1'b0, 0, 1'b0));
+        end
+      join_none
+      key_command(slot_of(0, 0, key_set), 1'b0, 0, accepted);
+      shadow_ctrl[0] = value;
+      config_changing--;
+      send(round % 12 == 0 ? make_tlp(1'b1, 0, 0, 1'b1, 0, 1'b0) : make_write(1'b1, 0, 1'b1, round % 12));
+      drain();
+    end
     check_status("after keys");
   endtask
 
