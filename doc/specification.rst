@@ -462,7 +462,9 @@ expands the key. Round key 14 is written about 53 cycles after the expansion sta
 held until all 30 key words are written, while blocks of the open window keep running. The load
 clears every round-key register's slot tag and holds blocks of its slot until the expansion
 ends. It invalidates the stored H, E_K(J0) and openings made with that slot, whose
-``ks_open_ready`` bits clear, and the framer prepares again once the key is valid.
+``ks_open_ready`` bits clear, and the framer prepares again once the key is valid. A prep block
+that leaves the ring in the cycle of the load, or in the cycle of a newer prep for its
+sub-stream, is not stored, as a later one is not.
 
 
 Egress queues and throttle
