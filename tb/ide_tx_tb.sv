@@ -255,6 +255,7 @@ module ide_tx_tb;
   int window_count = 0;
   int window_size_max = 0;
   int window_size_hist [9];
+  int mac_trials_whole = 0;
 
   // measurement
   bit x_check_on = 1'b0;
@@ -272,6 +273,7 @@ module ide_tx_tb;
   int ready_mode = 0;
   int ready_pct = 100;
   int ready_run = 0;
+  longint ready_release = 0;
   bit ready_level = 1'b1;
   int ingress_bubble_pct = 0;
 
@@ -457,6 +459,7 @@ module ide_tx_tb;
       end
       3: level = !ll_ready;
       5: level = cycle % 12 == 0;
+      6: level = cycle >= ready_release;
       default: level = 1'b0;
     endcase
     ll_ready <= level;
@@ -1356,6 +1359,11 @@ module ide_tx_tb;
     shadow_engine_on = engine_on;
   endtask
 
+  task automatic clear_cut_flag();
+    reg_write(ADDR_POWER, 32'h4);
+    cut_expected = 1'b0;
+  endtask
+
   // common set-up: streams 0 to 3 with their own ids, one key per used slot
   task automatic setup_streams(input int window_n, input int used_streams, input logic [2:0] sets,
                               input int first_stream = 0);
@@ -1966,8 +1974,7 @@ module ide_tx_tb;
     if (cut_expected) begin
       load_key(slot, epoch_table[slot][epoch_total[slot] - 1].key, 1'b1, 2, accepted);
       load_key(slot, random_key(), 1'b0, 0, accepted);
-      reg_write(ADDR_POWER, 32'h4);
-      cut_expected = 1'b0;
+      clear_cut_flag();
     end else begin
       load_key(slot, epoch_table[slot][epoch_total[slot] - 1].key, 1'b1, reload_continue ? 0 : -1, accepted);
     end
@@ -2029,14 +2036,72 @@ module ide_tx_tb;
     power_changing = 1'b0;
     load_key(slot, epoch_table[slot][epoch_total[slot] - 1].key, 1'b1, 2, accepted);
     load_key(slot, random_key(), 1'b0, 0, accepted);
-    reg_write(ADDR_POWER, 32'h4);
-    cut_expected = 1'b0;
+    clear_cut_flag();
     for (int ss = 1; ss < 3; ss++) begin
       load_key_ok(slot_of(0, ss, 0), random_key());
     end
     set_stream(0, 1'b1, 2, 3'b000, 8'h40);
     send(make_write(1'b1, 0, 1'b1, 2));
     send(make_write(1'b1, 0, 1'b1, 2));
+    drain();
+  endtask
+
+  // isolation while a long tlp's mac beats wait at egress. the link stops from the tlp's
+  // first beat until rise cycles later, so that egress drains the header beats ahead of
+  // the mac beats as they come, and isolation follows delay cycles after the end beat is
+  // taken. a tlp whose tag is already held completes with its whole mac and no ll_abort.
+  // the pcrc shares a beat with the last payload dw (payload 40) or with mac dw 0
+  // (payload 41)
+  task automatic isolation_at_mac(input int payload, input int rise, input int delay);
+    tlp_item victim;
+    bit accepted;
+    int slot;
+    slot = slot_of(0, 0, 0);
+    set_stream(0, 1'b1, 8, 3'b000, 8'h40);
+    for (int i = 0; i < 3; i++) begin
+      send(make_write(1'b1, 0, 1'b0, 2));
+    end
+    victim = make_write(1'b1, 0, 1'b1, payload);
+    send(victim);
+    while (!(tlp_loaded && current_tlp == victim && beat_index > 0)) begin
+      @(posedge tx_clk);
+    end
+    ready_release = cycle + rise;
+    ready_mode = 6;
+    trial_active = 1'b1;
+    power_changing = 1'b1;
+    while (victim.last_presented_cycle < 0 || (tlp_loaded && current_tlp == victim)) begin
+      @(posedge tx_clk);
+    end
+    wait_tx(delay);
+    pwr_iso_en <= 1'b1;
+    wait_tx(30);
+    pwr_good <= 1'b0;
+    wait_power(1'b0, 4000);
+    for (int s = 0; s < 24; s++) begin
+      shadow_key_valid[s] = 1'b0;
+    end
+    drain();
+    ready_mode = 0;
+    if (!victim.aborted) begin
+      mac_trials_whole++;
+    end
+    check_status($sformatf("isolation at the mac of a %0d dw payload", payload));
+    trial_active = 1'b0;
+    pwr_good <= 1'b1;
+    pwr_iso_en <= 1'b0;
+    wait_power(1'b1, 4000);
+    power_changing = 1'b0;
+    if (cut_expected) begin
+      load_key(slot, random_key(), 1'b0, 0, accepted);
+      clear_cut_flag();
+    end else begin
+      load_key(slot, epoch_table[slot][epoch_total[slot] - 1].key, 1'b1, 0, accepted);
+    end
+    for (int ss = 1; ss < 3; ss++) begin
+      load_key_ok(slot_of(0, ss, 0), random_key());
+    end
+    send(make_write(1'b1, 0, 1'b1, 6));
     drain();
   endtask
 
@@ -2049,9 +2114,18 @@ module ide_tx_tb;
       isolation_trial(3 * offset, 8, 1'b0);
     end
     isolation_held_successor();
+    for (int rise = 27; rise < 30; rise++) begin
+      for (int delay = 6; delay < 15; delay += 4) begin
+        isolation_at_mac(40, rise, delay);
+        isolation_at_mac(41, rise, delay);
+      end
+    end
     note($sformatf("%0d cut windows, %0d aborted tlps", cut_count, abort_count));
     if (abort_count == 0) begin
       fail("no trial aborted a tlp");
+    end
+    if (mac_trials_whole == 0) begin
+      fail("no isolation at a tlp's mac left that tlp whole");
     end
     check_status("after isolation");
   endtask
@@ -2188,8 +2262,7 @@ module ide_tx_tb;
     load_key(slot, random_key(), 1'b0, 0, accepted);
     load_key(slot_of(1, 0, 0), epoch_table[slot_of(1, 0, 0)][0].key, 1'b1, 0, accepted);
     load_key(slot_of(0, 0, 1), epoch_table[slot_of(0, 0, 1)][0].key, 1'b1, 0, accepted);
-    reg_write(ADDR_POWER, 32'h4);
-    cut_expected = 1'b0;
+    clear_cut_flag();
     for (int i = 0; i < 20; i++) begin
       send(make_random(1'b1, i % 2, 0, 1'b1));
     end

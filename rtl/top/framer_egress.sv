@@ -151,7 +151,8 @@ module framer_egress #(
   assign head_slot = head[78:74];
   assign head_hold = head[79];
 
-  // tags in window order; none is taken once isolation is requested
+  // tags in window order; none is taken once isolation is requested. a tag
+  // already held is kept through power-down, since its tlp completes normally
   logic [95:0] tag_store [2];
   logic [1:0]  tag_count;
   logic        tag_push;
@@ -166,8 +167,6 @@ module framer_egress #(
       tag_count <= '0;
       tag_store[0] <= '0;
       tag_store[1] <= '0;
-    end else if (!eng_on) begin
-      tag_count <= '0;
     end else begin
       if (tag_pop) begin
         tag_store[0] <= tag_store[1];
