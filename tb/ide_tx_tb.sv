@@ -2130,6 +2130,81 @@ module ide_tx_tb;
     check_status("after isolation");
   endtask
 
+  // keys of set 0 on streams 0 and 1 after a power-down: a continuing load where
+  // count-valid is still set, a new key where a cut cleared it
+  task automatic reload_after_isolation();
+    logic [31:0] valid;
+    bit accepted;
+    reg_read(ADDR_COUNT_VALID, valid);
+    for (int st = 0; st < 2; st++) begin
+      for (int ss = 0; ss < 3; ss++) begin
+        int slot;
+        slot = slot_of(st, ss, 0);
+        if (valid[slot]) begin
+          load_key(slot, epoch_table[slot][epoch_total[slot] - 1].key, 1'b1, 0, accepted);
+        end else begin
+          load_key(slot, random_key(), 1'b0, 0, accepted);
+        end
+      end
+    end
+    if (cut_expected) begin
+      clear_cut_flag();
+    end
+  endtask
+
+  // pwr_iso_en high for only width cycles, with pwr_good high throughout: during a long
+  // tlp on stream 0 (n = 8) followed by one on stream 1 (n = 1), or with a window left
+  // open by a tlp sent with m clear whose successor is held at the port. the window is
+  // cut as for any isolation, and once the keys are loaded again and the streams
+  // enabled again every window must be right
+  task automatic short_isolation(input int width, input bit open_window);
+    tlp_item victim;
+    set_stream(0, 1'b1, 8, 3'b000, 8'h40);
+    set_stream(1, 1'b1, 1, 3'b000, 8'h41);
+    if (open_window) begin
+      ready_mode = 4;
+      for (int i = 0; i < 5; i++) begin
+        send(make_write(1'b1, 0, 1'b1, 4));
+      end
+      wait_tx(300);
+    end else begin
+      for (int i = 0; i < 3; i++) begin
+        send(make_write(1'b1, 0, 1'b0, 2));
+      end
+      victim = make_write(1'b1, 0, 1'b1, $urandom_range(20, 80));
+      send(victim);
+      send(make_write(1'b1, 1, 1'b0, 6));
+      while (!(tlp_loaded && current_tlp == victim && beat_index > 4)) begin
+        @(posedge tx_clk);
+      end
+    end
+    trial_active = 1'b1;
+    power_changing = 1'b1;
+    pwr_iso_en <= 1'b1;
+    wait_tx(width);
+    pwr_iso_en <= 1'b0;
+    for (int s = 0; s < 24; s++) begin
+      shadow_key_valid[s] = 1'b0;
+    end
+    wait_tx(40);
+    ready_mode = 0;
+    drain();
+    wait_power(1'b1, 4000);
+    trial_active = 1'b0;
+    power_changing = 1'b0;
+    check_status($sformatf("isolation request of %0d cycles", width));
+    reload_after_isolation();
+    for (int st = 0; st < 2; st++) begin
+      set_stream(st, 1'b0, 1, 3'b000, 8'h40 + 8'(st));
+      set_stream(st, 1'b1, st == 0 ? 8 : 1, 3'b000, 8'h40 + 8'(st));
+    end
+    for (int i = 0; i < 24; i++) begin
+      send(make_random(1'b1, i % 2, (i / 2) % 3, 1'b1));
+    end
+    drain();
+    check_status($sformatf("windows after an isolation request of %0d cycles", width));
+  endtask
+
   task automatic run_power_cycle();
     bit accepted;
     logic [255:0] key;
@@ -2268,6 +2343,14 @@ module ide_tx_tb;
     end
     drain();
     check_status("after power_cycle");
+
+    // isolation requests shorter than the power-down, whose pwr_iso_en falls before
+    // iso_ack, at each power-down step and with the engine off
+    for (int width = 1; width < 9; width++) begin
+      short_isolation(width, 1'b0);
+    end
+    short_isolation(2, 1'b1);
+    short_isolation(3, 1'b1);
   endtask
 
   // each reset alone and both, in every cycle of a register transfer

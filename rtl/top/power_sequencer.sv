@@ -27,7 +27,9 @@ module power_sequencer (
 
   state_t     state;
   logic [2:0] count;
+  logic       iso_synced;
   logic       good_synced;
+  logic       iso_held;
   logic       iso_seen;
   logic       wake;
 
@@ -37,15 +39,19 @@ module power_sequencer (
     .clk   (clk),
     .rst_n (rst_n),
     .d     ({pwr_iso_en, pwr_good}),
-    .q     ({iso_req, good_synced})
+    .q     ({iso_synced, good_synced})
   );
 
+  // the framer acts on the request at once, so a request seen while the engine
+  // is on is held until the engine reset step, however short pwr_iso_en was
+  assign iso_req = iso_synced || iso_held;
   assign wake = good_synced && !iso_req;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= OFF;
       count <= '0;
+      iso_held <= 1'b0;
       iso_seen <= 1'b0;
       clamp_pass <= 1'b0;
       clock_run <= 1'b0;
@@ -88,6 +94,7 @@ module power_sequencer (
         end
         // iso_ack counts only once the framer has seen iso_req for a cycle
         ON: begin
+          iso_held <= iso_req;
           if (iso_req && iso_seen && iso_ack) begin
             clamp_pass <= 1'b0;
             eng_on <= 1'b0;
@@ -100,6 +107,7 @@ module power_sequencer (
         end
         default: begin
           engine_run <= 1'b0;
+          iso_held <= 1'b0;
           state <= OFF;
         end
       endcase
