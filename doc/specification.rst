@@ -756,7 +756,8 @@ it to the framer as ``iso_req``. The framer then stops taking keystream. The res
 in flight, whose first beat was accepted, is sent with zeros in its payload, PCRC and MAC
 positions and ends with ``ll_abort``, unless its tag is already held, in which case it completes
 normally. Later IDE TLPs are dropped and counted in DROP_POWER. A window that is cut, or left
-open with no TLP to close it, clears its slot's count-valid and sets POWER bit 2. The framer
+open with no TLP to close it, clears its slot's count-valid and sets POWER bit 2. A cut clears
+its slot's count-valid and sets POWER bit 2 before POWER bit 0 clears. The framer
 starts a window while the opening TLP's first beat still waits at ``tl_``. If isolation drops
 that TLP before its first beat is accepted, the window is withdrawn instead: no cut is counted,
 count-valid stays set and the slot's counter returns to the value it had at the start. Every key-valid

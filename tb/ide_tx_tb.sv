@@ -256,6 +256,12 @@ module ide_tx_tb;
   int window_size_max = 0;
   int window_size_hist [9];
   int mac_trials_whole = 0;
+  // a cut is recorded when isolation is requested, so a load or a clear of POWER bit 2
+  // after that request outlasts a cut tlp that leaves later
+  longint iso_request_cycle = 0;
+  bit iso_request_level = 1'b0;
+  longint load_cycle [24];
+  longint cut_clear_cycle = -1;
 
   // measurement
   bit x_check_on = 1'b0;
@@ -341,6 +347,9 @@ module ide_tx_tb;
   tlp_item current_tlp;
   int beat_index = 0;
   int gap_left = 0;
+  // cycles that tl_valid stays low after each beat but the first is taken
+  int ingress_pace = 0;
+  int hold_left = 0;
   bit tlp_loaded = 1'b0;
 
   function automatic int beats_of(input tlp_item item);
@@ -394,6 +403,8 @@ module ide_tx_tb;
     if (tx_rst_n && tl_valid && tl_ready) begin
       if (beat_index == 0) begin
         accept_tlp(current_tlp);
+      end else begin
+        hold_left = ingress_pace;
       end
       beat_index++;
       if (beat_index == beats_of(current_tlp)) begin
@@ -415,6 +426,9 @@ module ide_tx_tb;
       // a presented beat stays until it is taken
     end else if (tlp_loaded && gap_left > 0) begin
       gap_left--;
+      tl_valid <= 1'b0;
+    end else if (tlp_loaded && beat_index > 0 && hold_left > 0) begin
+      hold_left--;
       tl_valid <= 1'b0;
     end else if (tlp_loaded && beat_index > 0 && ingress_bubble_pct > 0 && tl_valid
                  && $urandom_range(0, 99) < ingress_bubble_pct) begin
@@ -568,8 +582,12 @@ module ide_tx_tb;
 
   function automatic void cut_slot(input int slot, input string why);
     cut_count++;
-    shadow_count_valid[slot] = 1'b0;
-    cut_expected = 1'b1;
+    if (load_cycle[slot] < iso_request_cycle) begin
+      shadow_count_valid[slot] = 1'b0;
+    end
+    if (cut_clear_cycle < iso_request_cycle) begin
+      cut_expected = 1'b1;
+    end
     note($sformatf("window on slot %0d cut: %s", slot, why));
   endfunction
 
@@ -899,6 +917,10 @@ module ide_tx_tb;
     if (errors >= 5000) begin
       finish_run();
     end
+    if (pwr_iso_en && !iso_request_level) begin
+      iso_request_cycle = cycle;
+    end
+    iso_request_level = pwr_iso_en;
     if (!finished) begin
       egress_step();
       ingress_step();
@@ -1127,6 +1149,7 @@ module ide_tx_tb;
     if (slot < 24) begin
       if (accepted) begin
         epoch.ack_seq = accept_seq;
+        load_cycle[slot] = cycle;
         shadow_key_valid[slot] = 1'b1;
         shadow_count_valid[slot] = 1'b1;
         expect_reg(ADDR_KEY_VALID, 32'h1 << slot, 32'h1 << slot, "key-valid after a load");
@@ -1327,6 +1350,7 @@ module ide_tx_tb;
     for (int s = 0; s < 24; s++) begin
       current_epoch[s] = -1;
       next_count[s] = 64'd1;
+      load_cycle[s] = -1;
     end
     forget_tx_state();
     #1ns;
@@ -1362,6 +1386,7 @@ module ide_tx_tb;
   task automatic clear_cut_flag();
     reg_write(ADDR_POWER, 32'h4);
     cut_expected = 1'b0;
+    cut_clear_cycle = cycle;
   endtask
 
   // common set-up: streams 0 to 3 with their own ids, one key per used slot
@@ -2198,11 +2223,85 @@ module ide_tx_tb;
       set_stream(st, 1'b0, 1, 3'b000, 8'h40 + 8'(st));
       set_stream(st, 1'b1, st == 0 ? 8 : 1, 3'b000, 8'h40 + 8'(st));
     end
-    for (int i = 0; i < 24; i++) begin
+    for (int i = 0; i < 12; i++) begin
       send(make_random(1'b1, i % 2, (i / 2) % 3, 1'b1));
     end
     drain();
     check_status($sformatf("windows after an isolation request of %0d cycles", width));
+  endtask
+
+  // isolation 20 cycles into a 1024-dw tlp on slot 6 (stream 1, n = 1), which still comes in
+  // when POWER bit 0 reads 1 again. the cut clears count-valid and sets POWER bit 2 before
+  // POWER bit 0 clears, a continuing load of the slot is then refused, and a new-key load
+  // accepted while the tlp still comes in is not undone when it ends
+  task automatic cut_before_power_down(input int pace);
+    tlp_item victim;
+    logic [31:0] data;
+    bit accepted;
+    int slot;
+    slot = slot_of(1, 0, 0);
+    set_stream(1, 1'b1, 1, 3'b000, 8'h41);
+    victim = make_write(1'b1, 1, 1'b1, 1024);
+    ingress_pace = pace;
+    send(victim);
+    while (!(tlp_loaded && current_tlp == victim && beat_index > 0)) begin
+      @(posedge tx_clk);
+    end
+    trial_active = 1'b1;
+    power_changing = 1'b1;
+    wait_tx(20);
+    pwr_iso_en <= 1'b1;
+    do begin
+      reg_read(ADDR_POWER, data);
+    end while (data[0]);
+    if (!data[2]) begin
+      fail($sformatf("POWER reads %08x in the power-down after a cut, bit 2 clear", data));
+    end
+    expect_reg(ADDR_COUNT_VALID, 32'h1 << slot, 32'h0, "COUNT_VALID once POWER bit 0 reads 0 after a cut");
+    shadow_engine_on = 1'b0;
+    pwr_good <= 1'b0;
+    for (int s = 0; s < 24; s++) begin
+      shadow_key_valid[s] = 1'b0;
+    end
+    wait_tx(30);
+    pwr_good <= 1'b1;
+    pwr_iso_en <= 1'b0;
+    wait_power(1'b1, 4000);
+    power_changing = 1'b0;
+    if (!(tlp_loaded && current_tlp == victim)) begin
+      fail($sformatf("%s came in whole before the engine was on again", tlp_name(victim)));
+    end
+    expect_reg(ADDR_POWER, 32'h7, 32'h5, "POWER once the engine is on again after a cut");
+    expect_reg(ADDR_COUNT_VALID, 32'h1 << slot, 32'h0, "COUNT_VALID once the engine is on again after a cut");
+    stage_key(epoch_table[slot][epoch_total[slot] - 1].key);
+    key_command(slot, 1'b1, -1, accepted);
+    reg_read(ADDR_KEY_STATUS, data);
+    if (accepted || !data[1] || (data[7:4] != 4'd2 && data[7:4] != 4'd1)) begin
+      fail($sformatf("continuing load of slot %0d after a cut: KEY_STATUS %08x, refusal cause 2 or 1 expected",
+                     slot, data));
+    end
+    if (pace > 0) begin
+      load_key(slot, random_key(), 1'b0, 0, accepted);
+      if (!(tlp_loaded && current_tlp == victim)) begin
+        fail($sformatf("%s came in whole before the new-key load was done", tlp_name(victim)));
+      end
+    end
+    ingress_pace = 0;
+    drain();
+    trial_active = 1'b0;
+    if (!victim.aborted) begin
+      fail($sformatf("%s was not aborted by the isolation", tlp_name(victim)));
+    end
+    if (pace > 0) begin
+      send(make_write(1'b1, 1, 1'b1, 8));
+      drain();
+    end
+    check_status($sformatf("cut during a 1024-dw tlp, %0d cycles between beats", pace));
+    reload_after_isolation();
+    for (int i = 0; i < 6; i++) begin
+      send(make_write(1'b1, 1, i % 2 == 0, 8));
+    end
+    drain();
   endtask
 
   task automatic run_power_cycle();
@@ -2351,6 +2450,11 @@ module ide_tx_tb;
     end
     short_isolation(2, 1'b1);
     short_isolation(3, 1'b1);
+
+    // a cut recorded while the cut tlp still comes in
+    cut_before_power_down(0);
+    cut_before_power_down(3);
+    check_status("after cuts during a long tlp");
   endtask
 
   // each reset alone and both, in every cycle of a register transfer

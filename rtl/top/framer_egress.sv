@@ -16,7 +16,6 @@ module framer_egress #(
   input  logic [1:0]  queue_mac,
   input  logic        queue_abort,
   input  logic        queue_tag,
-  input  logic [4:0]  queue_slot,
   input  logic        queue_hold,
   input  logic        resolve_valid,
   input  logic        resolve_m,
@@ -25,6 +24,7 @@ module framer_egress #(
   output logic [4:0]  backlog,
   input  logic        gh_tag_valid,
   input  logic [95:0] gh_tag,
+  output logic        tag_held,
   output logic        fo_valid,
   input  logic        fo_ready,
   output logic [63:0] fo_data,
@@ -33,13 +33,11 @@ module framer_egress #(
   output logic [1:0]  fo_dw_en,
   output logic        fo_ide,
   output logic        fo_abort,
-  output logic        fo_hdr,
-  output logic        cut_valid,
-  output logic [4:0]  cut_slot
+  output logic        fo_hdr
 );
 
   localparam int PW = $clog2(DEPTH);
-  localparam int EW = 64 + 2 + 1 + 1 + 1 + 1 + 2 + 1 + 1 + 5 + 1;
+  localparam int EW = 64 + 2 + 1 + 1 + 1 + 1 + 2 + 1 + 1 + 1;
 
   // beats after the hash port, waiting for the link
   logic [EW-1:0] store [DEPTH];
@@ -83,8 +81,8 @@ module framer_egress #(
   logic [EW-1:0] entry;
   logic [2:0]    decided [DEPTH];
 
-  assign entry = {queue_hold, queue_slot, queue_tag, queue_abort, queue_mac, queue_hdr, queue_ide,
-                  queue_eop, queue_sop, queue_dw_en, queue_data};
+  assign entry = {queue_hold, queue_tag, queue_abort, queue_mac, queue_hdr, queue_ide, queue_eop,
+                  queue_sop, queue_dw_en, queue_data};
 
   for (genvar e = 0; e < DEPTH; e++) begin : beat
     logic          beat_clk;
@@ -109,7 +107,7 @@ module framer_egress #(
       if (resolve_valid && hold_pointer == PW'(e)) begin
         decided[e] <= {1'b0, resolve_m, resolve_m};
       end else if (queue_push && write_pointer == PW'(e)) begin
-        decided[e] <= {entry[79], entry[23], entry[20]};
+        decided[e] <= {entry[74], entry[23], entry[20]};
       end
     end
   end
@@ -119,9 +117,9 @@ module framer_egress #(
   // the decision is forwarded to a held prefix at the head
   always_comb begin
     head = store[read_pointer];
-    {head[79], head[23], head[20]} = decided[read_pointer];
+    {head[74], head[23], head[20]} = decided[read_pointer];
     if (resolve_valid && read_pointer == hold_pointer) begin
-      head[79] = 1'b0;
+      head[74] = 1'b0;
       head[23] = resolve_m;
       head[20] = resolve_m;
     end
@@ -136,7 +134,6 @@ module framer_egress #(
   logic [1:0]  head_mac;
   logic        head_abort;
   logic        head_tag;
-  logic [4:0]  head_slot;
   logic        head_hold;
 
   assign head_data = head[63:0];
@@ -148,8 +145,7 @@ module framer_egress #(
   assign head_mac = head[71:70];
   assign head_abort = head[72];
   assign head_tag = head[73];
-  assign head_slot = head[78:74];
-  assign head_hold = head[79];
+  assign head_hold = head[74];
 
   // tags in window order; none is taken once isolation is requested. a tag
   // already held is kept through power-down, since its tlp completes normally
@@ -161,6 +157,7 @@ module framer_egress #(
   logic        owed_done;
 
   assign tag_push = gh_tag_valid && !iso_req && eng_on;
+  assign tag_held = tag_push;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -198,7 +195,6 @@ module framer_egress #(
   logic        mac_high;
   logic        mac_abort;
   logic        mac_tag;
-  logic [4:0]  mac_slot;
   logic        load;
   logic        out_valid;
   logic [63:0] out_data;
@@ -282,7 +278,6 @@ module framer_egress #(
       mac_high <= 1'b0;
       mac_abort <= 1'b0;
       mac_tag <= 1'b0;
-      mac_slot <= '0;
       mac_expected <= 1'b0;
     end else if (load) begin
       if (fast) begin
@@ -303,7 +298,6 @@ module framer_egress #(
           out_dw_en <= 2'b11;
         end
         if (mac_left == 2'd0) begin
-          mac_slot <= head_slot;
           mac_expected <= head_tag;
         end
       end else if (mac_left != 2'd0 && !blocked) begin
@@ -346,17 +340,12 @@ module framer_egress #(
         mac_high <= head_mac == 2'd2;
         mac_abort <= head_mac == 2'd1 ? abort_choice : head_abort;
         mac_tag <= head_mac == 2'd1 ? !abort_choice : 1'b0;
-        mac_slot <= head_slot;
         mac_expected <= head_tag;
       end else begin
         out_valid <= 1'b0;
       end
     end
   end
-
-  // an aborted ide packet cuts its window
-  assign cut_valid = (pop && head_ide && head_eop && head_abort) || (final_mac && mac_abort_now);
-  assign cut_slot = pop ? head_slot : mac_slot;
 
   assign backlog = 5'(count) + 5'(out_valid) + 5'(mac_left);
 

@@ -40,8 +40,7 @@ module framer_format (
   output logic         queue_hold,
   output logic         resolve_valid,
   output logic         resolve_m,
-  output logic         queue_tag,
-  output logic [4:0]   queue_slot
+  output logic         queue_tag
 );
 
   localparam logic [1:0] EXTRA_NONE = 2'd0;
@@ -97,8 +96,6 @@ module framer_format (
   logic        cur_set;
   logic [10:0] cur_index;
   logic [2:0]  header_dw;
-  logic [3:0]  cur_sub;
-  logic [4:0]  cur_slot;
   logic [7:0]  stream_id;
 
   assign cur_ide = head_sop && extra == EXTRA_NONE ? head_ide : tlp_ide;
@@ -108,8 +105,6 @@ module framer_format (
   assign cur_set = head_sop && extra == EXTRA_NONE ? head_set : tlp_set;
   assign cur_index = head_sop && extra == EXTRA_NONE ? 11'd0 : tlp_index;
   assign header_dw = cur_hdr4 ? 3'd4 : 3'd3;
-  assign cur_sub = {1'b0, cur_stream, 1'b0} + {2'b0, cur_stream} + {2'b0, cur_substream};
-  assign cur_slot = {cur_sub, cur_set};
   assign stream_id = cfg_stream_id[8*cur_stream +: 8];
 
   // closing decision of a short packet waits for its end beat. a packet that
@@ -309,7 +304,6 @@ module framer_format (
   assign queue_mac = extra == EXTRA_PCRC_LOW ? 2'd1 : (beat_pcrc ? 2'd2 : 2'd0);
   assign queue_abort = cur_ide && abort_now && (beat_final || beat_pcrc);
   assign queue_tag = beat_pcrc && !abort_now;
-  assign queue_slot = cur_slot;
   assign queue_hold = from_head && spec_now;
   assign resolve_valid = spec_pending && can_decide;
   assign resolve_m = m_fresh;

@@ -344,7 +344,6 @@ module ide_framer #(
   logic [1:0]  queue_mac;
   logic        queue_abort;
   logic        queue_tag;
-  logic [4:0]  queue_slot;
   logic        queue_hold;
   logic        resolve_valid;
   logic        resolve_m;
@@ -389,15 +388,13 @@ module ide_framer #(
     .queue_mac(queue_mac),
     .queue_abort(queue_abort),
     .queue_tag(queue_tag),
-    .queue_slot(queue_slot),
     .queue_hold(queue_hold),
     .resolve_valid(resolve_valid),
     .resolve_m(resolve_m)
   );
 
   // backlog queue, mac insertion and egress stream
-  logic       egress_cut;
-  logic [4:0] egress_cut_slot;
+  logic tag_held;
 
   framer_egress u_egress (
     .clk(tx_clk),
@@ -415,7 +412,6 @@ module ide_framer #(
     .queue_mac(queue_mac),
     .queue_abort(queue_abort),
     .queue_tag(queue_tag),
-    .queue_slot(queue_slot),
     .queue_hold(queue_hold),
     .resolve_valid(resolve_valid),
     .resolve_m(resolve_m),
@@ -424,6 +420,7 @@ module ide_framer #(
     .backlog(backlog),
     .gh_tag_valid(gh_tag_valid),
     .gh_tag(gh_tag),
+    .tag_held(tag_held),
     .fo_valid(fo_valid),
     .fo_ready(fo_ready),
     .fo_data(fo_data),
@@ -432,27 +429,112 @@ module ide_framer #(
     .fo_dw_en(fo_dw_en),
     .fo_ide(fo_ide),
     .fo_abort(fo_abort),
-    .fo_hdr(fo_hdr),
-    .cut_valid(egress_cut),
-    .cut_slot(egress_cut_slot)
+    .fo_hdr(fo_hdr)
   );
 
-  // windows cut by isolation, registered before they reach the slot table
+  // windows in flight, in order, from their opening tlp's first beat to their
+  // tag. isolation cuts each of them, so all are recorded as cut when iso_req is
+  // seen, before iso_ack, and none is recorded later, when a load after the cut
+  // may already have made its slot good again
+  localparam int FLIGHT_DEPTH = 8;
+  localparam int FLIGHT_BITS = $clog2(FLIGHT_DEPTH);
+
+  logic [4:0]              flight_slot [FLIGHT_DEPTH];
+  logic [FLIGHT_DEPTH-1:0] flight_valid;
+  logic [FLIGHT_BITS-1:0]  flight_read;
+  logic [FLIGHT_BITS-1:0]  flight_write;
+  logic                    flight_push;
+  logic                    flight_drop;
+  logic [3:0]              entry_sub;
+  logic [4:0]              entry_slot;
+  logic [23:0]             flight_mask;
+  logic                    power_off;
+
+  assign power_off = iso_req || !eng_on;
+  assign entry_sub = {1'b0, buffer_entry[73:72], 1'b0} + {2'b0, buffer_entry[73:72]} + {2'b0, buffer_entry[75:74]};
+  assign entry_slot = {entry_sub, buffer_entry[76]};
+  assign flight_push = buffer_push && buffer_entry[64] && buffer_entry[68] && !buffer_entry[70];
+  // a window left open whose successor vanished is cut at once, and it is the newest
+  assign flight_drop = admit_cut && !power_off;
+
   always_ff @(posedge tx_clk or negedge rst_n) begin
     if (!rst_n) begin
-      cut_mask <= '0;
-      rollback_valid <= 1'b0;
-      st_cut_event <= 1'b0;
+      flight_valid <= '0;
+      flight_read <= '0;
+      flight_write <= '0;
+    end else if (power_off) begin
+      flight_valid <= '0;
+      flight_read <= '0;
+      flight_write <= '0;
     end else begin
-      cut_mask <= '0;
+      if (tag_held) begin
+        flight_valid[flight_read] <= 1'b0;
+        flight_read <= flight_read + 1'b1;
+      end
+      if (flight_push) begin
+        flight_valid[flight_write] <= 1'b1;
+        flight_write <= flight_write + 1'b1;
+      end
+      if (flight_drop) begin
+        flight_valid[flight_write - 1'b1] <= 1'b0;
+        flight_write <= flight_write - 1'b1;
+      end
+    end
+  end
+
+  for (genvar e = 0; e < FLIGHT_DEPTH; e++) begin : flight
+    logic       entry_clk;
+    logic [4:0] value;
+
+    clock_gate gate (
+      .clk         (tx_clk),
+      .enable      (flight_push && flight_write == FLIGHT_BITS'(e)),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= entry_slot;
+    end
+
+    assign flight_slot[e] = value;
+  end
+
+  always_comb begin
+    flight_mask = '0;
+    for (int e = 0; e < FLIGHT_DEPTH; e++) begin
+      if (flight_valid[e]) begin
+        flight_mask[flight_slot[e]] = 1'b1;
+      end
+    end
+    if (flight_push) begin
+      flight_mask[entry_slot] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge tx_clk) begin
+    if (rst_n) begin
+      assert (!(flight_push && flight_valid[flight_write] && !(tag_held && flight_read == flight_write)));
+      assert (!(tag_held && !flight_valid[flight_read]));
+    end
+  end
+
+  // cuts reach the slot table in the cycle they are made, so that count-valid
+  // and POWER bit 2 change before the sequencer can drop eng_on
+  always_comb begin
+    cut_mask = iso_req ? flight_mask : '0;
+    if (admit_cut) begin
+      cut_mask[window_slot] = 1'b1;
+    end
+  end
+
+  assign st_cut_event = admit_cut || (iso_req && flight_mask != '0);
+
+  always_ff @(posedge tx_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rollback_valid <= 1'b0;
+    end else begin
       rollback_valid <= withdraw;
-      if (admit_cut) begin
-        cut_mask[window_slot] <= 1'b1;
-      end
-      if (egress_cut) begin
-        cut_mask[egress_cut_slot] <= 1'b1;
-      end
-      st_cut_event <= admit_cut || egress_cut;
     end
   end
 
