@@ -2076,8 +2076,9 @@ module ide_tx_tb;
   // the mac beats as they come, and isolation follows delay cycles after the end beat is
   // taken. a tlp whose tag is already held completes with its whole mac and no ll_abort.
   // the pcrc shares a beat with the last payload dw (payload 40) or with mac dw 0
-  // (payload 41)
-  task automatic isolation_at_mac(input int payload, input int rise, input int delay);
+  // (payload 41). a width above 0 makes pwr_iso_en a pulse of that many cycles, with
+  // pwr_good high throughout
+  task automatic isolation_at_mac(input int payload, input int rise, input int delay, input int width = 0);
     tlp_item victim;
     bit accepted;
     int slot;
@@ -2100,9 +2101,14 @@ module ide_tx_tb;
     end
     wait_tx(delay);
     pwr_iso_en <= 1'b1;
-    wait_tx(30);
-    pwr_good <= 1'b0;
-    wait_power(1'b0, 4000);
+    if (width > 0) begin
+      wait_tx(width);
+      pwr_iso_en <= 1'b0;
+    end else begin
+      wait_tx(30);
+      pwr_good <= 1'b0;
+      wait_power(1'b0, 4000);
+    end
     for (int s = 0; s < 24; s++) begin
       shadow_key_valid[s] = 1'b0;
     end
@@ -2143,6 +2149,14 @@ module ide_tx_tb;
       for (int delay = 6; delay < 15; delay += 4) begin
         isolation_at_mac(40, rise, delay);
         isolation_at_mac(41, rise, delay);
+      end
+    end
+    // a pulse of 2 cycles before the tag is held: egress reaches the mac beats only
+    // after iso_req has fallen, and the tlp must still end cut
+    for (int rise = 25; rise < 28; rise += 2) begin
+      for (int delay = 1; delay < 5; delay += 3) begin
+        isolation_at_mac(40, rise, delay, 2);
+        isolation_at_mac(41, rise, delay, 2);
       end
     end
     note($sformatf("%0d cut windows, %0d aborted tlps", cut_count, abort_count));

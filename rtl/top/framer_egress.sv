@@ -210,6 +210,10 @@ module framer_egress #(
   logic        abort_choice;
   logic        blocked;
   logic [95:0] tag;
+  logic [1:0]  held_left;
+  logic [1:0]  cut_left;
+  logic        cut_owed;
+  logic        cut_done;
 
   assign load = !out_valid || fo_ready;
   // a tag is used in the cycle it arrives, to save a cycle of mac latency
@@ -229,7 +233,7 @@ module framer_egress #(
     end
   end
 
-  assign abort_choice = entry_abort || (iso_req && !tag_ready);
+  assign abort_choice = entry_abort || cut_owed || (iso_req && !tag_ready);
   assign blocked = need_tag && !abort_choice && !tag_ready;
   assign pop = load && mac_left == 2'd0 && count != '0 && !blocked && !head_hold;
 
@@ -240,6 +244,30 @@ module framer_egress #(
   assign mac_tag_now = need_tag ? !abort_choice : mac_tag;
   assign mac_abort_now = need_tag ? abort_choice : mac_abort;
   assign final_mac = load && !blocked && (mac_left == 2'd1);
+
+  // windows owed a tag when isolation is requested: those whose tag is held
+  // complete, the rest are cut. both counts are taken while iso_req is high and
+  // then only count down, so the cut stands however late egress reaches them
+  // and whatever tags come once the engine is on again
+  assign cut_owed = held_left == 2'd0 && cut_left != 2'd0;
+  assign cut_done = final_mac && mac_expected && mac_abort_now;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_left <= '0;
+      cut_left <= '0;
+    end else if (iso_req) begin
+      held_left <= tag_count - 2'(tag_pop);
+      cut_left <= owed - 2'(owed_done) - tag_count + 2'(tag_pop);
+    end else begin
+      if (tag_pop && held_left != 2'd0) begin
+        held_left <= held_left - 2'd1;
+      end
+      if (cut_done && cut_left != 2'd0) begin
+        cut_left <= cut_left - 2'd1;
+      end
+    end
+  end
 
   // a beat with the first mac word that finds the register empty is shown
   // straight from the tag, and when egress takes it the last mac beat is
