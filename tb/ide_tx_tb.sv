@@ -347,7 +347,8 @@ module ide_tx_tb;
   tlp_item current_tlp;
   int beat_index = 0;
   int gap_left = 0;
-  // cycles that tl_valid stays low after each beat but the first is taken
+  // cycles that tl_valid stays low after a first beat is taken, and after each later one
+  int ingress_hold = 0;
   int ingress_pace = 0;
   int hold_left = 0;
   bit tlp_loaded = 1'b0;
@@ -403,6 +404,7 @@ module ide_tx_tb;
     if (tx_rst_n && tl_valid && tl_ready) begin
       if (beat_index == 0) begin
         accept_tlp(current_tlp);
+        hold_left = ingress_hold;
       end else begin
         hold_left = ingress_pace;
       end
@@ -2318,6 +2320,45 @@ module ide_tx_tb;
     drain();
   endtask
 
+  // a pwr_iso_en pulse of 2 cycles just after the first beat of an IDE TLP on stream 0
+  // (n = 1) is taken, whose next beats come only once the engine is on again. those
+  // beats belong to the cut window: their header is not hashed into the engine and
+  // their payload leaves as zeros, so the windows after the key reload are right
+  task automatic late_beats_after_cut(input bit four_dw, input int payload);
+    tlp_item victim;
+    set_stream(0, 1'b1, 1, 3'b000, 8'h40);
+    victim = make_write(1'b1, 0, four_dw, payload);
+    ingress_hold = 80;
+    send(victim);
+    while (!(tlp_loaded && current_tlp == victim && beat_index > 0)) begin
+      @(posedge tx_clk);
+    end
+    trial_active = 1'b1;
+    power_changing = 1'b1;
+    wait_tx(4);
+    pwr_iso_en <= 1'b1;
+    wait_tx(2);
+    pwr_iso_en <= 1'b0;
+    for (int s = 0; s < 24; s++) begin
+      shadow_key_valid[s] = 1'b0;
+    end
+    drain();
+    ingress_hold = 0;
+    wait_power(1'b1, 4000);
+    trial_active = 1'b0;
+    power_changing = 1'b0;
+    if (!victim.aborted) begin
+      fail($sformatf("%s was not aborted by the isolation", tlp_name(victim)));
+    end
+    check_status("late beats of a cut tlp");
+    reload_after_isolation();
+    for (int i = 0; i < 12; i++) begin
+      send(make_random(1'b1, i % 2, (i / 2) % 3, 1'b1));
+    end
+    drain();
+    check_status("windows after late beats of a cut tlp");
+  endtask
+
   task automatic run_power_cycle();
     bit accepted;
     logic [255:0] key;
@@ -2468,6 +2509,9 @@ module ide_tx_tb;
     // a cut recorded while the cut tlp still comes in
     cut_before_power_down(0);
     cut_before_power_down(3);
+    late_beats_after_cut(1'b1, 8);
+    late_beats_after_cut(1'b0, 8);
+    late_beats_after_cut(1'b1, 2);
     check_status("after cuts during a long tlp");
   endtask
 

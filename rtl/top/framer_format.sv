@@ -6,6 +6,7 @@ module framer_format (
   input  logic [3:0]   end_flags,
   output logic         buffer_pop,
   input  logic         iso_req,
+  input  logic         tlp_enter,
   input  logic         successor_ok,
   input  logic         successor_current,
   output logic         decide_valid,
@@ -107,6 +108,31 @@ module framer_format (
   assign header_dw = cur_hdr4 ? 3'd4 : 3'd3;
   assign stream_id = cfg_stream_id[8*cur_stream +: 8];
 
+  // encrypted tlps taken before iso_req is seen and not yet ended here are cut.
+  // their count is taken while iso_req is high and then only counts down, so
+  // they are sent as cut however late their beats come, also once the engine
+  // is on again
+  logic [3:0] tlp_pending;
+  logic [3:0] cut_tlps;
+  logic       tlp_end;
+  logic       cutting;
+
+  assign cutting = iso_req || cut_tlps != 4'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tlp_pending <= '0;
+      cut_tlps <= '0;
+    end else begin
+      tlp_pending <= tlp_pending + 4'(tlp_enter) - 4'(tlp_end);
+      if (iso_req) begin
+        cut_tlps <= tlp_pending + 4'(tlp_enter) - 4'(tlp_end);
+      end else if (tlp_end && cut_tlps != 4'd0) begin
+        cut_tlps <= cut_tlps - 4'd1;
+      end
+    end
+  end
+
   // closing decision of a short packet waits for its end beat. a packet that
   // can't be decided at its first beat goes on with M clear in the hash
   // copy of its prefix. a full end beat goes on too, and only the beat after
@@ -124,8 +150,8 @@ module framer_format (
   assign short_undecided = head_sop && head_ide && !head_long && !decided;
   assign end_seen = |end_flags;
   assign too_long = present[3] && !end_seen;
-  assign can_decide = ((end_seen || end_sent) && successor_current) || too_long || iso_req;
-  assign m_fresh = too_long || iso_req || !successor_ok;
+  assign can_decide = ((end_seen || end_sent) && successor_current) || too_long || cutting;
+  assign m_fresh = too_long || cutting || !successor_ok;
   assign decide_valid = (short_undecided || spec_pending) && can_decide;
   assign decide_m = m_fresh;
   assign spec_now = short_undecided && !can_decide && !head_eop;
@@ -254,7 +280,7 @@ module framer_format (
   assign lane_cipher = (lane_payload | lane_pcrc) & {2{cur_ide}};
   assign need = {1'b0, lane_cipher[0]} + {1'b0, lane_cipher[1]};
   assign starving = need > available && starved;
-  assign zero_mode = cur_ide && (iso_req || starving || (zero && !(from_head && head_sop)));
+  assign zero_mode = cur_ide && (cutting || starving || (zero && !(from_head && head_sop)));
   assign key_word[0] = stream_first;
   assign key_word[1] = lane_cipher[0] ? stream_second : stream_first;
 
@@ -288,6 +314,7 @@ module framer_format (
   assign go = (from_extra || from_head) && !stall;
 
   assign buffer_pop = go && from_head;
+  assign tlp_end = go && cur_ide && (beat_final || beat_pcrc);
   assign consume = go && !zero_mode ? need : 2'd0;
 
   // queue entry
@@ -382,8 +409,8 @@ module framer_format (
     end else begin
       gh_valid <= go && hash_lanes;
       gh_spec <= go && hash_lanes && from_head && spec_now;
-      gh_resolve <= resolve_valid;
-      gh_close <= resolve_valid && m_fresh;
+      gh_resolve <= resolve_valid && !cutting;
+      gh_close <= resolve_valid && m_fresh && !cutting;
       if (go && hash_lanes) begin
         gh_data <= queue_data;
         gh_dw_en <= lane_valid & ~lane_mac;

@@ -356,6 +356,7 @@ module ide_framer #(
     .end_flags(buffer_ends),
     .buffer_pop(buffer_pop),
     .iso_req(iso_req),
+    .tlp_enter(buffer_push && buffer_entry[64] && buffer_entry[68]),
     .successor_ok(successor_ok),
     .successor_current(successor_current),
     .decide_valid(decide_valid),
