@@ -256,6 +256,13 @@ module ide_tx_tb;
   int window_count = 0;
   int window_size_max = 0;
   int window_size_hist [9];
+  int mac_trials_whole = 0;
+  // a cut is recorded when isolation is requested, so a load or a clear of POWER bit 2
+  // after that request outlasts a cut tlp that leaves later
+  longint iso_request_cycle = 0;
+  bit iso_request_level = 1'b0;
+  longint load_cycle [24];
+  longint cut_clear_cycle = -1;
 
   // measurement
   bit x_check_on = 1'b0;
@@ -273,6 +280,7 @@ module ide_tx_tb;
   int ready_mode = 0;
   int ready_pct = 100;
   int ready_run = 0;
+  longint ready_release = 0;
   bit ready_level = 1'b1;
   int ingress_bubble_pct = 0;
 
@@ -342,6 +350,10 @@ module ide_tx_tb;
   tlp_item current_tlp;
   int beat_index = 0;
   int gap_left = 0;
+  // cycles that tl_valid stays low after a first beat is taken, and after each later one
+  int ingress_hold = 0;
+  int ingress_pace = 0;
+  int hold_left = 0;
   bit tlp_loaded = 1'b0;
 
   function automatic int beats_of(input tlp_item item);
@@ -408,6 +420,9 @@ module ide_tx_tb;
     if (tx_rst_n && tl_valid && tl_ready) begin
       if (beat_index == 0) begin
         accept_tlp(current_tlp);
+        hold_left = ingress_hold;
+      end else begin
+        hold_left = ingress_pace;
       end
       beat_index++;
       if (beat_index == beats_of(current_tlp)) begin
@@ -429,6 +444,9 @@ module ide_tx_tb;
       // a presented beat stays until it is taken
     end else if (tlp_loaded && gap_left > 0) begin
       gap_left--;
+      tl_valid <= 1'b0;
+    end else if (tlp_loaded && beat_index > 0 && hold_left > 0) begin
+      hold_left--;
       tl_valid <= 1'b0;
     end else if (tlp_loaded && beat_index > 0 && ingress_bubble_pct > 0 && tl_valid
                  && $urandom_range(0, 99) < ingress_bubble_pct) begin
@@ -476,6 +494,7 @@ module ide_tx_tb;
       end
       3: level = !ll_ready;
       5: level = cycle % 12 == 0;
+      6: level = cycle >= ready_release;
       default: level = 1'b0;
     endcase
     ll_ready <= level;
@@ -584,8 +603,12 @@ module ide_tx_tb;
 
   function automatic void cut_slot(input int slot, input string why);
     cut_count++;
-    shadow_count_valid[slot] = 1'b0;
-    cut_expected = 1'b1;
+    if (load_cycle[slot] < iso_request_cycle) begin
+      shadow_count_valid[slot] = 1'b0;
+    end
+    if (cut_clear_cycle < iso_request_cycle) begin
+      cut_expected = 1'b1;
+    end
     note($sformatf("window on slot %0d cut: %s", slot, why));
   endfunction
 
@@ -915,6 +938,10 @@ module ide_tx_tb;
     if (errors >= 5000) begin
       finish_run();
     end
+    if (pwr_iso_en && !iso_request_level) begin
+      iso_request_cycle = cycle;
+    end
+    iso_request_level = pwr_iso_en;
     if (!finished) begin
       egress_step();
       ingress_step();
@@ -1145,6 +1172,7 @@ module ide_tx_tb;
     if (slot < 24) begin
       if (accepted) begin
         epoch.ack_seq = accept_seq;
+        load_cycle[slot] = cycle;
         shadow_key_valid[slot] = 1'b1;
         shadow_count_valid[slot] = 1'b1;
         expect_reg(ADDR_KEY_VALID, 32'h1 << slot, 32'h1 << slot, "key-valid after a load");
@@ -1345,6 +1373,7 @@ module ide_tx_tb;
     for (int s = 0; s < 24; s++) begin
       current_epoch[s] = -1;
       next_count[s] = 64'd1;
+      load_cycle[s] = -1;
     end
     forget_tx_state();
     #1ns;
@@ -1375,6 +1404,12 @@ module ide_tx_tb;
       fail($sformatf("POWER reads %08x, engine %s expected", data, engine_on ? "on" : "off"));
     end
     shadow_engine_on = engine_on;
+  endtask
+
+  task automatic clear_cut_flag();
+    reg_write(ADDR_POWER, 32'h4);
+    cut_expected = 1'b0;
+    cut_clear_cycle = cycle;
   endtask
 
   // common set-up: streams 0 to 3 with their own ids, one key per used slot
@@ -2087,8 +2122,7 @@ module ide_tx_tb;
     if (cut_expected) begin
       load_key(slot, epoch_table[slot][epoch_total[slot] - 1].key, 1'b1, 2, accepted);
       load_key(slot, random_key(), 1'b0, 0, accepted);
-      reg_write(ADDR_POWER, 32'h4);
-      cut_expected = 1'b0;
+      clear_cut_flag();
     end else begin
       load_key(slot, epoch_table[slot][epoch_total[slot] - 1].key, 1'b1, reload_continue ? 0 : -1, accepted);
     end
@@ -2150,14 +2184,78 @@ module ide_tx_tb;
     power_changing = 1'b0;
     load_key(slot, epoch_table[slot][epoch_total[slot] - 1].key, 1'b1, 2, accepted);
     load_key(slot, random_key(), 1'b0, 0, accepted);
-    reg_write(ADDR_POWER, 32'h4);
-    cut_expected = 1'b0;
+    clear_cut_flag();
     for (int ss = 1; ss < 3; ss++) begin
       load_key_ok(slot_of(0, ss, 0), random_key());
     end
     set_stream(0, 1'b1, 2, 3'b000, 8'h40);
     send(make_write(1'b1, 0, 1'b1, 2));
     send(make_write(1'b1, 0, 1'b1, 2));
+    drain();
+  endtask
+
+  // isolation while a long tlp's mac beats wait at egress. the link stops from the tlp's
+  // first beat until rise cycles later, so that egress drains the header beats ahead of
+  // the mac beats as they come, and isolation follows delay cycles after the end beat is
+  // taken. a tlp whose tag is already held completes with its whole mac and no ll_abort.
+  // the pcrc shares a beat with the last payload dw (payload 40) or with mac dw 0
+  // (payload 41). a width above 0 makes pwr_iso_en a pulse of that many cycles, with
+  // pwr_good high throughout
+  task automatic isolation_at_mac(input int payload, input int rise, input int delay, input int width = 0);
+    tlp_item victim;
+    bit accepted;
+    int slot;
+    slot = slot_of(0, 0, 0);
+    set_stream(0, 1'b1, 8, 3'b000, 8'h40);
+    for (int i = 0; i < 3; i++) begin
+      send(make_write(1'b1, 0, 1'b0, 2));
+    end
+    victim = make_write(1'b1, 0, 1'b1, payload);
+    send(victim);
+    while (!(tlp_loaded && current_tlp == victim && beat_index > 0)) begin
+      @(posedge tx_clk);
+    end
+    ready_release = cycle + rise;
+    ready_mode = 6;
+    trial_active = 1'b1;
+    power_changing = 1'b1;
+    while (victim.last_presented_cycle < 0 || (tlp_loaded && current_tlp == victim)) begin
+      @(posedge tx_clk);
+    end
+    wait_tx(delay);
+    pwr_iso_en <= 1'b1;
+    if (width > 0) begin
+      wait_tx(width);
+      pwr_iso_en <= 1'b0;
+    end else begin
+      wait_tx(30);
+      pwr_good <= 1'b0;
+      wait_power(1'b0, 4000);
+    end
+    for (int s = 0; s < 24; s++) begin
+      shadow_key_valid[s] = 1'b0;
+    end
+    drain();
+    ready_mode = 0;
+    if (!victim.aborted) begin
+      mac_trials_whole++;
+    end
+    check_status($sformatf("isolation at the mac of a %0d dw payload", payload));
+    trial_active = 1'b0;
+    pwr_good <= 1'b1;
+    pwr_iso_en <= 1'b0;
+    wait_power(1'b1, 4000);
+    power_changing = 1'b0;
+    if (cut_expected) begin
+      load_key(slot, random_key(), 1'b0, 0, accepted);
+      clear_cut_flag();
+    end else begin
+      load_key(slot, epoch_table[slot][epoch_total[slot] - 1].key, 1'b1, 0, accepted);
+    end
+    for (int ss = 1; ss < 3; ss++) begin
+      load_key_ok(slot_of(0, ss, 0), random_key());
+    end
+    send(make_write(1'b1, 0, 1'b1, 6));
     drain();
   endtask
 
@@ -2170,11 +2268,216 @@ module ide_tx_tb;
       isolation_trial(3 * offset, 8, 1'b0);
     end
     isolation_held_successor();
+    for (int rise = 27; rise < 30; rise++) begin
+      for (int delay = 6; delay < 15; delay += 4) begin
+        isolation_at_mac(40, rise, delay);
+        isolation_at_mac(41, rise, delay);
+      end
+    end
+    // a pulse of 2 cycles before the tag is held: egress reaches the mac beats only
+    // after iso_req has fallen, and the tlp must still end cut
+    for (int rise = 25; rise < 28; rise += 2) begin
+      for (int delay = 1; delay < 5; delay += 3) begin
+        isolation_at_mac(40, rise, delay, 2);
+        isolation_at_mac(41, rise, delay, 2);
+      end
+    end
     note($sformatf("%0d cut windows, %0d aborted tlps", cut_count, abort_count));
     if (abort_count == 0) begin
       fail("no trial aborted a tlp");
     end
+    if (mac_trials_whole == 0) begin
+      fail("no isolation at a tlp's mac left that tlp whole");
+    end
     check_status("after isolation");
+  endtask
+
+  // keys of set 0 on streams 0 and 1 after a power-down: a continuing load where
+  // count-valid is still set, a new key where a cut cleared it
+  task automatic reload_after_isolation();
+    logic [31:0] valid;
+    bit accepted;
+    reg_read(ADDR_COUNT_VALID, valid);
+    for (int st = 0; st < 2; st++) begin
+      for (int ss = 0; ss < 3; ss++) begin
+        int slot;
+        slot = slot_of(st, ss, 0);
+        if (valid[slot]) begin
+          load_key(slot, epoch_table[slot][epoch_total[slot] - 1].key, 1'b1, 0, accepted);
+        end else begin
+          load_key(slot, random_key(), 1'b0, 0, accepted);
+        end
+      end
+    end
+    if (cut_expected) begin
+      clear_cut_flag();
+    end
+  endtask
+
+  // pwr_iso_en high for only width cycles, with pwr_good high throughout: during a long
+  // tlp on stream 0 (n = 8) followed by one on stream 1 (n = 1), or with a window left
+  // open by a tlp sent with m clear whose successor is held at the port. the window is
+  // cut as for any isolation, and once the keys are loaded again and the streams
+  // enabled again every window must be right
+  task automatic short_isolation(input int width, input bit open_window);
+    tlp_item victim;
+    set_stream(0, 1'b1, 8, 3'b000, 8'h40);
+    set_stream(1, 1'b1, 1, 3'b000, 8'h41);
+    if (open_window) begin
+      ready_mode = 4;
+      for (int i = 0; i < 5; i++) begin
+        send(make_write(1'b1, 0, 1'b1, 4));
+      end
+      wait_tx(300);
+    end else begin
+      for (int i = 0; i < 3; i++) begin
+        send(make_write(1'b1, 0, 1'b0, 2));
+      end
+      victim = make_write(1'b1, 0, 1'b1, $urandom_range(20, 80));
+      send(victim);
+      send(make_write(1'b1, 1, 1'b0, 6));
+      while (!(tlp_loaded && current_tlp == victim && beat_index > 4)) begin
+        @(posedge tx_clk);
+      end
+    end
+    trial_active = 1'b1;
+    power_changing = 1'b1;
+    pwr_iso_en <= 1'b1;
+    wait_tx(width);
+    pwr_iso_en <= 1'b0;
+    for (int s = 0; s < 24; s++) begin
+      shadow_key_valid[s] = 1'b0;
+    end
+    wait_tx(40);
+    ready_mode = 0;
+    drain();
+    wait_power(1'b1, 4000);
+    trial_active = 1'b0;
+    power_changing = 1'b0;
+    check_status($sformatf("isolation request of %0d cycles", width));
+    reload_after_isolation();
+    for (int st = 0; st < 2; st++) begin
+      set_stream(st, 1'b0, 1, 3'b000, 8'h40 + 8'(st));
+      set_stream(st, 1'b1, st == 0 ? 8 : 1, 3'b000, 8'h40 + 8'(st));
+    end
+    for (int i = 0; i < 12; i++) begin
+      send(make_random(1'b1, i % 2, (i / 2) % 3, 1'b1));
+    end
+    drain();
+    check_status($sformatf("windows after an isolation request of %0d cycles", width));
+  endtask
+
+  // isolation 20 cycles into a 1024-dw tlp on slot 6 (stream 1, n = 1), which still comes in
+  // when POWER bit 0 reads 1 again. the cut clears count-valid and sets POWER bit 2 before
+  // POWER bit 0 clears, a continuing load of the slot is then refused, and a new-key load
+  // accepted while the tlp still comes in is not undone when it ends
+  task automatic cut_before_power_down(input int pace);
+    tlp_item victim;
+    logic [31:0] data;
+    bit accepted;
+    int slot;
+    slot = slot_of(1, 0, 0);
+    set_stream(1, 1'b1, 1, 3'b000, 8'h41);
+    victim = make_write(1'b1, 1, 1'b1, 1024);
+    ingress_pace = pace;
+    send(victim);
+    while (!(tlp_loaded && current_tlp == victim && beat_index > 0)) begin
+      @(posedge tx_clk);
+    end
+    trial_active = 1'b1;
+    power_changing = 1'b1;
+    wait_tx(20);
+    pwr_iso_en <= 1'b1;
+    do begin
+      reg_read(ADDR_POWER, data);
+    end while (data[0]);
+    if (!data[2]) begin
+      fail($sformatf("POWER reads %08x in the power-down after a cut, bit 2 clear", data));
+    end
+    expect_reg(ADDR_COUNT_VALID, 32'h1 << slot, 32'h0, "COUNT_VALID once POWER bit 0 reads 0 after a cut");
+    shadow_engine_on = 1'b0;
+    pwr_good <= 1'b0;
+    for (int s = 0; s < 24; s++) begin
+      shadow_key_valid[s] = 1'b0;
+    end
+    wait_tx(30);
+    pwr_good <= 1'b1;
+    pwr_iso_en <= 1'b0;
+    wait_power(1'b1, 4000);
+    power_changing = 1'b0;
+    if (!(tlp_loaded && current_tlp == victim)) begin
+      fail($sformatf("%s came in whole before the engine was on again", tlp_name(victim)));
+    end
+    expect_reg(ADDR_POWER, 32'h7, 32'h5, "POWER once the engine is on again after a cut");
+    expect_reg(ADDR_COUNT_VALID, 32'h1 << slot, 32'h0, "COUNT_VALID once the engine is on again after a cut");
+    stage_key(epoch_table[slot][epoch_total[slot] - 1].key);
+    key_command(slot, 1'b1, -1, accepted);
+    reg_read(ADDR_KEY_STATUS, data);
+    if (accepted || !data[1] || (data[7:4] != 4'd2 && data[7:4] != 4'd1)) begin
+      fail($sformatf("continuing load of slot %0d after a cut: KEY_STATUS %08x, refusal cause 2 or 1 expected",
+                     slot, data));
+    end
+    if (pace > 0) begin
+      load_key(slot, random_key(), 1'b0, 0, accepted);
+      if (!(tlp_loaded && current_tlp == victim)) begin
+        fail($sformatf("%s came in whole before the new-key load was done", tlp_name(victim)));
+      end
+    end
+    ingress_pace = 0;
+    drain();
+    trial_active = 1'b0;
+    if (!victim.aborted) begin
+      fail($sformatf("%s was not aborted by the isolation", tlp_name(victim)));
+    end
+    if (pace > 0) begin
+      send(make_write(1'b1, 1, 1'b1, 8));
+      drain();
+    end
+    check_status($sformatf("cut during a 1024-dw tlp, %0d cycles between beats", pace));
+    reload_after_isolation();
+    for (int i = 0; i < 6; i++) begin
+      send(make_write(1'b1, 1, i % 2 == 0, 8));
+    end
+    drain();
+  endtask
+
+  // a pwr_iso_en pulse of 2 cycles just after the first beat of an IDE TLP on stream 0
+  // (n = 1) is taken, whose next beats come only once the engine is on again. those
+  // beats belong to the cut window: their header is not hashed into the engine and
+  // their payload leaves as zeros, so the windows after the key reload are right
+  task automatic late_beats_after_cut(input bit four_dw, input int payload);
+    tlp_item victim;
+    set_stream(0, 1'b1, 1, 3'b000, 8'h40);
+    victim = make_write(1'b1, 0, four_dw, payload);
+    ingress_hold = 80;
+    send(victim);
+    while (!(tlp_loaded && current_tlp == victim && beat_index > 0)) begin
+      @(posedge tx_clk);
+    end
+    trial_active = 1'b1;
+    power_changing = 1'b1;
+    wait_tx(4);
+    pwr_iso_en <= 1'b1;
+    wait_tx(2);
+    pwr_iso_en <= 1'b0;
+    for (int s = 0; s < 24; s++) begin
+      shadow_key_valid[s] = 1'b0;
+    end
+    drain();
+    ingress_hold = 0;
+    wait_power(1'b1, 4000);
+    trial_active = 1'b0;
+    power_changing = 1'b0;
+    if (!victim.aborted) begin
+      fail($sformatf("%s was not aborted by the isolation", tlp_name(victim)));
+    end
+    check_status("late beats of a cut tlp");
+    reload_after_isolation();
+    for (int i = 0; i < 12; i++) begin
+      send(make_random(1'b1, i % 2, (i / 2) % 3, 1'b1));
+    end
+    drain();
+    check_status("windows after late beats of a cut tlp");
   endtask
 
   task automatic run_power_cycle();
@@ -2309,13 +2612,28 @@ module ide_tx_tb;
     load_key(slot, random_key(), 1'b0, 0, accepted);
     load_key(slot_of(1, 0, 0), epoch_table[slot_of(1, 0, 0)][0].key, 1'b1, 0, accepted);
     load_key(slot_of(0, 0, 1), epoch_table[slot_of(0, 0, 1)][0].key, 1'b1, 0, accepted);
-    reg_write(ADDR_POWER, 32'h4);
-    cut_expected = 1'b0;
+    clear_cut_flag();
     for (int i = 0; i < 20; i++) begin
       send(make_random(1'b1, i % 2, 0, 1'b1));
     end
     drain();
     check_status("after power_cycle");
+
+    // isolation requests shorter than the power-down, whose pwr_iso_en falls before
+    // iso_ack, at each power-down step and with the engine off
+    for (int width = 1; width < 9; width++) begin
+      short_isolation(width, 1'b0);
+    end
+    short_isolation(2, 1'b1);
+    short_isolation(3, 1'b1);
+
+    // a cut recorded while the cut tlp still comes in
+    cut_before_power_down(0);
+    cut_before_power_down(3);
+    late_beats_after_cut(1'b1, 8);
+    late_beats_after_cut(1'b0, 8);
+    late_beats_after_cut(1'b1, 2);
+    check_status("after cuts during a long tlp");
   endtask
 
   // each reset alone and both, in every cycle of a register transfer
