@@ -103,8 +103,10 @@ spread of one cycle comes from the synchronizer.
      - 9 to 10
      - 72 to 80 ns
 
-Firmware waits for POWER bit 0 to read 1, then reloads keys. POWER bit 0 clears at power-down
-as soon as the clamps are set. If ``pwr_good`` falls or ``pwr_iso_en`` rises before the clamps are
+Firmware waits for POWER bit 1 to read 0 and bit 0 to read 1, then reloads keys. POWER bit 0
+clears at power-down as soon as the clamps are set. A request seen while the engine is on is held
+until the engine reset step, so a ``pwr_iso_en`` pulse of any width powers the engine down and up
+again, and after a short pulse bit 0 can still read 1 until the clamp step. If ``pwr_good`` falls or ``pwr_iso_en`` rises before the clamps are
 released, the sequencer stops the clock, asserts the engine reset and waits for the next start.
 Once the clamps are released only ``pwr_iso_en`` starts a power-down, and ``pwr_good`` falling
 alone is not acted on, so the chip raises ``pwr_iso_en`` before VDD_SW can leave its range.

@@ -546,7 +546,8 @@ Requests that meet
        payload, PCRC and MAC positions are sent as zeros and its end beat carries
        ``ll_abort``. Its window is cut, the slot's count-valid clears and POWER bit 2 sets. The
        prefix and header already sent stay as sent. An M-clear TLP whose beats were all
-       formatted before ``iso_req`` is seen may end with or without ``ll_abort``.
+       formatted before ``iso_req`` is seen may end with or without ``ll_abort``. A TLP that is
+       still coming in after the engine is on again is sent as cut to its end.
    * - isolation with a window open and no TLP in flight
      - The window is left open. Count-valid of its slot clears and POWER bit 2 sets.
    * - isolation during a key load

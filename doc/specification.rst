@@ -768,10 +768,10 @@ Power-down is requested with ``pwr_iso_en``. The sequencer synchronizes it (two 
 it to the framer as ``iso_req``. The framer then stops taking keystream. The rest of an IDE TLP
 in flight, whose first beat was accepted, is sent with zeros in its payload, PCRC and MAC
 positions and ends with ``ll_abort``, unless its tag is already held, in which case it completes
-normally. Later IDE TLPs are dropped and counted in DROP_POWER. A window that is cut, or left
-open with no TLP to close it, clears its slot's count-valid and sets POWER bit 2. A cut clears
-its slot's count-valid and sets POWER bit 2 before POWER bit 0 clears. The framer
-starts a window while the opening TLP's first beat still waits at ``tl_``. If isolation drops
+normally. An M-clear TLP whose beats were all formatted before ``iso_req`` is seen may end with or
+without ``ll_abort``. Later IDE TLPs are dropped and counted in DROP_POWER. A window that is cut,
+or left open with no TLP to close it, clears its slot's count-valid and sets POWER bit 2 before
+POWER bit 0 clears. The framer starts a window while the opening TLP's first beat still waits at ``tl_``. If isolation drops
 that TLP before its first beat is accepted, the window is withdrawn instead: no cut is counted,
 count-valid stays set and the slot's counter returns to the value it had at the start. Every key-valid
 flag clears once ``iso_req`` is seen, and a key load in progress is abandoned. Bypass TLPs pass
@@ -779,7 +779,9 @@ throughout. When no window is open and no keystream take is outstanding, the fra
 ``iso_ack``. The framer does not wait for ``gh_tag_valid`` after ``iso_req``. The sequencer then
 takes three steps, one per cycle: it sets the clamps and drops ``eng_on`` one cycle after
 ``iso_ack``, stops the engine clock one cycle later, and asserts the engine reset one cycle after
-that.
+that. A request that the sequencer sees while the engine is on is held until the engine reset
+step, so a ``pwr_iso_en`` pulse of any width powers the engine down and up again, and POWER bit 1
+reads 1 until that step.
 
 The minimum time from ``pwr_iso_en`` rising to the supply switching off is 24 tx_clk cycles
 (192 ns). The chain is at most 3 cycles of synchronizer, 1 for ``iso_req``, 4 for the framer to
