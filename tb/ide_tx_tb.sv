@@ -1487,6 +1487,56 @@ module ide_tx_tb;
     check_status("after one_stream");
   endtask
 
+  // windows whose keystream ends just past the opening, started at once behind
+  // other work: the prep that a short window's start issues, the prep that a
+  // 256-byte write leaves running, a joined window's margin blocks, or a start
+  // on a third slot, whose first beat waits
+  task automatic run_past_opening();
+    set_stream(0, 1'b1, 1, 3'b000, 8'h40);
+    set_stream(1, 1'b1, 2, 3'b000, 8'h41);
+    set_stream(2, 1'b1, 8, 3'b000, 8'h42);
+
+    // the short window ahead of a 32-DW write
+    for (int i = 0; i < 4; i++) begin
+      send(make_tlp(1'b1, 0, 0, 1'b0, 6, 1'b1), 40);
+      send(make_tlp(1'b1, 1, 0, 1'b1, 32, 1'b1), 0);
+      drain();
+    end
+
+    // random pairs, the long window alone or behind a short tlp of its own
+    for (int i = 0; i < 96; i++) begin
+      int total;
+      int first;
+      bit four_dw;
+      case ($urandom_range(0, 4))
+        0: send(make_tlp(1'b1, 0, 0, 1'b0, $urandom_range(6, 12), 1'b1), 30);
+        1: send(make_write(1'b1, 0, 1'b1, 64), 30);
+        2: send(make_tlp(1'b1, 0, 0, 1'b1, $urandom_range(6, 40), 1'b1), 30);
+        3: send(make_tlp(1'b1, 0, 0, 1'b0, 1, 1'b1), 30);
+        default: begin
+          send(make_tlp(1'b1, 2, 0, 1'b0, 2, 1'b1), 30);
+          send(make_tlp(1'b1, 2, 0, 1'b0, 2, 1'b1), 0);
+        end
+      endcase
+      if ($urandom_range(0, 3) == 0) begin
+        send(make_tlp(1'b1, 0, 2, 1'b0, $urandom_range(1, 4), 1'b1), $urandom_range(0, 2));
+      end
+      total = $urandom_range(30, 44);
+      four_dw = 1'($urandom_range(0, 1));
+      if ($urandom_range(0, 1) == 0) begin
+        send(make_tlp(1'b1, 1, 0, four_dw, total, 1'b1), $urandom_range(0, 2));
+      end else begin
+        first = $urandom_range(0, 4);
+        send(make_tlp(1'b1, 1, 0, 1'($urandom_range(0, 1)), first, first != 0), $urandom_range(0, 2));
+        send(make_tlp(1'b1, 1, 0, four_dw, total - first, 1'b1), 0);
+      end
+      if (i % 8 == 7) begin
+        drain();
+      end
+    end
+    drain();
+  endtask
+
   task automatic run_latency();
     tlp_item row[$];
     setup_streams(1, 4, 3'b000);
@@ -1569,6 +1619,7 @@ module ide_tx_tb;
       send(make_random(1'b1, i % 2, (i / 2) % 3, 1'b1), $urandom_range(0, 3) == 0 ? 20 : 0);
     end
     drain();
+    run_past_opening();
     $display("FIGURE mac_latency_max %0d", latency_max);
     for (int k = 1; k <= 8; k++) begin
       note($sformatf("windows of %0d tlps: %0d", k, window_size_hist[k]));
