@@ -90,6 +90,12 @@ module ide_engine_tb;
   // ring 17 cycles later, and ks_avail has counted it by then
   localparam int LIVE_WRITE_TAKE = PREP_FIRST + 4 * 16 + 5 + 17;
 
+  // a short tlp's resolution reaches the engine 8 cycles after the start of its
+  // window, and the first block past the two spares that a joining tlp needs is
+  // due 2 cycles later. with no prep granted meanwhile it waits at most 3 cycles
+  // behind the two spares, and it leaves the ring 17 cycles after its grant
+  localparam int JOIN_TAKE = 8 + 2 + 3 + 17;
+
   // hash beats held until GHASH is idle
   localparam int PACE_GAP = 8;
 
@@ -996,6 +1002,25 @@ module ide_engine_tb;
       windows.push_back(window);
     end
     run_windows(windows);
+    windows.delete();
+    // a short speculative tlp that a long one joins, whose pcrc falls in the first
+    // three blocks past the opening, and a prep of another sub-stream just before
+    // the start. the prep waits until the resolution settles the window's need, so
+    // the block past the two spares finds a free entry
+    for (int variant = 0; variant < 12; variant++) begin
+      window_t window;
+      int slot;
+      slot = 6 + variant % 2;
+      window = one_window(3, slot, take_iv(slot), 1'b1);
+      add_tlp(window, 4 - (variant / 6) % 2, 4, 1'b1, 0);
+      add_tlp(window, 4, 28 + 2 * (variant % 6));
+      window.pre_sub = 10;
+      window.pre_slot = 20 + variant % 2;
+      window.take_bound = JOIN_TAKE;
+      windows.push_back(window);
+      run_windows(windows);
+      windows.delete();
+    end
     run_bursts();
   endtask
 
