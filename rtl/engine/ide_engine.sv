@@ -248,6 +248,7 @@ module ide_engine #(
   logic [3:0]   window_stored_blocks;
   logic [4:0]   window_words_read;
   logic [11:0]  pair_hold;
+  logic         window_unsettled;
 
   logic         open_read_valid;
   logic [3:0]   open_read_bank;
@@ -325,6 +326,7 @@ module ide_engine #(
     .window_stored_blocks (window_stored_blocks),
     .window_words_read    (window_words_read),
     .pair_hold            (pair_hold),
+    .window_unsettled     (window_unsettled),
     .open_read_valid      (open_read_valid),
     .open_read_bank       (open_read_bank),
     .open_read_row        (open_read_row),
@@ -432,6 +434,7 @@ module ide_engine #(
     .window_stored_blocks (window_stored_blocks),
     .window_words_read    (window_words_read),
     .pair_hold            (pair_hold),
+    .window_unsettled     (window_unsettled),
     .clear_tags           (key_load_q),
     .kill_window          (ks_end_q),
     .exit_valid           (exit_valid),

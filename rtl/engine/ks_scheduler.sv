@@ -32,6 +32,7 @@ module ks_scheduler #(
   input  logic [3:0]    window_stored_blocks,
   input  logic [4:0]    window_words_read,
   input  logic [11:0]   pair_hold,
+  input  logic          window_unsettled,
 
   input  logic          clear_tags,
   input  logic          kill_window,
@@ -108,7 +109,8 @@ module ks_scheduler #(
                       && !store_blocked
                       && (5'(queue_count) + store_in_flight < 5'(QUEUE_DEPTH))
                       && !prep_hazard
-                      && !(pair_hold != '0 && prep_reload);
+                      && !(pair_hold != '0 && prep_reload)
+                      && !window_unsettled;
 
   assign window_grant = slot_free && window_valid && !(hold_valid && window_slot == hold_slot);
   assign prep_grant   = slot_free && !window_grant && prep_allowed;

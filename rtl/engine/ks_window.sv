@@ -42,6 +42,7 @@ module ks_window #(
   output logic [3:0]    window_stored_blocks,
   output logic [4:0]    window_words_read,
   output logic [11:0]   pair_hold,
+  output logic          window_unsettled,
 
   output logic          open_read_valid,
   output logic [3:0]    open_read_bank,
@@ -186,6 +187,7 @@ module ks_window #(
   // blocks out of the ring when the words before it run out. this follows
   // the need a cycle or two later, from registers
   logic [13:0] reach_words;
+  logic        reach_joined;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -193,13 +195,16 @@ module ks_window #(
       header_parsed <= 1'b0;
       joined        <= 1'b0;
       reach_words   <= '0;
+      reach_joined  <= 1'b0;
     end else begin
       header_parsed <= header_lane != 2'b00;
       reach_words   <= need_words + (joined ? 14'(JOIN_WORDS) : 14'd0);
+      reach_joined  <= joined;
       if (gh_valid && gh_win_end) begin
-        header_seen <= 1'b0;
-        joined      <= 1'b0;
-        reach_words <= '0;
+        header_seen  <= 1'b0;
+        joined       <= 1'b0;
+        reach_words  <= '0;
+        reach_joined <= 1'b0;
       end else begin
         if (header_lane != 2'b00) begin
           header_seen <= 1'b1;
@@ -527,6 +532,27 @@ module ks_window #(
   assign window_sub           = sub;
   assign window_stored_blocks = stored;
   assign window_words_read    = words_read;
+
+  // preps wait until the open window's need is final or carried ahead by
+  // the reach, for at most SETTLE_CYCLES after its start. the blocks that the
+  // window asks for then would otherwise find all four ring entries held by
+  // prep blocks granted meanwhile, and its last block could wait 9 cycles
+  localparam int SETTLE_CYCLES = 15;
+
+  logic [3:0] settle_left;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_left <= '0;
+    end else if (start) begin
+      settle_left <= 4'(SETTLE_CYCLES);
+    end else if (settle_left != 4'd0) begin
+      settle_left <= settle_left - 4'd1;
+    end
+  end
+
+  assign window_unsettled = open && !finish && settle_left != 4'd0 && gh_windows == ks_windows - 2'd1
+                          && !final_need && !reach_joined;
 
   // H and E_K(J0) for GHASH, read from the store or made in the ring. the
   // halves of each lie in two banks and are read on their own, H first, since
