@@ -2,6 +2,7 @@ module framer_admit #(
   parameter int BACKLOG_BAND = 6,
   parameter int START_LEAD = 0,
   parameter int UNCACHED_LEAD = 5,
+  parameter int PAST_LEAD = 5,
   parameter int BUFFER_DEPTH = 8
 ) (
   input  logic        clk,
@@ -251,9 +252,24 @@ module framer_admit #(
 
   // an opening beat may be admitted in the cycle of its start request
   logic [2:0] open_age;
+  logic [2:0] open_lead;
+  logic       past_opening;
 
   assign open_age = start_request ? 3'd0 : started_age;
   assign uncached = start_request ? !recent_hit : started_uncached;
+
+  // a long TLP whose PCRC falls in the first three blocks past the opening
+  // ends soon after its opening words run out. blocks granted before the
+  // start can hold all four ring entries and delay those blocks by up to 9
+  // cycles, so its first beat is admitted PAST_LEAD cycles after the start
+  assign past_opening = payload >= 11'd32 && payload <= 11'd43;
+
+  always_comb begin
+    open_lead = uncached ? 3'(UNCACHED_LEAD) : 3'(START_LEAD);
+    if (past_opening && open_lead < 3'(PAST_LEAD)) begin
+      open_lead = 3'(PAST_LEAD);
+    end
+  end
 
   always_comb begin
     admit = 1'b0;
@@ -261,7 +277,7 @@ module framer_admit #(
       case (kind)
         KIND_BYPASS: admit = throttle_ok && buffer_room;
         KIND_CONT: admit = throttle_ok && buffer_room;
-        KIND_OPEN: admit = (started || start_request) && open_age >= (uncached ? 3'(UNCACHED_LEAD) : 3'(START_LEAD))
+        KIND_OPEN: admit = (started || start_request) && open_age >= open_lead
                         && throttle_ok && buffer_room;
         default: admit = 1'b1;
       endcase
