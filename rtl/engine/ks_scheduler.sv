@@ -100,17 +100,21 @@ module ks_scheduler #(
   end
 
   // a prep that changes slot waits while a window's H and E_K(J0) are read, because its
-  // round-key reads would hold banks 12 to 14 and those reads would fall behind the window starts
+  // round-key reads would hold banks 12 to 14 and those reads would fall behind the window starts.
+  // it also waits while the open window reads its opening from the store, because each reload
+  // holds the window's bank for two cycles, and two reloads there stalled the takes for four
   logic prep_reload;
+  logic window_reading;
 
-  assign prep_reload  = !(last_valid && last_slot == prep_slot);
-  assign prep_allowed = prep_valid
-                      && !(hold_valid && prep_slot == hold_slot)
-                      && !store_blocked
-                      && (5'(queue_count) + store_in_flight < 5'(QUEUE_DEPTH))
-                      && !prep_hazard
-                      && !(pair_hold != '0 && prep_reload)
-                      && !window_unsettled;
+  assign prep_reload    = !(last_valid && last_slot == prep_slot);
+  assign window_reading = window_open && window_words_read < {window_stored_blocks, 1'b0};
+  assign prep_allowed   = prep_valid
+                        && !(hold_valid && prep_slot == hold_slot)
+                        && !store_blocked
+                        && (5'(queue_count) + store_in_flight < 5'(QUEUE_DEPTH))
+                        && !prep_hazard
+                        && !((pair_hold != '0 || window_reading) && prep_reload)
+                        && !window_unsettled;
 
   assign window_grant = slot_free && window_valid && !(hold_valid && window_slot == hold_slot);
   assign prep_grant   = slot_free && !window_grant && prep_allowed;
