@@ -1382,12 +1382,12 @@ module ide_tx_tb;
   endfunction
 
   // runs
-  // the power workload measures busy and latency and leaves their bounds to the sign-off's
-  // goals, so that its activity is taken even where a figure misses; the 3-dw variant and
-  // the latency run still fail on them
+  // every window is held to the mac latency limit. a late window is recorded and the run
+  // goes on through its writes and drain, so that the power workload's activity is whole.
+  // the busy bound is left to the sign-off's goal in the power workload and judged in the 3-dw variant
   // the 3-dw variant repeats on streams 2 and 3, since each sub-stream keeps its own H
-  task automatic run_workload(input bit four_dw, input string figure, input bit judge, input int pairs = 1);
-    latency_check = judge;
+  task automatic run_workload(input bit four_dw, input string figure, input bit judge_busy, input int pairs = 1);
+    latency_check = 1'b1;
     latency_measure = 1'b1;
     for (int pair = 0; pair < pairs; pair++) begin
       int first;
@@ -1414,7 +1414,7 @@ module ide_tx_tb;
       end else begin
         note($sformatf("egress busy %0.2f%% on streams %0d and %0d", busy_pct(), first, first + 1));
       end
-      if (judge && busy_pct() < (four_dw ? BUSY_GOAL_PCT : BUSY_GOAL_3DW_PCT)) begin
+      if (judge_busy && busy_pct() < (four_dw ? BUSY_GOAL_PCT : BUSY_GOAL_3DW_PCT)) begin
         fail($sformatf("streams %0d and %0d: egress busy %0.2f%% over %0d cycles, goal %0.1f%%", first, first + 1,
                        busy_pct(), busy_cycles, four_dw ? BUSY_GOAL_PCT : BUSY_GOAL_3DW_PCT));
       end
