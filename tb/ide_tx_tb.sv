@@ -1404,10 +1404,17 @@ module ide_tx_tb;
         @(posedge tx_clk);
       end
       busy_measure = 1'b1;
+      // the sign-off's power window
+      if (pair == 0) begin
+        $display("FIGURE writes_start_ns %0.1f", $realtime / 1ns);
+      end
       while (send_queue.size() > 10) begin
         @(posedge tx_clk);
       end
       busy_measure = 1'b0;
+      if (pair == 0) begin
+        $display("FIGURE writes_end_ns %0.1f", $realtime / 1ns);
+      end
       drain();
       if (pair == 0) begin
         $display("FIGURE %s %0.2f", figure, busy_pct());
@@ -1594,10 +1601,13 @@ module ide_tx_tb;
       @(posedge tx_clk);
     end
     busy_measure = 1'b1;
+    // the sign-off's power window
+    $display("FIGURE writes_start_ns %0.1f", $realtime / 1ns);
     while (send_queue.size() > 10) begin
       @(posedge tx_clk);
     end
     busy_measure = 1'b0;
+    $display("FIGURE writes_end_ns %0.1f", $realtime / 1ns);
     drain();
     $display("FIGURE bypass_busy_pct %0.2f", busy_pct());
     check_status("after bypass_rate");
