@@ -6,17 +6,21 @@ rtl=${3:-.}
 rm -rf "$out"
 mkdir -p "$out/runs"
 
-limit=$(python3 -c "
+# the limit of each run kind from its goal in the limits
+limits=$(python3 -c "
 import tomllib
 goals = tomllib.load(open('signoff/ide_tx.limits.toml', 'rb'))['goal']
-print(*[goal['max'] for goal in goals if goal['figure'] == 'bench_mac_latency_max'])
+figures = {'latency': 'mac_latency_max', 'keys': 'mac_latency_max', 'workload': 'workload_mac_latency_max',
+           'one_stream': 'one_stream_mac_latency_max', 'headers3': 'headers3_mac_latency_max'}
+for kind, figure in figures.items():
+    found = [goal['max'] for goal in goals if goal['figure'] == 'bench_' + figure]
+    print(kind, *found)
 " 2>/dev/null)
-case $limit in
-  ''|*[!0-9]*)
-    echo "LATENCY SWEEP FAIL: no single bench_mac_latency_max limit in signoff/ide_tx.limits.toml"
-    exit 2
-    ;;
-esac
+echo "$limits" | awk 'NF != 2 || $2 !~ /^[0-9]+$/ { bad = 1 } END { exit bad || NR != 5 }' || {
+  echo "LATENCY SWEEP FAIL: no single MAC latency limit for each of latency, keys, workload, one_stream and headers3 in signoff/ide_tx.limits.toml"
+  exit 2
+}
+echo "$limits" > "$out/limits.txt"
 
 # kit models, then the design from the rtl root and the bench from the project
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
@@ -37,9 +41,13 @@ for file in $(cat "$out/files.f"); do
   [ -r "$file" ] || { echo "LATENCY SWEEP FAIL: missing $file"; exit 2; }
 done
 
-# the latency run at seeds 1 to 100 and the keys run at the ten reg_clk phases
+# the latency run at seeds 1 to 100, and the keys run and the runs of
+# back-to-back writes at the ten reg_clk phases
 for seed in $(seq 1 100); do echo "latency $seed"; done > "$out/runs.txt"
-for seed in $(seq 1 10); do echo "keys $seed"; done >> "$out/runs.txt"
+for kind in keys workload one_stream headers3; do
+  for seed in $(seq 1 10); do echo "$kind $seed"; done >> "$out/runs.txt"
+done
+runs=$(wc -l < "$out/runs.txt")
 
 # The first run builds the bench into the cache and every later run starts
 # from that image, so the runs in parallel only read the cache.
@@ -59,6 +67,7 @@ sed 1d "$out/runs.txt" | xargs -P "$jobs" -L 1 sh -c \
 while read -r kind seed; do
   log=$out/runs/${kind}_$seed.log
   code=$(cat "$out/runs/${kind}_$seed.rc" 2>/dev/null || echo none)
+  limit=$(awk -v kind="$kind" '$1 == kind { print $2 }' "$out/limits.txt")
   awk -v kind="$kind" -v seed="$seed" -v code="$code" -v limit="$limit" -v file="$log" '
     /^BENCH PASS/ { passed = 1 }
     /^ERROR/ { errors++ }
@@ -82,8 +91,10 @@ while read -r kind seed; do
     }' "$log"
 done < "$out/runs.txt" > "$out/results.tsv"
 
-awk -F '\t' -v limit="$limit" '
+awk -F '\t' -v total="$runs" '
+  FNR == NR { split($0, pair, " "); limit[pair[1]] = pair[2]; next }
   {
+    rows++
     if (!($1 in runs)) order[++kinds] = $1
     runs[$1]++
     windows[$1] += $3
@@ -103,13 +114,13 @@ awk -F '\t' -v limit="$limit" '
       for (value = 0; value <= top; value++) {
         if ((name, value) in count) spread = spread sprintf(", %d: %d", value, count[name, value])
       }
-      printf "sweep %s: %d runs, %d windows, maximum %d cycles, windows at each latency %s\n",
-        name, runs[name], windows[name], worst[name], substr(spread, 3)
+      printf "sweep %s: %d runs, %d windows, maximum %d cycles (limit %d), windows at each latency %s\n",
+        name, runs[name], windows[name], worst[name], limit[name], substr(spread, 3)
     }
     printf "%s", failures
-    if (NR != 110 || failed) {
-      printf "LATENCY SWEEP FAIL: %d of %d runs failed, limit %d cycles\n", failed, NR, limit
+    if (rows != total || failed) {
+      printf "LATENCY SWEEP FAIL: %d of %d runs failed\n", failed + total - rows, total
       exit 1
     }
-    printf "LATENCY SWEEP PASS: %d runs, every window within %d cycles\n", NR, limit
-  }' "$out/results.tsv"
+    printf "LATENCY SWEEP PASS: %d runs, every window within its limit\n", rows
+  }' "$out/limits.txt" "$out/results.tsv"
