@@ -84,8 +84,8 @@ check-reset-x: build/synth/ide_tx/synth.v build/synth/ide_engine/synth.v
 check-domain-off:
 	sh tools/domain_off_check.sh final $(CHECK_OUT)/domain_off $(CHECK_RUNS)
 
-# MAC latency of every window in the latency run at seeds 1 to 100 and in
-# the keys run at the ten reg_clk phases
+# MAC latency of every window in the latency run at seeds 1 to 100, and in
+# the keys, workload, one_stream and headers3 runs at the ten reg_clk phases
 check-latency:
 	sh tools/latency_sweep.sh $(CHECK_OUT)/latency $(CHECK_THREADS)
 
