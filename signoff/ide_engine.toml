@@ -37,6 +37,12 @@ output_ns = [0.0, 3.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# power, IR drop and current density over the workload's back-to-back
+# 256-byte writes, without its set-up and drain
+[power]
+from_ns = "writes_start_ns"
+to_ns = "writes_end_ns"
+
 # The kit's extra rules take over an hour on each level's 4 to 6 mm2 die and
 # are left out here, as a release run leaves them out. They ran clean on
 # whole runs of both levels before (runs/signoff_whole.rst).

@@ -67,6 +67,12 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# power, IR drop and current density over the workload's back-to-back
+# 256-byte writes, without its set-up and drain
+[power]
+from_ns = "writes_start_ns"
+to_ns = "writes_end_ns"
+
 # The kit's extra rules take over an hour on each level's 4 to 6 mm2 die and
 # are left out here, as a release run leaves them out. They ran clean on
 # whole runs of both levels before (runs/signoff_whole.rst).
