@@ -1438,12 +1438,12 @@ module ide_tx_tb;
   endfunction
 
   // runs
-  // the power workload measures busy and latency and leaves their bounds to the sign-off's
-  // goals, so that its activity is taken even where a figure misses; the 3-dw variant and
-  // the latency run still fail on them
+  // every window is held to the mac latency limit. a late window is recorded and the run
+  // goes on through its writes and drain, so that the power workload's activity is whole.
+  // the busy bound is left to the sign-off's goal in the power workload and judged in the 3-dw variant
   // the 3-dw variant repeats on streams 2 and 3, since each sub-stream keeps its own H
-  task automatic run_workload(input bit four_dw, input string figure, input bit judge, input int pairs = 1);
-    latency_check = judge;
+  task automatic run_workload(input bit four_dw, input string figure, input bit judge_busy, input int pairs = 1);
+    latency_check = 1'b1;
     latency_measure = 1'b1;
     for (int pair = 0; pair < pairs; pair++) begin
       int first;
@@ -1460,17 +1460,24 @@ module ide_tx_tb;
         @(posedge tx_clk);
       end
       busy_measure = 1'b1;
+      // the sign-off's power window
+      if (pair == 0) begin
+        $display("FIGURE writes_start_ns %0.1f", $realtime / 1ns);
+      end
       while (send_queue.size() > 10) begin
         @(posedge tx_clk);
       end
       busy_measure = 1'b0;
+      if (pair == 0) begin
+        $display("FIGURE writes_end_ns %0.1f", $realtime / 1ns);
+      end
       drain();
       if (pair == 0) begin
         $display("FIGURE %s %0.2f", figure, busy_pct());
       end else begin
         note($sformatf("egress busy %0.2f%% on streams %0d and %0d", busy_pct(), first, first + 1));
       end
-      if (judge && busy_pct() < (four_dw ? BUSY_GOAL_PCT : BUSY_GOAL_3DW_PCT)) begin
+      if (judge_busy && busy_pct() < (four_dw ? BUSY_GOAL_PCT : BUSY_GOAL_3DW_PCT)) begin
         fail($sformatf("streams %0d and %0d: egress busy %0.2f%% over %0d cycles, goal %0.1f%%", first, first + 1,
                        busy_pct(), busy_cycles, four_dw ? BUSY_GOAL_PCT : BUSY_GOAL_3DW_PCT));
       end
@@ -1701,10 +1708,13 @@ module ide_tx_tb;
       @(posedge tx_clk);
     end
     busy_measure = 1'b1;
+    // the sign-off's power window
+    $display("FIGURE writes_start_ns %0.1f", $realtime / 1ns);
     while (send_queue.size() > 10) begin
       @(posedge tx_clk);
     end
     busy_measure = 1'b0;
+    $display("FIGURE writes_end_ns %0.1f", $realtime / 1ns);
     drain();
     $display("FIGURE bypass_busy_pct %0.2f", busy_pct());
     check_status("after bypass_rate");
