@@ -175,7 +175,9 @@ Both streams use valid and ready. A beat is taken in a cycle where both are high
 sender holds data and flags stable while valid is high and ready low. The transaction layer may
 leave cycles with ``tl_valid`` low between the beats of a TLP. A TLP starts in lane 0 of its
 ``sop`` beat. A TLP's first beat, bypass or IDE, is taken no earlier than the second cycle
-after it is first presented, because its decode is registered while it waits. ``tl_ready`` is
+after it is first presented, because its decode is registered while it waits. An IDE TLP that
+opens a window, is long and has 32 to 43 payload DWs is taken no earlier than 5 cycles after its
+window's start is requested. ``tl_ready`` is
 low for a first beat while the throttle holds it. It is low for a later beat of an encrypted TLP
 until the keystream DWs of its payload (and of the PCRC, for the end beat of a long TLP) have been
 taken from the engine, which past a window's opening holds the TLP to about half rate, and for any
@@ -373,7 +375,9 @@ clamp. "In cycle t" means that the register driving the port holds the value dur
      - in
      - 1
      - pulse: make for ``ks_sub`` the H of ``ks_slot`` if the stored H is not that slot's, then
-       E_K(J0) of ``ks_iv``, then the opening (blocks 0 to 7) of ``ks_iv``
+       E_K(J0) of ``ks_iv``, then the opening (blocks 0 to 7) of ``ks_iv``. Its blocks wait
+       while the open window's need is unsettled (at most 15 cycles from that window's start)
+       and, where they change slot, while the open window reads its opening from the store.
    * - ``ks_start``
      - in
      - 1
@@ -415,8 +419,9 @@ clamp. "In cycle t" means that the register driving the port holds the value dur
      - 12
      - per sub-stream: opening block 7 of the latest prep was granted 5 or more cycles before,
        and E_K(J0) and blocks 0 to 6 before it, so that blocks 0 and 1 are out of the ring
-       before the first take of a ``ks_start`` that keeps the rule below, and the window's block 8
-       can be granted within 3 cycles of that start. Reflects every ``ks_prep`` up to t - 3.
+       before the first take of a ``ks_start`` that keeps the rule below. Blocks granted before
+       the start can still delay the window's first block past the opening by up to 8 cycles.
+       Reflects every ``ks_prep`` up to t - 3.
    * - ``gh_valid``
      - in
      - 1

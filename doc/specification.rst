@@ -363,16 +363,23 @@ Preps
 A prep (``ks_prep``) for a sub-stream makes, in this order, H of the slot if the stored H is not
 that slot's, then E_K(J0) of the IV, then the opening blocks 0 to 7. Blocks 0 and 1 of every
 opening are also kept in registers. The scheduler serves, in priority order, blocks of the open
-window while its keystream buffer has room, then preps in arrival order. A newer prep for a
-sub-stream replaces an older one. The framer issues the prep for a sub-stream's next window as
+window while its keystream buffer has room, then preps in arrival order. Preps wait while the
+open window's need is unsettled, that is until the header of a TLP that closes it has been read,
+a speculative prefix has resolved, or a further TLP is known to join and the reach carries the
+join margin, for at most 15 cycles from its start. A prep that changes slot also waits while the
+open window still has opening words to read from the store, since each round-key reload holds
+the window's bank for two cycles. A newer prep for a sub-stream replaces an older one. The framer issues the prep for a sub-stream's next window as
 soon as that window's IV is known, which is when the current window on that sub-stream starts, or
 after a key load or a change of active set.
 
-``ks_open_ready[sub]`` sets 4 cycles after opening block 7 of the latest prep is granted. After an
-opening granted back to back the window's first block of its own (block 8) can wait up to 9
-cycles for a ring entry. The framer registers the bit, so its ``ks_start`` comes 2 or more cycles
-after the bit is first seen, which is 7 or more cycles after block 7's grant, and block 8 is then
-granted within 3 cycles of the start. The beat that first needs block 8 is accepted 17 or more
+``ks_open_ready[sub]`` sets 4 cycles after opening block 7 of the latest prep is granted. The
+framer registers the bit, so its ``ks_start`` comes 2 or more cycles after the bit is first seen,
+which is 7 or more cycles after block 7's grant. Any four blocks granted in the 12 cycles before a
+start hold all four ring entries, whether they are the window's own opening, another
+sub-stream's prep or the previous window's spare and margin blocks, so the window's first three
+blocks past the opening are granted up to 8, 10 and 14 cycles after the start. A long TLP of 32
+to 43 payload DWs, whose PCRC falls in one of them, is admitted 5 cycles after its ``ks_start``
+(Egress queues and throttle). The beat that first needs block 8 is then accepted 22 or more
 cycles after the start, because the opening covers 32 keystream DWs, and block 8 leaves the ring
 17 cycles after its grant, so that beat waits at most 3 cycles. Blocks 0 and 1 have left the ring
 long before the first take. When blocks of the open window are granted between the blocks of an
@@ -503,6 +510,10 @@ first beat in any of these cases:
   Its takes start 1 cycle after ``ks_start`` all the same and get ahead of its payload. The
   wait is at ingress and does not count in the MAC latency, and the runs that measure egress
   busy use two slots at most.
+* the TLP opens a window, is long and has 32 to 43 payload DWs, and its start was requested less
+  than 5 cycles before. Its PCRC falls in the first three blocks past the opening, which blocks
+  granted before the start can delay (Preps). The wait is at ingress and does not count in the
+  MAC latency.
 
 A later beat of an encrypted TLP is accepted only once the keystream DWs of its payload have been
 taken from the engine, and the end beat of a long TLP also needs the PCRC's DW. The framer counts
@@ -578,9 +589,10 @@ a is the wait of the end beat at ``tl_``. The beat before it was accepted with i
 and the closing TLP's last block is granted before the block ahead of it (Window start), so the
 end beat waits only for the takes themselves. The framer takes at most 2 DWs a cycle, and the end
 beat of a 256-byte write with a 4-DW header needs 3 (two payload DWs and the PCRC's), so a is 1
-there and 0 for an end beat that needs 2 or fewer. After idle, or when the window's opening was
-granted just before its start, the window's first block past the opening can wait for a ring
-entry, and the ready rule of Preps keeps that wait within 3 cycles of the beat that needs it.
+there and 0 for an end beat that needs 2 or fewer. When blocks granted before the start hold the
+ring, the window's first blocks past the opening can wait for an entry. The first-beat hold of a
+TLP whose PCRC falls in them and the prep rules of Preps keep that wait within 3 cycles of the
+beat that needs it.
 
 w is the number of cycles by which the framer's pipeline trails ingress. Since accepted beats
 never wait for keystream, w is 0, and 1 for a window whose last TLP is short and ends with a
@@ -594,8 +606,8 @@ header (T = 4, a = 0, L = 9). S is larger for a short TLP whose third block wait
 resolution, while GHASH works off earlier beats, or when H or E_K(J0) of the window reaches GHASH
 late, since no digit step can be made without H and the last one needs E_K(J0).
 
-The testbench measured the following on the RTL of R = 4, as the number of windows at each L
-(top-level bench in Verilator, default seed, RTL of fb6283b).
+The testbench measured the following, as the number of windows at each L (top-level bench in
+Verilator, default seed, on the RTL and bench of commit 3c0a748).
 
 .. list-table::
    :header-rows: 1
@@ -606,7 +618,7 @@ The testbench measured the following on the RTL of R = 4, as the number of windo
      - windows at each L
    * - ``latency``
      - 12
-     - 9: 10, 10: 167, 11: 86, 12: 12
+     - 9: 93, 10: 273, 11: 127, 12: 12
    * - ``one_stream``
      - 12
      - 10: 61, 11: 113, 12: 4
@@ -617,8 +629,8 @@ The testbench measured the following on the RTL of R = 4, as the number of windo
      - 9
      - 9: 280 (a = 0, w = 0, T = 4)
    * - ``keys``
-     - 11
-     - 9: 168, 10: 201, 11: 25
+     - 12
+     - 9: 179, 10: 330, 11: 56, 12: 3
 
 The windows of the ``latency`` run at 12 end with a short TLP of eight DWs whose close decision
 is pending. Its first C block is the third block of the TLP, which waits for the resolution in the
