@@ -491,11 +491,18 @@ engine's first whole run on 3f2c936's layout failed its mutant check at 25 of 30
   starts a prepared window only 3 cycles after it sees ``ks_open_ready``. The other sub-streams
   need a start of a prepared entry whose ready bit is not yet set, which the bench never
   makes: a start before ``ks_open_ready`` would have to be taken as unmatched, and that case
-  was not written.
+  was not written. Neither is a legal input: the interface (Ports of ide_engine) puts a
+  ``ks_start`` that follows the prep of its slot and IV 2 or more cycles after the bit is seen,
+  and serves as unmatched only a start without a matching prep.
 
 The control draw's other survivors are control 95 (``look_window_end``), 109 (``issue_low``)
 and 110 (``pass_ok``), with the verdicts above of the same places (there numbered 95, 107 and
-108), and control 104, ``ks_prep_table.sv:161``, ``lead_valid`` never reset. A lost reset shows
-only where the register holds a 1 when the reset comes, and the bench applies ``eng_rst_n``
-only once, at the start of each run; a reset in the middle of a prep's ready delay was not
-written.
+108). Control 104, ``ks_prep_table.sv:166``, ``lead_valid`` never reset, is now caught by the
+``idle`` run, which ends with engine resets in a prep's ready delay: the 16th prep of
+sub-stream 10 since a reset, whose generation 0 is that of the entry after the next reset, then
+an ``eng_rst_n`` of 2 clock edges at each distance of 28 to 44 cycles from the prep, and a key
+load before the next prep. ``lead_valid`` without its reset still shifts in the 2 edges, and a
+1 that was in its first stage sets the ready bit after the release. A hand copy with the
+register's reset removed, built without assertions, fails the ``idle`` run
+("ks_open_ready[10] set with no prep since the engine reset"). The real RTL passes all three
+runs (``idle`` now 5758 cycles).

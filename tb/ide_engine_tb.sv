@@ -282,6 +282,7 @@ module ide_engine_tb;
   bit reset_done = 1'b0;
   int idle_rises = 0;
   bit idle_before = 1'b0;
+  bit prep_since_reset [12];
 
   // ks_open_ready of a watched prep. E_K(J0), or H before it, is due 2 cycles after the
   // prep. with the ring empty the bit comes exactly 2 + 32 + 5 cycles after the prep, or
@@ -348,6 +349,18 @@ module ide_engine_tb;
         end
       end
       tags_seen++;
+    end
+
+    // every engine register is cleared by the reset, so no bit is set before a prep
+    if (reset_done) begin
+      foreach (prep_since_reset[s]) begin
+        if (ks_open_ready[s] && !prep_since_reset[s]) begin
+          fail($sformatf("ks_open_ready[%0d] set with no prep since the engine reset", s));
+        end
+      end
+      if (ks_prep) begin
+        prep_since_reset[ks_sub] = 1'b1;
+      end
     end
 
     if (reset_done && ready_watch_sub >= 0 && cycle >= ready_watch_prep + 3) begin
@@ -1244,6 +1257,57 @@ module ide_engine_tb;
     run_windows(windows, 30);
   endtask
 
+  // an engine reset with the engine idle of windows, asserted between clock edges and
+  // released after 2 of them
+  task automatic engine_reset();
+    reset_done = 1'b0;
+    eng_rst_n <= 1'b0;
+    ticks(2);
+    eng_rst_n <= 1'b1;
+    ticks(2);
+    foreach (prep_since_reset[s]) begin
+      prep_since_reset[s] = 1'b0;
+      prep_pending[s] = 1'b0;
+      prep_alone[s] = 1'b0;
+      prep_issued[s] = -1000;
+    end
+    ready_watch_sub = -1;
+    ready_idle_due = 0;
+    quiet_since = cycle;
+    idle_due = cycle + IDLE_AFTER_REQUEST;
+    reset_done = 1'b1;
+  endtask
+
+  // an engine reset in a prep's ready delay, which clears the delay line: the 16th prep
+  // of sub-stream 10 since a reset has generation 0 again, as the entry has after the
+  // next reset, and a ready bit still due would set ks_open_ready[10] with no prep. the
+  // reset comes at each distance from the prep around opening block 7's grant
+  task automatic run_reset_in_ready();
+    for (int distance = 28; distance <= 44; distance++) begin
+      engine_reset();
+      load_key(20, random_key());
+      for (int i = 0; i < 16; i++) begin
+        ks_prep <= 1'b1;
+        ks_sub <= 4'd10;
+        ks_slot <= 5'd20;
+        ks_iv <= take_iv(20);
+        tick();
+        ticks(i == 15 ? distance - 1 : 3);
+      end
+    end
+    engine_reset();
+    ticks(20);
+    load_key(20, random_key());
+    load_key(22, random_key());
+    ks_prep <= 1'b1;
+    ks_sub <= 4'd10;
+    ks_slot <= 5'd20;
+    ks_iv <= take_iv(20);
+    ready_watch(10, 1'b1, 1'b0);
+    tick();
+    ticks(60);
+  endtask
+
   // eng_idle around each kind of request alone
   task automatic run_idle();
     window_t windows[$];
@@ -1293,6 +1357,7 @@ module ide_engine_tb;
     if (idle_rises < 3) begin
       fail($sformatf("eng_idle rose %0d times after requests, 3 expected", idle_rises));
     end
+    run_reset_in_ready();
   endtask
 
   initial begin
