@@ -1137,11 +1137,14 @@ number of windows at each MAC latency.
      - content
    * - ``workload``
      - back-to-back 256-byte posted writes, 4-DW headers, two streams alternating, all
-       encrypted, egress always ready. Prints ``FIGURE egress_busy_pct`` and gives the activity
-       for power.
+       encrypted, egress always ready. Prints ``FIGURE egress_busy_pct``, and
+       ``writes_start_ns`` and ``writes_end_ns``, which bound the stretch of back-to-back writes
+       whose activity gives the power
    * - ``latency``
-     - windows of 1 to 8 TLPs, short and long, back-to-back and after idle, egress ready. Prints
-       ``FIGURE mac_latency_max``.
+     - windows of 1 to 8 TLPs, short and long, back-to-back and after idle, egress ready; then
+       pairs of a short window, a 256-byte write, a long TLP or a joined window on one stream
+       and at once a window of 30 to 44 DWs on another stream, whose PCRC falls just past its
+       opening. Prints ``FIGURE mac_latency_max``.
    * - ``one_stream``
      - one stream, N = 1 and N = 2, long and short TLPs back to back. Prints its busy figure.
    * - ``headers3``
@@ -1159,18 +1162,24 @@ number of windows at each MAC latency.
    * - ``keys``
      - key loads and key-set switches under traffic, loads into the idle set (also during long
        writes), reload of a slot, continuing loads, every refusal cause, FIXED written after a
-       load, and a new key before each burst of two sub-streams in turn. The MAC latency limit is
-       checked throughout
+       load, and a new key before each burst of two sub-streams in turn; STREAM_CTRL writes that
+       disable the stream or switch its set during an opening TLP's first-beat hold, and at 16
+       offsets against it; 32 rounds of a key-set switch with a new-key load of the newly active
+       slot right behind it. The MAC latency limit is checked throughout
    * - ``illegal``
      - sub-stream code 3 on every stream, disabled streams, no valid key
    * - ``isolation``
      - ``pwr_iso_en`` raised in each cycle of a TLP and of its MAC, and while egress is stopped
        and the backlog band holds at the port the first beat of a TLP that the look-ahead
-       joined to the open window
+       joined to the open window; isolation after a long TLP's tag is held while egress is
+       stopped, which must leave its whole MAC and no ``ll_abort``, also with a 2-cycle pulse
    * - ``power_cycle``
      - power down and up with key reload, power-up cut short by ``pwr_good`` falling or
        ``pwr_iso_en`` rising again 1 to 5 cycles after it starts, new-key load needed after a
-       cut window, DROP_POWER driven past saturation
+       cut window, DROP_POWER driven past saturation; ``pwr_iso_en`` pulses of 1 to 8 cycles
+       during a long TLP and with a window left open, followed by key reloads and checked
+       windows; a 1024-DW TLP cut by isolation, with POWER and COUNT_VALID read before and after
+       power-up, a continuing load that must be refused and a new-key load that must stand
    * - ``resets``
      - each reset alone in mid-traffic and both together at the minimum length, from a random
        start state, in each cycle of a register transfer, and an access in the first cycle after
@@ -1202,7 +1211,11 @@ the top reads, and the ring entry rule.
        with TLPs without payload among them, whose GHASH beats wait for the last take and then
        follow at one beat a cycle, in pairs of windows and one window at a time; then 8 windows
        that open with a speculative TLP with a 4-DW header, sent whole onto an idle GHASH and
-       resolved 1 to 4 cycles after its last beat
+       resolved 1 to 4 cycles after its last beat; then 12 windows in which a long TLP joins a
+       short one, with a prep of another sub-stream one cycle before the start, whose last take
+       must come within 30 cycles; then preps of slot 8 on a sub-stream that holds slot 9's H,
+       with a key load of slot 8 or a newer prep of slot 9 in each cycle around the ring exits of
+       H, E_K(J0) and opening blocks 0 and 1, and windows on both slots after
    * - ``unprepared``
      - starts with no matching prep among prepared ones, back to back with one-DW payloads so
        that starts queue behind two windows in GHASH; then a 4-DW write of 64 DWs with no
@@ -1212,7 +1225,8 @@ the top reads, and the ring entry rule.
      - a key load, a prep and a window, each alone; then a short prepared window and a prep of
        another sub-stream 3 to 10 cycles after its start, whose ``ks_open_ready`` timing is
        checked in both directions; then two preps alone on each sub-stream, the first making
-       H and the second finding it stored
+       H and the second finding it stored; then engine resets of 2 clock edges in a prep's ready
+       delay, after which no ``ks_open_ready`` bit is set before a prep of its sub-stream
 
 Ring timing
 ~~~~~~~~~~~
