@@ -636,16 +636,21 @@ The windows of the ``latency`` run at 12 end with a short TLP of eight DWs whose
 is pending. Its first C block is the third block of the TLP, which waits for the resolution in the
 GHASH queue, and the resolution is there one cycle after the beat that completes the block.
 
-The latency sweep (``make check-latency``) runs ``latency`` with seeds 1 to 100 and ``keys`` with
-seeds 1 to 10, and each seed sets reg_clk's start phase (3.1 ns plus 2 ns for each step of the seed
+The latency sweep (``make check-latency``) runs ``latency`` with seeds 1 to 100 and ``keys``,
+``workload``, ``one_stream`` and ``headers3`` with seeds 1 to 10, and each seed sets reg_clk's start
+phase (3.1 ns plus 2 ns for each step of the seed
 modulo 10), so key loads and register writes fall at ten phases of tx_clk. It fails when any window
 exceeds 12 cycles. At R = 7 it found 10 of about 27,500 windows at 13 to 15 cycles. At R = 4,
 before the ready rule of Preps, it found windows of 13 to 17 cycles at 3 latency seeds and 5 reg_clk
 phases of ``keys``, all of them TLPs of 32 to 35 DWs whose last block, the first past the opening,
 waited for a ring entry behind an opening granted just before the window's start. With the ready
-rule no window of the sweep exceeds 12 cycles: on 26a8718 the 100 ``latency`` runs measured
-27,500 windows (9: 1,291, 10: 17,080, 11: 8,418, 12: 711) and the 10 ``keys`` runs 3,960 windows,
-at most 11 cycles.
+rule, a window whose PCRC falls just past its opening could still wait behind four blocks
+granted just before its start (Preps), and the sweep, once its ``latency`` runs made such pairs,
+found windows of 13 to 18 cycles at all 100 seeds. With the first-beat hold of such TLPs and the
+prep rules no window of the sweep exceeds its limit: on 3c0a748 the 100 ``latency`` runs measured
+49,852 windows (9: 9,541, 10: 26,721, 11: 12,875, 12: 715), the ``keys`` runs 5,751 windows and
+the ``one_stream`` runs 1,780, at most 12 cycles, the ``workload`` runs 1,200 windows at 11 and
+the ``headers3`` runs 2,800 at 9.
 
 Counters and keys
 -----------------
