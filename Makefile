@@ -1,7 +1,7 @@
 LEVELS := ide_engine ide_tx
 STAGES := 1_floorplan 2_place 3_cts 4_route 4_eco 5_final
 THREADS ?= 6
-ENGINE_VIEW_STAGE ?= 4_eco
+ENGINE_VIEW_STAGE ?= 5_final
 export THREADS
 
 .SECONDEXPANSION:

@@ -6,8 +6,9 @@ import pathlib
 import re
 import sys
 
-# the last routed stage of each level: the engine closes in an ECO stage
-LEVELS = {"ide_engine": "4_eco", "ide_tx": "4_route"}
+# the last routed stage of each level: the engine closes in an ECO stage and
+# its final stage, which repairs antennas on the routed wires
+LEVELS = {"ide_engine": "5_final", "ide_tx": "4_route"}
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--layout", default="build/layout")

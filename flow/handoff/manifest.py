@@ -35,7 +35,7 @@ RULES = [
     ("boundary/*.txt", "flow/handoff/boundary_check.tcl", "stage ide_tx, run ide_tx"),
 ]
 # the engine's views are the ones the top was built with, from this stage
-ENGINE_VIEW_STAGE = os.environ.get("ENGINE_VIEW_STAGE", "4_eco")
+ENGINE_VIEW_STAGE = os.environ.get("ENGINE_VIEW_STAGE", "5_final")
 
 
 def checksum(path):

@@ -10,6 +10,21 @@ read_sdc flow/ide_engine/constraints/func_on.sdc
 set_propagated_clock [all_clocks]
 source flow/lib/rc.tcl
 
+# antennas after the closing repair
+# The closing repair reroutes nets in each of its rounds and checks antennas
+# without repairing them. On the layout of 68969e1 it left five scan_en tree
+# nets over the Metal3 ratio (201.7 to 222.4 against 200), which sign-off's
+# antenna check failed. They are repaired here on the routed wires, with a
+# margin of 10%, and the nets that changed are routed again.
+remove_fillers
+global_route -start_incremental
+set diodes [repair_antennas sg13g2_antennanp -ratio_margin 10]
+global_route -end_incremental
+puts "antennas after the closing repair: [llength $diodes] diodes"
+detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -droute_end_iter 30
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement
+
 # figures on extracted wires
 # Extraction refuses a layout with shorts; the figures then rest on the
 # placement's estimate and the shorts stand in the DRC report. Sign-off's
