@@ -497,12 +497,14 @@ engine's first whole run on 3f2c936's layout failed its mutant check at 25 of 30
 
 The control draw's other survivors are control 95 (``look_window_end``), 109 (``issue_low``)
 and 110 (``pass_ok``), with the verdicts above of the same places (there numbered 95, 107 and
-108). Control 104, ``ks_prep_table.sv:166``, ``lead_valid`` never reset, is now caught by the
-``idle`` run, which ends with engine resets in a prep's ready delay: the 16th prep of
+108). For control 104, ``ks_prep_table.sv:166``, ``lead_valid`` never reset, the ``idle`` run
+now ends with engine resets in a prep's ready delay: the 16th prep of
 sub-stream 10 since a reset, whose generation 0 is that of the entry after the next reset, then
 an ``eng_rst_n`` of 2 clock edges at each distance of 28 to 44 cycles from the prep, and a key
 load before the next prep. ``lead_valid`` without its reset still shifts in the 2 edges, and a
 1 that was in its first stage sets the ready bit after the release. A hand copy with the
 register's reset removed, built without assertions, fails the ``idle`` run
 ("ks_open_ready[10] set with no prep since the engine reset"). The real RTL passes all three
-runs (``idle`` now 5758 cycles).
+runs (``idle`` now 5758 cycles). The check's own mutant 104 still survived the engine's whole
+run on the layout of 68969e1, with this run in place, so the hand copy differs from it in a way
+that was not found, and control 104 stays a survivor without a test that kills it.
