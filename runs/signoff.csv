@@ -1,24 +1,24 @@
 name,figure,value
-ide_engine,bench_egress_busy_pct,51.47
-ide_engine,bench_egress_busy_pct_3dw,50.08
+ide_engine,bench_egress_busy_pct,51.45
+ide_engine,bench_egress_busy_pct_3dw,50.06
 ide_engine,bench_headers3_mac_latency_max,9
 ide_engine,bench_mac_latency_max,12
 ide_engine,bench_one_stream_mac_latency_max,12
 ide_engine,bench_one_stream_n1_busy_pct,49.18
 ide_engine,bench_one_stream_n2_busy_pct,49.18
 ide_engine,bench_workload_mac_latency_max,11
-ide_engine,cell_area_um2,2.50141e+06
+ide_engine,cell_area_um2,2.51559e+06
 ide_engine,core_area_um2,4.44475e+06
 ide_engine,die_area_um2,4.50488e+06
 ide_engine,excepted_endpoints,0
 ide_engine,exceptions,4
-ide_engine,hold_slack_ns,0.019508
+ide_engine,hold_slack_ns,0.034322
 ide_engine,period_ns,8
-ide_engine,power_mw,171.706
-ide_engine,setup_slack_ns,0.58241
-ide_engine,synth_cells,138474
-ide_engine,timed_endpoints,77960
-ide_engine,wire_length_um,1.23368e+07
+ide_engine,power_mw,183.34
+ide_engine,setup_slack_ns,0.481684
+ide_engine,synth_cells,137905
+ide_engine,timed_endpoints,77990
+ide_engine,wire_length_um,1.25806e+07
 ide_tx,bench_egress_busy_pct,51.47
 ide_tx,bench_egress_busy_pct_3dw,50.08
 ide_tx,bench_headers3_mac_latency_max,9
