@@ -15,10 +15,10 @@ clock. The specification limits the block's tx_clk insertion delay to 3.0 ns to 
 and SRAM in both power domains, and the neighbors on ``tl_`` and ``ll_`` balance their own trees
 to the same target, so that the port budgets (3.2 ns at ingress and 4.0 ns at egress) hold
 without extra skew. The present layout misses that limit inside the engine: at the slow corner
-tx_clk reaches the engine's latest register at 3.028 ns, and the top's at 2.833 ns (own insertion
-check on the whole sign-off runs of the engine of 3f2c936 and the top of 397ddaf, an open item
-of the README). The top's port registers, which the neighbors balance to, sit at a mean of
-2.586 ns; see `Clock arrivals`_.
+tx_clk reaches the engine's latest register at 3.137 ns, and the top's at 2.663 ns (own insertion
+check on the whole sign-off runs of the layouts of 7c2ab5e, an open item of the README). The
+top's port registers, which the neighbors balance to, sit at a mean of 2.421 ns; see `Clock
+arrivals`_.
 
 Every port budget is counted from the mean tx_clk (or reg_clk) arrival at the top's own
 registers, so a neighbor balances its port registers to that mean. The engine is clocked through
@@ -171,7 +171,9 @@ TM2.bR), and this includes supply straps. The tap positions are in `Supply taps`
 
 The IR limit of 2% at 1.25 times the workload's power is shared out between the levels, because
 their drops on VDD_SW and VSS add. Each level is held to 1% at that power, 0.8% of the supply at
-the workload's power that sign-off analyses.
+the workload's power that sign-off analyses. That power is taken over the workload's stretch of
+back-to-back 256-byte writes, without its set-up and drain: 211.9 mW for the top with the
+engine, 183.3 mW of it in the engine, at the typical corner.
 
 Layout tables
 -------------
@@ -245,17 +247,16 @@ between the slews and loads at which it was written. It is run once more on a co
 model whose setup arc at ``tl_valid`` is 20% longer (``tests/cases/handoff_scaled_arc.py``),
 which it must reject.
 
-On the R = 4 layouts of 9d73413 and their first whole sign-off runs every difference was within
-4.2 ps at both corners (``tl_ready`` and ``ll_data[0]`` setup at the slow corner). On the engine of
-3f2c936, the top of 397ddaf and their passing whole runs (``make handoff`` in a checkout of
-397ddaf with documentation changes not yet committed, so the manifest says ``dirty``; 34 files)
-every difference was within 4.0 ps, and the scaled copy failed as it must. Its worst drops at
-1.25 times the workload's power: top VDD 0.155%,
-VDD_SW 0.345%, VSS 0.521%; engine VDD_SW 0.089%, VSS 0.104%; both levels together VDD_SW
-0.434%, VSS 0.625%. A hand-off from a clean checkout was not run.
+On the layouts of 7c2ab5e and their whole runs (``make handoff`` in a checkout of 8cc46a7 with
+documentation changes not yet committed, so the manifest says ``dirty``; 34 files) every
+difference was within 4.0 ps at both corners (``tl_ready`` setup at the slow corner), and the
+scaled copy failed as it must. Its worst drops at 1.25 times the power of the workload's
+back-to-back writes: top VDD 0.177%, VDD_SW 0.368%, VSS 0.555%; engine VDD_SW 0.107%, VSS
+0.096%; both levels together VDD_SW 0.475%, VSS 0.651%. A hand-off from a clean checkout was not run.
 
 An IR map gives the drop at every supply pin over the die, from blue (no drop) to red (the net's
-worst drop). Sign-off analyses the static drop at the workload's power. Static drop grows in
+worst drop). Sign-off analyses the static drop at the power of the workload's back-to-back
+writes. Static drop grows in
 proportion to the current, so the maps and ``drops.txt`` scale every drop by 1.25, in the same way
 as the sign-off limit of 0.8% per level at the workload's power was derived from 2% at 1.25 times,
 and the title says so. The title also gives the worst drop in mV and
@@ -341,7 +342,7 @@ Open items
 These are the open items of the README, as they bear on integration:
 
 * tx_clk insertion delay over the specification's 3.0 ns at the engine's latest register
-  (3.028 ns at the slow corner, see Clocks); the top's registers meet it (2.833 ns).
+  (3.137 ns at the slow corner, see Clocks); the top's registers meet it (2.663 ns).
 * The top-level bench alone catches 76.7% and 55.0% of the engine's drawn mutants (the engine's
   own bench brings them to 86.7% and 75%), below the 85% and 70% that bind at a release.
 * Release 1.0 is not made: the kit's extra rules were not run on the final layouts, and no

@@ -356,3 +356,83 @@ sign-off's extraction were not run on these layouts. The insertion check ran
 in func_on at the slow corner only, since the SDC sets no clock-path slew
 limit. The early sign-off (``make early``) passed its four checks (lock,
 exceptions, constrained, sdc) on both placed layouts and judges nothing else.
+
+Layouts after the RTL faults (eleventh round)
+---------------------------------------------
+
+Both levels were laid out again on the RTL of 3c0a748, which mends six RTL faults
+(runs/rtl_faults.rst), with the flow of 7c2ab5e (``make THREADS=8 layout``, about an hour for
+both levels). The engine's closing repair left five scan_en tree nets over the Metal3 antenna
+ratio (201.7 to 222.4 against 200), which the flow's own check reported and sign-off's antenna
+check failed on the first whole run. The engine's final stage now repairs antennas on the routed
+wires with a margin of 10% (126 nets bridged, 4 diodes, 0 router violations after) and writes
+the engine's views, and the top was laid out again on them.
+
+.. code-block:: text
+
+   engine: placed +0.506, after the tree +0.623, routed +0.431, ECO +0.703 ns (maximum RC),
+           final +0.796 ns, hold +0.100 / +0.065 ns, 0 router violations
+   top:    placed +0.395, after the tree +0.513, routed +0.645 ns, hold +0.201 ns,
+           root chain of 9 buffers, 4 taken out (0.430 ns)
+   flow_results.py: FLOW RESULTS PASS
+
+The engine's tree came out 8 levels deep at this placement (estimate 1.614 to 1.711 ns), where
+the RTL of the stale-H mend alone, laid out on the way, gave a tree of 7 levels (1.451 to 1.530
+ns, and a latest register at 2.044 ns from the engine's port on sign-off's extraction) and the
+layout of 3f2c936 one of 8 to 9 (1.715 to 1.830 ns). The tree builder's own settings
+(``-sink_clustering_size`` 5, 6 and 8, ``-distance_between_buffers`` 600 to 1,600 um) tried on
+3f2c936's placement all kept 8 or more levels (1.56 to 1.83 ns).
+
+Insertion and the closing repair's later clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The insertion check on the whole runs reads:
+
+.. code-block:: text
+
+   insertion top: latest 2.663 ns at egress.header_write[0]
+   insertion engine: latest 3.137 ns at engine/u_ghash.y_value[113]
+   insertion level ide_tx: 0.565 ns from tx_clk to the engine's clock pin
+   insertion level ide_engine: 2.573 ns from its clock pin to engine/u_ghash.y_value[113]
+
+The engine's latest registers are not at the tree's leaves. The closing repair of the ECO
+stage runs with ``-all_gains`` and a setup margin of 0.7 ns, and where setup falls short of
+that margin (+0.641 ns) it moves the clocks of late registers later: 126 single-load buffers
+below the tree's leaves, two of them (0.26 ns) ahead of ``y_value[113]``, as sign-off's
+extraction shows on the engine alone:
+
+.. code-block:: text
+
+   clkbuf_8_2__f_tx_clk/X   (sg13g2_buf_4)   2.192
+   clkbuf_leaf_16_tx_clk/X  (sg13g2_buf_4)   2.407
+   clkbuf_own140307/X       (sg13g2_buf_4)   2.560
+   clkbuf_own140599/X       (sg13g2_buf_2)   2.668   u_ghash.y_value[113]/CLK
+
+Without those buffers the engine's latest register on the same extraction would be 2.425 ns
+from its port. The same holds on 3f2c936's layout, whose latest register on the flow's
+extraction (``u_store.g_bank[3].u_bank.rdata[42]``, 2.420 ns) also sat behind two such buffers.
+A trial (``flow/ide_engine/trial_later_clocks.tcl``, outside the make flow) took all 126 back
+on the engine's ECO database and repaired on the routed wires without ``-all_gains``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - on the maximum RC, flow's extraction
+     - signed-off layout
+     - trial
+   * - latest register's clock
+     - 2.434 ns
+     - 2.207 ns
+   * - setup, hold
+     - +0.703, +0.100 ns
+     - +0.498, +0.103 ns
+
+That would put the engine's latest register near 2.91 ns at sign-off, under 3.0 ns but over the
+2.85 ns target, but three leaf nets took 9 loads against the kit's fanout limit of 8, and
+neither sign-off nor the top was run on it, so it was not taken into the layout of this round.
+
+A trial at the top removed the buffer that the tree builder puts between the engine's clock
+gate and the engine's clock pin. The pin carries 0.114 pF in the engine's view (its wire of
+about 600 um of Metal4 to the engine's root buffer), which the gate's sg13g2_slgcp_1 then drove
+alone, and the pin came 0.306 ns later at the clock tree stage's estimate, so it was dropped.

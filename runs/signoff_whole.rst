@@ -643,3 +643,42 @@ with the other figures of its first whole run:
 The top's record was written again from this whole run. The engine's latest register is the one
 open insertion figure: 28 ps over the requirement's 3.0 ns, inside the engine.
 
+
+Eleventh round: the RTL faults mended (layouts of 7c2ab5e)
+----------------------------------------------------------
+
+The RTL of 3c0a748 (runs/rtl_faults.rst) was laid out on a clean build/ (``make THREADS=8
+layout``), and the power, IR drop and current density of both levels are now taken over the
+workload's back-to-back writes (``[power]`` from ``writes_start_ns`` to ``writes_end_ns``, 28,660
+to 80,356 ns of the workload run).
+
+.. code-block:: text
+
+   ide_engine  first whole run, layout of 68969e1: 27 pass; antenna fails on five
+               scan_en tree nets (Metal3 ratio 201.7 to 222.4, at most 200), and
+               record; mutants 26 of 30 and 15 of 20 (control 104 survives the
+               new idle run); the engine's final stage now repairs antennas
+               (7c2ab5e), and both levels were laid out again from that stage
+   ide_engine  second whole run, layout of 7c2ab5e: 28 pass, record fails (its
+               figures not yet written); setup +0.482 ns, hold +0.034 ns (fast
+               corner), port skew 0.403 ns, ir (VDD_SW 0.086%, VSS 0.077%),
+               coverage (99.9% lines, 99.6% branches), mutants (26 of 30,
+               86.7%; control 15 of 20, 75%); 127,479 logic cells, 183.3 mW
+               over the writes (171.7 mW over the whole run before)
+   ide_tx      first whole run: 29 pass, levels (the engine's report said FAIL)
+               and record fail; setup +0.667 ns, hold +0.199 ns, tx_clk port
+               skew 0.061 ns, ir (VDD 0.142%, VDD_SW 0.294%, VSS 0.445%),
+               coverage (98.4%, 97.8%), mutants (27 of 30, 90%; control 16 of
+               20, 80%); 25,574 logic cells, 211.9 mW for the top with the
+               engine; the record of both levels written from these runs (8cc46a7)
+   own checks  FLAT PASS        every mode and corner; func_on slow setup
+                                +0.108 ns, hold +0.333 ns; fast hold +0.018 ns
+               INSERTION FAIL   top 2.663 ns at egress.header_write[0], engine
+                                3.137 ns at engine/u_ghash.y_value[113]
+                                (0.565 + 2.573 ns)
+               CURRENT PASS     at most 29.6% (top VSS, Metal1); engine 24.7%
+               TOPMETAL PASS, SCAN PASS (7 chains, 256 bits each), RESET X PASS
+               (RTL and netlists), DOMAIN OFF PASS, UPF PASS
+               LATENCY SWEEP PASS 140 runs, every window within its limit
+               bypass report     214.4 mW, VDD 0.15%, 29.3% (Metal1)
+   equivalence both levels' synthesized and routed netlists EQUIVALENT
