@@ -682,3 +682,14 @@ to 80,356 ns of the workload run).
                LATENCY SWEEP PASS 140 runs, every window within its limit
                bypass report     214.4 mW, VDD 0.15%, 29.3% (Metal1)
    equivalence both levels' synthesized and routed netlists EQUIVALENT
+   ide_engine  SIGNOFF PASS, third whole run on the same layout (its own output
+               folder, then taken as build/signoff/ide_engine): 29 checks,
+               record 22 of 22, every figure as in the second run
+   ide_tx      second whole run: 30 pass, levels fails (the engine's third run
+               had not ended); record 25 of 25
+   ide_tx      SIGNOFF PASS, third whole run: 31 checks, levels and record
+               pass; figures as in the first run (setup +0.667 ns, hold
+               +0.199 ns, 211.9 mW)
+
+Not run in this round: a hand-off from a clean checkout, the kit's extra DRC rules and the
+release run of the sign-off command.
