@@ -44,12 +44,11 @@ module ide_engine #(
   localparam int LIVE_DEPTH  = 10;
 
   // a block leaves the ring 17 cycles after its grant. ks_open_ready sets READY_DELAY
-  // cycles after the grant of an opening's last block (7). with R = 4 the ring takes one
-  // new block per entry phase in 16 cycles, so after an opening granted back to back the
-  // window's first own block (8) can wait up to 9 cycles for an entry. a start at least
-  // 2 cycles after the bit, 6 after block 7, then lets block 8 be granted within 3
-  // cycles of the start, and it leaves the ring within 3 cycles of the first beat that
-  // needs it (doc/specification.rst, Preps)
+  // cycles after the grant of an opening's last block (7), and the framer's start comes
+  // 7 or more cycles after that grant. blocks granted before the start can hold the ring,
+  // so the window's first three blocks past the opening may be granted up to 8, 10 and 14
+  // cycles after it, and the framer holds a TLP whose PCRC falls in them at ingress
+  // (doc/specification.rst, Preps)
   localparam int READY_DELAY = 4;
 
   logic clk;
