@@ -23,7 +23,7 @@ The specification, interface, integration notes and the design review table are 
 
 The design runs at R = 4 (four round units), at full size, on the outline declared below. The
 figures come from the layouts of 7c2ab5e, built on the RTL of 3c0a748 (the six RTL faults
-mended, [runs/rtl_faults.rst](runs/rtl_faults.rst)), with the benches of 68969e1 (later commits change documents, records and one RTL comment
+mended, [runs/rtl_faults.rst](runs/rtl_faults.rst)), with the benches of 68969e1 (later commits change documents, records, a check's bad case, a trial script and one RTL comment
 only), and from the whole sign-off runs and own checks on them, recorded in
 [runs/signoff_whole.rst](runs/signoff_whole.rst), eleventh round, and
 [runs/signoff.csv](runs/signoff.csv). Both levels pass every sign-off check. Two of the
