@@ -315,7 +315,12 @@ single-size gates, each slower than 1 ns, which the Liberty limit lets pass.
 Ahead of that repair, each register that starts a routed miss and has over
 1 ns of slack at its own input takes its clock from the net ahead of its leaf
 buffer, about 0.2 ns earlier, one register to a net within the fanout
-limit of 8. Its repairs on
+limit of 8. The tree is then read as sign-off reads it, with the vias'
+resistance of the technology LEF, and each tree buffer on the way to a
+register later than 2.25 ns from the engine's port is sized up one step,
+so that the engine's latest register stays inside the 2.85 ns that the trees
+are built to once the top's share up to the engine's pin is added. The
+closing repair that follows moves no clocks. Its repairs on
 routed wires, in the route and ECO stages, read the slow corner on a copy of
 the extraction rules whose capacitances are scaled by 1.12, which is the
 maximum RC that sign-off reads there; the fast corner is read on the same
@@ -323,6 +328,4 @@ copy. Its cells are
 placed without padding, which left about a third fewer tracks over capacity
 in the global route, and each tied pin has a tie cell of its own.
 At the top, the repairs ask 0.3 ns more hold at the engine's clock pin than
-the constraints do, for the paths into the engine's key inputs, and the top's
-branch of the clock root has three buffers of its own, so that the top's
-leaves come nearer the engine's latency.
+the constraints do, for the paths into the engine's key inputs.

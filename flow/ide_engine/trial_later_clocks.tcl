@@ -1,6 +1,9 @@
 # trial outside the make flow: the closing repair's later clocks taken back
 # It runs as a stage script does, from the project's root, on the engine's
-# 4_eco.odb and the maximum-RC rules of the ECO stage. It saves no database,
+# 4_eco.odb of the flow at 76f869b, whose closing repair moved the clocks of
+# late registers through clkbuf_own* buffers, and on the maximum-RC rules of
+# that ECO stage. The current flow's closing repair moves no clocks, so the
+# trial finds nothing to take back on its layouts. It saves no database,
 # writes its reports as stage try_after_repair and prints the figures of
 # runs/layout_r4.rst (eleventh round).
 set level ide_engine
