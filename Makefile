@@ -49,8 +49,9 @@ STAGE_INPUT_2_place = build/layout/$(1)/1_floorplan.odb $(FLOW_HOOKS)
 STAGE_INPUT_3_cts = build/layout/$(1)/2_place.odb $(FLOW_HOOKS)
 STAGE_INPUT_4_route = build/layout/$(1)/3_cts.odb $(FLOW_HOOKS) $(if $(filter ide_engine,$(1)),flow/lib/max_rc.py)
 STAGE_INPUT_4_eco = build/layout/$(1)/4_route.odb $(FLOW_HOOKS) flow/lib/max_rc.py
-# the engine closes on its routed layout in an ECO stage of its own
-STAGE_INPUT_5_final = build/layout/$(1)/$(if $(filter ide_engine,$(1)),4_eco,4_route).odb
+# the engine closes on its routed layout in an ECO stage of its own, and its
+# final stage repairs hold once more as sign-off reads it
+STAGE_INPUT_5_final = build/layout/$(1)/$(if $(filter ide_engine,$(1)),4_eco.odb $(FLOW_HOOKS) flow/lib/max_rc.py flow/lib/lef_vias.tcl,4_route.odb)
 
 # every stage of the top times the engine by its views
 BLOCK_VIEWS_ide_tx := $(foreach corner,slow typ fast,build/layout/ide_engine/abstract/ide_engine_$(corner).lib)

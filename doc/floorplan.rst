@@ -315,12 +315,10 @@ single-size gates, each slower than 1 ns, which the Liberty limit lets pass.
 Ahead of that repair, each register that starts a routed miss and has over
 1 ns of slack at its own input takes its clock from the net ahead of its leaf
 buffer, about 0.2 ns earlier, one register to a net within the fanout
-limit of 8. The tree is then read as sign-off reads it, with the vias'
-resistance of the technology LEF, and each tree buffer on the way to a
-register later than 2.25 ns from the engine's port is sized up one step,
-so that the engine's latest register stays inside the 2.85 ns that the trees
-are built to once the top's share up to the engine's pin is added. The
-closing repair that follows moves no clocks. Its repairs on
+limit of 8. The closing repair moves no clock later. The final stage
+repairs hold once more on the routed wires as sign-off reads the fast
+corner: the extraction's minimum RC and the vias' resistance of the
+technology LEF, which the kit's flow values set ten times lower. Its repairs on
 routed wires, in the route and ECO stages, read the slow corner on a copy of
 the extraction rules whose capacitances are scaled by 1.12, which is the
 maximum RC that sign-off reads there; the fast corner is read on the same

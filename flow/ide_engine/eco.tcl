@@ -67,92 +67,6 @@ dict for {name move} $moves {
   }
 }
 
-# late clock branches
-# The insertion check holds every tx_clk register to 2.85 ns from the top's
-# port; the top adds about 0.5 ns up to the engine's pin beyond the driver
-# that the engine's constraints give its port. The tree is read here as
-# sign-off reads it, with the vias' resistance of the technology LEF, which
-# the kit's flow values set ten times lower (a via stack on each clock net
-# then put the engine's latest register 0.2 ns later). Each tree buffer on
-# the way to a register later than 2.25 ns from the engine's port is sized
-# up one step, and the walk is made again until no register is that late or
-# it sizes nothing; only the sized buffers move in legalization, and their
-# nets are routed again. The flow's via values come back for the repairs.
-set late_limit 2.25
-set size_up {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
-set tech [ord::get_db_tech]
-set flow_vias {}
-set lef [open $platform/lef/sg13g2_tech.lef]
-set layer ""
-foreach line [split [read $lef] \n] {
-  if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
-    set layer $name
-  } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
-    set layer ""
-  } elseif {$layer ne "" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-    set cut [$tech findLayer $layer]
-    if {$cut ne "NULL" && [$cut getType] eq "CUT"} {
-      dict set flow_vias $layer [$cut getResistance]
-      $cut setResistance $ohms
-    }
-  }
-}
-close $lef
-if {[dict size $flow_vias] == 0} {
-  error "late clock branches: no via resistance in the technology LEF"
-}
-extract_for_timing $extraction_rules
-proc clock_sinks {} {
-  concat [all_registers -clock_pins -clock tx_clk] [get_pins -hier -filter "name == A_CLK" *]
-}
-proc latest_sink {} {
-  set latest 0
-  foreach pin [clock_sinks] {
-    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
-  }
-  return $latest
-}
-puts [format "late clock branches: latest register %.3f ns before" [latest_sink]]
-set sized {}
-for {set pass 0} {$pass < 3} {incr pass} {
-  set found {}
-  foreach pin [clock_sinks] {
-    if {[get_property $pin arrival_max_rise] <= $late_limit} continue
-    set iterm [$block findITerm [string map {\\ {}} [get_full_name $pin]]]
-    if {$iterm eq "NULL"} {
-      error "late clock branches: no pin [get_full_name $pin] in the layout"
-    }
-    set net [$iterm getNet]
-    while {$net ne "NULL"} {
-      set driver ""
-      foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} {
-          set driver [$term getInst]
-        }
-      }
-      if {$driver eq ""} break
-      set master [[$driver getMaster] getName]
-      if {![string match sg13g2_buf_* $master]} break
-      if {[dict exists $size_up $master]} {
-        dict set found [$driver getName] [dict get $size_up $master]
-      }
-      set net [[$driver findITerm A] getNet]
-    }
-  }
-  if {[dict size $found] == 0} break
-  dict for {name master} $found {
-    replace_cell [get_cells $name] $master
-    if {$name ni $sized} {
-      lappend sized $name
-    }
-  }
-  if {[latest_sink] <= $late_limit} break
-}
-puts [format "late clock branches: %d tree buffers sized up, latest register %.3f ns" [llength $sized] [latest_sink]]
-dict for {layer ohms} $flow_vias {
-  [$tech findLayer $layer] setResistance $ohms
-}
-
 # port buffers again
 # The placement's setup repair moved the loads of an input port onto the
 # port's own net, round its port buffer, where the compare of the window
@@ -182,7 +96,6 @@ foreach port [get_ports -filter "direction == input"] {
   lappend new_buffers [get_full_name $buffer]
 }
 puts "port buffers again: [llength $new_buffers] ports"
-set new_buffers [concat $new_buffers $sized]
 if {[llength $new_buffers] > 0} {
   set locked {}
   foreach inst [$block getInsts] {

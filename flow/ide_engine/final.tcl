@@ -10,6 +10,26 @@ read_sdc flow/ide_engine/constraints/func_on.sdc
 set_propagated_clock [all_clocks]
 source flow/lib/rc.tcl
 
+# hold as sign-off reads it
+# Sign-off reads hold at the fast corner on the extraction's minimum RC
+# (capacitance times 0.88) and with the LEF's via resistance, where the
+# repairs of the route and ECO stages read both corners on the maximum RC
+# with the kit's flow values. The branches of the routed clock tree differ
+# most in their vias and long wires, which the fast corner's cells do not
+# hide. Hold, slew and capacitance are repaired once more on routed wires
+# read so, to a hold margin of 0.05 ns; setup keeps 0.3 ns on that reading.
+source flow/lib/lef_vias.tcl
+set flow_vias [lef_via_resistance]
+file mkdir build/layout/rules
+exec python3 flow/lib/max_rc.py $extraction_rules 0.88 build/layout/rules/min_rc.rules
+set nominal_rules $extraction_rules
+set extraction_rules build/layout/rules/min_rc.rules
+remove_fillers
+source $::env(ROUTED_REPAIR)
+repair_on_routed_wires 0.3 0.05
+set extraction_rules $nominal_rules
+set_via_resistance $flow_vias
+
 # antennas after the closing repair
 # The closing repair reroutes nets in each of its rounds and checks antennas
 # without repairing them. On the layout of 68969e1 it left five scan_en tree
