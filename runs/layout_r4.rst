@@ -396,7 +396,7 @@ The insertion check on the whole runs reads:
    insertion level ide_engine: 2.573 ns from its clock pin to engine/u_ghash.y_value[113]
 
 The engine's latest registers are not at the tree's leaves. The closing repair of the ECO
-stage runs with ``-all_gains`` and a setup margin of 0.7 ns, and where setup falls short of
+stage ran with its option of rounds for any gain and a setup margin of 0.7 ns, and where setup fell short of
 that margin (+0.641 ns) it moves the clocks of late registers later: 126 single-load buffers
 below the tree's leaves, two of them (0.26 ns) ahead of ``y_value[113]``, as sign-off's
 extraction shows on the engine alone:
@@ -412,7 +412,7 @@ Without those buffers the engine's latest register on the same extraction would 
 from its port. The same holds on 3f2c936's layout, whose latest register on the flow's
 extraction (``u_store.g_bank[3].u_bank.rdata[42]``, 2.420 ns) also sat behind two such buffers.
 A trial (``flow/ide_engine/trial_later_clocks.tcl``, outside the make flow) took all 126 back
-on the engine's ECO database and repaired on the routed wires without ``-all_gains``:
+on the engine's ECO database and repaired on the routed wires without rounds for any gain:
 
 .. list-table::
    :header-rows: 1
@@ -436,3 +436,79 @@ A trial at the top removed the buffer that the tree builder puts between the eng
 gate and the engine's clock pin. The pin carries 0.114 pF in the engine's view (its wire of
 about 600 um of Metal4 to the engine's root buffer), which the gate's sg13g2_slgcp_1 then drove
 alone, and the pin came 0.306 ns later at the clock tree stage's estimate, so it was dropped.
+
+The closing repair without later clocks (twelfth round)
+--------------------------------------------------------
+
+The engine's closing repair is no longer given the router's rounds for any gain (d952d85),
+which at the end of a narrow miss had moved late registers' clocks through single-load buffers
+below the leaves. The route stage of the new flow reproduced the eleventh round's routed engine
+exactly (routed +0.431 ns, hold +0.101 ns, same repair rounds), so the trials below ran on
+copies of that database, outside the flow (``laypnr`` sessions at 4 to 7 threads).
+
+Reading the tree as sign-off does
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off extracts every cut layer at the technology LEF's resistance (20 ohms for Via1 to Via4,
+22 for Cont), where the kit's flow values give a tenth of it. Read with the LEF's values on the
+maximum RC, the engine of 7c2ab5e put ``u_ghash.y_value[113]`` at 2.650 ns from its port, where
+sign-off's own extraction reads 2.573 ns from the pin plus 0.067 ns of port driver (2.640 ns);
+the flow's own values read 2.434 ns. The trials were judged on that reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - trial on the routed engine (latest register from the engine's port)
+     - before
+     - after
+     - setup (flow)
+   * - closing repair without the rounds for any gain (ECO log)
+     - 2.394 ns
+     - 2.418 ns at sign-off's extraction; 0 buffers below the leaves
+     - +0.481 ns
+   * - the router's own evening of the routed tree, skew bound 0.25 ns
+     - 2.202 ns (flow values)
+     - 0 cells changed
+     - +0.431 ns
+   * - tree buffers on the way to registers later than 2.10 ns (flow values), slew over 0.15 ns, one size up
+     - 2.202 ns
+     - 2.099 ns (4 buffers), before routing
+     - +0.368 ns
+   * - every tree buffer on the way to registers later than 2.25 ns (LEF vias), one size up
+     - 2.394 ns
+     - 2.223 ns (23 buffers), before routing
+     - +0.050 ns
+   * - the same, with the opened trunk nets routed first within 1.6 times their half perimeter
+     - 2.394 ns
+     - 2.396 ns after routing
+     - -0.115 ns (LEF vias)
+
+The sizing of 23 buffers went through the ECO and final stages of b95ce88. Sign-off's
+extraction then read the engine's latest register at 2.565 ns from its port (2.670 ns on
+7c2ab5e): the sized buffers' trunk nets had been routed again among the other nets with up to
+twice the vias (``clknet_4_0_0_tx_clk`` 67 against 26, ``clknet_6_0_0_tx_clk`` 80 against 41),
+and the wire from ``clkbuf_4_0_0`` to ``clkbuf_5_0_0`` alone took 0.226 ns, with 0.44 ns of
+slew at its end. That engine's whole run failed hold at the fast corner (-0.127 ns,
+``gh_tag[73]`` to the scan input of ``gh_tag[74]``, 7 ends) and tx_clk port skew (0.503 ns at
+``gh_tag[74]``), and the sizing was dropped (3b06cbf).
+
+The latest registers (``gh_tag``, ``u_ghash.y_value``, ``u_ghash.c_left``) sit at the end of one
+branch, three of whose trunk nets run 830 to 1,850 um with 26 to 41 vias on Metal4 and Metal5
+(routed engine of the route stage); their wire delay, not the buffers' drive, sets the branch's arrival, so sizing the buffers gains
+nothing once those nets are routed again.
+
+Hold as sign-off reads the fast corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Since the flow's repairs read both corners on the maximum RC with the kit's via values, the
+engine's final stage now repairs hold once more on the minimum RC with the LEF's via values
+(3b06cbf): hold read so was 0.020 ns before and 0.067 ns after one round.
+
+.. code-block:: text
+
+   engine: placed +0.506, after the tree +0.623, routed +0.431, ECO +0.481 ns (maximum RC),
+           final +0.609 ns, hold +0.085 ns, 0 router violations, 0 buffers below the leaves
+   top:    placed +0.481, after the tree +0.343, routed +0.500 ns, hold +0.201 ns,
+           root chain of 8 buffers, 3 taken out (0.388 ns)
+   flow_results.py: FLOW RESULTS PASS
