@@ -18,8 +18,8 @@ without extra skew. The present layout meets that limit but not the 2.85 ns that
 built to: at the slow corner tx_clk reaches the engine's latest register at 2.891 ns, and the
 top's at 2.662 ns (own insertion check on the whole sign-off runs of the layouts of 3b06cbf, an
 open item of the README). The
-top's port registers, which the neighbors balance to, sit at a mean of 2.421 ns; see `Clock
-arrivals`_.
+top's port registers, which the neighbors balance to, sat at a mean of 2.421 ns on the layouts
+of 7c2ab5e, whose integration tables were not made again; see `Clock arrivals`_.
 
 Every port budget is counted from the mean tx_clk (or reg_clk) arrival at the top's own
 registers, so a neighbor balances its port registers to that mean. The engine is clocked through
