@@ -20,6 +20,12 @@ repair_effort
 # Skew is held to 0.9 ns: spent freely on setup, it put one port register
 # 0.55 ns off the mean of the port registers, over sign-off's 0.5 ns, and
 # the store's head registers 0.9 ns after the banks that they write.
+# The route stage keeps the tree's nets above the leaves on Metal4 and
+# Metal5, and the tree is built for those layers: on the placed engine of
+# 3b06cbf it then came out 7 levels deep (estimate 1.397 to 1.485 ns) where
+# with Metal2 to Metal5 it was 8 (1.614 to 1.711 ns). The leaf nets keep the
+# signal layers.
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 source $::env(CLOCK_TREE)
 bounded_clock_tree 0.9 -sink_clustering_size 8 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 -apply_ndr none
 set_propagated_clock [all_clocks]

@@ -32,6 +32,37 @@ set extraction_rules build/layout/rules/max_rc.rules
 source $::env(CLOCK_ROUTING)
 route_clock_trunks_first 1.6 50
 
+# clock trunks on Metal4 and Metal5, at twice the width and spacing
+# On the routed engine of 3b06cbf the tx_clk path to the latest register
+# (u_ghash.y_value[106]) ran through eight tree buffers whose nets above the
+# leaves ran 830 to 1,850 um with 26 to 41 vias over Metal2 to Metal5, and
+# sign-off counts each cut at the technology LEF's 20 ohms: 0.47 ns of that
+# path's 2.35 ns was wire, and the slew that those wires left at the next
+# buffer's input (0.29 to 0.33 ns) slowed the buffers behind them. The nets
+# above the leaves (all of whose loads are buffers) now keep to Metal4 and
+# Metal5, where a turn takes one cut, at twice the width (half the
+# resistance per micron) and twice the spacing (less coupling). The leaf nets
+# to the registers keep the default rule and layers.
+create_ndr -name clock_trunk -width {Metal1:Metal3 *1 Metal4:Metal5 *2} -spacing {Metal1:Metal3 *1 Metal4:Metal5 *2}
+set trunk_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set trunk 1
+  foreach pin [$net getITerms] {
+    if {![$pin isOutputSignal] && ![string match sg13g2_buf_* [[[$pin getInst] getMaster] getName]]} {
+      set trunk 0
+    }
+  }
+  if {!$trunk} continue
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  incr trunk_nets
+}
+if {$trunk_nets == 0} {
+  error "no clock net above the leaves for the trunk rule"
+}
+puts "clock trunk rule: $trunk_nets nets"
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+
 # global route
 # Metal2 is crowded by the cells' pins, so it keeps the most room back.
 # Metal3 and Metal5 are the only layers that leave a channel between banks
