@@ -14,6 +14,7 @@ export CLOCK_TREE := tools/hooks/clock_tree.tcl
 export REPAIR_EFFORT := tools/hooks/effort.tcl
 export EXTRACTION := tools/hooks/extraction.tcl
 export CLOCK_ROUTING := tools/hooks/clock_routing.tcl
+export CASE_PORT_REPAIR := tools/hooks/case_ports.tcl
 
 # synthesis
 build/synth/%/synth.v: build/stamps/%.synth
