@@ -51,7 +51,7 @@ STAGE_INPUT_4_route = build/layout/$(1)/3_cts.odb $(FLOW_HOOKS) $(if $(filter id
 STAGE_INPUT_4_eco = build/layout/$(1)/4_route.odb $(FLOW_HOOKS) flow/lib/max_rc.py
 # the engine closes on its routed layout in an ECO stage of its own, and its
 # final stage repairs hold once more as sign-off reads it
-STAGE_INPUT_5_final = build/layout/$(1)/$(if $(filter ide_engine,$(1)),4_eco.odb $(FLOW_HOOKS) flow/lib/max_rc.py flow/lib/lef_vias.tcl,4_route.odb)
+STAGE_INPUT_5_final = build/layout/$(1)/$(if $(filter ide_engine,$(1)),4_eco.odb $(FLOW_HOOKS) $(CASE_PORT_REPAIR) flow/lib/max_rc.py flow/lib/lef_vias.tcl,4_route.odb)
 
 # every stage of the top times the engine by its views
 BLOCK_VIEWS_ide_tx := $(foreach corner,slow typ fast,build/layout/ide_engine/abstract/ide_engine_$(corner).lib)

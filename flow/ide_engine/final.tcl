@@ -10,6 +10,30 @@ read_sdc flow/ide_engine/constraints/func_on.sdc
 set_propagated_clock [all_clocks]
 source flow/lib/rc.tcl
 
+# scan enable tree on routed wires
+# The constraints hold scan_en at 0 in func_on, so the repairs leave its
+# tree's nets alone. On the layout of a461988 one of them ran 4,373 um round
+# the western banks (tree_scan_en_0_net), and sign-off read 3.79 ns of slew
+# at two of its loads against 2.507 ns at the slow corner; the repair of
+# nets of ports under case analysis alone left them at 3.55 ns. Those loads
+# get a buffer of their own, the nets of such ports are repaired on the
+# routed wires, read on the maximum RC, and the changes are routed again.
+remove_fillers
+file mkdir build/layout/rules
+exec python3 flow/lib/max_rc.py $extraction_rules 1.12 build/layout/rules/max_rc.rules
+source $::env(EXTRACTION)
+extract_for_timing build/layout/rules/max_rc.rules
+source $::env(CASE_PORT_REPAIR)
+# The two southern loads of that net, below and at the east end of bank 1,
+# take a buffer of their own at the banks' east end, where the net's wire
+# comes round to them.
+buffer_far_loads tree_scan_en_0_net {tree_scan_en_0_0/A tree_scan_en_0_1/A} 946 340 scan_en_south
+repair_case_port_nets 10
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -droute_end_iter 30
+
 # hold as sign-off reads it
 # Sign-off reads hold at the fast corner on the extraction's minimum RC
 # (capacitance times 0.88) and with the LEF's via resistance, where the
