@@ -5,6 +5,9 @@ The die is a rectangle of 3128.64 um by 1956.78 um (1.60 to 1). The engine
 partition fills its southern part and the always-on band its northern part.
 Signals route on Metal2 to Metal5, the supply straps of the top run on
 TopMetal1, and nothing is drawn on TopMetal2, which belongs to the chip.
+Inside the engine the clock tree's nets above the leaves keep to Metal4 and
+Metal5 at twice the width and spacing, and the tree is built for those
+layers; the leaf nets to the registers take the signal layers.
 
 Outline
 -------
@@ -194,7 +197,10 @@ insertion). The tree builder itself balances the top to the engine's latest
 register through a chain of single-load buffers at the root, and the clock
 tree stage shortens that chain by up to 0.45 ns, so that the top's registers
 meet the engine's port registers at their mean (runs/layout_r4.rst, Top tree
-aimed at the engine's mean).
+aimed at the engine's mean). The engine's own tree is 7 levels deep: its trunks
+cross the engine's width, and sign-off counts each via at the technology LEF's
+20 ohms, so they are kept to the two top signal layers, where a turn takes one
+cut, at half the resistance per micron (runs/layout_r4.rst, thirteenth round).
 
 .. list-table::
    :header-rows: 1

@@ -14,10 +14,10 @@ bus, with no phase relation between them. In scan shift both clock ports carry t
 clock. The specification limits the block's tx_clk insertion delay to 3.0 ns to every register
 and SRAM in both power domains, and the neighbors on ``tl_`` and ``ll_`` balance their own trees
 to the same target, so that the port budgets (3.2 ns at ingress and 4.0 ns at egress) hold
-without extra skew. The present layout meets that limit but not the 2.85 ns that its trees are
-built to: at the slow corner tx_clk reaches the engine's latest register at 2.891 ns, and the
-top's at 2.662 ns (own insertion check on the whole sign-off runs of the layouts of 3b06cbf, an
-open item of the README). The
+without extra skew. The present layout meets that limit and the 2.85 ns that its trees are
+built to: at the slow corner tx_clk reaches the engine's latest clock pin (a bank's) at 2.459 ns,
+and the top's latest register at 2.201 ns (own insertion check on the whole sign-off runs of the
+layouts of 4cbdf8c). The
 top's port registers, which the neighbors balance to, sat at a mean of 2.421 ns on the layouts
 of 7c2ab5e, whose integration tables were not made again; see `Clock arrivals`_.
 
@@ -342,9 +342,9 @@ Open items
 
 These are the open items of the README, as they bear on integration:
 
-* tx_clk insertion delay at the engine's latest register of 2.891 ns at the slow corner, within
-  the specification's 3.0 ns but over the layout's own 2.85 ns target (see Clocks); the top's
-  registers meet both (2.662 ns).
+* Flat timing across both levels misses setup by 0.111 ns at the slow corner in func_on, on one
+  path inside the engine (GHASH), which the engine's own sign-off passes at +0.179 ns; the
+  boundary paths between the levels meet.
 * The top-level bench alone catches 76.7% and 55.0% of the engine's drawn mutants (the engine's
   own bench brings them to 86.7% and 75%), below the 85% and 70% that bind at a release.
 * Release 1.0 is not made: the kit's extra rules were not run on the final layouts, and no

@@ -512,3 +512,90 @@ engine's final stage now repairs hold once more on the minimum RC with the LEF's
    top:    placed +0.481, after the tree +0.343, routed +0.500 ns, hold +0.201 ns,
            root chain of 8 buffers, 3 taken out (0.388 ns)
    flow_results.py: FLOW RESULTS PASS
+
+The clock tree on Metal4 and Metal5 (thirteenth round)
+------------------------------------------------------
+
+The engine's tree is now built for Metal4 and Metal5 and its nets above the leaves are routed
+there at twice the width and spacing (a461988). Two trials ran side by side on the placed
+engine of 3b06cbf, each through the whole flow of both levels (``make THREADS=7 layout`` in two
+separate checkouts and build folders, 7 cores each); the second is the layout of this round.
+Arrivals are read on the maximum RC with the technology LEF's via resistance (the reading that
+matched sign-off within about 10 ps in the twelfth round), from the engine's port, at the
+slow corner, over all 17,215 clock pins of tx_clk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - engine, route stage
+     - latest
+     - mean
+     - 99th percentile
+     - setup (flow)
+   * - layout of 3b06cbf (8 levels, trunks on Metal2 to Metal5)
+     - 2.394 ns
+     - 1.994 ns
+     - 2.214 ns
+     - +0.431 ns
+   * - trial 1: same tree, trunks on Metal4 and Metal5 at twice the width and spacing
+     - 2.257 ns
+     - 1.967 ns
+     - 2.099 ns
+     - +0.436 ns
+   * - trial 2: as trial 1, and the tree built for those layers (7 levels)
+     - 1.989 ns
+     - 1.808 ns
+     - 1.913 ns
+     - -0.086 ns
+
+Trial 1's latest registers (``u_ghash.c_left``, ``block_data``) sit behind one trunk net,
+``clknet_8_17__f_tx_clk``, that ran 1,469 um for pins about 360 um apart: its driver sits above
+the stacked banks 12 and 8 and one of its leaf buffers below them, and the banks block Metal1
+to Metal4, so a net kept to Metal4 and Metal5 goes round the banks' end. Given the layers
+before it was built, the tree builder came out one level shallower on the same placement
+(estimate 1.397 to 1.485 ns against 1.614 to 1.711 ns, 2,603 buffers against 2,624). Telling
+it the wire values alone (the clock wire value of the kit's Metal4), or a non-default rule on
+half or all of its levels, left the tree as it was.
+
+Trial 2's route stage missed setup by 0.086 ns (``u_ghash.multiply_use_y`` to
+``u_ghash.partial[108]``, behind one XNOR gate with 1.56 ns of slew on a long wire); the ECO
+stage's repair on the routed wires closed it:
+
+.. code-block:: text
+
+   engine: placed +0.506, after the tree +0.686, routed -0.086, ECO +0.568 ns (maximum RC),
+           final +0.687 ns, hold +0.081 ns, 0 router violations
+   top:    placed +0.443, after the tree +0.554, routed +0.704 ns, hold +0.201 ns,
+           root chain of 6 buffers, 3 taken out (0.329 ns)
+   flow_results.py: FLOW RESULTS PASS
+   engine's final layout: latest register 1.994 ns from the port (gh_tag, u_ghash.y_value
+           and partial), mean 1.809 ns, earliest 1.574 ns
+   make equivalence: EQUIVALENT at both levels, the damaged netlist refused
+
+Trial 1 went through its ECO (+0.697 ns) and final (+0.817 ns) stages and the top (+0.561 ns)
+too, but it was not signed off, since trial 2's tree is 0.26 ns earlier at its latest register.
+
+The first whole run of trial 2's engine (a461988) failed only its slew check: two loads of the
+scan enable tree (``tree_scan_en_0_0/A`` and ``tree_scan_en_0_1/A``) at 3.79 ns against 2.507
+ns, behind a net of 4,373 um that runs round the western banks; the tree is kept from the
+repairs and the port is held by case analysis in func_on. The final stage now gives those two
+loads a buffer of their own at the banks' east end (4cbdf8c): read on the maximum RC with the
+LEF's vias, every pin of that tree is then at 1.40 ns or less. Only the final stage and the
+top were laid out again:
+
+.. code-block:: text
+
+   engine: final +0.687 ns, hold +0.079 ns, 0 router violations
+   top:    placed +0.400, after the tree +0.411, routed +0.434 ns, hold +0.201 ns,
+           root chain of 5 buffers, 3 taken out (0.385 ns)
+   flow_results.py: FLOW RESULTS PASS
+
+Both levels then passed sign-off and the insertion check (runs/signoff_whole.rst, thirteenth
+round: engine 2.459 ns at a bank's clock pin, top 2.201 ns). Flat timing across both levels
+failed at the slow corner in func_on by 0.111 ns on a GHASH path inside the engine, whose
+launching register ``u_ghash.y_value[98]`` is on the tree's latest branch (2.444 ns) and whose
+capturing register ``u_ghash.partial[105]`` on an early one (2.080 ns). The engine's own
+sign-off reads that path with +0.179 ns, and the flow's repairs, which read setup with the
+kit's via values, with +0.687 ns. A setup repair of the routed engine read as sign-off reads
+the slow corner (maximum RC and the LEF's vias) was not run on these layouts.

@@ -753,3 +753,46 @@ the synthesized netlists came out as before.
 The other own checks ran on the first whole runs of the same layouts, whose extraction and
 netlists the passing runs repeat; they were not run again. ``make handoff`` and ``make
 integration-tables`` were not run on these layouts, nor the kit's extra DRC rules.
+
+Thirteenth round: the engine's tree on Metal4 and Metal5 (layouts of 4cbdf8c)
+-------------------------------------------------------------------------------
+
+The engine's clock tree is built and routed with its trunk nets on Metal4 and Metal5 at twice
+the width and spacing (runs/layout_r4.rst, thirteenth round). Both levels were laid out with
+``make THREADS=7 layout`` on the RTL of 3c0a748; the synthesized netlists came out as before.
+
+.. code-block:: text
+
+   ide_engine  whole run, layout of a461988: 28 pass, electrical fails (slew at
+               tree_scan_en_0_0/A and tree_scan_en_0_1/A, 3.79 ns against 2.507 ns
+               at the slow corner, in both modes and all corners: their net ran
+               4,373 um round the western banks); setup +0.185 ns, hold +0.046 ns,
+               record passes; the final stage then buffered those loads (4cbdf8c)
+   equivalence both levels' synthesized and routed netlists EQUIVALENT, the
+               damaged netlist refused (on the layouts of 4cbdf8c)
+   ide_engine  SIGNOFF PASS, whole run on the layout of 4cbdf8c: 29 checks, record
+               24 of 24; setup +0.179 ns, hold +0.047 ns, clock skew 0.401 ns, port
+               skew 0.226 ns, IR VDD_SW 0.16%, VSS 0.09%, 183.5 mW over the writes,
+               127,479 logic cells, mutants 26 of 30 and 15 of 20; the engine's
+               record then written from this run
+   ide_tx      SIGNOFF PASS, whole run after the engine's passing run: 31 checks,
+               levels, drc and lvs pass with the engine judged by its own run, record
+               25 of 25; setup +0.385 ns, hold +0.199 ns, port skew 0.093 ns, IR VDD
+               0.15%, VDD_SW 0.29%, VSS 0.44%, 211.5 mW with the engine, mutants 27 of
+               30 and 16 of 20; the top's record then written from this run
+   own checks  INSERTION PASS   top 2.201 ns at framer.u_ingress.write_pointer[0],
+   (passing                     engine 2.459 ns at engine/u_store.g_bank[5].u_bank.macro
+   runs)                        (0.597 + 1.862 ns); limit 2.85 ns
+               FLAT FAIL        func_on slow setup -0.111 ns, engine/u_ghash.y_value[98]
+                                to engine/u_ghash.partial[105] (launch on the engine's
+                                latest branch at 2.444 ns, capture at 2.080 ns); hold
+                                +0.299 ns; func_on fast hold +0.023 ns; func_off slow
+                                setup +0.014 ns; scan_shift passes
+               CURRENT PASS     at most 32.0% (VSS, Metal1)
+               TOPMETAL PASS, SCAN PASS (7 chains, 256 bits each), RESET X PASS
+               (RTL and netlists), DOMAIN OFF PASS, UPF PASS
+               not run again on these layouts: the bypass report and the latency
+               sweep (RTL and benches unchanged)
+
+``make handoff`` and ``make integration-tables`` were not run on these layouts, nor the kit's
+extra DRC rules.

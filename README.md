@@ -12,7 +12,7 @@ crypto engine `ide_engine`, a hardened partition on the switched supply VDD_SW w
 
 ![ide_tx after routing](runs/layout.png)
 
-The routed top with the engine inside it (supply straps hidden), from the layouts of 3b06cbf
+The routed top with the engine inside it (supply straps hidden), from the layouts of 4cbdf8c
 (`make runs/layout.png`).
 
 The specification, interface, integration notes and the design review table are in
@@ -22,39 +22,41 @@ The specification, interface, integration notes and the design review table are 
 ## Targets and results
 
 The design runs at R = 4 (four round units), at full size, on the outline declared below. The
-figures come from the layouts of 3b06cbf, built on the RTL of 3c0a748 (the six RTL faults
+figures come from the layouts of 4cbdf8c (`make THREADS=7 layout`), built on the RTL of 3c0a748 (the six RTL faults
 mended, [runs/rtl_faults.rst](runs/rtl_faults.rst); 4c1f865 after it changes one RTL comment only,
 and the synthesized netlists came out the same),
 with the benches of 68969e1, and from the whole sign-off runs and own checks on them, recorded
-in [runs/signoff_whole.rst](runs/signoff_whole.rst), twelfth round, and
+in [runs/signoff_whole.rst](runs/signoff_whole.rst), thirteenth round, and
 [runs/signoff.csv](runs/signoff.csv). Both levels pass every sign-off check. tx_clk reaches the
-engine's latest register at 2.891 ns, within the requirements' 3.0 ns but over the 2.85 ns that
-the trees are built to, so the project's insertion check still fails; and the design places
-about 153,000 logic cells against the requirements' 105,000, a missed target. The figures of
+engine's latest clock pin (a bank's) at 2.459 ns and the top's at 2.201 ns, within the requirements' 3.0 ns
+and the 2.85 ns that the trees are built to (the project's insertion check passes). Two targets
+are missed: flat timing across both levels fails by 0.111 ns at the slow corner on one path
+inside the engine, and the design places about 153,000 logic cells against the requirements'
+105,000. The figures of
 earlier layouts are kept only as the record in runs/.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, slow corner 1.08 V 125 C, 5% OCV, every mode | >= 0 | engine +0.301 ns, top +0.499 ns; recovery passes | whole runs on the layouts of 3b06cbf |
-| hold, slow and fast corners | >= 0 | engine +0.080 ns, top +0.200 ns | same |
-| flat timing across both levels (own check) | >= 0 | func_on slow setup +0.064 ns, hold +0.336 ns; func_on fast hold +0.064 ns; func_off and scan_shift pass | own checks on the first whole runs of the same layouts |
-| tx_clk insertion delay, both domains, slow corner (own check) | <= 3.0 ns, built to 2.85 ns | top 2.662 ns; engine 2.891 ns (0.572 ns to the engine's pin, 2.319 ns inside): within 3.0 ns, over the 2.85 ns build target that the check holds, **check fails**, pending | same |
-| static IR drop at the workload's power, per level | <= 0.8% | top VDD 0.15%, VDD_SW 0.29%, VSS 0.44%; engine VDD_SW 0.09%, VSS 0.08% | whole runs, over the back-to-back writes (28,660 to 80,356 ns of the workload run) |
-| IR drop of each rail at 1.25 times that power, both levels | <= 2% | VDD 0.18%, VDD_SW 0.48%, VSS 0.65% (top and engine added), on the layouts of 7c2ab5e; not made again on 3b06cbf | `make handoff` on the eleventh round's runs |
-| supply current density at 1.25 times that power (own check) | <= 70% of the DC limit | at most 34.2% (VSS, Metal1, top); engine 24.7%; 23.3% (VDD) with full-rate bypass activity | own checks |
+| setup, slow corner 1.08 V 125 C, 5% OCV, every mode | >= 0 | engine +0.179 ns, top +0.385 ns; recovery passes | whole runs on the layouts of 4cbdf8c |
+| hold, slow and fast corners | >= 0 | engine +0.047 ns, top +0.199 ns | same |
+| flat timing across both levels (own check) | >= 0 | func_on slow setup **-0.111 ns** (engine/u_ghash.y_value[98] to engine/u_ghash.partial[105], inside the engine), **check fails**, hold +0.299 ns; func_on fast hold +0.023 ns; func_off (setup +0.014 ns) and scan_shift pass | own checks on the passing whole runs of the same layouts |
+| tx_clk insertion delay, both domains, slow corner (own check) | <= 3.0 ns, built to 2.85 ns | top 2.201 ns; engine 2.459 ns (0.597 ns to the engine's pin, 1.862 ns inside, at a bank's clock pin), check passes | same |
+| static IR drop at the workload's power, per level | <= 0.8% | top VDD 0.15%, VDD_SW 0.29%, VSS 0.44%; engine VDD_SW 0.16%, VSS 0.09% | whole runs, over the back-to-back writes (28,660 to 80,356 ns of the workload run) |
+| IR drop of each rail at 1.25 times that power, both levels | <= 2% | VDD 0.18%, VDD_SW 0.48%, VSS 0.65% (top and engine added), on the layouts of 7c2ab5e; not made again on later layouts | `make handoff` on the eleventh round's runs |
+| supply current density at 1.25 times that power (own check) | <= 70% of the DC limit | at most 32.0% (VSS, Metal1) | own checks on the passing whole runs |
 | DRC, LVS, antennas | clean | both levels clean (the top with the engine as a black box that its own run passed) | whole runs |
 | slew, capacitance, fanout | within Liberty limits | both levels pass | same |
-| clock port skew | <= 0.5 ns | engine 0.397 ns, top 0.085 ns | same |
-| scan shift through every chain, power-good low (own check) | passes | 7 chains (77, 3,359, 3,359, 4,297, 4,297, 4,297 and 4,294 flops), 256 bits through each | own checks |
+| clock port skew | <= 0.5 ns | engine 0.226 ns, top 0.093 ns | same |
+| scan shift through every chain, power-good low (own check) | passes | 7 chains (77, 3,359, 3,359, 4,297, 4,297, 4,297 and 4,294 flops), 256 bits through each | own checks on the passing whole runs |
 | four-state reset run, domain-off final-netlist simulation, UPF (own checks) | pass | RTL and synthesized netlists; 4 bypass TLPs with the engine off; UPF reads onto the routed top | same |
 | egress busy, back-to-back 256-byte writes | >= 48% (ring bound 51.4%) | 51.45% in workload, 49.18% in one_stream (N = 1, 2), 50.06% in headers3 (3-DW, goal 47%); from some histories the ring settles at one block in 5 cycles, which holds such writes to about 41%, four fifths of the ring bound (derived, no run makes that history) | whole runs |
 | MAC latency from the first presentation of a window's last payload beat | <= 12 cycles in every window | 11 in workload, 12 in latency and one_stream, 9 in headers3; latency sweep (own check, 140 runs of latency, keys, workload, one_stream and headers3) at most 12 | whole runs; own checks |
 | bench, coverage, mutants, final-netlist simulation | pass, >= 90%, 85% and 70% | 12 of 12 top runs and 3 engine runs; coverage top 98.4% lines, 97.8% branches, engine 99.9% and 99.6%; mutants top 27 of 30 and 16 of 20, engine 26 of 30 and 15 of 20; gate-level runs pass at both levels | whole runs |
 | unit benches (`make unit`, in CI) | pass | 6 of 6 | `make unit` on 3c0a748 |
 | logic cells as placed, both levels | about 105,000 (requirements) | 153,053 (engine 127,479, top 25,574; synthesis 137,905 and 26,913), **missed**; within the sign-off check's bound of 225,000 and 49,500 (1.5 times the plan's 150,000 and 33,000) | whole runs |
-| placed slack, slow corner | >= about -0.4 ns | engine +0.506 ns, top +0.481 ns | flow of 3b06cbf |
-| routed slack and router violations in the flow | >= 0, 0 | engine +0.481 ns on the maximum RC (ECO stage), top +0.500 ns; 0 violations at both levels | same |
-| power at the workload's back-to-back writes, typical corner |  | 210.9 mW for the top with the engine (engine alone 182.7 mW) | whole runs |
+| placed slack, slow corner | >= about -0.4 ns | engine +0.506 ns, top +0.400 ns | flow of 4cbdf8c |
+| routed slack and router violations in the flow | >= 0, 0 | engine +0.568 ns on the maximum RC (ECO stage), final +0.687 ns, top +0.434 ns; 0 violations at both levels | same |
+| power at the workload's back-to-back writes, typical corner |  | 211.5 mW for the top with the engine (engine alone 183.5 mW) | whole runs |
 
 ## Status
 
@@ -84,27 +86,29 @@ Closed:
 - the floorplan for four units, the flow of both levels to GDS with 0 router violations and
   every flow figure met (`python3 flow/check/flow_results.py`: FLOW RESULTS PASS), the engine's
   ECO stage and its final stage's hold repair (as sign-off reads the fast corner) and antenna repair ([runs/layout_r4.rst](runs/layout_r4.rst));
-- whole sign-off runs of both levels in every mode on the layouts of 3b06cbf, SIGNOFF PASS, with
-  power, IR drop and current density taken over the workload's back-to-back writes; every own
-  check on their data but the engine's insertion: flat timing in every mode and corner, the
-  supply report at full-rate bypass traffic (`make check-bypass`, review finding A5), current
-  density, TopMetal spacing, scan, reset, domain-off, UPF and the latency sweep;
+- the engine's clock tree, built and routed with its trunk nets on Metal4 and Metal5 at twice the
+  width and spacing (7 levels), and the scan enable tree's far loads buffered on the routed
+  wires (runs/layout_r4.rst, thirteenth round);
+- whole sign-off runs of both levels in every mode on the layouts of 4cbdf8c, SIGNOFF PASS, with
+  power, IR drop and current density taken over the workload's back-to-back writes; the own checks on their data but
+  flat timing: the tx_clk insertion delay in both domains (`make check-insertion`), current
+  density, TopMetal spacing, scan, reset, domain-off and UPF; the supply report at full-rate bypass traffic
+  (`make check-bypass`) and the latency sweep were not run again on these layouts (the sweep
+  runs the RTL, which is unchanged, and runs in CI);
 - the hand-off views (`make handoff`, boundary check within 4.0 ps) and the integration tables
   (`make integration-tables`) were made from the eleventh round's layouts (7c2ab5e) and their
-  whole runs, and were not made again on the layouts of 3b06cbf.
+  whole runs, and were not made again on later layouts.
 
 Open (in `signoff/pending` where a check measures it, each with its best figure and what
 limits it):
-- tx_clk insertion delay in the engine: 2.891 ns at sign-off's extraction (0.572 ns to the
-  engine's pin, 2.319 ns inside), within the requirement's 3.0 ns but over the 2.85 ns that the
-  trees are built to and that the own insertion check holds, which therefore fails (the top
-  meets both at 2.662 ns). The closing repair no longer moves late registers' clocks below the
-  tree's leaves (3.137 ns before). What limits it now is one branch of the engine's tree whose
-  trunk nets run 830 to 1,850 um through 26 to 41 vias each, which sign-off reads at the LEF's
-  via resistance; sizing that branch's buffers gained nothing once their nets were routed again
-  (runs/layout_r4.rst, twelfth round). The trial script of the closing repair's later clocks
-  (flow/ide_engine/trial_later_clocks.tcl) stays outside the flow and runs on the ECO database of
-  76f869b; ten attempts are recorded in `signoff/pending`;
+- flat timing across both levels, func_on at the slow corner: -0.111 ns on one path inside the
+  engine (engine/u_ghash.y_value[98] to engine/u_ghash.partial[105]), where the engine's own
+  sign-off reads +0.179 ns; the flat check fails (`make check-flat`). The launching register
+  sits on the engine's latest branch and the capturing one on an early one, 0.36 ns of skew
+  against the path once vias are read at the LEF's resistance, which the flow's repairs do not
+  read for setup (their +0.687 ns is on the kit's via values). The layouts of 3b06cbf passed it
+  at +0.064 ns but missed the insertion check (2.891 ns); the next step is a setup repair on
+  the routed engine read as sign-off reads the slow corner, which was not run;
 - the size: 153,053 logic cells as placed against the requirements' about 105,000
   ([runs/size_r4.rst](runs/size_r4.rst) gives the plan's count by unit);
 - the placement does not keep units 1 and 2 beside their banks in the east column, nor GHASH
@@ -146,9 +150,11 @@ the whole sign-off of each level and the project's own checks (`make own-checks`
 across both levels, tx_clk insertion delay, supply current density, TopMetal spacing, scan shift
 through every chain, the four-state reset run, the final-netlist domain-off simulation, the UPF
 check, the latency sweep and the supply report at full-rate bypass traffic (`make check-bypass`).
-It runs every own check even where one fails, so while the engine's insertion delay is open it
-ends failing on the insertion check alone.
-The flow of both levels took about an hour at eight threads in the twelfth round.
+It runs every own check even where one fails.
+In the thirteenth round the engine's tree, route, ECO and final stages and the whole top took
+about 75 minutes at seven threads, with a second layout beside it on the other seven cores.
+The trial script of the closing repair's later clocks (flow/ide_engine/trial_later_clocks.tcl)
+stays outside the flow and CI; it runs on the engine's ECO database of 76f869b.
 `make check-cases` shows each check failing on its bad input from tests/cases.
 `make check-antenna` runs the stricter antenna check of the top's GDS (over half an hour),
 `make handoff` collects GDS, LEF, Liberty, netlists, SPEF, SDC, UPF, IR maps and a manifest and
