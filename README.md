@@ -43,7 +43,7 @@ earlier layouts are kept only as the record in runs/.
 | tx_clk insertion delay, both domains, slow corner (own check) | <= 3.0 ns, built to 2.85 ns | top 2.201 ns; engine 2.459 ns (0.597 ns to the engine's pin, 1.862 ns inside, at a bank's clock pin), check passes | same |
 | static IR drop at the workload's power, per level | <= 0.8% | top VDD 0.15%, VDD_SW 0.29%, VSS 0.44%; engine VDD_SW 0.16%, VSS 0.09% | whole runs, over the back-to-back writes (28,660 to 80,356 ns of the workload run) |
 | IR drop of each rail at 1.25 times that power, both levels | <= 2% | VDD 0.18%, VDD_SW 0.48%, VSS 0.65% (top and engine added), on the layouts of 7c2ab5e; not made again on later layouts | `make handoff` on the eleventh round's runs |
-| supply current density at 1.25 times that power (own check) | <= 70% of the DC limit | at most 32.0% (VSS, Metal1) | own checks on the passing whole runs |
+| supply current density at 1.25 times that power (own check) | <= 70% of the DC limit | at most 32.0% (VSS, Metal1); 29.5% (VDD) with full-rate bypass activity | own checks on the passing whole runs |
 | DRC, LVS, antennas | clean | both levels clean (the top with the engine as a black box that its own run passed) | whole runs |
 | slew, capacitance, fanout | within Liberty limits | both levels pass | same |
 | clock port skew | <= 0.5 ns | engine 0.226 ns, top 0.093 ns | same |
@@ -92,9 +92,9 @@ Closed:
 - whole sign-off runs of both levels in every mode on the layouts of 4cbdf8c, SIGNOFF PASS, with
   power, IR drop and current density taken over the workload's back-to-back writes; the own checks on their data but
   flat timing: the tx_clk insertion delay in both domains (`make check-insertion`), current
-  density, TopMetal spacing, scan, reset, domain-off and UPF; the supply report at full-rate bypass traffic
-  (`make check-bypass`) and the latency sweep were not run again on these layouts (the sweep
-  runs the RTL, which is unchanged, and runs in CI);
+  density, TopMetal spacing, scan, reset, domain-off, UPF, the latency sweep (140 runs) and the
+  supply report at full-rate bypass traffic (`make check-bypass`: 214.0 mW, VDD 0.15%, current
+  29.5% on VDD);
 - the hand-off views (`make handoff`, boundary check within 4.0 ps) and the integration tables
   (`make integration-tables`) were made from the eleventh round's layouts (7c2ab5e) and their
   whole runs, and were not made again on later layouts.
